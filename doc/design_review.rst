@@ -1,0 +1,87 @@
+Current-LLR design review
+=========================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it.
+Every finding below was fixed in the specification before the RTL was written, and each names the test or run that covers it.
+Findings R1 to R11 come from the first review of the plan, and S1 to S3 from a second one.
+The test names are the testbench's runs (``+test=NAME``), described under Verification plan in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - high
+     - With reads always winning a macro, an engine that overtakes the ring's writes blocks them for the rest of its flit and again in the next macro, up to 31 cycles, and a 36-beat ring overflows. An engine slowed to half rate by contention also holds the writer to half rate, so the ring grows without bound.
+     - A read wins a macro only while the engine streams (it read that macro in the previous cycle). The ring holds 48 beats: one flit awaiting its verdict and 35 cycles of arrivals at 7/8. Striping a flit over all four macros was not taken, because the requirements fix interleaving by flit.
+     - ``overtake`` (one NAK with at least 8 flits stored, the replay shifted over 16 phases) and ``contention`` (two ports on one uplink for 3,000 cycles), with every byte checked and an RTL assertion that the ring never overflows; the pipeline model with per-macro arbitration and a refusing egress.
+   * - R2
+     - high
+     - A stored flit can be read only after its last beat is written, and the next verdict comes 18 cycles later, so the engine is never free and every later flit is stored. At full rate the port never returns to cut-through and latency stays near 26 cycles.
+     - When the only older flit is the one being forwarded, the next flit in order waits at the ring head for at most 16 cycles and is then cut through.
+     - ``recovery``: one replay followed by 300 back-to-back flits, and a 100-cycle contention burst followed by free uplinks; latency must be back within 12 cycles within ten flits, and a flit is not excused as contended only because its predecessor was stored.
+   * - R3
+     - high
+     - An ACK at the forward decision frees a slot that still holds unsent beats. A cut-through flit spills into its slot, the uplink stalls for about 1,200 cycles, and flit seq + 64 overwrites the slot, so a corrupted flit leaves unchecked.
+     - ``next_fwd`` and the ACK advance only when the flit's last beat has left the ring or its slot.
+     - ``stall``: uplink credits held at zero for 2,000 cycles, once mid-cut-through and once mid-drain, with the transmitter keeping its full window; an RTL assertion that no write hits a slot with unread beats; the message model with slot release as a step.
+   * - R4
+     - high
+     - A cluster reset in mid-traffic clears the sequence state while the far transmitter keeps its own, so every later flit is discarded and no ACK or NAK is ever sent.
+     - After reset a port is unsynchronized and loads its sequence state from the transmitter; see S2 for the handshake that replaced loading it from the first good flit.
+     - ``reset``: reset in mid-traffic with the transmitter at 537 and at 1,020 (wrap) and a beat in the first cycle after reset; ACKs must resume and later flits arrive in order.
+   * - R5
+     - high
+     - Uplink credit counters reset to a fixed value are wrong after a cluster reset, because the central crossbar still holds beats and returns credits, and partial flits never get their last beat.
+     - ``up_reset`` is high while the cluster is in reset. The central crossbar drops this cluster's partial flits and holds its credits meanwhile, and returns its full credit afterwards. The counters start at zero.
+     - ``reset``: a central-crossbar model that holds beats for 200 cycles, and a credit in the first cycle after reset; no overrun, and every credit back in use.
+   * - R6
+     - medium
+     - Configuration responses on one fixed uplink, with requests held at the landing head, stop every port that receives a configuration flit whenever that uplink is starved.
+     - The configuration unit moves a request into a per-port register at once, and the response goes on the uplink that the request names.
+     - ``config``: uplink 0 starved for 10,000 cycles with a configuration read on every port; ports whose data use other uplinks keep 126 Gb/s and lose nothing.
+   * - R7
+     - high
+     - A failed replay advances ``next_new``, so a new flit that fails next is NAKed with a number one too high (fail 5, fail its replay, fail 10 gives NAK 11), and flit 10 waits for the timeout.
+     - While a hole is outstanding, a failed flit is taken as the awaited replay: the oldest hole is NAKed again and ``next_new`` stays.
+     - ``replay``: fail 5, fail its replay, fail 10, checking every NAK number and that 10 is NAKed before the timeout; the message model with both orders.
+   * - R8
+     - medium
+     - Rotated by 90 degrees, the macros' M4 supply stripes run parallel to the slice's M5 straps, and at the platform's 5.4 um strap pitch about 59% of macro positions leave one supply without a via.
+     - The M5 strap pitch is a multiple of 0.768 um and every macro origin sits on that grid. The top's M8 straps cross each macro row.
+     - The floorplan check in CI counts M4-to-M5 vias per macro and per net; slice IR drop within its share; LVS.
+   * - R9
+     - high
+     - Single-point bumps 50 um apart cannot hold the drop over the macro strips at the row boundaries (16 mW in 168 by 41 um, about 3.2%).
+     - Bumps are modelled as pad footprints on M9, with a bump row per rail or wider M8 straps over the strips. The 3% limit is split into 0.8% for the slice and 2.2% for the cluster.
+     - Sign-off IR drop on ``llr_cluster`` with the bump footprints and the workload's activity, with the worst drop over the strips reported per rail.
+   * - R10
+     - medium
+     - A 2,400-cell FEC decoder cannot find the error position in one cycle at SS, which takes the NAK path's only spare cycle.
+     - The decoder is budgeted at 4,000 cells and uses logarithm tables, keeping the verdict at cycle 6.
+     - Trial synthesis and placement of the decoder at SS with the slack of its position stage; ``nak_latency_cycles`` on the gate-level runs.
+   * - R11
+     - medium
+     - The cell budget left out hold repair at the macros (556 inputs needing 50 ps, about 2,800 buffers a slice), and ``EGRESS_DEPTH`` moves the count by only -400 to +800 cells.
+     - The macros are clocked about 60 ps ahead of the registers that drive them. ``EGRESS_DEPTH`` is still set within 6 to 12, and the planned size is then corrected with its reason. The outline is derived at RTL freeze from the placed area after scan.
+     - Trial placement report of hold buffers at the macro inputs; trial synthesis counts in runs/; the CI floorplan check holds placed utilization to 53%.
+   * - S1
+     - high
+     - A flit held at the ring head for the engine waits without limit if the egress stalls the engine, while the ring gains seven beats in eight cycles and overflows about 32 cycles later.
+     - A flit is held only while the engine keeps moving. In the first cycle in which the egress refuses the engine a beat, the held flit is written into its slot and drained later.
+     - ``stall``: credits withdrawn while a flit is held; the RTL ring assertion; the pipeline model with a refusing egress.
+   * - S2
+     - high
+     - After a cluster reset the transmitter may have stopped with 64 flits unacknowledged and has no timeout, so a port that waits for a good flit hangs. After a shorter reset, a first flit that fails is never NAKed and is lost once the next good flit loads the sequence state.
+     - A port leaves reset unsynchronized and sends a sync request, repeated on the retry timer. The transmitter answers with a sync flit that carries its oldest unacknowledged number, which loads ``next_fwd`` and ``next_new``, and resends from there.
+     - ``reset``: the sync handshake after a reset in mid-traffic, and a failed first flit after reset; the message model with resets.
+   * - S3
+     - high
+     - The last flit of a burst fails while a NAK is outstanding and is taken as the awaited replay. The replay then arrives, no hole remains, and the lost flit is found only when a later flit arrives, which may never happen.
+     - The port records that a failed flit was taken as a replay. Once no hole remains, the retry timer NAKs ``next_new`` until a new flit arrives, and the transmitter ignores a NAK for a number that it has not sent.
+     - ``replay``: flit 5 fails, the last flit 6 fails, and 6 must arrive through the retry; the message model.

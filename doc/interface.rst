@@ -1,0 +1,190 @@
+Current-LLR interface
+=====================
+
+The cluster ``llr_cluster`` has one clock, ``clk``, and one synchronous reset, ``rst_n``, active low.
+Every other port is sampled or driven on the rising edge of ``clk``.
+Bit ``p`` of a per-port vector belongs to port ``p``, and field ``p`` of a wider vector occupies bits ``W*p+W-1`` to ``W*p``.
+The port slice ``llr_slice`` is a partition of the cluster, and its ports are listed further below for integration.
+
+Cluster ports
+-------------
+
+PCS receive
+~~~~~~~~~~~
+
+=================  =====  =====  ==========================================================================
+port               dir    width  meaning
+=================  =====  =====  ==========================================================================
+``pcs_valid``      in     8      a beat is present on port p
+``pcs_first``      in     8      the beat is beat 0 of a flit
+``pcs_data``       in     1024   beat of port p in bits 128p+127 to 128p, byte 16b+i of the flit in bits 8i+7 to 8i
+=================  =====  =====  ==========================================================================
+
+A PCS delivers whole flits of 16 beats, at most seven beats in any eight consecutive cycles, and never stops for the cluster.
+Gaps may fall anywhere, also inside a flit.
+``pcs_first`` is read only at a flit boundary, so a port finds its first boundary after reset from it and then counts beats.
+
+Transmit link layer
+~~~~~~~~~~~~~~~~~~~
+
+====================  =====  =====  ==========================================================================
+port                  dir    width  meaning
+====================  =====  =====  ==========================================================================
+``txl_ack_valid``     out    8      ACK for port p
+``txl_ack_seq``       out    80     acknowledged sequence number, 10 bits a port; every flit up to it is released
+``txl_nak_valid``     out    8      NAK for port p
+``txl_nak_seq``       out    80     sequence number to replay, 10 bits a port
+``txl_sync_req``      out    8      port p is unsynchronized and asks its transmitter for a sync flit
+====================  =====  =====  ==========================================================================
+
+Each is a single-cycle pulse with its number.
+An ACK and a NAK can be given in the same cycle, and their order is free at the transmitter, because a NAKed number is always newer than the ACKed one.
+A sync request is never given in the same cycle as an ACK or a NAK.
+
+Uplinks
+~~~~~~~
+
+=================  =====  =====  ==========================================================================
+port               dir    width  meaning
+=================  =====  =====  ==========================================================================
+``up_valid``       out    8      a beat is present on uplink u
+``up_first``       out    8      the beat is the first of its flit
+``up_last``        out    8      the beat is the last of its flit
+``up_port``        out    32     source of the beat, 4 bits an uplink: 0 to 7 for a port, 8 for the configuration unit
+``up_data``        out    1024   beat of uplink u in bits 128u+127 to 128u
+``up_credit``      in     8      one beat of credit returned on uplink u
+``up_reset``       out    1      the cluster is in reset
+=================  =====  =====  ==========================================================================
+
+Beats of different sources are interleaved on an uplink, and the beats of one source on one uplink keep their order.
+A flit from a port is 16 beats, and a configuration response is one beat with ``up_first`` and ``up_last`` both set.
+An uplink sends a beat only when its credit counter is above zero.
+The counter is 6 bits, so the central crossbar may grant at most 63 beats of credit on each uplink.
+While ``up_reset`` is high the central crossbar drops every partial flit of this cluster and holds its credits.
+The counters start at zero when reset ends, and the central crossbar then returns its full credit.
+
+Scan
+~~~~
+
+=================  =====  =====  ==========================================================================
+port               dir    width  meaning
+=================  =====  =====  ==========================================================================
+``scan_en``        in     1      shift enable, also the test enable of every clock gate
+``scan_in``        in     40     chain inputs: 4p+c for slice p chain c, 32 to 39 for the top's chains
+``scan_out``       out    40     chain outputs, numbered as ``scan_in``
+=================  =====  =====  ==========================================================================
+
+``scan_en`` is 0 in functional operation.
+
+Clock and reset
+~~~~~~~~~~~~~~~
+
+=================  =====  =====  ==========================================================================
+port               dir    width  meaning
+=================  =====  =====  ==========================================================================
+``clk``            in     1      core clock, 889 ps; 10 ns in scan shift
+``rst_n``          in     1      synchronous reset, active low
+=================  =====  =====  ==========================================================================
+
+Reset timing
+~~~~~~~~~~~~
+
+``rst_n`` is registered at the pin and reaches every control register of both levels through three register stages, so the whole cluster enters and leaves reset on one edge.
+Let edge 0 be the first rising edge at which ``rst_n`` is sampled low.
+The cluster is in reset from edge 3, and ``up_reset`` is high from the cycle after edge 3.
+Let edge 0 instead be the first rising edge at which ``rst_n`` is sampled high again.
+The cluster leaves reset at edge 3, and a beat or a credit present on the pins in the cycle that ends with edge 3 is the first one taken.
+Beats and credits presented earlier, while the logic behind them is in reset, are ignored.
+``up_reset`` falls in the cycle after edge 3.
+
+A reset loses every flit in flight or stored, every configuration request not yet answered and the state of every counter.
+Route tables return to their reset contents, and every port is unsynchronized.
+
+Slice ports
+-----------
+
+The slice ``llr_slice`` has the same ``clk`` and ``scan_en`` and a reset ``rst_n`` that comes from the top's reset pipeline.
+The slice registers ``rst_n`` once more, which is the third stage.
+
+=====================  =====  =====  ==========================================================================
+port                   dir    width  meaning
+=====================  =====  =====  ==========================================================================
+``clk``                in     1      core clock
+``rst_n``              in     1      reset from the second stage of the top's pipeline, active low
+``rx_valid``           in     1      beat from the RX station
+``rx_first``           in     1      beat 0 of a flit
+``rx_data``            in     128    beat
+``txl_ack_valid``      out    1      ACK to the NAK/ACK station
+``txl_ack_seq``        out    10     ACK number
+``txl_nak_valid``      out    1      NAK
+``txl_nak_seq``        out    10     NAK number
+``txl_sync_req``       out    1      sync request
+``eg_valid``           out    1      egress beat to the port's landing buffer
+``eg_first``           out    1      first beat of a flit
+``eg_last``            out    1      last beat of a flit
+``eg_cfg``             out    1      the flit is a configuration request
+``eg_uplinks``         out    8      uplink set of the flit, on every beat
+``eg_data``            out    128    corrected beat
+``eg_credit``          in     1      one landing-buffer entry freed
+``cfg_req_valid``      in     1      configuration access to this slice
+``cfg_req_write``      in     1      1 for a write, 0 for a read
+``cfg_req_addr``       in     7      register address
+``cfg_req_wdata``      in     32     write data
+``cfg_rsp_valid``      out    1      access done, two cycles after its request
+``cfg_rsp_rdata``      out    32     read data, 0 for a write or an unmapped address
+``scan_en``            in     1      shift enable
+``scan_in``            in     4      chain inputs
+``scan_out``           out    4      chain outputs
+=====================  =====  =====  ==========================================================================
+
+All slice outputs are driven from registers, and all inputs but ``clk`` go to registers within the slice's first cycle.
+The egress credit counter starts at 6, the depth of a landing buffer.
+
+Slice registers
+---------------
+
+A configuration request is registered at the slice edge.
+The access is made at the next edge, where a write takes effect and the read data are registered as the response, so ``cfg_rsp_valid`` follows ``cfg_req_valid`` by two cycles.
+The configuration unit makes one access at a time, so a request never meets another on the bus.
+
+=============  ====  ===================  =========  ==========================================================================
+address        mode  name                 reset      contents
+=============  ====  ===================  =========  ==========================================================================
+0x00 to 0x3F   RW    ``ROUTE[i]``         see below  bits 7:0, uplink set of route index i
+0x40           RO    ``STATUS``           0          bits 9:0 ``next_fwd``, bits 19:10 ``next_new``, bit 20 synchronized, bit 21 a hole is outstanding
+0x41           RW    ``RETRY_TIMEOUT``    1024       bits 15:0, cycles between NAK retries and between sync requests
+0x48           RO    ``FORWARDED``        0          flits forwarded to the egress
+0x49           RO    ``CORRECTED``        0          codewords corrected in good flits
+0x4A           RO    ``UNCORRECTABLE``    0          flits failed by the FEC decoder
+0x4B           RO    ``CRC_FAILED``       0          flits that the FEC decoder passed and the CRC failed
+0x4C           RO    ``NAKS``             0          NAKs sent, retries included
+0x4D           RO    ``DUPLICATES``       0          good flits discarded as duplicates
+0x4E           RO    ``OUT_OF_WINDOW``    0          good flits discarded beyond the window
+0x4F           RO    ``UNSYNCED``         0          flits discarded while unsynchronized, sync flits aside
+=============  ====  ===================  =========  ==========================================================================
+
+Counters are 32 bits and wrap.
+``ROUTE[i]`` resets to the set that holds only uplink i mod 8.
+A write of ``RETRY_TIMEOUT`` below 64 stores 64.
+Reads of unmapped addresses return 0, and writes to them or to read-only registers are ignored.
+
+Where requests meet
+-------------------
+
+=====================================================  ==========================================================================
+case                                                   outcome
+=====================================================  ==========================================================================
+route-table write and a lookup of the same entry       the lookup in the cycle of the write gets the old entry, later ones the new
+in one cycle
+two configuration flits in one cycle on two ports      both are taken into their ports' request registers; the configuration unit serves them in round-robin order, which is free
+two configuration flits of one port                    served in their order of arrival, the second waits in the landing buffer until the first is answered
+ACK and NAK in one cycle                               both are given; the order is free
+NAK of a failed flit, NAK of a hole and a retry        one NAK a cycle: a failed flit first, then holes oldest first, then a retry
+in one cycle
+read and write on one wait-buffer macro                the read wins only if the same reader read that macro in the previous cycle, else the write wins
+in one cycle
+two uplinks taking one port's head beat in one cycle   both take it; the beat leaves when every uplink of its set has taken it
+configuration response and port beats on one uplink    the uplink's allocator treats the configuration unit as a ninth requester in its round robin
+uplink credit in the cycle its counter is read         the credit counts from the next cycle
+credits and beats during reset                         ignored; the counters start at zero and the slices' egress counters at 6
+=====================================================  ==========================================================================

@@ -1,0 +1,478 @@
+-- link-level replay between one far transmitter and one receive port
+--
+-- Cut down to a window of 4 flits and 16 sequence numbers, with a lap bit
+-- on every flit number so that stale data show up after a wrap.  The
+-- receiver takes a whole flit in one step, and the beat-level pipeline,
+-- the wait buffer arbitration and the egress queue are left to
+-- llr_replay_pipe.m.  A held flit is treated as a stored one, because
+-- the engine takes it in the same order.  The retry timer may fire at any
+-- time its condition holds.
+
+const
+  WINDOW: 4;
+  SEQ: 16;
+  NUM: 32;
+  LINK_DEPTH: 3;
+  BACK_DEPTH: 3;
+  MAX_FAIL: 2;
+  MAX_DROP: 1;
+  MAX_RESET: 1;
+  -- 1: a flit forwarded before a reset and not yet acknowledged may be
+  -- forwarded again after it; 0: every delivery must be the next number
+  REDELIVER_AFTER_RESET: 1;
+
+type
+  seq_t: 0..SEQ-1;
+  num_t: 0..NUM-1;
+  slot_t: 0..WINDOW-1;
+  count_t: 0..WINDOW;
+  flit_kind_t: enum { DATA, SYNC };
+  flit_t: record
+    kind: flit_kind_t;
+    num: num_t;
+  end;
+  message_kind_t: enum { ACK, NAK, SYNC_REQUEST };
+  message_t: record
+    kind: message_kind_t;
+    seq: seq_t;
+  end;
+
+var
+  -- forward link and return path, both in order
+  link_count: 0..LINK_DEPTH;
+  link: array[0..LINK_DEPTH-1] of flit_t;
+  back_count: 0..BACK_DEPTH;
+  back: array[0..BACK_DEPTH-1] of message_t;
+
+  -- transmitter
+  tx_next: num_t;
+  tx_unacked: count_t;
+  tx_nak: array[slot_t] of boolean;
+  tx_sync: boolean;
+  tx_resend: num_t;
+
+  -- receiver
+  rx_synced: boolean;
+  rx_next_fwd: seq_t;
+  rx_next_new: seq_t;
+  rx_claimed: array[slot_t] of boolean;
+  rx_complete: array[slot_t] of boolean;
+  rx_slot: array[slot_t] of num_t;
+  rx_replay_taken: boolean;
+  rx_busy: boolean;
+  rx_engine: num_t;
+  rx_from_slot: boolean;
+  rx_hole_next: seq_t;
+  rx_hole_end: seq_t;
+
+  -- output checker and fault budget
+  out_next: num_t;
+  out_after_reset: boolean;
+  fails: 0..MAX_FAIL;
+  drops: 0..MAX_DROP;
+  resets: 0..MAX_RESET;
+
+function ahead(a: seq_t; b: seq_t): seq_t;
+begin
+  return (a - b + SEQ) % SEQ;
+end;
+
+function tx_oldest(): num_t;
+begin
+  return (tx_next - tx_unacked + NUM) % NUM;
+end;
+
+function is_hole(s: seq_t): boolean;
+begin
+  if !rx_synced then
+    return false;
+  end;
+  if ahead(s, rx_next_fwd) >= ahead(rx_next_new, rx_next_fwd) then
+    return false;
+  end;
+  if rx_claimed[s % WINDOW] then
+    return false;
+  end;
+  return !(rx_busy & s = rx_next_fwd);
+end;
+
+function hole_outstanding(): boolean;
+begin
+  return exists i: slot_t do is_hole((rx_next_fwd + i) % SEQ) end;
+end;
+
+function oldest_hole(): seq_t;
+begin
+  for i: slot_t do
+    if is_hole((rx_next_fwd + i) % SEQ) then
+      return (rx_next_fwd + i) % SEQ;
+    end;
+  end;
+  error "no hole outstanding";
+end;
+
+procedure send_flit(kind: flit_kind_t; num: num_t);
+begin
+  assert link_count < LINK_DEPTH;
+  link[link_count].kind := kind;
+  link[link_count].num := num;
+  link_count := link_count + 1;
+end;
+
+procedure pop_flit();
+begin
+  for i := 0 to LINK_DEPTH - 2 do
+    link[i] := link[i + 1];
+  end;
+  undefine link[LINK_DEPTH - 1];
+  link_count := link_count - 1;
+end;
+
+procedure send_message(kind: message_kind_t; seq: seq_t);
+begin
+  assert back_count < BACK_DEPTH;
+  back[back_count].kind := kind;
+  back[back_count].seq := seq;
+  back_count := back_count + 1;
+end;
+
+procedure send_sync_request();
+begin
+  assert back_count < BACK_DEPTH;
+  back[back_count].kind := SYNC_REQUEST;
+  back_count := back_count + 1;
+end;
+
+procedure pop_message();
+begin
+  for i := 0 to BACK_DEPTH - 2 do
+    back[i] := back[i + 1];
+  end;
+  undefine back[BACK_DEPTH - 1];
+  back_count := back_count - 1;
+end;
+
+procedure clear_receiver();
+begin
+  rx_synced := false;
+  undefine rx_next_fwd;
+  undefine rx_next_new;
+  for i: slot_t do
+    rx_claimed[i] := false;
+    rx_complete[i] := false;
+  end;
+  undefine rx_slot;
+  rx_replay_taken := false;
+  rx_busy := false;
+  undefine rx_engine;
+  undefine rx_from_slot;
+  undefine rx_hole_next;
+  undefine rx_hole_end;
+end;
+
+-- a good flit at or beyond next_new skips the numbers before it
+procedure take_new(s: seq_t);
+begin
+  if ahead(s, rx_next_fwd) >= ahead(rx_next_new, rx_next_fwd) then
+    if s != rx_next_new then
+      if isundefined(rx_hole_end) then
+        rx_hole_next := rx_next_new;
+      end;
+      rx_hole_end := s;
+    end;
+    rx_next_new := (s + 1) % SEQ;
+    rx_replay_taken := false;
+  end;
+end;
+
+procedure deliver(num: num_t);
+begin
+  if out_after_reset & REDELIVER_AFTER_RESET = 1 then
+    assert "flit lost across a reset" (out_next - num + NUM) % NUM <= WINDOW;
+  else
+    assert "flit delivered out of order, lost, duplicated or stale" num = out_next;
+  end;
+  out_after_reset := false;
+  out_next := (num + 1) % NUM;
+end;
+
+startstate "idle link"
+begin
+  link_count := 0;
+  undefine link;
+  back_count := 0;
+  undefine back;
+  tx_next := 0;
+  tx_unacked := 0;
+  for i: slot_t do
+    tx_nak[i] := false;
+  end;
+  tx_sync := false;
+  undefine tx_resend;
+  clear_receiver();
+  out_next := 0;
+  out_after_reset := false;
+  fails := 0;
+  drops := 0;
+  resets := 0;
+end;
+
+-- transmitter
+
+rule "transmitter sends a new flit"
+  !tx_sync & isundefined(tx_resend) & tx_unacked < WINDOW & link_count < LINK_DEPTH
+==>
+begin
+  send_flit(DATA, tx_next);
+  tx_next := (tx_next + 1) % NUM;
+  tx_unacked := tx_unacked + 1;
+end;
+
+ruleset i: slot_t do
+  rule "transmitter resends a NAKed flit"
+    tx_nak[i] & link_count < LINK_DEPTH
+  ==>
+  begin
+    send_flit(DATA, (tx_oldest() + (i - tx_oldest() % WINDOW + WINDOW) % WINDOW) % NUM);
+    tx_nak[i] := false;
+  end;
+end;
+
+rule "transmitter sends a sync flit"
+  tx_sync & link_count < LINK_DEPTH
+==>
+begin
+  send_flit(SYNC, tx_oldest());
+  tx_sync := false;
+  if tx_unacked > 0 then
+    tx_resend := tx_oldest();
+  else
+    undefine tx_resend;
+  end;
+end;
+
+rule "transmitter resends after a sync flit"
+  !isundefined(tx_resend) & link_count < LINK_DEPTH
+==>
+begin
+  send_flit(DATA, tx_resend);
+  tx_resend := (tx_resend + 1) % NUM;
+  if tx_resend = tx_next then
+    undefine tx_resend;
+  end;
+end;
+
+rule "transmitter takes a message"
+  back_count > 0
+==>
+var
+  message: message_t;
+  distance: seq_t;
+  released: num_t;
+begin
+  message := back[0];
+  pop_message();
+  switch message.kind
+  case ACK:
+    distance := ahead(message.seq, tx_oldest() % SEQ);
+    assert "ACK of a flit not sent or already released" distance < tx_unacked;
+    for k := 0 to WINDOW - 1 do
+      if k <= distance then
+        released := tx_oldest();
+        tx_nak[released % WINDOW] := false;
+        tx_unacked := tx_unacked - 1;
+      end;
+    end;
+    if !isundefined(tx_resend) then
+      if (tx_resend - tx_oldest() + NUM) % NUM >= tx_unacked then
+        if tx_unacked = 0 then
+          undefine tx_resend;
+        else
+          tx_resend := tx_oldest();
+        end;
+      end;
+    end;
+  case NAK:
+    distance := ahead(message.seq, tx_oldest() % SEQ);
+    assert "NAK of a flit already released" distance < SEQ - WINDOW;
+    if distance < tx_unacked then
+      tx_nak[message.seq % WINDOW] := true;
+    end;
+  case SYNC_REQUEST:
+    tx_sync := true;
+  end;
+end;
+
+-- links
+
+ruleset failed: boolean do
+  rule "receiver takes a flit"
+    link_count > 0 & back_count < BACK_DEPTH & (!failed | fails < MAX_FAIL)
+  ==>
+  var
+    flit: flit_t;
+    s: seq_t;
+    d: seq_t;
+  begin
+    flit := link[0];
+    pop_flit();
+
+    if failed then
+      fails := fails + 1;
+      if rx_synced then
+        if hole_outstanding() then
+          send_message(NAK, oldest_hole());
+          rx_replay_taken := true;
+        else
+          send_message(NAK, rx_next_new);
+          rx_next_new := (rx_next_new + 1) % SEQ;
+          rx_replay_taken := false;
+        end;
+      end;
+
+    elsif !rx_synced then
+      if flit.kind = SYNC then
+        rx_synced := true;
+        rx_next_fwd := flit.num % SEQ;
+        rx_next_new := flit.num % SEQ;
+      end;
+
+    elsif flit.kind = DATA then
+      s := flit.num % SEQ;
+      d := ahead(s, rx_next_fwd);
+      if d = 0 & !rx_claimed[s % WINDOW] & !rx_busy then
+        rx_busy := true;
+        rx_engine := flit.num;
+        rx_from_slot := false;
+        take_new(s);
+      elsif d > 0 & d < WINDOW & !rx_claimed[s % WINDOW] then
+        rx_claimed[s % WINDOW] := true;
+        rx_complete[s % WINDOW] := false;
+        rx_slot[s % WINDOW] := flit.num;
+        take_new(s);
+      elsif d >= SEQ - WINDOW | d < WINDOW then
+        cover "duplicate dropped" true;
+      else
+        error "flit beyond the window";
+      end;
+    end;
+  end;
+end;
+
+rule "return path loses a message"
+  back_count > 0 & drops < MAX_DROP
+==>
+begin
+  pop_message();
+  drops := drops + 1;
+end;
+
+-- receiver
+
+ruleset i: slot_t do
+  rule "last beat written into a slot"
+    rx_claimed[i] & !rx_complete[i]
+  ==>
+  begin
+    rx_complete[i] := true;
+  end;
+end;
+
+rule "engine starts a stored flit"
+  rx_synced & !rx_busy & rx_claimed[rx_next_fwd % WINDOW] & rx_complete[rx_next_fwd % WINDOW]
+==>
+begin
+  assert "slot holds another number" rx_slot[rx_next_fwd % WINDOW] % SEQ = rx_next_fwd;
+  rx_busy := true;
+  rx_engine := rx_slot[rx_next_fwd % WINDOW];
+  rx_from_slot := true;
+end;
+
+rule "last beat leaves for the egress"
+  rx_busy & back_count < BACK_DEPTH
+==>
+begin
+  deliver(rx_engine);
+  if rx_from_slot then
+    rx_claimed[rx_next_fwd % WINDOW] := false;
+    rx_complete[rx_next_fwd % WINDOW] := false;
+    undefine rx_slot[rx_next_fwd % WINDOW];
+  end;
+  send_message(ACK, rx_next_fwd);
+  rx_next_fwd := (rx_next_fwd + 1) % SEQ;
+  rx_busy := false;
+  undefine rx_engine;
+  undefine rx_from_slot;
+end;
+
+rule "hole walk NAKs the next number"
+  !isundefined(rx_hole_end) & back_count < BACK_DEPTH
+==>
+begin
+  if is_hole(rx_hole_next) then
+    send_message(NAK, rx_hole_next);
+    cover "hole NAKed by the walk" true;
+  end;
+  rx_hole_next := (rx_hole_next + 1) % SEQ;
+  if rx_hole_next = rx_hole_end then
+    undefine rx_hole_next;
+    undefine rx_hole_end;
+  end;
+end;
+
+rule "retry timer NAKs the oldest hole"
+  rx_synced & back_count < BACK_DEPTH & hole_outstanding()
+==>
+begin
+  send_message(NAK, oldest_hole());
+end;
+
+rule "retry timer NAKs next_new"
+  rx_synced & back_count < BACK_DEPTH & !hole_outstanding() & rx_replay_taken
+==>
+begin
+  send_message(NAK, rx_next_new);
+end;
+
+rule "retry timer requests a sync flit"
+  !rx_synced & back_count < BACK_DEPTH
+==>
+begin
+  send_sync_request();
+end;
+
+rule "receiver reset"
+  resets < MAX_RESET
+==>
+begin
+  cover "reset with flits unacknowledged" tx_unacked > 0;
+  clear_receiver();
+  resets := resets + 1;
+  out_after_reset := true;
+end;
+
+-- properties
+
+invariant "next_new stays within the window"
+  rx_synced -> ahead(rx_next_new, rx_next_fwd) <= WINDOW;
+
+invariant "a claimed slot holds its own number within the window"
+  forall i: slot_t do
+    rx_claimed[i] ->
+      (rx_slot[i] % WINDOW = i & ahead(rx_slot[i] % SEQ, rx_next_fwd) < WINDOW)
+  end;
+
+cover "next_new ahead of the transmitter"
+  rx_synced & ahead(rx_next_new, tx_oldest() % SEQ) = tx_unacked + 1;
+cover "next_new two ahead of the transmitter"
+  rx_synced & ahead(rx_next_new, tx_oldest() % SEQ) = tx_unacked + 2;
+
+invariant "transmitter window"
+  tx_unacked <= WINDOW;
+
+liveness "every flit sent can be acknowledged"
+  tx_unacked = 0 & link_count = 0 & back_count = 0 & rx_synced & !rx_busy & !tx_sync;
+
+cover "sequence wrapped" tx_next = SEQ + 1;
+cover "replay taken" rx_replay_taken;
+cover "window full with a hole" rx_synced & tx_unacked = WINDOW & hole_outstanding();
