@@ -1,4 +1,3 @@
-# Repeated wire at the slow corner, for the slice port budgets.
 # openroad -exit constraints/measure_wire.tcl, with OUT (a folder), LAYER, BUFFER, SPACING_UM and LENGTH_UM set.
 
 set out $::env(OUT)
@@ -16,14 +15,16 @@ foreach group {INVBUF SIMPLE SEQ} {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
-# station flop, repeaters every SPACING_UM, receiving flop at LENGTH_UM
+# station flop with its driver beside it, repeaters every SPACING_UM, receiving flop at LENGTH_UM
 set stages [expr {max(0, int(ceil(double($length) / $spacing)) - 1)}]
 set netlist $out/wire.v
 set file [open $netlist w]
 puts $file "module wire_test (input clk, input d, output q);"
+puts $file "  wire q0;"
 puts $file "  wire n0;"
-for {set i 1} {$i <= $stages + 1} {incr i} { puts $file "  wire n$i;" }
-puts $file "  DFFHQNx2_ASAP7_75t_L u_launch (.CLK(clk), .D(d), .QN(n0));"
+for {set i 1} {$i <= $stages} {incr i} { puts $file "  wire n$i;" }
+puts $file "  DFFHQNx2_ASAP7_75t_L u_launch (.CLK(clk), .D(d), .QN(q0));"
+puts $file "  $buffer u_driver (.A(q0), .Y(n0));"
 for {set i 1} {$i <= $stages} {incr i} {
   puts $file "  $buffer u_rep$i (.A(n[expr {$i - 1}]), .Y(n$i));"
 }
@@ -45,6 +46,7 @@ proc place {name x} {
   $inst setPlacementStatus PLACED
 }
 place u_launch 0
+place u_driver 1
 for {set i 1} {$i <= $stages} {incr i} { place u_rep$i [expr {$i * double($length) / ($stages + 1)}] }
 place u_capture $length
 
@@ -59,8 +61,12 @@ estimate_parasitics -placement
 set path [lindex [find_timing_paths -path_delay max -to [get_pins u_capture/D]] 0]
 set arrival [sta::time_sta_ui [$path data_arrival_time]]
 set setup [expr {889 - [sta::time_sta_ui [$path data_required_time]]}]
-set result [format "layer %s buffer %s spacing %s um length %s um repeaters %d: arrival %.1f ps, setup %.1f ps" \
-  $layer $buffer $spacing $length $stages $arrival $setup]
+set clock_to_q 0
+foreach property {arrival_max_rise arrival_max_fall} {
+  set clock_to_q [expr {max($clock_to_q, [get_property [get_pins u_driver/A] $property])}]
+}
+set result [format "%s %s every %s um, %s um (%d repeaters): clock to q %.1f ps, wire %.1f ps, setup %.1f ps" \
+  $layer $buffer $spacing $length $stages $clock_to_q [expr {$arrival - $clock_to_q}] $setup]
 puts $result
 set file [open $out/result.txt a]
 puts $file $result

@@ -31,12 +31,19 @@ set slang_args [list --top $top --keep-hierarchy --ignore-assertions -D SYNTHESI
 foreach module $::env(SYNTH_BLACKBOXES) {
   lappend slang_args --blackboxed-module $module
 }
+foreach dir $::env(RTL_INCLUDES) {
+  lappend slang_args -I $dir
+}
+foreach define $::env(RTL_DEFINES) {
+  lappend slang_args -D $define
+}
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
 # coarse and fine generic synthesis, hierarchy kept
 synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+yosys rename -wire
 opt -purge
 
 # flops, then logic for delay
@@ -101,7 +108,8 @@ proc unit_total {module} {
 
 proc unit_rows {path module} {
   global children
-  set rows [list [list $path $module [module_cells $module] [unit_total $module]]]
+  set name [lindex [split $module $] 0]
+  set rows [list [list $path $name [module_cells $module] [unit_total $module]]]
   if {[dict exists $children $module]} {
     foreach child [lsort -index 0 [dict get $children $module]] {
       lassign $child instance child_module
@@ -112,9 +120,9 @@ proc unit_rows {path module} {
 }
 
 set file [open $out/cells_by_unit.txt w]
-puts $file [format "%-48s %-24s %8s %8s" instance module own total]
+puts $file [format "%-56s %-28s %8s %8s" instance module own total]
 foreach row [unit_rows $top $top] {
-  puts $file [format "%-48s %-24s %8d %8d" {*}$row]
+  puts $file [format "%-56s %-28s %8d %8d" {*}$row]
 }
 close $file
 

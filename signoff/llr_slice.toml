@@ -26,3 +26,61 @@ reason = "scan chains are stitched by location after global placement"
 
 [power]
 workload = "test=workload"
+
+# port budgets of the slice, derived for every placement and orientation under
+# Slice port budgets in the constraints manual
+[[timing.port]]
+name = ["rx_*"]
+modes = ["func"]
+input_ns = [0.0, 0.51]
+
+[[timing.port]]
+name = ["eg_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["cfg_req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.63]
+
+[[timing.port]]
+name = ["txl_*"]
+modes = ["func"]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = ["eg_valid", "eg_first", "eg_last", "eg_cfg", "eg_uplinks*", "eg_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["cfg_rsp_*"]
+modes = ["func"]
+output_ns = [0.0, 0.21]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.72]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,154 @@
+module llr_egress_queue #(
+  parameter int EGRESS_DEPTH = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         take,
+  output logic         space_avail,
+  input  logic         push_valid,
+  input  logic         push_first,
+  input  logic         push_last,
+  input  logic         push_cfg,
+  input  logic [7:0]   push_uplinks,
+  input  logic [127:0] push_data,
+  input  logic         credit,
+  output logic         eg_valid,
+  output logic         eg_first,
+  output logic         eg_last,
+  output logic         eg_cfg,
+  output logic [7:0]   eg_uplinks,
+  output logic [127:0] eg_data
+);
+
+  localparam int WIDTH = 139;
+  localparam int POINTER_BITS = $clog2(EGRESS_DEPTH);
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(EGRESS_DEPTH - 1);
+  localparam logic [3:0] DEPTH_COUNT = 4'(EGRESS_DEPTH);
+
+  logic [WIDTH-1:0] push_beat;
+  logic [WIDTH-1:0] queue_beat;
+  logic [WIDTH-1:0] out_beat;
+  logic [WIDTH-1:0] entry [EGRESS_DEPTH];
+  logic [EGRESS_DEPTH-1:0] entry_clk;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [3:0] count;
+  logic [3:0] count_next;
+  logic [3:0] space;
+  logic [3:0] space_next;
+  logic queue_nonempty;
+  logic credit_in;
+  logic [3:0] credit_count;
+  logic [3:0] credit_next;
+  logic credit_avail;
+  logic send;
+  logic bypass;
+  logic enqueue;
+  logic dequeue;
+  logic out_clk;
+
+  assign push_beat = {push_first, push_last, push_cfg, push_uplinks, push_data};
+
+  // output register takes the queue head, or the pushed beat past an empty queue
+  assign send = credit_avail && (queue_nonempty || push_valid);
+  assign bypass = send && !queue_nonempty;
+  assign enqueue = push_valid && !bypass;
+  assign dequeue = send && queue_nonempty;
+  assign queue_beat = entry[read_pointer];
+  assign out_beat = queue_nonempty ? queue_beat : push_beat;
+
+  // queue entries
+  for (genvar i = 0; i < EGRESS_DEPTH; i++) begin : g_entry
+    llr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enqueue && write_pointer == POINTER_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    logic [WIDTH-1:0] value;
+
+    always_ff @(posedge entry_clk[i]) begin
+      value <= push_beat;
+    end
+
+    assign entry[i] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      if (enqueue)
+        write_pointer <= write_pointer == LAST_ENTRY ? '0 : write_pointer + 1'b1;
+      if (dequeue)
+        read_pointer <= read_pointer == LAST_ENTRY ? '0 : read_pointer + 1'b1;
+    end
+  end
+
+  // occupancy, and room left after reservations for beats in flight
+  assign count_next = count + 4'(enqueue) - 4'(dequeue);
+  assign space_next = space - 4'(take) + 4'(send);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      queue_nonempty <= 1'b0;
+      space <= DEPTH_COUNT;
+      space_avail <= 1'b1;
+    end else begin
+      count <= count_next;
+      queue_nonempty <= count_next != 4'd0;
+      space <= space_next;
+      space_avail <= space_next != 4'd0;
+    end
+  end
+
+  // egress credits
+  assign credit_next = credit_count - 4'(send) + 4'(credit_in);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in <= 1'b0;
+      credit_count <= 4'd6;
+      credit_avail <= 1'b1;
+    end else begin
+      credit_in <= credit;
+      credit_count <= credit_next;
+      credit_avail <= credit_next != 4'd0;
+    end
+  end
+
+  // output register
+  llr_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    {eg_first, eg_last, eg_cfg, eg_uplinks, eg_data} <= out_beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      eg_valid <= 1'b0;
+    else
+      eg_valid <= send;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(take && space == 4'd0))
+        else $error("egress reservation without room");
+      assert (!(enqueue && count == DEPTH_COUNT))
+        else $error("egress queue overflow");
+      assert (!(credit_in && credit_count == 4'd15))
+        else $error("egress credit overflow");
+    end
+  end
+
+endmodule

@@ -1,0 +1,328 @@
+module llr_forward_engine (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         dec_valid,
+  input  logic         dec_accept,
+  input  logic [9:0]   dec_seq,
+  input  logic [7:0]   dec_uplinks,
+  input  logic         dec_cfg,
+  input  logic [2:0]   dec_fix_en,
+  input  logic [11:0]  dec_fix_beat,
+  input  logic [11:0]  dec_fix_lane,
+  input  logic [23:0]  dec_fix_mag,
+  input  logic [9:0]   next_fwd,
+  output logic         advance,
+  input  logic [127:0] head_data,
+  output logic         ring_pop,
+  output logic         ring_drop,
+  output logic         wr_req,
+  output logic         wr_first,
+  output logic [5:0]   wr_slot,
+  output logic [3:0]   wr_beat,
+  output logic [127:0] wr_data,
+  input  logic         wr_grant,
+  output logic         rd_req,
+  output logic [5:0]   rd_slot,
+  output logic [3:0]   rd_beat,
+  input  logic         rd_grant,
+  input  logic         rd_valid,
+  input  logic [127:0] rd_data,
+  input  logic         space_avail,
+  output logic         take,
+  output logic         push_valid,
+  output logic         push_first,
+  output logic         push_last,
+  output logic         push_cfg,
+  output logic [7:0]   push_uplinks,
+  output logic [127:0] push_data
+);
+
+  typedef struct packed {
+    logic        accept;
+    logic [9:0]  seq;
+    logic [7:0]  uplinks;
+    logic        cfg;
+    logic [2:0]  fix_en;
+    logic [11:0] fix_beat;
+    logic [11:0] fix_lane;
+    logic [23:0] fix_mag;
+  } action_t;
+
+  typedef enum logic [1:0] {
+    MODE_WAIT,
+    MODE_CUT,
+    MODE_STORE
+  } mode_t;
+
+  action_t incoming;
+  action_t pending [2];
+  action_t pending_head;
+  action_t current;
+  logic [1:0] pending_clk;
+  logic [1:0] pending_count;
+  logic pending_read;
+  logic pending_write;
+  logic push_pending;
+  logic current_clk;
+  logic current_valid;
+  logic current_free;
+  logic current_done;
+  logic load_pending;
+  logic load_incoming;
+  mode_t mode;
+  logic [3:0] beat;
+  logic written;
+  logic last_beat;
+  logic is_next;
+  logic is_after;
+  logic accepting;
+  logic waiting;
+  logic start_cut;
+  logic hold;
+  logic start_store;
+  logic cutting;
+  logic cut_push;
+  logic spill;
+  logic storing;
+  logic [127:0] fixed_data;
+  logic [63:0] complete;
+  logic complete_next;
+  logic stalled;
+  logic engine_active;
+  logic [3:0] engine_beat;
+  logic [7:0] engine_uplinks;
+  logic engine_cfg;
+  logic [7:0] read_uplinks;
+  logic read_cfg;
+  logic [63:0][8:0] slot_info;
+  logic [2:0] read_valid;
+  logic [2:0] read_first;
+  logic [2:0] read_last;
+  logic [2:0] read_cfg_stage;
+  logic [2:0][7:0] read_uplinks_stage;
+  logic in_flight;
+
+  assign incoming = '{
+    accept:   dec_accept,
+    seq:      dec_seq,
+    uplinks:  dec_uplinks,
+    cfg:      dec_cfg,
+    fix_en:   dec_fix_en,
+    fix_beat: dec_fix_beat,
+    fix_lane: dec_fix_lane,
+    fix_mag:  dec_fix_mag
+  };
+
+  // decided flits waiting for the ring head
+  assign current_free = !current_valid || current_done;
+  assign load_pending = current_free && pending_count != 2'd0;
+  assign load_incoming = current_free && pending_count == 2'd0 && dec_valid;
+  assign push_pending = dec_valid && !load_incoming;
+  assign pending_head = pending[pending_read];
+
+  for (genvar i = 0; i < 2; i++) begin : g_pending
+    llr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_pending && pending_write == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (pending_clk[i])
+    );
+
+    action_t value;
+
+    always_ff @(posedge pending_clk[i]) begin
+      value <= incoming;
+    end
+
+    assign pending[i] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_count <= '0;
+      pending_read <= 1'b0;
+      pending_write <= 1'b0;
+    end else begin
+      pending_count <= pending_count + 2'(push_pending) - 2'(load_pending);
+      if (push_pending)
+        pending_write <= !pending_write;
+      if (load_pending)
+        pending_read <= !pending_read;
+    end
+  end
+
+  // flit at the ring head
+  llr_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (load_pending || load_incoming),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current <= load_pending ? pending_head : incoming;
+  end
+
+  assign last_beat = beat == 4'd15;
+  assign is_next = current.seq == next_fwd;
+  assign is_after = current.seq == next_fwd + 1'b1;
+  assign accepting = current_valid && current.accept;
+  assign waiting = accepting && mode == MODE_WAIT;
+
+  // cut through, hold, or store
+  assign complete_next = complete[next_fwd[5:0]];
+  assign stalled = complete_next && !space_avail;
+  assign start_cut = waiting && is_next && !engine_active && !in_flight;
+  assign hold = waiting && (is_next ? (engine_active || in_flight) : (is_after && (engine_active || complete_next) && !stalled));
+  assign start_store = waiting && !start_cut && !hold;
+  assign cutting = start_cut || (accepting && mode == MODE_CUT);
+  assign cut_push = cutting && space_avail;
+  assign spill = cutting && !space_avail;
+  assign storing = start_store || spill || (accepting && mode == MODE_STORE);
+
+  assign ring_drop = current_valid && !current.accept;
+  assign ring_pop = cut_push || (storing && wr_grant);
+  assign current_done = ring_drop || (ring_pop && last_beat);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      mode <= MODE_WAIT;
+      beat <= '0;
+      written <= 1'b0;
+    end else if (current_free) begin
+      current_valid <= load_pending || load_incoming;
+      mode <= MODE_WAIT;
+      beat <= '0;
+      written <= 1'b0;
+    end else begin
+      if (storing)
+        mode <= MODE_STORE;
+      else if (cutting)
+        mode <= MODE_CUT;
+      if (ring_pop)
+        beat <= beat + 1'b1;
+      if (storing && wr_grant)
+        written <= 1'b1;
+    end
+  end
+
+  llr_beat_fix u_fix (
+    .beat       (head_data),
+    .beat_index (beat),
+    .fix_en     (current.fix_en),
+    .fix_beat   (current.fix_beat),
+    .fix_lane   (current.fix_lane),
+    .fix_mag    (current.fix_mag),
+    .fixed      (fixed_data)
+  );
+
+  assign wr_req = storing;
+  assign wr_first = !written;
+  assign wr_slot = current.seq[5:0];
+  assign wr_beat = beat;
+  assign wr_data = fixed_data;
+
+  // stored flits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      complete <= '0;
+    end else begin
+      if (advance)
+        complete[next_fwd[5:0]] <= 1'b0;
+      if (storing && wr_grant && last_beat)
+        complete[current.seq[5:0]] <= 1'b1;
+    end
+  end
+
+  // uplink set and flag of each stored flit, one clock gate a slot
+  for (genvar s = 0; s < 64; s++) begin : g_slot
+    logic slot_clk;
+    logic [8:0] value;
+
+    llr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (storing && wr_grant && !written && current.seq[5:0] == 6'(s)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      value <= {current.uplinks, current.cfg};
+    end
+
+    assign slot_info[s] = value;
+  end
+
+  // reads of flit next_fwd from its slot, once its last beat is written
+  assign rd_req = complete_next && space_avail;
+  assign rd_slot = next_fwd[5:0];
+  assign rd_beat = engine_active ? engine_beat : 4'd0;
+  assign read_uplinks = engine_active ? engine_uplinks : slot_info[next_fwd[5:0]][8:1];
+  assign read_cfg = engine_active ? engine_cfg : slot_info[next_fwd[5:0]][0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_active <= 1'b0;
+    end else begin
+      if (rd_grant)
+        engine_active <= rd_beat != 4'd15;
+      if (spill)
+        engine_active <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_grant) begin
+      engine_beat <= rd_beat + 1'b1;
+      engine_uplinks <= read_uplinks;
+      engine_cfg <= read_cfg;
+    end
+    if (spill) begin
+      engine_beat <= beat;
+      engine_uplinks <= current.uplinks;
+      engine_cfg <= current.cfg;
+    end
+  end
+
+  assign advance = (cut_push && last_beat) || (rd_grant && rd_beat == 4'd15);
+
+  // beats in flight from the macros
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_valid <= '0;
+    else
+      read_valid <= {read_valid[1:0], rd_grant};
+  end
+
+  always_ff @(posedge clk) begin
+    read_first <= {read_first[1:0], rd_beat == 4'd0};
+    read_last <= {read_last[1:0], rd_beat == 4'd15};
+    read_cfg_stage <= {read_cfg_stage[1:0], read_cfg};
+    read_uplinks_stage <= {read_uplinks_stage[1:0], read_uplinks};
+  end
+
+  assign in_flight = |read_valid;
+
+  // beats to the egress queue
+  assign take = cut_push || rd_grant;
+  assign push_valid = cut_push || read_valid[2];
+  assign push_data = read_valid[2] ? rd_data : fixed_data;
+  assign push_first = read_valid[2] ? read_first[2] : beat == 4'd0;
+  assign push_last = read_valid[2] ? read_last[2] : last_beat;
+  assign push_cfg = read_valid[2] ? read_cfg_stage[2] : current.cfg;
+  assign push_uplinks = read_valid[2] ? read_uplinks_stage[2] : current.uplinks;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (read_valid[2] == rd_valid)
+        else $error("wait-buffer read data out of step");
+      assert (!(cut_push && read_valid[2]))
+        else $error("cut-through beat meets a stored beat");
+      assert (!(push_pending && !load_pending && pending_count == 2'd2))
+        else $error("decision queue overflow");
+    end
+  end
+
+endmodule

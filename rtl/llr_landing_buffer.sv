@@ -1,0 +1,148 @@
+module llr_landing_buffer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         eg_valid,
+  input  logic         eg_first,
+  input  logic         eg_last,
+  input  logic         eg_cfg,
+  input  logic [7:0]   eg_uplinks,
+  input  logic [127:0] eg_data,
+  output logic         eg_credit,
+  input  logic [7:0]   grant,
+  input  logic         config_free,
+  output logic [7:0]   request,
+  output logic         config_take,
+  output logic         head_first,
+  output logic         head_last,
+  output logic [127:0] head_data
+);
+
+  localparam int DEPTH = 6;
+  localparam int WIDTH = 139;
+
+  logic                        rst_n_q;
+  logic [DEPTH-1:0]            write_slot;
+  logic [DEPTH-1:0]            read_slot;
+  logic [DEPTH-1:0]            next_slot;
+  logic [DEPTH-1:0]            occupied;
+  logic [7:0]                  taken;
+  logic [DEPTH-1:0][WIDTH-1:0] selected;
+  logic [DEPTH-1:0][9:0]       following;
+  logic [WIDTH-1:0]            head;
+  logic [9:0]                  next_control;
+  logic                        next_occupied;
+
+  // control fields of the head beat, kept in their own register so that the
+  // requests and the departure start from flops
+  logic                        head_valid;
+  logic                        head_cfg;
+  logic                        head_control_first;
+  logic [7:0]                  head_uplinks;
+  logic                        stay_valid;
+  logic [9:0]                  stay_control;
+  logic                        leave_valid;
+  logic [9:0]                  leave_control;
+
+  logic [7:0]                  remaining;
+  logic                        leave;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // entries, each behind its own clock gate
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             write_enable;
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
+
+    assign write_enable = eg_valid & write_slot[i];
+
+    llr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {eg_first, eg_last, eg_cfg, eg_uplinks, eg_data};
+    end
+
+    assign selected[i] = read_slot[i] ? value : '0;
+    assign following[i] = next_slot[i] ? {value[138], value[136:128]} : '0;
+  end
+
+  // head beat and the control fields of the beat behind it
+  assign next_slot = {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+
+  always_comb begin
+    head = '0;
+    next_control = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head = head | selected[i];
+      next_control = next_control | following[i];
+    end
+  end
+
+  assign next_occupied = |(occupied & next_slot);
+  assign head_first = head[138];
+  assign head_last = head[137];
+  assign head_data = head[127:0];
+
+  // requests and departure
+  assign request = head_valid && !head_cfg ? head_uplinks & ~taken : 8'd0;
+  assign remaining = head_uplinks & ~taken & ~grant;
+  assign config_take = head_valid & head_cfg & head_control_first & config_free;
+
+  always_comb begin
+    if (!head_valid) begin
+      leave = 1'b0;
+    end else if (head_cfg) begin
+      leave = !head_control_first || config_free;
+    end else begin
+      leave = remaining == 8'd0;
+    end
+  end
+
+  // next head control: the beat behind the head, or the beat arriving now
+  assign stay_valid = head_valid | eg_valid;
+  assign stay_control = head_valid ? {head_control_first, head_cfg, head_uplinks} : {eg_first, eg_cfg, eg_uplinks};
+  assign leave_valid = next_occupied | eg_valid;
+  assign leave_control = next_occupied ? next_control : {eg_first, eg_cfg, eg_uplinks};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      write_slot <= DEPTH'(1);
+      read_slot <= DEPTH'(1);
+      occupied <= '0;
+      taken <= '0;
+      head_valid <= 1'b0;
+      eg_credit <= 1'b0;
+    end else begin
+      if (eg_valid) begin
+        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+      end
+      if (leave) begin
+        read_slot <= next_slot;
+      end
+      occupied <= (occupied & ~(leave ? read_slot : '0)) | (eg_valid ? write_slot : '0);
+      taken <= leave ? 8'd0 : taken | grant;
+      head_valid <= leave ? leave_valid : stay_valid;
+      eg_credit <= leave;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {head_control_first, head_cfg, head_uplinks} <= leave ? leave_control : stay_control;
+  end
+
+  // the slice sends only against credit
+  always_ff @(posedge clk) begin
+    if (rst_n_q && eg_valid) begin
+      assert ((occupied & write_slot) == '0);
+    end
+  end
+
+endmodule
