@@ -73,12 +73,12 @@ The test names are the testbench's runs (``+test=NAME``), described under Verifi
    * - S1
      - high
      - A flit held at the ring head for the engine waits without limit if the egress stalls the engine, while the ring gains seven beats in eight cycles and overflows about 32 cycles later.
-     - A flit is held only while the engine keeps moving. In the first cycle in which the egress refuses the engine a beat, the held flit is written into its slot and drained later.
+     - A flit is held only while the engine keeps moving and the ring holds at most 20 beats. In the first cycle in which the egress refuses the engine a beat, or the ring passes 20 beats, the held flit is written into its slot and drained later. The pipeline model showed that the refusal rule alone still lets repeated spills grow the ring, which the 20-beat limit stops.
      - ``stall``: credits withdrawn while a flit is held; the RTL ring assertion; the pipeline model with a refusing egress.
    * - S2
      - high
      - After a cluster reset the transmitter may have stopped with 64 flits unacknowledged and has no timeout, so a port that waits for a good flit hangs. After a shorter reset, a first flit that fails is never NAKed and is lost once the next good flit loads the sequence state.
-     - A port leaves reset unsynchronized and sends a sync request, repeated on the retry timer. The transmitter answers with a sync flit that carries its oldest unacknowledged number, which loads ``next_fwd`` and ``next_new``, and resends from there.
+     - A port leaves reset unsynchronized, drops every flit for one retry timeout, and then sends a sync request, repeated on the retry timer. The transmitter answers with a sync flit that carries its oldest unacknowledged number, which loads ``next_fwd`` and ``next_new``, and resends from there. The quiet time was added after the message model found a stale sync flit from before the reset hanging the port.
      - ``reset``: the sync handshake after a reset in mid-traffic, and a failed first flit after reset; the message model with resets.
    * - S3
      - high

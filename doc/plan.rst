@@ -131,10 +131,11 @@ The replay rules below say whether it is forwarded, stored, held or dropped.
 - A good flit whose sequence number equals ``next_fwd`` is cut through when the forwarding engine is free.
   It is always free for this flit, because the engine never works on a flit newer than ``next_fwd``.
 - When the only older flit is the one that the engine is forwarding, the next flit in order is held at the ring head until the engine finishes, and is then cut through, so the port returns to cut-through after a drain.
-  The hold lasts only while the engine keeps moving.
-  In the first cycle in which the engine has a beat to send and the egress queue refuses it, the held flit is written into its wait-buffer slot instead and is drained later.
+  The hold lasts only while the engine keeps moving and the ring holds no more than 20 beats, which are the held flit and the arrivals of one verdict delay.
+  In the first cycle in which the engine has a beat to send and the egress queue refuses it, or in which the ring holds more than 20 beats, the held flit is written into its wait-buffer slot instead and is drained later.
   A flit is never held while the engine is already stalled.
   The ring therefore never waits on the egress.
+  A held flit counts as claimed.
 - Any other good flit inside the window is written into its wait-buffer slot.
 
 A cut-through flit whose egress queue fills has its remaining beats written into its slot from the ring.
@@ -208,9 +209,14 @@ good, 0 < d < 64, not claimed                        stored (or held, as above);
 good, claimed or behind ``next_fwd`` (d >= 960)      duplicate, dropped and counted
 good, 64 <= d < 960                                  beyond the window, dropped and counted
 good sync flit                                       dropped
-failed, no hole outstanding                          NAK ``next_new``, then ``next_new`` advances by one and replay taken is cleared
+failed, no hole outstanding, window not full        NAK ``next_new``, then ``next_new`` advances by one and replay taken is cleared
+failed, no hole outstanding, window full             dropped without a NAK
 failed, a hole outstanding                           taken as the awaited replay: the oldest hole is NAKed again, ``next_new`` stays, and replay taken is set
 ===================================================  ==========================================================================
+
+The window is full when ``next_new`` = ``next_fwd`` + 64.
+The transmitter cannot then have sent a new flit, so a failed flit is a stale copy, and taking it as new would move ``next_new`` outside the window.
+A sync flit that fails cannot be told from any other failed flit and is treated as one.
 
 ``next_fwd`` advances when a flit's last beat has left the ring or its slot into the egress queue, never at the decision, so a slot is free again only when it is empty.
 Each advance sends an ACK carrying ``next_fwd`` - 1.
@@ -239,13 +245,17 @@ Reset and synchronization
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A port leaves reset unsynchronized, with its wait buffer empty.
-It sends a sync request on ``txl_sync_req`` in its first cycle out of reset and again every ``RETRY_TIMEOUT`` cycles until it is synchronized.
+It first drops every flit, sync flits included, for ``RETRY_TIMEOUT`` cycles, so that every sync flit and sync request sent before the reset has arrived.
+It then sends a sync request on ``txl_sync_req`` and repeats it every ``RETRY_TIMEOUT`` cycles until it is synchronized.
 The transmitter answers with a sync flit whose sequence field holds its oldest unacknowledged number, or its next number if none is unacknowledged, and then resends every unacknowledged flit from the oldest in order.
 A good sync flit loads ``next_fwd`` and ``next_new`` with its number and makes the port synchronized.
 While the port is unsynchronized every other flit, good or failed, is dropped without a NAK and counted.
 A sync flit that arrives after synchronization is dropped.
 Flits in flight or stored at reset are lost, and the transmitter replays them.
+A flit forwarded before the reset whose ACK had not reached the transmitter is forwarded again, because the port keeps no state across a reset, so a receiver of the uplinks must accept a repeated flit after a cluster reset.
 The handshake is needed because the transmitter may have stopped with 64 flits unacknowledged and has no timeout of its own, and because a flit that fails just after reset would otherwise never be NAKed.
+The quiet time is needed because a sync flit answering a request from before the reset would otherwise load a stale number, and the port would then NAK a flit that the transmitter has already released.
+The message model, described in Current-LLR replay models, found both of these cases and the full-window case above.
 
 Spine and top level
 -------------------
@@ -321,7 +331,8 @@ The ring holds a flit waiting for its verdict (16 beats) and the arrivals while 
 The longest such time is an overtake in the wait buffer.
 Both the engine and the ring visit the macros in the same order, so a backlog drains only if the engine overtakes the ring's writes, and each overtake costs the writer the rest of the engine's flit in one macro and the rest of the next flit in the next macro, at most 31 cycles.
 With the four verdict cycles, 35 cycles of arrivals at 7/8 give 31 beats, so the ring needs 47 beats and is built with 48.
-A held flit waits at most 16 cycles and only while the engine moves, which adds at most 18 beats to its own 16.
+A held flit waits only while the engine moves and the ring holds at most 20 beats, so holding never takes the ring past the overtake case.
+Without that limit, repeated egress refusals each spill a cut-through flit and hold the next behind it, and the ring grows without bound, as the pipeline model showed.
 Overtakes recur only after the engine gains four more flits, and the ring recovers well before that.
 
 Landing buffer and credit loop
@@ -378,7 +389,7 @@ overtake               one NAK with 8 or more flits stored and the replay at ful
 contention             two ports on one uplink for 3,000 cycles, every byte checked, ring occupancy asserted within 48
 recovery               one replay followed by 300 back-to-back flits, and a 100-cycle contention burst followed by free uplinks; latency back within 12 cycles within ten flits
 stall                  uplink credits held at zero for 2,000 cycles, once mid-cut-through and once mid-drain, with a held flit in the ring, the transmitter keeping its full window; assertion that no write hits a slot with unread beats
-reset                  reset in mid-traffic with the transmitters at 537 and at 1,020, the central crossbar holding beats for 200 cycles, a beat and a credit in the first cycle after reset, the sync handshake and a failed first flit after reset
+reset                  reset in mid-traffic with the transmitters at 537 and at 1,020, the central crossbar holding beats for 200 cycles, a beat and a credit in the first cycle after reset, the quiet time and the sync handshake, a failed first flit after reset, and flits forwarded again after a reset
 configuration          reads and writes of every register on every port, route-table writes against lookups, two configuration flits in one cycle, and uplink 0 starved for 10,000 cycles with configuration reads on all ports while data on other uplinks keeps its rate
 multicast              multicast sets with uplink contention
 =====================  ==========================================================================

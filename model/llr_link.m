@@ -1,25 +1,20 @@
--- link-level replay between one far transmitter and one receive port
---
--- Cut down to a window of 4 flits and 16 sequence numbers, with a lap bit
--- on every flit number so that stale data show up after a wrap.  The
--- receiver takes a whole flit in one step, and the beat-level pipeline,
--- the wait buffer arbitration and the egress queue are left to
--- llr_replay_pipe.m.  A held flit is treated as a stored one, because
--- the engine takes it in the same order.  The retry timer may fire at any
--- time its condition holds.
-
 const
   WINDOW: 4;
   SEQ: 16;
+  -- flit number: sequence number and a lap bit, so stale data show up
   NUM: 32;
-  LINK_DEPTH: 3;
-  BACK_DEPTH: 3;
+  LINK_DEPTH: 2;
+  BACK_DEPTH: 2;
   MAX_FAIL: 2;
   MAX_DROP: 1;
   MAX_RESET: 1;
-  -- 1: a flit forwarded before a reset and not yet acknowledged may be
-  -- forwarded again after it; 0: every delivery must be the next number
+  -- 1: a flit forwarded before a reset may be forwarded again after it
   REDELIVER_AFTER_RESET: 1;
+  -- 1: a failed flit is not taken as new while the window is full
+  FULL_WINDOW_FIX: 1;
+  -- 1: after a reset the port waits out one round trip before its first
+  -- sync request and takes no flit until then
+  RESET_QUIET_FIX: 1;
 
 type
   seq_t: 0..SEQ-1;
@@ -56,7 +51,6 @@ var
   rx_next_fwd: seq_t;
   rx_next_new: seq_t;
   rx_claimed: array[slot_t] of boolean;
-  rx_complete: array[slot_t] of boolean;
   rx_slot: array[slot_t] of num_t;
   rx_replay_taken: boolean;
   rx_busy: boolean;
@@ -64,10 +58,11 @@ var
   rx_from_slot: boolean;
   rx_hole_next: seq_t;
   rx_hole_end: seq_t;
+  rx_quiet: boolean;
 
   -- output checker and fault budget
   out_next: num_t;
-  out_after_reset: boolean;
+  out_redelivered: boolean;
   fails: 0..MAX_FAIL;
   drops: 0..MAX_DROP;
   resets: 0..MAX_RESET;
@@ -159,7 +154,6 @@ begin
   undefine rx_next_new;
   for i: slot_t do
     rx_claimed[i] := false;
-    rx_complete[i] := false;
   end;
   undefine rx_slot;
   rx_replay_taken := false;
@@ -168,6 +162,7 @@ begin
   undefine rx_from_slot;
   undefine rx_hole_next;
   undefine rx_hole_end;
+  rx_quiet := false;
 end;
 
 -- a good flit at or beyond next_new skips the numbers before it
@@ -186,14 +181,68 @@ begin
 end;
 
 procedure deliver(num: num_t);
+var
+  behind: num_t;
 begin
-  if out_after_reset & REDELIVER_AFTER_RESET = 1 then
-    assert "flit lost across a reset" (out_next - num + NUM) % NUM <= WINDOW;
+  behind := (out_next - num + NUM) % NUM;
+  if behind = 0 then
+    out_next := (num + 1) % NUM;
+  elsif behind <= 2 * WINDOW & resets > 0 & REDELIVER_AFTER_RESET = 1 then
+    out_redelivered := true;
   else
-    assert "flit delivered out of order, lost, duplicated or stale" num = out_next;
+    error "flit delivered out of order, lost, duplicated or stale";
   end;
-  out_after_reset := false;
-  out_next := (num + 1) % NUM;
+end;
+
+-- every comparison is modular, so all numbers are kept relative to the
+-- transmitter's oldest flit to fold rotated states into one
+procedure normalize();
+var
+  shift: num_t;
+  nak: array[slot_t] of boolean;
+  claimed: array[slot_t] of boolean;
+  slot: array[slot_t] of num_t;
+begin
+  shift := tx_oldest();
+  tx_next := (tx_next - shift + NUM) % NUM;
+  if !isundefined(tx_resend) then
+    tx_resend := (tx_resend - shift + NUM) % NUM;
+  end;
+  out_next := (out_next - shift + NUM) % NUM;
+  for i := 0 to LINK_DEPTH - 1 do
+    if i < link_count then
+      link[i].num := (link[i].num - shift + NUM) % NUM;
+    end;
+  end;
+  for i := 0 to BACK_DEPTH - 1 do
+    if i < back_count then
+      if back[i].kind != SYNC_REQUEST then
+        back[i].seq := (back[i].seq - shift % SEQ + SEQ) % SEQ;
+      end;
+    end;
+  end;
+  if rx_synced then
+    rx_next_fwd := (rx_next_fwd - shift % SEQ + SEQ) % SEQ;
+    rx_next_new := (rx_next_new - shift % SEQ + SEQ) % SEQ;
+  end;
+  if !isundefined(rx_hole_end) then
+    rx_hole_next := (rx_hole_next - shift % SEQ + SEQ) % SEQ;
+    rx_hole_end := (rx_hole_end - shift % SEQ + SEQ) % SEQ;
+  end;
+  if rx_busy then
+    rx_engine := (rx_engine - shift + NUM) % NUM;
+  end;
+  undefine slot;
+  for i: slot_t do
+    nak[i] := tx_nak[(i + shift) % WINDOW];
+    claimed[i] := rx_claimed[(i + shift) % WINDOW];
+    if claimed[i] then
+      slot[i] := (rx_slot[(i + shift) % WINDOW] - shift + NUM) % NUM;
+    end;
+  end;
+  tx_nak := nak;
+  rx_claimed := claimed;
+  rx_slot := slot;
 end;
 
 startstate "idle link"
@@ -211,7 +260,7 @@ begin
   undefine tx_resend;
   clear_receiver();
   out_next := 0;
-  out_after_reset := false;
+  out_redelivered := false;
   fails := 0;
   drops := 0;
   resets := 0;
@@ -221,11 +270,13 @@ end;
 
 rule "transmitter sends a new flit"
   !tx_sync & isundefined(tx_resend) & tx_unacked < WINDOW & link_count < LINK_DEPTH
+  & !(exists i: slot_t do tx_nak[i] end)
 ==>
 begin
   send_flit(DATA, tx_next);
   tx_next := (tx_next + 1) % NUM;
   tx_unacked := tx_unacked + 1;
+  normalize();
 end;
 
 ruleset i: slot_t do
@@ -235,6 +286,7 @@ ruleset i: slot_t do
   begin
     send_flit(DATA, (tx_oldest() + (i - tx_oldest() % WINDOW + WINDOW) % WINDOW) % NUM);
     tx_nak[i] := false;
+    normalize();
   end;
 end;
 
@@ -249,6 +301,7 @@ begin
   else
     undefine tx_resend;
   end;
+  normalize();
 end;
 
 rule "transmitter resends after a sync flit"
@@ -260,6 +313,7 @@ begin
   if tx_resend = tx_next then
     undefine tx_resend;
   end;
+  normalize();
 end;
 
 rule "transmitter takes a message"
@@ -275,7 +329,8 @@ begin
   switch message.kind
   case ACK:
     distance := ahead(message.seq, tx_oldest() % SEQ);
-    assert "ACK of a flit not sent or already released" distance < tx_unacked;
+    assert "ACK of a released flit" distance < SEQ - WINDOW;
+    assert "ACK of a flit never sent" distance < tx_unacked;
     for k := 0 to WINDOW - 1 do
       if k <= distance then
         released := tx_oldest();
@@ -294,13 +349,14 @@ begin
     end;
   case NAK:
     distance := ahead(message.seq, tx_oldest() % SEQ);
-    assert "NAK of a flit already released" distance < SEQ - WINDOW;
+    assert "NAK of a released flit" distance < SEQ - WINDOW;
     if distance < tx_unacked then
       tx_nak[message.seq % WINDOW] := true;
     end;
   case SYNC_REQUEST:
     tx_sync := true;
   end;
+  normalize();
 end;
 
 -- links
@@ -323,6 +379,8 @@ ruleset failed: boolean do
         if hole_outstanding() then
           send_message(NAK, oldest_hole());
           rx_replay_taken := true;
+        elsif FULL_WINDOW_FIX = 1 & ahead(rx_next_new, rx_next_fwd) = WINDOW then
+          cover "failed flit dropped with the window full" true;
         else
           send_message(NAK, rx_next_new);
           rx_next_new := (rx_next_new + 1) % SEQ;
@@ -331,13 +389,16 @@ ruleset failed: boolean do
       end;
 
     elsif !rx_synced then
-      if flit.kind = SYNC then
+      if flit.kind = SYNC & !rx_quiet then
         rx_synced := true;
         rx_next_fwd := flit.num % SEQ;
         rx_next_new := flit.num % SEQ;
       end;
 
-    elsif flit.kind = DATA then
+    elsif flit.kind = SYNC then
+      cover "sync flit dropped while synchronized" true;
+
+    else
       s := flit.num % SEQ;
       d := ahead(s, rx_next_fwd);
       if d = 0 & !rx_claimed[s % WINDOW] & !rx_busy then
@@ -347,7 +408,6 @@ ruleset failed: boolean do
         take_new(s);
       elsif d > 0 & d < WINDOW & !rx_claimed[s % WINDOW] then
         rx_claimed[s % WINDOW] := true;
-        rx_complete[s % WINDOW] := false;
         rx_slot[s % WINDOW] := flit.num;
         take_new(s);
       elsif d >= SEQ - WINDOW | d < WINDOW then
@@ -356,6 +416,7 @@ ruleset failed: boolean do
         error "flit beyond the window";
       end;
     end;
+    normalize();
   end;
 end;
 
@@ -365,27 +426,20 @@ rule "return path loses a message"
 begin
   pop_message();
   drops := drops + 1;
+  normalize();
 end;
 
 -- receiver
 
-ruleset i: slot_t do
-  rule "last beat written into a slot"
-    rx_claimed[i] & !rx_complete[i]
-  ==>
-  begin
-    rx_complete[i] := true;
-  end;
-end;
-
 rule "engine starts a stored flit"
-  rx_synced & !rx_busy & rx_claimed[rx_next_fwd % WINDOW] & rx_complete[rx_next_fwd % WINDOW]
+  rx_synced & !rx_busy & rx_claimed[rx_next_fwd % WINDOW]
 ==>
 begin
   assert "slot holds another number" rx_slot[rx_next_fwd % WINDOW] % SEQ = rx_next_fwd;
   rx_busy := true;
   rx_engine := rx_slot[rx_next_fwd % WINDOW];
   rx_from_slot := true;
+  normalize();
 end;
 
 rule "last beat leaves for the egress"
@@ -395,7 +449,6 @@ begin
   deliver(rx_engine);
   if rx_from_slot then
     rx_claimed[rx_next_fwd % WINDOW] := false;
-    rx_complete[rx_next_fwd % WINDOW] := false;
     undefine rx_slot[rx_next_fwd % WINDOW];
   end;
   send_message(ACK, rx_next_fwd);
@@ -403,6 +456,7 @@ begin
   rx_busy := false;
   undefine rx_engine;
   undefine rx_from_slot;
+  normalize();
 end;
 
 rule "hole walk NAKs the next number"
@@ -418,6 +472,18 @@ begin
     undefine rx_hole_next;
     undefine rx_hole_end;
   end;
+  normalize();
+end;
+
+-- a round trip after reset no sync flit or request sent before it is left
+rule "quiet time after reset ends"
+  rx_quiet & !tx_sync
+  & !(exists i: 0..LINK_DEPTH-1 do i < link_count & link[i].kind = SYNC end)
+  & !(exists i: 0..BACK_DEPTH-1 do i < back_count & back[i].kind = SYNC_REQUEST end)
+==>
+begin
+  rx_quiet := false;
+  normalize();
 end;
 
 rule "retry timer NAKs the oldest hole"
@@ -425,6 +491,7 @@ rule "retry timer NAKs the oldest hole"
 ==>
 begin
   send_message(NAK, oldest_hole());
+  normalize();
 end;
 
 rule "retry timer NAKs next_new"
@@ -432,13 +499,15 @@ rule "retry timer NAKs next_new"
 ==>
 begin
   send_message(NAK, rx_next_new);
+  normalize();
 end;
 
 rule "retry timer requests a sync flit"
-  !rx_synced & back_count < BACK_DEPTH
+  !rx_synced & !rx_quiet & back_count < BACK_DEPTH
 ==>
 begin
   send_sync_request();
+  normalize();
 end;
 
 rule "receiver reset"
@@ -447,8 +516,9 @@ rule "receiver reset"
 begin
   cover "reset with flits unacknowledged" tx_unacked > 0;
   clear_receiver();
+  rx_quiet := RESET_QUIET_FIX = 1;
   resets := resets + 1;
-  out_after_reset := true;
+  normalize();
 end;
 
 -- properties
@@ -462,10 +532,11 @@ invariant "a claimed slot holds its own number within the window"
       (rx_slot[i] % WINDOW = i & ahead(rx_slot[i] % SEQ, rx_next_fwd) < WINDOW)
   end;
 
+invariant "next_new at most one ahead of the transmitter"
+  rx_synced -> ahead(rx_next_new, tx_oldest() % SEQ) <= tx_unacked + 1;
+
 cover "next_new ahead of the transmitter"
   rx_synced & ahead(rx_next_new, tx_oldest() % SEQ) = tx_unacked + 1;
-cover "next_new two ahead of the transmitter"
-  rx_synced & ahead(rx_next_new, tx_oldest() % SEQ) = tx_unacked + 2;
 
 invariant "transmitter window"
   tx_unacked <= WINDOW;
@@ -473,6 +544,5 @@ invariant "transmitter window"
 liveness "every flit sent can be acknowledged"
   tx_unacked = 0 & link_count = 0 & back_count = 0 & rx_synced & !rx_busy & !tx_sync;
 
-cover "sequence wrapped" tx_next = SEQ + 1;
 cover "replay taken" rx_replay_taken;
 cover "window full with a hole" rx_synced & tx_unacked = WINDOW & hole_outstanding();

@@ -1,0 +1,192 @@
+Current-LLR floorplan
+=====================
+
+The port slice ``llr_slice`` is hardened once and placed eight times in ``llr_cluster``.
+Both levels are built by the Tcl flow in ``flow/`` with OpenROAD, one stage a database, up to detailed placement at the slow corner.
+This draft records the floorplan as the scripts build it.
+Figures marked as estimates rest on the typical-only SRAM model.
+
+Port slice
+----------
+
+Outline
+~~~~~~~
+
+The slice is a 2:1 rectangle with all signal pins on its east edge, which faces the spine.
+Its first estimate is 212 um by 106 um, from about 6,300 um2 of cells and 5,618 um2 of macros at 53% utilization.
+Both sides are snapped to 2.16 um, the common multiple of the row height (0.27 um) and the M4 pitch (0.048 um), so the outline is 211.68 um by 105.84 um.
+The core is the full width and stops 0.54 um (two rows) short of the north and south edges, so that the outermost rails keep their vias.
+The outline is fixed at RTL freeze from the placed area after scan.
+Utilization is the area of cells, taps and macros over the core.
+
+Macros
+~~~~~~
+
+The wait buffer's four ``fakeram_256x128`` macros are found by master and taken in name order (``u_bank0`` to ``u_bank3``).
+Rotated, each is 84 um wide and 16.72 um tall, with its signal pins on the edge that faces the logic band between the pairs.
+
+===========  ===========  ======  ==============  ================
+macro        orientation  edge    pins face       x (um)
+===========  ===========  ======  ==============  ================
+``u_bank0``  R270         south   north           0.192
+``u_bank1``  R270         south   north           84.672
+``u_bank2``  R90          north   south           0.000
+``u_bank3``  R90          north   south           84.480
+===========  ===========  ======  ==============  ================
+
+Rotated, the macros' M4 supply stripes run north to south, parallel to the M5 straps, at 0.768 um per net (VDD and VSS alternate every 0.384 um).
+The VDD stripes of an R90 macro lie at 0.624 um from its origin modulo 0.768 um, and those of an R270 macro at 0.432 um.
+Every macro is therefore moved east by less than one stripe pitch onto one common phase (0.624 um), which costs the south pair 0.192 um against the west edge.
+The second macro of a pair starts 110 stripe pitches (84.48 um) after the first.
+Rows under a macro and within its 2 um halo are removed, and this halo is the keep-out for standard cells.
+
+Pins
+~~~~
+
+All 379 signal pins are on M4 on the east edge, at a pitch of 0.24 um (five tracks), centred on the edge.
+From south to north they are grouped as follows, each bus in bit order.
+
+=====  ======================================================================
+order  pins
+=====  ======================================================================
+1      ``txl_ack_valid``, ``txl_ack_seq``, ``txl_nak_valid``, ``txl_nak_seq``, ``txl_sync_req``
+2      ``rx_valid``, ``rx_first``, ``rx_data``
+3      ``cfg_req_valid``, ``cfg_req_write``, ``cfg_req_addr``, ``cfg_req_wdata``, ``cfg_rsp_valid``, ``cfg_rsp_rdata``
+4      ``clk``, ``rst_n``
+5      ``scan_en``, ``scan_in``, ``scan_out``
+6      ``eg_credit``
+7      ``eg_valid``, ``eg_first``, ``eg_last``, ``eg_cfg``, ``eg_uplinks``, ``eg_data``
+=====  ======================================================================
+
+A port that is not in this list stops the floorplan stage.
+
+Taps and scan
+~~~~~~~~~~~~~
+
+``TAPCELL_ASAP7_75t_R`` is placed every 25 um in a checkerboard, with end caps at every row end.
+The macros are flush with the outline, so no row beside a macro is narrower than the 14 um below which a row gets no tap.
+After the floorplan, every ``DFFHQNx1`` to ``DFFHQNx3`` becomes the ``SDFHx`` flop of the same drive and Vt, with ``SE`` on ``scan_en``.
+Until the chains are stitched after placement, ``SI`` is tied low by one ``TIELOx1`` for every 64 flops in name order.
+The stage fails if a plain flop remains.
+
+Power grid
+~~~~~~~~~~
+
+The slice grid has M1 and M2 rails on every row and M5 straps, which are the slice's power pins.
+Nothing in the slice lies above M5.
+
+==========  ======  ========  ========  =========================================
+layer       width   pitch     offset    purpose
+==========  ======  ========  ========  =========================================
+M1, M2      0.018   0.54      rails     follow the rows
+M5          0.120   5.376     0.564     VDD straps, VSS 0.384 um east of each
+==========  ======  ========  ========  =========================================
+
+The strap pitch is seven stripe pitches (7 x 0.768 um = 5.376 um), and the VDD strap centres lie on the macros' common VDD phase.
+Every strap over a macro therefore covers a stripe of its own net along the macro's full height, and pdngen joins them with M4 to M5 vias.
+The platform's 5.4 um pitch would drift by 0.024 um a strap against the stripes.
+The floorplan check and the power grid stage count these vias for every macro and net, and fail on any net without one.
+
+Cluster
+-------
+
+Outline
+~~~~~~~
+
+The cluster holds four slices in the west column in R0 and four in the east column mirrored (MY), rows 0 to 3 from south to north.
+A mirror about the vertical axis keeps the order of the pins on the spine-facing edge, so one pin order serves both columns.
+Widths are multiples of 0.432 um (sites and M5 tracks) and heights multiples of 2.16 um.
+
+===========================  =========
+item                         size (um)
+===========================  =========
+slice                        211.68 x 105.84
+spine column                 44.064
+south band                   10.80
+channel between slice rows   8.64
+north band                   19.44
+die                          467.424 x 479.52
+===========================  =========
+
+========  ================  ================
+row       west (R0)         east (MY)
+========  ================  ================
+3         ``u_slice0``      ``u_slice7``
+2         ``u_slice1``      ``u_slice6``
+1         ``u_slice2``      ``u_slice5``
+0         ``u_slice3``      ``u_slice4``
+========  ================  ================
+
+The slices are placed from the slice's abstract (LEF from the placed slice) with ``place_macro``, which puts the mirrored copies on the tracks.
+The timing views of the slice are written from the placed slice, one corner a session, from an SDC without ``set_driving_cell``.
+
+Pins
+~~~~
+
+=====  =====  ============================================================
+edge   layer  pins
+=====  =====  ============================================================
+south  M5     ``pcs_*`` and ``txl_*`` of ports 0 to 7, west to east, one group a port in its eighth of the edge, 0.336 um pitch
+north  M5     ``up_*`` of uplinks 0 to 7, west to east, one group an uplink in its eighth, ``up_reset`` at the middle
+west   M4     ``clk`` and ``rst_n`` in the middle channel, ``scan_en``, ``scan_in`` and ``scan_out`` in the south band and the channels, 0.192 um pitch
+=====  =====  ============================================================
+
+The west column covers the west edge on M1 to M5 except in the bands and channels, so west pins sit only in those gaps.
+
+Top logic
+~~~~~~~~~
+
+Top cells are held in exclusive regions found by instance name.
+
+=====================================  ===============================================
+cells                                  region
+=====================================  ===============================================
+``u_rx_station<p>``, ``u_txl_station<p>``  south band, the eighth in front of port p's pins
+``u_spine*``                           north band, full width
+``u_cfg*``, ``u_reset*``               spine column, between slice rows 1 and 2
+=====================================  ===============================================
+
+Other top cells, such as repeaters, may go anywhere outside these regions, mainly in the channels and the rest of the spine.
+
+Power grid
+~~~~~~~~~~
+
+The top grid is an M8 and M9 mesh over the whole die, with the cluster's power pins on M9.
+M5 straps at the slice's pitch feed the top's own rows, and stop at the slices.
+Stacked vias join the M8 straps to the M5 straps of the top and of every slice.
+
+======  ======  =======  =========================================================
+layer   width   pitch    notes
+======  ======  =======  =========================================================
+M1, M2  0.018   0.54     rails in the bands, channels and spine
+M5      0.120   5.376    top rows only
+M8      1.6     10.8     crosses every macro row of every slice
+M9      1.6     10.8     power pins
+======  ======  =======  =========================================================
+
+The vias from M5 to M8 are given a cut pitch of 0.078 um and those from M8 to M9 0.114 um, because the stock arrays break the cut spacing rules between M6 and M7 and between M8 and M9.
+M8 and M9 have no resistance in the platform, so the flow sets 8.4e-3 and 8.9e-3 ohm per square.
+
+Flow
+----
+
+========================  ==============================  ==========================================
+stage                     database                        script
+========================  ==============================  ==========================================
+floorplan                 ``2_floorplan.odb``             ``flow/<level>/floorplan.tcl``
+scan swap                 ``2_scan.odb``                  ``flow/lib/scan_swap.tcl``
+power grid                ``3_pdn.odb``                   ``flow/<level>/pdn.tcl``
+global placement          ``4_global_place.odb``          ``flow/lib/global_place.tcl``
+repair, detailed placement  ``4_place.odb``               ``flow/lib/place.tcl``
+========================  ==============================  ==========================================
+
+Every stage reads the Liberty of the slow (SS) and fast (FF) corners, the level's functional SDC and the platform's wire estimates, with clock wires estimated on M5.
+A stage reruns when the hash of its scripts, inputs and previous database changes, never on a date alone.
+``make flow-ci-slice`` runs the slice through global placement and fails on an unconstrained endpoint, an SDC message about an object not found, a macro outside the core or overlapping another, or a supply pin off its net or a broken grid.
+``scripts/check_floorplan.py`` holds the placed slice to this floorplan: utilization within 3 points of 53%, no cell in a macro keep-out, pin sides and order, macro orientation and position, at least one M4 to M5 via for each macro and net, no plain flop, and the routing layers (M5 in the slice, M7 at the top).
+
+Results
+-------
+
+No result of the design's own netlist is recorded yet.
+The scripts were proven on a throwaway netlist, whose figures are not the design's.
