@@ -58,6 +58,7 @@
       "+test=stall",
       "+test=reset",
       "+test=config",
+      "+test=starve",
       "+test=multicast"
     ]
   },

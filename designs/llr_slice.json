@@ -59,6 +59,7 @@
       "+test=stall",
       "+test=reset",
       "+test=config",
+      "+test=starve",
       "+test=multicast"
     ]
   },

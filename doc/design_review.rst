@@ -24,7 +24,7 @@ The test names are the testbench's runs (``+test=NAME``), described under Verifi
      - high
      - A stored flit can be read only after its last beat is written, and the next verdict comes 18 cycles later, so the engine is never free and every later flit is stored. At full rate the port never returns to cut-through and latency stays near 26 cycles.
      - When the only older flit is the one being forwarded, the next flit in order waits at the ring head for at most 16 cycles and is then cut through.
-     - ``recovery``: one replay followed by 300 back-to-back flits, and a 100-cycle contention burst followed by free uplinks; latency must be back within 12 cycles within ten flits, and a flit is not excused as contended only because its predecessor was stored.
+     - ``recovery``: one replay followed by 300 back-to-back flits, with latency back within 12 cycles within ten flits; and a 100-cycle contention burst followed by free uplinks, where the bound is ten flits after the backlog has drained, since the 8:7 speedup wins back only about 2.3 cycles a flit; a flit is not excused as contended only because its predecessor was stored.
    * - R3
      - high
      - An ACK at the forward decision frees a slot that still holds unsent beats. A cut-through flit spills into its slot, the uplink stalls for about 1,200 cycles, and flit seq + 64 overwrites the slot, so a corrupted flit leaves unchecked.
@@ -73,7 +73,7 @@ The test names are the testbench's runs (``+test=NAME``), described under Verifi
    * - S1
      - high
      - A flit held at the ring head for the engine waits without limit if the egress stalls the engine, while the ring gains seven beats in eight cycles and overflows about 32 cycles later.
-     - A flit is held only while the engine keeps moving and the ring holds at most 20 beats. In the first cycle in which the egress refuses the engine a beat, or the ring passes 20 beats, the held flit is written into its slot and drained later. The pipeline model showed that the refusal rule alone still lets repeated spills grow the ring, which the 20-beat limit stops.
+     - A flit is held only while the engine keeps moving and the ring holds at most 32 beats. In the first cycle in which the egress refuses the engine a beat, or the ring passes 32 beats, the held flit is written into its slot and drained later. The pipeline model showed that the refusal rule alone still lets repeated spills grow the ring, which the limit stops. A limit of 20 beats was tried first and stopped the return to cut-through after a replay (``latency`` and ``recovery`` runs).
      - ``stall``: credits withdrawn while a flit is held; the RTL ring assertion; the pipeline model with a refusing egress.
    * - S2
      - high

@@ -188,5 +188,26 @@ A stage reruns when the hash of its scripts, inputs and previous database change
 Results
 -------
 
-No result of the design's own netlist is recorded yet.
-The scripts were proven on a throwaway netlist, whose figures are not the design's.
+The slice was run through detailed placement on its first full netlist (45,694 cells after synthesis, 10,388 flops after the scan swap), at the first outline estimate.
+Timing is at SS with ideal clocks and placement parasitics, and rests on the typical-only SRAM model, so every figure is an estimate.
+
+================================================  ==============================
+item                                              slice, first netlist
+================================================  ==============================
+cells after repair (taps included)                44,954
+cell area, macro area                             7,522 um2, 5,618 um2
+utilization                                       59.3% (target 53%)
+worst setup slack, total negative slack (SS)      -399.9 ps, -110,160 ps
+worst hold slack (FF)                             -10.0 ps
+M4 to M5 vias, every macro and net                16
+FEC position registers, worst setup slack         +130.4 ps
+FEC decoder registers, worst setup slack          -3.0 ps
+SRAM inputs with hold slack below 0 (FF)          44 of 552, worst -9.7 ps
+the same, SRAMs clocked 60 ps early               0 of 552
+hold buffers inserted, whole slice                168, and 117 with the SRAMs clocked early
+================================================  ==============================
+
+The worst setup paths end at ``u_rx_ring.read_select``.
+At 59.3% the outline misses the utilization target, so the floorplan check fails until the outline grows.
+About 222.5 um by 110.2 um (103 and 51 steps of 2.16 um) would give 53.6% at this cell area, before the clock tree and repair.
+The cluster has so far been run only on a throwaway netlist, to prove its scripts.

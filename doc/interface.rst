@@ -95,7 +95,7 @@ The cluster is in reset from edge 3, and ``up_reset`` is high from the cycle aft
 Let edge 0 instead be the first rising edge at which ``rst_n`` is sampled high again.
 The cluster leaves reset at edge 3, and a beat or a credit present on the pins in the cycle that ends with edge 3 is the first one taken.
 Beats and credits presented earlier, while the logic behind them is in reset, are ignored.
-``up_reset`` falls in the cycle after edge 3.
+``up_reset`` falls in the cycle after edge 3, so the uplink credit counters take credits one cycle before ``up_reset`` shows the end of reset.
 
 A reset loses every flit in flight or stored, every configuration request not yet answered and the state of every counter.
 Route tables return to their reset contents, and every port is unsynchronized.
@@ -152,20 +152,21 @@ address        mode  name                 reset      contents
 =============  ====  ===================  =========  ==========================================================================
 0x00 to 0x3F   RW    ``ROUTE[i]``         see below  bits 7:0, uplink set of route index i
 0x40           RO    ``STATUS``           0          bits 9:0 ``next_fwd``, bits 19:10 ``next_new``, bit 20 synchronized, bit 21 a hole is outstanding
-0x41           RW    ``RETRY_TIMEOUT``    1024       bits 15:0, cycles between NAK retries and between sync requests
+0x41           RW    ``RETRY_TIMEOUT``    1024       bits 15:0, cycles between NAK retries and between sync requests; a write whose bits 15:0 are below 64 stores 64
 0x48           RO    ``FORWARDED``        0          flits forwarded to the egress
-0x49           RO    ``CORRECTED``        0          codewords corrected in good flits
-0x4A           RO    ``UNCORRECTABLE``    0          flits failed by the FEC decoder
-0x4B           RO    ``CRC_FAILED``       0          flits that the FEC decoder passed and the CRC failed
+0x49           RO    ``CORRECTED``        0          codewords corrected in good flits, whatever is done with the flit
+0x4A           RO    ``UNCORRECTABLE``    0          flits failed by the FEC decoder, synchronized or not
+0x4B           RO    ``CRC_FAILED``       0          flits that the FEC decoder passed and the CRC failed, synchronized or not
 0x4C           RO    ``NAKS``             0          NAKs sent, retries included
 0x4D           RO    ``DUPLICATES``       0          good flits discarded as duplicates
 0x4E           RO    ``OUT_OF_WINDOW``    0          good flits discarded beyond the window
-0x4F           RO    ``UNSYNCED``         0          flits discarded while unsynchronized, sync flits aside
+0x4F           RO    ``UNSYNCED``         0          flits dropped while unsynchronized or in the quiet time after reset, good or failed, sync flits included, except the sync flit that synchronizes the port
 =============  ====  ===================  =========  ==========================================================================
 
 Counters are 32 bits and wrap.
 ``ROUTE[i]`` resets to the set that holds only uplink i mod 8.
-A write of ``RETRY_TIMEOUT`` below 64 stores 64.
+``FORWARDED`` counts configuration requests too.
+The quiet time after reset always lasts 1024 cycles, the reset value of ``RETRY_TIMEOUT``, and a write during it takes effect for the sync requests that follow.
 Reads of unmapped addresses return 0, and writes to them or to read-only registers are ignored.
 
 Where requests meet

@@ -137,11 +137,12 @@ new flits                         8                  any
 lost flits                        1                  any
 egress refusals                   4                  any
 ring capacity                     6 beats            48 beats
-hold limit                        4 beats            20 beats
+hold limit                        4 beats            32 beats
 ================================  =================  ================
 
 The ring capacity is scaled the way the specification derives it: one flit waiting for its verdict (2 beats) plus the arrivals in the verdict delay and the longest overtake (2 + 2 x 2 - 1 = 5 cycles at 3/4, rounded up to 4 beats).
-The hold limit is one flit and the arrivals during one verdict delay (2 + 2 beats, and 16 + 4 at full size).
+The hold limit is two flits, the held flit and one behind it (2 + 2 beats, and 16 + 16 at full size).
+The model was first written with the limit read as one flit and one verdict delay of arrivals (16 + 4 at full size), which coincides with two flits only at this size; the design uses two flits, because the smaller limit stopped the return to cut-through in the testbench.
 
 The model leaves out the FEC and CRC, the route lookup, NAKs and ACKs, the credit loop behind the egress queue, and the rows of a slot within its macro.
 Only one beat enters the egress queue in a cycle, so a ring beat waits one cycle when read data land in the same cycle.

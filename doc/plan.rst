@@ -131,8 +131,8 @@ The replay rules below say whether it is forwarded, stored, held or dropped.
 - A good flit whose sequence number equals ``next_fwd`` is cut through when the forwarding engine is free.
   It is always free for this flit, because the engine never works on a flit newer than ``next_fwd``.
 - When the only older flit is the one that the engine is forwarding, the next flit in order is held at the ring head until the engine finishes, and is then cut through, so the port returns to cut-through after a drain.
-  The hold lasts only while the engine keeps moving and the ring holds no more than 20 beats, which are the held flit and the arrivals of one verdict delay.
-  In the first cycle in which the engine has a beat to send and the egress queue refuses it, or in which the ring holds more than 20 beats, the held flit is written into its wait-buffer slot instead and is drained later.
+  The hold lasts only while the engine keeps moving and the ring holds no more than 32 beats, which are the held flit and at most one flit behind it.
+  In the first cycle in which the engine has a beat to send and the egress queue refuses it, or in which the ring holds more than 32 beats, the held flit is written into its wait-buffer slot instead and is drained later.
   A flit is never held while the engine is already stalled.
   The ring therefore never waits on the egress.
   A held flit counts as claimed.
@@ -205,7 +205,7 @@ Synchronized operation
 flit                                                 action
 ===================================================  ==========================================================================
 good, d = 0, not claimed                             forwarded, and the engine then drains any stored flits behind it
-good, 0 < d < 64, not claimed                        stored (or held, as above); if seq is at or beyond ``next_new``, the numbers from ``next_new`` to seq - 1 become holes and are NAKed one a cycle, ``next_new`` becomes seq + 1 and replay taken is cleared
+good, 0 < d < 64, not claimed                        stored (or held, as above)
 good, claimed or behind ``next_fwd`` (d >= 960)      duplicate, dropped and counted
 good, 64 <= d < 960                                  beyond the window, dropped and counted
 good sync flit                                       dropped
@@ -217,6 +217,8 @@ failed, a hole outstanding                           taken as the awaited replay
 The window is full when ``next_new`` = ``next_fwd`` + 64.
 The transmitter cannot then have sent a new flit, so a failed flit is a stale copy, and taking it as new would move ``next_new`` outside the window.
 A sync flit that fails cannot be told from any other failed flit and is treated as one.
+
+Every good flit that is forwarded, stored or held and whose number is at or beyond ``next_new`` moves ``next_new`` to seq + 1 and clears replay taken, and the numbers that it skips, from the old ``next_new`` to seq - 1, become holes and are NAKed one a cycle.
 
 ``next_fwd`` advances when a flit's last beat has left the ring or its slot into the egress queue, never at the decision, so a slot is free again only when it is empty.
 Each advance sends an ACK carrying ``next_fwd`` - 1.
@@ -331,8 +333,10 @@ The ring holds a flit waiting for its verdict (16 beats) and the arrivals while 
 The longest such time is an overtake in the wait buffer.
 Both the engine and the ring visit the macros in the same order, so a backlog drains only if the engine overtakes the ring's writes, and each overtake costs the writer the rest of the engine's flit in one macro and the rest of the next flit in the next macro, at most 31 cycles.
 With the four verdict cycles, 35 cycles of arrivals at 7/8 give 31 beats, so the ring needs 47 beats and is built with 48.
-A held flit waits only while the engine moves and the ring holds at most 20 beats, so holding never takes the ring past the overtake case.
+A held flit waits only while the engine moves and the ring holds at most 32 beats.
 Without that limit, repeated egress refusals each spill a cut-through flit and hold the next behind it, and the ring grows without bound, as the pipeline model showed.
+The limit cannot be lower, because the port returns to cut-through after a drain only through holds of up to 16 cycles, in which the flit behind the held one arrives, and a limit of 20 beats kept the port storing every flit after a single replay.
+A hold that ends at the limit leaves the ring below 34 beats, the engine then trails the ring's writes by one flit, and an overtake needs a backlog of four flits, so the ring drains below the overtake case's starting level before one can begin.
 Overtakes recur only after the engine gains four more flits, and the ring recovers well before that.
 
 Landing buffer and credit loop

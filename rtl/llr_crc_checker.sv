@@ -8,9 +8,11 @@ module llr_crc_checker
   input  logic         in_valid,
   input  logic [3:0]   in_beat,
   input  logic [127:0] in_data,
+  input  logic [23:0]  syndrome_log0,
+  input  logic [23:0]  syndrome_log1,
+  input  logic [2:0]   syndrome_zero0,
+  input  logic [2:0]   syndrome_zero1,
   input  logic         fix_valid,
-  input  logic [2:0]   fix_en,
-  input  logic [20:0]  fix_degree,
   input  logic [23:0]  fix_mag,
   output logic         crc_valid,
   output logic         crc_ok
@@ -18,7 +20,7 @@ module llr_crc_checker
 
   localparam logic [63:0][63:0] SHIFT_64 = crc_shift_matrix(64);
   localparam logic [63:0][63:0] SHIFT_128 = crc_shift_matrix(128);
-  localparam logic [2:0][127:0][63:0] ADJUST = {crc_adjust_table(-5, 85), crc_adjust_table(-4, 85), crc_adjust_table(-6, 86)};
+  localparam logic [2:0][255:0][63:0] ADJUST = {crc_adjust_table(-5, 85), crc_adjust_table(-4, 85), crc_adjust_table(-6, 86)};
 
   logic [127:0] message;
   logic [63:0] state;
@@ -29,7 +31,6 @@ module llr_crc_checker
   logic [63:0] crc_state;
   logic [63:0] raw_remainder;
   logic [2:0][63:0] power;
-  logic [2:0][7:0] magnitude;
   logic [70:0] product;
   logic [63:0] adjust;
 
@@ -61,19 +62,34 @@ module llr_crc_checker
       raw_remainder <= remainder;
   end
 
-  // corrections: e(x) x^(24k + 8d) mod P for each codeword, summed before
-  // the single reduction
-  for (genvar c = 0; c < 3; c++) begin : g_codeword
-    assign power[c] = ADJUST[c][fix_degree[7 * c +: 7]];
-    assign magnitude[c] = fix_en[c] ? fix_mag[8 * c +: 8] : 8'h00;
+  // x^(24k + 8d) mod P for each codeword, looked up a cycle ahead of the
+  // magnitude. k = (log S1 - log S0) mod 255, where a negative difference
+  // takes the one's complement sum. A codeword without a correctable error
+  // keeps a zero power, so its magnitude needs no gate.
+  for (genvar c = 0; c < 3; c++) begin : g_power
+    logic nonzero;
+    logic [8:0] difference;
+    logic [7:0] wrapped;
+    logic [7:0] degree;
+
+    assign nonzero = !syndrome_zero0[c] && !syndrome_zero1[c];
+    assign difference = {1'b0, syndrome_log1[8 * c +: 8]} - {1'b0, syndrome_log0[8 * c +: 8]};
+    assign wrapped = syndrome_log1[8 * c +: 8] + ~syndrome_log0[8 * c +: 8];
+    assign degree = difference[8] ? wrapped : difference[7:0];
+
+    always_ff @(posedge clk) begin
+      power[c] <= nonzero ? ADJUST[c][degree] : 64'h0;
+    end
   end
 
+  // e(x) times the power for the three codewords, summed before the single
+  // reduction
   for (genvar m = 0; m < 71; m++) begin : g_product
     logic [23:0] terms;
     for (genvar c = 0; c < 3; c++) begin : g_codeword
       for (genvar i = 0; i < 8; i++) begin : g_bit
         if (m - i >= 0 && m - i < 64) begin : g_term
-          assign terms[8 * c + i] = magnitude[c][i] & power[c][m - i];
+          assign terms[8 * c + i] = fix_mag[8 * c + i] & power[c][m - i];
         end else begin : g_none
           assign terms[8 * c + i] = 1'b0;
         end

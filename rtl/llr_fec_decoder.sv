@@ -13,6 +13,10 @@ module llr_fec_decoder
   output logic [11:0]  fix_lane,
   output logic [23:0]  fix_mag,
   output logic [20:0]  fix_degree,
+  output logic [23:0]  syndrome_log0,
+  output logic [23:0]  syndrome_log1,
+  output logic [2:0]   syndrome_zero0,
+  output logic [2:0]   syndrome_zero1,
   output logic         hdr_valid,
   output logic [31:0]  hdr
 );
@@ -112,6 +116,12 @@ module llr_fec_decoder
       zero1[c] <= slot1_next[c] == 8'h00;
     end
   end
+
+  // for the crc checker's table lookup in the next cycle
+  assign syndrome_log0 = log0;
+  assign syndrome_log1 = log1;
+  assign syndrome_zero0 = zero0;
+  assign syndrome_zero1 = zero1;
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -14,6 +14,8 @@ module llr_forward_engine (
   input  logic [9:0]   next_fwd,
   output logic         advance,
   input  logic [127:0] head_data,
+  input  logic [5:0]   ring_count,
+  input  logic         ring_write,
   output logic         ring_pop,
   output logic         ring_drop,
   output logic         wr_req,
@@ -37,6 +39,10 @@ module llr_forward_engine (
   output logic [7:0]   push_uplinks,
   output logic [127:0] push_data
 );
+
+  // a held flit and at most one flit behind it; a longer hold lets repeated
+  // spills grow the ring without bound
+  localparam int HOLD_LIMIT = 32;
 
   typedef struct packed {
     logic        accept;
@@ -89,6 +95,8 @@ module llr_forward_engine (
   logic [63:0] complete;
   logic complete_next;
   logic stalled;
+  logic [5:0] ring_filled;
+  logic ring_over;
   logic engine_active;
   logic [3:0] engine_beat;
   logic [7:0] engine_uplinks;
@@ -170,11 +178,26 @@ module llr_forward_engine (
   assign accepting = current_valid && current.accept;
   assign waiting = accepting && mode == MODE_WAIT;
 
-  // cut through, hold, or store
+  // ring above the hold limit, registered from its next count
+  assign ring_filled = ring_count + 6'(ring_write);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ring_over <= 1'b0;
+    else if (ring_drop)
+      ring_over <= ring_filled > 6'(HOLD_LIMIT + 16);
+    else if (ring_pop)
+      ring_over <= ring_filled > 6'(HOLD_LIMIT + 1);
+    else
+      ring_over <= ring_filled > 6'(HOLD_LIMIT);
+  end
+
+  // cut through, hold, or store; a held flit goes to its slot as soon as the
+  // engine is refused a beat or the ring passes the hold limit
   assign complete_next = complete[next_fwd[5:0]];
   assign stalled = complete_next && !space_avail;
   assign start_cut = waiting && is_next && !engine_active && !in_flight;
-  assign hold = waiting && (is_next ? (engine_active || in_flight) : (is_after && (engine_active || complete_next) && !stalled));
+  assign hold = waiting && (is_next ? (engine_active || in_flight) : (is_after && (engine_active || complete_next) && !stalled && !ring_over));
   assign start_store = waiting && !start_cut && !hold;
   assign cutting = start_cut || (accepting && mode == MODE_CUT);
   assign cut_push = cutting && space_avail;

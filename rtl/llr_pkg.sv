@@ -88,10 +88,11 @@ package llr_pkg;
 
   // x^(24k + 8 offset) mod P for degree k, zero where the exponent is
   // negative (check symbols) or k is not a symbol of the codeword
-  function automatic logic [127:0][63:0] crc_adjust_table(int offset, int symbols);
-    logic [127:0][63:0] table_value;
+  function automatic logic [255:0][63:0] crc_adjust_table(int offset, int symbols);
+    logic [255:0][63:0] table_value;
     logic [63:0] power;
-    table_value = '0;
+    for (int degree = 0; degree < 256; degree++)
+      table_value[degree] = '0;
     power = 64'h1;
     for (int e = 0; e < 48 + 8 * offset; e++)
       power = crc_times_x(power);

@@ -1,4 +1,6 @@
-module llr_replay_ctrl (
+module llr_replay_ctrl #(
+  parameter logic [15:0] TIMEOUT_RESET = 16'd1024
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         fix_valid,
@@ -72,7 +74,7 @@ module llr_replay_ctrl (
   logic [63:0] claimed_set;
   logic [63:0] claimed_clear;
   logic replay_taken;
-  logic first_cycle;
+  logic quiet;
   logic [63:0] claimed_rotated;
   logic [6:0] outstanding;
   logic [63:0] hole_mask;
@@ -132,15 +134,18 @@ module llr_replay_ctrl (
   assign window_full = outstanding[6];
 
   // decision at the verdict
-  assign sync_load = crc_valid && good && is_sync && !synchronized;
-  assign unsynced_drop = crc_valid && !synchronized && !(good && is_sync);
+  assign sync_load = crc_valid && good && is_sync && !synchronized && !quiet;
+  assign unsynced_drop = crc_valid && !synchronized && !sync_load;
   assign accept = crc_valid && synchronized && good && !is_sync && in_window && !claimed_hit;
   assign duplicate = crc_valid && synchronized && good && !is_sync && (behind || (in_window && claimed_hit));
   assign out_of_window = crc_valid && synchronized && good && !is_sync && !in_window && !behind;
   assign skip = accept && beyond && ahead != 10'd0;
   assign fail = crc_valid && synchronized && !good;
   assign fail_replay = fail && hole_outstanding;
-  assign fail_new = fail && !hole_outstanding;
+
+  // with the window full the transmitter cannot have sent a new flit, so a
+  // failed flit with no hole outstanding is a stale copy and gets no nak
+  assign fail_new = fail && !hole_outstanding && !window_full;
 
   assign dec_valid = crc_valid;
   assign dec_accept = accept;
@@ -178,9 +183,8 @@ module llr_replay_ctrl (
         replay_taken <= 1'b0;
       end
       if (fail_new) begin
+        next_new <= next_new + 1'b1;
         replay_taken <= 1'b0;
-        if (!window_full)
-          next_new <= next_new + 1'b1;
       end
       if (fail_replay)
         replay_taken <= 1'b1;
@@ -266,11 +270,20 @@ module llr_replay_ctrl (
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      timer <= '1;
+      timer <= TIMEOUT_RESET - 1'b1;
     else if (timer_restart)
       timer <= retry_timeout - 1'b1;
     else
       timer <= timer - 1'b1;
+  end
+
+  // every flit is dropped until the first expiry after reset, so that sync
+  // flits answering requests from before the reset have all arrived
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      quiet <= 1'b1;
+    else if (timer_fire)
+      quiet <= 1'b0;
   end
 
   // one nak a cycle: failed flit, then holes, then a retry
@@ -278,7 +291,7 @@ module llr_replay_ctrl (
     if (!rst_n)
       nak_fail <= 1'b0;
     else
-      nak_fail <= fail;
+      nak_fail <= fail_replay || fail_new;
   end
 
   always_ff @(posedge clk) begin
@@ -299,16 +312,14 @@ module llr_replay_ctrl (
       nak_seq = next_new;
   end
 
-  assign sync_req_now = first_cycle || (timer_fire && !synchronized && !sync_load);
+  assign sync_req_now = timer_fire && !synchronized && !sync_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_cycle <= 1'b1;
       txl_ack_valid <= 1'b0;
       txl_nak_valid <= 1'b0;
       txl_sync_req <= 1'b0;
     end else begin
-      first_cycle <= 1'b0;
       txl_ack_valid <= advance;
       txl_nak_valid <= nak_now;
       txl_sync_req <= sync_req_now;

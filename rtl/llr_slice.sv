@@ -48,6 +48,10 @@ module llr_slice (
   logic [11:0] fix_lane;
   logic [23:0] fix_mag;
   logic [20:0] fix_degree;
+  logic [23:0] syndrome_log0;
+  logic [23:0] syndrome_log1;
+  logic [2:0] syndrome_zero0;
+  logic [2:0] syndrome_zero1;
   logic hdr_valid;
   logic [31:0] hdr;
   logic crc_valid;
@@ -157,22 +161,28 @@ module llr_slice (
     .fix_lane          (fix_lane),
     .fix_mag           (fix_mag),
     .fix_degree        (fix_degree),
+    .syndrome_log0     (syndrome_log0),
+    .syndrome_log1     (syndrome_log1),
+    .syndrome_zero0    (syndrome_zero0),
+    .syndrome_zero1    (syndrome_zero1),
     .hdr_valid         (hdr_valid),
     .hdr               (hdr)
   );
 
   llr_crc_checker u_crc (
-    .clk        (clk),
-    .rst_n      (reset_n),
-    .in_valid   (in_valid),
-    .in_beat    (in_beat),
-    .in_data    (in_data),
-    .fix_valid  (fix_valid),
-    .fix_en     (fix_en),
-    .fix_degree (fix_degree),
-    .fix_mag    (fix_mag),
-    .crc_valid  (crc_valid),
-    .crc_ok     (crc_ok)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .in_valid       (in_valid),
+    .in_beat        (in_beat),
+    .in_data        (in_data),
+    .syndrome_log0  (syndrome_log0),
+    .syndrome_log1  (syndrome_log1),
+    .syndrome_zero0 (syndrome_zero0),
+    .syndrome_zero1 (syndrome_zero1),
+    .fix_valid      (fix_valid),
+    .fix_mag        (fix_mag),
+    .crc_valid      (crc_valid),
+    .crc_ok         (crc_ok)
   );
 
   llr_replay_ctrl u_replay (
@@ -234,6 +244,8 @@ module llr_slice (
     .next_fwd     (next_fwd),
     .advance      (advance),
     .head_data    (head_data),
+    .ring_count   (ring_count),
+    .ring_write   (in_valid),
     .ring_pop     (ring_pop),
     .ring_drop    (ring_drop),
     .wr_req       (wr_req),

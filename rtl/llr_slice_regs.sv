@@ -1,4 +1,6 @@
-module llr_slice_regs (
+module llr_slice_regs #(
+  parameter logic [15:0] TIMEOUT_RESET = 16'd1024
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        cfg_req_valid,
@@ -60,7 +62,7 @@ module llr_slice_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      retry_timeout <= 16'd1024;
+      retry_timeout <= TIMEOUT_RESET;
     else if (request_valid && request_write && request_addr == ADDR_RETRY_TIMEOUT)
       retry_timeout <= request_wdata[15:0] < TIMEOUT_MIN ? TIMEOUT_MIN : request_wdata[15:0];
   end

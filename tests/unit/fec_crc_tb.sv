@@ -29,6 +29,10 @@ module fec_crc_tb #(
   logic [11:0] fix_lane;
   logic [23:0] fix_mag;
   logic [20:0] fix_degree;
+  logic [23:0] syndrome_log0;
+  logic [23:0] syndrome_log1;
+  logic [2:0] syndrome_zero0;
+  logic [2:0] syndrome_zero1;
   logic hdr_valid;
   logic [31:0] hdr;
   logic crc_valid;
@@ -74,22 +78,28 @@ module fec_crc_tb #(
     .fix_lane          (fix_lane),
     .fix_mag           (fix_mag),
     .fix_degree        (fix_degree),
+    .syndrome_log0     (syndrome_log0),
+    .syndrome_log1     (syndrome_log1),
+    .syndrome_zero0    (syndrome_zero0),
+    .syndrome_zero1    (syndrome_zero1),
     .hdr_valid         (hdr_valid),
     .hdr               (hdr)
   );
 
   llr_crc_checker #(.COMPARE_CYCLE(CRC_CYCLE)) u_checker (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .in_valid   (in_valid),
-    .in_beat    (in_beat),
-    .in_data    (in_data),
-    .fix_valid  (fix_valid),
-    .fix_en     (fix_en),
-    .fix_degree (fix_degree),
-    .fix_mag    (fix_mag),
-    .crc_valid  (crc_valid),
-    .crc_ok     (crc_ok)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_valid       (in_valid),
+    .in_beat        (in_beat),
+    .in_data        (in_data),
+    .syndrome_log0  (syndrome_log0),
+    .syndrome_log1  (syndrome_log1),
+    .syndrome_zero0 (syndrome_zero0),
+    .syndrome_zero1 (syndrome_zero1),
+    .fix_valid      (fix_valid),
+    .fix_mag        (fix_mag),
+    .crc_valid      (crc_valid),
+    .crc_ok         (crc_ok)
   );
 
   for (genvar b = 0; b < 16; b++) begin : g_fix

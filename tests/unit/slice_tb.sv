@@ -5,8 +5,11 @@ module slice_tb;
   import llr_pkg::*;
 
   localparam int SYNC_SEQ = -1;
+  localparam int STALE_SYNC = -2;
   localparam int START_SEQ = 1000;
+  localparam int STALE_SEQ = START_SEQ - 7;
   localparam int LANDING = 6;
+  localparam int TIMEOUT_RESET = 1024;
 
   typedef logic [7:0] flit_t [256];
 
@@ -69,6 +72,11 @@ module slice_tb;
   int passed = 0;
   int failed = 0;
   int cycle = 0;
+
+  // edge number, free of races with the cycle counter
+  function automatic int now();
+    return int'($realtime);
+  endfunction
 
   function automatic void check(bit condition, string what);
     if (condition) begin
@@ -147,6 +155,9 @@ module slice_tb;
   int acks_seen;
   int last_ack;
   int sync_requests;
+  int sync_edges [$];
+  int ignore_sync;
+  int reset_edge = -1;
   int last_beat_edge;
   bit trace;
 
@@ -161,7 +172,7 @@ module slice_tb;
     found = 1'b0;
     while (resend.size() != 0 && !found) begin
       seq_abs = resend.pop_front();
-      if (seq_abs == SYNC_SEQ || (seq_abs >= tx_oldest && seq_abs < tx_next))
+      if (seq_abs == SYNC_SEQ || seq_abs == STALE_SYNC || (seq_abs >= tx_oldest && seq_abs < tx_next))
         found = 1'b1;
     end
     if (!found) begin
@@ -174,7 +185,9 @@ module slice_tb;
     if (!found)
       return;
     if (seq_abs == SYNC_SEQ) begin
-      tx_flit = build_flit(tx_next == tx_oldest ? tx_next : tx_oldest, 2);
+      tx_flit = build_flit(tx_oldest, 2);
+    end else if (seq_abs == STALE_SYNC) begin
+      tx_flit = build_flit(STALE_SEQ, 2);
     end else begin
       kind = kind_of(seq_abs);
       tx_flit = build_flit(seq_abs, kind);
@@ -196,6 +209,8 @@ module slice_tb;
   // receiver side of the link
   always @(posedge clk) begin
     int a;
+    if (dut.reset_n && reset_edge < 0)
+      reset_edge = now();
     if (rst_n) begin
       if (txl_ack_valid) begin
         a = absolute(txl_ack_seq);
@@ -215,10 +230,15 @@ module slice_tb;
       if (txl_sync_req) begin
         check(!txl_ack_valid && !txl_nak_valid, "sync request alone");
         sync_requests++;
-        resend.delete();
-        resend.push_back(SYNC_SEQ);
-        for (int s = tx_oldest; s < tx_next; s++)
-          resend.push_back(s);
+        sync_edges.push_back(now());
+        if (ignore_sync > 0) begin
+          ignore_sync--;
+        end else begin
+          resend.delete();
+          resend.push_back(SYNC_SEQ);
+          for (int s = tx_oldest; s < tx_next; s++)
+            resend.push_back(s);
+        end
       end
     end
   end
@@ -251,6 +271,7 @@ module slice_tb;
   int credit_delay [$];
   bit stall;
   int credit_lag = 2;
+  int stall_until;
   int expect_next;
   int delivered;
   int eg_beat;
@@ -262,7 +283,7 @@ module slice_tb;
 
   always @(negedge clk) begin
     eg_credit = 1'b0;
-    if (!stall && credit_delay.size() != 0 && credit_delay[0] <= cycle) begin
+    if (!stall && cycle >= stall_until && credit_delay.size() != 0 && credit_delay[0] <= cycle) begin
       void'(credit_delay.pop_front());
       eg_credit = 1'b1;
       landing_held--;
@@ -305,6 +326,42 @@ module slice_tb;
   always @(posedge clk)
     cycle++;
 
+  // hold rule on the engine's own signals: a flit waits behind a drain only
+  // while the engine is not refused and the ring holds at most 32 beats
+  bit held_before;
+  bit stop_on_hold;
+  int held_to_cut;
+  int held_to_store_refused;
+  int held_to_store_ring;
+
+  always @(posedge clk) begin
+    bit held;
+    held = 1'b0;
+    if (rst_n && dut.reset_n) begin
+      if (dut.u_engine.ring_over != (dut.ring_count > 6'd32))
+        check(1'b0, $sformatf("hold limit flag %0d with %0d beats in the ring", dut.u_engine.ring_over, dut.ring_count));
+      held = dut.u_engine.hold && !dut.u_engine.is_next;
+      if (held && !held_before && stop_on_hold) begin
+        stall_until = cycle + 60;
+        stop_on_hold = 1'b0;
+      end
+      if (held)
+        check(!dut.u_engine.stalled && dut.ring_count <= 6'd32,
+              $sformatf("flit held with the engine refused (%0d) or %0d beats in the ring", dut.u_engine.stalled, dut.ring_count));
+      if (held_before && dut.u_engine.start_store) begin
+        if (dut.u_engine.stalled)
+          held_to_store_refused++;
+        else if (dut.ring_count > 6'd32)
+          held_to_store_ring++;
+        else
+          check(1'b0, "held flit stored with the engine moving and the ring within 32 beats");
+      end
+      if (held_before && (dut.u_engine.start_cut || (dut.u_engine.hold && dut.u_engine.is_next)))
+        held_to_cut++;
+    end
+    held_before = held;
+  end
+
   // configuration bus
   task automatic cfg_access(bit write, logic [6:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
     @(negedge clk);
@@ -333,11 +390,33 @@ module slice_tb;
     check(delivered >= count, $sformatf("%0d flits delivered by cycle %0d (have %0d)", count, cycle, delivered));
   endtask
 
+  function automatic string nak_list();
+    string text;
+    text = "";
+    foreach (naks[i])
+      text = {text, $sformatf(" %0d", naks[i])};
+    return text;
+  endfunction
+
+  function automatic bit naks_are(int expected [$]);
+    if (naks.size() != expected.size())
+      return 1'b0;
+    foreach (expected[i])
+      if (naks[i] != expected[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   initial begin
     logic [31:0] rdata;
+    logic [31:0] status;
+    logic [31:0] failed_before;
+    logic [31:0] failed_after;
     int mark;
-    int sent_last;
     int latency;
+    int base;
+    int stale;
+    int naks_before;
 
     rst_n = 1'b0;
     cfg_req_valid = 1'b0;
@@ -355,20 +434,50 @@ module slice_tb;
     for (int i = 0; i < 64; i++)
       route_model[i] = 8'(1 << (i % 8));
 
-    // reset and the sync handshake, with flits already on the way
+    // quiet time after reset: a stale sync flit and 40 flits arrive and are
+    // dropped, the first sync request is lost, the second is answered
     repeat (6) @(negedge clk);
     rst_n = 1'b1;
+    resend.push_back(STALE_SYNC);
     tx_limit = START_SEQ + 40;
-    repeat (2) @(negedge clk);
+    ignore_sync = 1;
+    wait (reset_edge >= 0);
+    @(negedge clk);
     tx_enable = 1'b1;
-    repeat (6) @(negedge clk);
-    check(sync_requests == 1, "one sync request right after reset");
+    while (now() - reset_edge < TIMEOUT_RESET - 60)
+      @(negedge clk);
+    check(sync_requests == 0, "no sync request in the quiet time");
+    cfg_access(1'b0, 7'h40, 0, rdata);
+    check(rdata[20] == 1'b0, "unsynchronized in the quiet time, the stale sync flit dropped");
+    cfg_access(1'b0, 7'h4F, 0, rdata);
+    check(rdata == 32'd41, $sformatf("41 flits dropped in the quiet time, sync flit included (%0d)", rdata));
+    check(delivered == 0 && naks.size() == 0 && acks_seen == 0, "nothing forwarded, acked or naked in the quiet time");
+    wait (sync_requests == 1);
+    check(sync_edges[0] - reset_edge == TIMEOUT_RESET,
+          $sformatf("first sync request %0d cycles after reset", sync_edges[0] - reset_edge));
+    wait (sync_requests == 2);
+    check(sync_edges[1] - sync_edges[0] == TIMEOUT_RESET,
+          $sformatf("sync request repeated after %0d cycles", sync_edges[1] - sync_edges[0]));
+
+    // after the handshake the first flit fails, and 1022 and 1023 fail while
+    // its nak is outstanding, so both are taken as replays and are found
+    // by the hole walk that follows flit 0
+    fail_plan[START_SEQ] = 1;
+    fail_plan[1022] = 1;
+    fail_plan[1023] = 1;
     correct_plan[START_SEQ + 3] = 20;
     correct_plan[START_SEQ + 4] = 250;
     correct_plan[START_SEQ + 5] = 1;
-    wait_delivered(40, 3000);
+    wait_delivered(40, 4000);
+    check(naks_are('{START_SEQ, START_SEQ, START_SEQ, 1022, 1023}), {"naks after the handshake:", nak_list()});
+    check(sync_requests == 2, "no sync request once synchronized");
+    cfg_access(1'b0, 7'h40, 0, rdata);
+    check(rdata[9:0] == 10'(START_SEQ + 40) && rdata[19:10] == 10'(START_SEQ + 40) && rdata[20],
+          $sformatf("status after the wrap %08x", rdata));
 
     // a failed flit and a failed replay
+    naks.delete();
+    nak_cycles.delete();
     fail_plan[START_SEQ + 45] = 1;
     fail_plan[START_SEQ + 50] = 2;
     tx_limit = START_SEQ + 80;
@@ -393,17 +502,58 @@ module slice_tb;
         check(nak_cycles[i] - mark < 900, "flit 88 is naked before any retry");
     check(naks.size() == 5 && naks[4] == START_SEQ + 88, "naks 85, 85, 85, 85, 88");
 
-    // egress stall mid-stream
-    tx_limit = START_SEQ + 200;
-    wait_delivered(130, 2000);
+    // end of a burst: flit k fails, its replay follows k + 1, and k + 2,
+    // with nothing behind it, is held while the engine drains k + 1; in
+    // the second round the credits stop as the hold begins, so the engine
+    // is refused and the held flit goes to its slot
+    for (int round = 0; round < 2; round++) begin
+      base = START_SEQ + 120 + 3 * round;
+      mark = round == 0 ? held_to_cut : held_to_store_refused;
+      stop_on_hold = round == 1;
+      fail_plan[base] = 1;
+      tx_limit = base + 3;
+      wait_delivered(base + 3 - START_SEQ, 3000);
+      repeat (100) @(negedge clk);
+      if (round == 0)
+        check(held_to_cut == mark + 1, "flit held at the end of a burst and then cut through");
+      else
+        check(held_to_store_refused == mark + 1, "held flit stored when the engine is refused");
+    end
+
+    // egress stall until the window is full, then a stale failed copy of a
+    // stored flit: dropped without a nak, next_new unchanged
+    tx_limit = START_SEQ + 250;
+    wait_delivered(140, 2000);
     stall = 1'b1;
-    repeat (800) @(negedge clk);
+    mark = cycle;
+    status = '0;
+    while (10'(status[19:10] - status[9:0]) != 10'd64 && cycle - mark < 3000)
+      cfg_access(1'b0, 7'h40, 0, status);
+    check(10'(status[19:10] - status[9:0]) == 10'd64, $sformatf("window full in the stall (status %08x)", status));
+    stale = absolute(status[9:0]) + 5;
+    check(stale >= tx_oldest && stale < tx_next, $sformatf("flit %0d stored and unacknowledged", stale));
+    cfg_access(1'b0, 7'h4A, 0, failed_before);
+    cfg_access(1'b0, 7'h4B, 0, rdata);
+    failed_before = failed_before + rdata;
+    naks_before = naks.size();
+    fail_plan[stale] = 1;
+    resend.push_back(stale);
+    repeat (120) @(negedge clk);
+    cfg_access(1'b0, 7'h4A, 0, failed_after);
+    cfg_access(1'b0, 7'h4B, 0, rdata);
+    failed_after = failed_after + rdata;
+    check(failed_after == failed_before + 1, $sformatf("stale copy of %0d arrived failed", stale));
+    check(naks.size() == naks_before, {"no nak for a failed flit with the window full:", nak_list()});
+    cfg_access(1'b0, 7'h40, 0, rdata);
+    check(rdata == status, $sformatf("next_fwd and next_new unchanged (%08x, was %08x)", rdata, status));
+    repeat (300) @(negedge clk);
     stall = 1'b0;
-    wait_delivered(200, 8000);
+    wait_delivered(250, 8000);
+    check(naks.size() == naks_before, {"no nak after the window-full drop:", nak_list()});
 
     // configuration
     cfg_access(1'b0, 7'h40, 0, rdata);
-    check(rdata[9:0] == 10'(START_SEQ + 200) && rdata[19:10] == 10'(START_SEQ + 200) && rdata[20] && !rdata[21],
+    check(rdata[9:0] == 10'(START_SEQ + 250) && rdata[19:10] == 10'(START_SEQ + 250) && rdata[20] && !rdata[21],
           $sformatf("status %08x", rdata));
     cfg_access(1'b1, 7'h41, 32'd10, rdata);
     cfg_access(1'b0, 7'h41, 0, rdata);
@@ -425,31 +575,41 @@ module slice_tb;
     cfg_access(1'b0, 7'h4B, 0, rdata);
     $display("crc failed %0d", rdata);
     cfg_access(1'b0, 7'h4F, 0, rdata);
-    check(rdata >= 1, $sformatf("unsynced %0d", rdata));
+    check(rdata == 32'd41, $sformatf("unsynced %0d", rdata));
     cfg_access(1'b0, 7'h50, 0, rdata);
     check(rdata == 0, "unmapped reads zero");
 
     // cut-through latency on an idle link
-    wait_delivered(200, 100);
     repeat (50) @(negedge clk);
-    tx_limit = START_SEQ + 201;
+    tx_limit = START_SEQ + 251;
     mark = delivered;
     while (first_beat_cycle.exists(mark) == 0)
       @(posedge clk);
     latency = first_beat_cycle[mark] - last_beat_edge;
     $display("first beat seen %0d edges after the slice took the last beat", latency);
     check(latency <= 6, $sformatf("cut-through latency %0d", latency));
-    wait_delivered(201, 200);
+    wait_delivered(251, 200);
 
-    // retry timer recovers a failed last flit of a burst
+    // last flit of a burst fails while a nak is outstanding: it is taken as
+    // a replay, and the retry timer naks next_new once the replay has come
     naks.delete();
-    fail_plan[START_SEQ + 205] = 1;
-    fail_plan[START_SEQ + 201] = 1;
-    tx_limit = START_SEQ + 206;
-    wait_delivered(206, 3000);
+    nak_cycles.delete();
+    base = START_SEQ + 251;
+    fail_plan[base] = 1;
+    fail_plan[base + 1] = 1;
+    tx_limit = base + 2;
+    wait_delivered(base + 2 - START_SEQ, 3000);
+    check(naks_are('{base, base, base + 1}), {"naks for the failed last flit:", nak_list()});
+    if (nak_cycles.size() == 3)
+      check(nak_cycles[2] - nak_cycles[1] >= 64, $sformatf("last flit naked by the retry timer, %0d cycles after the replay nak", nak_cycles[2] - nak_cycles[1]));
 
-    repeat (20) @(negedge clk);
+    repeat (200) @(negedge clk);
     check(delivered == tx_limit - START_SEQ, $sformatf("all %0d flits delivered once (%0d)", tx_limit - START_SEQ, delivered));
+    $display("held flits: %0d cut through, %0d stored on a refusal, %0d stored past 20 beats",
+             held_to_cut, held_to_store_refused, held_to_store_ring);
+    check(held_to_cut > 0, "a held flit is cut through");
+    check(held_to_store_refused > 0, "a held flit is stored on an egress refusal");
+    check(held_to_store_ring > 0, "a held flit is stored as the ring passes 32 beats");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "slice bench failed");

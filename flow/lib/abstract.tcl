@@ -1,0 +1,35 @@
+# run-time copy of the SDC without set_driving_cell
+# write_timing_model would count the clock port's driving cell into every arc. The
+# constraints also leave their drivers out when timing_model is set.
+set ::timing_model 1
+set views_dir $::env(BUILD_DIR)/abstract
+file mkdir $views_dir
+if {[file exists $::env(SDC)]} {
+  set source [open $::env(SDC)]
+  set copy [open $views_dir/views.sdc w]
+  set command ""
+  foreach line [split [read $source] \n] {
+    append command $line \n
+    if {[info complete $command] && ![string match {*\\} $line]} {
+      if {![regexp {^\s*set_driving_cell\M} $command]} {
+        puts -nonewline $copy $command
+      }
+      set command ""
+    }
+  }
+  close $source
+  close $copy
+  set ::env(SDC) $views_dir/views.sdc
+}
+
+source $::env(FLOW_LIB)/setup.tcl
+
+if {[llength $corners] != 1} {
+  error "slice views are written one corner a session"
+}
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${level}_$corners -cell_name $level $views_dir/${level}_$corners.lib
+if {$corners eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+}

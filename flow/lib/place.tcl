@@ -1,0 +1,65 @@
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/util.tcl
+
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# setup repair before legalisation, so that placed slack shows what the RTL leaves
+estimate_parasitics -placement
+repair_timing -setup -max_passes 5
+global_connect
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+detailed_placement -incremental
+optimize_mirroring
+check_placement -verbose
+
+# functional timing again holds scan_en at 0
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+save_stage 4_place
+write_def $build_dir/4_place.def
+
+# timing at SS
+report_worst_slack -max -digits 1 > $reports_dir/place_wns.txt
+report_tns -max -digits 1 >> $reports_dir/place_wns.txt
+report_worst_slack -min -digits 1 >> $reports_dir/place_wns.txt
+report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1 > $reports_dir/place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/place_drv.txt
+
+# utilization: cells, taps and macros over the core
+set cell_area 0
+set macro_area 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set report [open $reports_dir/place_area.txt w]
+puts $report [format "core           %10.1f um2" $core_area]
+puts $report [format "cells          %10d" $cells]
+puts $report [format "cell area      %10.1f um2" $cell_area]
+puts $report [format "macro area     %10.1f um2" $macro_area]
+puts $report [format "utilization    %10.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $report
+
+set level_reports $::env(FLOW_DIR)/$level/reports.tcl
+if {[file exists $level_reports]} {
+  source $level_reports
+}
+
+foreach file {place_wns.txt place_area.txt} {
+  puts [read [open $reports_dir/$file]]
+}

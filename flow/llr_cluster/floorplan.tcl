@@ -1,0 +1,197 @@
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/util.tcl
+
+# slices by port
+set slices [dict create]
+foreach inst [find_insts_by_master llr_slice] {
+  if {![regexp {u_slice\[?(\d+)} [$inst getName] -> port]} {
+    error "cannot tell the port of slice [$inst getName]"
+  }
+  dict set slices $port $inst
+}
+if {[lsort -integer [dict keys $slices]] ne {0 1 2 3 4 5 6 7}} {
+  error "expected slices for ports 0 to 7, found [dict keys $slices]"
+}
+set slice_master [[dict get $slices 0] getMaster]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+
+# outline
+# Widths are multiples of 0.432 um (sites and M5 tracks), heights of 2.16 um (rows and
+# M4 tracks), so every slice sits on the same grid as its own rows and pins.
+set spine_width [snap 44 0.432]
+set south_band [snap 10 2.16]
+set north_band [snap 20 2.16]
+set channel [snap 8 2.16]
+set width [expr {2 * $slice_width + $spine_width}]
+set height [expr {$south_band + 4 * $slice_height + 3 * $channel + $north_band}]
+set core_margin 0.54
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list 0 $core_margin $width [expr {$height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# slices
+# West rows 0 to 3 hold ports 3 to 0 in R0, east rows ports 4 to 7 mirrored (MY), so
+# both columns face the spine with the same pin order.
+set east_x [expr {$slice_width + $spine_width}]
+foreach row {0 1 2 3} {
+  set y [expr {$south_band + $row * ($slice_height + $channel)}]
+  set west [dict get $slices [expr {3 - $row}]]
+  set east [dict get $slices [expr {4 + $row}]]
+  place_macro -macro_name [$west getName] -location [list 0 $y] -orientation R0
+  place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation MY
+  $west setPlacementStatus FIRM
+  $east setPlacementStatus FIRM
+}
+
+# south pins: pcs and txl of ports 0 to 7, west to east
+proc port_bits {name width port} {
+  set block [ord::get_db_block]
+  set bits {}
+  for {set i [expr {$width * $port}]} {$i < $width * ($port + 1)} {incr i} {
+    if {[$block findBTerm "$name\[$i\]"] eq "NULL"} {
+      error "port $name\[$i\] not found"
+    }
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+proc place_group {pins layer edge centre pitch} {
+  global width height
+  set start [expr {$centre - $pitch * ([llength $pins] - 1) / 2.0}]
+  foreach pin $pins {
+    set position [snap $start 0.048]
+    if {$edge eq "south"} {
+      set location [list [expr {$position + 0.012}] 0]
+      set size {0.024 0.192}
+    } elseif {$edge eq "north"} {
+      set location [list [expr {$position + 0.012}] $height]
+      set size {0.024 0.192}
+    } else {
+      set location [list 0 [expr {$position + 0.012}]]
+      set size {0.192 0.024}
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size \
+      -force_to_die_boundary -placed_status
+    set start [expr {$start + $pitch}]
+  }
+}
+
+suppress_message PPL 70
+set placed {}
+set group_width [expr {$width / 8}]
+for {set port 0} {$port < 8} {incr port} {
+  set pins {}
+  foreach {name bits} {pcs_valid 1 pcs_first 1 pcs_data 128 txl_ack_valid 1 txl_ack_seq 10
+                       txl_nak_valid 1 txl_nak_seq 10 txl_sync_req 1} {
+    lappend pins {*}[port_bits $name $bits $port]
+  }
+  place_group $pins M5 south [expr {($port + 0.5) * $group_width}] 0.336
+  lappend placed {*}$pins
+}
+
+# north pins: uplinks 0 to 7, west to east, with up_reset between 3 and 4
+for {set uplink 0} {$uplink < 8} {incr uplink} {
+  set pins {}
+  foreach {name bits} {up_valid 1 up_first 1 up_last 1 up_port 4 up_data 128 up_credit 1} {
+    lappend pins {*}[port_bits $name $bits $uplink]
+  }
+  place_group $pins M5 north [expr {($uplink + 0.5) * $group_width}] 0.336
+  lappend placed {*}$pins
+}
+place_group up_reset M5 north [expr {$width / 2}] 0.336
+lappend placed up_reset
+
+# west pins: clk and rst_n in the middle channel, scan pins in the band and channels below
+# The west column covers the rest of the edge up to M5, so pins sit only in the gaps.
+set middle [expr {$south_band + 2 * $slice_height + 1.5 * $channel}]
+place_group {clk rst_n} M4 west $middle 0.384
+lappend placed clk rst_n
+
+set scan_pins [list scan_en {*}[port_bits scan_in 40 0] {*}[port_bits scan_out 40 0]]
+set gaps [list \
+  [list [expr {$core_margin + 1}] [expr {$south_band - 1}]] \
+  [list [expr {$south_band + $slice_height + 1}] [expr {$south_band + $slice_height + $channel - 1}]] \
+  [list [expr {$south_band + 3 * $slice_height + 2 * $channel + 1}] [expr {$south_band + 3 * ($slice_height + $channel) - 1}]] \
+  [list [expr {$height - $north_band + 1}] [expr {$height - $core_margin - 1}]]]
+set pitch 0.192
+set remaining $scan_pins
+foreach gap $gaps {
+  lassign $gap low high
+  set count [expr {min([llength $remaining], int(($high - $low) / $pitch) + 1)}]
+  if {$count == 0} {
+    continue
+  }
+  place_group [lrange $remaining 0 [expr {$count - 1}]] M4 west \
+    [expr {$low + $pitch * ($count - 1) / 2.0}] $pitch
+  set remaining [lrange $remaining $count end]
+}
+if {[llength $remaining] > 0} {
+  error "[llength $remaining] scan pins found no room on the west edge"
+}
+lappend placed {*}$scan_pins
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+    error "port [$bterm getName] has no place on the outline"
+  }
+}
+
+# fences for the top logic
+proc fence {name boxes insts} {
+  global block
+  if {[llength $insts] == 0} {
+    puts "fence $name: no instances"
+    return
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  set area 0
+  foreach box $boxes {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set cell_area 0
+  foreach inst $insts {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+  }
+  puts [format "fence %-16s %6d instances, %5.1f%% of its area" $name [llength $insts] \
+    [expr {100.0 * $cell_area / $area}]]
+}
+
+set stations [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {u_(rx|txl)_station\[?(\d+)} $name -> kind port] ||
+      [regexp {\[(\d+)\][./]u_(?:rx|txl)_station} $name -> port]} {
+    dict lappend stations $port $inst
+  }
+}
+dict for {port insts} $stations {
+  set x0 [expr {$port * $group_width}]
+  fence stations_$port [list [list $x0 $core_margin [expr {$x0 + $group_width}] $south_band]] $insts
+}
+
+fence spine [list [list 0 [expr {$height - $north_band}] $width [expr {$height - $core_margin}]]] \
+  [find_insts_by_name u_spine*]
+
+set spine_x0 $slice_width
+set spine_x1 [expr {$slice_width + $spine_width}]
+set control [concat [find_insts_by_name u_cfg*] [find_insts_by_name u_reset*]]
+fence control [list [list $spine_x0 [expr {$south_band + $slice_height}] \
+  $spine_x1 [expr {$height - $north_band - $slice_height}]]] $control
+
+# taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.08 -halo_width_y 1.08
+
+report_design_area
+save_stage 2_floorplan

@@ -1,0 +1,63 @@
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/util.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# top grid
+# M8 and M9 carry power only. M5 straps feed the top's own rows in the bands, channels
+# and spine; the slices' M5 straps are reached by stacked vias from M8.
+set stripe_pitch 0.768
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {$stripe_pitch / 2 - 0.12}] \
+  -pitch [expr {7 * $stripe_pitch}] -offset 0.564 -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# The stock vias between M6 and M7, and between M8 and M9, break the deck's cut spacing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+define_pdn_grid -name slices -macro -cells llr_slice -orient {R0 MY} -halo {1.08 1.08 1.08 1.08} \
+  -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# stacked vias onto each slice
+set report [open $reports_dir/slice_vias.txt w]
+puts $report [format "%-10s %-6s %6s %6s" slice orient VDD VSS]
+foreach inst [find_insts_by_master llr_slice] {
+  set outline [$inst getBBox]
+  set counts {}
+  foreach net {VDD VSS} {
+    set count 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M5"} {
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x > [$outline xMin] && $x < [$outline xMax] && $y > [$outline yMin] && $y < [$outline yMax]} {
+          incr count
+        }
+      }
+    }
+    lappend counts $count
+  }
+  puts $report [format "%-10s %-6s %6d %6d" [$inst getName] [$inst getOrient] {*}$counts]
+}
+close $report
+puts [read [open $reports_dir/slice_vias.txt]]
+
+save_stage 3_pdn

@@ -1,0 +1,108 @@
+OPENROAD ?= openroad
+FLOW_LIB := flow/lib
+PNR_LIB := $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/util.tcl
+PNR_DEV ?= 0
+
+llr_slice_NETLIST ?= $(BUILD)/llr_slice/synth/llr_slice.v
+llr_slice_SDC ?= constraints/llr_slice.func.sdc
+llr_cluster_NETLIST ?= $(BUILD)/llr_cluster/synth/llr_cluster.v
+llr_cluster_SDC ?= constraints/llr_cluster.func.sdc
+
+SLICE_VIEWS := $(BUILD)/llr_slice/abstract
+SLICE_LEF := $(SLICE_VIEWS)/llr_slice.lef
+SLICE_LIBS := $(SLICE_VIEWS)/llr_slice_ss.lib $(SLICE_VIEWS)/llr_slice_ff.lib
+
+.PHONY: FORCE place-slice place-cluster flow-ci-slice abstract-slice \
+  floorplan-slice pdn-slice floorplan-cluster pdn-cluster
+FORCE:
+
+.DELETE_ON_ERROR:
+
+# stage stamps
+# A stamp holds the hash of its stage's inputs and is rewritten only when that hash
+# changes, so a stage reruns on new content, never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define openroad
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "openroad $(1) $(2)"
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_LIB=$(FLOW_LIB) FLOW_DIR=flow \
+	  NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) PNR_DEV=$(PNR_DEV) $(3) \
+	  SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SS=$(SLICE_VIEWS)/llr_slice_ss.lib SLICE_LIB_FF=$(SLICE_VIEWS)/llr_slice_ff.lib \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 4 $(2) > $(BUILD)/$(1)/logs/$(4).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/$(4).log; exit 1; }
+endef
+
+# level, stage, script, input database or netlist, other inputs, output database
+define pnr_stage
+$(BUILD)/$(1)/stamps/$(2).sha256: FORCE | $(4) $(5)
+	$$(call stamp,$(3) $(PNR_LIB) $(4) $(5) $$(wildcard $($(1)_SDC)),$(PNR_DEV) $($(1)_SDC))
+
+$(BUILD)/$(1)/$(6).odb: $(BUILD)/$(1)/stamps/$(2).sha256
+	@rm -f $$@
+	$$(call openroad,$(1),$(3),$(if $(filter %.odb,$(4)),DB_IN=$(4)),$(2))
+endef
+
+$(eval $(call pnr_stage,llr_slice,floorplan,flow/llr_slice/floorplan.tcl,$(llr_slice_NETLIST),,2_floorplan))
+$(eval $(call pnr_stage,llr_slice,scan,$(FLOW_LIB)/scan_swap.tcl,$(BUILD)/llr_slice/2_floorplan.odb,,2_scan))
+$(eval $(call pnr_stage,llr_slice,pdn,flow/llr_slice/pdn.tcl,$(BUILD)/llr_slice/2_scan.odb,,3_pdn))
+$(eval $(call pnr_stage,llr_slice,global_place,$(FLOW_LIB)/global_place.tcl,$(BUILD)/llr_slice/3_pdn.odb,,4_global_place))
+$(eval $(call pnr_stage,llr_slice,place,$(FLOW_LIB)/place.tcl,$(BUILD)/llr_slice/4_global_place.odb,flow/llr_slice/reports.tcl,4_place))
+
+$(eval $(call pnr_stage,llr_cluster,floorplan,flow/llr_cluster/floorplan.tcl,$(llr_cluster_NETLIST),$(SLICE_LEF) $(SLICE_LIBS),2_floorplan))
+$(eval $(call pnr_stage,llr_cluster,scan,$(FLOW_LIB)/scan_swap.tcl,$(BUILD)/llr_cluster/2_floorplan.odb,$(SLICE_LEF) $(SLICE_LIBS),2_scan))
+$(eval $(call pnr_stage,llr_cluster,pdn,flow/llr_cluster/pdn.tcl,$(BUILD)/llr_cluster/2_scan.odb,$(SLICE_LEF) $(SLICE_LIBS),3_pdn))
+$(eval $(call pnr_stage,llr_cluster,global_place,$(FLOW_LIB)/global_place.tcl,$(BUILD)/llr_cluster/3_pdn.odb,$(SLICE_LEF) $(SLICE_LIBS),4_global_place))
+$(eval $(call pnr_stage,llr_cluster,place,$(FLOW_LIB)/place.tcl,$(BUILD)/llr_cluster/4_global_place.odb,$(SLICE_LEF) $(SLICE_LIBS),4_place))
+
+# slice views for the top
+# Each corner is written in a session of its own, from an SDC without set_driving_cell.
+$(BUILD)/llr_slice/stamps/abstract.sha256: FORCE | $(BUILD)/llr_slice/4_place.odb
+	$(call stamp,$(FLOW_LIB)/abstract.tcl $(PNR_LIB) $(BUILD)/llr_slice/4_place.odb $(wildcard $(llr_slice_SDC)),$(PNR_DEV))
+
+$(SLICE_LEF): $(BUILD)/llr_slice/stamps/abstract.sha256
+	@rm -f $@
+	$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/4_place.odb CORNERS=ff,abstract_ff)
+	$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/4_place.odb CORNERS=ss,abstract_ss)
+
+$(SLICE_LIBS): $(SLICE_LEF)
+	@test -f $@
+
+# hold at the macro inputs with ideal clocks, as placed and with the macros clocked 60 ps early
+$(BUILD)/llr_slice/reports/hold_macro_inputs.txt: $(BUILD)/llr_slice/4_place.odb flow/llr_slice/hold_estimate.tcl
+	$(call openroad,llr_slice,flow/llr_slice/hold_estimate.tcl,DB_IN=$< MACRO_CLOCK_LATENCY=0,hold_estimate_0)
+	$(call openroad,llr_slice,flow/llr_slice/hold_estimate.tcl,DB_IN=$< MACRO_CLOCK_LATENCY=-60,hold_estimate_60)
+	cat $(BUILD)/llr_slice/reports/hold_macro_inputs_0.txt $(BUILD)/llr_slice/reports/hold_macro_inputs_-60.txt > $@
+
+# layout pictures
+PYTHON_EXE ?= python3
+$(BUILD)/llr_slice/reports/4_place.png: $(BUILD)/llr_slice/4_place.odb $(FLOW_LIB)/image.py
+	$(PYTHON_EXE) $(FLOW_LIB)/image.py $(BUILD)/llr_slice/4_place.def $@
+
+$(BUILD)/llr_cluster/reports/4_place.png: $(BUILD)/llr_cluster/4_place.odb $(FLOW_LIB)/image.py
+	$(PYTHON_EXE) $(FLOW_LIB)/image.py $(BUILD)/llr_cluster/4_place.def $@ $(SLICE_LEF)
+
+floorplan-slice: $(BUILD)/llr_slice/2_floorplan.odb
+pdn-slice: $(BUILD)/llr_slice/3_pdn.odb
+abstract-slice: $(SLICE_LEF)
+place-slice: $(BUILD)/llr_slice/4_place.odb $(BUILD)/llr_slice/reports/hold_macro_inputs.txt \
+  $(BUILD)/llr_slice/reports/4_place.png
+floorplan-cluster: $(BUILD)/llr_cluster/2_floorplan.odb
+pdn-cluster: $(BUILD)/llr_cluster/3_pdn.odb
+place-cluster: $(BUILD)/llr_cluster/4_place.odb $(BUILD)/llr_cluster/reports/4_place.png
+
+place: place-slice place-cluster
+
+# CI: the slice through global placement, held to its constraints, macros and supplies
+flow-ci-slice: $(BUILD)/llr_slice/4_global_place.odb
+	$(call openroad,llr_slice,$(FLOW_LIB)/ci_checks.tcl,DB_IN=$<,ci_checks)
+	@awk '/^SDC-READ-BEGIN/ {inside = 1} /^SDC-READ-END/ {inside = 0} inside && /STA-/' \
+	  $(BUILD)/llr_slice/logs/ci_checks.log > $(BUILD)/llr_slice/reports/ci_sdc_messages.txt
+	@if [ -s $(BUILD)/llr_slice/reports/ci_sdc_messages.txt ]; then \
+	  cat $(BUILD)/llr_slice/reports/ci_sdc_messages.txt; echo "flow-ci-slice: SDC messages"; exit 1; fi
+	@grep -q '^SDC-READ-END' $(BUILD)/llr_slice/logs/ci_checks.log || { echo "flow-ci-slice: no SDC read"; exit 1; }
+	@echo "flow-ci-slice: pass"

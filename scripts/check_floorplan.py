@@ -1,0 +1,249 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tomllib
+
+try:
+    import odb
+except ImportError:
+    odb = None
+
+TARGET_UTILIZATION = 53.0
+STRIPE_PITCH = 0.768
+
+
+def settings(path, name):
+    match = re.search(r"^set\s+%s\s+(\S+)" % name, open(path).read(), re.M)
+    if not match:
+        raise ValueError(f"{path}: no setting {name}")
+    return match.group(1)
+
+
+def pin_groups(path):
+    text = open(path).read()
+    match = re.search(r"set pin_order \{(.*?)\}", text, re.S)
+    if not match:
+        raise ValueError(f"{path}: no pin_order")
+    return match.group(1).split()
+
+
+def base_name(pin):
+    match = re.match(r"^(.*)\[(\d+)\]$", pin)
+    return (match.group(1), int(match.group(2))) if match else (pin, -1)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def box(shape):
+    return (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+
+def check(args):
+    failures = []
+    lines = []
+
+    def fail(message):
+        failures.append(message)
+
+    for path in (args.db, args.floorplan, args.setup, args.slice_limits, args.cluster_limits):
+        if not os.path.isfile(path):
+            print(f"check_floorplan: missing input {path}")
+            return 1
+
+    halo_um = float(settings(args.floorplan, "macro_halo"))
+    groups = pin_groups(args.floorplan)
+    slice_layer = settings(args.setup, "slice_max_layer")
+    cluster_layer = settings(args.setup, "cluster_max_layer")
+    with open(args.slice_limits, "rb") as handle:
+        slice_limits = tomllib.load(handle)
+    with open(args.cluster_limits, "rb") as handle:
+        cluster_limits = tomllib.load(handle)
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.db)
+    if db.getChip() is None or db.getChip().getBlock() is None:
+        print(f"check_floorplan: {args.db} holds no design")
+        return 1
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    dbu = block.getDbUnitsPerMicron()
+    die = box(block.getDieArea())
+    core = box(block.getCoreArea())
+
+    # utilization
+    cell_area = 0
+    macro_area = 0
+    macros = []
+    cells = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        if master.isBlock():
+            macro_area += area
+            macros.append(inst)
+        else:
+            cell_area += area
+            cells.append(inst)
+        if not inst.isPlaced():
+            fail(f"{inst.getName()} is not placed")
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    lines.append(f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+                 f"core {core_area:.0f} um2), target {TARGET_UTILIZATION:.0f} +/- {args.tolerance:.1f}")
+    if abs(utilization - TARGET_UTILIZATION) > args.tolerance:
+        fail(f"utilization {utilization:.1f}% is outside {TARGET_UTILIZATION:.0f} +/- {args.tolerance:.1f}%")
+
+    # macros: orientation, west edge, keep-out
+    macros.sort(key=lambda inst: inst.getName())
+    if len(macros) != 4 or any(m.getMaster().getName() != "fakeram_256x128" for m in macros):
+        fail(f"expected 4 fakeram_256x128 macros, found {[m.getMaster().getName() for m in macros]}")
+    halo = int(round(halo_um * dbu))
+    for inst in macros:
+        outline = box(inst.getBBox())
+        orient = inst.getOrient()
+        if outline[3] == core[3]:
+            side, wanted = "north", "R90"
+        elif outline[1] == core[1]:
+            side, wanted = "south", "R270"
+        else:
+            side, wanted = "neither edge", None
+        row = sorted((m for m in macros if m.getBBox().yMin() == outline[1]), key=lambda m: m.getBBox().xMin())
+        index = row.index(inst)
+        edge = core[0] if index == 0 else row[index - 1].getBBox().xMax()
+        west = (outline[0] - edge) / dbu
+        lines.append(f"macro {inst.getName()} {orient} {side} at x {outline[0] / dbu:.3f} y {outline[1] / dbu:.3f}")
+        if wanted is None:
+            fail(f"{inst.getName()} ({orient}) is on neither the north nor the south edge")
+        elif orient != wanted:
+            fail(f"{inst.getName()} is {orient} on the {side} edge, expected {wanted}")
+        if not 0 <= west < STRIPE_PITCH:
+            fail(f"{inst.getName()} leaves {west:.3f} um to the west edge or its neighbour")
+        keepout = (outline[0] - halo, outline[1] - halo, outline[2] + halo, outline[3] + halo)
+        intruders = [c.getName() for c in cells if overlaps(box(c.getBBox()), keepout)]
+        if intruders:
+            fail(f"{len(intruders)} cells inside the keep-out of {inst.getName()}, e.g. {intruders[0]}")
+
+    # M4 to M5 vias per macro and net
+    for net_name in ("VDD", "VSS"):
+        net = block.findNet(net_name)
+        counts = {inst.getName(): 0 for inst in macros}
+        if net is None:
+            fail(f"no net {net_name}")
+            continue
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if not shape.isVia():
+                    continue
+                via = shape.getBlockVia() or shape.getTechVia()
+                if via.getBottomLayer().getName() != "M4" or via.getTopLayer().getName() != "M5":
+                    continue
+                x = (shape.xMin() + shape.xMax()) // 2
+                y = (shape.yMin() + shape.yMax()) // 2
+                for inst in macros:
+                    outline = box(inst.getBBox())
+                    if outline[0] <= x <= outline[2] and outline[1] <= y <= outline[3]:
+                        counts[inst.getName()] += 1
+        for name, count in counts.items():
+            lines.append(f"M4-M5 vias {name} {net_name}: {count}")
+            if count == 0:
+                fail(f"{name} has no M4-M5 via on {net_name}")
+
+    # pins: east edge, M4, planned order
+    order = {name: index for index, name in enumerate(groups)}
+    pins = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            layers = {shape.getTechLayer() for bpin in bterm.getBPins() for shape in bpin.getBoxes()}
+            if slice_layer not in {layer.getName() for layer in layers}:
+                fail(f"supply pin {bterm.getName()} has no {slice_layer} straps")
+            for layer in layers:
+                if layer.getRoutingLevel() > tech.findLayer(slice_layer).getRoutingLevel():
+                    fail(f"supply pin {bterm.getName()} on {layer.getName()}")
+            continue
+        name = bterm.getName()
+        base, bit = base_name(name)
+        shapes = [shape for bpin in bterm.getBPins() for shape in bpin.getBoxes()]
+        if not shapes:
+            fail(f"pin {name} is not placed")
+            continue
+        shape = shapes[0]
+        if shape.getTechLayer().getName() != "M4":
+            fail(f"pin {name} is on {shape.getTechLayer().getName()}, not M4")
+        if shape.xMax() != die[2]:
+            fail(f"pin {name} is not on the east edge")
+        if base not in order:
+            fail(f"pin {name} has no place in the pin order")
+            continue
+        pins.append(((shape.yMin() + shape.yMax()) // 2, order[base], bit, name))
+    pins.sort()
+    placed = [(group, bit) for _, group, bit, _ in pins]
+    if placed != sorted(placed):
+        first = next(i for i in range(len(placed) - 1) if placed[i] > placed[i + 1])
+        fail(f"pin order broken at {pins[first][3]} and {pins[first + 1][3]}")
+    lines.append(f"pins on the east edge: {len(pins)}")
+
+    # scan
+    plain = [i.getName() for i in cells if i.getMaster().getName().startswith("DFF")]
+    scan = [i for i in cells if i.getMaster().getName().startswith("SDFH")]
+    tied = 0
+    for inst in scan:
+        net = inst.findITerm("SI").getNet()
+        drivers = [] if net is None else [it for it in net.getITerms() if it.isOutputSignal()]
+        if any(d.getInst().getMaster().getName().startswith("TIELO") for d in drivers):
+            tied += 1
+    lines.append(f"scan flops {len(scan)}, plain flops {len(plain)}, scan inputs tied low {tied}"
+                 + (" (chains not stitched)" if tied else ""))
+    if plain:
+        fail(f"{len(plain)} plain flops, e.g. {plain[0]}")
+    if not scan:
+        fail("no scan flops")
+
+    # routing layers
+    for level, limits, layer in (("slice", slice_limits, slice_layer), ("cluster", cluster_limits, cluster_layer)):
+        wanted = limits.get("routing", {}).get("top_layer")
+        lines.append(f"{level} top routing layer: flow {layer}, limit {wanted}")
+        if wanted != layer:
+            fail(f"{level} flow routes to {layer}, the limit is {wanted}")
+    top_level = tech.findLayer(slice_layer).getRoutingLevel()
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                layers = ([shape.getTechLayer()] if not shape.isVia() else
+                          [(shape.getBlockVia() or shape.getTechVia()).getTopLayer()])
+                if layers[0].getRoutingLevel() > top_level:
+                    fail(f"{net.getName()} has supply wiring on {layers[0].getName()}")
+                    break
+
+    print("\n".join(lines))
+    for message in dict.fromkeys(failures):
+        print(f"FAIL {message}")
+    print("check_floorplan: " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--db", default="build/llr_slice/4_place.odb")
+    parser.add_argument("--floorplan", default="flow/llr_slice/floorplan.tcl")
+    parser.add_argument("--setup", default="flow/lib/setup.tcl")
+    parser.add_argument("--slice-limits", default="signoff/llr_slice.limits.toml")
+    parser.add_argument("--cluster-limits", default="signoff/llr_cluster.limits.toml")
+    parser.add_argument("--tolerance", type=float, default=3.0)
+    args = parser.parse_args()
+    if odb is None:
+        command = ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__)] + sys.argv[1:]
+        return subprocess.call(command)
+    try:
+        return check(args)
+    except Exception as error:
+        print(f"check_floorplan: cannot check: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

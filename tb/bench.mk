@@ -1,0 +1,47 @@
+# The kit-cell models stand in for the sign-off command's own and serve this
+# local build only.  The RTL list comes from design.json, or from
+# $(BENCH_DIR)/files.txt while design.json does not exist.
+
+BENCH_DIR := $(BUILD)/bench
+BENCH_TOP := llr_cluster_tb
+BENCH_TB := tb/llr_tb_pkg.sv tb/llr_cluster_tb.sv
+BENCH_MODELS := tests/models/asap7_icg.v tests/models/fakeram_256x128.v
+BENCH_PERIOD := 0.889
+BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || cat $(BENCH_DIR)/files.txt 2>/dev/null)
+
+BENCH_DEFAULT_RUNS := workload latency replay overtake contention recovery stall reset config starve multicast
+
+.PHONY: bench-quick bench-build
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -30 $(BENCH_DIR)/build.log; exit 1)
+
+# one run per plusargs entry of design.json, else per default test
+bench-quick: $(BENCH_BIN)
+	@python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]' 2>/dev/null \
+	  > $(BENCH_DIR)/runs.txt || true
+	@test -s $(BENCH_DIR)/runs.txt || for t in $(BENCH_DEFAULT_RUNS); do echo "+test=$$t"; done > $(BENCH_DIR)/runs.txt
+	@status=0; total=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  log=$(BENCH_DIR)/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- \|^$$' $$log | tail -1); \
+	  seconds=$$(echo "$$end - $$start" | bc); \
+	  total=$$(echo "$$total + $$seconds" | bc); \
+	  printf '%-22s %7.2f s  %s\n' "$$name" "$$seconds" "$$last"; \
+	  grep -h '^FIGURE' $$log | sed 's/^/                       /'; \
+	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done < $(BENCH_DIR)/runs.txt; \
+	printf 'total %.2f s\n' "$$total"; \
+	exit $$status

@@ -1,0 +1,2074 @@
+module llr_cluster_tb;
+  import llr_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int PORTS = 8;
+  localparam int UPLINKS = 8;
+  localparam int SOURCES = 9;
+  localparam int WINDOW = 64;
+  localparam int MODEL_LAG = 1;
+  localparam int FWD_BOUND = 12;
+  localparam int NAK_BOUND = 9;
+  localparam int ACK_AHEAD_BOUND = 3;
+  localparam int RETRY_HISTORY = 96;
+  localparam int RESET_RETRY = 1024;
+  localparam longint NEVER = 64'sh3FFFFFFFFFFFFFFF;
+
+  localparam bit [7:0] TYPE_CONFIG = 8'hF0;
+  localparam bit [7:0] TYPE_RESPONSE = 8'hF1;
+  localparam bit [7:0] TYPE_SYNC = 8'hF8;
+
+  // design under test
+
+  logic          clk = 1'b0;
+  logic          rst_n = 1'b0;
+  logic [7:0]    pcs_valid = '0;
+  logic [7:0]    pcs_first = '0;
+  logic [1023:0] pcs_data = '0;
+  logic [7:0]    txl_ack_valid;
+  logic [79:0]   txl_ack_seq;
+  logic [7:0]    txl_nak_valid;
+  logic [79:0]   txl_nak_seq;
+  logic [7:0]    txl_sync_req;
+  logic [7:0]    up_valid;
+  logic [7:0]    up_first;
+  logic [7:0]    up_last;
+  logic [31:0]   up_port;
+  logic [1023:0] up_data;
+  logic [7:0]    up_credit = '0;
+  logic          up_reset;
+  logic          scan_en = 1'b0;
+  logic [39:0]   scan_in = '0;
+  logic [39:0]   scan_out;
+
+  llr_cluster dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pcs_valid     (pcs_valid),
+    .pcs_first     (pcs_first),
+    .pcs_data      (pcs_data),
+    .txl_ack_valid (txl_ack_valid),
+    .txl_ack_seq   (txl_ack_seq),
+    .txl_nak_valid (txl_nak_valid),
+    .txl_nak_seq   (txl_nak_seq),
+    .txl_sync_req  (txl_sync_req),
+    .up_valid      (up_valid),
+    .up_first      (up_first),
+    .up_last       (up_last),
+    .up_port       (up_port),
+    .up_data       (up_data),
+    .up_credit     (up_credit),
+    .up_reset      (up_reset),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  real period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      clk = ~clk;
+    end
+  end
+
+  // records
+
+  typedef struct {
+    int       port;
+    bit [9:0] seq;
+    bit       is_sync;
+    bit       spurious;
+    flit_t    bits;
+    verdict_t verdict;
+    longint   first_cycle;
+    longint   last_cycle;
+  } sent_t;
+
+  typedef struct {
+    bit [9:0] seq;
+    bit       is_config;
+    int       route;
+    flit_t    data;
+    bit [7:0] set_old;
+    bit [7:0] set_new;
+    bit [7:0] delivered;
+    longint   last_cycle;
+    longint   first_up;
+    longint   done_up;
+    bit       timed;
+    bit       complete;
+  } fwd_t;
+
+  typedef struct {
+    bit [9:0] seq;
+    bit       walk;
+    longint   created;
+    longint   last_cycle;
+  } nak_expect_t;
+
+  typedef struct {
+    bit       write;
+    int       target;
+    int       addr;
+    bit [31:0] wdata;
+    bit [31:0] tag;
+    int       uplink;
+  } cfg_op_t;
+
+  typedef struct {
+    cfg_op_t  op;
+    bit [9:0] seq;
+  } cfg_expect_t;
+
+  typedef struct {
+    int       port;
+    cfg_op_t  op;
+    bit [31:0] rdata;
+    longint   cycle;
+  } cfg_result_t;
+
+  typedef struct {
+    longint   due;
+    bit [9:0] seq;
+    bit       is_sync;
+  } tx_event_t;
+
+  // bench state
+
+  string    test_name;
+  longint   trace_from = -1;
+  longint   trace_length = 200;
+  longint   cycle = 0;
+  longint   watchdog_limit = 200000;
+  int       error_count = 0;
+  int       error_limit = 12;
+  bit       finished = 0;
+
+  longint   reset_assert_cycle = -1;
+  longint   reset_release_cycle = -1;
+  longint   live_from = NEVER;
+  longint   monitor_from = NEVER;
+  bit       credit_junk = 0;
+
+  // transmitter
+  bit [9:0] tx_next [PORTS];
+  bit [9:0] tx_oldest [PORTS];
+  int       tx_unacked [PORTS];
+  flit_t    tx_store [PORTS][1024];
+  int       tx_resend [PORTS][$];
+  bit       tx_queued [PORTS][1024];
+  bit       tx_sync_due [PORTS];
+  bit       tx_enable [PORTS];
+  int       tx_budget [PORTS];
+  int       tx_nak_delay [PORTS];
+  int       tx_resend_idle [PORTS];
+  bit       tx_gap_done [PORTS];
+  tx_event_t tx_events [PORTS][$];
+  int       tx_routes [PORTS][$];
+  cfg_op_t  tx_cfg [PORTS][$];
+  flit_t    tx_spurious [PORTS][$];
+  longint   tx_sent_new [PORTS];
+
+  // error injector
+  int       err_corr_pct [PORTS];
+  int       err_fail_pct [PORTS];
+  int       err_fail_count [PORTS][1024];
+  int       err_fail_sync [PORTS];
+  int       err_kind [PORTS];
+
+  // pcs driver
+  bit       pcs_busy [PORTS];
+  sent_t    pcs_flit [PORTS];
+  int       pcs_beat [PORTS];
+  bit [6:0] pcs_history [PORTS];
+  int       pcs_mode [PORTS];
+  int       pcs_phase [PORTS];
+  int       pcs_valid_pct [PORTS];
+  int       pcs_idle [PORTS];
+  longint   pcs_last_activity [PORTS];
+
+  // receiver model
+  sent_t    rm_queue [PORTS][$];
+  bit       rm_synced [PORTS];
+  longint   rm_synced_at [PORTS];
+  longint   rm_sync_first [PORTS];
+  bit [9:0] rm_next_fwd [PORTS];
+  bit [9:0] rm_next_new [PORTS];
+  bit       rm_claimed [PORTS][1024];
+  fwd_t     rm_slot [PORTS][64];
+  bit       rm_replay_taken [PORTS];
+  nak_expect_t rm_naks [PORTS][$];
+  longint   rm_retry_ok [PORTS][1024];
+  int       rm_arrivals [PORTS];
+  int       rm_excuse_until [PORTS];
+  longint   rm_last_sync_req [PORTS];
+  int       ack_last [PORTS];
+  int       ack_count [PORTS];
+
+  longint   cnt_forwarded [PORTS];
+  longint   cnt_corrected [PORTS];
+  longint   cnt_corrected_all [PORTS];
+  longint   cnt_uncorrectable [PORTS];
+  longint   cnt_crc_failed [PORTS];
+  longint   cnt_failed_unsynced_fec [PORTS];
+  longint   cnt_failed_unsynced_crc [PORTS];
+  longint   cnt_naks [PORTS];
+  longint   cnt_duplicates [PORTS];
+  longint   cnt_out_of_window [PORTS];
+  longint   cnt_unsynced [PORTS];
+  longint   cnt_retries [PORTS];
+  int       cnt_sync_req [PORTS];
+  int       rm_stored [PORTS];
+  int       rm_stored_max [PORTS];
+
+  // forwarding order and delivery
+  fwd_t     fwd_list [PORTS][$];
+  int       fwd_ptr [PORTS][UPLINKS];
+  int       fwd_done [PORTS];
+  int       fwd_epoch [PORTS];
+
+  // registers
+  bit [7:0] route_cur [PORTS][64];
+  bit [7:0] route_new [PORTS][64];
+  bit       route_pending [PORTS][64];
+  int       retry_timeout [PORTS];
+  cfg_expect_t cfg_expect [PORTS][$];
+  cfg_result_t cfg_results [$];
+
+  // central crossbar
+  int       xb_total [UPLINKS];
+  int       xb_dut [UPLINKS];
+  int       xb_start [UPLINKS];
+  longint   xb_owed [UPLINKS][$];
+  bit       xb_withhold [UPLINKS];
+  int       xb_hold [UPLINKS];
+  int       xb_hold_jitter [UPLINKS];
+  longint   xb_beats [UPLINKS];
+  beat_t    ra_beats [UPLINKS][SOURCES][16];
+  int       ra_count [UPLINKS][SOURCES];
+  longint   ra_first [UPLINKS][SOURCES];
+
+  // figures
+  bit       lat_check [PORTS];
+  int       excuse_flits = 10;
+  longint   force_sync_at [PORTS];
+  longint   nak_log_cycle [PORTS][$];
+  int       nak_log_seq [PORTS][$];
+  longint   fail_sent_cycle [PORTS][1024];
+  bit       nak_check [PORTS];
+  int       fwd_latency_max = -1;
+  int       nak_latency_max = -1;
+  int       fwd_latency_count = 0;
+  int       nak_latency_count = 0;
+  bit       rate_on [PORTS];
+  longint   rate_done [PORTS][$];
+
+  // reporting
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (error_count >= error_limit && !finished)
+      finish_bench();
+  endfunction
+
+  function automatic void finish_bench();
+    finished = 1;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+      $error("%0d check failures in test %s", error_count, test_name);
+    end
+    $finish;
+  endfunction
+
+  function automatic bit [9:0] field_seq(flit_t f);
+    return {f[17:16], f[15:8]};
+  endfunction
+
+  // registers and routes
+
+  function automatic void reset_registers();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 64; i++) begin
+        route_cur[p][i] = 8'(1 << (i % 8));
+        route_new[p][i] = route_cur[p][i];
+        route_pending[p][i] = 0;
+      end
+      retry_timeout[p] = RESET_RETRY;
+    end
+  endfunction
+
+  // flit building
+
+  function automatic flit_t build_data(bit [9:0] seq, int route);
+    flit_t f;
+    bit [7:0] kind;
+    f = random_payload();
+    do
+      kind = 8'(rnd());
+    while (kind == TYPE_CONFIG || kind == TYPE_SYNC);
+    f[7:0] = kind;
+    f[15:8] = seq[7:0];
+    f[23:16] = {6'd0, seq[9:8]};
+    f[31:24] = {2'd0, 6'(route)};
+    return seal(f);
+  endfunction
+
+  function automatic flit_t build_config(bit [9:0] seq, cfg_op_t op);
+    flit_t f;
+    f = random_payload();
+    f[7:0] = TYPE_CONFIG;
+    f[15:8] = seq[7:0];
+    f[23:16] = {6'd0, seq[9:8]};
+    f[31:24] = {2'd0, 6'(rnd())};
+    f[39:32] = {7'd0, op.write};
+    f[47:40] = {5'd0, 3'(op.target)};
+    f[55:48] = {1'b0, 7'(op.addr)};
+    f[63:56] = {5'd0, 3'(op.uplink)};
+    f[95:64] = op.wdata;
+    f[127:96] = op.tag;
+    return seal(f);
+  endfunction
+
+  function automatic flit_t build_sync(bit [9:0] seq);
+    flit_t f;
+    f = random_payload();
+    f[7:0] = TYPE_SYNC;
+    f[15:8] = seq[7:0];
+    f[23:16] = {6'd0, seq[9:8]};
+    f[31:24] = 8'd0;
+    return seal(f);
+  endfunction
+
+  function automatic flit_t with_failure(int p, flit_t f);
+    fail_kind_t kind;
+    kind = fail_kind_t'(err_kind[p]);
+    err_kind[p] = (err_kind[p] + 1) % 4;
+    return add_failure(f, kind);
+  endfunction
+
+  // transmitter
+
+  function automatic bit tx_is_unacked(int p, bit [9:0] seq);
+    return seq_diff(seq, tx_oldest[p]) < tx_unacked[p];
+  endfunction
+
+  function automatic bit tx_fetch(int p, output sent_t s);
+    flit_t clean;
+    flit_t noisy;
+    bit [9:0] seq;
+    bit is_sync;
+    bit spurious;
+    bit scripted;
+    is_sync = 0;
+    spurious = 0;
+    scripted = 0;
+
+    if (tx_sync_due[p]) begin
+      seq = (tx_unacked[p] > 0) ? tx_oldest[p] : tx_next[p];
+      clean = build_sync(seq);
+      is_sync = 1;
+      tx_sync_due[p] = 0;
+      foreach (tx_resend[p][i])
+        tx_queued[p][tx_resend[p][i]] = 0;
+      tx_resend[p].delete();
+      for (int i = 0; i < tx_unacked[p]; i++) begin
+        bit [9:0] n;
+        n = seq_add(tx_oldest[p], i);
+        tx_resend[p].push_back(int'(n));
+        tx_queued[p][n] = 1;
+      end
+      tx_gap_done[p] = 1;
+    end else if (tx_spurious[p].size() > 0) begin
+      clean = tx_spurious[p].pop_front();
+      seq = field_seq(clean);
+      spurious = 1;
+    end else begin
+      bit found;
+      found = 0;
+      while (tx_resend[p].size() > 0 && !found) begin
+        if (tx_resend_idle[p] > 0 && !tx_gap_done[p]) begin
+          pcs_idle[p] = tx_resend_idle[p];
+          tx_gap_done[p] = 1;
+          return 0;
+        end
+        seq = 10'(tx_resend[p].pop_front());
+        tx_queued[p][seq] = 0;
+        tx_gap_done[p] = 0;
+        if (tx_is_unacked(p, seq)) begin
+          clean = tx_store[p][seq];
+          found = 1;
+        end
+      end
+      if (!found) begin
+        if (!tx_enable[p] || tx_unacked[p] >= WINDOW)
+          return 0;
+        if (tx_cfg[p].size() == 0 && tx_budget[p] == 0)
+          return 0;
+        seq = tx_next[p];
+        if (tx_cfg[p].size() > 0) begin
+          clean = build_config(seq, tx_cfg[p].pop_front());
+        end else begin
+          int route;
+          route = tx_routes[p][rnd_range(0, tx_routes[p].size() - 1)];
+          clean = build_data(seq, route);
+          if (tx_budget[p] > 0)
+            tx_budget[p]--;
+        end
+        tx_store[p][seq] = clean;
+        if (tx_unacked[p] == 0)
+          tx_oldest[p] = seq;
+        tx_unacked[p]++;
+        tx_next[p] = seq_add(seq, 1);
+        tx_sent_new[p]++;
+      end
+    end
+
+    noisy = clean;
+    if (is_sync) begin
+      if (err_fail_sync[p] > 0) begin
+        err_fail_sync[p]--;
+        noisy = with_failure(p, clean);
+        scripted = 1;
+      end
+    end else if (!spurious) begin
+      if (err_fail_count[p][seq] > 0) begin
+        err_fail_count[p][seq]--;
+        noisy = with_failure(p, clean);
+        scripted = 1;
+      end else if (chance(err_fail_pct[p])) begin
+        noisy = with_failure(p, clean);
+        scripted = 1;
+      end
+    end
+    if (!scripted && chance(err_corr_pct[p]))
+      noisy = add_correctable(clean, 3'(rnd_range(1, 7)));
+
+    s.port = p;
+    s.seq = seq;
+    s.is_sync = is_sync;
+    s.spurious = spurious;
+    s.bits = noisy;
+    s.verdict = decode(noisy);
+    s.first_cycle = cycle;
+    s.last_cycle = cycle;
+    if (s.verdict.good && s.verdict.data != clean)
+      $display("NOTE cycle %0d: port %0d seq %0d miscorrected into a good flit", cycle, p, seq);
+    return 1;
+  endfunction
+
+  function automatic void tx_ack(int p, bit [9:0] a);
+    int d;
+    d = seq_diff(a, tx_oldest[p]);
+    if (d < tx_unacked[p]) begin
+      tx_unacked[p] -= d + 1;
+      tx_oldest[p] = seq_add(a, 1);
+    end else begin
+      fail($sformatf("port %0d: ACK %0d outside the transmitter's unacknowledged range %0d+%0d",
+                     p, a, tx_oldest[p], tx_unacked[p]));
+    end
+  endfunction
+
+  function automatic void tx_nak(int p, bit [9:0] n);
+    if (!tx_is_unacked(p, n))
+      return;
+    if (tx_queued[p][n])
+      return;
+    tx_resend[p].push_back(int'(n));
+    tx_queued[p][n] = 1;
+  endfunction
+
+  function automatic void tx_process_events(int p);
+    while (tx_events[p].size() > 0 && tx_events[p][0].due <= cycle) begin
+      tx_event_t e;
+      e = tx_events[p].pop_front();
+      if (e.is_sync)
+        tx_sync_due[p] = 1;
+      else
+        tx_nak(p, e.seq);
+    end
+  endfunction
+
+  // receiver model
+
+  function automatic bit rm_hole(int p);
+    return rm_next_fwd[p] != rm_next_new[p];
+  endfunction
+
+  function automatic void rm_mark_retry(int p);
+    if (!rm_synced[p])
+      return;
+    if (rm_hole(p))
+      rm_retry_ok[p][rm_next_fwd[p]] = cycle + RETRY_HISTORY;
+    else if (rm_replay_taken[p])
+      rm_retry_ok[p][rm_next_new[p]] = cycle + RETRY_HISTORY;
+  endfunction
+
+  function automatic void rm_expect_nak(int p, bit [9:0] seq, bit walk, longint last_cycle);
+    nak_expect_t e;
+    e.seq = seq;
+    e.walk = walk;
+    e.created = cycle;
+    e.last_cycle = last_cycle;
+    rm_naks[p].push_back(e);
+  endfunction
+
+  function automatic void advance_done(int p);
+    while (fwd_done[p] < fwd_list[p].size() && fwd_list[p][fwd_done[p]].complete)
+      fwd_done[p]++;
+  endfunction
+
+  function automatic void rm_forward(int p, fwd_t r);
+    if (r.is_config) begin
+      cfg_expect_t e;
+      e.seq = r.seq;
+      e.op.write = r.data[32];
+      e.op.target = int'(r.data[42:40]);
+      e.op.addr = int'(r.data[54:48]);
+      e.op.uplink = int'(r.data[58:56]);
+      e.op.wdata = r.data[95:64];
+      e.op.tag = r.data[127:96];
+      cfg_expect[p].push_back(e);
+      r.complete = 1;
+    end
+    if (!r.is_config && (r.set_old == 0 || r.set_new == 0))
+      r.complete = 1;
+    fwd_list[p].push_back(r);
+    advance_done(p);
+    cnt_forwarded[p]++;
+    rm_claimed[p][r.seq] = 0;
+    rm_next_fwd[p] = seq_add(r.seq, 1);
+  endfunction
+
+  function automatic void rm_decide(int p, sent_t s);
+    verdict_t v;
+    bit [7:0] kind;
+    bit [9:0] seq;
+    int d;
+    bit hole_before;
+    fwd_t r;
+    v = s.verdict;
+    rm_arrivals[p]++;
+    rm_mark_retry(p);
+
+    if (!rm_synced[p]) begin
+      if (v.good && v.data[7:0] == TYPE_SYNC) begin
+        rm_synced[p] = 1;
+        rm_synced_at[p] = cycle;
+        rm_sync_first[p] = s.first_cycle;
+        rm_next_fwd[p] = field_seq(v.data);
+        rm_next_new[p] = field_seq(v.data);
+        rm_replay_taken[p] = 0;
+        ack_last[p] = int'(seq_add(field_seq(v.data), -1));
+        cnt_corrected_all[p] += v.corrected;
+      end else begin
+        cnt_unsynced[p]++;
+        if (v.good)
+          cnt_corrected_all[p] += v.corrected;
+        else if (v.fec_fail)
+          cnt_failed_unsynced_fec[p]++;
+        else
+          cnt_failed_unsynced_crc[p]++;
+      end
+      return;
+    end
+
+    if (!v.good) begin
+      if (v.fec_fail)
+        cnt_uncorrectable[p]++;
+      else
+        cnt_crc_failed[p]++;
+      if (rm_hole(p)) begin
+        rm_expect_nak(p, rm_next_fwd[p], 0, s.last_cycle);
+        rm_replay_taken[p] = 1;
+      end else begin
+        rm_expect_nak(p, rm_next_new[p], 0, s.last_cycle);
+        rm_next_new[p] = seq_add(rm_next_new[p], 1);
+        rm_replay_taken[p] = 0;
+      end
+      rm_mark_retry(p);
+      return;
+    end
+
+    cnt_corrected_all[p] += v.corrected;
+    kind = v.data[7:0];
+    seq = field_seq(v.data);
+    if (kind == TYPE_SYNC)
+      return;
+    d = seq_diff(seq, rm_next_fwd[p]);
+    if (rm_claimed[p][seq] || d >= 1024 - WINDOW) begin
+      cnt_duplicates[p]++;
+      return;
+    end
+    if (d >= WINDOW) begin
+      cnt_out_of_window[p]++;
+      return;
+    end
+    cnt_corrected[p] += v.corrected;
+    hole_before = rm_hole(p);
+
+    if (d >= seq_diff(rm_next_new[p], rm_next_fwd[p])) begin
+      for (bit [9:0] n = rm_next_new[p]; n != seq; n = seq_add(n, 1))
+        rm_expect_nak(p, n, 1, s.last_cycle);
+      rm_next_new[p] = seq_add(seq, 1);
+      rm_replay_taken[p] = 0;
+    end
+
+    r.seq = seq;
+    r.is_config = kind == TYPE_CONFIG;
+    r.route = int'(v.data[29:24]);
+    r.data = v.data;
+    r.delivered = 0;
+    r.first_up = 0;
+    r.done_up = 0;
+    r.last_cycle = s.last_cycle;
+    r.complete = 0;
+    if (r.is_config) begin
+      r.set_old = 0;
+      r.set_new = 0;
+      if (v.data[32] && v.data[54:48] < 64) begin
+        int target;
+        int addr;
+        target = int'(v.data[42:40]);
+        addr = int'(v.data[54:48]);
+        route_pending[target][addr] = 1;
+        route_new[target][addr] = v.data[71:64];
+      end
+    end else begin
+      r.set_old = route_cur[p][r.route];
+      r.set_new = route_pending[p][r.route] ? route_new[p][r.route] : route_cur[p][r.route];
+    end
+    r.timed = d == 0 && !hole_before && rm_arrivals[p] > rm_excuse_until[p];
+
+    if (d == 0) begin
+      bit drained;
+      drained = 0;
+      rm_forward(p, r);
+      while (rm_claimed[p][rm_next_fwd[p]]) begin
+        rm_forward(p, rm_slot[p][rm_next_fwd[p] % 64]);
+        rm_stored[p]--;
+        drained = 1;
+      end
+      if (drained)
+        rm_excuse_until[p] = rm_arrivals[p] + excuse_flits;
+    end else begin
+      r.timed = 0;
+      rm_claimed[p][seq] = 1;
+      rm_slot[p][seq % 64] = r;
+      rm_stored[p]++;
+      if (rm_stored[p] > rm_stored_max[p])
+        rm_stored_max[p] = rm_stored[p];
+    end
+    rm_mark_retry(p);
+  endfunction
+
+  function automatic void rm_reset_port(int p);
+    rm_synced[p] = 0;
+    rm_replay_taken[p] = 0;
+    for (int n = 0; n < 1024; n++) begin
+      rm_claimed[p][n] = 0;
+      rm_retry_ok[p][n] = -1;
+    end
+    rm_naks[p].delete();
+    rm_queue[p].delete();
+    rm_stored[p] = 0;
+    ack_last[p] = -1;
+    ack_count[p] = 0;
+    for (int u = 0; u < UPLINKS; u++)
+      fwd_ptr[p][u] = fwd_list[p].size();
+    fwd_done[p] = fwd_list[p].size();
+    fwd_epoch[p] = fwd_list[p].size();
+    cfg_expect[p].delete();
+    rm_last_sync_req[p] = -1;
+    cnt_sync_req[p] = 0;
+    cnt_forwarded[p] = 0;
+    cnt_corrected[p] = 0;
+    cnt_corrected_all[p] = 0;
+    cnt_uncorrectable[p] = 0;
+    cnt_crc_failed[p] = 0;
+    cnt_failed_unsynced_fec[p] = 0;
+    cnt_failed_unsynced_crc[p] = 0;
+    cnt_naks[p] = 0;
+    cnt_duplicates[p] = 0;
+    cnt_out_of_window[p] = 0;
+    cnt_unsynced[p] = 0;
+  endfunction
+
+  // txl monitor
+
+  function automatic bit retry_valid(int p, bit [9:0] n);
+    if (rm_synced[p]) begin
+      if (rm_hole(p) && n == rm_next_fwd[p])
+        return 1;
+      if (!rm_hole(p) && rm_replay_taken[p] && n == rm_next_new[p])
+        return 1;
+    end
+    return rm_retry_ok[p][n] >= cycle;
+  endfunction
+
+  function automatic void on_nak(int p, bit [9:0] n);
+    int first_fail;
+    int first_walk;
+    cnt_naks[p]++;
+    nak_log_cycle[p].push_back(cycle);
+    nak_log_seq[p].push_back(int'(n));
+    tx_events[p].push_back('{due: cycle + tx_nak_delay[p], seq: n, is_sync: 0});
+    if (!rm_synced[p] && cycle - rm_synced_at[p] > 16) begin
+      fail($sformatf("port %0d: NAK %0d while unsynchronized", p, n));
+      return;
+    end
+    first_fail = -1;
+    first_walk = -1;
+    foreach (rm_naks[p][i]) begin
+      if (!rm_naks[p][i].walk && first_fail < 0)
+        first_fail = i;
+      if (rm_naks[p][i].walk && first_walk < 0)
+        first_walk = i;
+    end
+    if (first_fail >= 0 && rm_naks[p][first_fail].seq == n) begin
+      int latency;
+      latency = int'(cycle - rm_naks[p][first_fail].last_cycle);
+      if (nak_check[p]) begin
+        nak_latency_count++;
+        if (latency > nak_latency_max)
+          nak_latency_max = latency;
+        if (latency > NAK_BOUND)
+          fail($sformatf("port %0d: NAK %0d of a failed flit %0d cycles after its last beat, bound %0d",
+                         p, n, latency, NAK_BOUND));
+      end
+      rm_naks[p].delete(first_fail);
+      return;
+    end
+    if (first_walk >= 0 && rm_naks[p][first_walk].seq == n) begin
+      rm_naks[p].delete(first_walk);
+      return;
+    end
+    if (retry_valid(p, n)) begin
+      cnt_retries[p]++;
+      return;
+    end
+    fail($sformatf("port %0d: unexpected NAK %0d (next_fwd %0d next_new %0d replay taken %0d, expected %s)",
+                   p, n, rm_next_fwd[p], rm_next_new[p], rm_replay_taken[p], describe_naks(p)));
+  endfunction
+
+  function automatic string describe_naks(int p);
+    string text;
+    text = "";
+    foreach (rm_naks[p][i])
+      text = {text, $sformatf("%0d%s ", rm_naks[p][i].seq, rm_naks[p][i].walk ? "w" : "f")};
+    return (text == "") ? "none" : text;
+  endfunction
+
+  function automatic void on_ack(int p, bit [9:0] a);
+    tx_ack(p, a);
+    if (ack_last[p] < 0) begin
+      fail($sformatf("port %0d: ACK %0d before the port is synchronized", p, a));
+      return;
+    end
+    if (a != seq_add(10'(ack_last[p]), 1))
+      fail($sformatf("port %0d: ACK %0d after ACK %0d, expected one ACK a flit in order", p, a, ack_last[p]));
+    if (seq_diff(a, rm_next_fwd[p]) < 1024 - WINDOW)
+      fail($sformatf("port %0d: ACK %0d for a flit not yet forwardable (next_fwd %0d)", p, a, rm_next_fwd[p]));
+    ack_last[p] = int'(a);
+    ack_count[p]++;
+    if (ack_count[p] - (fwd_done[p] - fwd_epoch[p]) > ACK_AHEAD_BOUND)
+      fail($sformatf("port %0d: %0d flits ACKed but not delivered on the uplinks, more than egress storage holds",
+                     p, ack_count[p] - (fwd_done[p] - fwd_epoch[p])));
+  endfunction
+
+  function automatic void on_sync_req(int p);
+    tx_events[p].push_back('{due: cycle + tx_nak_delay[p], seq: 10'd0, is_sync: 1});
+    if (rm_synced[p] && cycle - rm_synced_at[p] > 16)
+      fail($sformatf("port %0d: sync request while synchronized", p));
+    if (rm_last_sync_req[p] >= 0 && !rm_synced[p]) begin
+      longint interval;
+      interval = cycle - rm_last_sync_req[p];
+      if (interval < retry_timeout[p] - 2 || interval > retry_timeout[p] + 2)
+        fail($sformatf("port %0d: sync requests %0d cycles apart, RETRY_TIMEOUT is %0d", p, interval, retry_timeout[p]));
+    end
+    if (rm_last_sync_req[p] < 0 && reset_release_cycle >= 0 && cycle > reset_release_cycle + 10)
+      fail($sformatf("port %0d: first sync request %0d cycles after rst_n rose", p, cycle - reset_release_cycle));
+    rm_last_sync_req[p] = cycle;
+    cnt_sync_req[p]++;
+  endfunction
+
+  function automatic void monitor_txl();
+    for (int p = 0; p < PORTS; p++) begin
+      bit ack;
+      bit nak;
+      bit sync;
+      ack = txl_ack_valid[p] === 1'b1;
+      nak = txl_nak_valid[p] === 1'b1;
+      sync = txl_sync_req[p] === 1'b1;
+      if (in_reset()) begin
+        if (ack || nak || sync)
+          fail($sformatf("port %0d: txl pulse while the cluster is in reset", p));
+        continue;
+      end
+      if (sync && (ack || nak))
+        fail($sformatf("port %0d: sync request in the same cycle as an ACK or NAK", p));
+      if (sync)
+        on_sync_req(p);
+      if (ack)
+        on_ack(p, txl_ack_seq[10*p +: 10]);
+      if (nak)
+        on_nak(p, txl_nak_seq[10*p +: 10]);
+    end
+  endfunction
+
+  function automatic void check_deadlines();
+    for (int p = 0; p < PORTS; p++) begin
+      if (rm_naks[p].size() > 0) begin
+        nak_expect_t e;
+        e = rm_naks[p][0];
+        if (cycle - e.created > (e.walk ? 160 : 80)) begin
+          fail($sformatf("port %0d: expected NAK %0d (%s) not sent within %0d cycles",
+                         p, e.seq, e.walk ? "hole" : "failed flit", e.walk ? 160 : 80));
+          rm_naks[p].pop_front();
+        end
+      end
+    end
+  endfunction
+
+  // reset windows
+
+  function automatic bit in_reset();
+    if (reset_assert_cycle < 0)
+      return 0;
+    if (cycle < reset_assert_cycle + 4)
+      return 0;
+    return reset_release_cycle < reset_assert_cycle || cycle <= reset_release_cycle + 3;
+  endfunction
+
+  // uplink monitor and crossbar
+
+  function automatic void match_flit(int u, int p, beat_t beats [16], longint first_cycle);
+    flit_t data;
+    for (int b = 0; b < 16; b++)
+      data[128*b +: 128] = beats[b];
+    while (fwd_ptr[p][u] < fwd_list[p].size()) begin
+      int i;
+      bit has_old;
+      bit has_new;
+      i = fwd_ptr[p][u];
+      has_old = fwd_list[p][i].set_old[u];
+      has_new = fwd_list[p][i].set_new[u];
+      if (!has_old && !has_new) begin
+        fwd_ptr[p][u]++;
+        continue;
+      end
+      if (has_old != has_new && fwd_list[p][i].data != data) begin
+        fwd_ptr[p][u]++;
+        continue;
+      end
+      fwd_ptr[p][u]++;
+      if (fwd_list[p][i].data != data) begin
+        report_mismatch(u, p, fwd_list[p][i], data);
+        return;
+      end
+      mark_delivered(p, i, u, first_cycle);
+      return;
+    end
+    fail($sformatf("uplink %0d: flit from port %0d (seq field %0d) with no forwarded flit left to match",
+                   u, p, field_seq(data)));
+  endfunction
+
+  function automatic void report_mismatch(int u, int p, fwd_t r, flit_t data);
+    int first_byte;
+    first_byte = -1;
+    for (int i = 0; i < 256 && first_byte < 0; i++)
+      if (r.data[8*i +: 8] != data[8*i +: 8])
+        first_byte = i;
+    fail($sformatf("uplink %0d port %0d: expected seq %0d, got a flit with seq field %0d; first difference in byte %0d (%02h, expected %02h)",
+                   u, p, r.seq, field_seq(data), first_byte, data[8*first_byte +: 8], r.data[8*first_byte +: 8]));
+  endfunction
+
+  function automatic void mark_delivered(int p, int i, int u, longint first_cycle);
+    fwd_list[p][i].delivered[u] = 1;
+    if (fwd_list[p][i].first_up == 0 || first_cycle < fwd_list[p][i].first_up)
+      fwd_list[p][i].first_up = first_cycle;
+    if (fwd_list[p][i].delivered == fwd_list[p][i].set_old || fwd_list[p][i].delivered == fwd_list[p][i].set_new) begin
+      fwd_list[p][i].complete = 1;
+      fwd_list[p][i].done_up = cycle;
+      if (fwd_list[p][i].timed && lat_check[p]) begin
+        int latency;
+        latency = int'(fwd_list[p][i].first_up - fwd_list[p][i].last_cycle);
+        fwd_latency_count++;
+        if (latency > fwd_latency_max)
+          fwd_latency_max = latency;
+        if (latency > FWD_BOUND)
+          fail($sformatf("port %0d seq %0d: forward latency %0d cycles, bound %0d", p, fwd_list[p][i].seq, latency, FWD_BOUND));
+      end
+      if (rate_on[p])
+        rate_done[p].push_back(cycle);
+    end
+    advance_done(p);
+  endfunction
+
+  function automatic void check_response(int u, beat_t beat);
+    int q;
+    cfg_expect_t e;
+    bit [31:0] rdata;
+    bit [31:0] expected [$];
+    bit ok;
+    q = int'(beat[15:8]);
+    if (beat[7:0] != TYPE_RESPONSE) begin
+      fail($sformatf("uplink %0d: configuration response with type %02h", u, beat[7:0]));
+      return;
+    end
+    if (q >= PORTS || cfg_expect[q].size() == 0) begin
+      fail($sformatf("uplink %0d: configuration response for port %0d with no request outstanding", u, q));
+      return;
+    end
+    e = cfg_expect[q].pop_front();
+    rdata = beat[95:64];
+    if (u != e.op.uplink)
+      fail($sformatf("port %0d: response on uplink %0d, request named %0d", q, u, e.op.uplink));
+    if (beat[23:16] != 8'(e.op.write) || beat[31:24] != 8'(e.op.target) || beat[39:32] != 8'(e.op.addr)
+        || beat[47:40] != e.seq[7:0] || beat[55:48] != {6'd0, e.seq[9:8]} || beat[63:56] != 0 || beat[127:96] != e.op.tag)
+      fail($sformatf("port %0d: response fields %032h do not match request seq %0d write %0d target %0d addr %02h tag %08h",
+                     q, beat, e.seq, e.op.write, e.op.target, e.op.addr, e.op.tag));
+    if (e.op.write) begin
+      if (rdata != 0)
+        fail($sformatf("port %0d: write response with read data %08h", q, rdata));
+      apply_write(e.op);
+    end else if (e.op.tag[31]) begin
+      predict_read(q, e, expected);
+      ok = 0;
+      foreach (expected[i])
+        if (expected[i] == rdata)
+          ok = 1;
+      if (!ok)
+        fail($sformatf("port %0d: read of port %0d register %02h returned %08h, expected %08h%s",
+                       q, e.op.target, e.op.addr, rdata, expected[0],
+                       expected.size() > 1 ? $sformatf(" or one of %0d more", expected.size() - 1) : ""));
+    end
+    cfg_results.push_back('{port: q, op: e.op, rdata: rdata, cycle: cycle});
+  endfunction
+
+  function automatic void apply_write(cfg_op_t op);
+    if (op.addr < 64) begin
+      route_cur[op.target][op.addr] = op.wdata[7:0];
+      route_new[op.target][op.addr] = op.wdata[7:0];
+      route_pending[op.target][op.addr] = 0;
+    end else if (op.addr == 8'h41) begin
+      retry_timeout[op.target] = (op.wdata[15:0] < 64) ? 64 : int'(op.wdata[15:0]);
+    end
+  endfunction
+
+  // a target still moving flits may lag the model by the flits that the
+  // model has forwarded and the uplinks or the configuration unit have not
+  // yet taken, and by one decision if a flit arrived lately
+  function automatic void predict_read(int q, cfg_expect_t e, ref bit [31:0] expected [$]);
+    int t;
+    int lag;
+    bit active;
+    t = e.op.target;
+    expected.delete();
+    if (e.op.addr < 64) begin
+      expected.push_back({24'd0, route_cur[t][e.op.addr]});
+      if (route_pending[t][e.op.addr])
+        expected.push_back({24'd0, route_new[t][e.op.addr]});
+      return;
+    end
+    active = pcs_last_activity[t] > cycle - 60 || pcs_busy[t];
+    lag = fwd_list[t].size() - fwd_done[t] + cfg_expect[t].size() + ((q == t) ? 1 : 0);
+    case (e.op.addr)
+      8'h40: begin
+        for (int j = 0; j <= lag; j++)
+          for (int k = 0; k <= (active ? 1 : 0); k++) begin
+            bit [9:0] next_fwd;
+            bit [9:0] next_new;
+            next_fwd = seq_add(rm_next_fwd[t], -j);
+            next_new = seq_add(rm_next_new[t], -k);
+            if (seq_diff(next_new, next_fwd) >= WINDOW + 1)
+              continue;
+            expected.push_back({10'd0, next_fwd != next_new && rm_hole(t), rm_synced[t], next_new, next_fwd});
+            if (active)
+              expected.push_back({10'd0, !(next_fwd != next_new && rm_hole(t)), rm_synced[t], next_new, next_fwd});
+          end
+      end
+      8'h41: expected.push_back(32'(retry_timeout[t]));
+      8'h48: begin
+        for (int j = 0; j <= lag; j++)
+          expected.push_back(32'(cnt_forwarded[t] - j));
+      end
+      8'h49: begin
+        expected.push_back(32'(cnt_corrected[t]));
+        expected.push_back(32'(cnt_corrected_all[t]));
+      end
+      8'h4A: begin
+        expected.push_back(32'(cnt_uncorrectable[t]));
+        expected.push_back(32'(cnt_uncorrectable[t] + cnt_failed_unsynced_fec[t]));
+      end
+      8'h4B: begin
+        expected.push_back(32'(cnt_crc_failed[t]));
+        expected.push_back(32'(cnt_crc_failed[t] + cnt_failed_unsynced_crc[t]));
+      end
+      8'h4C: expected.push_back(32'(cnt_naks[t]));
+      8'h4D: expected.push_back(32'(cnt_duplicates[t]));
+      8'h4E: expected.push_back(32'(cnt_out_of_window[t]));
+      8'h4F: expected.push_back(32'(cnt_unsynced[t]));
+      default: expected.push_back(32'd0);
+    endcase
+  endfunction
+
+  function automatic void monitor_uplinks();
+    bit reset_now;
+    reset_now = up_reset === 1'b1;
+    if (reset_now !== in_reset())
+      fail($sformatf("up_reset is %0b, expected %0b (rst_n low at cycle %0d, high at cycle %0d)",
+                     up_reset, in_reset(), reset_assert_cycle, reset_release_cycle));
+    if (in_reset()) begin
+      for (int u = 0; u < UPLINKS; u++) begin
+        if (up_valid[u] !== 1'b0)
+          fail($sformatf("uplink %0d: beat while up_reset is high", u));
+        xb_owed[u].delete();
+        xb_dut[u] = 0;
+        xb_start[u] = 0;
+        for (int s = 0; s < SOURCES; s++)
+          ra_count[u][s] = 0;
+      end
+      return;
+    end
+    for (int u = 0; u < UPLINKS; u++) begin
+      int source;
+      beat_t beat;
+      if (up_valid[u] !== 1'b1)
+        continue;
+      source = int'(up_port[4*u +: 4]);
+      beat = up_data[128*u +: 128];
+      xb_beats[u]++;
+      if (xb_dut[u] <= 0)
+        fail($sformatf("uplink %0d: beat with no credit (overrun)", u));
+      xb_dut[u]--;
+      xb_owed[u].push_back(cycle + xb_hold[u] + ((xb_hold_jitter[u] > 0) ? rnd_range(0, xb_hold_jitter[u]) : 0));
+      if (source >= SOURCES) begin
+        fail($sformatf("uplink %0d: source %0d", u, source));
+        continue;
+      end
+      if (source == 8) begin
+        if (up_first[u] !== 1'b1 || up_last[u] !== 1'b1)
+          fail($sformatf("uplink %0d: configuration response without first and last", u));
+        check_response(u, beat);
+        continue;
+      end
+      if (up_first[u] === 1'b1) begin
+        if (ra_count[u][source] != 0)
+          fail($sformatf("uplink %0d port %0d: first beat after %0d beats of an unfinished flit", u, source, ra_count[u][source]));
+        ra_count[u][source] = 0;
+        ra_first[u][source] = cycle;
+      end else if (ra_count[u][source] == 0) begin
+        fail($sformatf("uplink %0d port %0d: beat without a first beat", u, source));
+        continue;
+      end
+      ra_beats[u][source][ra_count[u][source]] = beat;
+      ra_count[u][source]++;
+      if ((up_last[u] === 1'b1) != (ra_count[u][source] == 16)) begin
+        fail($sformatf("uplink %0d port %0d: last flag on beat %0d", u, source, ra_count[u][source] - 1));
+        ra_count[u][source] = 0;
+        continue;
+      end
+      if (ra_count[u][source] == 16) begin
+        ra_count[u][source] = 0;
+        match_flit(u, source, ra_beats[u][source], ra_first[u][source]);
+      end
+    end
+  endfunction
+
+  function automatic void drive_credits();
+    for (int u = 0; u < UPLINKS; u++) begin
+      bit credit;
+      credit = 0;
+      if (cycle == live_from)
+        xb_start[u] = xb_total[u];
+      if (cycle >= live_from) begin
+        if (xb_start[u] > 0) begin
+          credit = 1;
+          xb_start[u]--;
+          xb_dut[u]++;
+        end else if (!xb_withhold[u] && xb_owed[u].size() > 0 && xb_owed[u][0] <= cycle) begin
+          void'(xb_owed[u].pop_front());
+          credit = 1;
+          xb_dut[u]++;
+        end
+      end else if (credit_junk && reset_assert_cycle >= 0 && cycle >= reset_assert_cycle + 4) begin
+        credit = (cycle % 3) != 0;
+      end
+      up_credit[u] <= credit;
+    end
+  endfunction
+
+  // pcs driver
+
+  function automatic void push_model(sent_t s);
+    if (!s.verdict.good && !s.is_sync)
+      fail_sent_cycle[s.port][s.seq] = s.last_cycle;
+    if (live_from == NEVER || s.first_cycle < live_from)
+      return;
+    rm_queue[s.port].push_back(s);
+  endfunction
+
+  function automatic void drive_pcs();
+    logic [7:0] valid;
+    logic [7:0] first;
+    logic [1023:0] data;
+    valid = '0;
+    first = '0;
+    data = pcs_data;
+    for (int p = 0; p < PORTS; p++) begin
+      bit allow;
+      allow = pcs_history[p] != 7'h7F;
+      case (pcs_mode[p])
+        0: if ((cycle + pcs_phase[p]) % 8 == 0) allow = 0;
+        1: if (!chance(pcs_valid_pct[p])) allow = 0;
+        default: allow = 0;
+      endcase
+      if (pcs_idle[p] > 0) begin
+        pcs_idle[p]--;
+        allow = 0;
+      end
+      if (allow && !pcs_busy[p]) begin
+        sent_t s;
+        if (tx_fetch(p, s)) begin
+          pcs_flit[p] = s;
+          pcs_busy[p] = 1;
+          pcs_beat[p] = 0;
+        end
+        if (pcs_idle[p] > 0)
+          allow = 0;
+      end
+      if (allow && pcs_busy[p]) begin
+        valid[p] = 1;
+        first[p] = pcs_beat[p] == 0;
+        data[128*p +: 128] = pcs_flit[p].bits[128*pcs_beat[p] +: 128];
+        if (pcs_beat[p] == 0)
+          pcs_flit[p].first_cycle = cycle;
+        pcs_last_activity[p] = cycle;
+        if (pcs_beat[p] == 15) begin
+          pcs_flit[p].last_cycle = cycle;
+          pcs_busy[p] = 0;
+          push_model(pcs_flit[p]);
+        end
+        pcs_beat[p]++;
+      end
+      pcs_history[p] = {pcs_history[p][5:0], valid[p]};
+    end
+    pcs_valid <= valid;
+    pcs_first <= first;
+    pcs_data <= data;
+  endfunction
+
+  // one cycle
+
+  event cycle_done;
+
+  always @(negedge clk) begin
+    cycle_engine();
+    -> cycle_done;
+  end
+
+  function automatic void cycle_engine();
+    cycle++;
+    if (trace_from >= 0 && cycle >= trace_from && cycle < trace_from + trace_length)
+      $display("trace %0d: rst_n %b pcs %b/%b up %b/%b/%b port %h credit %b reset %b ack %b nak %b sync %b",
+               cycle, rst_n, pcs_valid, pcs_first, up_valid, up_first, up_last, up_port, up_credit, up_reset,
+               txl_ack_valid, txl_nak_valid, txl_sync_req);
+    if (reset_assert_cycle >= 0 && cycle == reset_assert_cycle + 4) begin
+      for (int p = 0; p < PORTS; p++)
+        rm_reset_port(p);
+      reset_registers();
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (cycle == force_sync_at[p]) begin
+        tx_sync_due[p] = 1;
+        pcs_history[p] = 0;
+        pcs_idle[p] = 0;
+      end
+    for (int p = 0; p < PORTS; p++)
+      while (rm_queue[p].size() > 0 && rm_queue[p][0].last_cycle + MODEL_LAG <= cycle)
+        rm_decide(p, rm_queue[p].pop_front());
+    if (cycle >= monitor_from) begin
+      monitor_txl();
+      monitor_uplinks();
+      check_deadlines();
+    end
+    for (int p = 0; p < PORTS; p++)
+      tx_process_events(p);
+    drive_pcs();
+    drive_credits();
+    if (cycle > watchdog_limit && !finished) begin
+      fail($sformatf("watchdog: test %s still running at cycle %0d", test_name, cycle));
+      finish_bench();
+    end
+  endfunction
+
+  task automatic step();
+    @(cycle_done);
+  endtask
+
+  task automatic run(int cycles);
+    repeat (cycles)
+      step();
+  endtask
+
+  // reset control
+
+  task automatic assert_reset();
+    rst_n <= 1'b0;
+    reset_assert_cycle = cycle;
+    live_from = NEVER;
+    if (monitor_from == NEVER)
+      monitor_from = reset_assert_cycle + 4;
+    step();
+  endtask
+
+  task automatic release_reset();
+    rst_n <= 1'b1;
+    reset_release_cycle = cycle;
+    live_from = reset_release_cycle + 3;
+    step();
+  endtask
+
+  // setup helpers
+
+  task automatic init_bench();
+    init_tables();
+    for (int p = 0; p < PORTS; p++) begin
+      tx_next[p] = 0;
+      tx_oldest[p] = 0;
+      tx_unacked[p] = 0;
+      tx_sync_due[p] = 0;
+      tx_enable[p] = 0;
+      tx_budget[p] = -1;
+      tx_nak_delay[p] = 0;
+      tx_resend_idle[p] = 0;
+      tx_gap_done[p] = 0;
+      tx_routes[p].push_back(p);
+      for (int n = 0; n < 1024; n++) begin
+        tx_queued[p][n] = 0;
+        err_fail_count[p][n] = 0;
+      end
+      err_corr_pct[p] = 0;
+      err_fail_pct[p] = 0;
+      err_fail_sync[p] = 0;
+      err_kind[p] = p % 4;
+      pcs_busy[p] = 0;
+      pcs_beat[p] = 0;
+      pcs_history[p] = 0;
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      pcs_valid_pct[p] = 80;
+      pcs_idle[p] = 0;
+      force_sync_at[p] = -1;
+      for (int n = 0; n < 1024; n++)
+        fail_sent_cycle[p][n] = -1;
+      rm_synced_at[p] = -1000;
+      rm_excuse_until[p] = 0;
+      rm_arrivals[p] = 0;
+      rm_stored_max[p] = 0;
+      cnt_retries[p] = 0;
+      pcs_last_activity[p] = 0;
+      lat_check[p] = 0;
+      nak_check[p] = 0;
+      rate_on[p] = 0;
+      rm_reset_port(p);
+    end
+    for (int u = 0; u < UPLINKS; u++) begin
+      xb_total[u] = 16;
+      xb_dut[u] = 0;
+      xb_start[u] = 0;
+      xb_withhold[u] = 0;
+      xb_hold[u] = 2;
+      xb_hold_jitter[u] = 0;
+      xb_beats[u] = 0;
+      for (int s = 0; s < SOURCES; s++)
+        ra_count[u][s] = 0;
+    end
+    reset_registers();
+  endtask
+
+  function automatic void set_route(int p, int route);
+    tx_routes[p].delete();
+    tx_routes[p].push_back(route);
+  endfunction
+
+  // reset and wait for every port to synchronize
+  task automatic startup(int start_seq [PORTS]);
+    for (int p = 0; p < PORTS; p++) begin
+      tx_next[p] = 10'(start_seq[p]);
+      tx_oldest[p] = 10'(start_seq[p]);
+    end
+    assert_reset();
+    run(7);
+    release_reset();
+    wait_synchronized(RESET_RETRY * 2 + 100);
+  endtask
+
+  task automatic wait_synchronized(int limit);
+    for (int t = 0; t < limit; t++) begin
+      bit all;
+      all = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (!rm_synced[p])
+          all = 0;
+      if (all)
+        return;
+      step();
+    end
+    fail("ports not synchronized");
+  endtask
+
+  function automatic bit port_idle(int p);
+    if (tx_unacked[p] != 0 || tx_resend[p].size() != 0 || tx_sync_due[p] || pcs_busy[p])
+      return 0;
+    if (tx_cfg[p].size() != 0 || tx_spurious[p].size() != 0)
+      return 0;
+    if (tx_enable[p] && tx_budget[p] != 0)
+      return 0;
+    if (rm_queue[p].size() != 0 || cfg_expect[p].size() != 0 || rm_naks[p].size() != 0)
+      return 0;
+    return fwd_done[p] == fwd_list[p].size();
+  endfunction
+
+  task automatic wait_idle(int limit);
+    for (int t = 0; t < limit; t++) begin
+      bit all;
+      all = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (!port_idle(p))
+          all = 0;
+      if (all) begin
+        run(30);
+        return;
+      end
+      step();
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (!port_idle(p))
+        fail($sformatf("port %0d not drained: %0d unacknowledged from %0d, %0d to resend, %0d of %0d forwarded flits delivered, %0d responses and %0d NAKs outstanding",
+                       p, tx_unacked[p], tx_oldest[p], tx_resend[p].size(), fwd_done[p], fwd_list[p].size(),
+                       cfg_expect[p].size(), rm_naks[p].size()));
+  endtask
+
+  task automatic wait_responses(int limit);
+    for (int t = 0; t < limit; t++) begin
+      bit all;
+      all = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (tx_cfg[p].size() != 0 || cfg_expect[p].size() != 0 || tx_unacked[p] != 0)
+          all = 0;
+      if (all)
+        return;
+      step();
+    end
+    fail("configuration responses missing");
+  endtask
+
+  function automatic cfg_op_t op(bit write, int target, int addr, bit [31:0] wdata, int uplink);
+    cfg_op_t o;
+    o.write = write;
+    o.target = target;
+    o.addr = addr;
+    o.wdata = wdata;
+    o.uplink = uplink;
+    o.tag = {1'b1, 31'(rnd())};
+    return o;
+  endfunction
+
+  // send one configuration request and wait for its response
+  task automatic config_access(int p, cfg_op_t o);
+    tx_cfg[p].push_back(o);
+    wait_responses(2000);
+  endtask
+
+  task automatic stop_traffic();
+    for (int p = 0; p < PORTS; p++)
+      tx_budget[p] = 0;
+  endtask
+
+  task automatic all_ports(int enable);
+    for (int p = 0; p < PORTS; p++)
+      tx_enable[p] = enable[0];
+  endtask
+
+  function automatic real rate_gbps(int p);
+    int n;
+    int m;
+    n = rate_done[p].size();
+    if (n < 8)
+      return 0.0;
+    m = ((n - 1) / 7) * 7;
+    return real'(m) * 2048.0 * 1.125 / real'(rate_done[p][m] - rate_done[p][0]);
+  endfunction
+
+  // final checks every run ends with
+  task automatic finish_test(int drain_limit);
+    stop_traffic();
+    wait_idle(drain_limit);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = fwd_epoch[p]; i < fwd_list[p].size(); i++)
+        if (!fwd_list[p][i].complete)
+          fail($sformatf("port %0d seq %0d: delivered on uplinks %08b, expected %08b", p, fwd_list[p][i].seq,
+                         fwd_list[p][i].delivered, fwd_list[p][i].set_new));
+      if (tx_unacked[p] != 0)
+        fail($sformatf("port %0d: %0d flits never acknowledged", p, tx_unacked[p]));
+    end
+    for (int u = 0; u < UPLINKS; u++)
+      for (int s = 0; s < SOURCES; s++)
+        if (ra_count[u][s] != 0)
+          fail($sformatf("uplink %0d source %0d: unfinished flit of %0d beats", u, s, ra_count[u][s]));
+    $display("FIGURE cycles %0d", cycle);
+    finish_bench();
+  endtask
+
+  // tests
+
+  function automatic void own_uplink_routes(int p);
+    tx_routes[p].delete();
+    for (int k = 0; k < 8; k++)
+      tx_routes[p].push_back(p + 8 * k);
+  endfunction
+
+  function automatic void print_latency_figures();
+    if (fwd_latency_count > 0)
+      $display("FIGURE fwd_latency_cycles %0d", fwd_latency_max);
+    if (nak_latency_count > 0)
+      $display("FIGURE nak_latency_cycles %0d", nak_latency_max);
+    $display("latency samples: %0d forward, %0d NAK", fwd_latency_count, nak_latency_count);
+  endfunction
+
+  task automatic test_workload();
+    int starts [PORTS];
+    real slowest;
+    foreach (starts[p])
+      starts[p] = 128 * p;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      err_corr_pct[p] = 40;
+      lat_check[p] = 1;
+      tx_enable[p] = 1;
+    end
+    run(200);
+    for (int p = 0; p < PORTS; p++)
+      rate_on[p] = 1;
+    run(2800);
+    slowest = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      real rate;
+      rate_on[p] = 0;
+      rate = rate_gbps(p);
+      $display("port %0d: %0d flits delivered in the window, %.3f Gb/s", p, rate_done[p].size(), rate);
+      if (rate < slowest)
+        slowest = rate;
+    end
+    $display("FIGURE port_rate_gbps %.3f", slowest);
+    if (slowest < 126.0)
+      fail($sformatf("slowest port delivered %.3f Gb/s, the PCS offered 126", slowest));
+    stop_traffic();
+    wait_idle(3000);
+    print_latency_figures();
+  endtask
+
+  task automatic test_latency();
+    int starts [PORTS];
+    foreach (starts[p])
+      starts[p] = 64 * p + 5;
+    startup(starts);
+    excuse_flits = 12;
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 1;
+      pcs_valid_pct[p] = 85 + p;
+      err_corr_pct[p] = 25;
+      lat_check[p] = 1;
+      nak_check[p] = 1;
+      for (int k = 0; k < 4; k++)
+        err_fail_count[p][seq_add(tx_next[p], 8 + 22 * k + p)] = 1;
+      tx_budget[p] = 100;
+      tx_enable[p] = 1;
+    end
+    wait_idle(4000);
+    print_latency_figures();
+    if (fwd_latency_count == 0 || nak_latency_count == 0)
+      fail("no latency samples");
+  endtask
+
+  // first NAK of a number after a cycle
+  function automatic longint nak_after(int p, int seq, longint after);
+    foreach (nak_log_seq[p][i])
+      if (nak_log_seq[p][i] == seq && nak_log_cycle[p][i] > after)
+        return nak_log_cycle[p][i];
+    return -1;
+  endfunction
+
+  function automatic string nak_history(int p);
+    string text;
+    text = "";
+    foreach (nak_log_seq[p][i])
+      text = {text, $sformatf("%0d@%0d ", nak_log_seq[p][i], nak_log_cycle[p][i])};
+    return text;
+  endfunction
+
+  task automatic test_replay();
+    int starts [PORTS];
+    int base [PORTS];
+    starts = '{1000, 100, 100, 200, 300, 400, 500, 600};
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      base[p] = int'(tx_next[p]);
+      pcs_mode[p] = 1;
+      pcs_valid_pct[p] = 90;
+      err_corr_pct[p] = 20;
+    end
+
+    // wrap at 1023 with random failures, failed replays included
+    err_fail_pct[0] = 7;
+    tx_nak_delay[0] = 17;
+    tx_budget[0] = 110;
+
+    // fail 5, fail its replay, fail 10, with the replay before and after 10
+    err_fail_count[1][base[1] + 5] = 2;
+    err_fail_count[1][base[1] + 10] = 1;
+    tx_budget[1] = 30;
+    err_fail_count[2][base[2] + 5] = 2;
+    err_fail_count[2][base[2] + 10] = 1;
+    tx_nak_delay[2] = 120;
+    tx_budget[2] = 30;
+
+    // last flit of a burst fails while a NAK is outstanding
+    tx_budget[3] = 0;
+    tx_enable[3] = 1;
+    config_access(3, op(1, 3, 8'h41, 100, 3));
+    base[3] = int'(tx_next[3]);
+    err_fail_count[3][base[3] + 5] = 1;
+    err_fail_count[3][base[3] + 15] = 1;
+    tx_nak_delay[3] = 250;
+    tx_budget[3] = 16;
+
+    // the full window: the replay comes after the transmitter has stopped
+    err_fail_count[4][base[4] + 3] = 1;
+    tx_nak_delay[4] = 1400;
+    tx_budget[4] = 90;
+
+    // a flit failing three times, random failures
+    err_fail_count[5][base[5] + 7] = 3;
+    err_fail_count[5][base[5] + 20] = 2;
+    err_fail_pct[5] = 5;
+    tx_nak_delay[5] = 30;
+    tx_budget[5] = 60;
+
+    tx_budget[6] = 30;
+    err_corr_pct[7] = 50;
+    for (int k = 0; k < 4; k++)
+      err_fail_count[7][base[7] + 5 + 5 * k] = 1;
+    tx_budget[7] = 40;
+
+    for (int p = 0; p < PORTS; p++)
+      tx_enable[p] = 1;
+
+    // a duplicate and a flit beyond the window on port 6
+    while (tx_sent_new[6] < 20 || tx_unacked[6] > 12)
+      step();
+    tx_spurious[6].push_back(tx_store[6][seq_add(10'(base[6]), 2)]);
+    tx_spurious[6].push_back(build_data(seq_add(tx_next[6], 500), 6));
+
+    wait_idle(6000);
+
+    for (int p = 1; p <= 2; p++) begin
+      longint failed_at;
+      longint naked_at;
+      failed_at = fail_sent_cycle[p][seq_add(10'(base[p]), 10)];
+      naked_at = nak_after(p, int'(seq_add(10'(base[p]), 10)), failed_at);
+      $display("port %0d NAKs: %s", p, nak_history(p));
+      if (naked_at < 0 || naked_at - failed_at > 100)
+        fail($sformatf("port %0d: flit %0d failed at cycle %0d and was not NAKed within 100 cycles",
+                       p, seq_add(10'(base[p]), 10), failed_at));
+      if (nak_after(p, int'(seq_add(10'(base[p]), 11)), 0) >= 0)
+        fail($sformatf("port %0d: NAK of %0d, one above the failed flit", p, seq_add(10'(base[p]), 11)));
+    end
+    $display("port 3 NAKs: %s", nak_history(3));
+    if (nak_after(3, int'(seq_add(10'(base[3]), 15)), 0) < 0)
+      fail("port 3: the last flit of the burst was never NAKed by the retry timer");
+    if (cnt_retries[3] == 0)
+      fail("port 3: no retry NAK seen");
+
+    // counters of the ports with known events
+    for (int a = 8'h48; a <= 8'h4F; a++) begin
+      tx_cfg[6].push_back(op(0, 6, a, 0, 6));
+      tx_cfg[7].push_back(op(0, 7, a, 0, 7));
+    end
+    wait_responses(3000);
+    if (cnt_duplicates[6] == 0 || cnt_out_of_window[6] == 0)
+      fail("port 6: duplicate or out-of-window flit not seen by the model");
+  endtask
+
+  task automatic test_overtake();
+    int starts [PORTS];
+    foreach (starts[p])
+      starts[p] = 100 * p + 50;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = 0;
+      tx_nak_delay[p] = 150;
+      tx_enable[p] = 1;
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        tx_resend_idle[p] = 8 * round + p;
+        tx_gap_done[p] = 0;
+        err_fail_count[p][seq_add(tx_next[p], 2)] = 1;
+        tx_budget[p] = 34;
+        rm_stored_max[p] = 0;
+      end
+      wait_idle(3000);
+      for (int p = 0; p < PORTS; p++) begin
+        $display("round %0d port %0d: replay delayed %0d cycles, %0d flits stored behind the NAK",
+                 round, p, tx_resend_idle[p], rm_stored_max[p]);
+        if (rm_stored_max[p] < 8)
+          fail($sformatf("port %0d: only %0d flits stored behind the NAK", p, rm_stored_max[p]));
+      end
+    end
+  endtask
+
+  task automatic test_contention();
+    int starts [PORTS];
+    foreach (starts[p])
+      starts[p] = 37 * p;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      int u;
+      u = p & ~1;
+      tx_routes[p].delete();
+      tx_routes[p].push_back(u);
+      tx_routes[p].push_back(u + 8);
+      pcs_mode[p] = 1;
+      pcs_valid_pct[p] = 92;
+      err_corr_pct[p] = 20;
+      err_fail_pct[p] = 3;
+      tx_nak_delay[p] = 5 * p;
+      tx_enable[p] = 1;
+    end
+    for (int u = 0; u < UPLINKS; u++)
+      xb_hold_jitter[u] = 3;
+    run(3000);
+  endtask
+
+  task automatic test_recovery();
+    int starts [PORTS];
+    foreach (starts[p])
+      starts[p] = 90 * p;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      err_corr_pct[p] = 10;
+      lat_check[p] = 1;
+      tx_enable[p] = 1;
+      tx_budget[p] = -1;
+    end
+
+    // one replay, then 300 flits back to back
+    err_fail_count[0][seq_add(tx_next[0], 4)] = 1;
+    tx_budget[0] = 305;
+
+    // contention burst of port 3 onto uplink 2, once port 0 has recovered
+    while (rm_arrivals[0] < 40)
+      step();
+    $display("port 0: replay and 40 flits done at cycle %0d, forward latency so far at most %0d", cycle, fwd_latency_max);
+    rm_excuse_until[2] = 1 << 30;
+    rm_excuse_until[3] = 1 << 30;
+    set_route(3, 2);
+    tx_budget[3] = -1;
+    run(100);
+    own_uplink_routes(3);
+    tx_budget[3] = 20;
+    while (fwd_done[3] < fwd_list[3].size() || pcs_busy[3])
+      step();
+    // the 8:7 egress speedup wins back about 2.3 beats a flit, so the
+    // backlog left by the burst is allowed for on top of the ten flits
+    for (int p = 2; p <= 3; p++) begin
+      int backlog;
+      backlog = 16 * (fwd_list[p].size() - fwd_done[p]) + 16 * rm_queue[p].size();
+      rm_excuse_until[p] = rm_arrivals[p] + 10 + (backlog + 1) / 2;
+      $display("contention burst over at cycle %0d: port %0d backlog %0d beats, latency bound from arrival %0d",
+               cycle, p, backlog, rm_excuse_until[p]);
+    end
+    wait_idle(8000);
+    print_latency_figures();
+  endtask
+
+  task automatic withhold_all(bit value);
+    for (int u = 0; u < UPLINKS; u++)
+      xb_withhold[u] = value;
+  endtask
+
+  task automatic test_stall();
+    int starts [PORTS];
+    int failed;
+    int index;
+    foreach (starts[p])
+      starts[p] = 120 * p + 900;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = 3 * p;
+      err_corr_pct[p] = 15;
+      tx_enable[p] = 1;
+    end
+
+    // mid-cut-through
+    run(300);
+    while (ra_count[0][0] != 8)
+      step();
+    withhold_all(1);
+    $display("stall 1 from cycle %0d", cycle);
+    run(2000);
+    for (int p = 0; p < PORTS; p++)
+      if (tx_unacked[p] != WINDOW)
+        fail($sformatf("port %0d: transmitter holds %0d flits after the stall, expected a full window", p, tx_unacked[p]));
+    withhold_all(0);
+    stop_traffic();
+    wait_idle(6000);
+
+    // mid-drain, with the next flit held in the ring
+    failed = int'(seq_add(tx_next[0], 3));
+    for (int p = 0; p < PORTS; p++) begin
+      err_fail_count[p][seq_add(tx_next[p], 3)] = 1;
+      tx_nak_delay[p] = 90 + 6 * p;
+      tx_budget[p] = -1;
+    end
+    index = -1;
+    while (index < 0) begin
+      step();
+      for (int i = fwd_epoch[0]; i < fwd_list[0].size(); i++)
+        if (fwd_list[0][i].seq == failed && fwd_list[0][i].complete)
+          index = i;
+    end
+    while (ra_count[0][0] != 6)
+      step();
+    withhold_all(1);
+    $display("stall 2 from cycle %0d", cycle);
+    run(2000);
+    withhold_all(0);
+  endtask
+
+  task automatic check_credits_in_use();
+    withhold_all(1);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      tx_budget[p] = 12;
+      tx_enable[p] = 1;
+    end
+    run(400);
+    for (int u = 0; u < UPLINKS; u++)
+      if (xb_dut[u] != 0)
+        fail($sformatf("uplink %0d: %0d of %0d credits unused with traffic waiting", u, xb_dut[u], xb_total[u]));
+    withhold_all(0);
+  endtask
+
+  task automatic test_reset();
+    int starts [PORTS];
+    starts = '{530, 530, 530, 530, 1013, 1013, 1013, 1013};
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = 5 * p;
+      err_corr_pct[p] = 20;
+      tx_enable[p] = 1;
+    end
+    run(60);
+    for (int u = 0; u < UPLINKS; u++)
+      xb_hold[u] = 200;
+    while (tx_next[0] != 10'd538 || tx_next[4] != 10'd1021)
+      step();
+    $display("reset with transmitters at %0d and %0d, %0d and %0d unacknowledged",
+             seq_add(tx_next[0], -1), seq_add(tx_next[4], -1), tx_unacked[0], tx_unacked[4]);
+
+    // ports 3 and 4 go quiet to place a sync flit at the edges of reset
+    tx_enable[3] = 0;
+    tx_enable[4] = 0;
+    credit_junk = 1;
+    assert_reset();
+    run(14);
+    while (pcs_busy[3] || pcs_busy[4])
+      step();
+    err_fail_sync[1] = 1;
+    err_fail_count[2][(tx_unacked[2] > 0) ? tx_oldest[2] : tx_next[2]] = 1;
+    force_sync_at[3] = cycle + 3;
+    force_sync_at[4] = cycle + 2;
+    pcs_mode[3] = 1;
+    pcs_mode[4] = 1;
+    pcs_valid_pct[3] = 100;
+    pcs_valid_pct[4] = 100;
+    release_reset();
+    $display("rst_n high from cycle %0d, first live cycle %0d", reset_release_cycle, live_from);
+    run(2);
+    credit_junk = 0;
+    tx_enable[3] = 1;
+    tx_enable[4] = 1;
+    run(200);
+    for (int u = 0; u < UPLINKS; u++)
+      xb_hold[u] = 2;
+    run(1300);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d: synchronized at cycle %0d after %0d sync requests", p, rm_synced_at[p], cnt_sync_req[p]);
+      if (!rm_synced[p])
+        fail($sformatf("port %0d not synchronized after reset", p));
+    end
+    if (rm_sync_first[3] != live_from)
+      fail($sformatf("port 3: synchronized by a flit starting at cycle %0d, not by the one in the first cycle after reset (%0d)",
+                     rm_sync_first[3], live_from));
+    if (rm_sync_first[4] <= live_from)
+      fail("port 4: synchronized by a flit that started before reset ended");
+    if (cnt_sync_req[1] < 2)
+      fail("port 1: failed sync flit did not lead to a second sync request");
+    stop_traffic();
+    wait_idle(4000);
+    check_credits_in_use();
+  endtask
+
+  task automatic test_config();
+    int starts [PORTS];
+    int target;
+    int entry;
+    bit [7:0] old_set;
+    bit [7:0] new_set;
+    bit switched;
+    foreach (starts[p])
+      starts[p] = 200 + p;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = 0;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+
+    // eight requests in one cycle
+    for (int p = 0; p < PORTS; p++)
+      tx_cfg[p].push_back(op(0, (p + 1) % 8, 8'h40, 0, p));
+    wait_responses(3000);
+
+    // every route entry of every port written and read back
+    for (int p = 0; p < PORTS; p++) begin
+      pcs_phase[p] = p;
+      for (int i = 0; i < 64; i++)
+        tx_cfg[p].push_back(op(1, p, i, {24'(rnd()), (i == 63) ? 8'd0 : 8'(rnd_range(1, 255))}, rnd_range(0, 7)));
+      for (int i = 0; i < 64; i++)
+        tx_cfg[p].push_back(op(0, p, i, 0, rnd_range(0, 7)));
+    end
+    wait_responses(20000);
+
+    // retry timeout, read-only and unmapped registers
+    for (int p = 0; p < PORTS; p++) begin
+      int t;
+      t = (p + 3) % 8;
+      tx_cfg[p].push_back(op(1, t, 8'h41, 10, p));
+      tx_cfg[p].push_back(op(0, t, 8'h41, 0, p));
+      tx_cfg[p].push_back(op(1, t, 8'h41, 64, p));
+      tx_cfg[p].push_back(op(0, t, 8'h41, 0, p));
+      tx_cfg[p].push_back(op(1, t, 8'h41, 16'hFFFF, p));
+      tx_cfg[p].push_back(op(0, t, 8'h41, 0, p));
+      tx_cfg[p].push_back(op(1, t, 8'h41, 1024, p));
+      tx_cfg[p].push_back(op(1, t, 8'h40, 32'hFFFFFFFF, p));
+      tx_cfg[p].push_back(op(1, t, 8'h48, 32'h12345678, p));
+      tx_cfg[p].push_back(op(1, t, 8'h42, 32'h0000FFFF, p));
+      tx_cfg[p].push_back(op(0, t, 8'h42, 0, p));
+      tx_cfg[p].push_back(op(0, t, 8'h47, 0, p));
+      tx_cfg[p].push_back(op(0, t, 8'h50, 0, p));
+      tx_cfg[p].push_back(op(0, t, 8'h7F, 0, p));
+    end
+    wait_responses(8000);
+    wait_idle(2000);
+
+    // route write against lookups of the same entry
+    target = 2;
+    entry = 9;
+    old_set = route_cur[target][entry];
+    new_set = old_set ^ 8'h21;
+    if (new_set == 0)
+      new_set = 8'h20;
+    set_route(target, entry);
+    tx_budget[target] = 40;
+    run(300);
+    tx_cfg[3].push_back(op(1, target, entry, {24'd0, new_set}, 3));
+    wait_responses(3000);
+    wait_idle(3000);
+    switched = 0;
+    for (int i = fwd_epoch[target]; i < fwd_list[target].size(); i++) begin
+      bit [7:0] used;
+      if (fwd_list[target][i].route != entry || fwd_list[target][i].is_config)
+        continue;
+      used = fwd_list[target][i].delivered;
+      if (used == new_set)
+        switched = 1;
+      else if (used != old_set || switched)
+        fail($sformatf("port %0d seq %0d: route %0d delivered on %08b, old %08b, new %08b, after switch %0d",
+                       target, fwd_list[target][i].seq, entry, used, old_set, new_set, switched));
+    end
+    if (!switched)
+      fail("route-table write never reached the lookups");
+
+    // counters after traffic with corrections and failures
+    for (int p = 0; p < PORTS; p++) begin
+      tx_routes[p].delete();
+      for (int i = 0; i < 8; i++)
+        tx_routes[p].push_back(i);
+      err_corr_pct[p] = 30;
+      err_fail_pct[p] = 4;
+      tx_budget[p] = 40;
+      pcs_mode[p] = 1;
+    end
+    wait_idle(6000);
+    for (int p = 0; p < PORTS; p++) begin
+      err_fail_pct[p] = 0;
+      err_corr_pct[p] = 0;
+      for (int a = 8'h40; a <= 8'h4F; a++)
+        if (a == 8'h40 || a == 8'h41 || a >= 8'h48)
+          tx_cfg[p].push_back(op(0, (p + 1) % 8, a, 0, rnd_range(0, 7)));
+      tx_cfg[p].push_back(op(0, p, 8'h40, 0, p));
+      tx_cfg[p].push_back(op(0, p, 8'h48, 0, p));
+    end
+    wait_responses(6000);
+  endtask
+
+  task automatic test_starve();
+    int starts [PORTS];
+    real slowest;
+    foreach (starts[p])
+      starts[p] = 300 + 50 * p;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+      set_route(p, 0);
+    end
+
+    // route index 0 away from uplink 0 on every port but port 0
+    for (int p = 1; p < PORTS; p++)
+      tx_cfg[p].push_back(op(1, p, 0, 32'(1 << p), p));
+    wait_responses(2000);
+
+    // port 0 data use up the credits of uplink 0 before the reads go out
+    xb_withhold[0] = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      err_corr_pct[p] = 20;
+      tx_budget[p] = -1;
+    end
+    while (xb_dut[0] != 0)
+      step();
+    for (int p = 0; p < PORTS; p++)
+      tx_cfg[p].push_back(op(0, p, 8'h41, 0, 0));
+    run(300);
+    for (int p = 1; p < PORTS; p++)
+      rate_on[p] = 1;
+    run(9700);
+    slowest = 1.0e9;
+    for (int p = 1; p < PORTS; p++) begin
+      real rate;
+      rate_on[p] = 0;
+      rate = rate_gbps(p);
+      if (rate < slowest)
+        slowest = rate;
+    end
+    $display("ports 1 to 7 with uplink 0 starved: slowest %.3f Gb/s; port 0 holds %0d flits", slowest, tx_unacked[0]);
+    if (slowest < 126.0)
+      fail($sformatf("a port routed away from the starved uplink fell to %.3f Gb/s", slowest));
+    for (int p = 0; p < PORTS; p++)
+      if (cfg_expect[p].size() + tx_cfg[p].size() != 1)
+        fail($sformatf("port %0d: %0d configuration requests outstanding, expected its read held by uplink 0",
+                       p, cfg_expect[p].size() + tx_cfg[p].size()));
+    xb_withhold[0] = 0;
+  endtask
+
+  task automatic test_multicast();
+    int starts [PORTS];
+    foreach (starts[p])
+      starts[p] = 500 + 11 * p;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      pcs_mode[p] = 1;
+      pcs_valid_pct[p] = 90;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+      tx_cfg[p].push_back(op(1, p, 0, 8'hFF, p));
+      for (int i = 1; i < 8; i++)
+        tx_cfg[p].push_back(op(1, p, i, 8'(rnd_range(1, 255)), p));
+    end
+    wait_responses(4000);
+    for (int p = 0; p < PORTS; p++) begin
+      tx_routes[p].delete();
+      for (int i = 0; i < 16; i++)
+        tx_routes[p].push_back(i);
+      err_corr_pct[p] = 20;
+      err_fail_pct[p] = 2;
+      tx_nak_delay[p] = 10;
+      tx_budget[p] = -1;
+    end
+    for (int u = 0; u < UPLINKS; u++) begin
+      xb_hold[u] = 1 + u;
+      xb_hold_jitter[u] = 4;
+    end
+    run(2000);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "replay":     test_replay();
+      "overtake":   test_overtake();
+      "contention": test_contention();
+      "recovery":   test_recovery();
+      "stall":      test_stall();
+      "reset":      test_reset();
+      "config":     test_config();
+      "starve":     test_starve();
+      "multicast":  test_multicast();
+      default: begin
+        fail($sformatf("unknown test %s", name));
+        finish_bench();
+      end
+    endcase
+  endtask
+
+
+  initial begin
+    longint seed_value;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 12;
+    if (!$value$plusargs("trace=%d", trace_from))
+      trace_from = -1;
+    if (!$value$plusargs("seed=%d", seed_value))
+      seed_value = 1;
+    seed(64'(seed_value) ^ 64'(test_name.len() * 7919));
+    init_bench();
+    $display("test %s seed %0d", test_name, seed_value);
+    run_test(test_name);
+    finish_test(20000);
+  end
+
+endmodule
