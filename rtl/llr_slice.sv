@@ -301,7 +301,9 @@ module llr_slice (
     .read_set     (route_read_set)
   );
 
-  llr_egress_queue u_egress (
+  llr_egress_queue #(
+    .EGRESS_DEPTH (6)
+  ) u_egress (
     .clk          (clk),
     .rst_n        (reset_n),
     .scan_en      (scan_en),

@@ -2,6 +2,7 @@
 # local build only.  The RTL list comes from design.json, or from
 # $(BENCH_DIR)/files.txt while design.json does not exist.
 
+BUILD ?= build
 BENCH_DIR := $(BUILD)/bench
 BENCH_TOP := llr_cluster_tb
 BENCH_TB := tb/llr_tb_pkg.sv tb/llr_cluster_tb.sv

@@ -14,6 +14,9 @@ module llr_cluster_tb;
   localparam int ACK_AHEAD_BOUND = 3;
   localparam int RETRY_HISTORY = 96;
   localparam int RESET_RETRY = 1024;
+  localparam int QUIET_MARGIN = 8;
+  localparam int QUIET_SLACK = 3;
+  localparam int CONFIG_TAIL = 40;
   localparam longint NEVER = 64'sh3FFFFFFFFFFFFFFF;
 
   localparam bit [7:0] TYPE_CONFIG = 8'hF0;
@@ -153,6 +156,7 @@ module llr_cluster_tb;
   longint   reset_assert_cycle = -1;
   longint   reset_release_cycle = -1;
   longint   live_from = NEVER;
+  longint   quiet_end = 0;
   longint   monitor_from = NEVER;
   bit       credit_junk = 0;
 
@@ -213,17 +217,17 @@ module llr_cluster_tb;
 
   longint   cnt_forwarded [PORTS];
   longint   cnt_corrected [PORTS];
-  longint   cnt_corrected_all [PORTS];
   longint   cnt_uncorrectable [PORTS];
   longint   cnt_crc_failed [PORTS];
-  longint   cnt_failed_unsynced_fec [PORTS];
-  longint   cnt_failed_unsynced_crc [PORTS];
+  longint   cnt_quiet [PORTS];
+  longint   cnt_window_full [PORTS];
   longint   cnt_naks [PORTS];
   longint   cnt_duplicates [PORTS];
   longint   cnt_out_of_window [PORTS];
   longint   cnt_unsynced [PORTS];
   longint   cnt_retries [PORTS];
   int       cnt_sync_req [PORTS];
+  longint   sync_offset [PORTS];
   int       rm_stored [PORTS];
   int       rm_stored_max [PORTS];
 
@@ -257,6 +261,11 @@ module llr_cluster_tb;
   // figures
   bit       lat_check [PORTS];
   int       excuse_flits = 10;
+  bit       drain_watch [PORTS];
+  int       drain_from [PORTS];
+  int       drain_flits [PORTS];
+  int       drain_samples [PORTS];
+  int       lat_samples [PORTS];
   longint   force_sync_at [PORTS];
   longint   nak_log_cycle [PORTS][$];
   int       nak_log_seq [PORTS][$];
@@ -512,6 +521,12 @@ module llr_cluster_tb;
       rm_retry_ok[p][rm_next_new[p]] = cycle + RETRY_HISTORY;
   endfunction
 
+  // the model forwards at the decision, the port only when the last beat
+  // has left, so the port's next_fwd is taken from its ACKs
+  function automatic bit window_full(int p);
+    return seq_diff(rm_next_new[p], seq_add(10'(ack_last[p]), 1)) >= WINDOW;
+  endfunction
+
   function automatic void rm_expect_nak(int p, bit [9:0] seq, bit walk, longint last_cycle);
     nak_expect_t e;
     e.seq = seq;
@@ -558,9 +573,21 @@ module llr_cluster_tb;
     v = s.verdict;
     rm_arrivals[p]++;
     rm_mark_retry(p);
+    if (v.good)
+      cnt_corrected[p] += v.corrected;
+    else if (v.fec_fail)
+      cnt_uncorrectable[p]++;
+    else
+      cnt_crc_failed[p]++;
 
     if (!rm_synced[p]) begin
-      if (v.good && v.data[7:0] == TYPE_SYNC) begin
+      bit quiet;
+      quiet = s.last_cycle + QUIET_MARGIN < quiet_end;
+      if (v.good && v.data[7:0] == TYPE_SYNC && s.last_cycle + QUIET_MARGIN > quiet_end - 8
+          && s.last_cycle + QUIET_MARGIN < quiet_end + 8)
+        fail($sformatf("port %0d: bench placed a sync flit %0d cycles from the end of the quiet time",
+                       p, quiet_end - s.last_cycle));
+      if (v.good && v.data[7:0] == TYPE_SYNC && !quiet) begin
         rm_synced[p] = 1;
         rm_synced_at[p] = cycle;
         rm_sync_first[p] = s.first_cycle;
@@ -568,27 +595,22 @@ module llr_cluster_tb;
         rm_next_new[p] = field_seq(v.data);
         rm_replay_taken[p] = 0;
         ack_last[p] = int'(seq_add(field_seq(v.data), -1));
-        cnt_corrected_all[p] += v.corrected;
       end else begin
         cnt_unsynced[p]++;
-        if (v.good)
-          cnt_corrected_all[p] += v.corrected;
-        else if (v.fec_fail)
-          cnt_failed_unsynced_fec[p]++;
-        else
-          cnt_failed_unsynced_crc[p]++;
+        if (quiet)
+          cnt_quiet[p]++;
       end
       return;
     end
 
     if (!v.good) begin
-      if (v.fec_fail)
-        cnt_uncorrectable[p]++;
-      else
-        cnt_crc_failed[p]++;
       if (rm_hole(p)) begin
         rm_expect_nak(p, rm_next_fwd[p], 0, s.last_cycle);
         rm_replay_taken[p] = 1;
+      end else if (window_full(p)) begin
+        cnt_window_full[p]++;
+        $display("port %0d: failed flit (seq field %0d) dropped with the window full at %0d to %0d",
+                 p, field_seq(s.bits), seq_add(10'(ack_last[p]), 1), rm_next_new[p]);
       end else begin
         rm_expect_nak(p, rm_next_new[p], 0, s.last_cycle);
         rm_next_new[p] = seq_add(rm_next_new[p], 1);
@@ -598,7 +620,6 @@ module llr_cluster_tb;
       return;
     end
 
-    cnt_corrected_all[p] += v.corrected;
     kind = v.data[7:0];
     seq = field_seq(v.data);
     if (kind == TYPE_SYNC)
@@ -612,7 +633,6 @@ module llr_cluster_tb;
       cnt_out_of_window[p]++;
       return;
     end
-    cnt_corrected[p] += v.corrected;
     hole_before = rm_hole(p);
 
     if (d >= seq_diff(rm_next_new[p], rm_next_fwd[p])) begin
@@ -645,6 +665,12 @@ module llr_cluster_tb;
     end else begin
       r.set_old = route_cur[p][r.route];
       r.set_new = route_pending[p][r.route] ? route_new[p][r.route] : route_cur[p][r.route];
+    end
+    if (drain_watch[p] && d == 0 && !hole_before && fwd_list[p].size() - fwd_done[p] <= 1) begin
+      drain_watch[p] = 0;
+      drain_flits[p] = rm_arrivals[p] - drain_from[p];
+      drain_samples[p] = lat_samples[p];
+      rm_excuse_until[p] = rm_arrivals[p] + excuse_flits;
     end
     r.timed = d == 0 && !hole_before && rm_arrivals[p] > rm_excuse_until[p];
 
@@ -689,13 +715,13 @@ module llr_cluster_tb;
     cfg_expect[p].delete();
     rm_last_sync_req[p] = -1;
     cnt_sync_req[p] = 0;
+    sync_offset[p] = -1;
     cnt_forwarded[p] = 0;
     cnt_corrected[p] = 0;
-    cnt_corrected_all[p] = 0;
     cnt_uncorrectable[p] = 0;
     cnt_crc_failed[p] = 0;
-    cnt_failed_unsynced_fec[p] = 0;
-    cnt_failed_unsynced_crc[p] = 0;
+    cnt_quiet[p] = 0;
+    cnt_window_full[p] = 0;
     cnt_naks[p] = 0;
     cnt_duplicates[p] = 0;
     cnt_out_of_window[p] = 0;
@@ -794,8 +820,15 @@ module llr_cluster_tb;
       if (interval < retry_timeout[p] - 2 || interval > retry_timeout[p] + 2)
         fail($sformatf("port %0d: sync requests %0d cycles apart, RETRY_TIMEOUT is %0d", p, interval, retry_timeout[p]));
     end
-    if (rm_last_sync_req[p] < 0 && reset_release_cycle >= 0 && cycle > reset_release_cycle + 10)
-      fail($sformatf("port %0d: first sync request %0d cycles after rst_n rose", p, cycle - reset_release_cycle));
+    // the pins show the request in the cycle after the edge that drives it
+    if (rm_last_sync_req[p] < 0 && live_from != NEVER) begin
+      longint offset;
+      offset = cycle - 1 - live_from;
+      sync_offset[p] = offset;
+      if (offset < RESET_RETRY - QUIET_SLACK || offset > RESET_RETRY + QUIET_SLACK)
+        fail($sformatf("port %0d: first sync request %0d cycles after the cluster left reset, expected %0d",
+                       p, offset, RESET_RETRY));
+    end
     rm_last_sync_req[p] = cycle;
     cnt_sync_req[p]++;
   endfunction
@@ -902,6 +935,7 @@ module llr_cluster_tb;
         int latency;
         latency = int'(fwd_list[p][i].first_up - fwd_list[p][i].last_cycle);
         fwd_latency_count++;
+        lat_samples[p]++;
         if (latency > fwd_latency_max)
           fwd_latency_max = latency;
         if (latency > FWD_BOUND)
@@ -966,7 +1000,9 @@ module llr_cluster_tb;
 
   // a target still moving flits may lag the model by the flits that the
   // model has forwarded and the uplinks or the configuration unit have not
-  // yet taken, and by one decision if a flit arrived lately
+  // yet taken, by one decision if a flit arrived lately, and by the
+  // configuration flits answered lately, whose later beats can still be
+  // leaving the slice after the response
   function automatic void predict_read(int q, cfg_expect_t e, ref bit [31:0] expected [$]);
     int t;
     int lag;
@@ -981,6 +1017,9 @@ module llr_cluster_tb;
     end
     active = pcs_last_activity[t] > cycle - 60 || pcs_busy[t];
     lag = fwd_list[t].size() - fwd_done[t] + cfg_expect[t].size() + ((q == t) ? 1 : 0);
+    for (int i = cfg_results.size() - 1; i >= 0 && cfg_results[i].cycle > cycle - CONFIG_TAIL; i--)
+      if (cfg_results[i].port == t)
+        lag++;
     case (e.op.addr)
       8'h40: begin
         for (int j = 0; j <= lag; j++)
@@ -1003,16 +1042,9 @@ module llr_cluster_tb;
       end
       8'h49: begin
         expected.push_back(32'(cnt_corrected[t]));
-        expected.push_back(32'(cnt_corrected_all[t]));
       end
-      8'h4A: begin
-        expected.push_back(32'(cnt_uncorrectable[t]));
-        expected.push_back(32'(cnt_uncorrectable[t] + cnt_failed_unsynced_fec[t]));
-      end
-      8'h4B: begin
-        expected.push_back(32'(cnt_crc_failed[t]));
-        expected.push_back(32'(cnt_crc_failed[t] + cnt_failed_unsynced_crc[t]));
-      end
+      8'h4A: expected.push_back(32'(cnt_uncorrectable[t]));
+      8'h4B: expected.push_back(32'(cnt_crc_failed[t]));
       8'h4C: expected.push_back(32'(cnt_naks[t]));
       8'h4D: expected.push_back(32'(cnt_duplicates[t]));
       8'h4E: expected.push_back(32'(cnt_out_of_window[t]));
@@ -1088,6 +1120,8 @@ module llr_cluster_tb;
     for (int u = 0; u < UPLINKS; u++) begin
       bit credit;
       credit = 0;
+      // the counters take credits from edge 3, one cycle before up_reset
+      // falls (Current-LLR interface, Reset timing)
       if (cycle == live_from)
         xb_start[u] = xb_total[u];
       if (cycle >= live_from) begin
@@ -1235,6 +1269,7 @@ module llr_cluster_tb;
     rst_n <= 1'b1;
     reset_release_cycle = cycle;
     live_from = reset_release_cycle + 3;
+    quiet_end = live_from + RESET_RETRY;
     step();
   endtask
 
@@ -1273,6 +1308,8 @@ module llr_cluster_tb;
         fail_sent_cycle[p][n] = -1;
       rm_synced_at[p] = -1000;
       rm_excuse_until[p] = 0;
+      drain_watch[p] = 0;
+      lat_samples[p] = 0;
       rm_arrivals[p] = 0;
       rm_stored_max[p] = 0;
       cnt_retries[p] = 0;
@@ -1697,19 +1734,28 @@ module llr_cluster_tb;
     tx_budget[3] = -1;
     run(100);
     own_uplink_routes(3);
-    tx_budget[3] = 20;
-    while (fwd_done[3] < fwd_list[3].size() || pcs_busy[3])
-      step();
-    // the 8:7 egress speedup wins back about 2.3 beats a flit, so the
-    // backlog left by the burst is allowed for on top of the ten flits
+
+    // the bound counts ten flits from the first arrival that finds at most
+    // one earlier flit still on its way out, because the 8:7 egress speedup
+    // wins back only about 2.3 cycles a flit
     for (int p = 2; p <= 3; p++) begin
-      int backlog;
-      backlog = 16 * (fwd_list[p].size() - fwd_done[p]) + 16 * rm_queue[p].size();
-      rm_excuse_until[p] = rm_arrivals[p] + 10 + (backlog + 1) / 2;
-      $display("contention burst over at cycle %0d: port %0d backlog %0d beats, latency bound from arrival %0d",
-               cycle, p, backlog, rm_excuse_until[p]);
+      drain_watch[p] = 1;
+      drain_from[p] = rm_arrivals[p];
+      $display("contention burst over at cycle %0d: port %0d has %0d flits forwarded and not delivered",
+               cycle, p, fwd_list[p].size() - fwd_done[p]);
     end
+    for (int p = 1; p < PORTS; p++)
+      tx_budget[p] = 60;
     wait_idle(8000);
+    for (int p = 2; p <= 3; p++) begin
+      if (drain_watch[p])
+        fail($sformatf("port %0d: backlog of the contention burst never drained", p));
+      else if (lat_samples[p] == drain_samples[p])
+        fail($sformatf("port %0d: no latency sample after the backlog drained", p));
+      else
+        $display("port %0d: backlog drained %0d flits after the burst, %0d latency samples after the ten-flit bound",
+                 p, drain_flits[p], lat_samples[p] - drain_samples[p]);
+    end
     print_latency_figures();
   endtask
 
@@ -1739,13 +1785,28 @@ module llr_cluster_tb;
       step();
     withhold_all(1);
     $display("stall 1 from cycle %0d", cycle);
-    run(2000);
+    run(1500);
+
+    // a stale failed copy while the window is full gets no NAK
+    for (int p = 1; p < PORTS; p += 4) begin
+      if (tx_unacked[p] != WINDOW)
+        fail($sformatf("port %0d: transmitter holds %0d flits 1500 cycles into the stall", p, tx_unacked[p]));
+      tx_spurious[p].push_back(with_failure(p, tx_store[p][seq_add(tx_oldest[p], 10 * p)]));
+    end
+    run(500);
     for (int p = 0; p < PORTS; p++)
       if (tx_unacked[p] != WINDOW)
         fail($sformatf("port %0d: transmitter holds %0d flits after the stall, expected a full window", p, tx_unacked[p]));
+    for (int p = 1; p < PORTS; p += 4)
+      if (cnt_window_full[p] != 1)
+        fail($sformatf("port %0d: model saw %0d failed flits with the window full, expected 1", p, cnt_window_full[p]));
     withhold_all(0);
     stop_traffic();
     wait_idle(6000);
+    for (int p = 1; p < PORTS; p += 4)
+      for (int a = 8'h4A; a <= 8'h4C; a++)
+        tx_cfg[p].push_back(op(0, p, a, 0, p));
+    wait_responses(2000);
 
     // mid-drain, with the next flit held in the ring
     failed = int'(seq_add(tx_next[0], 3));
@@ -1783,8 +1844,17 @@ module llr_cluster_tb;
     withhold_all(0);
   endtask
 
+  task automatic wait_until(longint when);
+    while (cycle < when)
+      step();
+  endtask
+
   task automatic test_reset();
     int starts [PORTS];
+    bit earlier [PORTS][1024];
+    int again [PORTS];
+    int again_total;
+    bit [9:0] stale;
     starts = '{530, 530, 530, 530, 1013, 1013, 1013, 1013};
     startup(starts);
     for (int p = 0; p < PORTS; p++) begin
@@ -1801,6 +1871,12 @@ module llr_cluster_tb;
       step();
     $display("reset with transmitters at %0d and %0d, %0d and %0d unacknowledged",
              seq_add(tx_next[0], -1), seq_add(tx_next[4], -1), tx_unacked[0], tx_unacked[4]);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int n = 0; n < 1024; n++)
+        earlier[p][n] = 0;
+      for (int i = fwd_epoch[p]; i < fwd_list[p].size(); i++)
+        earlier[p][fwd_list[p][i].seq] = 1;
+    end
 
     // ports 3 and 4 go quiet to place a sync flit at the edges of reset
     tx_enable[3] = 0;
@@ -1811,7 +1887,7 @@ module llr_cluster_tb;
     while (pcs_busy[3] || pcs_busy[4])
       step();
     err_fail_sync[1] = 1;
-    err_fail_count[2][(tx_unacked[2] > 0) ? tx_oldest[2] : tx_next[2]] = 1;
+    err_fail_count[6][seq_add(tx_next[6], 5)] = 1;
     force_sync_at[3] = cycle + 3;
     force_sync_at[4] = cycle + 2;
     pcs_mode[3] = 1;
@@ -1819,7 +1895,8 @@ module llr_cluster_tb;
     pcs_valid_pct[3] = 100;
     pcs_valid_pct[4] = 100;
     release_reset();
-    $display("rst_n high from cycle %0d, first live cycle %0d", reset_release_cycle, live_from);
+    $display("rst_n high from cycle %0d, first live cycle %0d, quiet time to cycle %0d",
+             reset_release_cycle, live_from, quiet_end);
     run(2);
     credit_junk = 0;
     tx_enable[3] = 1;
@@ -1827,21 +1904,55 @@ module llr_cluster_tb;
     run(200);
     for (int u = 0; u < UPLINKS; u++)
       xb_hold[u] = 2;
-    run(1300);
+
+    // stale sync flits inside the quiet time, one with an older number
+    wait_until(live_from + 400);
+    stale = seq_add(tx_oldest[5], -3);
+    tx_spurious[5].push_back(build_sync(stale));
+    force_sync_at[7] = live_from + 600;
+
+    // the first flit after the sync flit fails on port 2
+    wait_until(live_from + 900);
+    err_fail_count[2][(tx_unacked[2] > 0) ? tx_oldest[2] : tx_next[2]] = 1;
+
+    wait_synchronized(3 * RESET_RETRY);
     for (int p = 0; p < PORTS; p++) begin
-      $display("port %0d: synchronized at cycle %0d after %0d sync requests", p, rm_synced_at[p], cnt_sync_req[p]);
-      if (!rm_synced[p])
-        fail($sformatf("port %0d not synchronized after reset", p));
+      $display("port %0d: first sync request %0d cycles after reset, synchronized at cycle %0d after %0d requests, %0d flits dropped in the quiet time",
+               p, sync_offset[p], rm_synced_at[p], cnt_sync_req[p], cnt_quiet[p]);
+      if (sync_offset[p] < 0)
+        fail($sformatf("port %0d: no sync request after reset", p));
+      if (cnt_quiet[p] < 20)
+        fail($sformatf("port %0d: only %0d flits sent in the quiet time", p, cnt_quiet[p]));
+      if (rm_sync_first[p] < quiet_end)
+        fail($sformatf("port %0d: synchronized by a flit sent in the quiet time", p));
     end
-    if (rm_sync_first[3] != live_from)
-      fail($sformatf("port 3: synchronized by a flit starting at cycle %0d, not by the one in the first cycle after reset (%0d)",
-                     rm_sync_first[3], live_from));
-    if (rm_sync_first[4] <= live_from)
-      fail("port 4: synchronized by a flit that started before reset ended");
     if (cnt_sync_req[1] < 2)
       fail("port 1: failed sync flit did not lead to a second sync request");
+    run(300);
+    for (int p = 0; p < PORTS; p++)
+      err_corr_pct[p] = 0;
     stop_traffic();
     wait_idle(4000);
+
+    // counters after the quiet time, read by the next port
+    for (int p = 0; p < PORTS; p++)
+      for (int a = 8'h48; a <= 8'h4F; a++)
+        tx_cfg[(p + 1) % 8].push_back(op(0, p, a, 0, p));
+    wait_responses(4000);
+    wait_idle(2000);
+
+    again_total = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      again[p] = 0;
+      for (int i = fwd_epoch[p]; i < fwd_list[p].size(); i++)
+        if (earlier[p][fwd_list[p][i].seq] && !fwd_list[p][i].is_config)
+          again[p]++;
+      again_total += again[p];
+    end
+    $display("flits forwarded before the reset and again after it: %0d (port 0 %0d, port 4 %0d)",
+             again_total, again[0], again[4]);
+    if (again_total == 0)
+      fail("no flit forwarded again after the reset");
     check_credits_in_use();
   endtask
 
@@ -1883,6 +1994,10 @@ module llr_cluster_tb;
       int t;
       t = (p + 3) % 8;
       tx_cfg[p].push_back(op(1, t, 8'h41, 10, p));
+      tx_cfg[p].push_back(op(0, t, 8'h41, 0, p));
+      tx_cfg[p].push_back(op(1, t, 8'h41, 63, p));
+      tx_cfg[p].push_back(op(0, t, 8'h41, 0, p));
+      tx_cfg[p].push_back(op(1, t, 8'h41, 32'h0001_0020, p));
       tx_cfg[p].push_back(op(0, t, 8'h41, 0, p));
       tx_cfg[p].push_back(op(1, t, 8'h41, 64, p));
       tx_cfg[p].push_back(op(0, t, 8'h41, 0, p));

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# the project's test command: function checks of both levels, the slice flow
+# through global placement, early sign-off of both levels and the floorplan check
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -n 25 "$out/$name.log"
+  fi
+}
+
+# the slice flow runs beside the function checks
+( make flow-ci-slice > "$out/flow.log" 2>&1; echo $? > "$out/flow.status" ) &
+flow=$!
+
+step slice_function signoff run signoff/llr_slice.toml --only lock,design,bench,mutants --out "$out/slice_function"
+step cluster_function signoff run signoff/llr_cluster.toml --only lock,design,bench,mutants --out "$out/cluster_function"
+step cluster_synthesis make synth-cluster
+step cluster_early signoff run signoff/llr_cluster.toml --early build/llr_cluster/synth/llr_cluster.v --out "$out/cluster_early"
+
+wait $flow
+if [ "$(cat "$out/flow.status" 2>/dev/null)" = "0" ]; then
+  passed=$((passed + 1))
+  echo "PASS slice_flow"
+  step slice_early signoff run signoff/llr_slice.toml --early build/llr_slice/4_global_place.odb --out "$out/slice_early"
+  step floorplan python3 scripts/check_floorplan.py --db build/llr_slice/4_global_place.odb
+else
+  failed=$((failed + 1))
+  failures="$failures slice_flow"
+  echo "FAIL slice_flow"
+  tail -n 40 "$out/flow.log"
+fi
+
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
