@@ -6,6 +6,10 @@ repair_design
 global_connect
 
 # setup repair before legalisation, so that placed slack shows what the RTL leaves
+# scan_en is held at 0 here as in the func mode; its own tree was buffered above
+if {[llength [get_ports -quiet scan_en]] > 0} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 estimate_parasitics -placement
 repair_timing -setup -max_passes 5
 global_connect
