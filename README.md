@@ -1,0 +1,67 @@
+# Current-LLR
+
+Current-LLR is the receive link-layer cluster of a scale-up switch, in ASAP7 at 1.125 GHz (889 ps).
+It terminates eight ports of 256-byte flits, corrects each flit's three interleaved Reed-Solomon codewords, checks its CRC-64 and sequence number, forwards good flits cut-through, and keeps link-level replay order with a 64-flit wait buffer of four SRAM macros per port.
+A spine crossbar switches the flits onto eight uplinks toward the central crossbar.
+The port slice `llr_slice` is one hardened partition placed eight times in the top level `llr_cluster`.
+
+The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the model checks in [doc/models.rst](doc/models.rst), the constraints in [doc/constraints.rst](doc/constraints.rst) and the floorplan in [doc/floorplan.rst](doc/floorplan.rst).
+
+![placed slice](runs/llr_slice_place.png)
+
+The placed slice (run 3 of [runs/slice_place.rst](runs/slice_place.rst)): the four wait-buffer macros along the north and south edges, flush west, with their pins facing the logic band; all signal pins on the east edge.
+
+## Targets and results
+
+The design is not signed off.
+It has been synthesized and placed; no clock tree, routing, GDS or whole `signoff run` exists yet.
+Slack figures rest on ideal clocks, placement parasitics and the SRAM's typical-only view, so they are estimates.
+
+| target | required | measured | run |
+|---|---|---|---|
+| port rate, sustained workload | at least 126 Gb/s | 126.0 Gb/s (RTL) | testbench `workload`, `signoff run --only bench` |
+| forward latency without contention | at most 12 cycles | 9 cycles (RTL) | testbench `latency`, `workload`, `recovery` |
+| NAK latency | at most 9 cycles | 8 cycles (RTL) | testbench `latency` |
+| setup at SS, slice, placed | WNS within 44 ps at this stage, 0 at sign-off | -39.0 ps, TNS -1.9 ns | [runs/slice_place.rst](runs/slice_place.rst), run 3 |
+| setup at SS, cluster, placed | as above | not yet placed on the real netlist | [runs/runs.rst](runs/runs.rst) |
+| hold at FF | 0 with 8 ps uncertainty | -9.9 ps, ideal clocks, slice | [runs/slice_place.rst](runs/slice_place.rst), run 3 |
+| slice utilization | 53% | 52.8% | [runs/slice_place.rst](runs/slice_place.rst), run 3 |
+| slice outline | 2:1, fixed at RTL freeze | 224.64 x 112.32 um, not yet frozen | [runs/slice_place.rst](runs/slice_place.rst) |
+| channels between partitions | at most 10 um | 8.64 um by construction | [doc/floorplan.rst](doc/floorplan.rst) |
+| SLVT share | at most 32% of cells | slice 6.3% placed | [runs/slice_place.rst](runs/slice_place.rst), run 3 |
+| slice cells (planned 48,000) | at most 1.5 times planned | 39,577 logic cells before scan | [runs/synth_1.rst](runs/synth_1.rst) |
+| cluster cells (planned 36,000) | at most 1.5 times planned | 25,474 logic cells before scan | [runs/synth_1.rst](runs/synth_1.rst) |
+| M4-to-M5 vias per macro and net | at least one | 16 each | `scripts/check_floorplan.py` on run 3 |
+| routing layers | slice M1 to M5, top M1 to M7 | flow settings only, not routed | `scripts/check_floorplan.py` |
+| static IR drop | 0.8% slice, 2.2% cluster | not run | |
+| scan shift at 100 MHz | chains stitched and flushed | flops replaced by scan flops, chains not stitched | |
+
+## Test
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs `signoff run --only lock,design,bench,mutants` on both levels, synthesizes both levels, takes the slice through detailed placement with the CI checks of the flow (unconstrained endpoints, SDC objects that match nothing, illegal macros, unconnected supplies), runs `signoff run --early` on the placed slice and on the synthesized cluster, and holds the placed slice to its floorplan and scan targets with `scripts/check_floorplan.py`.
+It ends with a line `N passed, N failed`.
+
+Other targets: `make synth`, `make place-slice`, `make place-cluster`, `make unit` (unit benches), `make bench-quick` (the testbench without the sign-off command), and `make model` (the Murphi models, outside CI).
+
+## Tools
+
+- `signoff`, the project's sign-off command, installed on the machine (`/usr/local/bin/signoff`); only its SIGNOFF PASS signs the design off.
+- Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, KLayout (pictures), Python 3, GNU make.
+- The ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, used where it lies.
+- rumur (Debian package `rumur`) and a C compiler for `make model`.
+
+## Closed and open
+
+Closed: the specification and interface manual, the review table, both Murphi models, the full-size RTL of both levels, the testbench with its eleven runs and the mutant check, the trial synthesis with `EGRESS_DEPTH` set to 6, and the slice placed on its designed floorplan within 44 ps of timing.
+
+Open:
+
+- The cluster has not yet been placed on the real netlist.
+- The replay control's path from `next_fwd` to the claimed bitmap is the slice's worst at -39 ps.
+- Five mutants survived the cluster's mutant check (it passed its bars); they need better tests.
+- The slice unit bench (`make unit-slice`) fails one check: with the hold limit at 32 beats its traffic no longer drives a held flit into its slot by ring occupancy. It is a listed miss until its stimulus reaches that case.
+- Scan chains, clock trees, routing, GDS, views, IR drop and a whole `signoff run` are the next work.
