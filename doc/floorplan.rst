@@ -13,8 +13,9 @@ Outline
 ~~~~~~~
 
 The slice is a 2:1 rectangle with all signal pins on its east edge, which faces the spine.
-Its first estimate is 212 um by 106 um, from about 6,300 um2 of cells and 5,618 um2 of macros at 53% utilization.
-Both sides are snapped to 2.16 um, the common multiple of the row height (0.27 um) and the M4 pitch (0.048 um), so the outline is 211.68 um by 105.84 um.
+Its first estimate was 212 um by 106 um, from about 6,300 um2 of cells and 5,618 um2 of macros at 53% utilization.
+The trial placement at that size reached 59.3%, so the outline was raised to 224 um by 112 um.
+Both sides are snapped to 2.16 um, the common multiple of the row height (0.27 um) and the M4 pitch (0.048 um), so the outline is 224.64 um by 112.32 um.
 The core is the full width and stops 0.54 um (two rows) short of the north and south edges, so that the outermost rails keep their vias.
 The outline is fixed at RTL freeze from the placed area after scan.
 Utilization is the area of cells, taps and macros over the core.

@@ -108,7 +108,8 @@ FEC decoder
 Each beat carries five or six symbols of each codeword, and the pattern repeats every three beats because 16 mod 3 = 1.
 S0 is the XOR of a codeword's symbols.
 S1 is accumulated by Horner's rule a beat at a time: the running value is multiplied by alpha to the number of the codeword's symbols in the beat, and the beat's symbols are added with constant multipliers chosen by the beat number mod 3.
-After the last beat, each codeword's error degree k is found from 256-entry logarithm tables and a subtraction mod 255, and converted to a beat number and a byte lane.
+The logarithms of S0 and S1 are taken from 256-entry tables as the last beat is added and registered in cycle 3.
+In cycle 4 each codeword's error degree k is found by a subtraction mod 255 and converted to a beat number and a byte lane.
 The position and the magnitude S0 of each codeword travel with the flit, and a beat is corrected as it leaves the ring.
 
 CRC checker
@@ -117,7 +118,9 @@ CRC checker
 The checker computes R, the CRC over the raw bytes 0 to 241 added to the raw bytes 242 to 249, so R is zero for an error-free good flit.
 R is linear in the flit's bits, so the correction's share can be added afterwards.
 An error of magnitude e in byte p (p at most 249) adds e(x) x^(8(249 - p)) mod P(x) to R, where P is the CRC polynomial.
-With p = c + 3(n - 1 - k), the exponent is 24k + 8d, with d = -6, -4 and -5 for codewords 0, 1 and 2, so a 86-entry table of x^(24k) mod P for each codeword and eight shifted copies, gated by the bits of e, give each codeword's term.
+With p = c + 3(n - 1 - k), the exponent is 24k + 8d, with d = -6, -4 and -5 for codewords 0, 1 and 2.
+In cycle 4 the checker forms k from the decoder's logarithms of S0 and S1, which are registered in cycle 3, and registers the table entry x^(24k + 8d) mod P for each codeword.
+In cycle 5 eight shifted copies of that entry, gated by the bits of e, give each codeword's term, and the sum is compared with zero.
 Errors in the check bytes 250 to 255 add nothing.
 The flit passes when R plus the three terms is zero.
 Beat 15 holds bytes 240 to 255, of which only bytes 240 and 241 enter the CRC and bytes 242 to 249 are the received CRC.

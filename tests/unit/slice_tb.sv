@@ -330,6 +330,7 @@ module slice_tb;
   // while the engine is not refused and the ring holds at most 32 beats
   bit held_before;
   bit stop_on_hold;
+  bit resume_on_store;
   int held_to_cut;
   int held_to_store_refused;
   int held_to_store_ring;
@@ -349,6 +350,10 @@ module slice_tb;
         check(!dut.u_engine.stalled && dut.ring_count <= 6'd32,
               $sformatf("flit held with the engine refused (%0d) or %0d beats in the ring", dut.u_engine.stalled, dut.ring_count));
       if (held_before && dut.u_engine.start_store) begin
+        if (dut.u_engine.stalled && resume_on_store) begin
+          stall_until = cycle;
+          resume_on_store = 1'b0;
+        end
         if (dut.u_engine.stalled)
           held_to_store_refused++;
         else if (dut.ring_count > 6'd32)
@@ -520,6 +525,20 @@ module slice_tb;
         check(held_to_store_refused == mark + 1, "held flit stored when the engine is refused");
     end
 
+    // hold limit: the second round again, but the credits return as soon as
+    // k + 2 goes to its slot and the burst goes on. k + 3 reaches the head
+    // late, behind the writes of k + 2, and is held while the engine reads
+    // all of k + 2 from the slot, so the ring passes 32 beats during the hold
+    base = START_SEQ + 126;
+    mark = held_to_store_ring;
+    stop_on_hold = 1'b1;
+    resume_on_store = 1'b1;
+    fail_plan[base] = 1;
+    tx_limit = base + 6;
+    wait_delivered(base + 6 - START_SEQ, 3000);
+    repeat (100) @(negedge clk);
+    check(held_to_store_ring == mark + 1, "held flit stored as the ring passes 32 beats while the engine moves");
+
     // egress stall until the window is full, then a stale failed copy of a
     // stored flit: dropped without a nak, next_new unchanged
     tx_limit = START_SEQ + 250;
@@ -605,7 +624,7 @@ module slice_tb;
 
     repeat (200) @(negedge clk);
     check(delivered == tx_limit - START_SEQ, $sformatf("all %0d flits delivered once (%0d)", tx_limit - START_SEQ, delivered));
-    $display("held flits: %0d cut through, %0d stored on a refusal, %0d stored past 20 beats",
+    $display("held flits: %0d cut through, %0d stored on a refusal, %0d stored past 32 beats",
              held_to_cut, held_to_store_refused, held_to_store_ring);
     check(held_to_cut > 0, "a held flit is cut through");
     check(held_to_store_refused > 0, "a held flit is stored on an egress refusal");
