@@ -101,13 +101,15 @@ Widths are multiples of 0.432 um (sites and M5 tracks) and heights multiples of 
 ===========================  =========
 item                         size (um)
 ===========================  =========
-slice                        211.68 x 105.84
+slice                        224.64 x 112.32
 spine column                 44.064
 south band                   10.80
 channel between slice rows   8.64
-north band                   19.44
-die                          467.424 x 479.52
+north band                   28.08
+die                          493.344 x 514.08
 ===========================  =========
+
+The north band holds about 5,000 um2 of cells after the scan swap, so it was raised from the 19.44 um of the first plan to 28.08 um, which the placer can fill at its target density.
 
 ========  ================  ================
 row       west (R0)         east (MY)
@@ -137,17 +139,44 @@ The west column covers the west edge on M1 to M5 except in the bands and channel
 Top logic
 ~~~~~~~~~
 
-Top cells are held in exclusive regions found by instance name.
+Top cells are held in fences (exclusive regions) during global placement.
+Synthesis flattens the top and names only its registers and clock gates, so a named cell takes its fence by instance name.
+Any other cell takes the fence of more than half of its loads, else of more than half of its drivers, and last of the most of either.
+A cell that reads a landing entry starts the head or next-control mux, and is put in the centre fence before the vote, because by its loads the head mux would follow the crossbar.
+Nets of more than 200 pins (clock, reset, scan enable) are not followed.
 
-=====================================  ===============================================
-cells                                  region
-=====================================  ===============================================
-``u_rx_station<p>``, ``u_txl_station<p>``  south band, the eighth in front of port p's pins
-``u_spine*``                           north band, full width
-``u_cfg*``, ``u_reset*``               spine column, between slice rows 1 and 2
-=====================================  ===============================================
+================  ===============================================================  ===============================================================
+fence             cells                                                            place
+================  ===============================================================  ===============================================================
+``stations_p``    RX and NAK/ACK stations of port p                                south band, the eighth in front of port p's pins
+``uplink_u``      uplink registers of uplink u (``u_crossbar.up_*``)               top 6.48 um of the north band, the eighth below uplink u's pins
+``centre``        landing control registers and read muxes, allocators,            north band below the uplink strip, centred on the spine column
+                  crossbar selects and centre registers (``u_crossbar.cross_*``),
+                  configuration unit, ``up_reset``
+``landing_west``  landing entries of ports 0 to 3 (``g_entry``)                    north band below the uplink strip, west of ``centre``
+``landing_east``  landing entries of ports 4 to 7                                  north band below the uplink strip, east of ``centre``
+``control``       configuration stations, reset pipeline                           spine column, 25 um either side of the middle channel
+================  ===============================================================  ===============================================================
 
-Other top cells, such as repeaters, may go anywhere outside these regions, mainly in the channels and the rest of the spine.
+The centre fence is as tall as the north band below the uplink strip (21.06 um), and its width is set from the area of its cells before the scan swap at 40% of the fence, snapped to 0.864 um.
+At that figure the cells reach about the placer's target density of 60% once scan flops and placement padding are added.
+The floorplan stores the width on the block, so that later stages rebuild the same fences.
+The fence keeps the departure loop (landing control, allocators, grants) within its width, above the spine column, where the slices' ``eg_*`` buses arrive.
+The configuration unit reads every landing head, so it sits in the same fence.
+With the netlist of run 3 the fence is CENTRE_WIDTH um wide.
+
+The floorplan stops if a fence has no cells or is more than half full.
+After global placement the fences are lifted, so that repair buffers and the legaliser may use any free row.
+The placement reports then fail if a named top cell lies more than 2 um outside its fence.
+
+Wire estimates and repeaters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster's long buses route on M5 to M7, so its signal wires are estimated with the resistance and capacitance of M5, which is the slower of those layers.
+The platform's signal figure, an average of the low layers (3.23e-2 ohm/um against 1.93e-2 on M5), overstates them.
+The slice keeps the platform's figure.
+``repair_design`` puts repeaters on the cluster's nets at most 150 um apart, the spacing at which the measured ``BUFx12`` chain on M5 was fastest (Current-LLR timing constraints, Repeated wire).
+The slice keeps the tool's own limit.
 
 Power grid
 ~~~~~~~~~~

@@ -14,8 +14,7 @@ module llr_cfg_unit (
   input  logic [7:0]    station_rsp_valid,
   input  logic [255:0]  station_rsp_rdata,
   input  logic [7:0]    uplink_ready,
-  output logic          response_valid,
-  output logic [2:0]    response_uplink,
+  output logic [7:0]    response_request,
   output logic [127:0]  response_data,
   input  logic          response_taken
 );
@@ -30,7 +29,7 @@ module llr_cfg_unit (
   logic [7:0]       write;
   logic [7:0][2:0]  target;
   logic [7:0][6:0]  address;
-  logic [7:0][2:0]  uplink;
+  logic [7:0][7:0]  uplink;
   logic [7:0][9:0]  seq;
   logic [7:0][31:0] tag;
   logic [7:0][31:0] data;
@@ -51,14 +50,25 @@ module llr_cfg_unit (
   logic [31:0]      response_rdata;
   logic [31:0]      returned_data;
 
+  logic [7:0]       offer;
   logic [2:0]       offer_port;
   logic [3:0]       starve_count;
+  logic             response_valid;
+  logic             offer_ready;
   logic             hold;
+  logic             hold_if_waiting;
   logic [7:0]       offer_after;
-  logic [7:0]       offer_candidates;
-  logic [7:0]       offer_masked;
-  logic [7:0]       offer_pick;
-  logic [2:0]       offer_index;
+  logic             offer_below;
+  logic [7:0]       offer_uplink;
+  logic [1:0][7:0]  offer_candidates;
+  logic [1:0][7:0]  offer_masked;
+  logic [1:0][7:0]  offer_pick;
+  logic [1:0]       offer_move;
+  logic [1:0][7:0]  offer_next;
+  logic [1:0][7:0]  request_next;
+  logic [1:0][7:0]  pick_uplink;
+  logic [1:0][7:0]  ready_next;
+  logic [127:0]     offer_fields;
 
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
@@ -72,7 +82,7 @@ module llr_cfg_unit (
     logic        write_q;
     logic [2:0]  target_q;
     logic [6:0]  address_q;
-    logic [2:0]  uplink_q;
+    logic [7:0]  uplink_q;
     logic [9:0]  seq_q;
     logic [31:0] tag_q;
     logic [31:0] data_q;
@@ -96,7 +106,7 @@ module llr_cfg_unit (
       write_q <= head_data[128*p + 32];
       target_q <= head_data[128*p + 40 +: 3];
       address_q <= head_data[128*p + 48 +: 7];
-      uplink_q <= head_data[128*p + 56 +: 3];
+      uplink_q <= 8'(1) << head_data[128*p + 56 +: 3];
       tag_q <= head_data[128*p + 96 +: 32];
     end
 
@@ -135,16 +145,23 @@ module llr_cfg_unit (
     end
   end
 
-  // bus toward the stations
-  always_comb begin
-    for (int t = 0; t < 8; t++) begin
-      station_req_valid[t] = launch && target[access_port] == 3'(t);
+  // Requests toward the stations are registered here, because the stations sit
+  // far down the spine column. An access takes one cycle more for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      station_req_valid <= '0;
+    end else begin
+      for (int t = 0; t < 8; t++) begin
+        station_req_valid[t] <= launch && target[access_port] == 3'(t);
+      end
     end
   end
 
-  assign station_req_write = write[access_port];
-  assign station_req_addr = address[access_port];
-  assign station_req_wdata = data[access_port];
+  always_ff @(posedge clk) begin
+    station_req_write <= write[access_port];
+    station_req_addr <= address[access_port];
+    station_req_wdata <= data[access_port];
+  end
 
   // only the accessed slice answers
   always_comb begin
@@ -155,31 +172,51 @@ module llr_cfg_unit (
   end
 
   assign response_arrived = |station_rsp_valid;
-  assign returned_data = station_req_write ? 32'd0 : response_rdata;
+  assign returned_data = write[access_port] ? 32'd0 : response_rdata;
 
-  // response offer
-  assign response_valid = ready[offer_port];
-  assign response_uplink = uplink[offer_port];
-  assign response_data = {tag[offer_port], data[offer_port], 8'd0, 6'd0, seq[offer_port][9:8], seq[offer_port][7:0], 1'b0, address[offer_port], 5'd0, target[offer_port], 7'd0, write[offer_port], 5'd0, offer_port, 8'hF1};
-
-  // A response whose uplink has had no credit for 16 cycles gives the offer to
-  // the next ready port, so a starved uplink holds only its own responses.
-  assign hold = response_valid && !response_taken && (uplink_ready[response_uplink] || starve_count != 4'd15);
-
+  // response offer, the port held one-hot in offer
   always_comb begin
+    offer_port = 3'd0;
+    offer_uplink = 8'd0;
+    offer_fields = '0;
     for (int p = 0; p < 8; p++) begin
-      offer_after[p] = 3'(p) > offer_port;
-      offer_candidates[p] = ready[p] && !(response_taken && offer_port == 3'(p));
+      offer_port = offer_port | (offer[p] ? 3'(p) : 3'd0);
+      offer_uplink = offer_uplink | (offer[p] ? uplink[p] : 8'd0);
+      offer_fields = offer_fields | (offer[p] ? {tag[p], data[p], 8'd0, 6'd0, seq[p][9:8], seq[p][7:0], 1'b0, address[p], 5'd0, target[p], 7'd0, write[p], 16'd0} : 128'd0);
     end
   end
 
-  assign offer_masked = offer_candidates & offer_after;
-  assign offer_pick = offer_masked != 8'd0 ? offer_masked & (~offer_masked + 8'd1) : offer_candidates & (~offer_candidates + 8'd1);
+  assign response_valid = response_request != 8'd0;
+  assign offer_ready = (uplink_ready & response_request) != 8'd0;
+  assign response_data = offer_fields | {112'd0, 5'd0, offer_port, 8'hF1};
 
+  // A response whose uplink has had no credit for 16 cycles gives the offer to
+  // the next ready port, so a starved uplink holds only its own responses.
+  assign hold_if_waiting = response_valid && (offer_ready || starve_count != 4'd15);
+  assign hold = hold_if_waiting && !response_taken;
+
+  // The next offer and its request register are formed twice, for a response
+  // left waiting (0) and for one taken now (1), and response_taken, which comes
+  // late from the allocators, only selects between them.
   always_comb begin
-    offer_index = 3'd0;
+    offer_below = 1'b0;
     for (int p = 0; p < 8; p++) begin
-      offer_index = offer_index | (offer_pick[p] ? 3'(p) : 3'd0);
+      offer_after[p] = offer_below;
+      offer_below = offer_below | offer[p];
+    end
+    offer_candidates[0] = ready;
+    offer_candidates[1] = ready & ~offer;
+    for (int k = 0; k < 2; k++) begin
+      offer_masked[k] = offer_candidates[k] & offer_after;
+      offer_pick[k] = offer_masked[k] != 8'd0 ? offer_masked[k] & (~offer_masked[k] + 8'd1) : offer_candidates[k] & (~offer_candidates[k] + 8'd1);
+      pick_uplink[k] = 8'd0;
+      for (int p = 0; p < 8; p++) begin
+        pick_uplink[k] = pick_uplink[k] | (offer_pick[k][p] ? uplink[p] : 8'd0);
+      end
+      ready_next[k] = offer_candidates[k] | capture;
+      offer_move[k] = (k == 1 || !hold_if_waiting) && offer_candidates[k] != 8'd0;
+      offer_next[k] = offer_move[k] ? offer_pick[k] : offer;
+      request_next[k] = offer_move[k] ? pick_uplink[k] : (offer & ready_next[k]) != 8'd0 ? offer_uplink : 8'd0;
     end
   end
 
@@ -191,7 +228,8 @@ module llr_cfg_unit (
       launch <= 1'b0;
       access_port <= 3'd0;
       access_after <= '1;
-      offer_port <= 3'd0;
+      offer <= 8'd1;
+      response_request <= '0;
       starve_count <= 4'd0;
     end else begin
       for (int p = 0; p < 8; p++) begin
@@ -212,7 +250,7 @@ module llr_cfg_unit (
             end
           end
           default: begin
-            if (response_taken && offer_port == 3'(p)) begin
+            if (response_taken && offer[p]) begin
               state[p] <= FREE;
             end
           end
@@ -228,13 +266,12 @@ module llr_cfg_unit (
         access_busy <= 1'b0;
       end
 
+      offer <= offer_next[response_taken];
+      response_request <= request_next[response_taken];
       if (hold) begin
-        starve_count <= uplink_ready[response_uplink] ? 4'd0 : starve_count + 4'd1;
+        starve_count <= offer_ready ? 4'd0 : starve_count + 4'd1;
       end else begin
         starve_count <= 4'd0;
-        if (offer_candidates != 8'd0) begin
-          offer_port <= offer_index;
-        end
       end
     end
   end

@@ -61,8 +61,7 @@ module llr_cluster (
   logic [7:0]    config_free;
   logic [7:0]    config_take;
   logic [1023:0] head_data;
-  logic          response_valid;
-  logic [2:0]    response_uplink;
+  logic [7:0]    response_request;
   logic [127:0]  response_data;
   logic          response_taken;
   logic [7:0]    uplink_ready;
@@ -656,31 +655,30 @@ module llr_cluster (
   assign scan_out[39:32] = 8'd0;
 
   llr_spine u_spine (
-    .clk             (clk),
-    .rst_n           (station_rst_n),
-    .scan_en         (scan_en),
-    .eg_valid        (eg_valid),
-    .eg_first        (eg_first),
-    .eg_last         (eg_last),
-    .eg_cfg          (eg_cfg),
-    .eg_uplinks      (eg_uplinks),
-    .eg_data         (eg_data),
-    .eg_credit       (eg_credit),
-    .up_valid        (up_valid),
-    .up_first        (up_first),
-    .up_last         (up_last),
-    .up_port         (up_port),
-    .up_data         (up_data),
-    .up_credit       (up_credit),
-    .up_reset        (up_reset),
-    .config_free     (config_free),
-    .config_take     (config_take),
-    .head_data       (head_data),
-    .response_valid  (response_valid),
-    .response_uplink (response_uplink),
-    .response_data   (response_data),
-    .response_taken  (response_taken),
-    .uplink_ready    (uplink_ready)
+    .clk              (clk),
+    .rst_n            (station_rst_n),
+    .scan_en          (scan_en),
+    .eg_valid         (eg_valid),
+    .eg_first         (eg_first),
+    .eg_last          (eg_last),
+    .eg_cfg           (eg_cfg),
+    .eg_uplinks       (eg_uplinks),
+    .eg_data          (eg_data),
+    .eg_credit        (eg_credit),
+    .up_valid         (up_valid),
+    .up_first         (up_first),
+    .up_last          (up_last),
+    .up_port          (up_port),
+    .up_data          (up_data),
+    .up_credit        (up_credit),
+    .up_reset         (up_reset),
+    .config_free      (config_free),
+    .config_take      (config_take),
+    .head_data        (head_data),
+    .response_request (response_request),
+    .response_data    (response_data),
+    .response_taken   (response_taken),
+    .uplink_ready     (uplink_ready)
   );
 
   llr_cfg_unit u_cfg (
@@ -697,8 +695,7 @@ module llr_cluster (
     .station_rsp_valid (station_rsp_valid),
     .station_rsp_rdata (station_rsp_rdata),
     .uplink_ready      (uplink_ready),
-    .response_valid    (response_valid),
-    .response_uplink   (response_uplink),
+    .response_request  (response_request),
     .response_data     (response_data),
     .response_taken    (response_taken)
   );

@@ -26,23 +26,25 @@ module llr_landing_buffer (
   logic [DEPTH-1:0]            read_slot;
   logic [DEPTH-1:0]            next_slot;
   logic [DEPTH-1:0]            occupied;
-  logic [7:0]                  taken;
   logic [DEPTH-1:0][WIDTH-1:0] selected;
   logic [DEPTH-1:0][9:0]       following;
   logic [WIDTH-1:0]            head;
   logic [9:0]                  next_control;
   logic                        next_occupied;
 
-  // control fields of the head beat, kept in their own register so that the
-  // requests and the departure start from flops
+  // The head beat's control fields and its request, the uplinks still to take
+  // it, are registers, so the departure loop starts from flops.
   logic                        head_valid;
   logic                        head_cfg;
   logic                        head_control_first;
-  logic [7:0]                  head_uplinks;
   logic                        stay_valid;
-  logic [9:0]                  stay_control;
+  logic [1:0]                  stay_control;
+  logic [7:0]                  stay_request;
   logic                        leave_valid;
-  logic [9:0]                  leave_control;
+  logic [1:0]                  leave_control;
+  logic [7:0]                  leave_request;
+  logic [7:0]                  arriving_request;
+  logic [7:0]                  following_request;
 
   logic [7:0]                  remaining;
   logic                        leave;
@@ -91,9 +93,8 @@ module llr_landing_buffer (
   assign head_last = head[137];
   assign head_data = head[127:0];
 
-  // requests and departure
-  assign request = head_valid && !head_cfg ? head_uplinks & ~taken : 8'd0;
-  assign remaining = head_uplinks & ~taken & ~grant;
+  // departure
+  assign remaining = request & ~grant;
   assign config_take = head_valid & head_cfg & head_control_first & config_free;
 
   always_comb begin
@@ -106,18 +107,23 @@ module llr_landing_buffer (
     end
   end
 
-  // next head control: the beat behind the head, or the beat arriving now
+  // next head: the beat behind the head, or the beat arriving now
+  assign arriving_request = eg_valid && !eg_cfg ? eg_uplinks : 8'd0;
+  assign following_request = next_control[8] ? 8'd0 : next_control[7:0];
+
   assign stay_valid = head_valid | eg_valid;
-  assign stay_control = head_valid ? {head_control_first, head_cfg, head_uplinks} : {eg_first, eg_cfg, eg_uplinks};
+  assign stay_control = head_valid ? {head_control_first, head_cfg} : {eg_first, eg_cfg};
+  assign stay_request = head_valid ? remaining : arriving_request;
   assign leave_valid = next_occupied | eg_valid;
-  assign leave_control = next_occupied ? next_control : {eg_first, eg_cfg, eg_uplinks};
+  assign leave_control = next_occupied ? next_control[9:8] : {eg_first, eg_cfg};
+  assign leave_request = next_occupied ? following_request : arriving_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       write_slot <= DEPTH'(1);
       read_slot <= DEPTH'(1);
       occupied <= '0;
-      taken <= '0;
+      request <= '0;
       head_valid <= 1'b0;
       eg_credit <= 1'b0;
     end else begin
@@ -128,14 +134,14 @@ module llr_landing_buffer (
         read_slot <= next_slot;
       end
       occupied <= (occupied & ~(leave ? read_slot : '0)) | (eg_valid ? write_slot : '0);
-      taken <= leave ? 8'd0 : taken | grant;
+      request <= leave ? leave_request : stay_request;
       head_valid <= leave ? leave_valid : stay_valid;
       eg_credit <= leave;
     end
   end
 
   always_ff @(posedge clk) begin
-    {head_control_first, head_cfg, head_uplinks} <= leave ? leave_control : stay_control;
+    {head_control_first, head_cfg} <= leave ? leave_control : stay_control;
   end
 
   // the slice sends only against credit

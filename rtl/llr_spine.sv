@@ -19,8 +19,7 @@ module llr_spine (
   input  logic [7:0]        config_free,
   output logic [7:0]        config_take,
   output logic [1023:0]     head_data,
-  input  logic              response_valid,
-  input  logic [2:0]        response_uplink,
+  input  logic [7:0]        response_request,
   input  logic [127:0]      response_data,
   output logic              response_taken,
   output logic [7:0]        uplink_ready
@@ -30,6 +29,7 @@ module llr_spine (
   logic [7:0][7:0] port_grant;
   logic [7:0][8:0] uplink_request;
   logic [7:0][8:0] uplink_grant;
+  logic [7:0][8:0] uplink_choice;
   logic [7:0]      head_first;
   logic [7:0]      head_last;
   logic [7:0]      response_grant;
@@ -64,7 +64,7 @@ module llr_spine (
         uplink_request[u][p] = port_request[p][u];
         port_grant[p][u] = uplink_grant[u][p];
       end
-      uplink_request[u][8] = response_valid && response_uplink == 3'(u);
+      uplink_request[u][8] = response_request[u];
       response_grant[u] = uplink_grant[u][8];
     end
   end
@@ -79,6 +79,7 @@ module llr_spine (
       .request      (uplink_request[u]),
       .up_credit    (up_credit[u]),
       .grant        (uplink_grant[u]),
+      .choice       (uplink_choice[u]),
       .credit_ready (uplink_ready[u])
     );
   end
@@ -86,7 +87,8 @@ module llr_spine (
   llr_crossbar u_crossbar (
     .clk           (clk),
     .rst_n         (rst_n),
-    .grant         (uplink_grant),
+    .choice        (uplink_choice),
+    .credit_ready  (uplink_ready),
     .head_first    (head_first),
     .head_last     (head_last),
     .head_data     (head_data),

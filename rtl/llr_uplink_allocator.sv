@@ -4,6 +4,7 @@ module llr_uplink_allocator (
   input  logic [8:0] request,
   input  logic       up_credit,
   output logic [8:0] grant,
+  output logic [8:0] choice,
   output logic       credit_ready
 );
 
@@ -14,6 +15,8 @@ module llr_uplink_allocator (
   logic [8:0] masked;
   logic [8:0] masked_lowest;
   logic [8:0] request_lowest;
+  logic [8:0] after_choice;
+  logic       choice_below;
   logic       masked_below;
   logic       request_below;
   logic       sent;
@@ -35,11 +38,22 @@ module llr_uplink_allocator (
     end
   end
 
+  assign choice = masked != 9'd0 ? masked_lowest : request_lowest;
+
   // the pin is registered, and a credit in that register is usable at once, so
   // a credit still counts from the cycle after it arrives
   assign credit_ready = credit_count != 6'd0 || credit_q;
-  assign grant = !credit_ready ? 9'd0 : masked != 9'd0 ? masked_lowest : request_lowest;
+  assign grant = credit_ready ? choice : 9'd0;
   assign sent = credit_ready && request != 9'd0;
+
+  // pointer past the granted requester
+  always_comb begin
+    choice_below = 1'b0;
+    for (int i = 0; i < 9; i++) begin
+      after_choice[i] = choice_below;
+      choice_below = choice_below | choice[i];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -50,7 +64,7 @@ module llr_uplink_allocator (
       credit_q <= up_credit;
       credit_count <= credit_count + 6'(credit_q) - 6'(sent);
       if (sent) begin
-        after_last <= ~(grant | (grant - 9'd1));
+        after_last <= after_choice;
       end
     end
   end

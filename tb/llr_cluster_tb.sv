@@ -195,6 +195,7 @@ module llr_cluster_tb;
   int       pcs_phase [PORTS];
   int       pcs_valid_pct [PORTS];
   int       pcs_idle [PORTS];
+  longint   pcs_start [PORTS];
   longint   pcs_last_activity [PORTS];
 
   // receiver model
@@ -214,6 +215,7 @@ module llr_cluster_tb;
   longint   rm_last_sync_req [PORTS];
   int       ack_last [PORTS];
   int       ack_count [PORTS];
+  longint   ack_cycle [PORTS];
 
   longint   cnt_forwarded [PORTS];
   longint   cnt_corrected [PORTS];
@@ -244,6 +246,7 @@ module llr_cluster_tb;
   int       retry_timeout [PORTS];
   cfg_expect_t cfg_expect [PORTS][$];
   cfg_result_t cfg_results [$];
+  longint   response_cycles [UPLINKS][$];
 
   // central crossbar
   int       xb_total [UPLINKS];
@@ -805,6 +808,7 @@ module llr_cluster_tb;
       fail($sformatf("port %0d: ACK %0d for a flit not yet forwardable (next_fwd %0d)", p, a, rm_next_fwd[p]));
     ack_last[p] = int'(a);
     ack_count[p]++;
+    ack_cycle[p] = cycle;
     if (ack_count[p] - (fwd_done[p] - fwd_epoch[p]) > ACK_AHEAD_BOUND)
       fail($sformatf("port %0d: %0d flits ACKed but not delivered on the uplinks, more than egress storage holds",
                      p, ack_count[p] - (fwd_done[p] - fwd_epoch[p])));
@@ -986,6 +990,7 @@ module llr_cluster_tb;
                        expected.size() > 1 ? $sformatf(" or one of %0d more", expected.size() - 1) : ""));
     end
     cfg_results.push_back('{port: q, op: e.op, rdata: rdata, cycle: cycle});
+    response_cycles[u].push_back(cycle);
   endfunction
 
   function automatic void apply_write(cfg_op_t op);
@@ -1164,6 +1169,7 @@ module llr_cluster_tb;
       case (pcs_mode[p])
         0: if ((cycle + pcs_phase[p]) % 8 == 0) allow = 0;
         1: if (!chance(pcs_valid_pct[p])) allow = 0;
+        2: if (cycle < pcs_start[p]) allow = 0;
         default: allow = 0;
       endcase
       if (pcs_idle[p] > 0) begin
@@ -1764,10 +1770,42 @@ module llr_cluster_tb;
       xb_withhold[u] = value;
   endtask
 
+  // once a stall has stopped the ACKs, next_fwd of every port is its last ACK plus one
+  task automatic wait_acks_quiet(int quiet);
+    bit settled;
+    settled = 0;
+    while (!settled) begin
+      step();
+      settled = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (cycle - ack_cycle[p] < quiet)
+          settled = 0;
+    end
+  endtask
+
+  // Every slot behind next_fwd gets a good flit of the same slot number from
+  // beyond the window, routed to another uplink.  It is dropped at the ring
+  // head and must leave the uplink set kept with the stored flit alone.
+  task automatic send_slot_aliases();
+    for (int p = 0; p < PORTS; p++) begin
+      bit [9:0] oldest;
+      oldest = seq_add(10'(ack_last[p]), 1);
+      $display("port %0d: beyond-window flits for slots %0d to %0d behind next_fwd %0d",
+               p, (oldest + 1) % 64, (oldest + 63) % 64, oldest);
+      for (int k = 1; k < WINDOW; k++)
+        tx_spurious[p].push_back(build_data(seq_add(oldest, 512 + k), (p + 1) % 8));
+    end
+    for (int p = 0; p < PORTS; p++)
+      while (tx_spurious[p].size() > 0 || pcs_busy[p])
+        step();
+    run(20);
+  endtask
+
   task automatic test_stall();
     int starts [PORTS];
     int failed;
     int index;
+    longint stall_from;
     foreach (starts[p])
       starts[p] = 120 * p + 900;
     startup(starts);
@@ -1785,7 +1823,19 @@ module llr_cluster_tb;
       step();
     withhold_all(1);
     $display("stall 1 from cycle %0d", cycle);
-    run(1500);
+    stall_from = cycle;
+
+    // A flit 20 to 48 above next_fwd fails twice.  The NAK after its failed
+    // replay must name it as the oldest hole, with every number below claimed.
+    wait_acks_quiet(40);
+    for (int p = 0; p < PORTS; p++) begin
+      bit [9:0] hole;
+      hole = seq_add(10'(ack_last[p]), 21 + 4 * p);
+      if (seq_diff(hole, tx_next[p]) >= WINDOW)
+        fail($sformatf("port %0d: flit %0d already sent when the stall settled", p, hole));
+      err_fail_count[p][hole] = 2;
+    end
+    run(1500 - int'(cycle - stall_from));
 
     // a stale failed copy while the window is full gets no NAK
     for (int p = 1; p < PORTS; p += 4) begin
@@ -1800,6 +1850,7 @@ module llr_cluster_tb;
     for (int p = 1; p < PORTS; p += 4)
       if (cnt_window_full[p] != 1)
         fail($sformatf("port %0d: model saw %0d failed flits with the window full, expected 1", p, cnt_window_full[p]));
+    send_slot_aliases();
     withhold_all(0);
     stop_traffic();
     wait_idle(6000);
@@ -1827,6 +1878,7 @@ module llr_cluster_tb;
     withhold_all(1);
     $display("stall 2 from cycle %0d", cycle);
     run(2000);
+    send_slot_aliases();
     withhold_all(0);
   endtask
 
@@ -1956,6 +2008,89 @@ module llr_cluster_tb;
     check_credits_in_use();
   endtask
 
+  // Responses held by an uplink without credit leave in consecutive cycles
+  // once its credits return, because its allocator grants every cycle.
+  task automatic response_burst(int u);
+    int count_before;
+    // one flit of port u takes all the credits of uplink u
+    wait_idle(1000);
+    if (xb_dut[u] != xb_total[u] || xb_total[u] != 16)
+      fail($sformatf("uplink %0d: %0d credits before the burst, expected 16", u, xb_dut[u]));
+    xb_withhold[u] = 1;
+    tx_budget[u] = 1;
+    while (xb_dut[u] != 0 || fwd_done[u] != fwd_list[u].size())
+      step();
+    count_before = response_cycles[u].size();
+    for (int p = 0; p < 3; p++)
+      tx_cfg[p].push_back(op(0, p, 8'h41, 0, u));
+    run(200);
+    if (response_cycles[u].size() != count_before)
+      fail($sformatf("uplink %0d: response sent without credit", u));
+    xb_withhold[u] = 0;
+    wait_responses(1000);
+    if (response_cycles[u].size() != count_before + 3)
+      fail($sformatf("uplink %0d: %0d responses, expected 3", u, response_cycles[u].size() - count_before));
+    else if (response_cycles[u][count_before + 2] - response_cycles[u][count_before] != 2)
+      fail($sformatf("uplink %0d: three waiting responses left at cycles %0d, %0d and %0d", u,
+                     response_cycles[u][count_before], response_cycles[u][count_before + 1], response_cycles[u][count_before + 2]));
+    wait_idle(2000);
+  endtask
+
+  // A route write from port 1 and a data flit of port 2 looking up the same
+  // entry, with their last beats a set number of cycles apart; both ports
+  // start idle, so the offset fixes the cycle of the lookup against the write.
+  task automatic timed_route_write(int entry, int offset, output bit got_new);
+    bit [7:0] old_set;
+    bit [7:0] new_set;
+    int last;
+    old_set = route_cur[2][entry];
+    new_set = (old_set == 8'h0F) ? 8'hF0 : 8'h0F;
+    set_route(2, entry);
+    tx_cfg[1].push_back(op(1, 2, entry, {24'd0, new_set}, 1));
+    tx_budget[2] = 1;
+    pcs_mode[1] = 2;
+    pcs_mode[2] = 2;
+    pcs_start[1] = cycle + 10;
+    pcs_start[2] = cycle + 10 + offset;
+    wait_responses(1000);
+    wait_idle(1000);
+    pcs_mode[1] = 0;
+    pcs_mode[2] = 0;
+    last = fwd_list[2].size() - 1;
+    got_new = fwd_list[2][last].delivered == new_set;
+    if (fwd_list[2][last].route != entry || (!got_new && fwd_list[2][last].delivered != old_set))
+      fail($sformatf("route %0d offset %0d: flit delivered on %08b, old set %08b, new %08b",
+                     entry, offset, fwd_list[2][last].delivered, old_set, new_set));
+  endtask
+
+  // The first offset at which the lookup sees the write is found on one
+  // entry; every entry must switch at that same offset.
+  task automatic route_write_edge();
+    int edge_offset;
+    int entries [4];
+    bit got_new;
+    entries = '{0, 23, 56, 63};
+    edge_offset = -1;
+    for (int d = 0; d < 24 && edge_offset < 0; d++) begin
+      timed_route_write(40, d, got_new);
+      if (got_new)
+        edge_offset = d;
+    end
+    $display("route write seen by lookups from offset %0d", edge_offset);
+    if (edge_offset < 1) begin
+      fail($sformatf("route write seen from offset %0d, which leaves no lookup in its cycle", edge_offset));
+      return;
+    end
+    foreach (entries[i]) begin
+      timed_route_write(entries[i], edge_offset - 1, got_new);
+      if (got_new)
+        fail($sformatf("route %0d: lookup in the cycle of its write got the new set", entries[i]));
+      timed_route_write(entries[i], edge_offset, got_new);
+      if (!got_new)
+        fail($sformatf("route %0d: lookup after its write got the old set", entries[i]));
+    end
+  endtask
+
   task automatic test_config();
     int starts [PORTS];
     int target;
@@ -1978,6 +2113,7 @@ module llr_cluster_tb;
     for (int p = 0; p < PORTS; p++)
       tx_cfg[p].push_back(op(0, (p + 1) % 8, 8'h40, 0, p));
     wait_responses(3000);
+    response_burst(7);
 
     // every route entry of every port written and read back
     for (int p = 0; p < PORTS; p++) begin
@@ -2042,6 +2178,7 @@ module llr_cluster_tb;
     end
     if (!switched)
       fail("route-table write never reached the lookups");
+    route_write_edge();
 
     // counters after traffic with corrections and failures
     for (int p = 0; p < PORTS; p++) begin
@@ -2177,6 +2314,8 @@ module llr_cluster_tb;
       error_limit = 12;
     if (!$value$plusargs("trace=%d", trace_from))
       trace_from = -1;
+    if (!$value$plusargs("trace_length=%d", trace_length))
+      trace_length = 200;
     if (!$value$plusargs("seed=%d", seed_value))
       seed_value = 1;
     seed(64'(seed_value) ^ 64'(test_name.len() * 7919));

@@ -2,7 +2,14 @@ source $::env(FLOW_LIB)/setup.tcl
 source $::env(FLOW_LIB)/util.tcl
 
 estimate_parasitics -placement
-repair_design
+
+# The top's long buses get repeaters at most 150 um apart, the spacing at which the
+# measured BUFx12 chain on M5 was fastest. The slice keeps the tool's own limit.
+set repair_options {}
+if {$level eq "llr_cluster"} {
+  set repair_options {-max_wire_length 150}
+}
+repair_design {*}$repair_options
 global_connect
 
 # setup repair before legalisation, so that placed slack shows what the RTL leaves

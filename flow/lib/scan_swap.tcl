@@ -37,9 +37,15 @@ foreach inst [find_insts_by_master DFFHQNx*_ASAP7_75t_*] {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
 
+  # The scan flop has more pins, so it replaces the flop rather than swapping its master,
+  # and takes over its fence.
   set scan_inst [odb::dbInst_create $block $scan_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_inst findITerm $pin] connect $net
@@ -52,6 +58,9 @@ foreach inst [find_insts_by_master DFFHQNx*_ASAP7_75t_*] {
     set tie [odb::dbInst_create $block $tie_master scan_tie_$tie_index]
     set tie_net [odb::dbNet_create $block scan_tie_low_$tie_index]
     [$tie findITerm L] connect $tie_net
+    if {$group ne "NULL"} {
+      $group addInst $tie
+    }
   }
   [$scan_inst findITerm SI] connect $tie_net
 

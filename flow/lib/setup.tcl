@@ -71,6 +71,11 @@ if {[file exists $sdc_file]} {
 # parasitics estimate
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
+# The platform's signal RC averages the low layers. The top's long buses route on M5 to
+# M7, so the cluster estimates its signal nets on M5, the slower of the layers they use.
+if {$level eq "llr_cluster"} {
+  set_wire_rc -signal -layer M5
+}
 if {$level eq "llr_cluster"} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3

@@ -21,7 +21,9 @@ set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 # M4 tracks), so every slice sits on the same grid as its own rows and pins.
 set spine_width [snap 44 0.432]
 set south_band [snap 10 2.16]
-set north_band [snap 20 2.16]
+# The north band holds about 5,000 um2 of cells after the scan swap, more than the
+# 20 um of the first plan takes at a density a placer can meet.
+set north_band [snap 28 2.16]
 set channel [snap 8 2.16]
 set width [expr {2 * $slice_width + $spine_width}]
 set height [expr {$south_band + 4 * $slice_height + 3 * $channel + $north_band}]
@@ -141,11 +143,30 @@ foreach bterm [$block getBTerms] {
 }
 
 # fences for the top logic
-proc fence {name boxes insts} {
-  global block
-  if {[llength $insts] == 0} {
-    puts "fence $name: no instances"
-    return
+# Synthesis names only the top's registers and clock gates, so the other cells are
+# assigned by their connections. The fences hold the cells in global placement.
+source $::env(FLOW_DIR)/llr_cluster/top_logic.tcl
+set top_cells [assign_top_cells]
+
+# centre fence width from its cells
+# At 40% of the fence before the scan swap, the cells reach about the placer's target
+# density once the scan flops and the placement padding are added.
+set centre_density 0.40
+set centre_area 0
+foreach inst [dict get $top_cells centre] {
+  set master [$inst getMaster]
+  set centre_area [expr {$centre_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+lassign [lindex [dict get [top_areas 0] centre] 0] - centre_y0 - centre_y1
+set centre_width [snap [expr {$centre_area / $centre_density / ($centre_y1 - $centre_y0)}] 0.864]
+odb::dbDoubleProperty_create $block centre_width $centre_width
+puts [format "centre fence %.3f um wide for %.1f um2 of cells" $centre_width $centre_area]
+
+set fence_limit 0.5
+set fenced 0
+dict for {name boxes} [top_areas] {
+  if {![dict exists $top_cells $name]} {
+    error "fence $name: no instances"
   }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
@@ -153,40 +174,31 @@ proc fence {name boxes insts} {
   foreach box $boxes {
     lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
     odb::dbBox_create $region $x0 $y0 $x1 $y1
-    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+    set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
   }
   set group [odb::dbGroup_create $region $name]
   set cell_area 0
-  foreach inst $insts {
+  foreach inst [dict get $top_cells $name] {
     $group addInst $inst
     set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
-  puts [format "fence %-16s %6d instances, %5.1f%% of its area" $name [llength $insts] \
-    [expr {100.0 * $cell_area / $area}]]
+  set utilization [expr {$cell_area / $area}]
+  puts [format "fence %-12s %6d instances, %7.1f um2 of cells in %8.1f um2, %4.1f%%" $name \
+    [llength [dict get $top_cells $name]] [expr {$cell_area * 1e-6}] [expr {$area * 1e-6}] \
+    [expr {100 * $utilization}]]
+  if {$utilization > $fence_limit} {
+    error "fence $name is over [expr {100 * $fence_limit}]% full"
+  }
+  incr fenced [llength [dict get $top_cells $name]]
 }
-
-set stations [dict create]
+set movable 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {u_(rx|txl)_station\[?(\d+)} $name -> kind port] ||
-      [regexp {\[(\d+)\][./]u_(?:rx|txl)_station} $name -> port]} {
-    dict lappend stations $port $inst
+  if {![[$inst getMaster] isBlock]} {
+    incr movable
   }
 }
-dict for {port insts} $stations {
-  set x0 [expr {$port * $group_width}]
-  fence stations_$port [list [list $x0 $core_margin [expr {$x0 + $group_width}] $south_band]] $insts
-}
-
-fence spine [list [list 0 [expr {$height - $north_band}] $width [expr {$height - $core_margin}]]] \
-  [find_insts_by_name u_spine*]
-
-set spine_x0 $slice_width
-set spine_x1 [expr {$slice_width + $spine_width}]
-set control [concat [find_insts_by_name u_cfg*] [find_insts_by_name u_reset*]]
-fence control [list [list $spine_x0 [expr {$south_band + $slice_height}] \
-  $spine_x1 [expr {$height - $north_band - $slice_height}]]] $control
+puts "fenced $fenced of $movable top cells"
 
 # taps
 tapcell -distance 25 \

@@ -1,11 +1,10 @@
-# areas of the top logic, from the placed slices, as boxes {x0 y0 x1 y1} in um
-proc top_areas {} {
+# bands, channels and spine column around the placed slices, as boxes {x0 y0 x1 y1} in um
+proc top_bands {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set core_x0 [ord::dbu_to_microns [$core xMin]]
-  set core_y0 [ord::dbu_to_microns [$core yMin]]
-  set core_x1 [ord::dbu_to_microns [$core xMax]]
-  set core_y1 [ord::dbu_to_microns [$core yMax]]
+  lassign [lmap dbu [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+    ord::dbu_to_microns $dbu
+  }] core_x0 core_y0 core_x1 core_y1
 
   set bottoms {}
   set tops {}
@@ -25,22 +24,66 @@ proc top_areas {} {
   set tops [lsort -real -unique $tops]
   set spine_x0 [tcl::mathfunc::max {*}$west_edges]
   set spine_x1 [tcl::mathfunc::min {*}$east_edges]
-  set south_top [lindex $bottoms 0]
-  set north_bottom [lindex $tops end]
 
-  set areas [dict create]
-  set eighth [expr {($core_x1 - $core_x0) / 8}]
-  for {set port 0} {$port < 8} {incr port} {
-    set x0 [expr {$core_x0 + $port * $eighth}]
-    dict set areas stations_$port [list [list $x0 $core_y0 [expr {$x0 + $eighth}] $south_top]]
+  set bands [dict create]
+  dict set bands south [list $core_x0 $core_y0 $core_x1 [lindex $bottoms 0]]
+  dict set bands north [list $core_x0 [lindex $tops end] $core_x1 $core_y1]
+  for {set row 0} {$row < [llength $tops] - 1} {incr row} {
+    dict set bands channel_$row [list $core_x0 [lindex $tops $row] $core_x1 [lindex $bottoms [expr {$row + 1}]]]
   }
-  dict set areas north [list [list $core_x0 $north_bottom $core_x1 $core_y1]]
+  for {set row 0} {$row < [llength $tops]} {incr row} {
+    dict set bands spine_$row [list $spine_x0 [lindex $bottoms $row] $spine_x1 [lindex $tops $row]]
+  }
+  return $bands
+}
 
-  # The configuration unit reads every landing head, so it sits in the spine column
-  # just below the north band. Its stations and the reset pipeline sit between rows 1
-  # and 2, closer to the slices' cfg pins.
-  dict set areas config [list [list $spine_x0 [lindex $bottoms end] $spine_x1 $north_bottom]]
-  dict set areas control [list [list $spine_x0 [lindex $bottoms 1] $spine_x1 [lindex $tops 2]]]
+# fences of the top logic, each a list of boxes
+# Each port's stations take its eighth of the south band, in front of its pins. Each
+# uplink's registers take its eighth of a strip along the north edge, above its pins.
+# The departure loop (landing control, allocators, crossbar) and the configuration unit
+# take a centre box of the north band, above the spine column where the eg_* buses
+# arrive; its width is set by the floorplan from the cells it holds. The landing
+# entries of the west ports take the band west of it, those of the east ports the
+# band east of it.
+proc top_areas {{centre_width ""}} {
+  set bands [top_bands]
+  set areas [dict create]
+  lassign [dict get $bands south] x0 y0 x1 y1
+  set eighth [expr {($x1 - $x0) / 8}]
+  for {set port 0} {$port < 8} {incr port} {
+    set left [expr {$x0 + $port * $eighth}]
+    dict set areas stations_$port [list [list $left $y0 [expr {$left + $eighth}] $y1]]
+  }
+
+  set uplink_strip 6.48
+  lassign [dict get $bands north] x0 y0 x1 y1
+  set strip_y0 [expr {$y1 - $uplink_strip}]
+  for {set uplink 0} {$uplink < 8} {incr uplink} {
+    set left [expr {$x0 + $uplink * $eighth}]
+    dict set areas uplink_$uplink [list [list $left $strip_y0 [expr {$left + $eighth}] $y1]]
+  }
+
+  if {$centre_width eq ""} {
+    set property [odb::dbDoubleProperty_find [ord::get_db_block] centre_width]
+    if {$property eq "NULL"} {
+      error "the floorplan has not set the width of the centre fence"
+    }
+    set centre_width [$property getValue]
+  }
+  lassign [dict get $bands spine_3] spine_x0 - spine_x1 -
+  set middle [expr {($spine_x0 + $spine_x1) / 2}]
+  set centre_x0 [expr {$middle - $centre_width / 2}]
+  set centre_x1 [expr {$middle + $centre_width / 2}]
+  dict set areas centre [list [list $centre_x0 $y0 $centre_x1 $strip_y0]]
+  dict set areas landing_west [list [list $x0 $y0 $centre_x0 $strip_y0]]
+  dict set areas landing_east [list [list $centre_x1 $y0 $x1 $strip_y0]]
+
+  # configuration stations and reset pipeline, about the middle channel
+  lassign [dict get $bands spine_1] spine_x0 - spine_x1 -
+  lassign [dict get $bands channel_1] - channel_y0 - channel_y1
+  set reach [expr {($channel_y1 - $channel_y0) / 2 + 25}]
+  set middle [expr {($channel_y0 + $channel_y1) / 2}]
+  dict set areas control [list [list $spine_x0 [expr {$middle - $reach}] $spine_x1 [expr {$middle + $reach}]]]
   return $areas
 }
 
@@ -49,11 +92,23 @@ proc top_area_of {name} {
   if {[regexp {^u_(?:rx|txl)_station(\d+)[./]} $name -> port]} {
     return stations_$port
   }
+  if {[regexp {^u_spine[./]u_crossbar[./]up_(?:valid|first|last)\\?\[(\d+)} $name -> uplink]} {
+    return uplink_$uplink
+  }
+  if {[regexp {^u_spine[./]u_crossbar[./]up_port\\?\[(\d+)} $name -> bit]} {
+    return uplink_[expr {$bit / 4}]
+  }
+  if {[regexp {^u_spine[./]u_crossbar[./]up_data\\?\[(\d+)} $name -> bit]} {
+    return uplink_[expr {$bit / 128}]
+  }
+  if {[regexp {^u_spine[./]g_port\\?\[(\d+)\\?\][./]u_landing[./]g_entry} $name -> port]} {
+    return [expr {$port < 4 ? "landing_west" : "landing_east"}]
+  }
   if {[regexp {^u_spine[./]} $name]} {
-    return north
+    return centre
   }
   if {[regexp {^u_cfg[./]} $name]} {
-    return config
+    return centre
   }
   if {[regexp {^(?:u_cfg_station\d+|u_reset)[./]} $name]} {
     return control
@@ -62,17 +117,17 @@ proc top_area_of {name} {
 }
 
 # Top cells by area. Synthesis flattens the top and names only its registers and
-# clock gates, so each anonymous cell takes the area most of its loads are in, and a
-# cell whose loads are all unassigned (such as one that drives only slice pins) takes
-# the area most of its drivers are in. Nets wider than max_fanout (clock, reset,
-# scan enable) are not followed.
+# clock gates, so each anonymous cell takes the area that more than half of its loads
+# are in, else the one that more than half of its drivers are in, and last the area
+# with most of either. Nets wider than max_fanout (clock, reset, scan enable) are not
+# followed.
 proc assign_top_cells {{max_fanout 200}} {
   set block [ord::get_db_block]
   set area_of [dict create]
   set open {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isCoreAutoPlaceable]} {
+    if {[$master isBlock] || ![$master isCoreAutoPlaceable]} {
       continue
     }
     set name [$inst getName]
@@ -110,11 +165,32 @@ proc assign_top_cells {{max_fanout 200}} {
     dict set drivers $name $driver_names
   }
 
-  set unassigned [lmap inst $open {$inst getName}]
-  foreach neighbours [list $loads $drivers $loads $drivers] {
-    set changed 1
-    while {$changed} {
-      set changed 0
+  # read muxes of the landing entries
+  # A cell that reads an entry register starts the head or next-control mux, which
+  # belongs with the landing control in the centre. Left to the votes below, the
+  # head mux followed the crossbar selects into the uplink strips.
+  set unassigned {}
+  foreach inst $open {
+    set name [$inst getName]
+    set reads_entry 0
+    foreach driver [dict get $drivers $name] {
+      if {[regexp {^u_spine[./]g_port\\?\[\d+\\?\][./]u_landing[./]g_entry\\?\[\d+\\?\][./]value} $driver]} {
+        set reads_entry 1
+        break
+      }
+    }
+    if {$reads_entry} {
+      dict set area_of $name centre
+    } else {
+      lappend unassigned $name
+    }
+  }
+
+  # Each round sees only the previous round's result, so that a cell goes with its
+  # nearest registers whatever the order of the instances.
+  foreach {neighbours majority} [list $loads 1 $drivers 1 $loads 0 $drivers 0] {
+    while {1} {
+      set found [dict create]
       set remaining {}
       foreach name $unassigned {
         set votes [dict create]
@@ -123,14 +199,17 @@ proc assign_top_cells {{max_fanout 200}} {
             dict incr votes [dict get $area_of $other]
           }
         }
-        if {[dict size $votes] == 0} {
+        lassign [lsort -stride 2 -index 1 -integer -decreasing $votes] best count
+        if {[dict size $votes] > 0 && (!$majority || 2 * $count > [tcl::mathop::+ {*}[dict values $votes]])} {
+          dict set found $name $best
+        } else {
           lappend remaining $name
-          continue
         }
-        set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-        dict set area_of $name $best
-        set changed 1
       }
+      if {[dict size $found] == 0} {
+        break
+      }
+      set area_of [dict merge $area_of $found]
       set unassigned $remaining
     }
   }

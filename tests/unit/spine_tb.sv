@@ -50,8 +50,7 @@ module spine_tb;
   logic [7:0]    config_free;
   logic [7:0]    config_take;
   logic [1023:0] head_data;
-  logic          response_valid;
-  logic [2:0]    response_uplink;
+  logic [7:0]    response_request;
   logic [127:0]  response_data;
   logic          response_taken;
   logic [7:0]    uplink_ready;
@@ -75,31 +74,30 @@ module spine_tb;
   );
 
   llr_spine u_spine (
-    .clk             (clk),
-    .rst_n           (station_rst_n),
-    .scan_en         (scan_en),
-    .eg_valid        (eg_valid),
-    .eg_first        (eg_first),
-    .eg_last         (eg_last),
-    .eg_cfg          (eg_cfg),
-    .eg_uplinks      (eg_uplinks),
-    .eg_data         (eg_data),
-    .eg_credit       (eg_credit),
-    .up_valid        (up_valid),
-    .up_first        (up_first),
-    .up_last         (up_last),
-    .up_port         (up_port),
-    .up_data         (up_data),
-    .up_credit       (up_credit),
-    .up_reset        (up_reset),
-    .config_free     (config_free),
-    .config_take     (config_take),
-    .head_data       (head_data),
-    .response_valid  (response_valid),
-    .response_uplink (response_uplink),
-    .response_data   (response_data),
-    .response_taken  (response_taken),
-    .uplink_ready    (uplink_ready)
+    .clk              (clk),
+    .rst_n            (station_rst_n),
+    .scan_en          (scan_en),
+    .eg_valid         (eg_valid),
+    .eg_first         (eg_first),
+    .eg_last          (eg_last),
+    .eg_cfg           (eg_cfg),
+    .eg_uplinks       (eg_uplinks),
+    .eg_data          (eg_data),
+    .eg_credit        (eg_credit),
+    .up_valid         (up_valid),
+    .up_first         (up_first),
+    .up_last          (up_last),
+    .up_port          (up_port),
+    .up_data          (up_data),
+    .up_credit        (up_credit),
+    .up_reset         (up_reset),
+    .config_free      (config_free),
+    .config_take      (config_take),
+    .head_data        (head_data),
+    .response_request (response_request),
+    .response_data    (response_data),
+    .response_taken   (response_taken),
+    .uplink_ready     (uplink_ready)
   );
 
   llr_cfg_unit u_cfg (
@@ -116,8 +114,7 @@ module spine_tb;
     .station_rsp_valid (station_rsp_valid),
     .station_rsp_rdata (station_rsp_rdata),
     .uplink_ready      (uplink_ready),
-    .response_valid    (response_valid),
-    .response_uplink   (response_uplink),
+    .response_request  (response_request),
     .response_data     (response_data),
     .response_taken    (response_taken)
   );
@@ -190,6 +187,7 @@ module spine_tb;
   int        gap_percent [8];
   int        eg_beats [8];
   int        eg_sample_cycle [8];
+  int        config_sample_cycle [8];
 
   bit    send;
   beat_t beat;
@@ -216,6 +214,9 @@ module spine_tb;
           eg_data[128*p +: 128] <= beat.data;
           eg_beats[p]++;
           eg_sample_cycle[p] = cycle + 1;
+          if (beat.cfg && beat.first) begin
+            config_sample_cycle[p] = cycle + 1;
+          end
           if (!beat.cfg) begin
             for (int u = 0; u < 8; u++) begin
               if (beat.uplinks[u]) begin
@@ -257,6 +258,25 @@ module spine_tb;
       fake_write_q[t] <= cfg_req_write[t];
       fake_addr_q[t] <= cfg_req_addr[7*t +: 7];
       fake_wdata_q[t] <= cfg_req_wdata[32*t +: 32];
+    end
+  end
+
+  // the registered request of the configuration unit follows its offer
+  logic [7:0] offer_request;
+  logic [2:0] request_uplink [8];
+
+  always @(posedge clk) begin
+    offer_request = 8'd0;
+    for (int p = 0; p < 8; p++) begin
+      if (u_cfg.offer[p] && u_cfg.ready[p]) begin
+        offer_request = 8'(1) << request_uplink[p];
+      end
+      if (config_take[p]) begin
+        request_uplink[p] <= head_data[128*p + 56 +: 3];
+      end
+    end
+    if (slice_rst_n && (response_request != offer_request || $countones(u_cfg.offer) != 1)) begin
+      model_error($sformatf("response request %b, offer %b wants %b", response_request, u_cfg.offer, offer_request));
     end
   end
 
@@ -518,7 +538,7 @@ module spine_tb;
     check(credits_held(2) == 1, "release: one credit counted, the earlier one ignored");
     check(credits_held(3) == 0, "release: other counters at zero");
 
-    // one credit lets exactly one beat through; latency landing to uplink is one cycle
+    // one credit lets exactly one beat through
     queue_flit(4, 8'b0000_0100);
     tick(40);
     check(received[2] == 1, "credit: one beat sent on one credit");
@@ -546,7 +566,7 @@ module spine_tb;
     for (int p = 0; p < 8; p++) begin
       queue_flit(p, 8'(1 << ((p + 3) % 8)));
       tick(30);
-      check(up_sample_cycle[(p + 3) % 8] - eg_sample_cycle[p] == 2, $sformatf("latency: port %0d uplink register one cycle after landing", p));
+      check(up_sample_cycle[(p + 3) % 8] - eg_sample_cycle[p] == 3, $sformatf("latency: port %0d uplink register two cycles after landing", p));
     end
     drain(200, "latency");
 
@@ -599,6 +619,11 @@ module spine_tb;
       gap_percent[p] = 0;
     end
     tick(20);
+
+    // contention-free configuration read, landing of the request to the response on its uplink
+    queue_config(5, 1'b0, 2, 9, 4, 32'd0, 32'h0F00, 10'd77);
+    drain(200, "configuration latency");
+    check(response_cycle[32'h0F00] - config_sample_cycle[5] == 12, $sformatf("configuration latency: response %0d cycles after the request landed", response_cycle[32'h0F00] - config_sample_cycle[5]));
 
     // configuration writes and reads, two flits in one cycle, one port twice
     for (int p = 0; p < 8; p++) begin

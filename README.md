@@ -20,7 +20,7 @@ Slack figures rest on ideal clocks, placement parasitics and the SRAM's typical-
 | target | required | measured | run |
 |---|---|---|---|
 | port rate, sustained workload | at least 126 Gb/s | 126.0 Gb/s (RTL) | testbench `workload`, `signoff run --only bench` |
-| forward latency without contention | at most 12 cycles | 9 cycles (RTL) | testbench `latency`, `workload`, `recovery` |
+| forward latency without contention | at most 12 cycles | 10 cycles (RTL) | testbench `latency`, `workload`, `recovery` |
 | NAK latency | at most 9 cycles | 8 cycles (RTL) | testbench `latency` |
 | setup at SS, slice, placed | WNS within 44 ps at this stage, 0 at sign-off | -39.0 ps, TNS -1.9 ns | [runs/slice_place.rst](runs/slice_place.rst), run 3 |
 | setup at SS, cluster, placed | as above | not yet placed on the real netlist | [runs/runs.rst](runs/runs.rst) |
