@@ -163,7 +163,7 @@ At that figure the cells reach about the placer's target density of 60% once sca
 The floorplan stores the width on the block, so that later stages rebuild the same fences.
 The fence keeps the departure loop (landing control, allocators, grants) within its width, above the spine column, where the slices' ``eg_*`` buses arrive.
 The configuration unit reads every landing head, so it sits in the same fence.
-With the netlist of run 3 the fence is CENTRE_WIDTH um wide.
+For the netlist with the crossbar's centre registers it is 279.936 um wide, 57% of the band.
 
 The floorplan stops if a fence has no cells or is more than half full.
 After global placement the fences are lifted, so that repair buffers and the legaliser may use any free row.
@@ -200,15 +200,15 @@ M8 and M9 have no resistance in the platform, so the flow sets 8.4e-3 and 8.9e-3
 Flow
 ----
 
-========================  ==============================  ==========================================
-stage                     database                        script
-========================  ==============================  ==========================================
-floorplan                 ``2_floorplan.odb``             ``flow/<level>/floorplan.tcl``
-scan swap                 ``2_scan.odb``                  ``flow/lib/scan_swap.tcl``
-power grid                ``3_pdn.odb``                   ``flow/<level>/pdn.tcl``
-global placement          ``4_global_place.odb``          ``flow/lib/global_place.tcl``
-repair, detailed placement  ``4_place.odb``               ``flow/lib/place.tcl``
-========================  ==============================  ==========================================
+============================  ==============================  ==========================================
+stage                         database                        script
+============================  ==============================  ==========================================
+floorplan                     ``2_floorplan.odb``             ``flow/<level>/floorplan.tcl``
+scan swap                     ``2_scan.odb``                  ``flow/lib/scan_swap.tcl``
+power grid                    ``3_pdn.odb``                   ``flow/<level>/pdn.tcl``
+global placement              ``4_global_place.odb``          ``flow/lib/global_place.tcl``
+repair, detailed placement    ``4_place.odb``                 ``flow/lib/place.tcl``
+============================  ==============================  ==========================================
 
 Every stage reads the Liberty of the slow (SS) and fast (FF) corners, the level's functional SDC and the platform's wire estimates, with clock wires estimated on M5.
 A stage reruns when the hash of its scripts, inputs and previous database changes, never on a date alone.
@@ -218,26 +218,4 @@ A stage reruns when the hash of its scripts, inputs and previous database change
 Results
 -------
 
-The slice was run through detailed placement on its first full netlist (45,694 cells after synthesis, 10,388 flops after the scan swap), at the first outline estimate.
-Timing is at SS with ideal clocks and placement parasitics, and rests on the typical-only SRAM model, so every figure is an estimate.
-
-================================================  ==============================
-item                                              slice, first netlist
-================================================  ==============================
-cells after repair (taps included)                44,954
-cell area, macro area                             7,522 um2, 5,618 um2
-utilization                                       59.3% (target 53%)
-worst setup slack, total negative slack (SS)      -399.9 ps, -110,160 ps
-worst hold slack (FF)                             -10.0 ps
-M4 to M5 vias, every macro and net                16
-FEC position registers, worst setup slack         +130.4 ps
-FEC decoder registers, worst setup slack          -3.0 ps
-SRAM inputs with hold slack below 0 (FF)          44 of 552, worst -9.7 ps
-the same, SRAMs clocked 60 ps early               0 of 552
-hold buffers inserted, whole slice                168, and 117 with the SRAMs clocked early
-================================================  ==============================
-
-The worst setup paths end at ``u_rx_ring.read_select``.
-At 59.3% the outline misses the utilization target, so the floorplan check fails until the outline grows.
-About 222.5 um by 110.2 um (103 and 51 steps of 2.16 um) would give 53.6% at this cell area, before the clock tree and repair.
-The cluster has so far been run only on a throwaway netlist, to prove its scripts.
+The placement runs and their figures are recorded in Slice placement runs and Cluster placement runs, and summed up in the table of runs.

@@ -37,7 +37,6 @@ module llr_egress_queue #(
   logic [3:0] count_next;
   logic [3:0] space;
   logic [3:0] space_next;
-  logic space_avail_next;
   logic queue_nonempty;
   logic credit_in;
   logic [3:0] credit_count;
@@ -93,9 +92,6 @@ module llr_egress_queue #(
   assign count_next = count + 4'(enqueue) - 4'(dequeue);
   assign space_next = space - 4'(take) + 4'(send);
 
-  // take and send settle late, so the four outcomes are formed from space alone
-  assign space_avail_next = take == send ? space != 4'd0 : (take ? space != 4'd1 : space != 4'hF);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
@@ -106,7 +102,7 @@ module llr_egress_queue #(
       count <= count_next;
       queue_nonempty <= count_next != 4'd0;
       space <= space_next;
-      space_avail <= space_avail_next;
+      space_avail <= space_next != 4'd0;
     end
   end
 

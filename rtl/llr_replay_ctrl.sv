@@ -71,17 +71,11 @@ module llr_replay_ctrl #(
   logic out_of_window;
   logic window_full;
   logic [63:0] claimed;
-  logic [63:0] claimed_view;
   logic [63:0] claimed_set;
-  logic retire;
-  logic [5:0] claimed_base;
-  logic [5:0] seq_offset;
-  logic [9:0] fwd_successor;
-  logic fwd_moved;
-  logic [9:0] fwd_hold;
-  logic [9:0] fwd_next;
+  logic [63:0] claimed_clear;
   logic replay_taken;
   logic quiet;
+  logic [63:0] claimed_rotated;
   logic [6:0] outstanding;
   logic [63:0] hole_mask;
   logic [63:0] hole_vector;
@@ -95,7 +89,6 @@ module llr_replay_ctrl #(
   logic [9:0] nak_fail_seq;
   logic walk_active;
   logic [9:0] walk_pointer;
-  logic [5:0] walk_offset;
   logic [9:0] walk_last;
   logic walk_claimed;
   logic walk_nak;
@@ -137,8 +130,7 @@ module llr_replay_ctrl #(
   assign in_window = distance_high == 4'd0;
   assign behind = distance_high == 4'hF;
   assign beyond = ahead[9:6] == 4'd0;
-  assign seq_offset = seq[5:0] - claimed_base;
-  assign claimed_hit = claimed[seq_offset] && !(fwd_moved && seq_offset == 6'd0);
+  assign claimed_hit = claimed[seq[5:0]];
   assign window_full = outstanding[6];
 
   // decision at the verdict
@@ -161,65 +153,31 @@ module llr_replay_ctrl #(
   assign dec_cfg = is_config;
   assign dec_uplinks = is_config ? 8'h00 : route_set;
 
-  // next_fwd + 1 is registered ahead, so that only a select follows advance.
-  // It is a cycle stale after a move of next_fwd, which is safe because the
-  // engine takes 16 cycles to send a flit and is idle until synchronization.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      fwd_moved <= 1'b1;
-    else
-      fwd_moved <= advance || sync_load;
-  end
-
-  always_ff @(posedge clk) begin
-    fwd_successor <= next_fwd + 1'b1;
-  end
-
-  // written as and-or rather than an enable, to keep advance at the last
-  // gate; advance never meets sync_load for the same reason as above
-  assign fwd_hold = sync_load ? seq : next_fwd;
-  assign fwd_next = ({10{advance}} & fwd_successor) | ({10{!advance}} & fwd_hold);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      next_fwd <= '0;
-    else
-      next_fwd <= fwd_next;
-  end
-
-  // claimed bits are kept by offset from claimed_base, the next_fwd of the
-  // previous cycle, so advance, which settles late in the engine, reaches the
-  // bitmap a cycle later through retire. A lookup masks the retired flit with
-  // fwd_moved rather than retire, which drives the whole bitmap; the two differ
-  // only after reset or synchronization, when the bitmap is empty.
-  always_ff @(posedge clk) begin
-    claimed_base <= next_fwd[5:0];
-  end
-
-  assign claimed_view = retire ? {1'b0, claimed[63:1]} : claimed;
-
   // sequence state
   always_comb begin
     claimed_set = '0;
-    claimed_set[distance[5:0]] = accept;
+    claimed_clear = '0;
+    claimed_set[seq[5:0]] = accept;
+    claimed_clear[next_fwd[5:0]] = advance;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       synchronized <= 1'b0;
+      next_fwd <= '0;
       next_new <= '0;
       claimed <= '0;
-      retire <= 1'b0;
       replay_taken <= 1'b0;
     end else if (sync_load) begin
       synchronized <= 1'b1;
+      next_fwd <= seq;
       next_new <= seq;
       claimed <= '0;
-      retire <= 1'b0;
       replay_taken <= 1'b0;
     end else begin
-      claimed <= claimed_view | claimed_set;
-      retire <= advance;
+      claimed <= (claimed & ~claimed_clear) | claimed_set;
+      if (advance)
+        next_fwd <= next_fwd + 1'b1;
       if (accept && beyond) begin
         next_new <= seq + 1'b1;
         replay_taken <= 1'b0;
@@ -237,8 +195,10 @@ module llr_replay_ctrl #(
   assign outstanding = 7'(next_new - next_fwd);
 
   always_comb begin
-    for (int i = 0; i < 64; i++)
+    for (int i = 0; i < 64; i++) begin
+      claimed_rotated[i] = claimed[6'(i) + next_fwd[5:0]];
       hole_mask[i] = window_full || 6'(i) < outstanding[5:0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -246,7 +206,7 @@ module llr_replay_ctrl #(
       hole_vector <= '0;
       hole_outstanding <= 1'b0;
     end else begin
-      hole_vector <= hole_mask & ~claimed_view;
+      hole_vector <= hole_mask & ~claimed_rotated;
       hole_outstanding <= |hole_vector;
     end
   end
@@ -277,8 +237,7 @@ module llr_replay_ctrl #(
   end
 
   // hole walk after a skip
-  assign walk_offset = walk_pointer[5:0] - claimed_base;
-  assign walk_claimed = claimed[walk_offset] && !(fwd_moved && walk_offset == 6'd0);
+  assign walk_claimed = claimed[walk_pointer[5:0]];
   assign walk_nak = walk_active && !walk_claimed && !nak_fail;
   assign walk_step = walk_active && (walk_claimed || !nak_fail);
   assign walk_done = walk_step && walk_pointer == walk_last;
@@ -387,12 +346,6 @@ module llr_replay_ctrl #(
     if (rst_n) begin
       assert (!crc_valid || hdr_valid || header_waiting)
         else $error("crc verdict without a header");
-      assert (!(advance && accept && distance == 10'd0))
-        else $error("flit next_fwd accepted while it is forwarded");
-      assert (!(advance && fwd_moved))
-        else $error("advance with a stale next_fwd + 1");
-      assert (!(advance && sync_load))
-        else $error("advance at synchronization");
     end
   end
 

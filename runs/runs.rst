@@ -5,13 +5,19 @@ Each row is one run of the flow.
 Slack is at SS with ideal clocks and placement parasitics unless the stage says otherwise; hold is at FF.
 Figures resting on the typical-only SRAM view are estimates.
 
-===========  ===========  ==================  ========  =========  =========  ========  =====  ===========  =====================
-level        run          stage reached       WNS (ps)  TNS (ns)   hold (ps)  overflow  DRC    area (um2)   record
-===========  ===========  ==================  ========  =========  =========  ========  =====  ===========  =====================
-llr_slice    synth 1      synthesis           n/a       n/a        n/a        n/a       n/a    n/a          Trial synthesis
-llr_slice    place 1      detailed placement  -399.9    -110.2     -10.0      n/a       n/a    22,176 core  Slice placement runs
-llr_slice    place 2      detailed placement  -406.8    -99.9      -9.9       n/a       n/a    24,989 core  Slice placement runs
-llr_slice    place 3      detailed placement  -39.0     -1.9       -9.9       n/a       n/a    24,989 core  Slice placement runs
-===========  ===========  ==================  ========  =========  =========  ========  =====  ===========  =====================
+=============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
+level          run        stage reached         WNS (ps)    TNS (ns)    hold (ps)    overflow    DRC    area (um2)      record
+=============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
+llr_slice      synth 1    synthesis             n/a         n/a         n/a          n/a         n/a    n/a             Trial synthesis
+llr_cluster    synth 1    synthesis             n/a         n/a         n/a          n/a         n/a    n/a             Trial synthesis
+llr_slice      place 1    detailed placement    -399.9      -110.2      -10.0        n/a         n/a    22,176 core     Slice placement runs
+llr_slice      place 2    detailed placement    -406.8      -99.9       -9.9         n/a         n/a    24,989 core     Slice placement runs
+llr_slice      place 3    detailed placement    -39.0       -1.9        -9.9         n/a         n/a    24,989 core     Slice placement runs
+llr_slice      place 4    detailed placement    -73.0       -6.7        -9.9         n/a         n/a    24,989 core     Slice placement runs
+llr_slice      place 5    detailed placement    -39.0       -1.9        -9.9         n/a         n/a    24,989 core     Slice placement runs
+llr_cluster    place 1    detailed placement    -443.7      -208.6      -9.3         n/a         n/a    see record      Cluster placement runs
+llr_cluster    place 2    detailed placement    -329.2      -181.5      -9.3         n/a         n/a    see record      Cluster placement runs
+llr_cluster    place 3    detailed placement    -16.5       -0.074      -9.4         n/a         n/a    253,086 core    Cluster placement runs
+=============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.

@@ -17,7 +17,7 @@ Its path ran from the decoder's degree registers through the table of x^(24k) mo
 The table lookup was moved into cycle 4, fed from the decoder's cycle-3 logarithm registers, and its 64-bit result per codeword registered there, so cycle 5 keeps only the multiply, the reduction and the compare.
 
 Run 2: larger outline, setup repair with scan_en free
-----------------------------------------------------
+-----------------------------------------------------
 
 The outline was set to 224.64 by 112.32 um (2:1, snapped to 2.16 um) and ``repair_timing -setup`` was added before legalisation.
 The worst slack was -406.8 ps.
@@ -61,6 +61,28 @@ The worst path runs from ``next_fwd`` through the window comparison and the clai
 It is the next RTL change to make, by registering the window offset of each slot a cycle ahead.
 Of the placed standard cells (taps and macros aside) 36.2% are LVT, 57.4% RVT and 6.3% SLVT.
 
+Runs 4 and 5: a restructured replay control, and its revert
+-----------------------------------------------------------
+
+The replay control was then restructured to take the claimed bitmap and the egress queue's ``space_avail`` off their long paths: the bitmap was stored by offset from the previous ``next_fwd``, the rotation of the bitmap removed and ``next_fwd + 1`` registered a cycle ahead.
+The change was equal to the old design at every slice output in lockstep simulation, and unplaced timing improved the ``claimed`` endpoints from +3 to +174 ps after repair.
+Run 4, the trial of the continuous-integration script on a clean checkout, placed it and came out worse::
+
+    worst slack max -73.0
+    tns max -6704.4
+
+Its worst paths ran from ``u_replay.next_fwd`` through the forward engine's lookup of the complete bit of slot ``next_fwd`` to ``u_engine.current``, which the change had not touched, so the gain on ``claimed`` was lost to the engine's share of the same path.
+The replay control and the egress queue were returned to their run 3 versions, and run 5 reproduced run 3 exactly (-39.0 ps, -1,860.1 ps), as the flow repeats at a fixed thread count.
+The next change to this path must register the engine's complete bit of slot ``next_fwd`` a cycle ahead together with the bitmap change.
+
+==========================  ============  ============  ============
+figure                      run 3         run 4         run 5
+==========================  ============  ============  ============
+worst setup slack (ps)      -39.0         -73.0         -39.0
+total negative slack (ns)   -1.9          -6.7          -1.9
+utilization                 52.8%         52.4%         52.7%
+==========================  ============  ============  ============
+
 Design review R10 and R11
 -------------------------
 
@@ -68,14 +90,14 @@ The decoder's position stage (registers ``fix_beat`` and ``fix_lane``) has no vi
 
 The hold estimate at the macro inputs used ideal clocks at the FF corner with the 8 ps hold uncertainty:
 
-=============================  =================  ===================
+=============================  ==================  ===================
 macro clock                    with the registers  60 ps early
-=============================  =================  ===================
-macro input pins               552                552
-pins with hold slack below 0   11                 0
-worst hold slack (ps)          -9.1               0.0
-hold buffers inserted          171                153
-=============================  =================  ===================
+=============================  ==================  ===================
+macro input pins               552                 552
+pins with hold slack below 0   11                  0
+worst hold slack (ps)          -9.1                0.0
+hold buffers inserted          171                 153
+=============================  ==================  ===================
 
 Most of the hold buffers in both columns are on register-to-register paths elsewhere in the slice, not at the macros.
 With ideal clocks there is no skew, so this does not yet test the plan's figure of 2,800 buffers, which assumes the clock tree's skew.

@@ -159,6 +159,9 @@ foreach inst [dict get $top_cells centre] {
 }
 lassign [lindex [dict get [top_areas 0] centre] 0] - centre_y0 - centre_y1
 set centre_width [snap [expr {$centre_area / $centre_density / ($centre_y1 - $centre_y0)}] 0.864]
+if {$centre_width >= $width} {
+  error "centre fence of $centre_width um is wider than the north band"
+}
 odb::dbDoubleProperty_create $block centre_width $centre_width
 puts [format "centre fence %.3f um wide for %.1f um2 of cells" $centre_width $centre_area]
 

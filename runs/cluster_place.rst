@@ -1,0 +1,200 @@
+Cluster placement runs
+======================
+
+The cluster was taken through floorplan, scan replacement, power grid, global placement, repair and detailed placement with ``make place-cluster``, four threads, the eight slices as black boxes.
+Timing is at SS with ideal clocks and placement parasitics, and the slice views rest on the typical-only SRAM model, so every slack here is an estimate.
+Runs 2 and 3 were made with ``-o build/llr_slice/4_place.odb``, so the slice was not rebuilt.
+
+=====  ==================================================  ===========================================================================
+run    netlist                                             flow
+=====  ==================================================  ===========================================================================
+1      25,516 cells after synthesis, 10,785 flops          slice abstract of the first outline (211.68 by 105.84 um), fences across the whole north band
+2      as run 1                                            slice abstract of the 224.64 by 112.32 um outline, centre fence, signal wires on M5, repeaters every 150 um
+3      29,387 cells, 11,902 flops, with the registered     as run 2
+       allocator requests, crossbar centre registers and
+       configuration station requests
+=====  ==================================================  ===========================================================================
+
+Run 2 kept the netlist of run 1 (``-o build/llr_cluster/synth/llr_cluster.v``), synthesized before the spine changes, so that it tests the new slice views, the floorplan and the wire settings without them.
+Run 3 resynthesized the cluster once the spine changes had passed the spine unit bench (131 checks) and all eleven runs of the top-level testbench.
+
+Run 1
+-----
+
+Fences
+~~~~~~
+
+The first attempt stopped in global placement::
+
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being -nan.
+
+The fences had been filled by instance name, and synthesis flattens the top and names only its registers and clock gates, so the 14,659 other cells (``_12345_``) fell outside every fence.
+The scan stage then replaced each flop by a new instance, which belonged to no fence, so global placement found no cells in the station fences, 48 clock gates in the north band and 16 in the control fence.
+
+The floorplan now assigns the anonymous cells by connection: a cell takes the fence of more than half of its loads, else of more than half of its drivers, and last of most of either.
+The scan stage adds each scan flop, and each tie cell it creates, to the fence of the flop it replaces.
+The fences hold the cells during global placement only, and are removed before repair, so that the buffers of ``repair_design`` and the legaliser may use any free row.
+A check in the cluster's placement reports then fails the stage if a named top cell lies more than 2 um outside its fence.
+On the unplaced floorplan database it reported 10,694 such cells and stopped, as it should.
+
+After the scan swap the north-band logic held about 4,900 um2 of cells, 55% of the 19.44 um band before placement padding, so the north band was raised to 28.08 um.
+
+Global placement
+~~~~~~~~~~~~~~~~
+
+Three settings of ``global_placement`` failed with fences before one converged.
+
+================================  ==========================================================
+setting                           result
+================================  ==========================================================
+north fence shaped as a T         overflow of the north fence stayed between 0.60 and 0.94
+(north band and spine column      for 470 iterations; the fence's white space was counted
+beside the top row)               over its bounding box (58,306 um2 for 13,498 um2)
+three rectangles, timing-driven   ``Segmentation fault`` in the first timing-driven resize
+three rectangles,                 every fence reverted to its first snapshot three times
+routability-driven                ("Routability end iteration: increase inflation and
+                                  revert back to snapshot")
+three rectangles, wirelength      converged at iteration 364, but each port's stations were
+                                  drawn 50 to 110 um towards the spine, out of their eighth
+================================  ==========================================================
+
+The flow places a fenced level for wirelength alone, and keeps the timing- and routability-driven modes for a level without fences, so the slice is placed as before.
+
+Result
+~~~~~~
+
+``repair_timing`` ended far above target::
+
+    final | 54 | 2903 | 302 | 63 | 322 | +0.0% |  -364.510 |  -35687.7 | -125960.9 | 1041 | u_spine.g_port\[7\].u_landing.taken\[0\]$_SDFF_PP0_/D
+
+The ten worst paths were all the departure loop of the north band.
+The worst started at the configuration unit's ``offer_port`` register, decoded ``response_valid`` and ``response_uplink`` into the ninth request of an allocator (360 ps), ran through its round-robin choice to the grant, and through a five-stage buffer tree (140 ps) that the grant needs for the crossbar's 128 data selects, to the ``remaining`` and ``leave`` logic of landing buffer 7 and its ``taken`` register.
+Landing buffers and allocators sat anywhere along the 467 um band, so the loop crossed it twice.
+The RX station inputs of the top-row slices missed by 220 ps over about 580 um, with repair buffers at about twice the wire delay of the repeated-wire measurement.
+
+Run 2: centre fence and long wires
+----------------------------------
+
+The floorplan now gathers the departure loop in one fence, ``centre``, in the middle of the north band above the spine column, where the slices' ``eg_*`` buses arrive.
+It holds the landing control registers, the allocators, the configuration unit and every cell that reads a landing entry (the head and next-control muxes).
+Without that last rule the head mux followed the crossbar selects into the uplink strips by the vote of its loads, and ``uplink_0`` came out 69.2% full, so the floorplan stopped.
+The landing entries of ports 0 to 3 and of ports 4 to 7 take the band west and east of the centre (``landing_west``, ``landing_east``).
+The uplink registers and, in this netlist, the crossbar selects that feed them stay in the ``uplink_u`` strips above their pins.
+The centre fence is as tall as the band below the strips (21.06 um) and as wide as 40% of its cells' area needs.
+
+The cluster now estimates its signal wires with the RC of M5 (1.93e-2 ohm/um) in place of the platform's average of the low layers (3.23e-2 ohm/um), because its long buses route on M5 to M7.
+``repair_design -max_wire_length 150`` puts repeaters on long nets, at the spacing at which the measured ``BUFx12`` chain on M5 was fastest (355 ps over 600 um against 359 ps at 200 um).
+The slice keeps both of its settings.
+The tool warns that the limit lies below its own optimum::
+
+    [WARNING RSZ-0065] max wire length less than 199u increases wire delays.
+    [INFO RSZ-0037] Found 3977 long wires.
+    [INFO RSZ-0038] Inserted 21662 buffers in 4421 nets.
+
+Global placement converged at iteration 336, the centre fence last (overflow 0.0994, and a minimum feasible density of 0.63 with scan flops and padding).
+``repair_timing`` stopped at -298.5 ps, and legalisation cost another 31 ps.
+The worst path is still the departure loop: from ``head_valid`` of landing buffer 5 through its request, the round-robin choice of an allocator and the grant's five-stage buffer tree (``load_slew90`` to ``wire85``, 160 ps) to ``taken[0]`` of landing buffer 7.
+The RX station inputs of the top-row slices now pass by 208.7 ps, but run 2 also brought the new slice views, so the gain cannot be split between them and the repeaters.
+
+Run 3: spine registers
+----------------------
+
+The spine RTL now registers the configuration unit's one-hot requests to the allocators and its station requests, replaces the landing buffers' ``taken`` with a registered ``request``, gives the crossbar its own copy of the allocators' choice, and adds a centre register stage (``u_crossbar.cross_*``) before the uplink registers.
+The flow was not changed.
+The centre registers take the crossbar selects into the centre fence, which grows to 279.936 um for 2,355.9 um2 of cells, while the uplink strips keep only their registers (12.8%).
+
+``repair_timing`` met its target before legalisation, which then cost 16.8 ps::
+
+    [INFO RSZ-0038] Inserted 19665 buffers in 3884 nets.
+    final |  0 | 463 | 34 | 0 | 3 | +0.0% | 0.253 | -2799.0 | 0.0 | 0 | u_spine.u_crossbar.cross_data\[860\]$_DFF_P_/D
+
+The worst path (-16.5 ps) runs from ``read_slot[2]`` of landing buffer 2 through seven buffers of its fan-out to the head mux (250 ps), across the centre fence in four repeaters, and through the crossbar's select to ``cross_data[1013]``.
+The next (-14.7 ps) returns a configuration station's ``unit_rsp_valid`` from the spine column, about 230 um below, to the configuration unit's ``state`` register.
+The departure loop, from a landing ``request`` register through an allocator to another landing buffer's ``read_slot``, misses by 3.5 ps.
+Thirteen endpoints fail in all: six of the crossbar's centre registers, four ``read_slot`` bits of landing buffer 5 and three registers of the configuration unit.
+
+Results
+-------
+
+==========================================  ==================  ==================  ==================
+figure                                      run 1               run 2               run 3
+==========================================  ==================  ==================  ==================
+die (um)                                    467.424 x 488.16    493.344 x 514.08    493.344 x 514.08
+cells after synthesis                       25,516              25,516              29,387
+placed standard cells (taps included)       50,326              54,300              55,945
+standard cell area (um2)                    9,078               10,059              9,459
+buffers from ``repair_design``              18,004              21,662              19,665
+worst setup slack, SS (ps)                  -443.7              -329.2              -16.5
+total negative slack, SS (ns)               -208.6              -181.5              -0.074
+worst hold slack, FF (ps)                   -9.3                -9.3                -9.4
+named top cells outside their fence         0                   0                   0
+run time                                    21.5 min            24.7 min            11.7 min
+==========================================  ==================  ==================  ==================
+
+The run time of run 3 includes 57 s of synthesis.
+Its stages took 33 s (floorplan), 25 s (scan), 35 s (grid), 62 s (global placement) and 7 min 41 s (repair, legalisation and reports), where run 2 spent 21 min 52 s in the last stage.
+
+Worst setup slack by endpoint unit, in ps:
+
+=====================================  ==========  ==========  ==========  ===================================================
+endpoint unit                          run 1       run 2       run 3       worst endpoint in run 3
+=====================================  ==========  ==========  ==========  ===================================================
+landing buffers                        -443.7      -329.2      -3.5        ``u_spine.g_port[5].u_landing.read_slot[1]``
+crossbar centre registers              .           .           -16.5       ``u_spine.u_crossbar.cross_data[1013]``
+configuration unit                     -263.9      -243.5      -14.7       ``u_cfg.state[4]``
+allocators                             -213.4      -223.8      +127.0      ``u_spine.g_uplink[7].u_allocator.credit_q``
+uplink registers                       -215.9      -312.5      +465.2      ``u_spine.u_crossbar.up_valid[0]``
+configuration stations                 -233.4      -179.4      +470.3      ``u_cfg_station5.cfg_req_addr[2]``
+slice inputs                           -220.3      +208.7      +204.1      ``u_slice0/rx_first``
+RX and NAK/ACK stations, reset         +209.2      +368.6      +371.9      ``u_txl_station7.txl_sync_req``
+outputs                                +106.7      +105.8      +121.5      ``up_first[0]``
+=====================================  ==========  ==========  ==========  ===================================================
+
+In run 3 the slices' NAK/ACK outputs reach their stations with 371.9 ps to spare, and the cluster's ``txl_*`` outputs pass by 275.4 ps.
+The RX input of ``u_slice0`` arrives at 489.4 ps through four ``BUFx16f`` repeaters, 398 ps after the station's output, within the 510 ps budget of ``rx_*``.
+
+Use by band after legalisation, cells (taps and repair buffers included) over the band's area:
+
+==========================  ==========  ============  ============  ============
+band                        area (um2)  run 1         run 2         run 3
+==========================  ==========  ============  ============  ============
+south band                  5,061.7     12.1%         14.6%         14.6%
+north band                  13,586.7    54.2%         52.4%         48.6%
+channels, rows 0 to 3       4,262.5     2.1 to 5.5%   5.7 to 7.5%   7.7 to 9.4%
+spine column, rows 0 to 3   4,949.3     1.4 to 9.5%   3.0 to 10.7%  3.0 to 8.0%
+==========================  ==========  ============  ============  ============
+
+The areas are those of runs 2 and 3. The bands of run 1 were smaller (12,872.9 um2 for the north band).
+
+Fences at the floorplan, cell area before the scan swap over fence area:
+
+=================  ===================  ===================
+fence              run 2                run 3
+=================  ===================  ===================
+``stations_p``     52.5 um2, 8.3%       52.5 um2, 8.3%
+``uplink_u``       129.4 um2, 32.4%     51.2 um2, 12.8%
+``centre``         1,178.2 um2, 40.0%   2,355.9 um2, 40.0%
+``landing_west``   982.1 um2, 26.4%     982.9 um2, 43.7%
+``landing_east``   982.1 um2, 26.4%     982.9 um2, 43.7%
+``control``        224.9 um2, 8.7%      193.8 um2, 7.5%
+=================  ===================  ===================
+
+The picture is ``build/llr_cluster/reports/4_place.png``.
+The M8 and M9 grid covers most of it, so the fences cannot be told apart there.
+From the placed DEF of run 3, the allocators lie between x = 137 um and 353 um, and the landing control registers between 131 um and 360 um, so the loop still spreads over most of the 280 um centre fence.
+
+Not checked
+-----------
+
+Routing congestion in the north band was not estimated. The centre fence now takes in every landing head (1,024 bits) and sends out the eight crossbar outputs (1,024 bits), and about 6,700 entry outputs run into it from both sides.
+Hold was not repaired.
+The repeaters are those of ``repair_design``, not planned buses on M7, and the spacing of 150 um was not compared with 200 um in a run.
+The worst placements in the slice port budgets still follow the first outline and the 19.44 um north band.
+The floorplan's check that the centre fence is narrower than the band was added after run 3. The floorplan script alone was run again with it and gave the same fences, but the stage's stamp has changed, so the next ``make place-cluster`` reruns the cluster.
+
+Proposals
+---------
+
+- The head mux's select fan-out is the worst path. ``read_slot`` of each landing buffer drives 139 bits of the head mux through seven buffers. A copy of ``read_slot`` for the head mux, or the mux split by halves of the word, would take most of that tree off the path.
+- The configuration response from the stations to ``u_cfg.state`` crosses about 230 um in the cycle. Registering ``unit_rsp_valid`` and the read data in the configuration unit would close it at the cost of one cycle per access.
+- A taller centre fence would hold the loop closer. With the north band at 38.88 um the centre fence at the same density would be about 185 um wide, for 5,300 um2 more die.

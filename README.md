@@ -9,7 +9,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers 
 
 ![placed slice](runs/llr_slice_place.png)
 
-The placed slice (run 3 of [runs/slice_place.rst](runs/slice_place.rst)): the four wait-buffer macros along the north and south edges, flush west, with their pins facing the logic band; all signal pins on the east edge.
+The placed slice (run 5 of [runs/slice_place.rst](runs/slice_place.rst)): the four wait-buffer macros along the north and south edges, flush west, with their pins facing the logic band; all signal pins on the east edge. The placed cluster is in [runs/llr_cluster_place.png](runs/llr_cluster_place.png).
 
 ## Targets and results
 
@@ -22,16 +22,16 @@ Slack figures rest on ideal clocks, placement parasitics and the SRAM's typical-
 | port rate, sustained workload | at least 126 Gb/s | 126.0 Gb/s (RTL) | testbench `workload`, `signoff run --only bench` |
 | forward latency without contention | at most 12 cycles | 10 cycles (RTL) | testbench `latency`, `workload`, `recovery` |
 | NAK latency | at most 9 cycles | 8 cycles (RTL) | testbench `latency` |
-| setup at SS, slice, placed | WNS within 44 ps at this stage, 0 at sign-off | -39.0 ps, TNS -1.9 ns | [runs/slice_place.rst](runs/slice_place.rst), run 3 |
-| setup at SS, cluster, placed | as above | not yet placed on the real netlist | [runs/runs.rst](runs/runs.rst) |
-| hold at FF | 0 with 8 ps uncertainty | -9.9 ps, ideal clocks, slice | [runs/slice_place.rst](runs/slice_place.rst), run 3 |
-| slice utilization | 53% | 52.8% | [runs/slice_place.rst](runs/slice_place.rst), run 3 |
+| setup at SS, slice, placed | WNS within 44 ps at this stage, 0 at sign-off | -39.0 ps, TNS -1.9 ns | [runs/slice_place.rst](runs/slice_place.rst), run 5 |
+| setup at SS, cluster, placed | as above | -16.5 ps, TNS -0.07 ns | [runs/cluster_place.rst](runs/cluster_place.rst), run 3 |
+| hold at FF | 0 with 8 ps uncertainty | slice -9.9 ps, cluster -9.4 ps, ideal clocks, not repaired | [runs/runs.rst](runs/runs.rst) |
+| slice utilization | 53% | 52.7% | [runs/slice_place.rst](runs/slice_place.rst), run 5 |
 | slice outline | 2:1, fixed at RTL freeze | 224.64 x 112.32 um, not yet frozen | [runs/slice_place.rst](runs/slice_place.rst) |
-| channels between partitions | at most 10 um | 8.64 um by construction | [doc/floorplan.rst](doc/floorplan.rst) |
-| SLVT share | at most 32% of cells | slice 6.3% placed | [runs/slice_place.rst](runs/slice_place.rst), run 3 |
+| channels between partitions | at most 10 um | 8.64 um by construction; cluster die 493.3 x 514.1 um | [doc/floorplan.rst](doc/floorplan.rst) |
+| SLVT share | at most 32% of cells | slice 6.3% placed (run 3) | [runs/slice_place.rst](runs/slice_place.rst) |
 | slice cells (planned 48,000) | at most 1.5 times planned | 39,577 logic cells before scan | [runs/synth_1.rst](runs/synth_1.rst) |
 | cluster cells (planned 36,000) | at most 1.5 times planned | 25,474 logic cells before scan | [runs/synth_1.rst](runs/synth_1.rst) |
-| M4-to-M5 vias per macro and net | at least one | 16 each | `scripts/check_floorplan.py` on run 3 |
+| M4-to-M5 vias per macro and net | at least one | 16 each | `scripts/check_floorplan.py` on run 5 |
 | routing layers | slice M1 to M5, top M1 to M7 | flow settings only, not routed | `scripts/check_floorplan.py` |
 | static IR drop | 0.8% slice, 2.2% cluster | not run | |
 | scan shift at 100 MHz | chains stitched and flushed | flops replaced by scan flops, chains not stitched | |
@@ -56,12 +56,11 @@ Other targets: `make synth`, `make place-slice`, `make place-cluster`, `make uni
 
 ## Closed and open
 
-Closed: the specification and interface manual, the review table, both Murphi models, the full-size RTL of both levels, the testbench with its eleven runs and the mutant check, the trial synthesis with `EGRESS_DEPTH` set to 6, and the slice placed on its designed floorplan within 44 ps of timing.
+Closed: the specification and interface manual, the review table, both Murphi models, the full-size RTL of both levels, the testbench with its eleven runs and the mutant check, the trial synthesis with `EGRESS_DEPTH` set to 6, and both levels placed on their designed floorplans within 44 ps of timing at SS.
 
 Open:
 
-- The cluster has not yet been placed on the real netlist.
-- The replay control's path from `next_fwd` to the claimed bitmap is the slice's worst at -39 ps.
-- Five mutants survived the cluster's mutant check (it passed its bars); they need better tests.
-- The slice unit bench (`make unit-slice`) fails one check: with the hold limit at 32 beats its traffic no longer drives a held flit into its slot by ring occupancy. It is a listed miss until its stimulus reaches that case.
-- Scan chains, clock trees, routing, GDS, views, IR drop and a whole `signoff run` are the next work.
+- The slice's worst placed paths run from the replay control's `next_fwd` through the forward engine's complete-bit lookup (-39 ps); a first restructuring made the slice worse and was reverted (runs 4 and 5).
+- The cluster's die (493.3 x 514.1 um) is larger than the plan's 470 x 490 um, because the north band grew to 28.08 um for the landing buffers and the crossbar's centre registers.
+- Hold is not repaired, and no clock tree is built, so hold and the skew assumptions behind the port budgets are unmeasured.
+- Scan chains, clock trees, routing, GDS, views, IR drop, flat timing and a whole `signoff run` are the next work; so are coverage and the RTL freeze.
