@@ -1,0 +1,36 @@
+The project's own checks on bad inputs
+======================================
+
+Each check that the project writes was run once on a deliberately bad input, in a scratch copy under ``build/``, to see it fail.
+Nothing here was committed in its broken form.
+
+==========================================  ==========================================================  ==========================================
+check                                       bad input                                                   outcome
+==========================================  ==========================================================  ==========================================
+``scripts/check_floorplan.py``              a DEF with one pin moved to the north edge on M5            exit 1, pin side and layer reported
+``scripts/check_floorplan.py``              a macro rotated R0                                          exit 1, orientation reported
+``scripts/check_floorplan.py``              a missing input file; an unreadable database                exit 1
+``scripts/check_floorplan.py``              the slice at its first outline (59.3% utilization)          exit 1, utilization outside 53 +/- 3%
+``scripts/check_floorplan.py``              the slice after global placement only                       exit 1, cells inside the macro keep-outs
+``make flow-ci-slice``                      a development netlist whose placement buffers had no        failed on 7,534 unconnected supply pins
+                                            supply connection
+``make flow-ci-slice`` SDC filter           the CI check's session on a scratch SDC that names a        the filter printed STA-0366,
+                                            port ``rx_frame``, which does not exist                     port 'rx_frame' not found
+cluster placement reports                   the unplaced floorplan database                             failed on 10,694 cells outside their fence
+cluster floorplan                           a database without the stored centre-fence width            stopped with an error
+``make model``                              the pipeline model with the hold limit removed              ring overflow reported, make exit 2
+``make unit-fec``                           decoder with alpha^7 for alpha^6; checker with a wrong      14 passed, 287 failed; 279 passed, 22
+                                            codeword offset                                             failed
+``make unit-ring``                          drop advancing by 15 beats                                  19,662 failed
+``make unit-slice``                         a broken egress bypass; hold limit 40; the ring term        195 failures; flag and hold checks failed
+                                            removed from the hold
+``make unit-spine``                         eight planted faults (credit ignored, early departure,      every one failed
+                                            wrong reset stage and others)
+testbench                                   NAK number off by one                                       ``latency`` and ``replay`` failed
+testbench                                   quiet time removed; window-full term removed; retry timer   ``reset``, ``stall`` and every run failed
+                                            reset value halved
+testbench                                   mutants 0, 91, 95, 102 of the cluster draw and 7, 25, 96    each caught by ``stall`` or ``config``
+                                            of the slice draw, planted by hand
+==========================================  ==========================================================  ==========================================
+
+The mutants of the sign-off command's own draw are its business and are not repeated here.

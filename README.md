@@ -43,7 +43,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants` on both levels, synthesizes both levels, takes the slice through detailed placement with the CI checks of the flow (unconstrained endpoints, SDC objects that match nothing, illegal macros, unconnected supplies), runs `signoff run --early` on the placed slice and on the synthesized cluster, and holds the placed slice to its floorplan and scan targets with `scripts/check_floorplan.py`.
-It ends with a line `N passed, N failed`.
+It ends with a line `N passed, N failed`; a trial on a clean checkout took 19 minutes and printed `8 passed, 0 failed`.
 
 Other targets: `make synth`, `make place-slice`, `make place-cluster`, `make unit` (unit benches), `make bench-quick` (the testbench without the sign-off command), and `make model` (the Murphi models, outside CI).
 
@@ -62,5 +62,6 @@ Open:
 
 - The slice's worst placed paths run from the replay control's `next_fwd` through the forward engine's complete-bit lookup (-39 ps); a first restructuring made the slice worse and was reverted (runs 4 and 5).
 - The cluster's die (493.3 x 514.1 um) is larger than the plan's 470 x 490 um, because the north band grew to 28.08 um for the landing buffers and the crossbar's centre registers.
+- Mutants that survived the last CI trial (both levels passed their bars): in the slice draw, a slot-information clock-gate enable (two mutants, one argued equivalent at the pins), the duplicate check `claimed_hit` stuck at 0, bit 27 of a 32-bit counter (out of reach of a short run) and the engine's stall term (it changes only beat timing, which the specification leaves free); in the cluster draw, bit 5 of route entry 49 stuck at 1 and one bit of the configuration unit's offer rotation. Each needs a better test, except the counter bit.
 - Hold is not repaired, and no clock tree is built, so hold and the skew assumptions behind the port budgets are unmeasured.
 - Scan chains, clock trees, routing, GDS, views, IR drop, flat timing and a whole `signoff run` are the next work; so are coverage and the RTL freeze.
