@@ -106,3 +106,19 @@ flow-ci-slice: $(BUILD)/llr_slice/4_global_place.odb
 	  cat $(BUILD)/llr_slice/reports/ci_sdc_messages.txt; echo "flow-ci-slice: SDC messages"; exit 1; fi
 	@grep -q '^SDC-READ-END' $(BUILD)/llr_slice/logs/ci_checks.log || { echo "flow-ci-slice: no SDC read"; exit 1; }
 	@echo "flow-ci-slice: pass"
+
+# slice clock tree
+# The SDC sources the sign-off clock arrival procedures, so they count as an input.
+$(eval $(call pnr_stage,llr_slice,cts,flow/llr_slice/cts.tcl,$(BUILD)/llr_slice/4_place.odb,/opt/signoff/sdc.tcl,5_cts))
+
+.PHONY: cts-slice
+cts-slice: $(BUILD)/llr_slice/5_cts.odb
+
+# scan chains of the slice, stitched by location after placement
+$(eval $(call pnr_stage,llr_slice,stitch,$(FLOW_LIB)/scan_stitch.tcl,$(BUILD)/llr_slice/4_place.odb,,4_stitched))
+
+.PHONY: stitch-slice scan-sim-slice
+stitch-slice: $(BUILD)/llr_slice/4_stitched.odb
+
+scan-sim-slice: $(BUILD)/llr_slice/4_stitched.odb
+	OPENROAD=$(OPENROAD) python3 scripts/scan_shift_sim.py --build $(BUILD)/llr_slice

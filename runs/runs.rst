@@ -15,6 +15,7 @@ llr_slice      place 2    detailed placement    -406.8      -99.9       -9.9    
 llr_slice      place 3    detailed placement    -39.0       -1.9        -9.9         n/a         n/a    24,989 core     Slice placement runs
 llr_slice      place 4    detailed placement    -73.0       -6.7        -9.9         n/a         n/a    24,989 core     Slice placement runs
 llr_slice      place 5    detailed placement    -39.0       -1.9        -9.9         n/a         n/a    24,989 core     Slice placement runs
+llr_slice      cts 1      clock tree, repair    -97.7       -17.0       +4.1         n/a         n/a    24,989 core     Slice clock tree runs
 llr_cluster    place 1    detailed placement    -443.7      -208.6      -9.3         n/a         n/a    see record      Cluster placement runs
 llr_cluster    place 2    detailed placement    -329.2      -181.5      -9.3         n/a         n/a    see record      Cluster placement runs
 llr_cluster    place 3    detailed placement    -16.5       -0.074      -9.4         n/a         n/a    253,086 core    Cluster placement runs

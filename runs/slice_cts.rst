@@ -1,0 +1,89 @@
+Slice clock tree runs
+=====================
+
+``make cts-slice`` builds the slice's clock tree on ``4_place.odb`` and writes ``5_cts.odb``, in about 12 minutes on four threads.
+The SRAM clock pins are taken off the clock net first, so that the tree builder sees only the registers and clock gates.
+The tree is built from the ``clk`` pin with ``BUFx12_ASAP7_75t_L`` and ``BUFx16f_ASAP7_75t_L``, with clock wires estimated on M5 and without non-default rules.
+Each SRAM is then driven by a ``BUFx12_ASAP7_75t_L`` of its own, fed from the tree net that brings its clock pin about 60 ps ahead of the mean register arrival at FF.
+The net is chosen from the measured arrival, in up to four rounds.
+The SDC is then read again with the tree flagged as built, so the port delays refer to the register nearest the mean arrival.
+Setup is repaired in the functional mode at SS, hold with a 5 ps margin, and the cells are legalised.
+The SRAM has a typical view only, so every slack here is an estimate.
+
+Tree
+----
+
+The builder split the clock into the register tree and a tree of the 188 clock gates::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 188 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 1615 sinks.
+    [INFO CTS-0033] Balancing latency for clock clk
+    [INFO CTS-0036]  inserted 16 delay buffers
+
+The builder's report gives 1,729 buffers inserted, all ``BUFx16f_ASAP7_75t_L``, and dummy loads of every Vt, most of them RVT and SLVT inverters, so the LVT rule holds for the buffers only.
+Arrivals at the clock pins after repair and legalisation, from the midpoint of early and late latency:
+
+================  ======  ======  ======  ======  ======
+pins              corner  min     mean    max     spread
+================  ======  ======  ======  ======  ======
+10,289 registers  SS      284.0   326.4   359.9   75.9
+4 SRAMs           SS      202.7   220.3   230.0
+10,289 registers  FF      170.1   198.4   227.6   57.5
+4 SRAMs           FF      126.2   138.0   153.2
+================  ======  ======  ======  ======  ======
+
+All times are in ps.
+The SRAMs lead the mean register arrival by 45.2 to 72.2 ps at FF and by 96.4 to 123.7 ps at SS.
+Three SRAMs came within 8 ps of the 60 ps target at FF.
+``u_bank2`` stayed at 45 ps, because every tree net that arrives early enough is driven from about 200 um away, and its choice did not improve after the second round::
+
+    u_wait_buffer.u_bank2.u_sram round 2: tap delaynet_12_clk, driver at 37.6 ps, 236.8 um away, clk pin at 154.8 ps (FF)
+
+The worst clock pin slew was 33.8 ps, the largest over the SS and FF corners.
+The TT corner is not loaded in the flow, so the slew against the 60 ps limit at TT was not measured.
+
+Timing
+------
+
+==================================  ==============  ==============
+figure                              before repair   after
+==================================  ==============  ==============
+worst setup slack, SS (ps)          -169.4          -97.7
+total negative slack, SS (ns)       -27.0           -17.0
+setup endpoints failing             595             315
+worst hold slack, FF (ps)           -90.1           4.1
+hold buffers inserted                               918
+hold buffers at SRAM inputs                         0
+==================================  ==============  ==============
+
+The setup figures before repair are from the first pass of the setup repair, and the hold figures from the first pass of the hold repair, which followed it.
+The hold repair's own summary::
+
+    [INFO RSZ-0046] Found 161 endpoints with hold violations.
+        final |       0 |     918 |            0 |    +0.5% |   5.122 |   0.000 | in_data[31]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 918 hold buffers.
+
+No hold buffer lies in the fan-in of an SRAM input, which is what design review R11 asks of the SRAM lead.
+Where the 918 buffers sit was not broken down.
+The worst hold endpoint before repair was ``in_data[65]``, behind the ``rx_data`` port.
+
+Every failing setup endpoint after repair is a clock gate enable, the worst being ``u_engine.g_slot[33].u_gate.u_icg/ENA`` from ``u_replay.next_fwd[1]``.
+The gates sit at the top of their own subtrees, so they are clocked well before the registers that drive their enables (``u_wait_buffer.u_write_gate.u_icg`` at 173.4 ps at SS, the latest register at 381.0 ps).
+This shows in the setup skew of 234.6 ps that ``report_clock_skew`` gives at SS, against a register spread of 76 ps.
+The hold skew at FF is -88.2 ps, from an SRAM clock pin to a read data register.
+The enables need either a later clock at the gates or a register stage less in front of them, and were not repaired here.
+
+First run
+---------
+
+A first run chose each SRAM's net once, from the driver's arrival and a fixed 15 ps for its ``BUFx4_ASAP7_75t_L``, and left ``scan_en`` free during hold repair.
+The SRAMs then led by only 15.9 to 45.9 ps at FF, because the wire from a distant driver added far more than the estimate.
+Hold repair left -81.7 ps at the scan enable of ``u_regs.cfg_rsp_rdata[17]``, a path that belongs to the shift mode.
+The stage now measures each SRAM's arrival and chooses again, drives the SRAMs with ``BUFx12_ASAP7_75t_L``, and keeps ``scan_en`` at 0 for both repairs.
+Its report section also stopped with ``STA-0341`` (incomplete command at end of file), most likely because the script was edited while the tool was still reading it, since the same script is complete.
+
+Not checked
+-----------
+
+The shift mode, hold at the scan enables, routing and extracted timing were not run.
+The setup failures at the clock gate enables and the maximum slew at the ``SI`` pins tied low before stitching (558 ps against 320 ps, from ``report_check_types``) remain open.

@@ -34,7 +34,7 @@ Slack figures rest on ideal clocks, placement parasitics and the SRAM's typical-
 | M4-to-M5 vias per macro and net | at least one | 16 each | `scripts/check_floorplan.py` on run 5 |
 | routing layers | slice M1 to M5, top M1 to M7 | flow settings only, not routed | `scripts/check_floorplan.py` |
 | static IR drop | 0.8% slice, 2.2% cluster | not run | |
-| scan shift at 100 MHz | chains stitched and flushed | flops replaced by scan flops, chains not stitched | |
+| scan shift at 100 MHz | chains stitched and flushed | slice: four chains stitched, shift simulation 4 passed; cluster: not stitched | `make scan-sim-slice` |
 
 ## Test
 
@@ -63,5 +63,6 @@ Open:
 - The slice's worst placed paths run from the replay control's `next_fwd` through the forward engine's complete-bit lookup (-39 ps); a first restructuring made the slice worse and was reverted (runs 4 and 5).
 - The cluster's die (493.3 x 514.1 um) is larger than the plan's 470 x 490 um, because the north band grew to 28.08 um for the landing buffers and the crossbar's centre registers.
 - Mutants that survived the last CI trial (both levels passed their bars): in the slice draw, a slot-information clock-gate enable (two mutants, one argued equivalent at the pins), the duplicate check `claimed_hit` stuck at 0, bit 27 of a 32-bit counter (out of reach of a short run) and the engine's stall term (it changes only beat timing, which the specification leaves free); in the cluster draw, bit 5 of route entry 49 stuck at 1 and one bit of the configuration unit's offer rotation. Each needs a better test, except the counter bit.
-- Hold is not repaired, and no clock tree is built, so hold and the skew assumptions behind the port budgets are unmeasured.
-- Scan chains, clock trees, routing, GDS, views, IR drop, flat timing and a whole `signoff run` are the next work; so are coverage and the RTL freeze.
+- A first clock tree of the slice ([runs/slice_cts.rst](runs/slice_cts.rst)) meets hold at FF with 918 buffers, none at the SRAM inputs, with the SRAMs clocked 45 to 72 ps ahead of the mean register arrival at FF; but the builder clocks the 188 clock gates about 200 ps early, which leaves 315 setup failures at their enables (worst -97.7 ps), and the shift mode's hold is not repaired. The cluster has no tree yet.
+- The slice's scan flops are stitched into four chains of 2,572 or 2,573 by location, and a shift simulation passes every chain (`make stitch-slice scan-sim-slice`); the stitched database does not yet feed the clock-tree stage, and the cluster's chains are not stitched.
+- Routing, GDS, views, IR drop, flat timing and a whole `signoff run` are the next work; so are coverage and the RTL freeze.
