@@ -59,7 +59,8 @@
       "+test=reset",
       "+test=config",
       "+test=starve",
-      "+test=multicast"
+      "+test=multicast",
+      "+test=walk"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,4 +1,7 @@
 OPENROAD ?= openroad
+
+# Detailed routing takes eight threads, every other stage four; results repeat at a fixed count.
+THREADS_route := 8
 FLOW_LIB := flow/lib
 PNR_LIB := $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/util.tcl
 PNR_DEV ?= 0
@@ -33,7 +36,7 @@ define openroad
 	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_LIB=$(FLOW_LIB) FLOW_DIR=flow \
 	  NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) PNR_DEV=$(PNR_DEV) $(3) \
 	  SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SS=$(SLICE_VIEWS)/llr_slice_ss.lib SLICE_LIB_FF=$(SLICE_VIEWS)/llr_slice_ff.lib \
-	  $(OPENROAD) -no_init -no_splash -exit -threads 4 $(2) > $(BUILD)/$(1)/logs/$(4).log 2>&1 \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(or $(THREADS_$(4)),4) $(2) > $(BUILD)/$(1)/logs/$(4).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/$(4).log; exit 1; }
 endef
 
@@ -66,8 +69,8 @@ $(BUILD)/llr_slice/stamps/abstract.sha256: FORCE | $(BUILD)/llr_slice/4_place.od
 
 $(SLICE_LEF): $(BUILD)/llr_slice/stamps/abstract.sha256
 	@rm -f $@
-	$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/4_place.odb CORNERS=ff,abstract_ff)
-	$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/4_place.odb CORNERS=ss,abstract_ss)
+	$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/4_place.odb VIEWS_DIR=$(SLICE_VIEWS) CORNERS=ff,abstract_ff)
+	$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/4_place.odb VIEWS_DIR=$(SLICE_VIEWS) CORNERS=ss,abstract_ss)
 
 $(SLICE_LIBS): $(SLICE_LEF)
 	@test -f $@
@@ -109,7 +112,7 @@ flow-ci-slice: $(BUILD)/llr_slice/4_global_place.odb
 
 # slice clock tree
 # The SDC sources the sign-off clock arrival procedures, so they count as an input.
-$(eval $(call pnr_stage,llr_slice,cts,flow/llr_slice/cts.tcl,$(BUILD)/llr_slice/4_place.odb,/opt/signoff/sdc.tcl,5_cts))
+$(eval $(call pnr_stage,llr_slice,cts,flow/llr_slice/cts.tcl,$(BUILD)/llr_slice/4_stitched.odb,/opt/signoff/sdc.tcl,5_cts))
 
 .PHONY: cts-slice
 cts-slice: $(BUILD)/llr_slice/5_cts.odb
@@ -122,3 +125,42 @@ stitch-slice: $(BUILD)/llr_slice/4_stitched.odb
 
 scan-sim-slice: $(BUILD)/llr_slice/4_stitched.odb
 	OPENROAD=$(OPENROAD) python3 scripts/scan_shift_sim.py --build $(BUILD)/llr_slice
+
+# routing and final stages, both levels
+# level, input database of global routing
+define route_stages
+$(eval $(call pnr_stage,$(1),grt,$(FLOW_LIB)/global_route.tcl,$(2),$(3),5_grt))
+$(eval $(call pnr_stage,$(1),route,$(FLOW_LIB)/detail_route.tcl,$(BUILD)/$(1)/5_grt.odb,$(3),5_route))
+$(eval $(call pnr_stage,$(1),final,$(FLOW_LIB)/final.tcl,$(BUILD)/$(1)/5_route.odb,$(3),6_final))
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $(FLOW_LIB)/gds.sh $(4)
+	bash $(FLOW_LIB)/gds.sh $(1) $(BUILD)/$(1) $(4)
+endef
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+$(eval $(call route_stages,llr_slice,$(BUILD)/llr_slice/5_cts.odb,,))
+
+.PHONY: route-slice final-slice gds-slice
+route-slice: $(BUILD)/llr_slice/5_route.odb
+final-slice: $(BUILD)/llr_slice/6_final.odb
+gds-slice: $(BUILD)/llr_slice/6_final.gds
+
+# hand-off views of the routed slice, one corner a session
+FINAL_VIEWS := $(BUILD)/llr_slice/views
+$(BUILD)/llr_slice/stamps/views.sha256: FORCE | $(BUILD)/llr_slice/6_final.odb
+	$(call stamp,$(FLOW_LIB)/abstract.tcl $(PNR_LIB) $(BUILD)/llr_slice/6_final.odb $(wildcard $(llr_slice_SDC)),views)
+
+$(FINAL_VIEWS)/llr_slice.lef: $(BUILD)/llr_slice/stamps/views.sha256
+	@rm -f $@
+	$(foreach corner,ff tt ss,$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/6_final.odb SPEF=$(BUILD)/llr_slice/6_final.spef VIEWS_DIR=$(FINAL_VIEWS) CORNERS=$(corner),views_$(corner))
+	)
+
+.PHONY: views-slice
+views-slice: $(FINAL_VIEWS)/llr_slice.lef
+
+$(eval $(call route_stages,llr_cluster,$(BUILD)/llr_cluster/5_cts.odb,$(SLICE_LEF) $(SLICE_LIBS),$(SLICE_LEF) $(BUILD)/llr_slice/6_final.gds))
+
+.PHONY: route-cluster final-cluster gds-cluster
+route-cluster: $(BUILD)/llr_cluster/5_route.odb
+final-cluster: $(BUILD)/llr_cluster/6_final.odb
+gds-cluster: $(BUILD)/llr_cluster/6_final.gds

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# the project's test command: function checks of both levels, the slice flow
+# the project's test command: function checks of both levels with coverage, the slice flow
 # through global placement, early sign-off of both levels and the floorplan check
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -38,8 +38,8 @@ step_async() {
   shift
   ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.status" ) &
 }
-step_async slice_function signoff run signoff/llr_slice.toml --only lock,design,bench,mutants --out "$out/slice_function"
-step_async cluster_function signoff run signoff/llr_cluster.toml --only lock,design,bench,mutants --out "$out/cluster_function"
+step_async slice_function signoff run signoff/llr_slice.toml --only lock,design,bench,coverage,mutants --out "$out/slice_function"
+step_async cluster_function signoff run signoff/llr_cluster.toml --only lock,design,bench,coverage,mutants --out "$out/cluster_function"
 
 step cluster_synthesis make synth-cluster
 step cluster_early signoff run signoff/llr_cluster.toml --early build/llr_cluster/synth/llr_cluster.v --out "$out/cluster_early"

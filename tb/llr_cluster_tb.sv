@@ -2285,6 +2285,44 @@ module llr_cluster_tb;
     run(2000);
   endtask
 
+  // A second gap opens and closes while the hole walk of the first skip is
+  // still running. The 44 holes of that walk outlast the two flits.
+  task automatic test_walk();
+    int starts [PORTS];
+    bit [9:0] base [PORTS];
+    foreach (starts[p])
+      starts[p] = 120 * p + 9;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_nak_delay[p] = 400;
+      base[p] = tx_next[p];
+      for (int k = 0; k < 45; k++)
+        err_fail_count[p][seq_add(base[p], k)] = 1;
+      err_fail_count[p][seq_add(base[p], 46)] = 1;
+      tx_budget[p] = 56;
+      tx_enable[p] = 1;
+    end
+    wait_idle(6000);
+
+    // the last hole of the first walk is NAKed after the second gap closed
+    for (int p = 0; p < PORTS; p++) begin
+      longint closed;
+      longint walked;
+      closed = -1;
+      foreach (fwd_list[p][i])
+        if (closed < 0 && fwd_list[p][i].seq == seq_add(base[p], 47))
+          closed = fwd_list[p][i].last_cycle;
+      walked = nak_after(p, int'(seq_add(base[p], 44)), 0);
+      $display("port %0d: second gap closed at cycle %0d, last hole of the first walk NAKed at %0d",
+               p, closed, walked);
+      if (closed < 0 || walked <= closed + NAK_BOUND)
+        fail($sformatf("port %0d: the first walk had ended before the second skip", p));
+    end
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":   test_workload();
@@ -2298,6 +2336,7 @@ module llr_cluster_tb;
       "config":     test_config();
       "starve":     test_starve();
       "multicast":  test_multicast();
+      "walk":       test_walk();
       default: begin
         fail($sformatf("unknown test %s", name));
         finish_bench();

@@ -2,7 +2,7 @@
 # write_timing_model would count the clock port's driving cell into every arc. The
 # constraints also leave their drivers out when timing_model is set.
 set ::timing_model 1
-set views_dir $::env(BUILD_DIR)/abstract
+set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 if {[file exists $::env(SDC)]} {
   set source [open $::env(SDC)]
@@ -27,7 +27,13 @@ source $::env(FLOW_LIB)/setup.tcl
 if {[llength $corners] != 1} {
   error "slice views are written one corner a session"
 }
-estimate_parasitics -placement
+# routed views read the extracted parasitics, earlier ones the placement estimate
+if {[info exists ::env(SPEF)]} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corners -cell_name $level $views_dir/${level}_$corners.lib
 if {$corners eq "ss"} {

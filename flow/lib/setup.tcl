@@ -13,7 +13,7 @@ set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss ff"}]
 source $platform_dir/liberty_suppressions.tcl
 define_corners {*}$corners
 foreach corner $corners {
-  set process [dict get {ss SS ff FF} $corner]
+  set process [dict get {ss SS tt TT ff FF} $corner]
   foreach vt {RVT LVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
                    OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz

@@ -16,6 +16,87 @@ foreach inst $macros {
   [$inst findITerm clk] disconnect
 }
 
+# clock-gate cloning
+# A gate that drives a wide register bank sits high in the tree, about 150 ps ahead of the
+# registers, and its enable loses that time. Each gate with more than 24 sinks is split
+# into copies, one for each group of 24 or fewer neighbouring sinks, so that the copies
+# sit near the leaves.
+set gate_sink_limit 24
+
+proc sink_groups {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set keyed {}
+  foreach sink $sinks {
+    set location [$sink getAvgXY]
+    lappend keyed [list [lindex $location $axis] $sink]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [sink_groups [lrange $sorted $half end] $limit]]
+}
+
+proc centroid {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+set gate_copies 0
+foreach gate [find_insts_by_master ICG*] {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] <= $gate_sink_limit} {
+    continue
+  }
+  set groups [sink_groups $sinks $gate_sink_limit]
+  $gate setLocation {*}[centroid [lindex $groups 0]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set name [$gate getName]_copy$index
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gated getName]_copy$index]
+    [$copy findITerm GCLK] connect $net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $net
+    }
+    $copy setLocation {*}[centroid $group]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+puts "clock-gate copies added: $gate_copies"
+detailed_placement
+
 # register tree
 # The tree is built without non-default rules, because repair_timing after a tree with
 # them is known to stop with ODB-0445 in this tool.

@@ -1,0 +1,31 @@
+set ::clock_tree_built 1
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/util.tcl
+set_propagated_clock [all_clocks]
+
+global_connect
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [find_physical_only_masters] $build_dir/6_final.v
+
+# extraction
+# The kit's rules hold one corner, so one SPEF serves every timing corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+
+# timing on extracted parasitics, functional mode
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max -digits 1 > $reports_dir/final_wns.txt
+report_tns -max -digits 1 >> $reports_dir/final_wns.txt
+report_worst_slack -min -digits 1 >> $reports_dir/final_wns.txt
+report_tns -min -digits 1 >> $reports_dir/final_wns.txt
+report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1 > $reports_dir/final_paths.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 \
+  -digits 1 > $reports_dir/final_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/final_drv.txt
+report_design_area > $reports_dir/final_area.txt
+report_cell_usage > $reports_dir/final_cells.txt
+puts [read [open $reports_dir/final_wns.txt]]

@@ -1,0 +1,58 @@
+# the clock tree is built, so the SDC counts port delays from the mean register arrival
+set ::clock_tree_built 1
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/util.tcl
+set_propagated_clock [all_clocks]
+
+# routing resources
+# A quarter of each layer is held back, as the kit's own setting does.
+set_global_routing_layer_adjustment M2-$max_layer 0.25
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports_dir/congestion.rpt -verbose
+
+# repair on global-route parasitics, in the functional mode
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -max_passes 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# hold in both modes
+# Holding scan_en at 1 times the chains' shift paths, which the functional mode leaves out.
+estimate_parasitics -global_routing
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 5}]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 1 [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair.rpt
+
+check_placement -verbose
+check_antennas -report_file $reports_dir/grt_antennas.txt
+global_connect
+
+estimate_parasitics -global_routing
+save_stage 5_grt
+
+report_worst_slack -max -digits 1 > $reports_dir/grt_wns.txt
+report_tns -max -digits 1 >> $reports_dir/grt_wns.txt
+report_worst_slack -min -digits 1 >> $reports_dir/grt_wns.txt
+set_case_analysis 1 [get_ports scan_en]
+set shift [open $reports_dir/grt_wns.txt a]
+puts $shift "shift paths (scan_en at 1), hold"
+close $shift
+report_worst_slack -min -digits 1 >> $reports_dir/grt_wns.txt
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1 > $reports_dir/grt_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/grt_drv.txt
+puts [read [open $reports_dir/grt_wns.txt]]
