@@ -9,6 +9,8 @@ all: place
 include model/model.mk
 include flow/synth.mk
 include flow/pnr.mk
+include flow/cluster.mk
+include flow/signoff.mk
 include tb/bench.mk
 include tests/unit/unit.mk
 include tests/unit/slice.mk

@@ -4,6 +4,7 @@ Current-LLR design review
 The plan was reviewed against the requirements before design work began, by working concrete cases through it.
 Every finding below was fixed in the specification before the RTL was written, and each names the test or run that covers it.
 Findings R1 to R11 come from the first review of the plan, and S1 to S3 from a second one.
+L1 was found when the slice was first routed. It changed the floorplan, so it was worked through against the plan in the same way.
 The test names are the testbench's runs (``+test=NAME``), described under Verification plan in the specification.
 
 .. list-table::
@@ -85,3 +86,8 @@ The test names are the testbench's runs (``+test=NAME``), described under Verifi
      - The last flit of a burst fails while a NAK is outstanding and is taken as the awaited replay. The replay then arrives, no hole remains, and the lost flit is found only when a later flit arrives, which may never happen.
      - The port records that a failed flit was taken as a replay. Once no hole remains, the retry timer NAKs ``next_new`` until a new flit arrives, and the transmitter ignores a NAK for a number that it has not sent.
      - ``replay``: flit 5 fails, the last flit 6 fails, and 6 must arrive through the retry; the message model.
+   * - L1
+     - high
+     - Turned on their side (R90, R270 or either mirror), the SRAM macros' first read-data pin (``rd_out[0]``, 0.048 um from a corner of the macro) gets no access point in the router (DRT-0073), so the slice cannot be routed. A single macro in an empty die fails the same way in all four turned orientations and at every offset tried against the M5 tracks, with M6 and M7 allowed too, and passes upright (R0, MX, MY, R180). This also makes R8 moot.
+     - The macros stand upright in one row along the west edge, mirrored so that their pins face east, each followed by an 8.7 um routing channel, with bands of 13.5 um above and below the row kept free of logic. Upright, their M4 stripes cross the M5 straps, so every strap over a macro meets stripes of its own net.
+     - Pin access and routing of the slice; the floorplan check in CI (orientation, channels, bands, M4-to-M5 vias per macro and net); sign-off routing and LVS.

@@ -23,23 +23,25 @@ Utilization is the area of cells, taps and macros over the core.
 Macros
 ~~~~~~
 
-The wait buffer's four ``fakeram_256x128`` macros are found by master and taken in name order (``u_bank0`` to ``u_bank3``).
-Rotated, each is 84 um wide and 16.72 um tall, with its signal pins on the edge that faces the logic band between the pairs.
+The wait buffer's four ``fakeram_256x128`` macros are found by master and placed in name order (``u_bank0`` to ``u_bank3``) in one row along the west edge.
+Each stands upright (16.72 um wide, 84 um tall), mirrored (MY) so that its signal pins lie on its east edge, and is followed by a routing channel.
+Turned on their side, the macros' first read-data pin gets no access point in the router (design review, L1), which rules out the pairs along the north and south edges of the first floorplan.
 
-===========  ===========  ======  ==============  ================
-macro        orientation  edge    pins face       x (um)
-===========  ===========  ======  ==============  ================
-``u_bank0``  R270         south   north           0.192
-``u_bank1``  R270         south   north           84.672
-``u_bank2``  R90          north   south           0.000
-``u_bank3``  R90          north   south           84.480
-===========  ===========  ======  ==============  ================
+===========  ===========  ==============  ===========
+macro        orientation  x (um)          y (um)
+===========  ===========  ==============  ===========
+``u_bank0``  MY           0.000           14.040
+``u_bank1``  MY           25.488          14.040
+``u_bank2``  MY           50.976          14.040
+``u_bank3``  MY           76.464          14.040
+===========  ===========  ==============  ===========
 
-Rotated, the macros' M4 supply stripes run north to south, parallel to the M5 straps, at 0.768 um per net (VDD and VSS alternate every 0.384 um).
-The VDD stripes of an R90 macro lie at 0.624 um from its origin modulo 0.768 um, and those of an R270 macro at 0.432 um.
-Every macro is therefore moved east by less than one stripe pitch onto one common phase (0.624 um), which costs the south pair 0.192 um against the west edge.
-The second macro of a pair starts 110 stripe pitches (84.48 um) after the first.
-Rows under a macro and within its 2 um halo are removed, and this halo is the keep-out for standard cells.
+The macro pitch is 16.72 um plus an 8.64 um channel, snapped to 0.432 um, so each channel is 8.77 um wide.
+A channel carries about 270 wires of the macro west of it on M3 and M5, which leave it at the bands of 13.5 um and 13.7 um south and north of the row and run east on M2 and M4 to the logic.
+The row is centred on the core on the row grid.
+A soft placement blockage covers the row, its channels and bands up to 2 um east of the last macro, so that the global placer leaves them to the wires while legalisation can still put a clock buffer beside a macro's clock pin.
+Upright, the macros' M4 supply stripes run east to west and every M5 strap that crosses a macro meets stripes of both nets.
+Rows under a macro and within its 2 um halo are removed.
 
 Pins
 ~~~~
@@ -83,9 +85,8 @@ M1, M2      0.018   0.54      rails     follow the rows
 M5          0.120   5.376     0.564     VDD straps, VSS 0.384 um east of each
 ==========  ======  ========  ========  =========================================
 
-The strap pitch is seven stripe pitches (7 x 0.768 um = 5.376 um), and the VDD strap centres lie on the macros' common VDD phase.
-Every strap over a macro therefore covers a stripe of its own net along the macro's full height, and pdngen joins them with M4 to M5 vias.
-The platform's 5.4 um pitch would drift by 0.024 um a strap against the stripes.
+The strap pitch of 5.376 um (seven stripe pitches of the macro) was chosen for the first floorplan, whose turned macros had stripes parallel to the straps, and was kept.
+Every strap that crosses a macro meets its stripes of both nets, and pdngen joins them with M4 to M5 vias.
 The floorplan check and the power grid stage count these vias for every macro and net, and fail on any net without one.
 
 Cluster
@@ -213,7 +214,7 @@ repair, detailed placement    ``4_place.odb``                 ``flow/lib/place.t
 Every stage reads the Liberty of the slow (SS) and fast (FF) corners, the level's functional SDC and the platform's wire estimates, with clock wires estimated on M5.
 A stage reruns when the hash of its scripts, inputs and previous database changes, never on a date alone.
 ``make flow-ci-slice`` runs the slice through global placement and fails on an unconstrained endpoint, an SDC message about an object not found, a macro outside the core or overlapping another, or a supply pin off its net or a broken grid.
-``scripts/check_floorplan.py`` holds the placed slice to this floorplan: utilization within 3 points of 53%, no cell in a macro keep-out, pin sides and order, macro orientation and position, at least one M4 to M5 via for each macro and net, no plain flop, and the routing layers (M5 in the slice, M7 at the top).
+``scripts/check_floorplan.py`` holds the placed slice to this floorplan: utilization within 3 points of 53%, no cell in a macro keep-out, pin sides and order, macro orientation, channels and bands, at least one M4 to M5 via for each macro and net, no plain flop, and the routing layers (M5 in the slice, M7 at the top).
 
 Results
 -------

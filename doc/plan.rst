@@ -394,7 +394,7 @@ Floorplan and clocking
 The slice is a 2:1 rectangle, wide, first estimated at 212 um by 106 um from about 6,300 um2 of cells and 5,618 um2 of macros at 53% utilization.
 Its outline is fixed at RTL freeze from the placed area after scan, with an allowance for the tree and repair.
 All signal pins sit on the east edge, which faces the spine, on M4, from south to north ``txl_*``, ``rx_*``, ``cfg_*``, ``clk``, ``rst_n``, scan, ``eg_credit`` and ``eg_*``.
-The four macros lie in pairs along the north and south edges, flush with the west edge, rotated so that their pin edges face the logic band between them.
+The four macros stand upright in one row along the west edge, mirrored so that their pins face east, each with a routing channel east of it. Turned on their side, the first read-data pin of the macro cannot be reached by the router (design review, L1).
 The ring sits in the middle of that band, the FEC and CRC logic east of it, and the egress queue and output registers against the east edge.
 The cluster places four slices in the west column in R0 and four in the east column mirrored about the vertical axis, which keeps the order of the east-edge pins, so one pin order serves both columns.
 The floorplan manual, Current-LLR floorplan, gives the positions and the power grid.

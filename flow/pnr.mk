@@ -75,6 +75,15 @@ $(SLICE_LEF): $(BUILD)/llr_slice/stamps/abstract.sha256
 $(SLICE_LIBS): $(SLICE_LEF)
 	@test -f $@
 
+# views of the slice with its clock tree, for the top's tree before the slice is routed
+CTS_VIEWS := $(BUILD)/llr_slice/cts_views
+$(CTS_VIEWS)/llr_slice.lef: $(BUILD)/llr_slice/5_cts.odb $(FLOW_LIB)/abstract.tcl
+	$(foreach corner,ff tt ss,$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/5_cts.odb CLOCK_TREE=1 VIEWS_DIR=$(CTS_VIEWS) CORNERS=$(corner),cts_views_$(corner))
+	)
+
+.PHONY: cts-views-slice
+cts-views-slice: $(CTS_VIEWS)/llr_slice.lef
+
 # hold at the macro inputs with ideal clocks, as placed and with the macros clocked 60 ps early
 $(BUILD)/llr_slice/reports/hold_macro_inputs.txt: $(BUILD)/llr_slice/4_place.odb flow/llr_slice/hold_estimate.tcl
 	$(call openroad,llr_slice,flow/llr_slice/hold_estimate.tcl,DB_IN=$< MACRO_CLOCK_LATENCY=0,hold_estimate_0)
@@ -152,7 +161,7 @@ $(BUILD)/llr_slice/stamps/views.sha256: FORCE | $(BUILD)/llr_slice/6_final.odb
 
 $(FINAL_VIEWS)/llr_slice.lef: $(BUILD)/llr_slice/stamps/views.sha256
 	@rm -f $@
-	$(foreach corner,ff tt ss,$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/6_final.odb SPEF=$(BUILD)/llr_slice/6_final.spef VIEWS_DIR=$(FINAL_VIEWS) CORNERS=$(corner),views_$(corner))
+	$(foreach corner,ff tt ss,$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/6_final.odb SPEF=$(BUILD)/llr_slice/6_final.spef CLOCK_TREE=1 VIEWS_DIR=$(FINAL_VIEWS) CORNERS=$(corner),views_$(corner))
 	)
 
 .PHONY: views-slice

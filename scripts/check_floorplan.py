@@ -12,7 +12,6 @@ except ImportError:
     odb = None
 
 TARGET_UTILIZATION = 53.0
-STRIPE_PITCH = 0.768
 
 
 def settings(path, name):
@@ -98,33 +97,31 @@ def check(args):
     if abs(utilization - TARGET_UTILIZATION) > args.tolerance:
         fail(f"utilization {utilization:.1f}% is outside {TARGET_UTILIZATION:.0f} +/- {args.tolerance:.1f}%")
 
-    # macros: orientation, west edge, keep-out
-    macros.sort(key=lambda inst: inst.getName())
+    # macros: one upright row along the west edge, pins east, a channel east of each
+    macros.sort(key=lambda inst: inst.getBBox().xMin())
     if len(macros) != 4 or any(m.getMaster().getName() != "fakeram_256x128" for m in macros):
         fail(f"expected 4 fakeram_256x128 macros, found {[m.getMaster().getName() for m in macros]}")
+    channel_um = float(settings(args.floorplan, "channel_width"))
     halo = int(round(halo_um * dbu))
+    edge = core[0]
     for inst in macros:
         outline = box(inst.getBBox())
         orient = inst.getOrient()
-        if outline[3] == core[3]:
-            side, wanted = "north", "R90"
-        elif outline[1] == core[1]:
-            side, wanted = "south", "R270"
-        else:
-            side, wanted = "neither edge", None
-        row = sorted((m for m in macros if m.getBBox().yMin() == outline[1]), key=lambda m: m.getBBox().xMin())
-        index = row.index(inst)
-        edge = core[0] if index == 0 else row[index - 1].getBBox().xMax()
-        west = (outline[0] - edge) / dbu
-        lines.append(f"macro {inst.getName()} {orient} {side} at x {outline[0] / dbu:.3f} y {outline[1] / dbu:.3f}")
-        if wanted is None:
-            fail(f"{inst.getName()} ({orient}) is on neither the north nor the south edge")
-        elif orient != wanted:
-            fail(f"{inst.getName()} is {orient} on the {side} edge, expected {wanted}")
-        if not 0 <= west < STRIPE_PITCH:
-            fail(f"{inst.getName()} leaves {west:.3f} um to the west edge or its neighbour")
+        gap = (outline[0] - edge) / dbu
+        lines.append(f"macro {inst.getName()} {orient} at x {outline[0] / dbu:.3f} y {outline[1] / dbu:.3f}, "
+                     f"{gap:.3f} um from the edge or the macro to the west")
+        if orient != "MY":
+            fail(f"{inst.getName()} is {orient}, expected MY (pins east)")
+        if edge == core[0] and gap != 0:
+            fail(f"{inst.getName()} is {gap:.3f} um off the west edge")
+        if edge != core[0] and gap < channel_um:
+            fail(f"{inst.getName()} leaves a channel of {gap:.3f} um, under {channel_um:.2f} um")
+        if outline[1] - core[1] < halo or core[3] - outline[3] < halo:
+            fail(f"{inst.getName()} leaves no band above or below it")
+        edge = outline[2]
         keepout = (outline[0] - halo, outline[1] - halo, outline[2] + halo, outline[3] + halo)
-        intruders = [c.getName() for c in cells if overlaps(box(c.getBBox()), keepout)]
+        intruders = [c.getName() for c in cells if overlaps(box(c.getBBox()), keepout)
+                     and not c.getMaster().getName().startswith("TAPCELL")]
         if intruders:
             fail(f"{len(intruders)} cells inside the keep-out of {inst.getName()}, e.g. {intruders[0]}")
 

@@ -34,16 +34,24 @@ def write_netlist(database, netlist, work):
         os.path.join(work, "write_netlist.log"))
 
 
-def chain_lengths(path):
-    lengths = {}
+# chain lengths and flop names by scan port bit
+def read_chains(path):
+    chains = {}
+    port = None
     with open(path) as handle:
         for line in handle:
             match = re.match(r"chain (\d+) (\d+)$", line.strip())
             if match:
-                lengths[int(match.group(1))] = int(match.group(2))
-    if not lengths:
+                port = int(match.group(1))
+                chains[port] = (int(match.group(2)), [])
+            elif port is not None and line.startswith("  "):
+                chains[port][1].append(line.strip().replace("\\", ""))
+    if not chains:
         sys.exit(f"no chains listed in {path}")
-    return [lengths[chain] for chain in sorted(lengths)]
+    for port, (length, flops) in chains.items():
+        if length != len(flops):
+            sys.exit(f"chain {port} lists {len(flops)} flops for a length of {length}")
+    return chains
 
 
 def netlist_cells(netlist):
@@ -73,6 +81,69 @@ def top_ports(netlist, top):
                     width = abs(int(match.group(3)) - int(match.group(4))) + 1 if match.group(2) else 1
                     ports.append((match.group(1), match.group(5), width))
     return ports
+
+
+# A hardened block is replaced by a stand-in that passes each scan_in bit to its
+# scan_out bit through one inverting register, as one scan flop would, and drives its
+# other outputs low. Its pins come from the block's LEF.
+def write_block_stand_in(path, name, lef):
+    pins = {}
+    inside = None
+    with open(lef) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["PIN"]:
+                inside = words[1]
+            elif inside and words[:1] == ["DIRECTION"]:
+                match = re.match(r"(\w+)(\[(\d+)\])?$", inside)
+                if not match:
+                    sys.exit(f"{lef}: pin {inside} has an unexpected name")
+                base = match.group(1)
+                index = int(match.group(3)) if match.group(3) else None
+                entry = pins.setdefault(base, {"direction": words[1].lower(), "bits": set()})
+                if index is not None:
+                    entry["bits"].add(index)
+            elif words[:1] == ["END"] and len(words) > 1 and words[1] == inside:
+                inside = None
+    for needed in ("clk", "scan_in", "scan_out"):
+        if needed not in pins:
+            sys.exit(f"{lef}: no {needed} pin")
+    if pins["scan_in"]["bits"] != pins["scan_out"]["bits"]:
+        sys.exit(f"{lef}: scan_in and scan_out bits differ")
+    lines = [f"module {name} ({', '.join(sorted(pins))});"]
+    for base, entry in sorted(pins.items()):
+        width = f"[{max(entry['bits'])}:0] " if entry["bits"] else ""
+        kind = "reg " if base == "scan_out" else ""
+        lines.append(f"  {entry['direction']} {kind}{width}{base};")
+    for base, entry in sorted(pins.items()):
+        if entry["direction"] == "output" and base != "scan_out":
+            lines.append(f"  assign {base} = '0;")
+    lines.append("  always @(posedge clk)")
+    lines.append("    scan_out <= ~scan_in;")
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# Reconnect the scan input of the middle flop of a chain to the scan input of the flop
+# before it, so that the chain skips one flop.
+def break_chain(netlist, broken, flops):
+    middle = len(flops) // 2
+    wanted = {flops[middle - 1]: "before", flops[middle]: "middle"}
+    with open(netlist) as handle:
+        text = handle.read()
+    found = {}
+    for match in re.finditer(r"^\s*SDFH\w+\s+\\?(\S+)\s+\((.*?)\);", text, re.M | re.S):
+        if match.group(1) in wanted:
+            si = re.search(r"\.SI\(([^()]*)\)", match.group(2))
+            found[wanted[match.group(1)]] = (match.start(2) + si.start(1), match.start(2) + si.end(1), si.group(1))
+    if len(found) != 2:
+        sys.exit(f"flops {flops[middle - 1]} and {flops[middle]} not found in {netlist}")
+    start, end, _ = found["middle"]
+    text = text[:start] + found["before"][2] + text[end:]
+    with open(broken, "w") as handle:
+        handle.write(text)
+    return flops[middle]
 
 
 def defined_modules(paths):
@@ -130,8 +201,10 @@ def write_cell_models(path, models):
             handle.write("endmodule\n\n")
 
 
-def write_testbench(path, top, ports, lengths, seed):
+def write_testbench(path, top, ports, chains_by_port, seed):
     generator = random.Random(seed)
+    scan_ports = sorted(chains_by_port)
+    lengths = [chains_by_port[port] for port in scan_ports]
     patterns = []
     for length in lengths:
         bits = [generator.randint(0, 1) for _ in range(length + EXTRA_BITS)]
@@ -146,6 +219,7 @@ def write_testbench(path, top, ports, lengths, seed):
         lines.append(declaration)
         connections.append(f".{name}({name})")
     lines.append(f"  logic [{cycles - 1}:0] pattern [{chains}];")
+    lines.append(f"  int port [{chains}];")
     lines.append(f"  int length [{chains}];")
     lines.append(f"  int errors [{chains}];")
     lines.append(f"  int checked [{chains}];")
@@ -156,6 +230,7 @@ def write_testbench(path, top, ports, lengths, seed):
     for chain, (length, bits) in enumerate(zip(lengths, patterns)):
         value = "".join(str(bit) for bit in reversed(bits)).rjust(cycles, "0")
         lines.append(f"    pattern[{chain}] = {cycles}'b{value};")
+        lines.append(f"    port[{chain}] = {scan_ports[chain]};")
         lines.append(f"    length[{chain}] = {length};")
         lines.append(f"    errors[{chain}] = 0;")
         lines.append(f"    checked[{chain}] = 0;")
@@ -168,7 +243,7 @@ def write_testbench(path, top, ports, lengths, seed):
         "    scan_en = 1;",
         f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin",
         f"      for (int chain = 0; chain < {chains}; chain++)",
-        "        scan_in[chain] = cycle < length[chain] + " + str(EXTRA_BITS) + " ? pattern[chain][cycle] : 1'b0;",
+        "        scan_in[port[chain]] = cycle < length[chain] + " + str(EXTRA_BITS) + " ? pattern[chain][cycle] : 1'b0;",
         "      #5 clk = 1;",
         "      #1;",
         "      // bit k, applied before edge k, leaves the chain after edge k + length - 1",
@@ -177,9 +252,9 @@ def write_testbench(path, top, ports, lengths, seed):
         f"        if (bit_index >= 0 && bit_index <= {EXTRA_BITS}) begin",
         "          automatic logic expected = pattern[chain][bit_index] ^ length[chain][0];",
         "          checked[chain]++;",
-        "          if (scan_out[chain] !== expected) begin",
+        "          if (scan_out[port[chain]] !== expected) begin",
         "            if (errors[chain] == 0)",
-        '              $display("chain %0d: bit %0d expected %b after %0d cycles, got %b", chain, bit_index, expected, length[chain], scan_out[chain]);',
+        '              $display("chain %0d: bit %0d expected %b after %0d cycles, got %b", port[chain], bit_index, expected, length[chain], scan_out[port[chain]]);',
         "            errors[chain]++;",
         "          end",
         "        end",
@@ -187,7 +262,7 @@ def write_testbench(path, top, ports, lengths, seed):
         "      #4 clk = 0;",
         "    end",
         f"    for (int chain = 0; chain < {chains}; chain++)",
-        '      $display("CHAIN %0d LENGTH %0d CHECKED %0d ERRORS %0d", chain, length[chain], checked[chain], errors[chain]);',
+        '      $display("CHAIN %0d LENGTH %0d CHECKED %0d ERRORS %0d", port[chain], length[chain], checked[chain], errors[chain]);',
         "    $finish;",
         "  end",
         "endmodule",
@@ -203,6 +278,11 @@ def main():
     parser.add_argument("--netlist", help="simulate this netlist instead of writing one from the stitched database")
     parser.add_argument("--work", help="simulation folder (default BUILD/scan_sim)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--block", nargs=2, metavar=("NAME", "LEF"),
+                        help="replace the hardened block NAME by a one-stage stand-in built from LEF; "
+                             "every other scan_in bit of the top is then checked as a chain of length 1")
+    parser.add_argument("--break-chain", type=int, metavar="PORT",
+                        help="skip one flop of this chain; the run passes only if exactly this chain fails")
     args = parser.parse_args()
 
     work = os.path.abspath(args.work or os.path.join(args.build, "scan_sim"))
@@ -215,11 +295,25 @@ def main():
         netlist = os.path.join(work, f"{args.top}.v")
         write_netlist(os.path.abspath(os.path.join(args.build, "4_stitched.odb")), netlist, work)
     netlist = os.path.abspath(netlist)
+    chains = read_chains(os.path.join(args.build, "reports", "scan_chains.txt"))
+    broken_flop = None
+    if args.break_chain is not None:
+        if args.break_chain not in chains:
+            sys.exit(f"chain {args.break_chain} is not listed")
+        broken = os.path.join(work, f"{args.top}_broken.v")
+        broken_flop = break_chain(netlist, broken, chains[args.break_chain][1])
+        print(f"chain {args.break_chain}: scan input of {broken_flop} moved one flop back")
+        netlist = broken
     written = time.time()
 
     # cell models
     cells = netlist_cells(netlist)
-    hand_written = defined_modules(MODELS)
+    models = list(MODELS)
+    if args.block:
+        stand_in = os.path.join(work, "block_stand_in.v")
+        write_block_stand_in(stand_in, *args.block)
+        models.append(stand_in)
+    hand_written = defined_modules(models)
     generated = liberty_models(name for name in cells if name not in hand_written)
     empty = [name for name, connected in cells.items()
              if name not in hand_written and name not in generated and not connected]
@@ -233,10 +327,14 @@ def main():
             handle.write(f"module {name} ();\nendmodule\n\n")
 
     # testbench
-    lengths = chain_lengths(os.path.join(args.build, "reports", "scan_chains.txt"))
     ports = top_ports(netlist, args.top)
     if not ports:
         sys.exit(f"module {args.top} not found in {netlist}")
+    lengths = {port: length for port, (length, _) in chains.items()}
+    if args.block:
+        width = sum(width for direction, name, width in ports if name == "scan_in")
+        for port in range(width):
+            lengths.setdefault(port, 1)
     testbench = os.path.join(work, "scan_shift_tb.sv")
     write_testbench(testbench, args.top, ports, lengths, args.seed)
 
@@ -246,7 +344,7 @@ def main():
     run([verilator, "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "--x-assign", "0", "--x-initial", "0", "--timescale", "1ns/1ps", "--top-module", "scan_shift_tb",
          "-j", "4", "--build-jobs", "4", "-CFLAGS", "-O1", "--Mdir", objects,
-         testbench, netlist, cell_models] + MODELS,
+         testbench, netlist, cell_models] + models,
         os.path.join(work, "verilator.log"))
     built = time.time()
     result = subprocess.run([os.path.join(objects, "Vscan_shift_tb")], capture_output=True, text=True)
@@ -255,7 +353,6 @@ def main():
         handle.write(result.stdout + result.stderr)
 
     passed = 0
-    failed = 0
     reported = {}
     for line in result.stdout.splitlines():
         match = re.match(r"CHAIN (\d+) LENGTH (\d+) CHECKED (\d+) ERRORS (\d+)", line)
@@ -263,20 +360,28 @@ def main():
             reported[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
         elif line.startswith("chain "):
             print(line)
-    for chain, length in enumerate(lengths):
+    failures = []
+    for chain, length in sorted(lengths.items()):
         if chain not in reported:
             print(f"chain {chain}: no result")
-            failed += 1
+            failures.append(chain)
             continue
         _, checked, errors = reported[chain]
         ok = errors == 0 and checked == EXTRA_BITS + 1 and result.returncode == 0
         print(f"chain {chain} length {length}: {'PASS' if ok else 'FAIL'} ({checked} bits checked, {errors} wrong)")
         passed += ok
-        failed += not ok
-    print(f"{passed} passed, {failed} failed")
+        if not ok:
+            failures.append(chain)
+    print(f"{passed} passed, {len(failures)} failed")
     print(f"time: netlist {written - started:.0f} s, build {built - written:.0f} s, "
           f"simulation {finished - built:.1f} s")
-    return 1 if failed else 0
+    if args.break_chain is not None:
+        if failures == [args.break_chain]:
+            print(f"broken chain {args.break_chain} failed as it must, every other chain passed")
+            return 0
+        print(f"broken chain {args.break_chain}: expected it alone to fail, failed {failures}")
+        return 1
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

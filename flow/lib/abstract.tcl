@@ -22,14 +22,22 @@ if {[file exists $::env(SDC)]} {
   set ::env(SDC) $views_dir/views.sdc
 }
 
+set clock_tree [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)}]
+if {$clock_tree} {
+  set ::clock_tree_built 1
+}
 source $::env(FLOW_LIB)/setup.tcl
 
 if {[llength $corners] != 1} {
   error "slice views are written one corner a session"
 }
-# routed views read the extracted parasitics, earlier ones the placement estimate
-if {[info exists ::env(SPEF)]} {
+# Views of a database with a clock tree time it as built, so that each arc carries the
+# slice's own insertion delay. Routed views read the extracted parasitics, earlier ones
+# the placement estimate.
+if {$clock_tree} {
   set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement

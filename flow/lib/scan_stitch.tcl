@@ -3,7 +3,18 @@ source $::env(FLOW_LIB)/util.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set chain_count 4
+
+# chains by level: count, first scan port bit and the edge that holds the scan ports
+# The slices' chains reach scan_in[31:0] and scan_out[31:0] of the top through the RTL.
+if {$level eq "llr_cluster"} {
+  set chain_count 8
+  set first_port 32
+  set port_edge west
+} else {
+  set chain_count 4
+  set first_port 0
+  set port_edge east
+}
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -69,6 +80,16 @@ proc from_input_port {net} {
   return [expr {$driver ne "NULL" && [string match *dbBTerm* $driver]}]
 }
 
+# A chain must not end on a flop that samples a port, such as the first stage of the
+# reset pipeline, nor on a register of the reset pipeline itself, whose output may only
+# feed the next stage and the reset logic.
+proc allowed_tail {flop} {
+  if {[from_input_port [[$flop findITerm D] getNet]]} {
+    return 0
+  }
+  return [expr {![string match *rst_n* [$flop getName]]}]
+}
+
 # scan flops
 set flops [find_insts_by_master SDFH*]
 set flop_count [llength $flops]
@@ -94,7 +115,7 @@ foreach flop $flops {
   }
 }
 
-# four bands of equal count, south to north
+# bands of equal count, south to north
 set by_height [lsort -integer -index 2 [lmap flop $flops {concat [list $flop] [centre $flop]}]]
 set strip_target [ord::microns_to_dbu 2.7]
 set chains {}
@@ -105,8 +126,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set band [lrange $by_height $first $last]
 
   # Serpentine over an even number of strips, so that the chain starts and ends at
-  # the east edge beside the scan pins. About 2.7 um a strip balances the run along
-  # a strip against the hops across it.
+  # the edge beside the scan pins. About 2.7 um a strip balances the run along a strip
+  # against the hops across it.
   set y0 [lindex $band 0 2]
   set y1 [lindex $band end 2]
   set strips [expr {max(2, 2 * round(double($y1 - $y0) / $strip_target / 2))}]
@@ -117,17 +138,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lset rows $strip [concat [lindex $rows $strip] [list $entry]]
   }
   set order {}
+  set outward [expr {$port_edge eq "east" ? "-decreasing" : "-increasing"}]
+  set inward [expr {$port_edge eq "east" ? "-increasing" : "-decreasing"}]
   for {set strip 0} {$strip < $strips} {incr strip} {
-    set direction [expr {$strip % 2 == 0 ? "-decreasing" : "-increasing"}]
+    set direction [expr {$strip % 2 == 0 ? $outward : $inward}]
     foreach entry [lsort -integer $direction -index 1 [lindex $rows $strip]] {
       lappend order [lindex $entry 0]
     }
   }
 
-  # A chain must not end on a flop that samples a port, the first stage of the reset
-  # pipeline among them, so such a tail is moved one place up.
+  # a forbidden tail gives way to the last allowed flop, which moves to the end
   for {set tail [expr {[llength $order] - 1}]} {$tail > 0} {incr tail -1} {
-    if {![from_input_port [[[lindex $order $tail] findITerm D] getNet]]} {
+    if {[allowed_tail [lindex $order $tail]]} {
       break
     }
   }
@@ -144,7 +166,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # SDFH has only QN, so every flop inverts the bit it passes on.
 set tie_nets [dict create]
 set wire_lengths {}
-set chain 0
+set chain $first_port
 foreach order $chains {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -173,7 +195,7 @@ foreach order $chains {
     set net [output_net $flop QN]
   }
 
-  # the RTL drives scan_out low through buffers; the last QN takes over the tie's place
+  # the RTL drives scan_out low, through buffers; the last QN takes over the tie's place
   lassign [source_through_buffers [$scan_out getNet]] tail driver load
   if {$driver eq "NULL" || [string match *dbBTerm* $driver] ||
       ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
@@ -216,12 +238,14 @@ dict for {name net} $tie_nets {
 
 # walk every chain from its port and count what it reaches
 set reached [dict create]
+set scan_nets [dict create]
 set lengths {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
+for {set chain $first_port} {$chain < $first_port + $chain_count} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set length 0
   while {1} {
+    dict set scan_nets [$net getName] $net
     set next {}
     foreach iterm [$net getITerms] {
       if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
@@ -260,8 +284,31 @@ if {$spread > 1} {
   error "chain lengths $lengths differ by more than one flop"
 }
 
+# repeaters on the top's long scan wires
+# The scan ports lie in the south band and the channels of the west edge, so chains of
+# the north band run up to 500 um to their first flop and back from their last. They
+# take repeaters at most 150 um apart, as the top's other long nets do. Every other net
+# is held, so that the repair stays on the chains.
+set repeaters 0
+if {$level eq "llr_cluster"} {
+  set held {}
+  foreach net [$block getNets] {
+    if {![dict exists $scan_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set before [llength [$block getInsts]]
+  estimate_parasitics -placement
+  repair_design -max_wire_length 150
+  set repeaters [expr {[llength [$block getInsts]] - $before}]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 # legalise after the tie removal and rejoin supplies
-if {$removed > 0} {
+if {$removed > 0 || $repeaters > 0} {
   detailed_placement -incremental
 }
 global_connect
@@ -272,9 +319,12 @@ set report [open $reports_dir/scan_stitch.txt w]
 puts $report "scan flops     $flop_count"
 puts $report "ties removed   $removed"
 puts $report "tails moved    $tails_moved"
+if {$level eq "llr_cluster"} {
+  puts $report "repeaters      $repeaters"
+}
 puts $report [format "%-6s %8s %14s  %-40s %s" chain flops "wire (um)" first last]
 set total 0
-set chain 0
+set chain $first_port
 foreach order $chains length $lengths wire $wire_lengths {
   set wire_um [ord::dbu_to_microns $wire]
   set total [expr {$total + $wire_um}]
@@ -284,11 +334,11 @@ foreach order $chains length $lengths wire $wire_lengths {
 }
 puts $report [format "total  %8d %14.1f" $flop_count $total]
 puts $report "Each flop passes its scan input on inverted (QN only), so scan_out\[c\] is scan_in\[c\] delayed by the chain length and inverted when that length is odd."
-puts $report "The slice has one clock domain and no synchronisers, so no chain tail samples a crossing."
+puts $report "There is one clock domain. No chain ends on a flop that samples a port or on a reset pipeline register."
 close $report
 
 set list [open $reports_dir/scan_chains.txt w]
-set chain 0
+set chain $first_port
 foreach order $chains {
   puts $list "chain $chain [llength $order]"
   incr chain

@@ -198,8 +198,7 @@ foreach inst $macros {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set inward [expr {[$inst getOrient] eq "R270" ? 1 : -1}]
-  set y [expr {$y + $inward * [ord::microns_to_dbu 3.0]}]
+  set x [expr {$x + [ord::microns_to_dbu 3.0]}]
 
   set name [$inst getName]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] ${name}_clkbuf]

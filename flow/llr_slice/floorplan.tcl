@@ -18,54 +18,40 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # wait buffer macros
-# Rotated, the macros' M4 supply stripes run north-south at 0.768 um per net.
-# Every macro is shifted onto one stripe phase, so that each M5 strap of the
-# 0.768 um grid lands on a stripe of its own net.
-set stripe_pitch 0.768
+# The macros stand upright in a row along the west edge, mirrored so that their pins
+# face east, with a routing channel east of each. Turned on their side, the macros'
+# first read-data pin has no access point in the router (DRT-0073), so they are not
+# rotated.
 set macros [find_insts_by_master fakeram_256x128]
 if {[llength $macros] != 4} {
   error "expected 4 fakeram_256x128 instances, found [llength $macros]"
 }
-
 set macro_halo 2.0
-set macro_width [expr {[ord::dbu_to_microns [[[lindex $macros 0] getMaster] getHeight]]}]
-set macro_height [expr {[ord::dbu_to_microns [[[lindex $macros 0] getMaster] getWidth]]}]
-set pair_pitch [expr {ceil($macro_width / $stripe_pitch) * $stripe_pitch}]
+set macro_width [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getWidth]]
+set macro_height [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getHeight]]
 
-set south $core_margin
-set north [expr {$height - $core_margin - $macro_height}]
-set placements [list \
-  [list 0 $south R270] \
-  [list $pair_pitch $south R270] \
-  [list 0 $north R90] \
-  [list $pair_pitch $north R90]]
-
-foreach inst $macros placement $placements {
-  lassign $placement x y orient
-  $inst setOrient $orient
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  lappend phases [stripe_phase $inst VDD $stripe_pitch]
-}
-
-# the common phase is the one that moves no macro more than the others need
-set best_shift $stripe_pitch
-foreach candidate $phases {
-  set shifts [lmap phase $phases {expr {fmod($candidate - $phase + 2 * $stripe_pitch, $stripe_pitch)}}]
-  set largest [tcl::mathfunc::max {*}$shifts]
-  if {$largest < $best_shift} {
-    set best_shift $largest
-    set stripe_phase $candidate
-    set macro_shifts $shifts
-  }
-}
-
-foreach inst $macros placement $placements shift $macro_shifts {
-  lassign $placement x y orient
-  $inst setLocation [ord::microns_to_dbu [expr {$x + $shift}]] [ord::microns_to_dbu $y]
+# Each channel carries about 270 wires of one macro to the bands north and south of
+# the row, on M3 and M5.
+set channel_width 8.64
+set macro_pitch [snap [expr {$macro_width + $channel_width}] 0.432]
+set row_height 0.27
+set macro_y [expr {$core_margin + round(($height - 2 * $core_margin - $macro_height) / 2 / $row_height) * $row_height}]
+set x 0
+foreach inst $macros {
+  $inst setOrient MY
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $macro_y]
   $inst setPlacementStatus FIRM
-  check_macro_pin_side $inst [expr {$orient eq "R90" ? "south" : "north"}]
+  check_macro_pin_side $inst east
+  set x [expr {$x + $macro_pitch}]
 }
-puts [format "macro VDD stripe phase %.3f um on a %.3f um grid" $stripe_phase $stripe_pitch]
+set macro_row_end [expr {$x - $macro_pitch + $macro_width}]
+puts [format "macros at %.3f um pitch, row ends at %.3f um, bottom at %.3f um" $macro_pitch $macro_row_end $macro_y]
+
+# The channels and the bands above and below the row are kept for wires. The blockage
+# is soft, so that legalisation can still put a clock buffer beside a macro pin.
+set blockage [odb::dbBlockage_create $block 0 0 \
+  [ord::microns_to_dbu [expr {$macro_row_end + $macro_halo}]] [ord::microns_to_dbu $height]]
+$blockage setSoft
 
 # pins on the east edge, south to north
 set pin_order {
@@ -90,7 +76,6 @@ foreach pin $pins {
 puts [format "%d pins on the east edge at %.3f um" [llength $pins] $pitch]
 
 # taps
-# Macros are flush with the outline, so no row beside them is short enough to lose its taps.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

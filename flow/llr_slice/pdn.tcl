@@ -7,19 +7,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # strap grid
-# The M5 straps sit on the macros' VDD stripe phase. A pitch of seven 0.768 um steps
-# keeps every strap over a stripe of its own net, with VSS 0.384 um east of VDD.
-set stripe_pitch 0.768
+# The macros' M4 stripes run east-west, so every M5 strap over a macro crosses stripes of
+# its own net. The strap pitch keeps seven 0.768 um steps of the first floorplan.
 set macros [find_insts_by_master fakeram_256x128]
-set phase [stripe_phase [lindex $macros 0] VDD $stripe_pitch]
-foreach inst $macros {
-  if {abs([stripe_phase $inst VDD $stripe_pitch] - $phase) > 0.0005} {
-    error "[$inst getName] is off the common stripe phase"
-  }
-}
+set stripe_pitch 0.768
 set strap_width 0.12
 set strap_pitch [expr {7 * $stripe_pitch}]
-set strap_offset [expr {$phase - $strap_width / 2}]
+set strap_offset 0.504
+set phase [expr {$strap_offset + $strap_width / 2}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -29,7 +24,7 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing [expr {$stripe_
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-define_pdn_grid -name sram -macro -cells fakeram_256x128 -orient {R90 R270} \
+define_pdn_grid -name sram -macro -cells fakeram_256x128 -orient {MY} \
   -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
 

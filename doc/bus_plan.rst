@@ -1,0 +1,156 @@
+Current-LLR bus plan
+====================
+
+The long buses of ``llr_cluster`` join the RX and NAK/ACK stations in the south band, the eight slices, the configuration stations and reset pipeline in the spine column, and the landing buffers, crossbar and uplink registers in the north band.
+All slice pins lie on the slice's spine-facing edge on M4, from 10.8 um to 101.5 um above its south edge, in the order ``txl_*``, ``rx_*``, ``cfg_*``, ``clk``, ``rst_n``, scan, ``eg_credit`` and ``eg_*``.
+The mirrored east slices keep that order, and a bus meets the same pins in both columns.
+
+Buses
+-----
+
+==================  =====  ==================================  =======================================  ===========
+bus                 wires  from                                to                                       length (um)
+==================  =====  ==================================  =======================================  ===========
+RX                  1,040  RX station, south band              ``rx_*``, port 0 or 7 (top row)          645
+egress              1,120  ``eg_*``, port 3 or 4 (bottom row)  landing entries and control, north band  653
+credit return       8      landing control, ``centre``         ``eg_credit``, bottom row                590
+NAK/ACK             184    ``txl_*``, port 0 or 7 (top row)    NAK/ACK station, south band              614
+configuration       592    configuration stations, spine       ``cfg_*``, top or bottom row             264
+configuration unit  312    configuration unit, ``centre``      configuration stations, spine            450
+scan                64     west edge, south band               ``scan_in`` of port 7                    701
+reset               tree   ``rst_n``, west edge                pipeline, then every unit and slice      298, 546
+uplink              1,088  crossbar output registers           uplink registers, north edge             414
+==================  =====  ==================================  =======================================  ===========
+
+Widths count all eight ports: 130 wires a port for RX, 140 for egress, 23 for NAK/ACK, 74 for the slice's configuration bus (41 in, 33 out) and 8 for the scan chains.
+The configuration unit drives 48 request wires to the stations (a valid bit each, and a shared write bit, address and write data) and receives 264 (a valid bit and 32 bits of read data each).
+The uplink has 1,080 outputs and 8 credit inputs.
+``clk``, ``rst_n`` and ``scan_en`` are trees.
+Lengths are Manhattan distances on the placed floorplan (Current-LLR floorplan), from the far corner of the fence that holds a bus's register to its farthest pin.
+The reset runs 298 um from its pin to the pipeline in the spine column and up to 546 um from there.
+
+==================  =======================================  ================  =====================
+bus                 register stations (fence)                repeaters         budget
+==================  =======================================  ================  =====================
+RX                  ``u_rx_stationP`` (``stations_p``)       1,560 (4 a wire)  cycle 1 to 2, 510 ps
+egress              none, to ``g_entry[i].value``            2,520 (4 a wire)  cycle 7 to 8, 490 ps
+                    (``landing_west``, ``landing_east``)
+                    and landing control (``centre``)
+credit return       none, from ``eg_credit`` (``centre``)    10 (3 a wire)     5-cycle loop, 530 ps
+NAK/ACK             ``u_txl_stationP`` (``stations_p``)      276 (4 a wire)    cycle 7 to 8, 440 ps
+configuration       ``u_cfg_stationP`` (``control``)         296 (1 a wire)    250 ps in, 210 ps out
+configuration unit  ``u_cfg`` (``centre``) to the stations   312 (2 a wire)    one cycle each way
+scan                none                                     176 (4 a wire)    3 ns in ``shift``
+reset               ``u_reset.pin_rst_n`` and                tree              311 ps at the pin,
+                    ``u_reset.station_rst_n`` (``control``)                    490 ps at the slice
+uplink              ``u_crossbar.cross_*`` (``centre``),     at most 2 a wire  cycle 9 to 10, 578 ps
+                    ``u_crossbar.up_*`` (``uplink_u``)
+==================  =======================================  ================  =====================
+
+Repeaters stand at most 150 um apart on the top's nets (``repair_design -max_wire_length 150``), the spacing at which the measured ``BUFx12`` chain on M5 was fastest (Current-LLR timing constraints, Repeated wire).
+A wire of length L needs ceil(L / 150) - 1 of them.
+Each expected count adds this over the ports, each port with its length from the middle of its register's fence, and the count for the worst length above is given in parentheses.
+The budgets are the slice and cluster port budgets of the specification.
+Each slice budget covers the worst of the eight placements, so one slice serves all of them.
+The forward path carries two stations (the RX station and the crossbar output register) and every other path at most one, within the limit of two.
+The egress and credit paths carry none, and need no landing entry beyond the six of the 5-cycle credit loop.
+A configuration access lies on neither latency path.
+
+Passing the slice rows
+~~~~~~~~~~~~~~~~~~~~~~
+
+No bus passes through a slice, so the slices have no feedthrough.
+The slices route M1 to M5, and their abstract obstructs only those layers, so M6 and M7 are free above them except where stacked vias join the top's M8 straps to the slices' M5 straps.
+A bus passes a slice row either in the spine column on M5 and M7 or over the slices on M7, and runs east and west on M6 in the bands, the channels and over the slices.
+It reaches its slice pin on M4 from the spine column.
+Repeaters can stand only in the top's rows: the south band (10.8 um), the three channels (8.64 um), the spine column (44.064 um) and the north band (28.08 um).
+A wire that crosses a slice row outside the spine column therefore has an unrepeated stretch of at least the row's 112.32 um.
+The flow holds no bus to its layers yet.
+It routes signals on M2 to M7 and clocks on M4 to M7, and estimates the top's nets with the RC of M5, the slower of the two vertical layers.
+
+Wires through the spine column
+------------------------------
+
+The requirements estimate about 2,400 wires in the spine and the channels.
+From the RTL widths, RX, egress with its credits and NAK/ACK make 2,352 wires, the two configuration buses 904 more and the scan chains 64, so 3,320 in all.
+A wire runs only between its slice row and its band, and no cut carries all of them.
+The busiest cut is the channel between rows 2 and 3, with 260 RX, 46 NAK/ACK, 846 egress and credit, 148 configuration and 312 configuration unit wires, 1,612 in all.
+The placed database agrees, with 1,635 signal nets spanning that cut, 672 of them with all pins within the spine column's x range.
+
+=====  ==========  ==========  =========  ===================  ====
+layer  direction   pitch (um)  tracks     under supply shapes  free
+=====  ==========  ==========  =========  ===================  ====
+M5     vertical    0.048       918        64                   854
+M6     horizontal  0.064       crossings
+M7     vertical    0.064       689        32                   657
+=====  ==========  ==========  =========  ===================  ====
+
+The pitches are those of the ASAP7 technology LEF.
+The tracks are counted across the 44.064 um of the spine column in slice row 2 of the placed database, where the top's M5 straps and the stacked vias from M8 cover some of them.
+The spine column has 1,511 free vertical tracks, or 1,133 once global routing holds back a quarter of each layer, against the 1,612 wires of the busiest cut.
+It cannot carry the buses alone, and about half of them pass the rows over the slices on M7, where each column of slices offers 3,510 tracks.
+
+Repeaters at placement
+----------------------
+
+At placement (cluster placement run 3), ``build/llr_cluster/4_place.odb`` holds 19,699 inserted buffers, counted by instance name.
+No instance name begins with ``repeater``.
+
+==============  ================================================  ======
+name            inserted by                                       count
+==============  ================================================  ======
+``wireN``       ``repair_design``, wires over 150 um              18,078
+``load_slewN``  ``repair_design``, slew, capacitance and fan-out  1,587
+``rebufferN``   ``repair_timing``                                 34
+==============  ================================================  ======
+
+Of the ``wireN`` repeaters, 12,812 are ``BUFx4f``, 2,550 ``BUFx6f``, 2,083 ``BUFx16f`` and 633 ``BUFx12f``.
+By band, 6,573 stand in the north band, 6,876 in the channels, 3,970 in the spine column and 659 in the south band.
+Each bus below was traced from its driving register or pin through buffers and inverters to its loads, and a chain's length is the sum of its pin-to-pin distances.
+
+==================  ================  ============  =============  =============================
+bus                 expected          at placement  longest chain  on that chain
+==================  ================  ============  =============  =============================
+RX                  1,560             2,209         610 um         4, ``BUFx16f`` or ``BUFx12f``
+egress              2,520             9,747         796 um         15, nearly all ``BUFx4f``
+credit return       10                14            492 um         3
+NAK/ACK             276               902           610 um         12, mostly ``BUFx4f``
+configuration       296               598           184 um         3
+configuration unit  312               1,322         357 um         5
+scan chains         176               187           698 um         5
+``scan_en``         tree              534           730 um         34
+reset               tree              11            449 um         4
+uplink              at most 2 a wire  0             111 um         0
+==================  ================  ============  =============  =============================
+
+The buses driven from slice pins (egress, NAK/ACK and configuration responses) were repaired with ``BUFx4f`` 40 um to 60 um apart, while the buses driven from top registers got ``BUFx16f`` and ``BUFx12f`` about 100 um apart.
+The egress bus holds half of all repeaters, because each bit fans out to the six entries of its landing buffer and each branch is repeated.
+At placement the configuration unit's return from the stations, about 230 um, missed the cycle by 14.7 ps (Cluster placement runs, run 3).
+
+====================  ==============  =====  =================================================
+net                   half perimeter  pins   note
+====================  ==============  =====  =================================================
+``clk``               970 um          4,559  unbuffered until the clock tree stage
+``scan_tie_low_182``  905 um          65     ties unstitched ``SI`` pins, removed at stitching
+``_00001_``           676 um          289    a tie-low net
+``scan_out[26]``      201 um          2      the longest repeated segment
+====================  ==============  =====  =================================================
+
+Of the two- and three-pin nets, 738 are longer than 150 um, 91 longer than 180 um and 2 longer than 200 um.
+Of those 738, 666 run mostly north and south, across a slice row between repeaters in the channels.
+
+Latency
+-------
+
+Both latencies count from the last beat of a flit at ``pcs_*``, to its first beat at ``up_*`` when it is forwarded, or to its NAK at ``txl_*`` when it fails.
+The latency run of the testbench prints ``FIGURE fwd_latency_cycles`` and ``FIGURE nak_latency_cycles``, the largest contention-free latencies of the run in cycles, and fails above the bounds.
+
+=======  =====  ===============  ==========================
+latency  bound  RTL (testbench)  routed netlist
+=======  =====  ===============  ==========================
+forward  12     10               pending the gate-level run
+NAK      9      8                pending the gate-level run
+=======  =====  ===============  ==========================
+
+The RTL figures come from the latency run on the current RTL, over 352 forward and 32 NAK samples.
+They match the pipeline of the specification, which puts the uplink register at cycle 10 and the NAK/ACK station at cycle 8.

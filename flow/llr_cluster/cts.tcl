@@ -1,0 +1,395 @@
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/util.tcl
+
+set hold_margin 5
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set delay_buffer BUFx4f_ASAP7_75t_L
+set trunk_step [ord::microns_to_dbu 120]
+
+# slice insertion delay
+# The slice pins lead the top's registers by the slice's mean register arrival, taken
+# from the slice's tree report unless SLICE_INSERTION gives it as "SS FF" in ps.
+if {[info exists ::env(SLICE_INSERTION)]} {
+  lassign $::env(SLICE_INSERTION) insertion(ss) insertion(ff)
+  set insertion_source "SLICE_INSERTION"
+} else {
+  set insertion_source $::env(SLICE_TREE_REPORT)
+  set file [open $insertion_source]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(ss|ff) registers .* mean\s+([0-9.]+)} $line -> corner value]} {
+      set insertion($corner) $value
+    }
+  }
+  close $file
+}
+foreach corner {ss ff} {
+  if {![info exists insertion($corner)] || ![string is double -strict $insertion($corner)]} {
+    error "no slice insertion delay at $corner from $insertion_source"
+  }
+}
+
+# clock latency in the slice views
+# A view written with an ideal clock puts the slice's registers at its clk pin, and its
+# min_clock_tree_path is zero. The top would then time every slice port as if the pins
+# did not lead, so such a view stops the stage. The tree report's mean must lie between
+# the view's shortest and longest clock path, or the two come from different slice runs.
+proc view_clock_path {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set found {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "$file: no $type on the slice's clock pin"
+    }
+    lappend found $value
+  }
+  return $found
+}
+foreach corner {ss ff} {
+  set file $::env(SLICE_LIB_[string toupper $corner])
+  lassign [view_clock_path $file] view_min($corner) view_max($corner)
+  puts [format "slice view %s: clock path %.1f to %.1f ps, slice insertion %.1f ps" \
+    $corner $view_min($corner) $view_max($corner) $insertion($corner)]
+  if {$view_min($corner) <= 0.0} {
+    error "$file was written with an ideal clock, so its arcs hold no clock latency; write the slice views from a database with its clock tree and propagated clocks"
+  }
+  if {$insertion($corner) < $view_min($corner) || $insertion($corner) > $view_max($corner)} {
+    error "slice insertion $insertion($corner) ps from $insertion_source lies outside the view's clock path ($view_min($corner) to $view_max($corner) ps)"
+  }
+}
+
+# slice clock pins off the tree
+# The tree is built for the top's registers and clock gates alone. The slices are hung on
+# a trunk of their own afterwards, ahead of a delay chain that holds back the registers.
+set slices [find_insts_by_master llr_slice]
+foreach inst $slices {
+  [$inst findITerm clk] disconnect
+}
+
+# register tree
+# Built without non-default rules, because repair_timing after a tree with them is
+# known to stop with ODB-0445 in this tool.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -apply_ndr none
+set_propagated_clock [all_clocks]
+
+source /opt/signoff/sdc.tcl
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc arrival_ps {pin corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times clk $corner] * 1e12}]
+}
+
+proc register_arrivals {corner} {
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    lappend found [expr {[dict get $corners $corner] * 1e12}]
+  }
+  return $found
+}
+
+proc slice_arrivals {corner} {
+  global slices
+  set found {}
+  foreach inst $slices {
+    lappend found [arrival_ps [get_pins [$inst getName]/clk] $corner]
+  }
+  return $found
+}
+
+proc clock_buffer {name master x y input} {
+  global block
+  set master [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# trunk from the clk pin along the middle channel to the spine
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set roots {}
+foreach iterm [$port_net getITerms] {
+  lappend roots $iterm
+  $iterm disconnect
+}
+set port_box [$clock_port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set die [$block getDieArea]
+set spine_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set segments [expr {int(ceil(double($spine_x - $port_x) / $trunk_step))}]
+set net [clock_buffer clk_trunk_0 $trunk_buffer [expr {$port_x + [ord::microns_to_dbu 1]}] $port_y $port_net]
+for {set segment 1} {$segment <= $segments} {incr segment} {
+  set x [expr {$port_x + ($spine_x - $port_x) * $segment / $segments}]
+  set net [clock_buffer clk_trunk_$segment $trunk_buffer $x $port_y $net]
+}
+set spine_net $net
+
+# slice taps up and down the spine
+# One buffer drives the two slices of a row, and one buffer each half of the rows.
+set rows [dict create]
+foreach inst $slices {
+  set box [[$inst findITerm clk] getBBox]
+  dict lappend rows [expr {([$box yMin] + [$box yMax]) / 2}] [$inst findITerm clk]
+}
+set halves [dict create]
+foreach y [lsort -integer [dict keys $rows]] {
+  dict lappend halves [expr {$y < $port_y ? "south" : "north"}] $y
+}
+set slice_branches {}
+dict for {half ys} $halves {
+  set branch [clock_buffer clk_slices_$half $trunk_buffer $spine_x [expr {round([mean $ys])}] $spine_net]
+  lappend slice_branches [[lindex [$branch getITerms] 0] getInst]
+  foreach y $ys {
+    set row_net [clock_buffer clk_slices_[lsearch [lsort -integer [dict keys $rows]] $y] \
+      $trunk_buffer $spine_x $y $branch]
+    foreach pin [dict get $rows $y] {
+      $pin connect $row_net
+    }
+  }
+}
+set slice_inputs [lmap inst $slice_branches {$inst findITerm A}]
+
+# delay chain ahead of the register tree or the slice taps, whichever must come later
+set chain_cells {}
+set delayed $roots
+proc set_delay_chain {count} {
+  global block chain_cells delayed spine_net delay_buffer spine_x port_y
+  set outputs [lmap inst $chain_cells {[$inst findITerm Y] getNet}]
+  foreach inst $chain_cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $outputs {
+    odb::dbNet_destroy $net
+  }
+  set chain_cells {}
+  foreach iterm $delayed {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  set net $spine_net
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set y [expr {$port_y + ($stage + 1) * [ord::microns_to_dbu 1.08]}]
+    set net [clock_buffer clk_delay_$stage $delay_buffer $spine_x $y $net]
+    lappend chain_cells [[lindex [$net getITerms] 0] getInst]
+  }
+  foreach iterm $delayed {
+    $iterm connect $net
+  }
+}
+
+proc lead_error {count} {
+  global insertion
+  set_delay_chain $count
+  estimate_parasitics -placement
+  set result {}
+  foreach corner {ss ff} {
+    set lead [expr {[mean [register_arrivals $corner]] - [mean [slice_arrivals $corner]]}]
+    dict set result $corner [expr {$lead - $insertion($corner)}]
+  }
+  puts [format "delay chain %d: lead error %.1f ps (SS), %.1f ps (FF)" $count \
+    [dict get $result ss] [dict get $result ff]]
+  return $result
+}
+
+# chain length
+# The chain delays the registers when the slices lead by too little, else the slice
+# taps. Each stage's delay is measured from a trial chain, and the length chosen that
+# keeps the worse of the two corners' errors smallest.
+set trial 6
+set bare [lead_error 0]
+if {[dict get $bare ss] + [dict get $bare ff] > 0} {
+  set_delay_chain 0
+  set delayed $slice_inputs
+  set chain_side "slice taps"
+} else {
+  set chain_side "register tree"
+}
+set trial_error [lead_error $trial]
+foreach corner {ss ff} {
+  set stage($corner) [expr {([dict get $trial_error $corner] - [dict get $bare $corner]) / $trial}]
+}
+if {$stage(ss) * $stage(ff) <= 0} {
+  error "the delay chain does not move the lead the same way at both corners"
+}
+set chain_length 0
+set best 1e9
+for {set count 0} {$count <= 80} {incr count} {
+  set worst 0
+  foreach corner {ss ff} {
+    set worst [expr {max($worst, abs([dict get $bare $corner] + $count * $stage($corner)))}]
+  }
+  if {$worst < $best} {
+    set best $worst
+    set chain_length $count
+  }
+}
+set measured [lead_error $chain_length]
+set step [expr {round(-([dict get $measured ss] / $stage(ss) + [dict get $measured ff] / $stage(ff)) / 2)}]
+if {$step != 0 && $chain_length + $step >= 0} {
+  set again [lead_error [expr {$chain_length + $step}]]
+  set worse_before [expr {max(abs([dict get $measured ss]), abs([dict get $measured ff]))}]
+  set worse_after [expr {max(abs([dict get $again ss]), abs([dict get $again ff]))}]
+  if {$worse_after < $worse_before} {
+    incr chain_length $step
+  } else {
+    lead_error $chain_length
+  }
+}
+puts "delay chain of $chain_length stages ahead of the $chain_side"
+global_connect
+
+# constraints against the built tree
+# The SDC measures the mean register arrival once the tree is flagged and gives the port
+# delays a reference pin there.
+set ::clock_tree_built 1
+puts "SDC-READ-BEGIN $sdc_file"
+read_sdc $sdc_file
+puts "SDC-READ-END"
+estimate_parasitics -placement
+
+proc report_tree {title} {
+  global reports_dir insertion
+  set report [open $reports_dir/cts_tree.txt a]
+  puts $report $title
+  foreach corner {ss ff} {
+    set registers [register_arrivals $corner]
+    set pins [slice_arrivals $corner]
+    set register_mean [mean $registers]
+    set lead [expr {$register_mean - [mean $pins]}]
+    puts $report [format "  %s registers  %5d pins  min %6.1f  mean %6.1f  max %6.1f  spread %5.1f ps" \
+      $corner [llength $registers] [tcl::mathfunc::min {*}$registers] $register_mean \
+      [tcl::mathfunc::max {*}$registers] \
+      [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]]
+    puts $report [format "  %s slice pins %5d pins  min %6.1f  mean %6.1f  max %6.1f  spread %5.1f ps" \
+      $corner [llength $pins] [tcl::mathfunc::min {*}$pins] [mean $pins] [tcl::mathfunc::max {*}$pins] \
+      [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
+    puts $report [format "  %s slice lead %6.1f ps against an insertion of %6.1f ps (error %+.1f ps)" \
+      $corner $lead $insertion($corner) [expr {$lead - $insertion($corner)}]]
+  }
+  close $report
+}
+file delete $reports_dir/cts_tree.txt
+set report [open $reports_dir/cts_tree.txt w]
+puts $report [format "slice insertion              %6.1f ps (SS) %6.1f ps (FF), from %s" \
+  $insertion(ss) $insertion(ff) $insertion_source]
+puts $report [format "slice view clock path SS     %6.1f to %6.1f ps" $view_min(ss) $view_max(ss)]
+puts $report [format "slice view clock path FF     %6.1f to %6.1f ps" $view_min(ff) $view_max(ff)]
+puts $report [format "trunk buffers                %6d" [expr {$segments + 1}]]
+puts $report [format "delay chain stages           %6d (%s, ahead of the %s)" $chain_length $delay_buffer $chain_side]
+close $report
+report_tree "clock arrival before repair"
+
+# setup repair in the functional mode
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -max_passes 5
+global_connect
+
+# hold repair in the functional mode
+# scan_en stays at 0; its paths to the scan enables belong to the shift mode.
+estimate_parasitics -placement
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+
+# hold buffers, and those in front of a slice input
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+set slice_buffers {}
+foreach inst $slices {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {1} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || [dict exists $before [$driver getName]]} {
+        break
+      }
+      dict set slice_buffers [$driver getName] 1
+      set input ""
+      foreach candidate [$driver getITerms] {
+        if {[$candidate isInputSignal]} {
+          set input [$candidate getNet]
+        }
+      }
+      if {$input eq "" || $input eq "NULL"} {
+        break
+      }
+      set net $input
+    }
+  }
+}
+
+# legalisation
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+detailed_placement -incremental
+optimize_mirroring
+check_placement -verbose
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+save_stage 5_cts
+
+# reports
+report_tree "clock arrival after repair and legalisation"
+set report [open $reports_dir/cts_tree.txt a]
+puts $report [format "hold buffers inserted        %6d" $hold_buffers]
+puts $report [format "  in front of a slice input  %6d" [dict size $slice_buffers]]
+set slews {}
+foreach pin [concat [sta::all_registers -clock_pins] [lmap inst $slices {get_pins [$inst getName]/clk}]] {
+  if {![catch {get_property $pin slew_max} slew]} {
+    lappend slews $slew
+  }
+}
+if {[llength $slews] > 0} {
+  puts $report [format "worst clock pin slew         %6.1f ps" [tcl::mathfunc::max {*}$slews]]
+}
+close $report
+
+report_cts -out_file $reports_dir/cts_builder.txt
+report_worst_slack -max -digits 1 > $reports_dir/cts_wns.txt
+report_tns -max -digits 1 >> $reports_dir/cts_wns.txt
+report_worst_slack -min -digits 1 >> $reports_dir/cts_wns.txt
+report_tns -min -digits 1 >> $reports_dir/cts_wns.txt
+report_clock_skew -setup -scenes ss -digits 1 >> $reports_dir/cts_wns.txt
+report_clock_skew -hold -scenes ff -digits 1 >> $reports_dir/cts_wns.txt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format end -digits 1 >> $reports_dir/cts_wns.txt
+report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1 > $reports_dir/cts_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/cts_drv.txt
+
+foreach file {cts_tree.txt cts_wns.txt} {
+  puts [read [open $reports_dir/$file]]
+}
