@@ -11,6 +11,7 @@ include flow/synth.mk
 include flow/pnr.mk
 include flow/cluster.mk
 include flow/signoff.mk
+include flow/targets.mk
 include tb/bench.mk
 include tests/unit/unit.mk
 include tests/unit/slice.mk
