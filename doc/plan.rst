@@ -164,6 +164,10 @@ Forwarding engine and egress queue
 
 The engine forwards flits in sequence order.
 When it finishes a flit it advances ``next_fwd``, and it then starts the flit ``next_fwd`` from its slot if that flit is complete there, or from the ring head if that flit is held there.
+The engine works from its own copy of ``next_fwd``, which is the replay control's ``next_fwd`` of the previous cycle plus that cycle's advance.
+The complete bit of the copy's slot, and whether the flit at the ring head is the next flit or the one after it, are registered from their values for the following cycle.
+No clock-gate enable in the engine, and no select of its flit register, then waits on ``next_fwd`` or on the lookup of a complete bit.
+The copy lags a sync load by one cycle, while the port has nothing accepted or stored.
 The egress queue holds ``EGRESS_DEPTH`` beats ahead of the slice output register, which drives ``eg_*``.
 A beat leaves the output register only when the egress credit counter is above zero.
 The counter starts at 6 after reset, falls by one for each beat sent and rises by one for each ``eg_credit`` pulse.
@@ -172,6 +176,7 @@ An empty queue passes a beat straight to the output register, which keeps the cu
 
 Every beat of a flit carries the flit's uplink set on ``eg_uplinks`` and its configuration flag on ``eg_cfg``.
 A data flit's set is ``ROUTE`` of its route index, looked up at the decision and kept with the flit while it is stored.
+The set and the flag are written into the flit's slot in its first cycle at the ring head, whether it is then cut through, held or stored.
 A configuration request has ``eg_cfg`` set and an empty uplink set.
 
 Route table and registers

@@ -92,7 +92,15 @@ module llr_forward_engine (
   logic spill;
   logic storing;
   logic [127:0] fixed_data;
+  logic [9:0] forward;
+  logic [9:0] forward_after;
+  logic [9:0] forward_second;
+  logic [2:0] pending_order;
+  logic [2:0] incoming_order;
+  logic [2:0] current_order;
+  logic [2:0] order;
   logic [63:0] complete;
+  logic complete_set;
   logic complete_next;
   logic stalled;
   logic [5:0] ring_filled;
@@ -103,6 +111,7 @@ module llr_forward_engine (
   logic engine_cfg;
   logic [7:0] read_uplinks;
   logic read_cfg;
+  logic info_due;
   logic [63:0][8:0] slot_info;
   logic [2:0] read_valid;
   logic [2:0] read_first;
@@ -173,8 +182,6 @@ module llr_forward_engine (
   end
 
   assign last_beat = beat == 4'd15;
-  assign is_next = current.seq == next_fwd;
-  assign is_after = current.seq == next_fwd + 1'b1;
   assign accepting = current_valid && current.accept;
   assign waiting = accepting && mode == MODE_WAIT;
 
@@ -192,9 +199,48 @@ module llr_forward_engine (
       ring_over <= ring_filled > 6'(HOLD_LIMIT);
   end
 
+  // engine copy of next_fwd
+  // The copy is next_fwd of the cycle before plus the advance, so that next_fwd
+  // reaches no gate enable. It lags a sync load by a cycle, when the port has
+  // nothing accepted or stored yet.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      forward <= '0;
+    else
+      forward <= next_fwd + 10'(advance);
+  end
+
+  assign forward_after = forward + 10'd1;
+  assign forward_second = forward + 10'd2;
+
+  // order of the flit at the head against forward, registered from the values
+  // of the next cycle: bit 0 is the next flit, bit 1 the one after, bit 2 the
+  // one after that
+  assign pending_order = {pending_head.seq == forward_second, pending_head.seq == forward_after, pending_head.seq == forward};
+  assign incoming_order = {dec_seq == forward_second, dec_seq == forward_after, dec_seq == forward};
+  assign current_order = {current.seq == forward_second, is_after, is_next};
+
+  always_comb begin
+    if (load_pending)
+      order = pending_order;
+    else if (load_incoming)
+      order = incoming_order;
+    else
+      order = current_order;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      is_next <= 1'b0;
+      is_after <= 1'b0;
+    end else begin
+      is_next <= advance ? order[1] : order[0];
+      is_after <= advance ? order[2] : order[1];
+    end
+  end
+
   // cut through, hold, or store; a held flit goes to its slot as soon as the
   // engine is refused a beat or the ring passes the hold limit
-  assign complete_next = complete[next_fwd[5:0]];
   assign stalled = complete_next && !space_avail;
   assign start_cut = waiting && is_next && !engine_active && !in_flight;
   assign hold = waiting && (is_next ? (engine_active || in_flight) : (is_after && (engine_active || complete_next) && !stalled && !ring_over));
@@ -247,26 +293,43 @@ module llr_forward_engine (
   assign wr_beat = beat;
   assign wr_data = fixed_data;
 
-  // stored flits
+  // stored flits, with the complete bit of slot forward registered
+  assign complete_set = storing && wr_grant && last_beat;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       complete <= '0;
+      complete_next <= 1'b0;
     end else begin
       if (advance)
-        complete[next_fwd[5:0]] <= 1'b0;
-      if (storing && wr_grant && last_beat)
+        complete[forward[5:0]] <= 1'b0;
+      if (complete_set)
         complete[current.seq[5:0]] <= 1'b1;
+      if (advance)
+        complete_next <= complete[forward_after[5:0]] || (complete_set && is_after);
+      else
+        complete_next <= complete_next || (complete_set && is_next);
     end
   end
 
-  // uplink set and flag of each stored flit, one clock gate a slot
+  // uplink set and flag of each flit, one clock gate a slot
+  // They are written in the first cycle of every accepted flit at the head,
+  // stored or not, so that the gate enables come from registers alone. The
+  // slot is free then because the flit lies in the window.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      info_due <= 1'b0;
+    else
+      info_due <= load_pending || load_incoming;
+  end
+
   for (genvar s = 0; s < 64; s++) begin : g_slot
     logic slot_clk;
     logic [8:0] value;
 
     llr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (storing && wr_grant && !written && current.seq[5:0] == 6'(s)),
+      .enable      (info_due && current.accept && current.seq[5:0] == 6'(s)),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -278,12 +341,12 @@ module llr_forward_engine (
     assign slot_info[s] = value;
   end
 
-  // reads of flit next_fwd from its slot, once its last beat is written
+  // reads of flit forward from its slot, once its last beat is written
   assign rd_req = complete_next && space_avail;
-  assign rd_slot = next_fwd[5:0];
+  assign rd_slot = forward[5:0];
   assign rd_beat = engine_active ? engine_beat : 4'd0;
-  assign read_uplinks = engine_active ? engine_uplinks : slot_info[next_fwd[5:0]][8:1];
-  assign read_cfg = engine_active ? engine_cfg : slot_info[next_fwd[5:0]][0];
+  assign read_uplinks = engine_active ? engine_uplinks : slot_info[forward[5:0]][8:1];
+  assign read_cfg = engine_active ? engine_cfg : slot_info[forward[5:0]][0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -345,6 +408,12 @@ module llr_forward_engine (
         else $error("cut-through beat meets a stored beat");
       assert (!(push_pending && !load_pending && pending_count == 2'd2))
         else $error("decision queue overflow");
+      assert (!(accepting || engine_active || complete_next) || forward == next_fwd)
+        else $error("engine copy of next_fwd out of step");
+      assert (complete_next == complete[next_fwd[5:0]])
+        else $error("registered complete bit out of step");
+      assert (!accepting || (is_next == (current.seq == next_fwd) && is_after == (current.seq == next_fwd + 1'b1)))
+        else $error("registered flit order out of step");
     end
   end
 
