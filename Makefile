@@ -12,6 +12,7 @@ include flow/pnr.mk
 include flow/cluster.mk
 include flow/signoff.mk
 include flow/targets.mk
+include flow/flat.mk
 include tb/bench.mk
 include tests/unit/unit.mk
 include tests/unit/slice.mk

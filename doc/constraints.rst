@@ -125,6 +125,39 @@ The column *slice* is 889 ps less the budget, which includes the slice register'
 At 169 ps, ``scan_out`` leaves the slice the least, so each chain must end on a register next to the scan pins.
 In ``shift`` every slice port has 3000 ps in and out, as at the cluster, which leaves the slice's short pin paths several nanoseconds.
 
+Flat timing
+-----------
+
+``make flat-timing`` times the cluster with its eight slices as modules of one netlist, from the final netlists and extracted parasitics of both levels, so that paths across the slice edges are timed end to end.
+The cluster SPEF is read first and the slice SPEF after it once for each copy, under the copy's instance, which joins the two at the slice pins.
+Read in the other order, the cluster SPEF would replace the joined nets.
+Each mode runs at SS and FF with propagated clocks, one session a corner, because several corners in one session mix their clock latencies.
+A session reports WNS and TNS for setup and hold, the ten worst paths of each, and the ten worst through a slice pin.
+
+The same sessions check the port budgets of the slice's sign-off configuration on every copy, four in R0 and four in MY, the ``shift`` budgets of 3000 ps included.
+Every figure counts from the mean clock arrival of the copy's own edge-triggered registers, SRAM macros left out, which is the instant from which the slice SDC counts its port delays.
+A maximum is taken against the mean late arrival and a minimum against the mean early arrival.
+
+==========  ===================================================================================  ==========================
+bound       measured                                                                             limit
+==========  ===================================================================================  ==========================
+input max   latest arrival at the slice's first cell on the port net, less the mean              budget
+input min   earliest arrival at that cell, less the mean                                         minimum input delay (0)
+output max  period, less the setup uncertainty and the required time at the slice's driver,      budget
+            plus the mean
+output min  mean, plus the hold uncertainty, less the hold required time at the driver           minimum output delay (0)
+==========  ===================================================================================  ==========================
+
+The setup uncertainty is left out of an output figure because the slice's own analysis charges it on top of the budget.
+The wire between a slice pin and the slice's first cell counts on the top's side, which errs pessimistic against a budget and optimistic against a minimum.
+The slice's driving cell is timed under the top's real load, which the slice's own analysis replaces with 5 fF.
+A pin that no path reaches, such as the scan pins in ``func``, is listed as untimed.
+
+A run fails on a missing input, a netlist that does not link or lacks a copy, more than 0.1% of the cells of the top or of a copy with drivers that have no parasitics, a negative slack, or a figure beyond its limit.
+Reports go to ``build/flat/flat_MODE_CORNER.txt``, and ``build/flat/summary.txt`` gives each run's slack and, for each budget and orientation, the worst copy over all runs.
+``DEV=1`` allows a run without parasitics and ``IDEAL=1`` with ideal clocks as well, for trial netlists, and such a run is marked as no sign-off figure.
+``make flat-timing-selftest`` runs the check on stand-ins from both levels' placed databases with one bad input each, and passes only if every case fails as expected.
+
 Exceptions
 ----------
 

@@ -24,3 +24,24 @@ signoff:
 	$(MAKE) -k own-checks; s3=$$?; \
 	echo "signoff: slice $$s1, cluster $$s2, own checks $$s3 (0 is a pass or an open verdict)"; \
 	test $$s1 -eq 0 -a $$s2 -eq 0 -a $$s3 -eq 0
+
+# the project's own checks on the final databases and netlists
+FINAL_TARGETS := TARGETS_STAGE=6_final TARGETS_CLOCK_STAGE=6_final \
+  llr_slice_SPEF=$(BUILD)/llr_slice/6_final.spef llr_cluster_SPEF=$(BUILD)/llr_cluster/6_final.spef \
+  llr_slice_TARGETS_NETLISTS=$(BUILD)/llr_slice/6_final.v \
+  llr_cluster_TARGETS_NETLISTS="$(BUILD)/llr_slice/6_final.v $(BUILD)/llr_cluster/6_final.v"
+
+.PHONY: own-checks scan-sim-final
+scan-sim-final: $(BUILD)/llr_slice/6_final.odb $(BUILD)/llr_cluster/6_final.odb
+	OPENROAD=$(OPENROAD) python3 scripts/scan_shift_sim.py --build $(BUILD)/llr_slice \
+	  --netlist $(BUILD)/llr_slice/6_final.v --work $(BUILD)/llr_slice/scan_sim_final
+	OPENROAD=$(OPENROAD) python3 scripts/scan_shift_sim.py --build $(BUILD)/llr_cluster --top llr_cluster \
+	  --block llr_slice $(SLICE_LEF) --netlist $(BUILD)/llr_cluster/6_final.v \
+	  --work $(BUILD)/llr_cluster/scan_sim_final
+
+own-checks:
+	status=0; \
+	$(MAKE) -k scan-sim-final || status=1; \
+	$(MAKE) -k $(FINAL_TARGETS) targets || status=1; \
+	$(MAKE) -k flat-timing || status=1; \
+	exit $$status

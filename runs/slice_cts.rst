@@ -87,3 +87,34 @@ Not checked
 
 The shift mode, hold at the scan enables, routing and extracted timing were not run.
 The setup failures at the clock gate enables and the maximum slew at the ``SI`` pins tied low before stitching (558 ps against 320 ps, from ``report_check_types``) remain open.
+
+Run 2: stitched chains and split clock gates
+--------------------------------------------
+
+Run 2 feeds the tree stage with the stitched database (``4_stitched.odb``), on the first floorplan with the macros turned on their side.
+With the chains in place, the first attempt without any change to the tree needed 8,430 hold buffers, nearly all of them on scan inputs, because neighbouring flops of a chain often hang on different branches of the tree.
+Its database was lost when the script was edited while the stage ran, so only its log remains.
+
+Run 2 therefore splits every clock gate with more than 24 sinks into copies, one for each group of up to 24 neighbouring sinks, found by halving the group along its longer side.
+The 63 wide gates (72 to 140 sinks) gave 408 copies.
+Each copy then sits near its registers, low in the tree, so that its enable no longer loses the 150 ps by which the builder had put the gates ahead of the registers, and the gated and free branches are balanced more closely.
+
+=========================================  ==========  ==========
+figure                                     run 1       run 2
+=========================================  ==========  ==========
+register spread, SS, before repair (ps)    78.6        50.6
+register spread, SS, after repair (ps)     75.9        65.6
+register spread, FF, after repair (ps)     57.5        48.3
+worst setup slack, SS (ps)                 -97.7       -96.0
+total negative slack, SS (ns)              -17.0       -21.2
+worst hold slack, FF (ps)                  +4.1        -4.9
+hold buffers                               918         4,683
+hold buffers at SRAM inputs                0           0
+worst clock pin slew (ps)                  33.8        30.6
+=========================================  ==========  ==========
+
+Run 1 had no scan paths, since its scan inputs were still tied low, so its hold figures are not comparable.
+The remaining setup failures all start at the replay control's ``next_fwd`` and end in the forward engine (a slot gate's enable, ``current`` or the egress ``space_avail``), as at placement.
+The worst hold slack after legalisation is on scan inputs of the ring (-4.9 ps), which the global-route stage repairs again.
+The SRAMs lead the register mean by 49.8 to 74.3 ps at FF.
+The layout of run 2 was not routed: the router could not reach the turned macros' first read-data pin (design review, L1), and the slice was rebuilt with upright macros (Slice routing runs).

@@ -38,14 +38,18 @@ step_async() {
   shift
   ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.status" ) &
 }
-step_async slice_function signoff run signoff/llr_slice.toml --only lock,design,bench,coverage,mutants --out "$out/slice_function"
-step_async cluster_function signoff run signoff/llr_cluster.toml --only lock,design,bench,coverage,mutants --out "$out/cluster_function"
+step_async slice_function signoff run signoff/llr_slice.toml --only lock,design,bench,mutants --out "$out/slice_function"
+step_async cluster_function signoff run signoff/llr_cluster.toml --only lock,design,bench,mutants --out "$out/cluster_function"
+
+# coverage runs beside the mutants, which take longest
+step_async slice_coverage signoff run signoff/llr_slice.toml --only coverage --out "$out/slice_coverage"
+step_async cluster_coverage signoff run signoff/llr_cluster.toml --only coverage --out "$out/cluster_coverage"
 
 step cluster_synthesis make synth-cluster
 step cluster_early signoff run signoff/llr_cluster.toml --early build/llr_cluster/synth/llr_cluster.v --out "$out/cluster_early"
 wait
 
-for name in slice_function cluster_function; do
+for name in slice_function cluster_function slice_coverage cluster_coverage; do
   if [ "$(cat "$out/$name.status" 2>/dev/null)" = "0" ]; then
     passed=$((passed + 1))
     echo "PASS $name"

@@ -6,7 +6,16 @@ set_propagated_clock [all_clocks]
 global_connect
 save_stage 6_final
 write_def $build_dir/6_final.def
-write_verilog -remove_cells [find_physical_only_masters] $build_dir/6_final.v
+# the netlist leaves out cells with no logic: taps, fillers and decaps
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build_dir/6_final.v
 
 # extraction
 # The kit's rules hold one corner, so one SPEF serves every timing corner.

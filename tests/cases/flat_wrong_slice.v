@@ -1,0 +1,3 @@
+module llr_slice_spare (clk);
+  input clk;
+endmodule
