@@ -16,9 +16,17 @@ scan-sim-cluster: $(BUILD)/llr_cluster/4_stitched.odb
 
 # cluster clock tree
 # The slice pins lead the top's registers by the slice's mean register arrival, which is
-# read from the slice's tree report, so that report counts as an input.
+# read from the slice's tree report, so that report counts as an input. The report times
+# clk through the SDC's driving cell, whose share (SS, FF in ps) the views leave out.
 SLICE_TREE_REPORT ?= $(BUILD)/llr_slice/reports/cts_tree.txt
-export SLICE_TREE_REPORT
-$(eval $(call pnr_stage,llr_cluster,cts,flow/llr_cluster/cts.tcl,$(BUILD)/llr_cluster/4_stitched.odb,$(SLICE_LEF) $(SLICE_LIBS) $(SLICE_TREE_REPORT) /opt/signoff/sdc.tcl,5_cts))
+SLICE_CLOCK_DRIVER ?= 46.8 16.5
+export SLICE_TREE_REPORT SLICE_CLOCK_DRIVER
+SLICE_CLOCK_DRIVER_FILE := $(BUILD)/llr_cluster/stamps/slice_clock_driver.txt
+$(SLICE_CLOCK_DRIVER_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo '$(SLICE_CLOCK_DRIVER)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call pnr_stage,llr_cluster,cts,flow/llr_cluster/cts.tcl,$(BUILD)/llr_cluster/4_stitched.odb,$(SLICE_LEF) $(SLICE_LIBS) $(SLICE_TREE_REPORT) $(SLICE_CLOCK_DRIVER_FILE) /opt/signoff/sdc.tcl,5_cts))
 
 cts-cluster: $(BUILD)/llr_cluster/5_cts.odb

@@ -6,14 +6,20 @@ set_thread_count 8
 
 # fill
 # Filler and decap cells go in ahead of the router, which then keeps its wires clear of
-# them. Decap placed after routing can break spacing to the wires.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# them. Decap placed after routing can break spacing to the wires. Every threshold needs
+# its own fillers, since a gap takes the implant of its neighbours.
+set fillers {}
+foreach vt {R L SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${master}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
-set route_options [list -output_drc $reports_dir/route_drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer $max_layer -verbose 1]
+set route_options [list -output_drc $reports_dir/route_drc.rpt \
+  -verbose 1]
 detailed_route {*}$route_options
 
 # The kit's technology LEF has no antenna rules, so the check only records that.

@@ -10,10 +10,12 @@ set_global_routing_layer_adjustment M2-$max_layer 0.25
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports_dir/congestion.rpt -verbose
 
-# repair on global-route parasitics, in the functional mode
-set_case_analysis 0 [get_ports scan_en]
+# repair on global-route parasitics
+# Slew and load are repaired with scan_en free, because the tool skips a net held
+# constant, and scan_en reaches every clock gate's test enable.
 estimate_parasitics -global_routing
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -25,12 +27,20 @@ global_route -end_incremental
 
 # hold in both modes
 # Holding scan_en at 1 times the chains' shift paths, which the functional mode leaves out.
-estimate_parasitics -global_routing
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 5}]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 1 [get_ports scan_en]
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin
+# A repair that reaches the tool's buffer limit (RSZ-0060) is reported and the stage goes
+# on, so that the remaining misses reach the routed database and its reports.
+file delete $reports_dir/grt_hold_stopped.txt
+foreach mode {0 1} {
+  set_case_analysis $mode [get_ports scan_en]
+  estimate_parasitics -global_routing
+  if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+    puts "hold repair with scan_en at $mode stopped: $message"
+    set stopped [open $reports_dir/grt_hold_stopped.txt a]
+    puts $stopped "scan_en $mode: $message"
+    close $stopped
+  }
+}
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

@@ -4,21 +4,25 @@ source $::env(FLOW_LIB)/util.tcl
 set hold_margin 5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set trunk_buffer BUFx16f_ASAP7_75t_L
-set delay_buffer BUFx4f_ASAP7_75t_L
+set delay_buffer BUFx16f_ASAP7_75t_L
 set trunk_step [ord::microns_to_dbu 120]
 
 # slice insertion delay
-# The slice pins lead the top's registers by the slice's mean register arrival, taken
-# from the slice's tree report unless SLICE_INSERTION gives it as "SS FF" in ps.
+# The slice's tree report times clk through the SDC's BUFx4 driving cell, which the views
+# leave out, so its mean register arrival (316.4 ps at SS, 190.9 ps at FF) is 46.8 and
+# 16.5 ps above the 269.6 and 174.4 ps of the same database retimed from a bare clk pin.
+# The views hold the latter, as rx_first's setup arc of -79.3 ps at SS shows: the path's
+# underated 146.0 ps plus 19.1 ps of setup, less 244.3 ps of clock at its register.
 if {[info exists ::env(SLICE_INSERTION)]} {
   lassign $::env(SLICE_INSERTION) insertion(ss) insertion(ff)
   set insertion_source "SLICE_INSERTION"
 } else {
+  lassign $::env(SLICE_CLOCK_DRIVER) driver_delay(ss) driver_delay(ff)
   set insertion_source $::env(SLICE_TREE_REPORT)
   set file [open $insertion_source]
   foreach line [split [read $file] \n] {
     if {[regexp {^\s*(ss|ff) registers .* mean\s+([0-9.]+)} $line -> corner value]} {
-      set insertion($corner) $value
+      set insertion($corner) [expr {$value - $driver_delay($corner)}]
     }
   }
   close $file
@@ -32,8 +36,8 @@ foreach corner {ss ff} {
 # clock latency in the slice views
 # A view written with an ideal clock puts the slice's registers at its clk pin, and its
 # min_clock_tree_path is zero. The top would then time every slice port as if the pins
-# did not lead, so such a view stops the stage. The tree report's mean must lie between
-# the view's shortest and longest clock path, or the two come from different slice runs.
+# did not lead, so such a view stops the stage. The slice insertion must lie between the
+# view's shortest and longest clock path, or the two come from different slice runs.
 proc view_clock_path {file} {
   set handle [open $file]
   set text [read $handle]
@@ -63,19 +67,63 @@ foreach corner {ss ff} {
 
 # slice clock pins off the tree
 # The tree is built for the top's registers and clock gates alone. The slices are hung on
-# a trunk of their own afterwards, ahead of a delay chain that holds back the registers.
+# the spine afterwards, and a delay chain holds back whichever side comes too early.
 set slices [find_insts_by_master llr_slice]
 foreach inst $slices {
   [$inst findITerm clk] disconnect
 }
 
+# trunk from the clk pin along the middle channel to the spine
+proc clock_buffer {name master x y input} {
+  global block
+  set master [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set sinks [$port_net getITerms]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+set port_box [$clock_port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set die [$block getDieArea]
+set spine_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set segments [expr {int(ceil(double($spine_x - $port_x) / $trunk_step))}]
+set net [clock_buffer clk_trunk_0 $trunk_buffer [expr {$port_x + [ord::microns_to_dbu 1]}] $port_y $port_net]
+for {set segment 1} {$segment <= $segments} {incr segment} {
+  set x [expr {$port_x + ($spine_x - $port_x) * $segment / $segments}]
+  set net [clock_buffer clk_trunk_$segment $trunk_buffer $x $port_y $net]
+}
+set spine_net $net
+foreach iterm $sinks {
+  $iterm connect $spine_net
+}
+
 # register tree
-# Built without non-default rules, because repair_timing after a tree with them is
-# known to stop with ODB-0445 in this tool.
+# The top's registers and clock gates hang on the end of the trunk before the tree is
+# built, so that the builder balances the gated branches from there. It passes through
+# the trunk's single-load nets. No non-default rules, because repair_timing after a tree
+# with them is known to stop with ODB-0445 in this tool.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
+set roots {}
+foreach iterm [$spine_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend roots $iterm
+  }
+}
 
 source /opt/signoff/sdc.tcl
 
@@ -106,39 +154,89 @@ proc slice_arrivals {corner} {
   return $found
 }
 
-proc clock_buffer {name master x y input} {
+# leaf balance
+# The builder spreads the registers of the top's long, thin bands over 160 ps. Each leaf
+# net that comes early gets delay buffers in front of its driver, as many as bring its
+# mean arrival nearest a target at both corners. The target is the 85th percentile of the
+# leaf nets' means, which bounds the buffer count; the latest nets stay as built.
+set balance_buffer BUFx4f_ASAP7_75t_L
+set balance_step {ss 16.8 ff 9.5}
+
+proc leaf_means {} {
   global block
-  set master [[ord::get_db] findMaster $master]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  return $net
+  set drivers {}
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set name [$net getName]
+    if {![dict exists $drivers $name]} {
+      dict set drivers $name [[$net getFirstOutput] getInst]
+    }
+    foreach corner {ss ff} {
+      dict lappend times $name $corner [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+  set means {}
+  dict for {name values} $times {
+    set found {}
+    foreach corner {ss ff} {
+      set list {}
+      foreach {key value} $values {
+        if {$key eq $corner} {
+          lappend list $value
+        }
+      }
+      dict set found $corner [mean $list]
+    }
+    dict set means $name [list [dict get $drivers $name] $found]
+  }
+  return $means
 }
 
-# trunk from the clk pin along the middle channel to the spine
-set clock_port [$block findBTerm clk]
-set port_net [$clock_port getNet]
-set roots {}
-foreach iterm [$port_net getITerms] {
-  lappend roots $iterm
-  $iterm disconnect
+set balance_buffers 0
+estimate_parasitics -placement
+set means [leaf_means]
+foreach corner {ss ff} {
+  set sorted [lsort -real [lmap {name entry} $means {dict get [lindex $entry 1] $corner}]]
+  set target($corner) [lindex $sorted [expr {int(0.85 * ([llength $sorted] - 1))}]]
 }
-set port_box [$clock_port getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set die [$block getDieArea]
-set spine_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set segments [expr {int(ceil(double($spine_x - $port_x) / $trunk_step))}]
-set net [clock_buffer clk_trunk_0 $trunk_buffer [expr {$port_x + [ord::microns_to_dbu 1]}] $port_y $port_net]
-for {set segment 1} {$segment <= $segments} {incr segment} {
-  set x [expr {$port_x + ($spine_x - $port_x) * $segment / $segments}]
-  set net [clock_buffer clk_trunk_$segment $trunk_buffer $x $port_y $net]
+dict for {name entry} $means {
+  lassign $entry driver found
+  set best_count 0
+  set best_error 1e9
+  for {set count 0} {$count <= 8} {incr count} {
+    set error 0
+    foreach corner {ss ff} {
+      set error [expr {max($error, abs($target($corner) - [dict get $found $corner] - $count * [dict get $balance_step $corner]))}]
+    }
+    if {$error < $best_error} {
+      set best_error $error
+      set best_count $count
+    }
+  }
+  if {$best_count == 0} {
+    continue
+  }
+  set input ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set input $iterm
+    }
+  }
+  if {$input eq ""} {
+    continue
+  }
+  set net [$input getNet]
+  $input disconnect
+  lassign [$driver getLocation] x y
+  for {set index 0} {$index < $best_count} {incr index} {
+    set net [clock_buffer clk_balance_${balance_buffers} $balance_buffer $x $y $net]
+    incr balance_buffers
+  }
+  $input connect $net
 }
-set spine_net $net
+puts [format "leaf balance: %d buffers in front of %d leaf nets, target %.1f ps (SS) %.1f ps (FF)" \
+  $balance_buffers [dict size $means] $target(ss) $target(ff)]
 
 # slice taps up and down the spine
 # One buffer drives the two slices of a row, and one buffer each half of the rows.
@@ -292,23 +390,36 @@ puts $report [format "slice insertion              %6.1f ps (SS) %6.1f ps (FF), 
 puts $report [format "slice view clock path SS     %6.1f to %6.1f ps" $view_min(ss) $view_max(ss)]
 puts $report [format "slice view clock path FF     %6.1f to %6.1f ps" $view_min(ff) $view_max(ff)]
 puts $report [format "trunk buffers                %6d" [expr {$segments + 1}]]
+puts $report [format "leaf balance buffers         %6d (%s, %d leaf nets)" $balance_buffers $balance_buffer [dict size $means]]
 puts $report [format "delay chain stages           %6d (%s, ahead of the %s)" $chain_length $delay_buffer $chain_side]
 close $report
 report_tree "clock arrival before repair"
 
 # setup repair in the functional mode
+# Two passes over a tenth of the violating endpoints bound the stage's run time. The
+# global-route stage repairs setup again on better parasitics.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -max_passes 5
+repair_timing -setup -max_passes 2 -repair_tns 10 -skip_last_gasp
 global_connect
 
-# hold repair in the functional mode
-# scan_en stays at 0; its paths to the scan enables belong to the shift mode.
+# hold repair in both modes
+# Holding scan_en at 1 times the chains' shift paths, which the functional mode leaves out.
+# The repair stops with RSZ-0060 at its buffer limit, which a tree with a wide spread can
+# reach. The stage then goes on with the buffers inserted so far, so that its database
+# and reports show what is left.
 estimate_parasitics -placement
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $hold_margin
+foreach mode {0 1} {
+  set_case_analysis $mode [get_ports scan_en]
+  estimate_parasitics -placement
+  if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+    puts "hold repair with scan_en at $mode stopped: $message"
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # hold buffers, and those in front of a slice input
@@ -385,7 +496,7 @@ report_worst_slack -min -digits 1 >> $reports_dir/cts_wns.txt
 report_tns -min -digits 1 >> $reports_dir/cts_wns.txt
 report_clock_skew -setup -scenes ss -digits 1 >> $reports_dir/cts_wns.txt
 report_clock_skew -hold -scenes ff -digits 1 >> $reports_dir/cts_wns.txt
-report_checks -path_delay min -scenes ff -group_path_count 5 -format end -digits 1 >> $reports_dir/cts_wns.txt
+report_checks -path_delay min -scenes ff -group_path_count 20 -format end -digits 1 >> $reports_dir/cts_wns.txt
 report_checks -path_delay max -scenes ss -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew capacitance fanout} -digits 1 > $reports_dir/cts_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/cts_drv.txt
