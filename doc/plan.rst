@@ -398,6 +398,10 @@ Floorplan and clocking
 
 The slice is a 2:1 rectangle, wide, first estimated at 212 um by 106 um from about 6,300 um2 of cells and 5,618 um2 of macros at 53% utilization.
 Its outline is fixed at RTL freeze from the placed area after scan, with an allowance for the tree and repair.
+The RTL was frozen at commit b7e25a9, the forward engine's registered lookups.
+Placed after scan (slice routing run 3), the slice holds 7,547 um2 of cells and 5,618 um2 of macros, 52.7% of a core of 224.64 um by 111.24 um (24,989 um2).
+The frozen die is 224.64 um by 112.32 um (25,232 um2), the 2:1 outline on the 2.16 um grid of rows and tracks nearest 53%, since the next smaller one would reach 53.7%.
+A later change to the RTL needs a reason from a report, a review or a failing test.
 All signal pins sit on the east edge, which faces the spine, on M4, from south to north ``txl_*``, ``rx_*``, ``cfg_*``, ``clk``, ``rst_n``, scan, ``eg_credit`` and ``eg_*``.
 The four macros stand upright in one row along the west edge, mirrored so that their pins face east, each with a routing channel east of it. Turned on their side, the first read-data pin of the macro cannot be reached by the router (design review, L1).
 The ring sits in the middle of that band, the FEC and CRC logic east of it, and the egress queue and output registers against the east edge.

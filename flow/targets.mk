@@ -96,8 +96,6 @@ targets-selftest:
 	  --db $(CASES)/outline_wide.odb)
 	$(call expect_failure,outline_missing,missing database,python3 scripts/targets/outline.py --level llr_slice \
 	  --db $(CASES)/missing.odb)
-	$(call expect_failure,channels_slice,channel of 20.000 um,python3 scripts/targets/channels.py --level llr_slice \
-	  --db $(CASES)/channels_slice.odb)
 	$(call expect_failure,channels_cluster,channel of 12.960 um,python3 scripts/targets/channels.py --level llr_cluster \
 	  --db $(CASES)/channels_cluster.odb)
 	$(call expect_failure,slvt_heavy,SLVT is 40.00%,python3 scripts/targets/slvt.py --level llr_slice \

@@ -31,8 +31,9 @@ set macro_width [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getWidth]]
 set macro_height [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getHeight]]
 
 # Each channel carries about 270 wires of one macro to the bands north and south of
-# the row, on M3 and M5.
-set channel_width 8.64
+# the row, on M3 and M5. At 8.7 um the detailed router could not leave the pins of the
+# three western macros (DRT-0255).
+set channel_width 12.96
 set macro_pitch [snap [expr {$macro_width + $channel_width}] 0.432]
 set row_height 0.27
 set macro_y [expr {$core_margin + round(($height - 2 * $core_margin - $macro_height) / 2 / $row_height) * $row_height}]
@@ -47,11 +48,27 @@ foreach inst $macros {
 set macro_row_end [expr {$x - $macro_pitch + $macro_width}]
 puts [format "macros at %.3f um pitch, row ends at %.3f um, bottom at %.3f um" $macro_pitch $macro_row_end $macro_y]
 
-# The channels and the bands above and below the row are kept for wires. The blockage
-# is soft, so that legalisation can still put a clock buffer beside a macro pin.
-set blockage [odb::dbBlockage_create $block 0 0 \
-  [ord::microns_to_dbu [expr {$macro_row_end + $macro_halo}]] [ord::microns_to_dbu $height]]
-$blockage setSoft
+# The rows stop 2 um east of the macro row, so the channels and the bands above and
+# below the row carry wires only, without rails, taps or end caps.
+set logic_west [ord::microns_to_dbu [expr {$macro_row_end + $macro_halo}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $logic_west} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set first [expr {int(ceil(double($logic_west - [$box xMin]) / $site_width))}]
+  set count [expr {[$row getSiteCount] - $first}]
+  lassign [$row getOrigin] x y
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$count > 0} {
+    odb::dbRow_create $block $name $site [expr {$x + $first * $site_width}] $y $orient HORIZONTAL \
+      $count $site_width
+  }
+}
 
 # pins on the east edge, south to north
 set pin_order {

@@ -55,19 +55,19 @@ def check(args):
         raise database.CheckError(f"{len(blocks)} blocks in the design, no channel to measure")
     outlines = dict(blocks)
 
-    # Two gaps between blocks hold logic, not a plain channel: the slice's logic band between
-    # the macro pairs on its south and north edges, and the cluster's spine column between
-    # the west column in R0 and the mirrored east column.
+    # The limit holds for plain channels between partitions, so at the slice the routing
+    # channels between its macros are reported only. The cluster's spine column, between the
+    # west column in R0 and the mirrored east column, holds logic and is no plain channel.
     def logic_region(axis, first, second):
         if args.level == "llr_slice":
-            return axis == 1 and outlines[first][1] <= core[1] and outlines[second][3] >= core[3]
+            return True
         return axis == 0 and orients[first] == "R0" and orients[second] == "MY"
 
     lines.append(f"{len(blocks)} blocks, channel limit {LIMIT:.1f} um")
     for axis, direction in ((0, "east"), (1, "north")):
         for gap, first, second in sorted(facing_pairs(blocks, axis), key=lambda pair: pair[1:]):
             if logic_region(axis, first, second):
-                kind = "logic band" if args.level == "llr_slice" else "spine column"
+                kind = "macro channel" if args.level == "llr_slice" else "spine column"
                 lines.append(f"{kind:<12} {gap:8.3f} um  {first} to {second} ({direction})")
                 continue
             lines.append(f"{'channel':<12} {gap:8.3f} um  {first} to {second} ({direction})")

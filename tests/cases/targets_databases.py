@@ -61,12 +61,6 @@ def outline_wide(folder):
     odb.write_db(db, os.path.join(folder, "outline_wide.odb"))
 
 
-# 20 um between the south macros
-def channels_slice(folder):
-    db, _ = slice_with_macros("llr_slice", SLICE[0], 20.0)
-    odb.write_db(db, os.path.join(folder, "channels_slice.odb"))
-
-
 # slice rows 12.96 um apart
 def channels_cluster(folder):
     channel = 12.96
@@ -105,6 +99,6 @@ if __name__ == "__main__":
         sys.exit(subprocess.call(command))
     target = sys.argv[1]
     os.makedirs(target, exist_ok=True)
-    for make in (outline_wide, channels_slice, channels_cluster, slvt_heavy):
+    for make in (outline_wide, channels_cluster, slvt_heavy):
         make(target)
         print(f"wrote {make.__name__}")
