@@ -31,15 +31,16 @@ Turned on their side, the macros' first read-data pin gets no access point in th
 macro        orientation  x (um)          y (um)
 ===========  ===========  ==============  ===========
 ``u_bank0``  MY           0.000           14.040
-``u_bank1``  MY           25.488          14.040
-``u_bank2``  MY           50.976          14.040
-``u_bank3``  MY           76.464          14.040
+``u_bank1``  MY           29.808          14.040
+``u_bank2``  MY           59.616          14.040
+``u_bank3``  MY           89.424          14.040
 ===========  ===========  ==============  ===========
 
-The macro pitch is 16.72 um plus an 8.64 um channel, snapped to 0.432 um, so each channel is 8.77 um wide.
+The macro pitch is 16.72 um plus a 12.96 um channel, snapped to 0.432 um, so each channel is 13.09 um wide.
 A channel carries about 270 wires of the macro west of it on M3 and M5, which leave it at the bands of 13.5 um and 13.7 um south and north of the row and run east on M2 and M4 to the logic.
+With 8.77 um channels the detailed router could not leave the pins of the three western macros (DRT-0255 in its first pass, one net in every 4 um of each pin edge), although global routing had no overflow.
 The row is centred on the core on the row grid.
-A soft placement blockage covers the row, its channels and bands up to 2 um east of the last macro, so that the global placer leaves them to the wires while legalisation can still put a clock buffer beside a macro's clock pin.
+The rows end 2 um east of the last macro, so the channels and the bands above and below the row hold no cells, rails, taps or end caps, only wires and the M5 straps.
 Upright, the macros' M4 supply stripes run east to west and every M5 strap that crosses a macro meets stripes of both nets.
 Rows under a macro and within its 2 um halo are removed.
 

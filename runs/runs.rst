@@ -16,9 +16,15 @@ llr_slice      place 3    detailed placement    -39.0       -1.9        -9.9    
 llr_slice      place 4    detailed placement    -73.0       -6.7        -9.9         n/a         n/a    24,989 core     Slice placement runs
 llr_slice      place 5    detailed placement    -39.0       -1.9        -9.9         n/a         n/a    24,989 core     Slice placement runs
 llr_slice      cts 1      clock tree, repair    -97.7       -17.0       +4.1         n/a         n/a    24,989 core     Slice clock tree runs
+llr_slice      cts 2      clock tree, repair    -96.0       -21.2       -4.9         n/a         n/a    24,989 core     Slice clock tree runs
+llr_slice      route 2    global route          -125.0      -24.8       +3.3         0           n/a    24,989 core     Slice routing runs
+llr_slice      route 3    global route          -2.6        -0.011      -3.7         0           n/a    24,989 core     Slice routing runs
+llr_slice      route 4    see record            see record  see record  see record   see record  n/a    24,989 core     Slice routing runs
 llr_cluster    place 1    detailed placement    -443.7      -208.6      -9.3         n/a         n/a    see record      Cluster placement runs
 llr_cluster    place 2    detailed placement    -329.2      -181.5      -9.3         n/a         n/a    see record      Cluster placement runs
 llr_cluster    place 3    detailed placement    -16.5       -0.074      -9.4         n/a         n/a    253,086 core    Cluster placement runs
+llr_cluster    place 4    detailed placement    -46.6       see record  see record   n/a         n/a    253,086 core    Cluster clock tree and routing runs
+llr_cluster    cts 1      clock tree, repair    -195.9      -10.1       -92.7        n/a         n/a    253,086 core    Cluster clock tree and routing runs
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.

@@ -28,3 +28,36 @@ It placed at -38.6 ps (TNS -2.28 ns, utilization 52.6%), and global routing fini
 After repair, global-route slack was -125.0 ps at SS, every failing path still starting at the replay control's ``next_fwd``, and hold +3.3 ps at FF in the functional mode and +5.2 ps with ``scan_en`` at 1.
 Detailed routing first stopped on the filler cells, which must be given for every threshold, and on the router's deprecated layer options.
 It then reported 34 connections at the macros' east pins that its first pass could not route (DRT-0255, ``u_bank2`` near the top of its channel); the run was stopped at 20% of the first pass to free the machine for run 3.
+
+Run 3: the engine's registered lookups
+--------------------------------------
+
+Run 3 rebuilt the slice from synthesis with the RTL frozen at b7e25a9, whose forward engine keeps its own registered copy of ``next_fwd`` and registers its complete-bit and order lookups, on the floorplan of run 2.
+
+===========================================  ==========  ==========
+figure                                       run 2       run 3
+===========================================  ==========  ==========
+placed WNS, SS, ideal clocks (ps)            -38.6       -3.1
+placed TNS, SS (ns)                          -2.28       -0.006
+placed utilization                           52.6%       52.7%
+tree: register spread, SS (ps)               60.6        49.9
+tree: hold buffers                           5,100       4,877
+tree: WNS, SS (ps)                           -81.2       -118.3
+global route: overflow                       0           0
+global route: WNS, SS (ps)                   -125.0      -2.6
+global route: TNS, SS (ns)                   -24.8       -0.011
+global route: hold, FF, func / shift (ps)    +3.3 / +5.2 -3.7 / +5.1
+global route: slew and load misses           373         28
+===========================================  ==========  ==========
+
+The tree stage's worst paths in run 3 ended at clock-gate enables of the ring, driven at 471 ps slew, because the split gates' enable and test-enable nets had not been repaired since the split.
+The first global routing of run 3 left 373 test-enable pins of split clock gates at up to 2.7 ns slew, because the tool repairs no net that case analysis holds constant and ``scan_en`` was held at 0 before the repair.
+The repair now runs with ``scan_en`` free, and the 28 misses left are ordinary nets at up to 357 ps against 320 ps, among them the clock buffer of ``u_bank2``.
+After global routing the worst paths run from the egress's ``space_avail`` to the engine's ``current`` (-2.6 ps) and from the ring's read select to the egress data (-2.3 ps).
+
+Detailed routing stopped at the end of its first pass with 34 connections it could not make (DRT-0255), one in each 4 um worker of the east pin edges of ``u_bank0``, ``u_bank1`` and ``u_bank2``, and none at ``u_bank3``, whose pins face the open logic::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net u_wait_buffer.u_bank2.rdata[62] in worker of routeBox ( 63840 31920 ) ( 67830 35910 ).
+
+The channels were 8.77 um wide and held rows, with their rails, taps and end caps.
+Run 4 widens them to 13.09 um and ends the rows east of the macro row.

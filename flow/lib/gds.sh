@@ -28,10 +28,10 @@ rm -f "$dir/6_final.gds"
 
 # The SRAM's layout is a kit placeholder with no shapes.
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name="$level" -rd in_def="$dir/6_final.def" \
-  -rd in_files="$layouts" -rd seal_file= -rd out_file="$dir/6_final.gds.tmp" \
+  -rd in_files="$layouts" -rd seal_file= -rd out_file="$dir/6_final.part.gds" \
   -rd tech_file="$dir/objects/klayout.lyt" -rd layer_map= \
   -r "$FLOW_HOME/util/def2stream.py" > "$dir/logs/gds.log" 2>&1 || { tail -20 "$dir/logs/gds.log"; exit 1; }
 if grep '^\[ERROR\]' "$dir/logs/gds.log"; then
   exit 1
 fi
-mv "$dir/6_final.gds.tmp" "$dir/6_final.gds"
+mv "$dir/6_final.part.gds" "$dir/6_final.gds"

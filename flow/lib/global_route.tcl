@@ -7,8 +7,17 @@ set_propagated_clock [all_clocks]
 # routing resources
 # A quarter of each layer is held back, as the kit's own setting does.
 set_global_routing_layer_adjustment M2-$max_layer 0.25
+set route_options {}
+if {$level eq "llr_cluster"} {
+  # The top's long buses need M6 and M7 over the slices and in the spine, where nothing
+  # else competes for them, so those layers keep nearly all their tracks. Overflow left
+  # after the router's own iterations is reported and passed on to detailed routing.
+  set_global_routing_layer_adjustment M6-M7 0.05
+  set route_options {-allow_congestion}
+}
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports_dir/congestion.rpt -verbose
+global_route -congestion_iterations 30 -congestion_report_file $reports_dir/congestion.rpt -verbose \
+  {*}$route_options
 
 # repair on global-route parasitics
 # Slew and load are repaired with scan_en free, because the tool skips a net held

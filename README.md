@@ -7,34 +7,15 @@ The port slice `llr_slice` is one hardened partition placed eight times in the t
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the model checks in [doc/models.rst](doc/models.rst), the constraints in [doc/constraints.rst](doc/constraints.rst) and the floorplan in [doc/floorplan.rst](doc/floorplan.rst).
 
-![placed slice](runs/llr_slice_place.png)
-
-The placed slice (run 5 of [runs/slice_place.rst](runs/slice_place.rst)): the four wait-buffer macros along the north and south edges, flush west, with their pins facing the logic band; all signal pins on the east edge. The placed cluster is in [runs/llr_cluster_place.png](runs/llr_cluster_place.png).
+The RTL is frozen at commit b7e25a9, and the slice outline with it: die 224.64 x 112.32 um, core 224.64 x 111.24 um (24,989 um2), 52.7% utilized after scan (specification, Floorplan and clocking).
+The four wait-buffer macros stand upright in one row along the slice's west edge, pins east, each followed by a 13.1 um routing channel; turned on their side, their first read-data pin cannot be reached by the router (design review, L1).
 
 ## Targets and results
 
 The design is not signed off.
-It has been synthesized and placed; no clock tree, routing, GDS or whole `signoff run` exists yet.
-Slack figures rest on ideal clocks, placement parasitics and the SRAM's typical-only view, so they are estimates.
+Every figure below names the run that made it; the SRAM has a typical view only, so slack that involves it is an estimate.
 
-| target | required | measured | run |
-|---|---|---|---|
-| port rate, sustained workload | at least 126 Gb/s | 126.0 Gb/s (RTL) | testbench `workload`, `signoff run --only bench` |
-| forward latency without contention | at most 12 cycles | 10 cycles (RTL) | testbench `latency`, `workload`, `recovery` |
-| NAK latency | at most 9 cycles | 8 cycles (RTL) | testbench `latency` |
-| setup at SS, slice, placed | WNS within 44 ps at this stage, 0 at sign-off | -39.0 ps, TNS -1.9 ns | [runs/slice_place.rst](runs/slice_place.rst), run 5 |
-| setup at SS, cluster, placed | as above | -16.5 ps, TNS -0.07 ns | [runs/cluster_place.rst](runs/cluster_place.rst), run 3 |
-| hold at FF | 0 with 8 ps uncertainty | slice -9.9 ps, cluster -9.4 ps, ideal clocks, not repaired | [runs/runs.rst](runs/runs.rst) |
-| slice utilization | 53% | 52.7% | [runs/slice_place.rst](runs/slice_place.rst), run 5 |
-| slice outline | 2:1, fixed at RTL freeze | 224.64 x 112.32 um, not yet frozen | [runs/slice_place.rst](runs/slice_place.rst) |
-| channels between partitions | at most 10 um | 8.64 um by construction; cluster die 493.3 x 514.1 um | [doc/floorplan.rst](doc/floorplan.rst) |
-| SLVT share | at most 32% of cells | slice 6.3% placed (run 3) | [runs/slice_place.rst](runs/slice_place.rst) |
-| slice cells (planned 48,000) | at most 1.5 times planned | 39,577 logic cells before scan | [runs/synth_1.rst](runs/synth_1.rst) |
-| cluster cells (planned 36,000) | at most 1.5 times planned | 25,474 logic cells before scan | [runs/synth_1.rst](runs/synth_1.rst) |
-| M4-to-M5 vias per macro and net | at least one | 16 each | `scripts/check_floorplan.py` on run 5 |
-| routing layers | slice M1 to M5, top M1 to M7 | flow settings only, not routed | `scripts/check_floorplan.py` |
-| static IR drop | 0.8% slice, 2.2% cluster | not run | |
-| scan shift at 100 MHz | chains stitched and flushed | slice: four chains stitched, shift simulation 4 passed; cluster: not stitched | `make scan-sim-slice` |
+TARGETS_TABLE
 
 ## Test
 
@@ -42,15 +23,25 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, synthesizes both levels, takes the slice through detailed placement with the CI checks of the flow (unconstrained endpoints, SDC objects that match nothing, illegal macros, unconnected supplies), runs `signoff run --early` on the placed slice and on the synthesized cluster, and holds the placed slice to its floorplan and scan targets with `scripts/check_floorplan.py`.
-It ends with a line `N passed, N failed`; a trial on a clean checkout took 19 minutes and printed `8 passed, 0 failed`.
+It runs `signoff run --only lock,design,bench,mutants` and, beside it, `--only coverage` on both levels (90% of lines and branches), synthesizes both levels, takes the slice through detailed placement with the CI checks of the flow (unconstrained endpoints, SDC objects that match nothing, illegal macros, unconnected supplies), runs `signoff run --early` on the placed slice and on the synthesized cluster, and holds the placed slice to its floorplan and scan targets with `scripts/check_floorplan.py`.
+It ends with a line `N passed, N failed`.
 
-Other targets: `make synth`, `make place-slice`, `make place-cluster`, `make unit` (unit benches), `make bench-quick` (the testbench without the sign-off command), and `make model` (the Murphi models, outside CI).
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make signoff` | builds both levels to GDS and their views, runs a whole `signoff run` of each level, then `make own-checks` |
+| `make own-checks` | the project's own checks on the final layouts: scan shift through every chain (`scan-sim-final`), outline and utilization, channels, SLVT share, clock arrival and skew, the four-state reset simulation (`targets`), and flat timing (`flat-timing`) |
+| `make gds-slice views-slice`, `make route-cluster` | the slice to GDS and its views per corner, the cluster to detailed routing |
+| `make targets-selftest`, `make flat-timing-selftest` | each own check run on its bad inputs, which must fail |
+| `make stitch-slice scan-sim-slice`, `make stitch-cluster scan-sim-cluster` | scan chains stitched by location and the shift simulation, with a broken chain that must fail |
+| `make synth`, `make place-slice`, `make place-cluster` | synthesis and placement |
+| `make unit`, `make bench-quick`, `make model` | unit benches, the testbench without the sign-off command, the Murphi models (outside CI) |
 
 ## Tools
 
 - `signoff`, the project's sign-off command, installed on the machine (`/usr/local/bin/signoff`); only its SIGNOFF PASS signs the design off.
-- Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, KLayout (pictures), Python 3, GNU make.
+- Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog (the reset simulation), KLayout (GDS and pictures), Python 3, GNU make.
 - The ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, used where it lies.
 - rumur (Debian package `rumur`) and a C compiler for `make model`.
 
