@@ -61,3 +61,37 @@ Detailed routing stopped at the end of its first pass with 34 connections it cou
 
 The channels were 8.77 um wide and held rows, with their rails, taps and end caps.
 Run 4 widens them to 13.09 um and ends the rows east of the macro row.
+
+Run 4: wider channels without rows
+----------------------------------
+
+Run 4 widened the macro channels to 13.09 um and ended the rows 2 um east of the macro row, with the RTL of run 3.
+
+===========================================  ==========
+figure                                       run 4
+===========================================  ==========
+placed WNS, SS, ideal clocks (ps)            -2.6
+placed TNS, SS (ps)                          -2.6
+placed utilization                           52.2%
+tree: register spread, SS / FF (ps)          45.8 / 29.8
+tree: SRAM lead at FF (ps)                   18.3 to 68.1
+tree: hold buffers                           4,973
+tree: worst clock pin slew (ps)              181.9
+global route: overflow                       0 (36.6% used)
+global route: WNS / TNS, SS (ps)             0.0 / 0.0
+global route: hold, FF, func / shift (ps)    -2.2 / +5.4
+global route: slew and load misses           51
+===========================================  ==========
+
+Setup is met after global routing, the worst paths running from the FEC's logarithm registers to the CRC checker and from the ring's read select to the egress data.
+Without rows in the channels, the clock buffer of each western SRAM is legalised into the logic rows, up to 90 um from its clock pin: the lead at FF of ``u_bank0`` fell to 18.3 ps and of ``u_bank1`` to 44.7 ps, against about 60 ps, and the worst clock pin slew rose to 181.9 ps.
+The own clock check fails on these two leads (``make targets-clock-llr_slice``).
+
+Detailed routing stopped again at the end of part of its first pass, now with 22 unroutable connections (DRT-0255): one in each 4 um worker along the pin edges of ``u_bank0`` and ``u_bank3``, while ``u_bank1`` and ``u_bank2`` routed.
+In run 3 the failures lay at ``u_bank0`` to ``u_bank2`` and not at ``u_bank3``, so the failing macros changed with the channel width, but always one net in each worker that holds a pin edge.
+The cause is not yet found; the next step is to read one failing worker with the router's debug output, and to try keeping the north band's rows for the SRAMs' clock buffers.
+
+To have a whole sign-off run of the slice at all, the final stage and the GDS were written from the global-routed database of run 4 (``5_grt.odb``), without detailed routes.
+Extraction found no wires on it (RCX-0107), so no SPEF was written, and the GDS holds cells, pins and the power grid but no signal wiring.
+The sign-off results on that database are recorded in Sign-off runs.
+The picture ``llr_slice_route4.png`` shows this database: the macro row with its channels on the west, and the logic east of it.

@@ -48,12 +48,17 @@ foreach inst $macros {
 set macro_row_end [expr {$x - $macro_pitch + $macro_width}]
 puts [format "macros at %.3f um pitch, row ends at %.3f um, bottom at %.3f um" $macro_pitch $macro_row_end $macro_y]
 
-# The rows stop 2 um east of the macro row, so the channels and the bands above and
-# below the row carry wires only, without rails, taps or end caps.
+# Beside the macros the rows stop 2 um east of the macro row, so the channels carry wires
+# only, without rails, taps or end caps. The bands above and below the row keep their
+# rows, whose rails join the M5 straps over the macros and channels to the rest of the
+# grid, and a soft blockage leaves them to the wires while legalisation can still put a
+# clock buffer beside a macro's clock pin.
 set logic_west [ord::microns_to_dbu [expr {$macro_row_end + $macro_halo}]]
+set channel_south [ord::microns_to_dbu [expr {$macro_y - $macro_halo}]]
+set channel_north [ord::microns_to_dbu [expr {$macro_y + $macro_height + $macro_halo}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] >= $logic_west} {
+  if {[$box xMin] >= $logic_west || [$box yMax] <= $channel_south || [$box yMin] >= $channel_north} {
     continue
   }
   set site [$row getSite]
@@ -68,6 +73,10 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site [expr {$x + $first * $site_width}] $y $orient HORIZONTAL \
       $count $site_width
   }
+}
+foreach {south north} [list 0 $channel_south $channel_north [ord::microns_to_dbu $height]] {
+  set blockage [odb::dbBlockage_create $block 0 $south $logic_west $north]
+  $blockage setSoft
 }
 
 # pins on the east edge, south to north

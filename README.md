@@ -5,17 +5,41 @@ It terminates eight ports of 256-byte flits, corrects each flit's three interlea
 A spine crossbar switches the flits onto eight uplinks toward the central crossbar.
 The port slice `llr_slice` is one hardened partition placed eight times in the top level `llr_cluster`.
 
-The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the model checks in [doc/models.rst](doc/models.rst), the constraints in [doc/constraints.rst](doc/constraints.rst) and the floorplan in [doc/floorplan.rst](doc/floorplan.rst).
+The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the model checks in [doc/models.rst](doc/models.rst), the constraints in [doc/constraints.rst](doc/constraints.rst), the floorplan in [doc/floorplan.rst](doc/floorplan.rst) and the bus plan in [doc/bus_plan.rst](doc/bus_plan.rst).
 
 The RTL is frozen at commit b7e25a9, and the slice outline with it: die 224.64 x 112.32 um, core 224.64 x 111.24 um (24,989 um2), 52.7% utilized after scan (specification, Floorplan and clocking).
 The four wait-buffer macros stand upright in one row along the slice's west edge, pins east, each followed by a 13.1 um routing channel; turned on their side, their first read-data pin cannot be reached by the router (design review, L1).
+
+![slice after global routing](runs/llr_slice_route4.png)
+
+The slice after global routing (run 4 of [runs/slice_route.rst](runs/slice_route.rst)): the macro row and its channels on the west, the logic east of it, all signal pins on the east edge.
 
 ## Targets and results
 
 The design is not signed off.
 Every figure below names the run that made it; the SRAM has a typical view only, so slack that involves it is an estimate.
 
-TARGETS_TABLE
+| target | required | measured | run |
+|---|---|---|---|
+| port rate, sustained workload | at least 126 Gb/s | 126.0 Gb/s on the RTL | testbench `workload` (`signoff run --only bench`, CI) |
+| forward latency without contention | at most 12 cycles | 10 cycles on the RTL; not yet on a routed netlist | testbench `latency`, `workload`, `recovery` |
+| NAK latency | at most 9 cycles | 8 cycles on the RTL; not yet on a routed netlist | testbench `latency` |
+| coverage | 90% of lines and branches | slice 100% of lines, 99.6% of branches (before the engine change); passes in CI on both levels | `signoff run --only coverage` |
+| setup at SS, slice | 0 at sign-off | 0.0 ps after global routing (TNS 0); placed -2.6 ps | [runs/slice_route.rst](runs/slice_route.rst), run 4 |
+| hold at FF, slice | 0 | -2.2 ps functional, +5.4 ps shift, after global routing | [runs/slice_route.rst](runs/slice_route.rst), run 4 |
+| setup and hold, cluster | 0 | -195.9 ps setup, -92.7 ps hold after its first tree | [runs/cluster_route.rst](runs/cluster_route.rst), tree run 1 |
+| detailed routing | routed, no violation | slice: 22 connections unroutable at two macros' pin edges (DRT-0255); cluster: global routing not finished | [runs/slice_route.rst](runs/slice_route.rst), run 4 |
+| whole sign-off run | SIGNOFF PASS | slice: SIGNOFF_SLICE; cluster: not run | [runs/signoff.rst](runs/signoff.rst) |
+| slice utilization | 53% | 52.2% placed after scan (own check passes) | [runs/slice_route.rst](runs/slice_route.rst), run 4 |
+| slice outline | 2:1, fixed at RTL freeze | 224.64 x 112.32 um, frozen with the RTL at b7e25a9 | specification, Floorplan and clocking |
+| channels between partitions | at most 10 um | 8.64 um between slice rows (own check passes) | `make targets-channels-llr_cluster` on cluster placement run 4 |
+| SLVT share | at most 32% of cells | slice 4.8%, cluster 3.3% (own check passes) | `make targets-slvt-*`, slice run 4 and cluster placement |
+| clock tree | SRAMs about 60 ps ahead at FF | slice: register spread 45.8 ps at SS, SRAM leads 18.3 to 68.1 ps at FF, own check fails on two SRAMs; cluster: spread 109 ps | slice run 4, cluster tree run 1 |
+| M4-to-M5 vias per macro and net | at least one | 327 to 436 each | `scripts/check_floorplan.py`, slice run 4 |
+| static IR drop | 0.8% slice, 2.2% cluster | IR_SLICE | [runs/signoff.rst](runs/signoff.rst) |
+| scan shift | every chain flushed | slice: four chains of 2,575 or 2,576, all four pass; cluster: 40 of 40 chains, a broken chain fails alone | `make scan-sim-slice` (run 4), `make scan-sim-cluster` (placement run 4) |
+| no unknown control output after reset | four-state simulation | slice and cluster pass on their synthesized netlists | `make targets-sim-*` |
+| flat timing | slice budgets in every orientation | not run: there are no final netlists and SPEFs yet; its self-test fails on five bad inputs as it should | `make flat-timing-selftest` |
 
 ## Test
 
