@@ -18,6 +18,11 @@ sdc = ["constraints/llr_slice.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_wdata[16]", "cfg_req_wdata[17]", "cfg_req_wdata[18]", "cfg_req_wdata[19]", "cfg_req_wdata[20]", "cfg_req_wdata[21]", "cfg_req_wdata[22]", "cfg_req_wdata[23]", "cfg_req_wdata[24]", "cfg_req_wdata[25]", "cfg_req_wdata[26]", "cfg_req_wdata[27]", "cfg_req_wdata[28]", "cfg_req_wdata[29]", "cfg_req_wdata[30]", "cfg_req_wdata[31]"]
+reason = "the slice's writable registers are 16 bits wide at most (RETRY_TIMEOUT, route entries), so the upper half of the configuration write data is read by no register, as the interface manual's register table gives"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

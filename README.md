@@ -29,14 +29,14 @@ Every figure below names the run that made it; the SRAM has a typical view only,
 | hold at FF, slice | 0 | -2.2 ps functional, +5.4 ps shift, after global routing | [runs/slice_route.rst](runs/slice_route.rst), run 4 |
 | setup and hold, cluster | 0 | -195.9 ps setup, -92.7 ps hold after its first tree | [runs/cluster_route.rst](runs/cluster_route.rst), tree run 1 |
 | detailed routing | routed, no violation | slice: 22 connections unroutable at two macros' pin edges (DRT-0255); cluster: global routing not finished | [runs/slice_route.rst](runs/slice_route.rst), run 4 |
-| whole sign-off run | SIGNOFF PASS | slice: SIGNOFF_SLICE; cluster: not run | [runs/signoff.rst](runs/signoff.rst) |
+| whole sign-off run | SIGNOFF PASS | slice: SIGNOFF FAIL on the global-routed layout of run 4 (11 checks pass, 17 fail or cannot run, all listed in `signoff/pending`); cluster: not run | [runs/signoff.rst](runs/signoff.rst) |
 | slice utilization | 53% | 52.2% placed after scan (own check passes) | [runs/slice_route.rst](runs/slice_route.rst), run 4 |
 | slice outline | 2:1, fixed at RTL freeze | 224.64 x 112.32 um, frozen with the RTL at b7e25a9 | specification, Floorplan and clocking |
 | channels between partitions | at most 10 um | 8.64 um between slice rows (own check passes) | `make targets-channels-llr_cluster` on cluster placement run 4 |
 | SLVT share | at most 32% of cells | slice 4.8%, cluster 3.3% (own check passes) | `make targets-slvt-*`, slice run 4 and cluster placement |
 | clock tree | SRAMs about 60 ps ahead at FF | slice: register spread 45.8 ps at SS, SRAM leads 18.3 to 68.1 ps at FF, own check fails on two SRAMs; cluster: spread 109 ps | slice run 4, cluster tree run 1 |
 | M4-to-M5 vias per macro and net | at least one | 327 to 436 each | `scripts/check_floorplan.py`, slice run 4 |
-| static IR drop | 0.8% slice, 2.2% cluster | IR_SLICE | [runs/signoff.rst](runs/signoff.rst) |
+| static IR drop | 0.8% slice, 2.2% cluster | not measured: no routed layout to extract; the cluster's bump footprints are set up in `signoff/llr_cluster.toml` | [runs/signoff.rst](runs/signoff.rst) |
 | scan shift | every chain flushed | slice: four chains of 2,575 or 2,576, all four pass; cluster: 40 of 40 chains, a broken chain fails alone | `make scan-sim-slice` (run 4), `make scan-sim-cluster` (placement run 4) |
 | no unknown control output after reset | four-state simulation | slice and cluster pass on their synthesized netlists | `make targets-sim-*` |
 | flat timing | slice budgets in every orientation | not run: there are no final netlists and SPEFs yet; its self-test fails on five bad inputs as it should | `make flat-timing-selftest` |
@@ -71,13 +71,15 @@ Other targets:
 
 ## Closed and open
 
-Closed: the specification and interface manual, the review table, both Murphi models, the full-size RTL of both levels, the testbench with its eleven runs and the mutant check, the trial synthesis with `EGRESS_DEPTH` set to 6, and both levels placed on their designed floorplans within 44 ps of timing at SS.
+Closed: the specification and interface manual, the review table, both Murphi models, the full-size RTL of both levels, now frozen, the testbench with its twelve runs, coverage in CI, the slice placed and globally routed with setup met on a floorplan that the router can reach, the scan chains of both levels stitched and simulated, the bus plan, and the project's own checks (outline, channels, SLVT, clock, reset simulation, flat timing) with their bad inputs.
 
-Open:
+Open (each miss of the sign-off command stands in `signoff/pending`):
 
-- The slice's worst placed paths run from the replay control's `next_fwd` through the forward engine's complete-bit lookup (-39 ps); a first restructuring made the slice worse and was reverted (runs 4 and 5).
-- The cluster's die (493.3 x 514.1 um) is larger than the plan's 470 x 490 um, because the north band grew to 28.08 um for the landing buffers and the crossbar's centre registers.
-- Mutants that survived the last CI trial (both levels passed their bars): in the slice draw, a slot-information clock-gate enable (two mutants, one argued equivalent at the pins), the duplicate check `claimed_hit` stuck at 0, bit 27 of a 32-bit counter (out of reach of a short run) and the engine's stall term (it changes only beat timing, which the specification leaves free); in the cluster draw, bit 5 of route entry 49 stuck at 1 and one bit of the configuration unit's offer rotation. Each needs a better test, except the counter bit.
-- A first clock tree of the slice ([runs/slice_cts.rst](runs/slice_cts.rst)) meets hold at FF with 918 buffers, none at the SRAM inputs, with the SRAMs clocked 45 to 72 ps ahead of the mean register arrival at FF; but the builder clocks the 188 clock gates about 200 ps early, which leaves 315 setup failures at their enables (worst -97.7 ps), and the shift mode's hold is not repaired. The cluster has no tree yet.
-- The slice's scan flops are stitched into four chains of 2,572 or 2,573 by location, and a shift simulation passes every chain (`make stitch-slice scan-sim-slice`); the stitched database does not yet feed the clock-tree stage, and the cluster's chains are not stitched.
-- Routing, GDS, views, IR drop, flat timing and a whole `signoff run` are the next work; so are coverage and the RTL freeze.
+- The slice does not complete detailed routing: in every run the router's first pass finds one unroutable connection in each 4 um worker along some macros' pin edges (DRT-0255), at three macros with 8.7 um channels and at two with 13.1 um channels ([runs/slice_route.rst](runs/slice_route.rst)). The cause is not found yet.
+- The whole sign-off run of the slice was made on its global-routed database, so routing, LVS, power, IR and every timing check could not judge it ([runs/signoff.rst](runs/signoff.rst)). The floorplan of that run left the M5 straps over three macros in islands; the floorplan has been corrected (the bands keep their rows) but not rebuilt.
+- Gate-level simulation fails at time 0 on the landing buffer's credit assertion from every random start, before reset reaches the top's registers; the assertion needs a guard until reset.
+- The cluster has no routed layout and no whole sign-off run. Its first tree ([runs/cluster_route.rst](runs/cluster_route.rst)) has a register spread of 109 ps and leaves -195.9 ps of setup at the landing buffers' clock-gate enables and -92.7 ps of hold after 12,030 hold buffers; its global routing was still removing overflow when the session ended. The tree needs a design decision on the landing-buffer gates and on the port-fed registers' hold.
+- The SRAM clock buffers of the slice stood up to 90 um from their pins in run 4, leaving two SRAMs 18.3 and 44.7 ps ahead of the registers at FF instead of about 60 ps; the corrected floorplan lets them stand in the north band.
+- Flat timing, the gate-level latencies of the bus plan and IR drop wait for routed layouts of both levels.
+- Mutant survivors of the last whole slice run: 18 (`claimed_hit`), 98 (bit 27 of a counter, out of reach of a short run) and 104 (the engine's stall term, which changes only beat timing); the cluster's draw has 5, 8 and 102 (the engine's complete-bit clear after a refused beat, which the bench does not reach). Each needs a better test, except the counter bit.
+- The ideal-clock views of the slice, on which cluster placement runs 1 to 3 were made, carry no clock latency, so those runs were optimistic by about 335 ps on slice outputs; the tree views now used fix that.
