@@ -89,5 +89,5 @@ The test names are the testbench's runs (``+test=NAME``), described under Verifi
    * - L1
      - high
      - Turned on their side (R90, R270 or either mirror), the SRAM macros' first read-data pin (``rd_out[0]``, 0.048 um from a corner of the macro) gets no access point in the router (DRT-0073), so the slice cannot be routed. A single macro in an empty die fails the same way in all four turned orientations and at every offset tried against the M5 tracks, with M6 and M7 allowed too, and passes upright (R0, MX, MY, R180). This also makes R8 moot.
-     - The macros stand upright in one row along the west edge, mirrored so that their pins face east, each followed by a 13.1 um routing channel, with bands of 13.5 um above and below the row, all without rows. Channels of 8.7 um with rows in them were tried first and the detailed router could not leave the macro pins (DRT-0255). Upright, their M4 stripes cross the M5 straps, so every strap over a macro meets stripes of its own net.
+     - The macros stand upright in one row along the west edge, mirrored so that their pins face east, each followed by a 13.1 um routing channel without rows, with bands of 13.5 um above and below the row under a soft placement blockage. Channels of 8.7 um with rows in them were tried first and the detailed router could not leave the macro pins (DRT-0255). Upright, their M4 stripes cross the M5 straps, so every strap over a macro meets stripes of its own net.
      - Pin access and routing of the slice; the floorplan check in CI (orientation, channels, bands, M4-to-M5 vias per macro and net); sign-off routing and LVS.

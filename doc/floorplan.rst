@@ -2,7 +2,7 @@ Current-LLR floorplan
 =====================
 
 The port slice ``llr_slice`` is hardened once and placed eight times in ``llr_cluster``.
-Both levels are built by the Tcl flow in ``flow/`` with OpenROAD, one stage a database, up to detailed placement at the slow corner.
+Both levels are built by the Tcl flow in ``flow/`` with OpenROAD, one stage a database, from the floorplan to the GDS.
 This draft records the floorplan as the scripts build it.
 Figures marked as estimates rest on the typical-only SRAM model.
 
@@ -40,7 +40,9 @@ The macro pitch is 16.72 um plus a 12.96 um channel, snapped to 0.432 um, so eac
 A channel carries about 270 wires of the macro west of it on M3 and M5, which leave it at the bands of 13.5 um and 13.7 um south and north of the row and run east on M2 and M4 to the logic.
 With 8.77 um channels the detailed router could not leave the pins of the three western macros (DRT-0255 in its first pass, one net in every 4 um of each pin edge), although global routing had no overflow.
 The row is centred on the core on the row grid.
-The rows end 2 um east of the last macro, so the channels and the bands above and below the row hold no cells, rails, taps or end caps, only wires and the M5 straps.
+Beside the macros the rows end 2 um east of the last macro, so the channels hold no cells, rails, taps or end caps, only wires and the M5 straps.
+The bands above and below the row keep their rows under a soft placement blockage: their rails join the M5 straps over the macros and channels to the rest of the grid, and legalisation can put each SRAM's clock buffer beside its clock pin, which lies at the north end of the macro's pin edge.
+Slice routing run 4 removed the bands' rows too, which left those straps in islands.
 Upright, the macros' M4 supply stripes run east to west and every M5 strap that crosses a macro meets stripes of both nets.
 Rows under a macro and within its 2 um halo are removed.
 
@@ -210,6 +212,13 @@ scan swap                     ``2_scan.odb``                  ``flow/lib/scan_sw
 power grid                    ``3_pdn.odb``                   ``flow/<level>/pdn.tcl``
 global placement              ``4_global_place.odb``          ``flow/lib/global_place.tcl``
 repair, detailed placement    ``4_place.odb``                 ``flow/lib/place.tcl``
+scan stitching                ``4_stitched.odb``              ``flow/lib/scan_stitch.tcl``
+clock tree                    ``5_cts.odb``                   ``flow/<level>/cts.tcl``
+global routing, repair        ``5_grt.odb``                   ``flow/lib/global_route.tcl``
+fill, detailed routing        ``5_route.odb``                 ``flow/lib/detail_route.tcl``
+netlist, SPEF                 ``6_final.odb``                 ``flow/lib/final.tcl``
+GDS                           ``6_final.gds``                 ``flow/lib/gds.sh``
+slice views, one corner each  ``views/``                      ``flow/lib/abstract.tcl``
 ============================  ==============================  ==========================================
 
 Every stage reads the Liberty of the slow (SS) and fast (FF) corners, the level's functional SDC and the platform's wire estimates, with clock wires estimated on M5.

@@ -34,3 +34,25 @@ testbench                                   mutants 0, 91, 95, 102 of the cluste
 ==========================================  ==========================================================  ==========================================
 
 The mutants of the sign-off command's own draw are its business and are not repeated here.
+
+Checks of the layout targets
+----------------------------
+
+Each check below was run on its bad inputs by ``make targets-selftest``, ``make flat-timing-selftest`` or its own broken-chain run, and failed as it should, with the message given.
+
+===============================  ==========================================================  ==========================================
+check                            bad input                                                   result
+===============================  ==========================================================  ==========================================
+``targets-outline``              a slice 15.84 um too wide; a missing database               "not 2:1", "utilization outside"; "cannot check"
+``targets-channels``             cluster rows 12.96 um apart                                 "channel of 12.960 um"
+``targets-slvt``                 4 SLVT cells of 10                                          "SLVT is 40.00%"
+``targets-clock``                a database without a tree; one SRAM clock pin on the root   "no clock tree"; "leads the register mean"
+``targets-sim``                  ``txl_sync_req`` from a flop without reset; no netlist      "txl_sync_req is unknown"; "cannot check"
+``flat-timing``                  no SPEF; no slice module; a copy missing; a SPEF cut to     each failed with its message
+                                 20,000 nets; the ``rx_*`` budget cut to 50 ps
+``scan-sim-*``                    one flop of a chain skipped                                that chain alone failed
+===============================  ==========================================================  ==========================================
+
+On the slice of routing run 4 (``BUILD=build/run4``), outline, channels, SLVT and the reset simulation passed, and the clock check failed on the SRAM leads of ``u_bank0`` and ``u_bank1`` (18.3 and 44.7 ps at FF against 60 +/- 15 ps).
+The shift simulation of run 4's stitched slice passed all four chains.
+Flat timing has not run on final netlists, which do not exist yet.
