@@ -24,7 +24,7 @@ Every figure below names the run that made it; the SRAM has a typical view only,
 | port rate, sustained workload | at least 126 Gb/s | 126.0 Gb/s on the RTL | testbench `workload` (`signoff run --only bench`, CI) |
 | forward latency without contention | at most 12 cycles | 10 cycles on the RTL; not yet on a routed netlist | testbench `latency`, `workload`, `recovery` |
 | NAK latency | at most 9 cycles | 8 cycles on the RTL; not yet on a routed netlist | testbench `latency` |
-| coverage | 90% of lines and branches | slice 100% of lines, 99.6% of branches (before the engine change); passes in CI on both levels | `signoff run --only coverage` |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; passes in CI on both levels | whole slice sign-off run 1 ([runs/signoff.rst](runs/signoff.rst)) |
 | setup at SS, slice | 0 at sign-off | 0.0 ps after global routing (TNS 0); placed -2.6 ps | [runs/slice_route.rst](runs/slice_route.rst), run 4 |
 | hold at FF, slice | 0 | -2.2 ps functional, +5.4 ps shift, after global routing | [runs/slice_route.rst](runs/slice_route.rst), run 4 |
 | setup and hold, cluster | 0 | -195.9 ps setup, -92.7 ps hold after its first tree | [runs/cluster_route.rst](runs/cluster_route.rst), tree run 1 |
@@ -33,7 +33,7 @@ Every figure below names the run that made it; the SRAM has a typical view only,
 | slice utilization | 53% | 52.2% placed after scan (own check passes) | [runs/slice_route.rst](runs/slice_route.rst), run 4 |
 | slice outline | 2:1, fixed at RTL freeze | 224.64 x 112.32 um, frozen with the RTL at b7e25a9 | specification, Floorplan and clocking |
 | channels between partitions | at most 10 um | 8.64 um between slice rows (own check passes) | `make targets-channels-llr_cluster` on cluster placement run 4 |
-| SLVT share | at most 32% of cells | slice 4.8%, cluster 3.3% (own check passes) | `make targets-slvt-*`, slice run 4 and cluster placement |
+| SLVT share | at most 32% of cells | slice 4.8%, cluster 3.4% (own check passes) | `make targets-slvt-*`, slice run 4 and cluster placement run 4 |
 | clock tree | SRAMs about 60 ps ahead at FF | slice: register spread 45.8 ps at SS, SRAM leads 18.3 to 68.1 ps at FF, own check fails on two SRAMs; cluster: spread 109 ps | slice run 4, cluster tree run 1 |
 | M4-to-M5 vias per macro and net | at least one | 327 to 436 each | `scripts/check_floorplan.py`, slice run 4 |
 | static IR drop | 0.8% slice, 2.2% cluster | not measured: no routed layout to extract; the cluster's bump footprints are set up in `signoff/llr_cluster.toml` | [runs/signoff.rst](runs/signoff.rst) |
