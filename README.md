@@ -71,7 +71,7 @@ Other targets:
 
 ## Closed and open
 
-Closed: the specification and interface manual, the review table, both Murphi models, the full-size RTL of both levels, now frozen, the testbench with its twelve runs, coverage in CI, the slice placed and globally routed with setup met on a floorplan that the router can reach, the scan chains of both levels stitched and simulated, the bus plan, and the project's own checks (outline, channels, SLVT, clock, reset simulation, flat timing) with their bad inputs.
+Closed: the specification and interface manual, the review table, both Murphi models, the full-size RTL of both levels, now frozen, the testbench with its twelve runs, coverage in CI, the slice placed and globally routed with setup met, on a floorplan whose macro pins the router can reach, the scan chains of both levels stitched and simulated, the bus plan, and the project's own checks (outline, channels, SLVT, clock, reset simulation, flat timing) with their bad inputs.
 
 Open (each miss of the sign-off command stands in `signoff/pending`):
 
