@@ -276,8 +276,18 @@ module llr_cfg_unit (
     end
   end
 
+  // Gate-level runs start every register at random, the reset pipeline too, so the
+  // check waits for the first reset. The flag has no load in synthesis.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n_q && response_arrived) begin
+    if (!rst_n_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n_q && response_arrived) begin
       assert (access_busy && !launch);
     end
   end

@@ -144,9 +144,19 @@ module llr_landing_buffer (
     {head_control_first, head_cfg} <= leave ? leave_control : stay_control;
   end
 
+  // Gate-level runs start every register at random, the reset pipeline too, so the
+  // check waits for the first reset. The flag has no load in synthesis.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the slice sends only against credit
   always_ff @(posedge clk) begin
-    if (rst_n_q && eg_valid) begin
+    if (reset_seen && rst_n_q && eg_valid) begin
       assert ((occupied & write_slot) == '0);
     end
   end

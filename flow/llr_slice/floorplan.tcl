@@ -31,12 +31,15 @@ set macro_width [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getWidth]]
 set macro_height [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getHeight]]
 
 # Each channel carries about 270 wires of one macro to the bands north and south of
-# the row, on M3 and M5. At 8.7 um the detailed router could not leave the pins of the
-# three western macros (DRT-0255).
+# the row, on M3 and M5.
 set channel_width 12.96
 set macro_pitch [snap [expr {$macro_width + $channel_width}] 0.432]
-set row_height 0.27
-set macro_y [expr {$core_margin + round(($height - 2 * $core_margin - $macro_height) / 2 / $row_height) * $row_height}]
+
+# The macros' M4 pins lie on the track grid only when the macro origin is a multiple of
+# the M4 pitch. At 14.04 um every pin sat half a track off and the detailed router could
+# not reach one pin in each worker along the pin edge (DRT-0255). The 2.16 um grid keeps
+# the origin on rows too.
+set macro_y [snap [expr {$core_margin + ($height - 2 * $core_margin - $macro_height) / 2}] 2.16]
 set x 0
 foreach inst $macros {
   $inst setOrient MY
