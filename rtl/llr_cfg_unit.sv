@@ -276,13 +276,17 @@ module llr_cfg_unit (
     end
   end
 
-  // Gate-level runs start every register at random, the reset pipeline too, so the
-  // check waits for the first reset. The flag has no load in synthesis.
-  logic reset_seen = 1'b0;
+  // Gate-level runs start every register at random, the three reset stages up to rst_n_q
+  // too, so the check waits until reset has been low for four cycles in a row. The count
+  // has no load in synthesis.
+  logic [2:0] reset_low_cycles = 3'd0;
+  logic       reset_seen;
+
+  assign reset_seen = reset_low_cycles == 3'd4;
 
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
-      reset_seen <= 1'b1;
+    if (!reset_seen) begin
+      reset_low_cycles <= rst_n_q ? 3'd0 : reset_low_cycles + 3'd1;
     end
   end
 
