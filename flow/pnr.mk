@@ -1,7 +1,9 @@
 OPENROAD ?= openroad
 
-# Detailed routing takes eight threads, every other stage four; results repeat at a fixed count.
+# Detailed routing and the ECO take eight threads, every other stage four; results repeat at a
+# fixed count.
 THREADS_route := 8
+THREADS_eco := 8
 FLOW_LIB := flow/lib
 PNR_LIB := $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/util.tcl
 PNR_DEV ?= 0
@@ -78,8 +80,9 @@ $(SLICE_LIBS): $(SLICE_LEF)
 # views of the slice with its clock tree, for the top's tree before the slice is routed
 CTS_VIEWS := $(BUILD)/llr_slice/cts_views
 $(CTS_VIEWS)/llr_slice.lef: $(BUILD)/llr_slice/5_cts.odb $(FLOW_LIB)/abstract.tcl
-	$(foreach corner,ff tt ss,$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/5_cts.odb CLOCK_TREE=1 VIEWS_DIR=$(CTS_VIEWS) CORNERS=$(corner),cts_views_$(corner))
-	)
+	$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/5_cts.odb CLOCK_TREE=1 VIEWS_DIR=$(CTS_VIEWS) CORNERS=ff,cts_views_ff)
+	$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/5_cts.odb CLOCK_TREE=1 VIEWS_DIR=$(CTS_VIEWS) CORNERS=tt,cts_views_tt)
+	$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/5_cts.odb CLOCK_TREE=1 VIEWS_DIR=$(CTS_VIEWS) CORNERS=ss,cts_views_ss)
 
 .PHONY: cts-views-slice
 cts-views-slice: $(CTS_VIEWS)/llr_slice.lef
@@ -140,7 +143,8 @@ scan-sim-slice: $(BUILD)/llr_slice/4_stitched.odb
 define route_stages
 $(eval $(call pnr_stage,$(1),grt,$(FLOW_LIB)/global_route.tcl,$(2),$(3),5_grt))
 $(eval $(call pnr_stage,$(1),route,$(FLOW_LIB)/detail_route.tcl,$(BUILD)/$(1)/5_grt.odb,$(3),5_route))
-$(eval $(call pnr_stage,$(1),final,$(FLOW_LIB)/final.tcl,$(BUILD)/$(1)/5_route.odb,$(3),6_final))
+$(eval $(call pnr_stage,$(1),eco,$(FLOW_LIB)/eco.tcl,$(BUILD)/$(1)/5_route.odb,$(3),5_eco))
+$(eval $(call pnr_stage,$(1),final,$(FLOW_LIB)/final.tcl,$(BUILD)/$(1)/5_eco.odb,$(3),6_final))
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $(FLOW_LIB)/gds.sh $(4)
 	bash $(FLOW_LIB)/gds.sh $(1) $(BUILD)/$(1) $(4)
@@ -161,8 +165,9 @@ $(BUILD)/llr_slice/stamps/views.sha256: FORCE | $(BUILD)/llr_slice/6_final.odb
 
 $(FINAL_VIEWS)/llr_slice.lef: $(BUILD)/llr_slice/stamps/views.sha256
 	@rm -f $@
-	$(foreach corner,ff tt ss,$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/6_final.odb SPEF=$(BUILD)/llr_slice/6_final.spef CLOCK_TREE=1 VIEWS_DIR=$(FINAL_VIEWS) CORNERS=$(corner),views_$(corner))
-	)
+	$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/6_final.odb SPEF=$(BUILD)/llr_slice/6_final.spef CLOCK_TREE=1 VIEWS_DIR=$(FINAL_VIEWS) CORNERS=ff,views_ff)
+	$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/6_final.odb SPEF=$(BUILD)/llr_slice/6_final.spef CLOCK_TREE=1 VIEWS_DIR=$(FINAL_VIEWS) CORNERS=tt,views_tt)
+	$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/6_final.odb SPEF=$(BUILD)/llr_slice/6_final.spef CLOCK_TREE=1 VIEWS_DIR=$(FINAL_VIEWS) CORNERS=ss,views_ss)
 
 .PHONY: views-slice
 views-slice: $(FINAL_VIEWS)/llr_slice.lef

@@ -216,6 +216,7 @@ module llr_cluster_tb;
   int       ack_last [PORTS];
   int       ack_count [PORTS];
   longint   ack_cycle [PORTS];
+  longint   ack_log [PORTS][$];
 
   longint   cnt_forwarded [PORTS];
   longint   cnt_corrected [PORTS];
@@ -254,6 +255,7 @@ module llr_cluster_tb;
   int       xb_start [UPLINKS];
   longint   xb_owed [UPLINKS][$];
   bit       xb_withhold [UPLINKS];
+  bit       xb_half_rate [UPLINKS];
   int       xb_hold [UPLINKS];
   int       xb_hold_jitter [UPLINKS];
   longint   xb_beats [UPLINKS];
@@ -809,6 +811,7 @@ module llr_cluster_tb;
     ack_last[p] = int'(a);
     ack_count[p]++;
     ack_cycle[p] = cycle;
+    ack_log[p].push_back(cycle);
     if (ack_count[p] - (fwd_done[p] - fwd_epoch[p]) > ACK_AHEAD_BOUND)
       fail($sformatf("port %0d: %0d flits ACKed but not delivered on the uplinks, more than egress storage holds",
                      p, ack_count[p] - (fwd_done[p] - fwd_epoch[p])));
@@ -1134,7 +1137,8 @@ module llr_cluster_tb;
           credit = 1;
           xb_start[u]--;
           xb_dut[u]++;
-        end else if (!xb_withhold[u] && xb_owed[u].size() > 0 && xb_owed[u][0] <= cycle) begin
+        end else if (!xb_withhold[u] && !(xb_half_rate[u] && cycle % 2 == 1)
+                     && xb_owed[u].size() > 0 && xb_owed[u][0] <= cycle) begin
           void'(xb_owed[u].pop_front());
           credit = 1;
           xb_dut[u]++;
@@ -1330,6 +1334,7 @@ module llr_cluster_tb;
       xb_dut[u] = 0;
       xb_start[u] = 0;
       xb_withhold[u] = 0;
+      xb_half_rate[u] = 0;
       xb_hold[u] = 2;
       xb_hold_jitter[u] = 0;
       xb_beats[u] = 0;
@@ -1628,6 +1633,11 @@ module llr_cluster_tb;
     tx_spurious[6].push_back(tx_store[6][seq_add(10'(base[6]), 2)]);
     tx_spurious[6].push_back(build_data(seq_add(tx_next[6], 500), 6));
 
+    // a copy of a flit stored behind the hole of port 4 is a duplicate too
+    while (!rm_claimed[4][seq_add(10'(base[4]), 10)])
+      step();
+    tx_spurious[4].push_back(tx_store[4][seq_add(10'(base[4]), 10)]);
+
     wait_idle(6000);
 
     for (int p = 1; p <= 2; p++) begin
@@ -1650,12 +1660,15 @@ module llr_cluster_tb;
 
     // counters of the ports with known events
     for (int a = 8'h48; a <= 8'h4F; a++) begin
+      tx_cfg[4].push_back(op(0, 4, a, 0, 4));
       tx_cfg[6].push_back(op(0, 6, a, 0, 6));
       tx_cfg[7].push_back(op(0, 7, a, 0, 7));
     end
     wait_responses(3000);
     if (cnt_duplicates[6] == 0 || cnt_out_of_window[6] == 0)
       fail("port 6: duplicate or out-of-window flit not seen by the model");
+    if (cnt_duplicates[4] != 1)
+      fail($sformatf("port 4: model counted %0d duplicates, expected the stored copy alone", cnt_duplicates[4]));
   endtask
 
   task automatic test_overtake();
@@ -1763,6 +1776,41 @@ module llr_cluster_tb;
                  p, drain_flits[p], lat_samples[p] - drain_samples[p]);
     end
     print_latency_figures();
+    half_rate_rounds();
+  endtask
+
+  // Every uplink returns its credits on even cycles only for 150 cycles and
+  // then freely.  The half rate refuses the engine for single cycles, and
+  // with every port in the same phase the first refusal of a round falls on
+  // the last beat of a cut-through flit, which then leaves from its slot.
+  // The port cuts through again when its numbers come round to that slot.
+  task automatic half_rate_rounds();
+    int phases [2];
+    phases = '{2, 1};
+    for (int round = 0; round < 2; round++) begin
+      wait_idle(4000);
+      for (int p = 0; p < PORTS; p++) begin
+        own_uplink_routes(p);
+        pcs_mode[p] = 0;
+        pcs_phase[p] = 0;
+        err_corr_pct[p] = 0;
+        lat_check[p] = 0;
+      end
+      while (cycle % 8 != phases[round])
+        step();
+      for (int p = 0; p < PORTS; p++)
+        tx_budget[p] = 72;
+      for (int u = 0; u < UPLINKS; u++) begin
+        xb_withhold[u] = 1;
+        xb_half_rate[u] = 1;
+      end
+      run(32);
+      withhold_all(0);
+      run(150);
+      for (int u = 0; u < UPLINKS; u++)
+        xb_half_rate[u] = 0;
+    end
+    wait_idle(4000);
   endtask
 
   task automatic withhold_all(bit value);
@@ -1880,6 +1928,52 @@ module llr_cluster_tb;
     run(2000);
     send_slot_aliases();
     withhold_all(0);
+    stop_traffic();
+    stall_burst_end();
+  endtask
+
+  // Each port sends a short burst and has its uplink stalled near the end of
+  // it.  Every flit at the ring head while the engine is refused goes to its
+  // slot, so once the stall is over the flits left in the port leave the wait
+  // buffer back to back, one ACK every 16 cycles.
+  task automatic stall_burst_end();
+    int first [PORTS];
+    int pairs;
+    pairs = 0;
+    for (int round = 0; round < 4; round++) begin
+      wait_idle(2000);
+      for (int p = 0; p < PORTS; p++) begin
+        err_corr_pct[p] = 0;
+        err_fail_pct[p] = 0;
+        tx_budget[p] = 6;
+      end
+      for (int t = 0; t < 20 + 8 * PORTS; t++) begin
+        for (int p = 0; p < PORTS; p++)
+          if (t == 20 + 8 * p - 4 * round)
+            xb_withhold[p] = 1;
+        step();
+      end
+      run(200);
+      for (int p = 0; p < PORTS; p++)
+        first[p] = ack_log[p].size();
+      withhold_all(0);
+      wait_idle(2000);
+      for (int p = 0; p < PORTS; p++) begin
+        string gaps;
+        gaps = "";
+        for (int i = first[p] + 1; i < ack_log[p].size(); i++) begin
+          gaps = {gaps, $sformatf(" %0d", ack_log[p][i] - ack_log[p][i - 1])};
+          pairs++;
+          if (ack_log[p][i] - ack_log[p][i - 1] != 16)
+            fail($sformatf("port %0d: flits stored in a stall ACKed %0d cycles apart after its release",
+                           p, ack_log[p][i] - ack_log[p][i - 1]));
+        end
+        $display("round %0d port %0d: %0d flits left at the release, ACK gaps%s",
+                 round, p, ack_log[p].size() - first[p], gaps);
+      end
+    end
+    if (pairs == 0)
+      fail("no stall left two flits in a port");
   endtask
 
   task automatic check_credits_in_use();
@@ -2115,11 +2209,19 @@ module llr_cluster_tb;
     wait_responses(3000);
     response_burst(7);
 
-    // every route entry of every port written and read back
+    // every route entry of every port written and read back twice, the second
+    // time inverted, so that every bit is read as 0 and as 1
     for (int p = 0; p < PORTS; p++) begin
+      bit [7:0] sets [64];
       pcs_phase[p] = p;
+      for (int i = 0; i < 64; i++) begin
+        sets[i] = (i == 63) ? 8'hFF : 8'(rnd_range(1, 254));
+        tx_cfg[p].push_back(op(1, p, i, {24'(rnd()), sets[i]}, rnd_range(0, 7)));
+      end
       for (int i = 0; i < 64; i++)
-        tx_cfg[p].push_back(op(1, p, i, {24'(rnd()), (i == 63) ? 8'd0 : 8'(rnd_range(1, 255))}, rnd_range(0, 7)));
+        tx_cfg[p].push_back(op(0, p, i, 0, rnd_range(0, 7)));
+      for (int i = 0; i < 64; i++)
+        tx_cfg[p].push_back(op(1, p, i, {24'(rnd()), ~sets[i]}, rnd_range(0, 7)));
       for (int i = 0; i < 64; i++)
         tx_cfg[p].push_back(op(0, p, i, 0, rnd_range(0, 7)));
     end
@@ -2230,8 +2332,10 @@ module llr_cluster_tb;
     end
     while (xb_dut[0] != 0)
       step();
+    // ports 5 to 7 name their own uplinks, and their responses must pass the
+    // starved ones
     for (int p = 0; p < PORTS; p++)
-      tx_cfg[p].push_back(op(0, p, 8'h41, 0, 0));
+      tx_cfg[p].push_back(op(0, p, 8'h41, 0, (p < 5) ? 0 : p));
     run(300);
     for (int p = 1; p < PORTS; p++)
       rate_on[p] = 1;
@@ -2248,9 +2352,9 @@ module llr_cluster_tb;
     if (slowest < 126.0)
       fail($sformatf("a port routed away from the starved uplink fell to %.3f Gb/s", slowest));
     for (int p = 0; p < PORTS; p++)
-      if (cfg_expect[p].size() + tx_cfg[p].size() != 1)
-        fail($sformatf("port %0d: %0d configuration requests outstanding, expected its read held by uplink 0",
-                       p, cfg_expect[p].size() + tx_cfg[p].size()));
+      if (cfg_expect[p].size() + tx_cfg[p].size() != ((p < 5) ? 1 : 0))
+        fail($sformatf("port %0d: %0d configuration requests outstanding, expected %0d",
+                       p, cfg_expect[p].size() + tx_cfg[p].size(), (p < 5) ? 1 : 0));
     xb_withhold[0] = 0;
   endtask
 

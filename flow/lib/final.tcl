@@ -22,7 +22,9 @@ write_verilog -remove_cells $physical_only $build_dir/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
 
 # timing on extracted parasitics, functional mode
 set_case_analysis 0 [get_ports scan_en]
@@ -36,5 +38,5 @@ report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_cou
   -digits 1 > $reports_dir/final_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/final_drv.txt
 report_design_area > $reports_dir/final_area.txt
-report_cell_usage > $reports_dir/final_cells.txt
+report_cell_usage -file $reports_dir/final_cells.txt
 puts [read [open $reports_dir/final_wns.txt]]

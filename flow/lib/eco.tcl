@@ -1,0 +1,108 @@
+set ::clock_tree_built 1
+source $::env(FLOW_LIB)/setup.tcl
+source $::env(FLOW_LIB)/util.tcl
+set_propagated_clock [all_clocks]
+set_thread_count 8
+
+# timing on the routed layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_before.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/eco_before.spef
+}
+set_case_analysis 0 [get_ports scan_en]
+
+set report [open $reports_dir/eco.txt w]
+proc eco_figures {report label} {
+  puts $report [format "%-8s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] [sta::total_negative_slack -min]]
+  flush $report
+}
+eco_figures $report before
+
+# cells as routed
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair
+# Setup is repaired on the extracted wires, whose select and bus nets carry far more load
+# than the global route's estimate. Hold follows with setup misses allowed, because the
+# tool otherwise refuses a buffer on any net whose driver also starts a failing setup
+# path. The scan chains' hops from one flop's output straight to the next flop's scan
+# input are most of the hold misses, and a buffer on that branch leaves the driver's
+# other paths as they are.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -max_passes 10
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 5}]
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+# new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts $report "new or resized cells [llength $changed]"
+
+# legalisation
+# Unchanged cells are locked, so only the new and resized cells move, and only their
+# nets lose their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts $report "nets rerouted $rerouted"
+global_route -end_incremental
+
+# fill and routing
+set fillers {}
+foreach vt {R L SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${master}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
+
+# timing after the patch
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_after.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/eco_after.spef
+}
+eco_figures $report after
+close $report
+puts [read [open $reports_dir/eco.txt]]
+
+save_stage 5_eco

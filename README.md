@@ -77,9 +77,8 @@ Open (each miss of the sign-off command stands in `signoff/pending`):
 
 - The slice does not complete detailed routing: in every run the router's first pass finds one unroutable connection in each 4 um worker along some macros' pin edges (DRT-0255), at three macros with 8.7 um channels and at two with 13.1 um channels ([runs/slice_route.rst](runs/slice_route.rst)). The cause is not found yet.
 - The whole sign-off run of the slice was made on its global-routed database, so routing, LVS, power, IR and every timing check could not judge it ([runs/signoff.rst](runs/signoff.rst)). The floorplan of that run left the M5 straps over three macros in islands; the floorplan has been corrected (the bands keep their rows) but not rebuilt.
-- Gate-level simulation fails at time 0 on the landing buffer's credit assertion from every random start, before reset reaches the top's registers; the assertion needs a guard until reset.
 - The cluster has no routed layout and no whole sign-off run. Its first tree ([runs/cluster_route.rst](runs/cluster_route.rst)) has a register spread of 109 ps and leaves -195.9 ps of setup at the landing buffers' clock-gate enables and -92.7 ps of hold after 12,030 hold buffers; its global routing was still removing overflow when the session ended. The tree needs a design decision on the landing-buffer gates and on the port-fed registers' hold.
 - The SRAM clock buffers of the slice stood up to 90 um from their pins in run 4, leaving two SRAMs 18.3 and 44.7 ps ahead of the registers at FF instead of about 60 ps; the corrected floorplan lets them stand in the north band.
 - Flat timing, the gate-level latencies of the bus plan and IR drop wait for routed layouts of both levels.
-- Mutant survivors of the last whole slice run: 18 (`claimed_hit`), 98 (bit 27 of a counter, out of reach of a short run) and 104 (the engine's stall term, which changes only beat timing); the cluster's draw has 5, 8 and 102 (the engine's complete-bit clear after a refused beat, which the bench does not reach). Each needs a better test, except the counter bit.
+- One mutant survives: in the slice's draw, mutant 98 holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. Mutant runs of both levels, slice routing run 5 session: slice 30 of 30 and 19 of 20, cluster 30 of 30 and 20 of 20.
 - The ideal-clock views of the slice, on which cluster placement runs 1 to 3 were made, carry no clock latency, so those runs were optimistic by about 335 ps on slice outputs; the tree views now used fix that.
