@@ -95,3 +95,51 @@ To have a whole sign-off run of the slice at all, the final stage and the GDS we
 Extraction found no wires on it (RCX-0107), so no SPEF was written, and the GDS holds cells, pins and the power grid but no signal wiring.
 The sign-off results on that database are recorded in Sign-off runs.
 The picture ``llr_slice_route4.png`` shows this database: the macro row with its channels on the west, and the logic east of it.
+
+Run 5: macros on the M4 track grid
+----------------------------------
+
+The failing workers of runs 2 to 4 all held one macro pin edge, so the pins themselves were read.
+Each ``fakeram_256x128`` signal pin is a 24 nm square on M4 whose centre lies on the 0.048 um M4 track grid counted from the macro's origin (``rd_out[101]`` at 29.136 to 29.160 um).
+The macro row stood at y = 14.04 um, which is 292.5 M4 pitches, so every macro pin lay half a track off its nearest track::
+
+    u_wait_buffer.u_bank0.u_sram rd_out[101]   M4  16.696 43.176  16.720 43.200   (tracks at 43.164 and 43.212)
+
+The router builds off-track access for most such pins, and in each worker one net was left whose only access collided with its neighbour's.
+Which macros failed changed with the channel width only because the workers' boundaries moved.
+Run 5 puts the macro row at 15.12 um (a multiple of 2.16 um, so on the rows and the M4 tracks), keeps the bands' rows of d6c2aec, and is otherwise run 4's flow on the frozen RTL.
+
+===========================================  ==========  ==========
+figure                                       run 4       run 5
+===========================================  ==========  ==========
+tree: register spread, SS / FF (ps)          45.8 / 29.8 55.2 / 39.2
+tree: SRAM lead at FF (ps)                   18.3 to 68.1 41.4 to 72.0
+tree: hold buffers                           4,973       4,878
+tree: worst clock pin slew (ps)              181.9       34.8
+global route: overflow                       0           0
+global route: WNS / TNS, SS (ps)             0.0 / 0.0   -12.3 / -22.0
+global route: hold, FF, func / shift (ps)    -2.2 / +5.4 -5.4 / +5.2
+detailed route: DRT-0255                     22          0
+detailed route: violations after last pass   n/a         0
+detailed route: time (8 threads)             n/a         61 min
+extracted: WNS / TNS, SS (ps)                n/a         -77.4 / -7,728.5
+extracted: hold WNS / TNS, FF (ps)           n/a         -9.4 / -58.0
+===========================================  ==========  ==========
+
+Detailed routing finished with no violation: the first pass left 30,140, and the later passes 7,383, 5,621, 579, 172 and so on down to 0 after the thirteenth.
+
+On the extracted wires setup fell 65 ps short of global routing's figure.
+The worst paths start at the ring's read selects, each a fanout of about 37 behind one buffer, whose routed load reached 80 fF and slowed the first gate to 240 ps::
+
+    37   80.1  164.9   66.2  505.3 ^ place10312/Y (BUFx5_ASAP7_75t_SL)
+     1    0.9   96.0  240.0  745.2 v _62005_/Y (OAI22x1_ASAP7_75t_R)
+
+The hold misses are the scan chains' direct hops from one flop's output to the next flop's scan input (-3.9 ps at FF in the functional mode).
+Global routing's hold repair had found 1,520 of them and inserted one buffer, because the tool refuses a buffer on a net whose driver also starts a failing setup path, and setup was then 12 ps short.
+With ``scan_en`` at 1 the same hops look clean to the flow only because OpenSTA passes no edge through a clock gate whose test enable is held at 1, so the gated flops are untimed there.
+
+An ECO stage (``flow/lib/eco.tcl``) now follows detailed routing.
+It extracts the routed layout, repairs setup by cell size and threshold and then hold with setup misses allowed, legalises only the changed cells and routes again.
+On run 5 its repair reached +0.03 ps of setup at SS by resizing 228 cells (195 of them to a faster threshold) and +5.0 ps of hold at FF with 452 buffers, all on scan hops.
+The first attempt removed only the changed nets' wires: the router then assigned tracks to every net again beside the old wires, and its violations passed a million within minutes, so it was stopped.
+The stage now removes every signal wire and routes the whole block again on the updated guides.

@@ -30,14 +30,16 @@ foreach inst [$block getInsts] {
 
 # repair
 # Setup is repaired on the extracted wires, whose select and bus nets carry far more load
-# than the global route's estimate. Hold follows with setup misses allowed, because the
-# tool otherwise refuses a buffer on any net whose driver also starts a failing setup
-# path. The scan chains' hops from one flop's output straight to the next flop's scan
-# input are most of the hold misses, and a buffer on that branch leaves the driver's
-# other paths as they are.
+# than the global route's estimate, by cell size and threshold alone. Buffering would
+# build its trees from global routes, which no longer match the routed nets (RSZ-0074),
+# and a pin swap or a removed buffer would change nets that the list below misses. Hold
+# follows with setup misses allowed, because the tool otherwise refuses a buffer on any
+# net whose driver also starts a failing setup path. The scan chains' hops from one
+# flop's output straight to the next flop's scan input are most of the hold misses, and
+# a buffer on that branch leaves the driver's other paths as they are.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -max_passes 10
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -max_passes 10
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 5}]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
@@ -52,8 +54,7 @@ foreach inst [$block getInsts] {
 puts $report "new or resized cells [llength $changed]"
 
 # legalisation
-# Unchanged cells are locked, so only the new and resized cells move, and only their
-# nets lose their wires.
+# Unchanged cells are locked, so that only the new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
@@ -66,18 +67,19 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# With only the changed nets' wires removed, the router assigned tracks to every net
+# again beside the old wires, and its violations passed a million within minutes. Every
+# signal wire is therefore removed and the whole block routed again on the updated
+# guides.
 set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
 puts $report "nets rerouted $rerouted"
