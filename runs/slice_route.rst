@@ -126,7 +126,7 @@ extracted: WNS / TNS, SS (ps)                n/a         -77.4 / -7,728.5
 extracted: hold WNS / TNS, FF (ps)           n/a         -9.4 / -58.0
 ===========================================  ==========  ==========
 
-Detailed routing finished with no violation: the first pass left 30,140, and the later passes 7,383, 5,621, 579, 172 and so on down to 0 after the thirteenth.
+Detailed routing finished with no violation: the first pass left 30,140, and the later passes 7,383, 5,621, 579, 172 and so on down to 0.
 
 On the extracted wires setup fell 65 ps short of global routing's figure.
 The worst paths start at the ring's read selects, each a fanout of about 37 behind one buffer, whose routed load reached 80 fF and slowed the first gate to 240 ps::
