@@ -58,7 +58,7 @@ Worst placements
 ~~~~~~~~~~~~~~~~
 
 The lengths below were taken on the first floorplan: slices of 211.68 um by 105.84 um in four rows with 8.64 um channels, a spine column of 44 um, a south band of 10.8 um and a north band of 19.44 um.
-The placed floorplans have since grown, to slices of 224.64 um by 112.32 um and a north band of 28.08 um, which lengthens the worst ``rx_*`` path by about 30 um and moves the landing buffers to the middle of the north band, which shortens the ``eg_*`` paths.
+The placed floorplans have since grown, to slices of 224.64 um by 112.32 um and a north band of 38.88 um, which lengthens the worst ``rx_*`` path by about 30 um and moves the landing buffers to the middle of the north band, which shortens the ``eg_*`` paths.
 The budgets were kept, and the cluster's placement (run 3 of Cluster placement runs) met them with 204 ps to spare at the top-row ``rx_*`` inputs; flat timing with extracted parasitics has still to confirm them.
 The slice's 379 pins are centred on its east edge at 0.24 um, so ``txl_*`` and ``rx_*`` lie 7 um to 44 um above its south edge, ``cfg_*``, ``clk``, ``rst_n`` and scan from 44 um to 66 um, and ``eg_credit`` and ``eg_*`` from 65 um to 98 um.
 Lengths are Manhattan, from the far corner of the region that holds the station to the farthest pin of the group.

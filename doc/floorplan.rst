@@ -109,11 +109,11 @@ slice                        224.64 x 112.32
 spine column                 44.064
 south band                   10.80
 channel between slice rows   8.64
-north band                   28.08
-die                          493.344 x 514.08
+north band                   38.88
+die                          493.344 x 524.88
 ===========================  =========
 
-The north band holds about 5,000 um2 of cells after the scan swap, so it was raised from the 19.44 um of the first plan to 28.08 um, which the placer can fill at its target density.
+The north band holds about 5,000 um2 of cells after the scan swap, so it was raised from the 19.44 um of the first plan to 28.08 um, which the placer can fill at its target density. Its height is now set by the wires along it rather than by its cells. The crossbar's heads and uplink buses, about 2,200 nets, run east and west in the band, and at 28.08 um a two-pass global routing probe overflowed there on M2, M4 and M6 by 91,745 gcell edges with the landing read muxes beside their entries. At 38.88 um the same probe left 15,694, all around the centre fence.
 
 ========  ================  ================
 row       west (R0)         east (MY)
@@ -154,20 +154,20 @@ fence             cells                                                         
 ================  ===============================================================  ===============================================================
 ``stations_p``    RX and NAK/ACK stations of port p                                south band, the eighth in front of port p's pins
 ``uplink_u``      uplink registers of uplink u (``u_crossbar.up_*``)               top 6.48 um of the north band, the eighth below uplink u's pins
-``centre``        landing control registers and read muxes, allocators,            north band below the uplink strip, centred on the spine column
+``centre``        landing control registers, allocators,                           north band below the uplink strip, centred on the spine column
                   crossbar selects and centre registers (``u_crossbar.cross_*``),
                   configuration unit, ``up_reset``
-``landing_west``  landing entries of ports 0 to 3 (``g_entry``)                    north band below the uplink strip, west of ``centre``
+``landing_west``  landing entries of ports 0 to 3 (``g_entry``) and their muxes    north band below the uplink strip, west of ``centre``
 ``landing_east``  landing entries of ports 4 to 7                                  north band below the uplink strip, east of ``centre``
 ``control``       configuration stations, reset pipeline                           spine column, 25 um either side of the middle channel
 ================  ===============================================================  ===============================================================
 
-The centre fence is as tall as the north band below the uplink strip (21.06 um), and its width is set from the area of its cells before the scan swap at 40% of the fence, snapped to 0.864 um.
+The centre fence is as tall as the north band below the uplink strip (31.86 um), and its width is set from the area of its cells before the scan swap at 40% of the fence, snapped to 0.864 um.
 At that figure the cells reach about the placer's target density of 60% once scan flops and placement padding are added.
 The floorplan stores the width on the block, so that later stages rebuild the same fences.
 The fence keeps the departure loop (landing control, allocators, grants) within its width, above the spine column, where the slices' ``eg_*`` buses arrive.
 The configuration unit reads every landing head, so it sits in the same fence.
-For the netlist with the crossbar's centre registers it is 279.936 um wide, 57% of the band.
+For the netlist with the crossbar's centre registers it was 279.936 um wide, 57% of the band, while it held the landing read muxes. The muxes now stay with their entries, so that only each port's head beat crosses to the centre; with them in the centre about 3,200 entry nets crossed each of its sides, against some 1,300 tracks of the band, and global routing overflowed by about 600,000 gcell edges. On the frozen RTL the centre fence is 143.424 um wide.
 
 The floorplan stops if a fence has no cells or is more than half full.
 After global placement the fences are lifted, so that repair buffers and the legaliser may use any free row.

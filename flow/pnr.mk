@@ -13,7 +13,10 @@ llr_slice_SDC ?= constraints/llr_slice.func.sdc
 llr_cluster_NETLIST ?= $(BUILD)/llr_cluster/synth/llr_cluster.v
 llr_cluster_SDC ?= constraints/llr_cluster.func.sdc
 
-SLICE_VIEWS := $(BUILD)/llr_slice/abstract
+# The top is built on the routed slice's views, which carry the slice's clock tree. The
+# placement abstract serves only early trials.
+SLICE_VIEWS := $(BUILD)/llr_slice/views
+PLACE_VIEWS := $(BUILD)/llr_slice/abstract
 SLICE_LEF := $(SLICE_VIEWS)/llr_slice.lef
 SLICE_LIBS := $(SLICE_VIEWS)/llr_slice_ss.lib $(SLICE_VIEWS)/llr_slice_ff.lib
 
@@ -69,10 +72,10 @@ $(eval $(call pnr_stage,llr_cluster,place,$(FLOW_LIB)/place.tcl,$(BUILD)/llr_clu
 $(BUILD)/llr_slice/stamps/abstract.sha256: FORCE | $(BUILD)/llr_slice/4_place.odb
 	$(call stamp,$(FLOW_LIB)/abstract.tcl $(PNR_LIB) $(BUILD)/llr_slice/4_place.odb $(wildcard $(llr_slice_SDC)),$(PNR_DEV))
 
-$(SLICE_LEF): $(BUILD)/llr_slice/stamps/abstract.sha256
+$(PLACE_VIEWS)/llr_slice.lef: $(BUILD)/llr_slice/stamps/abstract.sha256
 	@rm -f $@
-	$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/4_place.odb VIEWS_DIR=$(SLICE_VIEWS) CORNERS=ff,abstract_ff)
-	$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/4_place.odb VIEWS_DIR=$(SLICE_VIEWS) CORNERS=ss,abstract_ss)
+	$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/4_place.odb VIEWS_DIR=$(PLACE_VIEWS) CORNERS=ff,abstract_ff)
+	$(call openroad,llr_slice,$(FLOW_LIB)/abstract.tcl,DB_IN=$(BUILD)/llr_slice/4_place.odb VIEWS_DIR=$(PLACE_VIEWS) CORNERS=ss,abstract_ss)
 
 $(SLICE_LIBS): $(SLICE_LEF)
 	@test -f $@
@@ -103,7 +106,7 @@ $(BUILD)/llr_cluster/reports/4_place.png: $(BUILD)/llr_cluster/4_place.odb $(FLO
 
 floorplan-slice: $(BUILD)/llr_slice/2_floorplan.odb
 pdn-slice: $(BUILD)/llr_slice/3_pdn.odb
-abstract-slice: $(SLICE_LEF)
+abstract-slice: $(PLACE_VIEWS)/llr_slice.lef
 place-slice: $(BUILD)/llr_slice/4_place.odb $(BUILD)/llr_slice/reports/hold_macro_inputs.txt \
   $(BUILD)/llr_slice/reports/4_place.png
 floorplan-cluster: $(BUILD)/llr_cluster/2_floorplan.odb

@@ -73,6 +73,91 @@ foreach inst $slices {
   [$inst findITerm clk] disconnect
 }
 
+# clock-gate cloning
+# A gate that drives a wide register bank sits high in the tree, over 150 ps ahead of its
+# registers, and its enable loses that time. Each gate is split into copies, one for each
+# group of 24 or fewer sinks within 30 um, placed at the group's centre. The copies take
+# no tree of their own, so each is sized up to drive its group.
+set gate_sink_limit 24
+set gate_sink_span [ord::microns_to_dbu 30]
+set gate_master ICGx3_ASAP7_75t_L
+
+proc sink_groups {sinks limit span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && $width + $height <= $span || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set keyed {}
+  foreach sink $sinks {
+    set location [$sink getAvgXY]
+    lappend keyed [list [lindex $location $axis] $sink]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [sink_groups [lrange $sorted $half end] $limit $span]]
+}
+
+proc centroid {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+set gate_master [[ord::get_db] findMaster $gate_master]
+set gate_copies 0
+set gates [find_insts_by_master ICG*]
+foreach gate $gates {
+  $gate swapMaster $gate_master
+  set gated [[$gate findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set groups [sink_groups $sinks $gate_sink_limit $gate_sink_span]
+  $gate setLocation {*}[centroid [lindex $groups 0]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set name [$gate getName]_copy$index
+    set copy [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gated getName]_copy$index]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $net
+    }
+    $copy setLocation {*}[centroid $group]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+puts "clock gates: [llength $gates], copies added: $gate_copies"
+
 # trunk from the clk pin along the middle channel to the spine
 proc clock_buffer {name master x y input} {
   global block
@@ -105,25 +190,135 @@ for {set segment 1} {$segment <= $segments} {incr segment} {
   set net [clock_buffer clk_trunk_$segment $trunk_buffer $x $port_y $net]
 }
 set spine_net $net
+
+# register taps
+# The top's registers lie in three bands: the south band, the control area about the
+# middle channel and the north band. Each band gets its own run of trunk buffers up or
+# down the spine, and under it one tap for its registers and one for its clock gates, so
+# that each tree spans one band only. The taps are balanced against each other afterwards.
+set slice_bottom [tcl::mathfunc::min {*}[lmap inst $slices {[$inst getBBox] yMin}]]
+set slice_top [tcl::mathfunc::max {*}[lmap inst $slices {[$inst getBBox] yMax}]]
+set taps [dict create]
 foreach iterm $sinks {
-  $iterm connect $spine_net
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  if {$y >= $slice_top} {
+    set band north
+  } elseif {$y <= $slice_bottom} {
+    set band south
+  } else {
+    set band control
+  }
+  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "registers"}]
+  dict lappend taps $band $kind $iterm
 }
 
-# register tree
-# The top's registers and clock gates hang on the end of the trunk before the tree is
-# built, so that the builder balances the gated branches from there. It passes through
-# the trunk's single-load nets. No non-default rules, because repair_timing after a tree
-# with them is known to stop with ODB-0445 in this tool.
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -apply_ndr none -repair_clock_nets
-set_propagated_clock [all_clocks]
-set roots {}
-foreach iterm [$spine_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend roots $iterm
+set tap_nets {}
+set tap_inputs [dict create]
+set band_heads {}
+dict for {band entries} $taps {
+  set ys {}
+  foreach {kind iterm} $entries {
+    lappend ys [lindex [$iterm getAvgXY] 2]
+  }
+  set band_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set band_segments [expr {max(1, int(ceil(abs(double($band_y - $port_y)) / $trunk_step)))}]
+  set net $spine_net
+  set band_nets {}
+  for {set segment 1} {$segment <= $band_segments} {incr segment} {
+    set y [expr {$port_y + ($band_y - $port_y) * $segment / $band_segments}]
+    lappend band_nets $net
+    set net [clock_buffer clk_${band}_$segment $trunk_buffer $spine_x $y $net]
+    if {$segment == 1} {
+      lappend band_heads [[lindex [$net getITerms] 0] getInst]
+    }
+  }
+  foreach kind {registers gates} {
+    # The gates' tap leaves the run one stage early, because a gate adds about that
+    # stage's delay ahead of its registers.
+    set band_net [expr {$kind eq "gates" && $band_segments > 1 ? [lindex $band_nets end] : $net}]
+    set members {}
+    foreach {entry iterm} $entries {
+      if {$entry eq $kind} {
+        lappend members $iterm
+      }
+    }
+    if {[llength $members] == 0} {
+      continue
+    }
+    lassign [centroid $members] x y
+    set tap_net [clock_buffer clk_${band}_$kind $trunk_buffer $x $y $band_net]
+    dict set tap_inputs ${band}_$kind [[lindex [$tap_net getITerms] 0] getInst]
+    foreach iterm $members {
+      $iterm connect $tap_net
+    }
+    lappend tap_nets [$tap_net getName]
   }
 }
+
+# register trees
+# One tree for each tap. Gated nets are not listed, so the gate copies drive their
+# registers directly. No non-default rules, because repair_timing after a tree with them
+# is known to stop with ODB-0445 in this tool.
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tap_nets -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+  -apply_ndr none -repair_clock_nets
+set_propagated_clock [all_clocks]
+set roots [lmap inst $band_heads {$inst findITerm A}]
+
+# gate-tree outliers
+# The builder puts a few gates on a leaf far from them, and their clock pins then see
+# over 60 ps of slew at TT. A gate more than 20 um from its leaf buffer moves to the
+# nearest gate-tree leaf buffer, if that one is nearer.
+set gate_reach [ord::microns_to_dbu 20]
+proc centre_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set gate_leaves {}
+foreach gate [find_insts_by_master ICG*] {
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend gate_leaves $driver
+  }
+}
+set gate_leaves [lsort -unique $gate_leaves]
+set moved_gates 0
+foreach gate [find_insts_by_master ICG*] {
+  set clock_pin [$gate findITerm CLK]
+  lassign [centre_of [$clock_pin getBBox]] x y
+  lassign [centre_of [[[$clock_pin getNet] getFirstOutput] getBBox]] driver_x driver_y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance <= $gate_reach} {
+    continue
+  }
+  set nearest ""
+  foreach leaf $gate_leaves {
+    lassign [centre_of [$leaf getBBox]] leaf_x leaf_y
+    set reach [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$reach < $distance} {
+      set distance $reach
+      set nearest $leaf
+    }
+  }
+  if {$nearest ne ""} {
+    $clock_pin disconnect
+    $clock_pin connect [$nearest getNet]
+    incr moved_gates
+  }
+}
+puts "gates moved to a nearer leaf: $moved_gates"
+
+# A gate-tree leaf that drives more than 20 gates gets the strongest buffer.
+set strong_leaves 0
+foreach leaf $gate_leaves {
+  set inst [$leaf getInst]
+  if {[[$leaf getNet] getITermCount] > 21} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+    incr strong_leaves
+  }
+}
+puts "gate-tree leaves on BUFx24: $strong_leaves"
 
 source /opt/signoff/sdc.tcl
 
@@ -154,11 +349,162 @@ proc slice_arrivals {corner} {
   return $found
 }
 
+# tap of each register, by walking up its clock net to a tap buffer
+proc tap_of {iterm} {
+  global tap_inputs
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    dict for {tap tap_inst} $tap_inputs {
+      if {$inst eq $tap_inst} {
+        return $tap
+      }
+    }
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc tap_means {} {
+  set times [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set tap [tap_of [sta::sta_to_db_pin $pin]]
+    foreach corner {ss ff} {
+      dict lappend times $tap $corner [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+  set means [dict create]
+  dict for {tap values} $times {
+    foreach corner {ss ff} {
+      set list {}
+      foreach {key value} $values {
+        if {$key eq $corner} {
+          lappend list $value
+        }
+      }
+      dict set means $tap $corner [mean $list]
+      dict set means $tap count [llength $list]
+    }
+  }
+  return $means
+}
+
+# tap balance
+# Each tap that comes early gets delay stages in front of it, so that its mean register
+# arrival meets the latest tap's at both corners.
+set tap_stages [dict create]
+set tap_step [ord::microns_to_dbu 50]
+set compact_step [ord::microns_to_dbu 1.08]
+proc set_tap_chain {tap wire compact} {
+  global tap_inputs tap_stages delay_buffer tap_step compact_step
+  set inst [dict get $tap_inputs $tap]
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  if {[dict exists $tap_stages $tap]} {
+    set old [tcl::mathop::+ {*}[dict get $tap_stages $tap]]
+  } else {
+    set old 0
+  }
+  for {set stage 0} {$stage < $old} {incr stage} {
+    set driver [[$net getFirstOutput] getInst]
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+  lassign [$inst getLocation] x y
+  for {set stage 0} {$stage < $wire + $compact} {incr stage} {
+    if {$stage < $wire} {
+      set offset [expr {$stage % 2 ? -$tap_step : $tap_step}]
+    } else {
+      set offset [expr {($stage - $wire + 1) * $compact_step}]
+    }
+    if {[string match control* $tap]} {
+      set location [list $x [expr {$y + $offset}]]
+    } else {
+      set location [list [expr {$x + $offset}] $y]
+    }
+    set net [clock_buffer clk_${tap}_delay_$stage $delay_buffer {*}$location $net]
+  }
+  $input connect $net
+  dict set tap_stages $tap [list $wire $compact]
+}
+
+proc report_taps {means title} {
+  puts $title
+  dict for {tap values} $means {
+    puts [format "  %-18s %5d registers  mean %6.1f ps (SS) %6.1f ps (FF)" $tap [dict get $values count] \
+      [dict get $values ss] [dict get $values ff]]
+  }
+}
+
+# Two kinds of stage: one that drives a wire of about 100 um, zigzag along its band or
+# the spine, whose delay scales between the corners like that of the wire-heavy gated
+# branches, and a compact one that scales like a bare buffer. The mix that brings a tap
+# nearest the latest tap at both corners is chosen from estimated stage delays, and chosen
+# again after each tap's delays are scaled to what the first choice measured.
+estimate_parasitics -placement
+set means [tap_means]
+report_taps $means "tap arrivals as built"
+set built $means
+foreach corner {ss ff} {
+  set target($corner) [tcl::mathfunc::max {*}[lmap {tap values} $means {dict get $values $corner}]]
+}
+set stage_estimate {wire {ss 47.0 ff 34.0} compact {ss 22.0 ff 13.2}}
+set scale [dict create]
+for {set pass 0} {$pass < 2} {incr pass} {
+  dict for {tap values} $means {
+    set chosen [expr {[dict exists $tap_stages $tap] ? [dict get $tap_stages $tap] : {0 0}}]
+    foreach corner {ss ff} {
+      set factor($corner) 1.0
+      lassign $chosen wire compact
+      set predicted [expr {$wire * [dict get $stage_estimate wire $corner] + $compact * [dict get $stage_estimate compact $corner]}]
+      if {$predicted > 0} {
+        set factor($corner) [expr {([dict get $values $corner] - [dict get $built $tap $corner]) / $predicted}]
+      }
+    }
+    set best $chosen
+    set best_error 1e9
+    for {set wire 0} {$wire <= 12} {incr wire} {
+      for {set compact 0} {$compact <= 8} {incr compact} {
+        set error 0
+        foreach corner {ss ff} {
+          set delay [expr {$factor($corner) * ($wire * [dict get $stage_estimate wire $corner] + $compact * [dict get $stage_estimate compact $corner])}]
+          set gap [expr {$target($corner) - [dict get $built $tap $corner] - $delay}]
+          set error [expr {max($error, abs($gap))}]
+        }
+        if {$error < $best_error - 0.5} {
+          set best_error $error
+          set best [list $wire $compact]
+        }
+      }
+    }
+    if {$best ne $chosen} {
+      set_tap_chain $tap {*}$best
+    }
+  }
+  estimate_parasitics -placement
+  set means [tap_means]
+  report_taps $means "tap arrivals after balance pass [expr {$pass + 1}]"
+}
+dict for {tap stages} $tap_stages {
+  puts "tap $tap: [lindex $stages 0] wire stages, [lindex $stages 1] compact stages"
+}
+
 # leaf balance
-# The builder spreads the registers of the top's long, thin bands over 160 ps. Each leaf
-# net that comes early gets delay buffers in front of its driver, as many as bring its
-# mean arrival nearest a target at both corners. The target is the 85th percentile of the
-# leaf nets' means, which bounds the buffer count; the latest nets stay as built.
+# Within a tap the builder's leaves still spread by about 50 ps. Each leaf net that comes
+# early gets delay buffers in front of its driver, as many as bring its mean arrival
+# nearest a target at both corners. The target is the 85th percentile of the leaf nets'
+# means, which bounds the buffer count; the latest nets stay as built.
 set balance_buffer BUFx4f_ASAP7_75t_L
 set balance_step {ss 16.8 ff 9.5}
 
@@ -264,10 +610,12 @@ dict for {half ys} $halves {
 set slice_inputs [lmap inst $slice_branches {$inst findITerm A}]
 
 # delay chain ahead of the register tree or the slice taps, whichever must come later
+# Each delayed input gets its own stages right in front of it, so that a stage drives no
+# long wire and adds a bare buffer's delay.
 set chain_cells {}
 set delayed $roots
 proc set_delay_chain {count} {
-  global block chain_cells delayed spine_net delay_buffer spine_x port_y
+  global block chain_cells delayed spine_net delay_buffer
   set outputs [lmap inst $chain_cells {[$inst findITerm Y] getNet}]
   foreach inst $chain_cells {
     odb::dbInst_destroy $inst
@@ -281,14 +629,16 @@ proc set_delay_chain {count} {
       $iterm disconnect
     }
   }
-  set net $spine_net
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set y [expr {$port_y + ($stage + 1) * [ord::microns_to_dbu 1.08]}]
-    set net [clock_buffer clk_delay_$stage $delay_buffer $spine_x $y $net]
-    lappend chain_cells [[lindex [$net getITerms] 0] getInst]
-  }
+  set index 0
   foreach iterm $delayed {
+    lassign [[$iterm getInst] getLocation] x y
+    set net $spine_net
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set net [clock_buffer clk_delay_${index}_$stage $delay_buffer $x [expr {$y - ($stage + 1) * [ord::microns_to_dbu 1.08]}] $net]
+      lappend chain_cells [[lindex [$net getITerms] 0] getInst]
+    }
     $iterm connect $net
+    incr index
   }
 }
 
@@ -390,16 +740,31 @@ puts $report [format "slice insertion              %6.1f ps (SS) %6.1f ps (FF), 
 puts $report [format "slice view clock path SS     %6.1f to %6.1f ps" $view_min(ss) $view_max(ss)]
 puts $report [format "slice view clock path FF     %6.1f to %6.1f ps" $view_min(ff) $view_max(ff)]
 puts $report [format "trunk buffers                %6d" [expr {$segments + 1}]]
+puts $report [format "clock gates                  %6d (%d copies, %s)" [expr {[llength $gates] + $gate_copies}] $gate_copies [$gate_master getName]]
+puts $report [format "gates moved to a nearer leaf %6d" $moved_gates]
+puts $report [format "gate-tree leaves on BUFx24   %6d" $strong_leaves]
+dict for {tap stages} $tap_stages {
+  puts $report [format "tap delay stages %-18s %2d wire, %2d compact" $tap {*}$stages]
+}
 puts $report [format "leaf balance buffers         %6d (%s, %d leaf nets)" $balance_buffers $balance_buffer [dict size $means]]
 puts $report [format "delay chain stages           %6d (%s, ahead of the %s)" $chain_length $delay_buffer $chain_side]
 close $report
 report_tree "clock arrival before repair"
 
+# slew and load
+# The gate copies load each enable net several times over, and some bus wires from the
+# placement stage reach the north band with slews over 800 ps, which setup repair does
+# not mend. scan_en is left free, because the tool skips a net held constant.
+unset_case_analysis [get_ports scan_en]
+repair_design -max_wire_length 150
+global_connect
+
 # setup repair in the functional mode
-# Two passes over a tenth of the violating endpoints bound the stage's run time. The
+# Three passes over a tenth of the violating endpoints bound the stage's run time. The
 # global-route stage repairs setup again on better parasitics.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -max_passes 2 -repair_tns 10 -skip_last_gasp
+estimate_parasitics -placement
+repair_timing -setup -max_passes 3 -repair_tns 10 -skip_last_gasp
 global_connect
 
 # hold repair in both modes
@@ -407,6 +772,10 @@ global_connect
 # The repair stops with RSZ-0060 at its buffer limit, which a tree with a wide spread can
 # reach. The stage then goes on with the buffers inserted so far, so that its database
 # and reports show what is left.
+# delay cells for hold
+# The platform bars the kit's HB delay cells with the other *xp* cells. Freed for hold
+# repair alone, one of them does the work of several buffers.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 estimate_parasitics -placement
 set before {}
 foreach inst [$block getInsts] {
@@ -415,7 +784,7 @@ foreach inst [$block getInsts] {
 foreach mode {0 1} {
   set_case_analysis $mode [get_ports scan_en]
   estimate_parasitics -placement
-  if {[catch {repair_timing -hold -hold_margin $hold_margin} message]} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40} message]} {
     puts "hold repair with scan_en at $mode stopped: $message"
   }
 }

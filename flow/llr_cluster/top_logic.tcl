@@ -166,23 +166,48 @@ proc assign_top_cells {{max_fanout 200}} {
   }
 
   # read muxes of the landing entries
-  # A cell that reads an entry register starts the head or next-control mux, which
-  # belongs with the landing control in the centre. Left to the votes below, the
-  # head mux followed the crossbar selects into the uplink strips.
+  # A cell that reads an entry register starts the head or next-control mux, which stays
+  # with the entries, so that only each port's head beat crosses to the centre. With the
+  # muxes in the centre, about 3,200 entry nets crossed each side of it against some
+  # 1,300 tracks of the north band, and global routing overflowed there. Left to the
+  # votes below, the head mux followed the crossbar selects into the uplink strips.
   set unassigned {}
   foreach inst $open {
     set name [$inst getName]
-    set reads_entry 0
+    set entry_area ""
     foreach driver [dict get $drivers $name] {
       if {[regexp {^u_spine[./]g_port\\?\[\d+\\?\][./]u_landing[./]g_entry\\?\[\d+\\?\][./]value} $driver]} {
-        set reads_entry 1
+        set entry_area [dict get $area_of $driver]
         break
       }
     }
-    if {$reads_entry} {
-      dict set area_of $name centre
+    if {$entry_area ne ""} {
+      dict set area_of $name $entry_area
     } else {
       lappend unassigned $name
+    }
+  }
+
+  # rest of the mux trees
+  # A cell all of whose drivers sit in one landing area is the next level of a mux tree
+  # and joins them, up to the head beat.
+  while {1} {
+    set remaining {}
+    set moved 0
+    foreach name $unassigned {
+      set areas [lsort -unique [lmap driver [dict get $drivers $name] {
+        expr {[dict exists $area_of $driver] ? [dict get $area_of $driver] : "open"}
+      }]]
+      if {[llength $areas] == 1 && [string match landing_* [lindex $areas 0]]} {
+        dict set area_of $name [lindex $areas 0]
+        incr moved
+      } else {
+        lappend remaining $name
+      }
+    }
+    set unassigned $remaining
+    if {$moved == 0} {
+      break
     }
   }
 
