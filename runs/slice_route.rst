@@ -34,21 +34,21 @@ Run 3: the engine's registered lookups
 
 Run 3 rebuilt the slice from synthesis with the RTL frozen at b7e25a9, whose forward engine keeps its own registered copy of ``next_fwd`` and registers its complete-bit and order lookups, on the floorplan of run 2.
 
-===========================================  ==========  ==========
-figure                                       run 2       run 3
-===========================================  ==========  ==========
-placed WNS, SS, ideal clocks (ps)            -38.6       -3.1
-placed TNS, SS (ns)                          -2.28       -0.006
-placed utilization                           52.6%       52.7%
-tree: register spread, SS (ps)               60.6        49.9
-tree: hold buffers                           5,100       4,877
-tree: WNS, SS (ps)                           -81.2       -118.3
-global route: overflow                       0           0
-global route: WNS, SS (ps)                   -125.0      -2.6
-global route: TNS, SS (ns)                   -24.8       -0.011
-global route: hold, FF, func / shift (ps)    +3.3 / +5.2 -3.7 / +5.1
-global route: slew and load misses           373         28
-===========================================  ==========  ==========
+===========================================  ==============  ==============
+figure                                       run 2           run 3
+===========================================  ==============  ==============
+placed WNS, SS, ideal clocks (ps)            -38.6           -3.1
+placed TNS, SS (ns)                          -2.28           -0.006
+placed utilization                           52.6%           52.7%
+tree: register spread, SS (ps)               60.6            49.9
+tree: hold buffers                           5,100           4,877
+tree: WNS, SS (ps)                           -81.2           -118.3
+global route: overflow                       0               0
+global route: WNS, SS (ps)                   -125.0          -2.6
+global route: TNS, SS (ns)                   -24.8           -0.011
+global route: hold, FF, func / shift (ps)    +3.3 / +5.2     -3.7 / +5.1
+global route: slew and load misses           373             28
+===========================================  ==============  ==============
 
 The tree stage's worst paths in run 3 ended at clock-gate enables of the ring, driven at 471 ps slew, because the split gates' enable and test-enable nets had not been repaired since the split.
 The first global routing of run 3 left 373 test-enable pins of split clock gates at up to 2.7 ns slew, because the tool repairs no net that case analysis holds constant and ``scan_en`` was held at 0 before the repair.
@@ -109,22 +109,22 @@ The router builds off-track access for most such pins, and in each worker one ne
 Which macros failed changed with the channel width only because the workers' boundaries moved.
 Run 5 puts the macro row at 15.12 um (a multiple of 2.16 um, so on the rows and the M4 tracks), keeps the bands' rows of d6c2aec, and is otherwise run 4's flow on the frozen RTL.
 
-===========================================  ==========  ==========
-figure                                       run 4       run 5
-===========================================  ==========  ==========
-tree: register spread, SS / FF (ps)          45.8 / 29.8 55.2 / 39.2
-tree: SRAM lead at FF (ps)                   18.3 to 68.1 41.4 to 72.0
-tree: hold buffers                           4,973       4,878
-tree: worst clock pin slew (ps)              181.9       34.8
-global route: overflow                       0           0
-global route: WNS / TNS, SS (ps)             0.0 / 0.0   -12.3 / -22.0
-global route: hold, FF, func / shift (ps)    -2.2 / +5.4 -5.4 / +5.2
-detailed route: DRT-0255                     22          0
-detailed route: violations after last pass   n/a         0
-detailed route: time (8 threads)             n/a         61 min
-extracted: WNS / TNS, SS (ps)                n/a         -77.4 / -7,728.5
-extracted: hold WNS / TNS, FF (ps)           n/a         -9.4 / -58.0
-===========================================  ==========  ==========
+===========================================  ==============  ==============
+figure                                       run 4           run 5
+===========================================  ==============  ==============
+tree: register spread, SS / FF (ps)          45.8 / 29.8     55.2 / 39.2
+tree: SRAM lead at FF (ps)                   18.3 to 68.1    41.4 to 72.0
+tree: hold buffers                           4,973           4,878
+tree: worst clock pin slew (ps)              181.9           34.8
+global route: overflow                       0               0
+global route: WNS / TNS, SS (ps)             0.0 / 0.0       -12.3 / -22.0
+global route: hold, FF, func / shift (ps)    -2.2 / +5.4     -5.4 / +5.2
+detailed route: DRT-0255                     22              0
+detailed route: violations after last pass   n/a             0
+detailed route: time (8 threads)             n/a             61 min
+extracted: WNS / TNS, SS (ps)                n/a             -77.4 / -7,728.5
+extracted: hold WNS / TNS, FF (ps)           n/a             -9.4 / -58.0
+===========================================  ==============  ==============
 
 Detailed routing finished with no violation: the first pass left 30,140, and the later passes 7,383, 5,621, 579, 172 and so on down to 0.
 
