@@ -32,3 +32,78 @@ Balancing to the latest leaf net reached 74 ps but needed 8,511 buffers.
 Setup repair left -195.9 ps (TNS -10.1 ns) after legalisation, at the landing buffers' entry clock-gate enables, which the tree clocks well ahead of their registers.
 Hold repair at FF met 3,146 failing endpoints (worst -168 ps) and stopped at the tool's buffer limit (RSZ-0060) after 12,030 buffers, with -92.7 ps (TNS -6.3 ns) left, mostly at registers fed from ``pcs_*`` ports and at the uplink allocators' credit registers; the shift mode needed 11 buffers.
 The stage took 32 minutes on four threads.
+
+Tree runs 2 to 5: band trunks and split gates
+---------------------------------------------
+
+The hold buffers of tree run 1 were traced from each buffer chain's driver to its loads:
+
+==============================================  ============
+endpoint group                                  hold buffers
+==============================================  ============
+input ports into top registers (``pcs_*``)      7,785
+shift paths into scan inputs                    2,486
+top register to top register                    about 1,700
+slice outputs into top registers                34
+slice inputs                                    0
+==============================================  ============
+
+The ports' share comes from the 5% derates on a clock arrival of about 420 ps at FF, about 40 ps of hold on every input, made worse by stations clocked up to 130 ps after the mean.
+The spread came from one tree of 11 buffers from the spine, whose leaves in the thin south band and uplink strip were long.
+The 64 clock gates hung on a tree of their own, whose clock arrived 104 to 267 ps (mean 171 ps) ahead of their registers at SS, which is the -195.9 ps at the landing buffers' gate enables.
+
+The tree stage (``flow/llr_cluster/cts.tcl``) now splits every gate into copies of at most 24 sinks within 30 um, sized to ICGx3, gives each band (north, south, control) its own trunk run up or down the spine with one tap for registers and one, a stage earlier, for gates, builds the tree on those tap nets only, moves gates far from their leaf buffer to a nearer one, balances the taps with compact and about 100 um wire delay stages so that both corners match, balances the leaves, and then taps the slices.
+Hold repair may use the kit's HB delay cells.
+Tree runs 2 to 5 were made on the placement of run 4 (the landing muxes in the centre, views of the older slice tree); their figures after repair, in ps:
+
+===========  ======  =================  ===============  ===============  ==========  =========  ==========
+tree run     time    register spread    slice lead       hold cells       hold, FF    setup, SS  TT clock
+             (min)   SS / FF            error SS / FF                                            pin slew
+===========  ======  =================  ===============  ===============  ==========  =========  ==========
+1            32      109.4 / 105.6      +8.4 / +7.2      12,041 (limit)   -92.7       -195.9     n/a
+2            17      53.2 / 54.1        -3.5 / +6.5      2,817            -25.9       -75.2      174
+3            27      43.2 / 38.7        -11.5 / +5.9     3,292            -26.1       -77.5      215
+4            20      48.3 / 42.5        -13.7 / +4.8     2,805            -28.6       -72.8      67.6
+5            20      41.2 / 47.4        -5.1 / +10.0     2,817            -24.1       -76.4      62.3
+===========  ======  =================  ===============  ===============  ==========  =========  ==========
+
+The clock pin slew is at TT on placement parasitics, at the worst clock-gate clock pin; every register clock pin was under 60 ps from run 3 on.
+The hold left in run 5 lies on two uplink credit registers fed from ``up_credit`` (-24.1 and -4.4 ps), which the repair declined (RSZ-0064), and three scan hops within 2 ps.
+The worst setup paths are the slices' scan ports in the functional mode (``scan_in[30]`` into ``u_slice7``), through repeaters placed before the tree, and slice egress paths into gate enables at about -49 ps.
+
+North band wiring and placement run 5
+-------------------------------------
+
+A global-route probe of two passes on tree run 2 left an overflow of 596,000 gcell edges (tree run 1: 603,000), all in the north band and the top 25 um of slice row 3, at the edges of the centre fence.
+The landing entries' read muxes had been assigned to the centre, so about 3,200 entry nets crossed each side of it against some 1,300 horizontal tracks in the 28.08 um band.
+They now stay beside their entries, with the rest of each mux tree, and only each port's head beat crosses.
+Placement run 5 rebuilt the cluster from synthesis on the frozen RTL (with the assertions' reset guard), on the tree views of slice run 5 (``make cts-views-slice``), since the routed slice's views were not yet written.
+
+==================================  ===============  ===============  ===============
+figure                              placement 4      placement 5a     placement 5b
+==================================  ===============  ===============  ===============
+north band (um)                     28.08            28.08            38.88
+landing read muxes                  centre           landing areas    landing areas
+centre fence width (um)             279.9            216.9            143.4
+probe overflow, 2 passes            596,000          91,745           15,694
+  M2 / M4 / M6                      n/a              21,162 / 18,689  4,104 / 3,368
+                                                     / 46,775         / 7,981
+==================================  ===============  ===============  ===============
+
+The overflow left in 5b lies in the centre fence and just around it, where the heads arrive and the uplink buses leave.
+Placement run 5b placed at -163.0 ps with an ideal top clock (TNS -1.02 ns, hold -9.3 ps); the worst paths are the slices' scan outputs to the top's ``scan_out`` ports, which with an ideal clock at the top carry the slice's whole insertion.
+
+Tree run 6 on placement 5b (``make cts-cluster``, 27 minutes): the slices' insertion from their tree report is 241.3 ps at SS and 156.7 ps at FF.
+
+========================================  ==============  ==============
+figure, after repair and legalisation     SS              FF
+========================================  ==============  ==============
+registers, min / mean / max (ps)          481.1 / 507.5   343.9 / 363.5
+                                          / 544.8         / 380.2
+register spread (ps)                      63.7            36.3
+slice lead against insertion (ps)         223.8 / 241.3   161.4 / 156.7
+========================================  ==============  ==============
+
+It inserted 4,119 hold cells, none in front of a slice input, and left -3.0 ps of hold at FF (scan hops and uplink credit registers within 1 ps otherwise), -90.0 ps of setup at SS (TNS -4.19 ns), and a worst clock pin slew of 74.9 ps.
+Repair moved the registers' mean at SS 44 ps earlier than built while the slices' pins moved 23 ps, so the slices lead by 17.5 ps less than their insertion at SS.
+Its global routing was started at the end of the session.

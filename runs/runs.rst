@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow.
-Slack is at SS with ideal clocks and placement parasitics unless the stage says otherwise; hold is at FF.
+Slack is at SS with ideal clocks and placement parasitics unless the stage says otherwise; hold is at FF. Routed and ECO rows are on extracted parasitics, the overflow of placement rows is a two-pass global-route probe.
 Figures resting on the typical-only SRAM view are estimates.
 
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
@@ -25,6 +25,11 @@ llr_cluster    place 2    detailed placement    -329.2      -181.5      -9.3    
 llr_cluster    place 3    detailed placement    -16.5       -0.074      -9.4         n/a         n/a    253,086 core    Cluster placement runs
 llr_cluster    place 4    detailed placement    -46.6       see record  see record   n/a         n/a    253,086 core    Cluster clock tree and routing runs
 llr_cluster    cts 1      clock tree, repair    -195.9      -10.1       -92.7        n/a         n/a    253,086 core    Cluster clock tree and routing runs
+llr_slice      route 5    detailed route        -77.4       -7.73       -9.4         0           0      24,989 core     Slice routing runs
+llr_slice      eco 1      ECO, routed again     -24.7       -0.34       +2.0         0           0      24,989 core     Slice routing runs
+llr_cluster    cts 2-5    clock tree, repair    see record  see record  see record   n/a         n/a    253,086 core    Cluster clock tree and routing runs
+llr_cluster    place 5b   detailed placement    -163.0      -1.02       -9.3         15,694      n/a    see record      Cluster clock tree and routing runs
+llr_cluster    cts 6      clock tree, repair    -90.0       -4.19       -3.0         n/a         n/a    see record      Cluster clock tree and routing runs
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.
