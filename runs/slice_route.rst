@@ -143,3 +143,5 @@ It extracts the routed layout, repairs setup by cell size and threshold and then
 On run 5 its repair reached +0.03 ps of setup at SS by resizing 228 cells (195 of them to a faster threshold) and +5.0 ps of hold at FF with 452 buffers, all on scan hops.
 The first attempt removed only the changed nets' wires: the router then assigned tracks to every net again beside the old wires, and its violations passed a million within minutes, so it was stopped.
 The stage now removes every signal wire and routes the whole block again on the updated guides.
+The stage took under an hour on eight threads, most of it in routing, which again finished with no violation.
+After it, setup at SS is -24.7 ps (TNS -0.34 ns) and hold at FF +2.0 ps in the functional mode, on the wires extracted from the new routing: the repaired paths were routed anew and lost part of the gain, so a second round, or setup margin before routing, is still needed.
