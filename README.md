@@ -8,11 +8,11 @@ The port slice `llr_slice` is one hardened partition placed eight times in the t
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the model checks in [doc/models.rst](doc/models.rst), the constraints in [doc/constraints.rst](doc/constraints.rst), the floorplan in [doc/floorplan.rst](doc/floorplan.rst) and the bus plan in [doc/bus_plan.rst](doc/bus_plan.rst).
 
 The RTL is frozen at commit b7e25a9, and the slice outline with it: die 224.64 x 112.32 um, core 224.64 x 111.24 um (24,989 um2), 52.7% utilized after scan (specification, Floorplan and clocking).
-The four wait-buffer macros stand upright in one row along the slice's west edge, pins east, each followed by a 13.1 um routing channel; turned on their side, their first read-data pin cannot be reached by the router (design review, L1).
+The four wait-buffer macros stand upright in one row along the slice's west edge, pins east, each followed by a 13.1 um routing channel, with their origins on the M4 track grid so that the router reaches every pin; turned on their side, their first read-data pin cannot be reached at all (design review, L1).
 
-![slice after global routing](runs/llr_slice_route4.png)
+![routed slice](runs/llr_slice_route5.png)
 
-The slice after global routing (run 4 of [runs/slice_route.rst](runs/slice_route.rst)): the macro row and its channels on the west, the logic east of it, all signal pins on the east edge.
+The routed slice after its ECO (run 5 of [runs/slice_route.rst](runs/slice_route.rst), drawn by `flow/lib/image.py` from the final DEF): the macro row and its channels on the west, the RX ring's dense wiring in the middle, the rest of the logic east of it, all signal pins on the east edge.
 
 ## Targets and results
 
