@@ -46,3 +46,39 @@ Cluster
 -------
 
 No whole run of the cluster was made: its global routing had not finished when the session ended.
+
+Slice, run 2
+------------
+
+The second whole run judged the slice of routing run 5 after its ECO: detailed routing finished with no violation in the router's own count, and the final database, SPEF, GDS and views were written from the ECO stage's database (``make gds-slice views-slice``).
+The verdict was SIGNOFF FAIL: 12 checks passed, 6 are open under their pending rows, drc failed, and 9 failed only because their pending rows of run 1 had nothing left to fail under (grid, macros, power, ir, corners, parasitics, sdc, constrained, exceptions); those rows are gone.
+The run took about 30 minutes.
+
+============  ======  =======================================================================
+check         result  finding
+============  ======  =======================================================================
+gatesim       pass    22 of 22 from every start, with the top assertions' reset guard
+grid, macros  pass    the bands keep their rows; every macro's supplies reach the grid
+power         pass    46.4 mW
+ir            pass    static, VDD and VSS fed over their 42 M5 pin shapes each
+parasitics    pass
+sdc,          pass
+constrained,
+exceptions,
+corners
+slack         open    setup at SS -24.7 ps in the functional mode (38 of 21,752 endpoints,
+                      TNS -0.34 ns, ring read selects to egress data); hold +2.0 ps
+clocks        open    clock pin slew 89.3 ps at TT on 2 of 10,302 register clock pins
+electrical    open    220 pins over the SDC's 320 ps slew at SS, worst 432 ps
+routing       open    corner spacing, minimum area and end-of-line misses by the thousand
+                      where the router counted none
+lvs           open    9 M2 wires of the database missing from the GDS
+drc           fail    V1.M2.EN.2 16,889, M3.S.6 2,111, M2.S.6 343, V1.S.3 35, M4.S.2 2,
+                      M2.S.2 1, and the 9 missing wires; no stock block has these
+record        open    no row in ``runs/signoff.csv`` yet
+============  ======  =======================================================================
+
+The routing check's note names the likely cause of the routing and DRC misses: extraction drops the router's patches from the wires, so a database must be written before it.
+The ECO stage extracted the new routing and only then wrote ``5_eco.odb``, so the final database and the GDS lack every patch that detailed routing had added, and short wire ends then miss their minimum area, via enclosure and corner spacing.
+The stage now writes its database right after routing; the ECO was started again on that script, but its result had not been judged when this record was written.
+The 9 missing GDS wires sit where the DEF reader joined short-edged paths, one warning each in the GDS log.

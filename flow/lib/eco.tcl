@@ -97,6 +97,9 @@ check_placement -verbose
 global_connect
 detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
 
+# Extraction drops the router's patches from the wires, so the database is written first.
+save_stage 5_eco
+
 # timing after the patch
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_after.spef
@@ -106,5 +109,3 @@ foreach corner $corners {
 eco_figures $report after
 close $report
 puts [read [open $reports_dir/eco.txt]]
-
-save_stage 5_eco
