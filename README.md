@@ -56,7 +56,7 @@ Other targets:
 |---|---|
 | `make signoff` | builds both levels to GDS and their views, runs a whole `signoff run` of each level, then `make own-checks` |
 | `make own-checks` | the project's own checks on the final layouts: scan shift through every chain (`scan-sim-final`), outline and utilization, channels, SLVT share, clock arrival and skew, the four-state reset simulation (`targets`), and flat timing (`flat-timing`) |
-| `make gds-slice views-slice`, `make route-cluster` | the slice to GDS and its views per corner, the cluster to detailed routing |
+| `make gds-slice views-slice`, `make route-cluster` | the slice through routing, its ECO stage (`flow/lib/eco.tcl`), extraction and GDS, and its views per corner; the cluster to detailed routing |
 | `make targets-selftest`, `make flat-timing-selftest` | each own check run on its bad inputs, which must fail |
 | `make stitch-slice scan-sim-slice`, `make stitch-cluster scan-sim-cluster` | scan chains stitched by location and the shift simulation, with a broken chain that must fail |
 | `make synth`, `make place-slice`, `make place-cluster` | synthesis and placement |
