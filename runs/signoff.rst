@@ -80,5 +80,5 @@ record        open    no row in ``runs/signoff.csv`` yet
 
 The routing check's note names the likely cause of the routing and DRC misses: extraction drops the router's patches from the wires, so a database must be written before it.
 The ECO stage extracted the new routing and only then wrote ``5_eco.odb``, so the final database and the GDS lack every patch that detailed routing had added, and short wire ends then miss their minimum area, via enclosure and corner spacing.
-The stage now writes its database right after routing; the ECO was started again on that script, but its result had not been judged when this record was written.
+The stage now writes its database right after routing; the ECO was started again on that script, but its result had not been judged when this record was written. The cause was confirmed on the database of routing run 5 before the ECO, which the routing stage writes right after the router: ``signoff run --only routing`` on a copy of the configuration pointing at ``5_route.odb`` passed all 6 items (696 s).
 The 9 missing GDS wires sit where the DEF reader joined short-edged paths, one warning each in the GDS log.
