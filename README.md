@@ -75,7 +75,7 @@ Closed: the specification and interface manual, the review table, both Murphi mo
 
 Open (each miss of the sign-off command stands in `signoff/pending`):
 
-- The slice's final database of run 5 was written after extraction, which drops the router's patches, so the sign-off routing and DRC checks find thousands of spacing, minimum-area and via-enclosure misses where the router counted none ([runs/signoff.rst](runs/signoff.rst), slice run 2). The ECO stage now writes its database before extraction; that rebuild had not been judged when this was written.
+- The slice's final database of run 5 was written after extraction, which drops the router's patches, so the sign-off routing and DRC checks find thousands of spacing, minimum-area and via-enclosure misses where the router counted none ([runs/signoff.rst](runs/signoff.rst), slice run 2). On the database written right after routing, before the ECO, the same routing check passes all 6 items. The ECO stage now writes its database before extraction; that rebuild had not been judged when this was written.
 - Nine M2 wires of the slice's database are missing from its GDS, where the DEF reader joined short-edged paths.
 - Slice timing after the ECO: setup -24.7 ps at SS on 38 endpoints (the ring's read selects, whose routed load is far above the global route's estimate), 220 pins over the 320 ps slew limit behind the same buffers, and two register clock pins at 89.3 ps of clock slew at TT. The ECO repairs setup by sizing only; a second round, or buffering of the read selects before routing, is still needed.
 - The SRAMs of the routed slice lead the registers by 2.1 to 58.7 ps at FF instead of about 60 ps; hold at their inputs is met with buffers, and the own clock check fails.
