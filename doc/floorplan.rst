@@ -216,6 +216,7 @@ scan stitching                ``4_stitched.odb``              ``flow/lib/scan_st
 clock tree                    ``5_cts.odb``                   ``flow/<level>/cts.tcl``
 global routing, repair        ``5_grt.odb``                   ``flow/lib/global_route.tcl``
 fill, detailed routing        ``5_route.odb``                 ``flow/lib/detail_route.tcl``
+ECO on extracted wires        ``5_eco.odb``                   ``flow/lib/eco.tcl``
 netlist, SPEF                 ``6_final.odb``                 ``flow/lib/final.tcl``
 GDS                           ``6_final.gds``                 ``flow/lib/gds.sh``
 slice views, one corner each  ``views/``                      ``flow/lib/abstract.tcl``
@@ -223,6 +224,8 @@ slice views, one corner each  ``views/``                      ``flow/lib/abstrac
 
 Every stage reads the Liberty of the slow (SS) and fast (FF) corners, the level's functional SDC and the platform's wire estimates, with clock wires estimated on M5.
 A stage reruns when the hash of its scripts, inputs and previous database changes, never on a date alone.
+The ECO stage extracts the routed layout, repairs setup by cell size and threshold and hold with buffers, legalises only the changed cells, and routes the whole block again, since the router lays new wires for every net that has a guide.
+Every stage that routes writes its database before any extraction, because extraction drops the router's patches.
 ``make flow-ci-slice`` runs the slice through global placement and fails on an unconstrained endpoint, an SDC message about an object not found, a macro outside the core or overlapping another, or a supply pin off its net or a broken grid.
 ``scripts/check_floorplan.py`` holds the placed slice to this floorplan: utilization within 3 points of 53%, no cell in a macro keep-out, pin sides and order, macro orientation, channels and bands, at least one M4 to M5 via for each macro and net, no plain flop, and the routing layers (M5 in the slice, M7 at the top).
 
