@@ -145,12 +145,14 @@ Latency
 Both latencies count from the last beat of a flit at ``pcs_*``, to its first beat at ``up_*`` when it is forwarded, or to its NAK at ``txl_*`` when it fails.
 The latency run of the testbench prints ``FIGURE fwd_latency_cycles`` and ``FIGURE nak_latency_cycles``, the largest contention-free latencies of the run in cycles, and fails above the bounds.
 
-=======  =====  ===============  ==========================
-latency  bound  RTL (testbench)  routed netlist
-=======  =====  ===============  ==========================
-forward  12     10               pending the gate-level run
-NAK      9      8                pending the gate-level run
-=======  =====  ===============  ==========================
+=======  =====  ===============  ==============================  ======================
+latency  bound  RTL (testbench)  routed slice netlist, RTL top   routed cluster netlist
+=======  =====  ===============  ==============================  ======================
+forward  12     10               10                              not yet routed
+NAK      9      8                8                               not yet routed
+=======  =====  ===============  ==============================  ======================
 
 The RTL figures come from the latency run on the current RTL, over 352 forward and 32 NAK samples.
 They match the pipeline of the specification, which puts the uplink register at cycle 10 and the NAK/ACK station at cycle 8.
+The routed slice figures come from the sign-off command's gate-level runs of whole slice run 2, in which the final netlist of slice routing run 5 replaces every slice under the top's RTL, the same in all four starts (three random and all ones).
+The top's stations and spine, which carry the long buses, are timed in those runs as RTL, so the cluster's own routed netlist is still needed for the full figure.
