@@ -155,4 +155,4 @@ NAK      9      8                8                               not yet routed
 The RTL figures come from the latency run on the current RTL, over 352 forward and 32 NAK samples.
 They match the pipeline of the specification, which puts the uplink register at cycle 10 and the NAK/ACK station at cycle 8.
 The routed slice figures come from the sign-off command's gate-level runs of whole slice run 2, in which the final netlist of slice routing run 5 replaces every slice under the top's RTL, the same in all four starts (three random and all ones).
-The top's stations and spine, which carry the long buses, are timed in those runs as RTL, so the cluster's own routed netlist is still needed for the full figure.
+The top's stations and spine, which carry the long buses, are simulated as RTL in those runs, so the cluster's own routed netlist is still needed for the full figure.
