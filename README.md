@@ -22,8 +22,8 @@ Every figure below names the run that made it; the SRAM has a typical view only,
 | target | required | measured | run |
 |---|---|---|---|
 | port rate, sustained workload | at least 126 Gb/s | 126.0 Gb/s on the RTL | testbench `workload` (`signoff run --only bench`, CI) |
-| forward latency without contention | at most 12 cycles | 10 cycles on the RTL, and the gate-level runs on the routed slice netlist pass (the testbench fails a run over either bound); not yet on a cluster netlist | testbench `latency`, `workload`, `recovery`; gatesim of whole slice run 2 ([runs/signoff.rst](runs/signoff.rst)) |
-| NAK latency | at most 9 cycles | 8 cycles on the RTL; gate-level as above | testbench `latency`; whole slice run 2 |
+| forward latency without contention | at most 12 cycles | 10 cycles on the RTL and 10 on the routed slice netlist under the top's RTL (gate-level runs, every start); not yet on a cluster netlist | testbench `latency`, `workload`, `recovery`; gatesim of whole slice run 2 ([runs/signoff.rst](runs/signoff.rst)) |
+| NAK latency | at most 9 cycles | 8 cycles on the RTL and 8 on the routed slice netlist, as above | testbench `latency`; whole slice run 2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; passes in CI on both levels | whole slice sign-off runs 1 and 2 |
 | setup at SS, slice | 0 at sign-off | -24.7 ps on extracted wires after the ECO (38 endpoints, TNS -0.34 ns) | whole slice run 2, on slice routing run 5 ([runs/slice_route.rst](runs/slice_route.rst)) |
 | hold at FF, slice | 0 | +2.0 ps | whole slice run 2 |
