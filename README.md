@@ -78,7 +78,7 @@ Open (each miss of the sign-off command stands in `signoff/pending`):
 - The slice's final database of run 5 was written after extraction, which drops the router's patches, so the sign-off routing and DRC checks find thousands of spacing, minimum-area and via-enclosure misses where the router counted none ([runs/signoff.rst](runs/signoff.rst), slice run 2). On the database written right after routing, before the ECO, the same routing check passes all 6 items. The ECO stage now writes its database before extraction; that rebuild had not been judged when this was written.
 - Nine M2 wires of the slice's database are missing from its GDS, where the DEF reader joined short-edged paths.
 - Slice timing after the ECO: setup -24.7 ps at SS on 38 endpoints (the ring's read selects, whose routed load is far above the global route's estimate), 220 pins over the 320 ps slew limit behind the same buffers, and two register clock pins at 89.3 ps of clock slew at TT. The ECO repairs setup by sizing only; a second round, or buffering of the read selects before routing, is still needed.
-- The SRAMs of the routed slice lead the registers by 2.1 to 58.7 ps at FF instead of about 60 ps; hold at their inputs is met with buffers, and the own clock check fails.
+- The SRAMs of the routed slice lead the registers by 2.1 to 58.7 ps at FF instead of about 60 ps; hold is met at their inputs as everywhere in whole slice run 2, but the own clock check fails.
 - The cluster has no routed layout and no whole sign-off run. Its placement now keeps the landing muxes beside their entries and has a 38.88 um north band, which brought the global-route overflow from 603,000 to 15,694 gcell edges in a two-pass probe; its tree of run 6 has a register spread of 63.7 ps at SS and leaves -90.0 ps of setup and -3.0 ps of hold ([runs/cluster_route.rst](runs/cluster_route.rst)). It was built on the slice's tree views, since the routed slice's views came later.
 - Flat timing, the cluster's gate-level latencies and its IR drop wait for a routed cluster.
 - One mutant survives: in the slice's draw, mutant 98 holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. The mutant runs behind this (`signoff run --only mutants` on each level, with the testbench of commit b373305) caught 30 of 30 and 19 of 20 in the slice's draws and 30 of 30 and 20 of 20 in the cluster's.
