@@ -25,8 +25,10 @@ set south_band [snap 10 2.16]
 # 20 um of the first plan takes at a density a placer can meet. Its height is set by
 # the wires, not the cells. The crossbar's heads and uplink buses, about 2,200 nets,
 # run along it, and at 28.08 um global routing overflowed there on M2, M4 and M6 by
-# some 32,000 gcell edges even with the landing muxes beside their entries.
-set north_band [snap 39 2.16]
+# some 32,000 gcell edges even with the landing muxes beside their entries. At 38.88 um
+# the crossbar's edges still lacked about 130 horizontal tracks, and the overflow spilled
+# onto M6 over the top slices beside the spine.
+set north_band [snap 47.5 2.16]
 set channel [snap 8 2.16]
 set width [expr {2 * $slice_width + $spine_width}]
 set height [expr {$south_band + 4 * $slice_height + 3 * $channel + $north_band}]
