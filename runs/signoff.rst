@@ -82,3 +82,29 @@ The routing check's note names the likely cause of the routing and DRC misses: e
 The ECO stage extracted the new routing and only then wrote ``5_eco.odb``, so the final database and the GDS lack every patch that detailed routing had added, and short wire ends then miss their minimum area, via enclosure and corner spacing.
 The stage now writes its database right after routing; the ECO was started again on that script, but its result had not been judged when this record was written. The cause was confirmed on the database of routing run 5 before the ECO, which the routing stage writes right after the router: ``signoff run --only routing`` on a copy of the configuration pointing at ``5_route.odb`` passed all 6 items (696 s).
 The 9 missing GDS wires sit where the DEF reader joined short-edged paths, one warning each in the GDS log.
+
+Slice, run 3
+------------
+
+The third whole run (``signoff run signoff/llr_slice.toml --record``) judged the same routed slice after the ECO stage was run again with its database written before extraction, so that the router's patches stay in the final database and GDS.
+The verdict was SIGNOFF FAIL with 21 checks passing and three open: slack, clocks and electrical, with the same figures as run 2.
+Routing, DRC, LVS and the record failed only because their pending rows had nothing left to fail under, so those rows are gone.
+The run took 40 minutes on six cores.
+
+============  ======  =======================================================================
+check         result  finding
+============  ======  =======================================================================
+routing       pass    7 of 7 items
+lvs           pass    the 9 missing M2 wires of run 2 are back: the DEF reader no longer
+                      warns of joined paths once the patches are in the DEF
+drc           pass    the deck ran on 56 of the die's 276 windows (the command's draw);
+                      25,288 markers in 12 rules that stock blocks break too
+gatesim       pass    22 of 22
+mutants       pass    survivor 98 only (bit 27 of a counter, argued in the README)
+record        pass    16 figures written to ``runs/signoff.csv`` by the command
+slack         open    setup at SS -24.7 ps (38 of 21,752 endpoints, TNS -0.34 ns); hold +2.0 ps
+clocks        open    clock pin slew 89.3 ps at TT on 2 of 10,302 register clock pins
+electrical    open    220 pins over 320 ps slew at SS and FF, 199 at TT, worst 432 ps
+============  ======  =======================================================================
+
+The recorded figures include power 46.4 mW, 8,801 um2 of cells and 488,825 um of wire.
