@@ -25,18 +25,18 @@ Every figure below names the run that made it; the SRAM has a typical view only,
 | forward latency without contention | at most 12 cycles | 10 cycles on the RTL and 10 on the routed slice netlist under the top's RTL (gate-level runs, every start); not yet on a cluster netlist | testbench `latency`, `workload`, `recovery`; gatesim of whole slice run 2 ([runs/signoff.rst](runs/signoff.rst)) |
 | NAK latency | at most 9 cycles | 8 cycles on the RTL and 8 on the routed slice netlist, as above | testbench `latency`; whole slice run 2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; passes in CI on both levels | whole slice sign-off runs 1 and 2 |
-| setup at SS, slice | 0 at sign-off | -24.7 ps on extracted wires after the ECO (38 endpoints, TNS -0.34 ns) | whole slice run 2, on slice routing run 5 ([runs/slice_route.rst](runs/slice_route.rst)) |
-| hold at FF, slice | 0 | +2.0 ps | whole slice run 2 |
+| setup at SS, slice | 0 at sign-off | -24.7 ps on extracted wires after the ECO (38 endpoints, TNS -0.34 ns) | whole slice run 3, on slice routing run 5 ([runs/slice_route.rst](runs/slice_route.rst)) |
+| hold at FF, slice | 0 | +2.0 ps | whole slice run 3 |
 | setup and hold, cluster | 0 | -90.0 ps setup at SS, -3.0 ps hold at FF after its tree, not routed | [runs/cluster_route.rst](runs/cluster_route.rst), tree run 6 |
-| detailed routing | routed, no violation | slice: routed with no violation in the router's count, but the sign-off re-check finds thousands of spacing and minimum-area misses on a database written without the router's patches; cluster: global routing not finished | slice routing run 5, whole slice run 2 |
-| whole sign-off run | SIGNOFF PASS | slice: SIGNOFF FAIL, 12 checks pass, every miss listed in `signoff/pending`; cluster: not run | [runs/signoff.rst](runs/signoff.rst), slice run 2 |
+| detailed routing | routed, no violation | slice: routed with no violation, and the sign-off routing, DRC and LVS checks pass on the final database and GDS; cluster: see below | slice routing run 5, whole slice run 3 ([runs/signoff.rst](runs/signoff.rst)) |
+| whole sign-off run | SIGNOFF PASS | slice: SIGNOFF FAIL, 21 checks pass, slack, clocks and electrical open under their rows in `signoff/pending`, figures recorded in `runs/signoff.csv`; cluster: not run | [runs/signoff.rst](runs/signoff.rst), slice run 3 |
 | slice utilization | 53% | 52.7% placed after scan, when the outline was fixed; 57.9% on the final layout after the tree, hold buffers and ECO (own check fails there) | `make targets-outline-llr_slice` on slice run 5 |
 | slice outline | 2:1, fixed at RTL freeze | 224.64 x 112.32 um, frozen with the RTL at b7e25a9 | specification, Floorplan and clocking |
 | channels between partitions | at most 10 um | 8.64 um between slice rows (own check passes) | `make targets-channels-llr_cluster` on cluster placement run 4 |
 | SLVT share | at most 32% of cells | slice 5.8% on the final layout, cluster 3.4% placed (own check passes) | `make targets-slvt-*`, slice run 5, cluster placement run 4 |
 | clock tree | SRAMs about 60 ps ahead at FF | slice, routed and extracted: register skew 93.9 ps at SS, port skew 36.6 ps, SRAM leads 2.1 to 58.7 ps at FF (own check fails on three SRAMs); cluster: register spread 63.7 ps at SS after repair | whole slice run 2 and `make targets-clock-llr_slice`, slice run 5; cluster tree run 6 |
 | M4-to-M5 vias per macro and net | at least one | 327 to 440 each | `flow/llr_slice/pdn.tcl` report, slice run 5 |
-| static IR drop | 0.8% slice, 2.2% cluster | slice 0.51% (3.6 mV), fed over its M5 pin shapes; cluster not measured | whole slice run 2 |
+| static IR drop | 0.8% slice, 2.2% cluster | slice 0.51% (3.6 mV), fed over its M5 pin shapes; cluster not measured | whole slice run 3 |
 | scan shift | every chain flushed | slice: four chains of 2,575 or 2,576, all four pass; cluster: 40 of 40 chains, a broken chain fails alone | `make scan-sim-slice` (run 4), `make scan-sim-cluster` (placement run 4) |
 | no unknown control output after reset | four-state simulation | slice passes on its final netlist, cluster on its synthesized netlist | `make targets-sim-*`, slice run 5 |
 | flat timing | slice budgets in every orientation | not run: the cluster has no final netlist and SPEF yet; its self-test fails on five bad inputs as it should | `make flat-timing-selftest` |
@@ -75,10 +75,8 @@ Closed: the specification and interface manual, the review table, both Murphi mo
 
 Open (each miss of the sign-off command stands in `signoff/pending`):
 
-- The slice's final database of run 5 was written after extraction, which drops the router's patches, so the sign-off routing and DRC checks find thousands of spacing, minimum-area and via-enclosure misses where the router counted none ([runs/signoff.rst](runs/signoff.rst), slice run 2). On the database written right after routing, before the ECO, the same routing check passes all 6 items. The ECO stage now writes its database before extraction; that rebuild had not been judged when this was written.
-- Nine M2 wires of the slice's database are missing from its GDS, where the DEF reader joined short-edged paths.
 - Slice timing after the ECO: setup -24.7 ps at SS on 38 endpoints (the ring's read selects, whose routed load is far above the global route's estimate), 220 pins over the 320 ps slew limit behind the same buffers, and two register clock pins at 89.3 ps of clock slew at TT. The ECO repairs setup by sizing only; a second round, or buffering of the read selects before routing, is still needed.
-- The SRAMs of the routed slice lead the registers by 2.1 to 58.7 ps at FF instead of about 60 ps; hold is met at their inputs as everywhere in whole slice run 2, but the own clock check fails.
+- The SRAMs of the routed slice lead the registers by 2.1 to 58.7 ps at FF instead of about 60 ps; hold is met at their inputs as everywhere in whole slice run 3, but the own clock check fails.
 - The cluster has no routed layout and no whole sign-off run. Its placement now keeps the landing muxes beside their entries and has a 38.88 um north band, which brought the global-route overflow from 603,000 to 15,694 gcell edges in a two-pass probe; its tree of run 6 has a register spread of 63.7 ps at SS and leaves -90.0 ps of setup and -3.0 ps of hold ([runs/cluster_route.rst](runs/cluster_route.rst)). It was built on the slice's tree views, since the routed slice's views came later.
 - Flat timing, the cluster's gate-level latencies and its IR drop wait for a routed cluster.
 - One mutant survives: in the slice's draw, mutant 98 holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. The mutant runs behind this (`signoff run --only mutants` on each level, with the testbench of commit b373305) caught 30 of 30 and 19 of 20 in the slice's draws and 30 of 30 and 20 of 20 in the cluster's.
