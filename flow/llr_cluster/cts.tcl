@@ -275,10 +275,33 @@ set gate_reach [ord::microns_to_dbu 20]
 proc centre_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# A leaf that lies behind another gate is left out, because a gate moved there would
+# take that gate's enable too, or close a loop through its own output.
+proc behind_gate {iterm} {
+  set net [[$iterm getInst] findITerm A]
+  set net [$net getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
 set gate_leaves {}
 foreach gate [find_insts_by_master ICG*] {
   set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+      && ![behind_gate $driver]} {
     lappend gate_leaves $driver
   }
 }
@@ -452,6 +475,90 @@ proc report_taps {means title} {
 # branches, and a compact one that scales like a bare buffer. The mix that brings a tap
 # nearest the latest tap at both corners is chosen from estimated stage delays, and chosen
 # again after each tap's delays are scaled to what the first choice measured.
+# tap copies
+# The builder can copy a tap buffer for a far sink (clone_N_ ahead of the tap's name),
+# fed past the tap from the band run, where the tap's delay stages would miss it. Each
+# copy's sinks move to the nearest leaf net of the tap's own tree, and the copy and any
+# wire buffer left without loads are removed.
+proc leaf_nets_of {tap} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        set drives_register 1
+        break
+      }
+    }
+    if {$drives_register && [tap_of [$inst findITerm A]] eq $tap} {
+      lappend found $output
+    }
+  }
+  return $found
+}
+set folded 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original]} {
+    continue
+  }
+  set tap ""
+  dict for {name tap_inst} $tap_inputs {
+    if {[$tap_inst getName] eq $original} {
+      set tap $name
+    }
+  }
+  if {$tap eq ""} {
+    continue
+  }
+  set leaves [leaf_nets_of $tap]
+  if {[llength $leaves] == 0} {
+    error "tap $tap has no leaf net for the sinks of [$inst getName]"
+  }
+  set copy_net [[$inst findITerm Y] getNet]
+  foreach sink [$copy_net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    lassign [$sink getAvgXY] - x y
+    set nearest ""
+    set distance 1e18
+    foreach leaf $leaves {
+      lassign [$leaf getAvgXY] - leaf_x leaf_y
+      set reach [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$reach < $distance} {
+        set distance $reach
+        set nearest $leaf
+      }
+    }
+    $sink disconnect
+    $sink connect [$nearest getNet]
+  }
+  set net [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $copy_net
+  while {$net ne "NULL" && [$net getITermCount] == 1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match wire* [$driver getName]]} {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+  incr folded
+}
+puts "tap copies folded into their taps: $folded"
+
 estimate_parasitics -placement
 set means [tap_means]
 report_taps $means "tap arrivals as built"
