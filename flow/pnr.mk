@@ -1,9 +1,11 @@
 OPENROAD ?= openroad
 
 # Detailed routing and the ECO take eight threads, every other stage four; results repeat at a
-# fixed count.
+# fixed count. The top's routing runs alone on the machine, so it takes fourteen.
 THREADS_route := 8
 THREADS_eco := 8
+THREADS_llr_cluster_route := 14
+THREADS_llr_cluster_eco := 14
 FLOW_LIB := flow/lib
 PNR_LIB := $(FLOW_LIB)/setup.tcl $(FLOW_LIB)/util.tcl
 PNR_DEV ?= 0
@@ -41,7 +43,8 @@ define openroad
 	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_LIB=$(FLOW_LIB) FLOW_DIR=flow \
 	  NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) PNR_DEV=$(PNR_DEV) $(3) \
 	  SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SS=$(SLICE_VIEWS)/llr_slice_ss.lib SLICE_LIB_FF=$(SLICE_VIEWS)/llr_slice_ff.lib \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(or $(THREADS_$(4)),4) $(2) > $(BUILD)/$(1)/logs/$(4).log 2>&1 \
+	  THREADS=$(or $(THREADS_$(1)_$(4)),$(THREADS_$(4)),4) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(or $(THREADS_$(1)_$(4)),$(THREADS_$(4)),4) $(2) > $(BUILD)/$(1)/logs/$(4).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/$(4).log; exit 1; }
 endef
 

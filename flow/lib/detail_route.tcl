@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_LIB)/setup.tcl
 source $::env(FLOW_LIB)/util.tcl
 set_propagated_clock [all_clocks]
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # fill
 # Filler and decap cells go in ahead of the router, which then keeps its wires clear of
