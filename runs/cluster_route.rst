@@ -106,4 +106,35 @@ slice lead against insertion (ps)         223.8 / 241.3   161.4 / 156.7
 
 It inserted 4,119 hold cells, none in front of a slice input, and left -3.0 ps of hold at FF (scan hops and uplink credit registers within 1 ps otherwise), -90.0 ps of setup at SS (TNS -4.19 ns), and a worst clock pin slew of 74.9 ps.
 Repair moved the registers' mean at SS 44 ps earlier than built while the slices' pins moved 23 ps, so the slices lead by 17.5 ps less than their insertion at SS.
-Its global routing was started at the end of the session.
+Its global routing (30 congestion passes) ran for over an hour and was stopped unfinished when the session ended.
+
+Placement run 6 and tree run 7 on the routed slice's views
+-----------------------------------------------------------
+
+The two-pass probe of placement 5b left 15,475 of its 15,694 overflowed edges horizontal, at the edges of the centre fence (x 200 to 300 um) and spilling onto M6 over the top slices beside the spine.
+Summed over each column of gcells there, about 130 horizontal tracks were missing, against some 60 tracks a micron of band height on M2, M4 and M6 after the quarter held back.
+The north band therefore grew from 38.88 to 47.52 um (die 493.344 x 533.52 um), which adds about 400 tracks, and the bump feed points of the sign-off IR run were regenerated for the taller die (one more VDD row).
+The centre fence, sized from its cells at 40%, became 113.2 um wide and 41.0 um tall.
+
+Placement run 6 rebuilt the cluster from synthesis on the views of the routed slice (slice routing run 5 after its ECO, one corner a session).
+It placed at -111.8 ps with an ideal top clock (TNS -0.13 ns, hold -9.3 ps), and the north band holds its 33,919 cells at 27.4%.
+
+Tree run 7 first stopped at the tap balance: the tree builder had copied the control band's tap buffer for one far register (``clone_1_clk_control_registers``, fed past the tap by a wire buffer), so that register belonged to no tap.
+The stage now moves a copy's sinks to the nearest leaf net of the tap's own tree and removes the copy, and it no longer moves a clock gate onto a leaf that lies behind another gate.
+The second attempt took 25 minutes on four threads.
+
+========================================  ==============  ==============
+figure, after repair and legalisation     SS              FF
+========================================  ==============  ==============
+registers, min / mean / max (ps)          538.3 / 555.9   355.8 / 378.9
+                                          / 612.7         / 431.6
+register spread (ps)                      74.3            75.7
+slice lead against insertion (ps)         231.8 / 241.3   158.5 / 156.7
+========================================  ==============  ==============
+
+It inserted 4,109 hold cells, none in front of a slice input, and left -68.3 ps of setup at SS (TNS -0.87 ns, the slices' scan outputs into ``scan_out``) and -23.1 ps of hold at FF on two uplink credit registers fed from ``up_credit`` (the rest within 3.3 ps, on scan hops).
+Fifteen clock pins are over 60 ps of slew at TT on placement parasitics: the register moved off the copied tap (182 ps, far from the leaf it was moved to), one crossbar register at 81 ps, and landing-entry gates of port 5 at 60 to 68 ps.
+The insertion from the slice's tree report (241.3 ps at SS) lies within the routed views' clock path (152.2 to 332.4 ps).
+
+A two-pass probe on tree run 7 left 5,882 overflowed edges (15,694 on 5b), M6 4,107, M4 929, M2 813, still about the centre fence.
+
