@@ -31,6 +31,14 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -max_passes 5
+# With one slew repair before the setup repair, the slice still ended this stage with 160
+# pins over the 320 ps limit (ring entries' data inputs behind one buffer of 48 loads,
+# 406 ps), though that repair had buffered 183 nets. Slew and load are repaired again
+# after the setup repair, with scan_en free, to 10% inside the limits, since the routed
+# wires came out longer than their estimates (432 ps at sign-off, slice run 5).
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

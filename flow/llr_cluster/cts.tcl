@@ -478,13 +478,15 @@ proc report_taps {means title} {
 # tap copies
 # The builder can copy a tap buffer for a far sink (clone_N_ ahead of the tap's name),
 # fed past the tap from the band run, where the tap's delay stages would miss it. Each
-# copy's sinks move to the nearest leaf net of the tap's own tree, and the copy and any
-# wire buffer left without loads are removed.
+# copy stays beside its sinks but is fed from the nearest leaf net of a tap of its kind,
+# through repeaters every 40 um where that leaf is far, so its sinks follow the taps'
+# delay stages; the wire buffers that fed it from the band run are removed. Moving the
+# sinks themselves onto a far leaf left a clock pin at 182 ps of slew (tree run 7).
 proc leaf_nets_of {tap} {
   global block
   set found {}
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match clone_* [$inst getName]]} {
       continue
     }
     set output [$inst findITerm Y]
@@ -505,6 +507,8 @@ proc leaf_nets_of {tap} {
   }
   return $found
 }
+set redrive_step [ord::microns_to_dbu 40]
+set redrive_buffer BUFx4f_ASAP7_75t_L
 set folded 0
 foreach inst [$block getInsts] {
   if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original]} {
@@ -519,32 +523,33 @@ foreach inst [$block getInsts] {
   if {$tap eq ""} {
     continue
   }
-  set leaves [leaf_nets_of $tap]
+  # The taps are balanced to one arrival, so a leaf of any tap of the same kind serves:
+  # the one copy seen so far fed a register at the north band's lower edge that the band
+  # split had given to the control tap, whose nearest leaf was 210 um away.
+  set kind [lindex [split $tap _] end]
+  set leaves {}
+  dict for {name -} $tap_inputs {
+    if {[lindex [split $name _] end] eq $kind} {
+      lappend leaves {*}[leaf_nets_of $name]
+    }
+  }
   if {[llength $leaves] == 0} {
-    error "tap $tap has no leaf net for the sinks of [$inst getName]"
+    error "no leaf net of a $kind tap for [$inst getName]"
   }
-  set copy_net [[$inst findITerm Y] getNet]
-  foreach sink [$copy_net getITerms] {
-    if {![$sink isInputSignal]} {
-      continue
+  lassign [[$inst findITerm A] getAvgXY] - x y
+  set nearest ""
+  set distance 1e18
+  foreach leaf $leaves {
+    lassign [$leaf getAvgXY] - leaf_x leaf_y
+    set reach [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$reach < $distance} {
+      set distance $reach
+      set nearest $leaf
     }
-    lassign [$sink getAvgXY] - x y
-    set nearest ""
-    set distance 1e18
-    foreach leaf $leaves {
-      lassign [$leaf getAvgXY] - leaf_x leaf_y
-      set reach [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-      if {$reach < $distance} {
-        set distance $reach
-        set nearest $leaf
-      }
-    }
-    $sink disconnect
-    $sink connect [$nearest getNet]
   }
-  set net [[$inst findITerm A] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $copy_net
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  $input disconnect
   while {$net ne "NULL" && [$net getITermCount] == 1} {
     set driver [[$net getFirstOutput] getInst]
     if {![string match wire* [$driver getName]]} {
@@ -555,9 +560,20 @@ foreach inst [$block getInsts] {
     odb::dbNet_destroy $net
     set net $upstream
   }
+  lassign [$nearest getAvgXY] - leaf_x leaf_y
+  set repeaters [expr {int(ceil(double($distance) / $redrive_step)) - 1}]
+  set feed [$nearest getNet]
+  for {set k 1} {$k <= $repeaters} {incr k} {
+    set fraction [expr {double($k) / ($repeaters + 1)}]
+    set feed [clock_buffer clk_${tap}_redrive_${folded}_$k $redrive_buffer \
+      [expr {int($leaf_x + $fraction * ($x - $leaf_x))}] [expr {int($leaf_y + $fraction * ($y - $leaf_y))}] $feed]
+  }
+  $input connect $feed
+  puts [format "tap copy %s fed from leaf %s, %.1f um away, through %d repeaters" [$inst getName] \
+    [[$nearest getInst] getName] [ord::dbu_to_microns $distance] [expr {max($repeaters, 0)}]]
   incr folded
 }
-puts "tap copies folded into their taps: $folded"
+puts "tap copies fed from their taps' leaves: $folded"
 
 estimate_parasitics -placement
 set means [tap_means]
