@@ -15,7 +15,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {$stripe_pitch / 2 - 0.12}] \
   -pitch [expr {7 * $stripe_pitch}] -offset 0.564 -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -starts_with POWER
+# Each M8 strap takes a stacked via down to every M5 strap it crosses, and the via blocks
+# M6 across the strap's width. At 1.6 um the straps closed 30% of the M6 tracks, which the
+# buses need in the north band; at 0.8 um a probe on the same tree had 32% less overflow.
+add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 4.6 -pitch 10.8 -offset 2.0 -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
