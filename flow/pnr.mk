@@ -145,11 +145,12 @@ scan-sim-slice: $(BUILD)/llr_slice/4_stitched.odb
 	OPENROAD=$(OPENROAD) python3 scripts/scan_shift_sim.py --build $(BUILD)/llr_slice
 
 # routing and final stages, both levels
-# level, input database of global routing, other inputs, GDS inputs, database of the final stage
+# level, input database of global routing, other inputs, GDS inputs, database of the final
+# stage, global routing script
 # The cluster's final stage takes the routed database for now: its ECO re-routes the whole
 # top, which doubles the routing time. `make eco-cluster` runs the ECO on its own.
 define route_stages
-$(eval $(call pnr_stage,$(1),grt,$(FLOW_LIB)/global_route.tcl,$(2),$(3),5_grt))
+$(eval $(call pnr_stage,$(1),grt,$(6),$(2),$(3),5_grt))
 $(eval $(call pnr_stage,$(1),route,$(FLOW_LIB)/detail_route.tcl,$(BUILD)/$(1)/5_grt.odb,$(3),5_route))
 $(eval $(call pnr_stage,$(1),eco,$(FLOW_LIB)/eco.tcl,$(BUILD)/$(1)/5_route.odb,$(3),5_eco))
 $(eval $(call pnr_stage,$(1),final,$(FLOW_LIB)/final.tcl,$(BUILD)/$(1)/$(5).odb,$(3),6_final))
@@ -159,7 +160,7 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $(FLOW_LIB)/gds.sh $(4)
 endef
 
 ASAP7 := $(FLOW_HOME)/platforms/asap7
-$(eval $(call route_stages,llr_slice,$(BUILD)/llr_slice/5_cts.odb,,,5_eco))
+$(eval $(call route_stages,llr_slice,$(BUILD)/llr_slice/5_cts.odb,,,5_eco,$(FLOW_LIB)/global_route.tcl))
 
 .PHONY: route-slice final-slice gds-slice
 route-slice: $(BUILD)/llr_slice/5_route.odb
@@ -180,7 +181,7 @@ $(FINAL_VIEWS)/llr_slice.lef: $(BUILD)/llr_slice/stamps/views.sha256
 .PHONY: views-slice
 views-slice: $(FINAL_VIEWS)/llr_slice.lef
 
-$(eval $(call route_stages,llr_cluster,$(BUILD)/llr_cluster/5_cts.odb,$(SLICE_LEF) $(SLICE_LIBS),$(SLICE_LEF) $(BUILD)/llr_slice/6_final.gds,5_route))
+$(eval $(call route_stages,llr_cluster,$(BUILD)/llr_cluster/5_cts.odb,$(SLICE_LEF) $(SLICE_LIBS),$(SLICE_LEF) $(BUILD)/llr_slice/6_final.gds,5_route,flow/llr_cluster/global_route.tcl))
 
 .PHONY: route-cluster eco-cluster final-cluster gds-cluster
 route-cluster: $(BUILD)/llr_cluster/5_route.odb

@@ -7,18 +7,8 @@ set_propagated_clock [all_clocks]
 # routing resources
 # A quarter of each layer is held back, as the kit's own setting does.
 set_global_routing_layer_adjustment M2-$max_layer 0.25
-set route_options {-congestion_iterations 30}
-if {$level eq "llr_cluster"} {
-  # The top's long buses need M6 and M7 over the slices and in the spine, where nothing
-  # else competes for them, so those layers keep nearly all their tracks. Overflow left
-  # after the router's own iterations is reported and passed on to detailed routing.
-  # At the crossbar each pass took 2 to 15 minutes and 18 passes did not clear it, so the
-  # top stops after 10.
-  set_global_routing_layer_adjustment M6-M7 0.05
-  set route_options {-congestion_iterations 10 -allow_congestion}
-}
 pin_access
-global_route -congestion_report_file $reports_dir/congestion.rpt -verbose {*}$route_options
+global_route -congestion_report_file $reports_dir/congestion.rpt -verbose -congestion_iterations 30
 
 # repair on global-route parasitics
 # Slew and load are repaired with scan_en free, because the tool skips a net held
