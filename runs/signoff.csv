@@ -3,15 +3,15 @@ llr_slice,bench_cycles,4158
 llr_slice,bench_fwd_latency_cycles,10
 llr_slice,bench_nak_latency_cycles,8
 llr_slice,bench_port_rate_gbps,126
-llr_slice,cell_area_um2,8801.23
+llr_slice,cell_area_um2,8801.71
 llr_slice,core_area_um2,24989
 llr_slice,die_area_um2,25231.6
 llr_slice,excepted_endpoints,0
 llr_slice,exceptions,2
-llr_slice,hold_slack_ns,0.001969
+llr_slice,hold_slack_ns,0.001662
 llr_slice,period_ns,0.889
-llr_slice,power_mw,46.3574
-llr_slice,setup_slack_ns,-0.024703
+llr_slice,power_mw,46.3428
+llr_slice,setup_slack_ns,-0.055912
 llr_slice,synth_cells,39680
 llr_slice,timed_endpoints,43904
-llr_slice,wire_length_um,488825
+llr_slice,wire_length_um,488766

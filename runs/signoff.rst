@@ -108,3 +108,27 @@ electrical    open    220 pins over 320 ps slew at SS and FF, 199 at TT, worst 4
 ============  ======  =======================================================================
 
 The recorded figures include power 46.4 mW, 8,801 um2 of cells and 488,825 um of wire.
+
+Slice, run 4
+------------
+
+The fourth whole run (``signoff run signoff/llr_slice.toml -j 6 --record``) judged slice routing run 6, rebuilt from synthesis with global routing's second slew repair.
+The verdict was SIGNOFF OPEN: 24 checks pass, and slack, clocks and electrical stay open under their rows in ``signoff/pending``.
+It took 27 minutes on six cores while the cluster was placed beside it.
+
+============  ======  =======================================================================
+check         result  finding
+============  ======  =======================================================================
+routing       pass    6 of 6 items
+lvs           pass    7 of 7 items
+drc           pass    56 of 276 windows; 24,927 markers in 11 rules that stock blocks break too
+ir            pass    VDD 0.51% (3.57 mV), VSS 0.29% (2.03 mV), against 0.8%
+gatesim       pass    22 of 22
+mutants       pass    survivor 98 only (bit 27 of a counter, argued in the README)
+slack         open    setup at SS -55.9 ps (56 of 21,752 endpoints, TNS -0.69 ns); hold +1.7 ps
+clocks        open    clock pin slew 89.9 ps at TT on 2 of 10,302 register clock pins
+electrical    open    119 pins over 320 ps slew at SS, 125 at FF, 102 at TT, worst 417 ps
+============  ======  =======================================================================
+
+Against run 3, the pins over the slew limit fell from 220 to 119 at SS, and setup fell from -24.7 to -55.9 ps, because the ECO's full reroute landed differently (Slice routing runs, run 6).
+The recorded figures include power 46.3 mW, 8,802 um2 of cells and 488,766 um of wire.

@@ -145,3 +145,44 @@ The first attempt removed only the changed nets' wires: the router then assigned
 The stage now removes every signal wire and routes the whole block again on the updated guides.
 The stage took under an hour on eight threads, most of it in routing, which again finished with no violation.
 After it, setup at SS is -24.7 ps (TNS -0.34 ns) and hold at FF +2.0 ps in the functional mode, on the wires extracted from the new routing: the repaired paths were routed anew and lost part of the gain, so a second round, or setup margin before routing, is still needed.
+
+Run 6: slew repaired again after the setup repair
+-------------------------------------------------
+
+Run 6 rebuilt the slice from synthesis on a new machine.
+Up to global routing it repeated run 5 exactly (tree insertion 241.3 ps at SS and 156.7 ps at FF, global-route setup -12.3 ps), which shows that the flow repeats at a fixed thread count.
+Run 5's global routing had repaired slew on 183 nets before the setup repair and still ended with 160 pins over the 320 ps limit, 144 of them ring entries' data inputs behind one buffer of 48 loads (406 ps at SS)::
+
+    48   46.1  116.0   80.8  539.4 ^ place9726/Y (BUFx5_ASAP7_75t_L)
+                390.5  127.4  666.8 ^ u_rx_ring.g_entry[1].entry[49]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+The stage now repairs slew and load a second time after the setup repair, with ``scan_en`` free and 10% inside the limits.
+That pass buffered 18 nets, and the stage ended with 5 pins over the limit.
+
+===========================================  ==============  ==============
+figure                                       run 5           run 6
+===========================================  ==============  ==============
+global route: pins over 320 ps slew, SS      160             5
+global route: WNS / TNS, SS (ps)             -12.3 / -22.0   -12.3 / -53.6
+global route: hold, FF, func / shift (ps)    -5.4 / +5.2     -8.4 / +5.2
+detailed route: violations after last pass   0               0
+detailed route: time (8 threads)             61 min          34 min
+extracted before ECO: WNS / TNS, SS (ps)     -77.4 / -7,728  -60.8 / -5,860
+ECO: new or resized cells                    680             611
+after ECO: WNS / TNS, SS (ps)                -24.7 / -340    -55.9 / -686
+after ECO: hold WNS, FF (ps)                 +2.0            +1.7
+final: pins over 320 ps slew, SS             n/a             134
+===========================================  ==============  ==============
+
+The ECO reroutes every signal net, so its result moves with the new routing more than with its own repair: run 6 started 17 ps better and ended 31 ps worse than run 5.
+The worst path after the ECO again runs from the ring's read selects to the egress data, and 68 ps of it is clock skew, since the read-select register's clock arrives at 312.4 ps and the egress register's at 244.0 ps::
+
+                      312.4  312.4   clock network delay (propagated)
+    20   49.9   27.2   49.8  518.4 ^ place9999/Y (BUFx10_ASAP7_75t_L)
+     1    0.6   68.3  180.9  699.3 v _61963_/Y (OAI22x1_ASAP7_75t_R)
+                      244.0 1133.0   clock network delay (propagated)
+                             -55.9   slack (VIOLATED)
+
+Of the 134 pins over the slew limit in the final database, 87 are the test enables of the ring's clock gates on ``scan_en``, whose routed tree reaches 417 ps; global routing's report could not show them, because it is written with ``scan_en`` held at 0.
+The macro clock buffers of banks 0 and 1 take their clock from tree nets 181 and 151 um away (``cts.log``), so their inputs see 363 and 350 ps of slew at global routing and their macros lead the registers by far less than the 60 ps planned.
+A tree stage that feeds each macro buffer through repeaters from a near net, and a slew repair of ``scan_en`` that survives routing, are the next changes to the slice.
