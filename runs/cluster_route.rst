@@ -138,3 +138,57 @@ The insertion from the slice's tree report (241.3 ps at SS) lies within the rout
 
 A two-pass probe on tree run 7 left 5,882 overflowed edges (15,694 on 5b), M6 4,107, M4 929, M2 813, still about the centre fence.
 
+Tree trial on the slice's tree views, placement run 7, tree run 8 and global routing run 1
+-----------------------------------------------------------------------------------------
+
+The build cache was empty on a new machine, so the cluster was rebuilt from synthesis.
+While the slice was being routed, a trial copy of the cluster was built on the views of the slice's tree database (``make cts-views-slice``) to try the tree stage.
+Tree run 7 had moved the sinks of the one tap copy onto the nearest leaf of the control tap, 210 um away, which left that clock pin at 182 ps of slew.
+A first trial that fed the copy from that leaf through five repeaters clocked the register 183 ps after the mean (spread 198.8 ps at SS).
+The register sits at the north band's lower edge, where the band split had given it to the control tap, while a leaf of the north band's register tap lies 12.4 um from it.
+The stage now keeps the copy beside its sinks and feeds it from the nearest leaf of any tap of its kind (the taps are balanced to one arrival), through repeaters every 40 um where that leaf is far.
+
+A global route of the trial tree (tree views, 10 passes) left 2,195 overflowed edges and took 23 minutes; the slew repair and the incremental global route after it then ran for over 40 minutes without finishing, and the trial was stopped.
+The overflow lies in two columns at the spine column's edges (x 210 to 230 um and 260 to 280 um), from the top of slice row 3 up through the north band.
+Each M8 strap took a stacked via down to every M5 strap it crossed, and those vias closed 30% of the M6 tracks.
+On the same trial tree, two-pass probes gave:
+
+=====================================================  =====================
+top power grid                                         overflowed edges
+=====================================================  =====================
+M8 straps 1.6 um, M5 strap pairs every 5.376 um         4,889
+M8 straps 0.8 um                                        3,324
+M5 strap pairs every 10.752 um                          3,812
+=====================================================  =====================
+
+The M8 straps are now 0.8 um wide.
+A north band of 56.16 um was tried as well: its placement left two crossbar registers 1 um outside the centre fence, in the uplink strip, after legalisation, and the fence check stopped the stage, so the band stays at 47.52 um.
+Global routing of the top now has a script of its own (``flow/llr_cluster/global_route.tcl``) that routes and reports without repair, since the incremental global route after a repair did not finish on the congested top; the top keeps the repairs of its tree stage.
+
+Placement run 7 rebuilt the cluster on the views of slice routing run 6.
+It placed at -114.9 ps with an ideal top clock (TNS -0.14 ns, hold -9.3 ps); the north band holds its 33,919 cells at 27.4% and the centre fence is 113.2 um wide.
+Tree run 8 took about 15 minutes on four threads.
+
+========================================  ==============  ==============
+figure, after repair and legalisation     SS              FF
+========================================  ==============  ==============
+registers, min / mean / max (ps)          538.3 / 555.8   355.8 / 378.9
+                                          / 582.3         / 405.6
+register spread (ps)                      43.9            49.8
+slice lead against insertion (ps)         231.9 / 241.3   158.5 / 156.7
+========================================  ==============  ==============
+
+It inserted 4,103 hold cells, none in front of a slice input, and left -66.7 ps of setup at SS (TNS -0.80 ns) and -23.5 ps of hold at FF, again on the uplink credit registers fed from ``up_credit``.
+The worst clock pin slew on placement parasitics is 86.9 ps at SS.
+
+Global routing run 1 (10 passes, 22 minutes) left 1,715 overflowed edges, M6 947, M4 406 and M2 322, of which 1,237 lie at x 210 to 230 um and 379 at x 260 to 280 um, mostly between y 470 and 533 um.
+In the west column, 183 of the 343 overflowed gcells about the top-left slice's north-east corner have a horizontal capacity of 3, and their nets are the egress data, port requests and grants, configuration gates and credits that leave the slices' east-edge pins and turn west at the top of the spine column into the centre fence and the west landing area.
+On global-route parasitics setup at SS fell to -296.0 ps (TNS -97.1 ns) and hold at FF to -35.4 ps.
+The worst path starts at a landing request register whose clock arrives 143 ps after the mean with 161 ps of slew, since the clock nets were detoured about the congestion as well, and its data wires reach 235 ps of slew without a repair at this stage::
+
+               161.4    0.0  699.2 ^ u_spine.g_port[7].u_landing.request[0]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+     3   18.2  235.5  173.7  873.0 ^ u_spine.g_port[7].u_landing.request[0]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
+                            -296.0   slack (VIOLATED)
+
+Detailed routing was not started, because the overflow is not cleared.
+The next floorplan has to give the buses that turn at the top of the spine column more horizontal room than the centre fence's edge leaves, for instance by moving the centre fence off the spine column's top or by spreading the slices' east-edge pins of the top row.

@@ -30,6 +30,13 @@ llr_slice      eco 1      ECO, routed again     -24.7       -0.34       +2.0    
 llr_cluster    cts 2-5    clock tree, repair    see record  see record  see record   n/a         n/a    253,086 core    Cluster clock tree and routing runs
 llr_cluster    place 5b   detailed placement    -163.0      -1.02       -9.3         15,694      n/a    see record      Cluster clock tree and routing runs
 llr_cluster    cts 6      clock tree, repair    -90.0       -4.19       -3.0         n/a         n/a    see record      Cluster clock tree and routing runs
+llr_cluster    place 6    detailed placement    -111.8      -0.13       -9.3         n/a         n/a    see record      Cluster clock tree and routing runs
+llr_cluster    cts 7      clock tree, repair    -68.3       -0.87       -23.1        5,882       n/a    see record      Cluster clock tree and routing runs
+llr_slice      route 6    detailed route        -60.8       -5.86       -11.0        0           0      24,989 core     Slice routing runs
+llr_slice      eco 2      ECO, routed again     -55.9       -0.69       +1.7         0           0      24,989 core     Slice routing runs
+llr_cluster    place 7    detailed placement    -114.9      -0.14       -9.3         n/a         n/a    see record      Cluster clock tree and routing runs
+llr_cluster    cts 8      clock tree, repair    -66.7       -0.80       -23.5        n/a         n/a    see record      Cluster clock tree and routing runs
+llr_cluster    route 1    global route          -296.0      -97.1       -35.4        1,715       n/a    see record      Cluster clock tree and routing runs
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.
