@@ -162,7 +162,10 @@ M5 strap pairs every 10.752 um                          3,812
 =====================================================  =====================
 
 The M8 straps are now 0.8 um wide.
-A north band of 56.16 um was tried as well: its placement left two crossbar registers 1 um outside the centre fence, in the uplink strip, after legalisation, and the fence check stopped the stage, so the band stays at 47.52 um.
+A north band of 56.16 um was tried as well: its placement left two crossbar registers 2.2 um outside the centre fence, in the uplink strip, after legalisation, and the fence check stopped the stage.
+The placement stage now puts every named top cell that legalisation left outside its fence a row inside it and legalises again; on the trial it returned 108 cells, the largest move was 2.2 um, and the fence check passed.
+Two-pass probes on the global placements, both with 0.8 um M8 straps, left 1,626 overflowed edges at 47.52 um (placement run 7) and 403 at 56.16 um.
+The north band is therefore 56.16 um from the next run on (die 493.344 x 542.16 um); the bump feed points of the IR run, generated again from the trial's power grid, did not change.
 Global routing of the top now has a script of its own (``flow/llr_cluster/global_route.tcl``) that routes and reports without repair, since the incremental global route after a repair did not finish on the congested top; the top keeps the repairs of its tree stage.
 
 Placement run 7 rebuilt the cluster on the views of slice routing run 6.

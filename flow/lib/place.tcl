@@ -26,6 +26,50 @@ detailed_placement
 set_placement_padding -global -left 0 -right 0
 detailed_placement -incremental
 optimize_mirroring
+
+# fence edges
+# The fences are lifted after global placement, and with a 56.16 um north band
+# legalisation pushed two crossbar registers 2.2 um past the centre fence's edge. A named
+# top cell outside its fence is put a row inside it and the rows are legalised again.
+if {$level eq "llr_cluster"} {
+  source $::env(FLOW_DIR)/llr_cluster/top_logic.tcl
+  set areas [top_areas]
+  set row [ord::microns_to_dbu 2.16]
+  set returned 0
+  foreach inst [$block getInsts] {
+    set area [top_area_of [$inst getName]]
+    if {$area eq ""} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance 1e18
+    foreach fence [dict get $areas $area] {
+      lassign [lmap value $fence {ord::microns_to_dbu $value}] x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set distance 0
+        break
+      }
+      set inside_x [expr {min(max($x, $x0 + $row), $x1 - $row)}]
+      set inside_y [expr {min(max($y, $y0 + $row), $y1 - $row)}]
+      set reach [expr {abs($inside_x - $x) + abs($inside_y - $y)}]
+      if {$reach < $distance} {
+        set distance $reach
+        set target [list $inside_x $inside_y]
+      }
+    }
+    if {$distance > 0} {
+      lassign $target inside_x inside_y
+      $inst setLocation [expr {$inside_x - [$box getDX] / 2}] [expr {$inside_y - [$box getDY] / 2}]
+      incr returned
+    }
+  }
+  puts "named top cells put back into their fences: $returned"
+  if {$returned > 0} {
+    detailed_placement
+  }
+}
 check_placement -verbose
 
 # functional timing again holds scan_en at 0

@@ -27,8 +27,10 @@ set south_band [snap 10 2.16]
 # run along it, and at 28.08 um global routing overflowed there on M2, M4 and M6 by
 # some 32,000 gcell edges even with the landing muxes beside their entries. At 38.88 um
 # the crossbar's edges still lacked about 130 horizontal tracks, and the overflow spilled
-# onto M6 over the top slices beside the spine.
-set north_band [snap 47.5 2.16]
+# onto M6 over the top slices beside the spine. At 47.52 um global routing still left
+# 1,715 overflowed edges where the spine column's buses turn east and west, and two-pass
+# probes on the global placement gave 1,626 at 47.52 um and 403 at 56.16 um.
+set north_band [snap 56.16 2.16]
 set channel [snap 8 2.16]
 set width [expr {2 * $slice_width + $spine_width}]
 set height [expr {$south_band + 4 * $slice_height + 3 * $channel + $north_band}]
