@@ -63,7 +63,7 @@ No bus passes through a slice, so the slices have no feedthrough.
 The slices route M1 to M5, and their abstract obstructs only those layers, so M6 and M7 are free above them except where stacked vias join the top's M8 straps to the slices' M5 straps.
 A bus passes a slice row either in the spine column on M5 and M7 or over the slices on M7, and runs east and west on M6 in the bands, the channels and over the slices.
 It reaches its slice pin on M4 from the spine column.
-Repeaters can stand only in the top's rows: the south band (10.8 um), the three channels (8.64 um), the spine column (44.064 um) and the north band (38.88 um).
+Repeaters can stand only in the top's rows: the south band (10.8 um), the three channels (8.64 um), the spine column (44.064 um) and the north band (56.16 um).
 A wire that crosses a slice row outside the spine column therefore has an unrepeated stretch of at least the row's 112.32 um.
 The flow holds no bus to its layers yet.
 It routes signals on M2 to M7 and clocks on M4 to M7, and estimates the top's nets with the RC of M5, the slower of the two vertical layers.

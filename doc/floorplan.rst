@@ -109,11 +109,12 @@ slice                        224.64 x 112.32
 spine column                 44.064
 south band                   10.80
 channel between slice rows   8.64
-north band                   38.88
-die                          493.344 x 524.88
+north band                   56.16
+die                          493.344 x 542.16
 ===========================  =========
 
 The north band holds about 5,000 um2 of cells after the scan swap, so it was raised from the 19.44 um of the first plan to 28.08 um, which the placer can fill at its target density. Its height is now set by the wires along it rather than by its cells. The crossbar's heads and uplink buses, about 2,200 nets, run east and west in the band, and at 28.08 um a two-pass global routing probe overflowed there on M2, M4 and M6 by 91,745 gcell edges with the landing read muxes beside their entries. At 38.88 um the same probe left 15,694, all around the centre fence.
+At 47.52 um a full global route of the clock tree still left 1,715 overflowed edges, at the spine column's edges where its buses turn east and west into the band, and a two-pass probe on the global placement left 1,626 there against 403 at 56.16 um, which is the band's height now.
 
 ========  ================  ================
 row       west (R0)         east (MY)
@@ -194,10 +195,11 @@ layer   width   pitch    notes
 ======  ======  =======  =========================================================
 M1, M2  0.018   0.54     rails in the bands, channels and spine
 M5      0.120   5.376    top rows only
-M8      1.6     10.8     crosses every macro row of every slice
+M8      0.8     10.8     crosses every macro row of every slice
 M9      1.6     10.8     power pins
 ======  ======  =======  =========================================================
 
+Each M8 strap takes a stacked via down to every M5 strap it crosses, and the via closes M6 across the strap's width, so the M8 straps are 0.8 um wide; at 1.6 um they closed 30% of the M6 tracks, which the buses need in the north band.
 The vias from M5 to M8 are given a cut pitch of 0.078 um and those from M8 to M9 0.114 um, because the stock arrays break the cut spacing rules between M6 and M7 and between M8 and M9.
 M8 and M9 have no resistance in the platform, so the flow sets 8.4e-3 and 8.9e-3 ohm per square.
 
