@@ -185,4 +185,7 @@ The worst path after the ECO again runs from the ring's read selects to the egre
 
 Of the 134 pins over the slew limit in the final database, 87 are the test enables of the ring's clock gates on ``scan_en``, whose routed tree reaches 417 ps; global routing's report could not show them, because it is written with ``scan_en`` held at 0.
 The macro clock buffers of banks 0 and 1 take their clock from tree nets 181 and 151 um away (``cts.log``), so their inputs see 363 and 350 ps of slew at global routing and their macros lead the registers by far less than the 60 ps planned.
-A tree stage that feeds each macro buffer through repeaters from a near net, and a slew repair of ``scan_en`` that survives routing, are the next changes to the slice.
+Two trials followed on run 6, and neither was kept.
+The tree stage with a ``BUFx12`` repeater every 40 um on each macro buffer's feed put the macro clock pins at 111.4 to 150.9 ps at FF on placement parasitics, against a target near 113 ps and 102.7 to 132.6 ps with the bare wires, so the repeaters as placed add more delay than the wire they replace.
+An ECO that also repaired slew and load with ``scan_en`` free buffered 20 nets, routed with no violation and ended at -66.0 ps of setup (TNS -2.22 ns) and +2.0 ps of hold, while the clock-gate test enables stayed at 408 ps, so that repair does not see the scan enable's tree either.
+A macro feed that leads by 60 ps and a scan enable tree that holds its slew after routing are still to be found.
