@@ -195,3 +195,26 @@ The worst path starts at a landing request register whose clock arrives 143 ps a
 
 Detailed routing was not started, because the overflow is not cleared.
 The next floorplan has to give the buses that turn at the top of the spine column more horizontal room than the centre fence's edge leaves, for instance by moving the centre fence off the spine column's top or by spreading the slices' east-edge pins of the top row.
+
+Placement run 8, tree run 9 and global routing run 2: the 56.16 um north band
+-----------------------------------------------------------------------------
+
+Placement run 8 rebuilt the cluster from its floorplan with the 56.16 um north band (die 493.344 x 542.16 um) on the views of slice routing run 6.
+The centre fence became 93.3 um wide, placement returned 108 named cells into their fences, and it placed at -117.0 ps with an ideal top clock (TNS -0.27 ns, hold -9.3 ps), with the north band at 22.9%.
+Tree run 9 has a register spread of 40.7 ps at SS and 32.6 ps at FF, slices leading by 5.8 and 6.8 ps more than their insertion, 3,559 hold cells and a worst clock pin slew of 77.4 ps at SS.
+It left -209.3 ps of setup at SS (TNS -1.03 ns), on the slices' scan outputs to ``scan_out`` in the functional mode, and -22.3 ps of hold at FF.
+
+Global routing run 2 (10 passes, 14 minutes) left 358 overflowed edges against 1,715 in run 1:
+
+=========  ==========  ==========
+layer      run 1       run 2
+=========  ==========  ==========
+M2         322         55
+M4         406         77
+M6         947         213
+other      40          13
+=========  ==========  ==========
+
+The rest still lies at the spine column's edges (x 210 to 230 um and 260 to 280 um).
+On global-route parasitics setup at SS is -171.0 ps (TNS -40.9 ns), hold at FF -66.9 ps, and 2,074 pins are over the slew limit, since the stage makes no repair.
+Detailed routing has not been started.

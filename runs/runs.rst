@@ -37,6 +37,9 @@ llr_slice      eco 2      ECO, routed again     -55.9       -0.69       +1.7    
 llr_cluster    place 7    detailed placement    -114.9      -0.14       -9.3         n/a         n/a    see record      Cluster clock tree and routing runs
 llr_cluster    cts 8      clock tree, repair    -66.7       -0.80       -23.5        n/a         n/a    see record      Cluster clock tree and routing runs
 llr_cluster    route 1    global route          -296.0      -97.1       -35.4        1,715       n/a    see record      Cluster clock tree and routing runs
+llr_cluster    place 8    detailed placement    -117.0      -0.27       -9.3         n/a         n/a    see record      Cluster clock tree and routing runs
+llr_cluster    cts 9      clock tree, repair    -209.3      -1.03       -22.3        n/a         n/a    see record      Cluster clock tree and routing runs
+llr_cluster    route 2    global route          -171.0      -40.9       -66.9        358         n/a    see record      Cluster clock tree and routing runs
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.

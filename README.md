@@ -27,14 +27,14 @@ Every figure below names the run that made it; the SRAM has a typical view only,
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; passes in CI on both levels | whole slice sign-off runs 1 and 2 |
 | setup at SS, slice | 0 at sign-off | -55.9 ps on extracted wires after the ECO (56 endpoints, TNS -0.69 ns); run 5 had -24.7 ps | whole slice run 4, on slice routing run 6 ([runs/slice_route.rst](runs/slice_route.rst)) |
 | hold at FF, slice | 0 | +1.7 ps | whole slice run 4 |
-| setup and hold, cluster | 0 | -66.7 ps setup at SS, -23.5 ps hold at FF after its tree; -296.0 ps setup on global-route wires; not routed | [runs/cluster_route.rst](runs/cluster_route.rst), tree run 8, global routing run 1 |
-| detailed routing | routed, no violation | slice: routed with no violation, and the sign-off routing, DRC and LVS checks pass on the final database and GDS; cluster: global routing leaves 1,715 overflowed edges, so detailed routing was not started | slice routing run 6, whole slice run 4 ([runs/signoff.rst](runs/signoff.rst)); cluster global routing run 1 |
+| setup and hold, cluster | 0 | -209.3 ps setup at SS (slices' scan outputs), -22.3 ps hold at FF after its tree; -171.0 ps setup on unrepaired global-route wires; not routed | [runs/cluster_route.rst](runs/cluster_route.rst), tree run 9, global routing run 2 |
+| detailed routing | routed, no violation | slice: routed with no violation, and the sign-off routing, DRC and LVS checks pass on the final database and GDS; cluster: global routing leaves 358 overflowed edges, so detailed routing was not started | slice routing run 6, whole slice run 4 ([runs/signoff.rst](runs/signoff.rst)); cluster global routing run 2 |
 | whole sign-off run | SIGNOFF PASS | slice: SIGNOFF OPEN, 24 checks pass, slack, clocks and electrical open under their rows in `signoff/pending`, figures recorded in `runs/signoff.csv`; cluster: not run | [runs/signoff.rst](runs/signoff.rst), slice run 4 |
 | slice utilization | 53% | 52.7% placed after scan, when the outline was fixed; 57.9% on the final layout after the tree, hold buffers and ECO (own check fails there) | `make targets-outline-llr_slice` on slice run 6 |
 | slice outline | 2:1, fixed at RTL freeze | 224.64 x 112.32 um, frozen with the RTL at b7e25a9 | specification, Floorplan and clocking |
 | channels between partitions | at most 10 um | 8.64 um between slice rows (own check passes) | `make targets-channels-llr_cluster` on cluster placement run 4 |
 | SLVT share | at most 32% of cells | slice 5.9% on the final layout, cluster 3.4% placed (own check passes) | `make targets-slvt-*`, slice run 6, cluster placement run 4 |
-| clock tree | SRAMs about 60 ps ahead at FF | slice, routed and extracted: register skew 89.2 ps at SS, SRAM leads -1.3 to 58.6 ps at FF (own check fails on three SRAMs, whose buffers take a bare wire of 120 to 180 um from the tree); cluster: register spread 43.9 ps at SS after repair | `make targets-clock-llr_slice`, slice run 6; cluster tree run 8 |
+| clock tree | SRAMs about 60 ps ahead at FF | slice, routed and extracted: register skew 89.2 ps at SS, SRAM leads -1.3 to 58.6 ps at FF (own check fails on three SRAMs, whose buffers take a bare wire of 120 to 180 um from the tree); cluster: register spread 40.7 ps at SS after repair | `make targets-clock-llr_slice`, slice run 6; cluster tree run 9 |
 | M4-to-M5 vias per macro and net | at least one | 327 to 440 each | `flow/llr_slice/pdn.tcl` report, slice run 5 |
 | static IR drop | 0.8% slice, 2.2% cluster | slice 0.51% (3.6 mV), fed over its M5 pin shapes; cluster not measured | whole slice run 4 |
 | scan shift | every chain flushed | slice: four chains of 2,575 or 2,576, all four pass; cluster: 40 of 40 chains, a broken chain fails alone | `make scan-sim-slice` (run 4), `make scan-sim-cluster` (placement run 4) |
@@ -77,6 +77,6 @@ Open (each miss of the sign-off command stands in `signoff/pending`):
 
 - Slice timing after the ECO (routing run 6): setup -55.9 ps at SS on 56 endpoints, from the ring's read selects to the egress data with 68 ps of clock skew against the path; 119 pins over the 320 ps slew limit at SS, most of them the ring's clock-gate test enables on `scan_en`; two register clock pins at 89.9 ps of clock slew at TT. The ECO reroutes the whole slice, so its result moves with the new routing (run 5 ended at -24.7 ps). A trial ECO that also repaired slew with `scan_en` free left the clock-gate test enables at 408 ps and setup at -66.0 ps, so it was not kept.
 - The SRAMs of the routed slice lead the registers by -1.3 to 58.6 ps at FF instead of about 60 ps, because three macro clock buffers take a bare wire of 120 to 180 um from the tree; a trial with repeaters on that wire put the macro pins later, not earlier, and was not kept. Hold is met at their inputs.
-- The cluster has no routed layout and no whole sign-off run. Global routing of tree run 8 leaves 1,715 overflowed edges where the buses from the spine column turn into the north band at the column's edges ([runs/cluster_route.rst](runs/cluster_route.rst)), so detailed routing has not been started. The flow now has a 56.16 um north band, with which a two-pass probe on the global placement left 403 overflowed edges against 1,626; it has not been run past placement. Its tree has a register spread of 43.9 ps at SS and leaves -66.7 ps of setup and -23.5 ps of hold on placement parasitics.
+- The cluster has no routed layout and no whole sign-off run. With the north band at 56.16 um and 0.8 um M8 straps, global routing run 2 leaves 358 overflowed edges (run 1: 1,715), still at the spine column's edges where its buses turn into the band ([runs/cluster_route.rst](runs/cluster_route.rst)), so detailed routing has not been started. Its tree (run 9) has a register spread of 40.7 ps at SS and leaves -209.3 ps of setup on the slices' scan outputs and -22.3 ps of hold.
 - Flat timing, the cluster's gate-level latencies and its IR drop wait for a routed cluster.
 - One mutant survives: in the slice's draw, mutant 98 holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. The mutant runs behind this (`signoff run --only mutants` on each level, with the testbench of commit b373305) caught 30 of 30 and 19 of 20 in the slice's draws and 30 of 30 and 20 of 20 in the cluster's.
