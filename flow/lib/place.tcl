@@ -1,13 +1,40 @@
 source $::env(FLOW_LIB)/setup.tcl
 source $::env(FLOW_LIB)/util.tcl
 
+# tie cells
+# Synthesis leaves one tie cell for each constant. On the top one TIELO drove 280
+# crossbar inputs in the north band from the middle of the die (a net 270 x 400 um, 7 ns
+# of slew on global routes), so each load there gets a tie cell of its own beside it. The
+# scan stage's ties are held, since the chains replace them after placement. The slice's
+# routed netlist has no tie net of more than 20 pins, so the slice keeps its ties.
+if {$level eq "llr_cluster"} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[string match scan_tie_low_* [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  foreach vt {R L SL} {
+    repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_$vt/L
+    repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_$vt/H
+  }
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 estimate_parasitics -placement
 
 # The top's long buses get repeaters at most 150 um apart, the spacing at which the
 # measured BUFx12 chain on M5 was fastest. The slice keeps the tool's own limit.
 set repair_options {}
+set timing_options {}
 if {$level eq "llr_cluster"} {
   set repair_options {-max_wire_length 150}
+  # Setup repair removed the repeaters in between, which left 466 um of bare wire on the
+  # scan output of one slice, so on the top it keeps them.
+  set timing_options {-skip_buffer_removal}
 }
 repair_design {*}$repair_options
 global_connect
@@ -18,7 +45,7 @@ if {[llength [get_ports -quiet scan_en]] > 0} {
   set_case_analysis 0 [get_ports scan_en]
 }
 estimate_parasitics -placement
-repair_timing -setup -max_passes 5
+repair_timing -setup -max_passes 5 {*}$timing_options
 global_connect
 
 set_placement_padding -global -left 1 -right 1

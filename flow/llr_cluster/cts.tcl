@@ -884,10 +884,15 @@ global_connect
 
 # setup repair in the functional mode
 # Three passes over a tenth of the violating endpoints bound the stage's run time. The
-# global-route stage repairs setup again on better parasitics.
+# repair keeps the repeaters that the slew repair put on long wires: removing them left
+# 466 um of bare wire on a slice's scan output (tree run 9, -209.3 ps). The top's global
+# routing has no repair of its own, and its wires read slower than these estimates: the
+# crossbar register that was worst on global routes (-171.0 ps) had +39.4 ps here. So
+# the repair aims 100 ps above the clock.
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -setup -max_passes 3 -repair_tns 10 -skip_last_gasp
+repair_timing -setup -max_passes 3 -repair_tns 10 -skip_last_gasp -skip_buffer_removal \
+  -setup_margin 100
 global_connect
 
 # hold repair in both modes
