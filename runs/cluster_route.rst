@@ -218,3 +218,32 @@ other      40          13
 The rest still lies at the spine column's edges (x 210 to 230 um and 260 to 280 um).
 On global-route parasitics setup at SS is -171.0 ps (TNS -40.9 ns), hold at FF -66.9 ps, and 2,074 pins are over the slew limit, since the stage makes no repair.
 Detailed routing has not been started.
+
+Placement run 9, tree run 10 and global routing run 3: ties, repeaters and a setup margin
+---------------------------------------------------------------------------------------
+
+Two causes were found on the databases of run 2.
+One TIELO cell in the middle of the die drove 280 crossbar inputs in the north band (a net 270 x 400 um, 7 ns of slew on global routes, and vertical tracks through the spine column).
+The slices' scan outputs to ``scan_out`` had lost the repeaters that the slew repair had put on their wires: on the tree stage's database, a slew repair put three repeaters back on the worst of them, and the stage's setup repair removed all three again, which left 466 um of bare wire; in that trial, read with the port budgets of an ideal clock, the repair ended 157 ps worse than the same repair with buffer removal turned off.
+The placement stage of the top now gives each constant load a tie cell of its own beside it (``repair_tie_fanout``; 288 TIELO and 40 TIEHI cells, with the scan stage's ties held, since the chains replace them), and the setup repairs of the top's placement and tree stages keep the repeaters (``-skip_buffer_removal``).
+The tree stage's setup repair aims 100 ps above the clock, because the top's global routing makes no repair and its wires read slower than the placement estimate: the crossbar register that was worst on global routes in run 2 (-171.0 ps) had +39.4 ps on the tree stage's database.
+The slice has no tie net of more than 20 pins in its routed netlist, so its flow is unchanged.
+
+Placement run 9 placed at -23.8 ps (run 8: -117.0 ps; TNS -0.08 ns, hold -9.3 ps), with 53,541 cells and the north band at 22.9%.
+Tree run 10 has the same tree as run 9 (register spread 40.7 ps at SS and 32.6 ps at FF, slices leading by 5.8 and 6.8 ps more than their insertion, worst clock pin slew 77.4 ps at SS) and 3,558 hold cells.
+It left -59.1 ps of setup at SS (run 9: -209.3 ps; TNS -0.23 ns), again on the slices' scan outputs, which now carry repeaters all the way: the worst is the wire of about 650 um from the top-left slice to ``scan_out[2]`` in the south-west corner, which takes 363 ps after the slice's pin against a budget of 304 ps, so the scan ports' order on the west edge is what is left to change there.
+Hold at FF is -22.3 ps on the uplink credit registers fed from ``up_credit``, as before.
+
+Global routing run 3 (10 passes, 14 minutes) left 427 overflowed edges:
+
+=========  ==========  ==========
+layer      run 2       run 3
+=========  ==========  ==========
+M2         55          77
+M4         77          97
+M6         213         241
+other      13          12
+=========  ==========  ==========
+
+They lie where the channels between the slice rows and the north band meet the spine column (x 210 to 230 um and 260 to 280 um; y 240 to 250, 355 to 375 and 480 to 530 um), in gcells of 0.57 um whose horizontal capacity there is 3 or 4 tracks.
+On unrepaired global-route parasitics setup at SS is -146.8 ps (run 2: -171.0 ps; TNS -14.8 ns against -40.9 ns) and hold at FF -61.8 ps; 1,688 pins are over the slew limit (run 2: 2,074), the worst at 716 ps on crossbar select nets whose NAND2x1 drivers meet 34 fF of routed wire.

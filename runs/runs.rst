@@ -40,6 +40,9 @@ llr_cluster    route 1    global route          -296.0      -97.1       -35.4   
 llr_cluster    place 8    detailed placement    -117.0      -0.27       -9.3         n/a         n/a    see record      Cluster clock tree and routing runs
 llr_cluster    cts 9      clock tree, repair    -209.3      -1.03       -22.3        n/a         n/a    see record      Cluster clock tree and routing runs
 llr_cluster    route 2    global route          -171.0      -40.9       -66.9        358         n/a    see record      Cluster clock tree and routing runs
+llr_cluster    place 9    detailed placement    -23.8       -0.08       -9.3         n/a         n/a    see record      Cluster clock tree and routing runs
+llr_cluster    cts 10     clock tree, repair    -59.1       -0.23       -22.3        n/a         n/a    see record      Cluster clock tree and routing runs
+llr_cluster    route 3    global route          -146.8      -14.8       -61.8        427         n/a    see record      Cluster clock tree and routing runs
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.
