@@ -247,3 +247,8 @@ other      13          12
 
 They lie where the channels between the slice rows and the north band meet the spine column (x 210 to 230 um and 260 to 280 um; y 240 to 250, 355 to 375 and 480 to 530 um), in gcells of 0.57 um whose horizontal capacity there is 3 or 4 tracks.
 On unrepaired global-route parasitics setup at SS is -146.8 ps (run 2: -171.0 ps; TNS -14.8 ns against -40.9 ns) and hold at FF -61.8 ps; 1,688 pins are over the slew limit (run 2: 2,074), the worst at 716 ps on crossbar select nets whose NAND2x1 drivers meet 34 fF of routed wire.
+
+Detailed routing of global routing run 3 was started with its 427 overflowed edges on 14 threads, since a probe on run 2's global routes (358 edges, 8 threads) had taken the router's violations from 53,408 after the first pass to about 32,000 in the second.
+The violations after each pass, in thousands, were 52.4, 27.3, 28.0, 11.8, 8.2, 6.2, 5.0, 4.4, 3.9, 3.3, 2.7 and 2.5; the passes took 15, 17, 10, 12, 9, 7, 7, 6, 6, 9, 18 and 19 minutes.
+At about a tenth a pass the router would not have finished within the working time, and it writes nothing until it ends, so the run was stopped after 2 h 15 min.
+The top's routing stage now stops after six passes (``-droute_end_iter 6``) and passes the database and its violations on.
