@@ -251,4 +251,4 @@ On unrepaired global-route parasitics setup at SS is -146.8 ps (run 2: -171.0 ps
 Detailed routing of global routing run 3 was started with its 427 overflowed edges on 14 threads, since a probe on run 2's global routes (358 edges, 8 threads) had taken the router's violations from 53,408 after the first pass to about 32,000 in the second.
 The violations after each pass, in thousands, were 52.4, 27.3, 28.0, 11.8, 8.2, 6.2, 5.0, 4.4, 3.9, 3.3, 2.7 and 2.5; the passes took 15, 17, 10, 12, 9, 7, 7, 6, 6, 9, 18 and 19 minutes.
 At about a tenth a pass the router would not have finished within the working time, and it writes nothing until it ends, so the run was stopped after 2 h 15 min.
-The top's routing stage now stops after six passes (``-droute_end_iter 6``) and passes the database and its violations on.
+The top's routing stage now stops after the pass numbered 6, its seventh (``-droute_end_iter 6``), and passes the database and its violations on.

@@ -22,8 +22,8 @@ set route_options [list -output_drc $reports_dir/route_drc.rpt \
   -verbose 1]
 # On the top the router cleared about a tenth of its violations a pass after the fifth
 # (global routing run 3: 52,425 after the first pass, 6,197 after the sixth, 2,543 after
-# the twelfth, 2 h 15 min in all on 14 threads), so it stops after six passes and the
-# database and report show what is left.
+# the twelfth, 2 h 15 min in all on 14 threads), so it stops after the pass numbered 6,
+# its seventh, and the database and report show what is left.
 if {$level eq "llr_cluster"} {
   lappend route_options -droute_end_iter 6
 }

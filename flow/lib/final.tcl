@@ -4,6 +4,29 @@ source $::env(FLOW_LIB)/util.tcl
 set_propagated_clock [all_clocks]
 
 global_connect
+
+# names
+# Verilog keeps nets and instances in one name space. The top's tree stage gave some of
+# its buffers and their output nets the same name (clk_trunk_0, clk_balance_0 and 526
+# more on the top of global routing run 3), so its netlist did not read in Yosys or
+# Icarus and the sign-off checks found those clock nets without parasitics. Such a net
+# takes the suffix _net.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+      append new_name _
+    }
+    if {![$net rename $new_name]} {
+      error "net $name could not be renamed to $new_name"
+    }
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 save_stage 6_final
 write_def $build_dir/6_final.def
 # the netlist leaves out cells with no logic: taps, fillers and decaps
