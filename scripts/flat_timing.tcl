@@ -279,6 +279,12 @@ if {[llength $spefs]} {
     if {$pin eq ""} {
       continue
     }
+    # The tree's dummy loads drive no net, so they have nothing to annotate. For such a
+    # pin the net query returns an empty list or a null object.
+    set driven [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {[llength $driven] == 0 || [catch {get_full_name $driven}]} {
+      continue
+    }
     set region [lindex [split $pin /] 0]
     if {![dict exists $missing $region]} {
       set region top
