@@ -139,7 +139,7 @@ The insertion from the slice's tree report (241.3 ps at SS) lies within the rout
 A two-pass probe on tree run 7 left 5,882 overflowed edges (15,694 on 5b), M6 4,107, M4 929, M2 813, still about the centre fence.
 
 Tree trial on the slice's tree views, placement run 7, tree run 8 and global routing run 1
------------------------------------------------------------------------------------------
+------------------------------------------------------------------------------------------
 
 The build cache was empty on a new machine, so the cluster was rebuilt from synthesis.
 While the slice was being routed, a trial copy of the cluster was built on the views of the slice's tree database (``make cts-views-slice``) to try the tree stage.
@@ -220,7 +220,7 @@ On global-route parasitics setup at SS is -171.0 ps (TNS -40.9 ns), hold at FF -
 Detailed routing has not been started.
 
 Placement run 9, tree run 10 and global routing run 3: ties, repeaters and a setup margin
----------------------------------------------------------------------------------------
+-----------------------------------------------------------------------------------------
 
 Two causes were found on the databases of run 2.
 One TIELO cell in the middle of the die drove 280 crossbar inputs in the north band (a net 270 x 400 um, 7 ns of slew on global routes, and vertical tracks through the spine column).

@@ -43,6 +43,7 @@ llr_cluster    route 2    global route          -171.0      -40.9       -66.9   
 llr_cluster    place 9    detailed placement    -23.8       -0.08       -9.3         n/a         n/a    see record      Cluster clock tree and routing runs
 llr_cluster    cts 10     clock tree, repair    -59.1       -0.23       -22.3        n/a         n/a    see record      Cluster clock tree and routing runs
 llr_cluster    route 3    global route          -146.8      -14.8       -61.8        427         n/a    see record      Cluster clock tree and routing runs
+llr_cluster    route 3    detailed route (7)    -260.7      -73.2       -60.4        427         5,031  266,939 core    Cluster, run 1 (sign-off)
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.

@@ -45,7 +45,7 @@ Every miss stands in signoff/pending.
 Cluster
 -------
 
-No whole run of the cluster was made: its global routing had not finished when the session ended.
+No whole run of the cluster was made at that time: its global routing had not finished. The first whole run of the cluster is Cluster, run 1, below.
 
 Slice, run 2
 ------------
@@ -132,3 +132,55 @@ electrical    open    119 pins over 320 ps slew at SS, 125 at FF, 102 at TT, wor
 
 Against run 3, the pins over the slew limit fell from 220 to 119 at SS, and setup fell from -24.7 to -55.9 ps, because the ECO's full reroute landed differently (Slice routing runs, run 6).
 The recorded figures include power 46.3 mW, 8,802 um2 of cells and 488,766 um of wire.
+
+Cluster, run 1
+--------------
+
+The first whole run of the cluster (``signoff run signoff/llr_cluster.toml -j 11 --record``) judged the layout of cluster global routing run 3 (placement run 9, tree run 10), detailed-routed in seven passes with 5,031 of the router's violations left, on the views of slice routing run 6.
+It took place on eleven cores while the checks below were run beside it.
+
+The verdict was SIGNOFF FAIL: 14 checks pass; rtl, structure, crossings, equiv, drc and record fail; gatesim, routing, power, ir, lvs, parasitics, slack, clocks, electrical and levels stay open under their rows in ``signoff/pending``.
+It took 47 minutes, most of it the DRC deck on 550 of the die's 2,750 windows.
+
+============  ======  =======================================================================
+check         result  finding
+============  ======  =======================================================================
+lock          pass    2 of 2 items
+design        pass    14 of 14 items
+bench         pass    15 of 15 items
+coverage      pass    3 of 3 items
+mutants       pass    2 of 2 items
+size          pass    2 of 2 items (cells inside the slices not counted)
+placement     pass    4 of 4 items
+grid          pass    7 of 7 items
+macros        pass    7 of 7 items
+corners       pass    11 of 11 items
+sdc           pass    20 of 20 items
+constrained   pass    19 of 19 items
+exceptions    pass    3 of 3 items
+rtl           error   the final netlist does not read in Yosys: 545 nets share their names with instances (clk_balance_0 and others from the top's tree stage)
+structure     error   as rtl
+crossings     error   as rtl
+equiv         error   as rtl
+power         open    as rtl
+ir            open    as rtl
+parasitics    open    531 of 53,958 loaded nets without parasitics, the same clock nets
+gatesim       open    the final netlist does not build (as rtl); on the synthesized netlist every test stops at time 0 from every start on the slice's assertion ``llr_slice.sv:363``
+slack         open    setup at SS -260.7 ps (1,193 of 25,593 endpoints, TNS -73.2 ns), landing requests to the crossbar registers; hold at FF -60.4 ps (123 endpoints, scan inputs of neighbouring registers)
+clocks        open    clock pin slew 236 ps at TT on 11 of 11,902 register clock pins; port register skew 87 ps at SS on 4 of 2,328
+electrical    open    2,637 pins over 320 ps slew at SS, worst 904 ps on crossbar select nets; 2 pins over their capacitance limit
+lvs           open    6 of 7 items; 239 shorts, among them VDD to VSS, where the router's violations are left
+routing       open    4 of 36 items; cut shorts and spacing where the router's violations are left
+drc           fail    11 of 14 rules on 550 windows: M6.W.2 1,902, M4.S.2 230, M5.S.2 66, V4 spacing 46 and others, about the top of the spine column
+levels        open    the slice's whole run 4 is OPEN
+record        fail    the pending row llr_cluster:record had nothing left to cover; 15 figures were written to runs/signoff.csv
+============  ======  =======================================================================
+
+The name clash comes from the top's tree stage, which names some buffers and their output nets alike.
+The final stage now renames such a net with the suffix ``_net``.
+The same routed database written through the corrected final stage, in a folder of its own, was judged with ``signoff run --only rtl,equiv,power,ir,parasitics,gatesim`` on a copy of the configuration that points at it (no sign-off, and not recorded): rtl 6 of 6, equiv 6 of 6 (with ``scan_en`` at 0), parasitics 3 of 3 and power 3 of 3 pass, and gatesim still fails every test from every start at time 0 on the slice's assertion, on the synthesized and the final netlist alike.
+That assertion (``ring drop of a partial flit``) is guarded only by the slice's own reset, which a random start can leave high at time 0 in the top's gate-level run; the top's assertions wait for four low reset cycles in a row, and the slice's need the same guard, which changes the slice's RTL file.
+The cluster's gate-level latencies therefore remain unmeasured.
+In the same run of its own the IR check measured a VDD drop of 3.75% (26.3 mV, at ``u_slice1``) and a VSS drop of 69.1% (484 mV, at a station register in the south-east corner) against 2.2%, with the bump footprints as sources; the VSS figure points at a part of the ground grid that the bumps barely reach, which is not traced yet.
+The project's own checks beside it: the scan shift simulation passes 40 of 40 chains on the corrected final netlist (after a model of ICGx3 was added to its cell models), the four-state reset simulation passes on it, outline, channels (8.64 um) and SLVT (5.3%) pass, and the clock check fails: the slices' registers lie +47.4 ps off the top's mean arrival at SS against 30 ps, since the routed top spreads its registers over 154.7 ps at SS.
+The record row ``llr_cluster:record`` was removed after this run.
