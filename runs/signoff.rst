@@ -181,6 +181,6 @@ The final stage now renames such a net with the suffix ``_net``.
 The same routed database written through the corrected final stage, in a folder of its own, was judged with ``signoff run --only rtl,equiv,power,ir,parasitics,gatesim`` on a copy of the configuration that points at it (no sign-off, and not recorded): rtl 6 of 6, equiv 6 of 6 (with ``scan_en`` at 0), parasitics 3 of 3 and power 3 of 3 pass, and gatesim still fails every test from every start at time 0 on the slice's assertion, on the synthesized and the final netlist alike.
 That assertion (``ring drop of a partial flit``) is guarded only by the slice's own reset, which a random start can leave high at time 0 in the top's gate-level run; the top's assertions wait for four low reset cycles in a row, and the slice's need the same guard, which changes the slice's RTL file.
 The cluster's gate-level latencies therefore remain unmeasured.
-In the same run of its own the IR check measured a VDD drop of 3.75% (26.3 mV, at ``u_slice1``) and a VSS drop of 69.1% (484 mV, at a station register in the south-east corner) against 2.2%, with the bump footprints as sources; the VSS figure points at a part of the ground grid that the bumps barely reach, which is not traced yet.
+In the same run of its own the IR check measured a VDD drop of 3.75% (26.3 mV, at ``u_slice1``) and a VSS drop of 69.1% (484 mV, at a station register in the south-east corner) against 2.2%, with the bump footprints as sources; the VSS figure points at a part of the ground grid that the bumps barely reach: 5,093 of 283,223 VSS nodes lie over 2.2%, all in the rows next to the slices' bottom and top edges (south band, channels and the north band's lowest rows), and the worst in the south-east corner; it is not traced yet.
 The project's own checks beside it: the scan shift simulation passes 40 of 40 chains on the corrected final netlist (after a model of ICGx3 was added to its cell models), the four-state reset simulation passes on it, outline, channels (8.64 um) and SLVT (5.3%) pass, and the clock check fails: the slices' registers lie +47.4 ps off the top's mean arrival at SS against 30 ps, since the routed top spreads its registers over 154.7 ps at SS.
 The record row ``llr_cluster:record`` was removed after this run.
