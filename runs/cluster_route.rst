@@ -252,3 +252,7 @@ Detailed routing of global routing run 3 was started with its 427 overflowed edg
 The violations after each pass, in thousands, were 52.4, 27.3, 28.0, 11.8, 8.2, 6.2, 5.0, 4.4, 3.9, 3.3, 2.7 and 2.5; the passes took 15, 17, 10, 12, 9, 7, 7, 6, 6, 9, 18 and 19 minutes.
 At about a tenth a pass the router would not have finished within the working time, and it writes nothing until it ends, so the run was stopped after 2 h 15 min.
 The top's routing stage now stops after the pass numbered 6, its seventh (``-droute_end_iter 6``), and passes the database and its violations on.
+
+.. image:: llr_cluster_route.png
+
+The routed cluster of global routing run 3 after seven passes of the router, drawn by ``flow/lib/image.py`` from the final DEF: the eight slices in two columns, the spine column between them, the north band with the landing buffers and crossbar on top, and the station rows in the south band and the channels.
