@@ -355,6 +355,11 @@ module llr_slice (
   // chains are stitched after placement
   assign scan_out = 4'd0;
 
+  // Gate-level runs of the top start every register at random, the slice's reset stage
+  // too, so in simulation the checks wait until reset has been low for four cycles in a
+  // row. Synthesis reads the checks in their first form, which keeps its netlist as it
+  // was when the outline was frozen.
+`ifdef SYNTHESIS
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(ring_pop && !ring_head_valid))
@@ -363,5 +368,26 @@ module llr_slice (
         else $error("ring drop of a partial flit");
     end
   end
+`else
+  logic [2:0] reset_low_cycles = 3'd0;
+  logic       reset_seen;
+
+  assign reset_seen = reset_low_cycles == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_low_cycles <= reset_n ? 3'd0 : reset_low_cycles + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && reset_n) begin
+      assert (!(ring_pop && !ring_head_valid))
+        else $error("ring read while empty");
+      assert (!(ring_drop && ring_count < 6'd16))
+        else $error("ring drop of a partial flit");
+    end
+  end
+`endif
 
 endmodule
