@@ -120,26 +120,41 @@ set middle [expr {$south_band + 2 * $slice_height + 1.5 * $channel}]
 place_group {clk rst_n} M4 west $middle 0.384
 lappend placed clk rst_n
 
-set scan_pins [list scan_en {*}[port_bits scan_in 40 0] {*}[port_bits scan_out 40 0]]
+# Each row's two slices bring their chains to the gap beside that row, so that no chain
+# runs the height of the block to its port; the top's chains end in the north band.
+# With the ports in index order from the south, the north-west slice's chains ran up to
+# 650 um (global routing run 3).
+set gap_pins {}
+for {set row 0} {$row < 4} {incr row} {
+  set pins {}
+  if {$row == 0} {
+    lappend pins scan_en
+  }
+  foreach slice [list [expr {3 - $row}] [expr {4 + $row}]] {
+    lappend pins {*}[port_bits scan_in 4 $slice] {*}[port_bits scan_out 4 $slice]
+  }
+  if {$row == 3} {
+    lappend pins {*}[port_bits scan_in 8 4] {*}[port_bits scan_out 8 4]
+  }
+  lappend gap_pins $pins
+}
 set gaps [list \
   [list [expr {$core_margin + 1}] [expr {$south_band - 1}]] \
   [list [expr {$south_band + $slice_height + 1}] [expr {$south_band + $slice_height + $channel - 1}]] \
   [list [expr {$south_band + 3 * $slice_height + 2 * $channel + 1}] [expr {$south_band + 3 * ($slice_height + $channel) - 1}]] \
   [list [expr {$height - $north_band + 1}] [expr {$height - $core_margin - 1}]]]
 set pitch 0.192
-set remaining $scan_pins
-foreach gap $gaps {
+set scan_pins {}
+foreach gap $gaps pins $gap_pins {
   lassign $gap low high
-  set count [expr {min([llength $remaining], int(($high - $low) / $pitch) + 1)}]
-  if {$count == 0} {
-    continue
+  if {[llength $pins] > int(($high - $low) / $pitch) + 1} {
+    error "[llength $pins] scan pins do not fit the west edge between $low and $high um"
   }
-  place_group [lrange $remaining 0 [expr {$count - 1}]] M4 west \
-    [expr {$low + $pitch * ($count - 1) / 2.0}] $pitch
-  set remaining [lrange $remaining $count end]
+  place_group $pins M4 west [expr {$low + $pitch * ([llength $pins] - 1) / 2.0}] $pitch
+  lappend scan_pins {*}$pins
 }
-if {[llength $remaining] > 0} {
-  error "[llength $remaining] scan pins found no room on the west edge"
+if {[llength [lsort -unique $scan_pins]] != 81} {
+  error "[llength [lsort -unique $scan_pins]] scan pins placed, 81 expected"
 }
 lappend placed {*}$scan_pins
 

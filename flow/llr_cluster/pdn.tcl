@@ -26,7 +26,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-define_pdn_grid -name slices -macro -cells llr_slice -orient {R0 MY} -halo {1.08 1.08 1.08 1.08} \
+# The rows stop 1.08 um from the slices, so the rails of their outer edges lie on that
+# line. A halo of the same height took those rails' followpins and vias away, and the
+# ground rails along the slices' top and bottom edges then reached the grid only through
+# the spine (69.1% drop on VSS, corrected final database of global routing run 3). The
+# halo above and below the slices is therefore half as high.
+define_pdn_grid -name slices -macro -cells llr_slice -orient {R0 MY} -halo {1.08 0.54 1.08 0.54} \
   -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078}
 
