@@ -140,6 +140,10 @@ module llr_egress_queue #(
       eg_valid <= send;
   end
 
+  // Gate-level runs of the top start every register at random, so in simulation the
+  // checks wait until reset has been low for four cycles in a row. Synthesis reads the
+  // checks in their first form, which keeps its netlist as it was at the freeze.
+`ifdef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(take && space == 4'd0))
@@ -150,5 +154,28 @@ module llr_egress_queue #(
         else $error("egress credit overflow");
     end
   end
+`else
+  logic [2:0] reset_low_cycles = 3'd0;
+  logic       reset_seen;
+
+  assign reset_seen = reset_low_cycles == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_low_cycles <= rst_n ? 3'd0 : reset_low_cycles + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      assert (!(take && space == 4'd0))
+        else $error("egress reservation without room");
+      assert (!(enqueue && count == DEPTH_COUNT))
+        else $error("egress queue overflow");
+      assert (!(credit_in && credit_count == 4'd15))
+        else $error("egress credit overflow");
+    end
+  end
+`endif
 
 endmodule

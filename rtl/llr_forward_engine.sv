@@ -400,6 +400,10 @@ module llr_forward_engine (
   assign push_cfg = read_valid[2] ? read_cfg_stage[2] : current.cfg;
   assign push_uplinks = read_valid[2] ? read_uplinks_stage[2] : current.uplinks;
 
+  // Gate-level runs of the top start every register at random, so in simulation the
+  // checks wait until reset has been low for four cycles in a row. Synthesis reads the
+  // checks in their first form, which keeps its netlist as it was at the freeze.
+`ifdef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (read_valid[2] == rd_valid)
@@ -416,5 +420,34 @@ module llr_forward_engine (
         else $error("registered flit order out of step");
     end
   end
+`else
+  logic [2:0] reset_low_cycles = 3'd0;
+  logic       reset_seen;
+
+  assign reset_seen = reset_low_cycles == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_low_cycles <= rst_n ? 3'd0 : reset_low_cycles + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      assert (read_valid[2] == rd_valid)
+        else $error("wait-buffer read data out of step");
+      assert (!(cut_push && read_valid[2]))
+        else $error("cut-through beat meets a stored beat");
+      assert (!(push_pending && !load_pending && pending_count == 2'd2))
+        else $error("decision queue overflow");
+      assert (!(accepting || engine_active || complete_next) || forward == next_fwd)
+        else $error("engine copy of next_fwd out of step");
+      assert (complete_next == complete[next_fwd[5:0]])
+        else $error("registered complete bit out of step");
+      assert (!accepting || (is_next == (current.seq == next_fwd) && is_after == (current.seq == next_fwd + 1'b1)))
+        else $error("registered flit order out of step");
+    end
+  end
+`endif
 
 endmodule

@@ -342,12 +342,35 @@ module llr_replay_ctrl #(
     end
   end
 
+  // Gate-level runs of the top start every register at random, so in simulation the
+  // checks wait until reset has been low for four cycles in a row. Synthesis reads the
+  // checks in their first form, which keeps its netlist as it was at the freeze.
+`ifdef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!crc_valid || hdr_valid || header_waiting)
         else $error("crc verdict without a header");
     end
   end
+`else
+  logic [2:0] reset_low_cycles = 3'd0;
+  logic       reset_seen;
+
+  assign reset_seen = reset_low_cycles == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_low_cycles <= rst_n ? 3'd0 : reset_low_cycles + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      assert (!crc_valid || hdr_valid || header_waiting)
+        else $error("crc verdict without a header");
+    end
+  end
+`endif
 
   // counter events
   always_ff @(posedge clk) begin

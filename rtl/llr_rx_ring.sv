@@ -61,6 +61,10 @@ module llr_rx_ring #(
     end
   end
 
+  // Gate-level runs of the top start every register at random, so in simulation the
+  // checks wait until reset has been low for four cycles in a row. Synthesis reads the
+  // checks in their first form, which keeps its netlist as it was at the freeze.
+`ifdef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(pop && drop)) else $error("rx ring: pop and drop together");
@@ -69,5 +73,26 @@ module llr_rx_ring #(
       assert (!wr_valid || pop || drop || count < 6'(DEPTH)) else $error("rx ring: write into a full ring");
     end
   end
+`else
+  logic [2:0] reset_low_cycles = 3'd0;
+  logic       reset_seen;
+
+  assign reset_seen = reset_low_cycles == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_low_cycles <= rst_n ? 3'd0 : reset_low_cycles + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      assert (!(pop && drop)) else $error("rx ring: pop and drop together");
+      assert (!pop || count != 6'd0) else $error("rx ring: pop while empty");
+      assert (!drop || count >= 6'd16) else $error("rx ring: drop with fewer than 16 beats");
+      assert (!wr_valid || pop || drop || count < 6'(DEPTH)) else $error("rx ring: write into a full ring");
+    end
+  end
+`endif
 
 endmodule

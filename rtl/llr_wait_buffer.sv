@@ -155,6 +155,10 @@ module llr_wait_buffer (
     end
   end
 
+  // Gate-level runs of the top start every register at random, so in simulation the
+  // checks wait until reset has been low for four cycles in a row. Synthesis reads the
+  // checks in their first form, which keeps its netlist as it was at the freeze.
+`ifdef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(wr_grant && wr_first && unread[wr_slot]))
@@ -163,5 +167,26 @@ module llr_wait_buffer (
         else $error("read of empty slot %0d", rd_slot);
     end
   end
+`else
+  logic [2:0] reset_low_cycles = 3'd0;
+  logic       reset_seen;
+
+  assign reset_seen = reset_low_cycles == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!reset_seen) begin
+      reset_low_cycles <= rst_n ? 3'd0 : reset_low_cycles + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      assert (!(wr_grant && wr_first && unread[wr_slot]))
+        else $error("write into slot %0d, which holds unread beats", wr_slot);
+      assert (!(rd_grant && !unread[rd_slot]))
+        else $error("read of empty slot %0d", rd_slot);
+    end
+  end
+`endif
 
 endmodule

@@ -45,7 +45,8 @@ module ring_tb;
     if ($value$plusargs("overflow=%d", overflow))
       $display("overflow test");
     void'($urandom(seed));
-    repeat (3) @(posedge clk);
+    // the ring's checks wake after four cycles of reset
+    repeat (6) @(posedge clk);
     #1;
     rst_n = 1'b1;
 
