@@ -148,12 +148,13 @@ The latency run of the testbench prints ``FIGURE fwd_latency_cycles`` and ``FIGU
 =======  =====  ===============  ==============================  ======================
 latency  bound  RTL (testbench)  routed slice netlist, RTL top   routed cluster netlist
 =======  =====  ===============  ==============================  ======================
-forward  12     10               10                              not measured
-NAK      9      8                8                               not measured
+forward  12     10               10                              10
+NAK      9      8                8                               8
 =======  =====  ===============  ==============================  ======================
 
 The RTL figures come from the latency run on the current RTL, over 352 forward and 32 NAK samples.
 They match the pipeline of the specification, which puts the uplink register at cycle 10 and the NAK/ACK station at cycle 8.
 The routed slice figures come from the sign-off command's gate-level runs of whole slice run 2, in which the final netlist of slice routing run 5 replaces every slice under the top's RTL, the same in all four starts (three random and all ones).
-The top's stations and spine, which carry the long buses, are simulated as RTL in those runs, so the cluster's own routed netlist is still needed for the full figure.
-The cluster is routed (global routing run 3, whole cluster run 1), but its gate-level runs stop at time 0 from every start on the slice's assertion ``ring drop of a partial flit``, which is guarded only by the slice's own reset, so the routed cluster's latencies are not measured yet.
+The top's stations and spine, which carry the long buses, are simulated as RTL in those runs, so the cluster's own routed netlist gives the full figure.
+The routed cluster figures come from the sign-off command's gate-level runs (``--only gatesim``, not a whole run) on the final netlist of cluster routing run 3, with the slices as RTL, over the same 352 forward and 32 NAK samples and the same in all four starts.
+Those runs first stopped at time 0 on the slices' own checks, which then waited only for the slice's reset; the checks now wait for four cycles of reset in simulation, as the top's do.
