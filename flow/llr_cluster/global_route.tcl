@@ -18,10 +18,41 @@ pin_access
 global_route -congestion_report_file $reports_dir/congestion.rpt -verbose \
   -congestion_iterations 10 -allow_congestion
 
-# no repair on global routes
-# After a slew repair on the congested top, the incremental global route ran for over 40
-# minutes without finishing, so the top keeps the repairs of its tree stage and is
-# repaired again on its extracted wires by the ECO.
+# repair on global routes
+# The routed top of global routing run 3 lost another 113 ps of setup over its global
+# routes, most of it at crossbar drivers (AO222x2, OR3x1) whose wires to the data
+# registers came out longer than estimated. Setup is repaired here on the global
+# routes, then hold in both modes. Buffers stay where the slew repair put them.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+puts "grt repair: setup start [clock format [clock seconds] -format %T]"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+puts "grt repair: setup done [clock format [clock seconds] -format %T]"
+report_worst_slack -max -digits 1
+
+set hold_margin 5
+file delete $reports_dir/grt_hold_stopped.txt
+foreach mode {0 1} {
+  set_case_analysis $mode [get_ports scan_en]
+  estimate_parasitics -global_routing
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations} message]} {
+    puts "hold repair with scan_en at $mode stopped: $message"
+    set stopped [open $reports_dir/grt_hold_stopped.txt a]
+    puts $stopped "scan_en $mode: $message"
+    close $stopped
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_repair.rpt
+puts "grt repair: hold done [clock format [clock seconds] -format %T]"
+
 check_placement -verbose
 check_antennas -report_file $reports_dir/grt_antennas.txt
 global_connect

@@ -18,7 +18,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {$stripe_pitch / 
 # Each M8 strap takes a stacked via down to every M5 strap it crosses, and the via blocks
 # M6 across the strap's width. At 1.6 um the straps closed 30% of the M6 tracks, which the
 # buses need in the north band; at 0.8 um a probe on the same tree had 32% less overflow.
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 4.6 -pitch 10.8 -offset 2.0 -starts_with POWER
+# The stacked via leaves an M6 pad as tall as the strap less 44 nm, and M6 may be at most
+# 640 nm tall (M6.W.2, 9,204 pads of 756 nm at 0.8 um), so the straps are 0.6 um wide.
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 4.8 -pitch 10.8 -offset 2.0 -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
