@@ -253,6 +253,43 @@ The violations after each pass, in thousands, were 52.4, 27.3, 28.0, 11.8, 8.2, 
 At about a tenth a pass the router would not have finished within the working time, and it writes nothing until it ends, so the run was stopped after 2 h 15 min.
 The top's routing stage now stops after the pass numbered 6, its seventh (``-droute_end_iter 6``), and passes the database and its violations on.
 
+The picture of that layout was replaced by run 4's below, which looks the same at this scale: the eight slices in two columns, the spine column between them, the north band with the landing buffers and crossbar on top, and the station rows in the south band and the channels.
+
+Placement run 10, tree run 11 and global routing run 4: grid vias, scan ports and repair on global routes
+----------------------------------------------------------------------------------------------------------
+
+Three faults of run 3 were traced on its databases and fixed in the top's floorplan and grid.
+The rows stop 1.08 um from the slices, and the slices' grid halo was 1.08 um as well, so the ground rails on the rows' outer edges, along every slice's top and bottom, kept their followpins but lost their vias to the M5 straps: on the south band's top rail east of the spine there was one via in 180 um.
+Those rails reached the grid only through the spine column, which is the 69.1% VSS drop of the corrected final database.
+The halo is now 0.54 um above and below the slices (103 vias on the same rail).
+The stacked vias from the M8 straps down to M5 leave an M6 pad as tall as the strap, 756 nm at a strap width of 0.8 um, against the 640 nm that M6 may have (M6.W.2, 9,204 pads in the grid); the M8 straps are now 0.6 um wide and the pads 600 nm.
+The scan ports now sit in the west-edge gap beside their slices' row (slices 3 and 4 with ``scan_en`` in the south band, 2 and 5 in the lowest channel, 1 and 6 in the top channel, 0 and 7 with the top's chains in the north band), and the tree stage names its buffers' output nets with the suffix ``_net``, so the final stage renamed none.
+
+The top's global routing stage now repairs setup on the global routes (sizing, threshold swaps and buffering, five passes), then hold in both modes, with incremental routing after each.
+The setup repair and its incremental route took 5 minutes; an incremental route after a slew repair on an earlier, more congested top had run for over 40 minutes, so the stage still repairs no slew.
+
+Placement run 10 placed at -4.2 ps with an ideal clock (run 9: -23.8 ps; TNS -0.011 ns, hold -9.4 ps).
+Tree run 11 left 0.0 ps of setup at SS (run 10: -59.1 ps) and -18.0 ps of hold at FF on the uplink credit registers, with 3,663 hold cells, a register spread of 29.5 ps at SS and 28.0 ps at FF, slices leading by 7.6 ps less than their insertion at SS, and a worst clock pin slew of 74.1 ps.
+Global routing run 4 (10 passes) left 457 overflowed edges (M6 257, M4 98, M2 84), in the same places as run 3.
+
+=====================================  ==============  ==============
+figure                                 run 3           run 4
+=====================================  ==============  ==============
+setup at SS, unrepaired global routes  -146.8 ps       -154.7 ps
+after the setup repair                 none            -101.1 ps
+setup at SS, end of stage (TNS)        -146.8 (-14.8)  -91.9 (-5.03)
+hold at FF, end of stage               -61.8 ps        +2.7 ps
+stage time, four threads               14 min          32 min
+=====================================  ==============  ==============
+
+The setup repair resized 253 cells (198 of them to a faster threshold) and added 9 buffers; the hold repair took 16 minutes.
+What is left on the global routes is the crossbar's select fan-out: the landing buffers' read-slot registers drive about 1,000 mux inputs through a chain of seven slew buffers (245 ps), and a select NAND2x1 meets 28 fF with 466 ps of slew, since the stage repairs no slew; 1,893 pins are over the slew limit there.
+
+Detailed routing (seven passes, 50 minutes on 14 threads) went 57,019, 30,926, 30,623, 14,699, 11,362, 9,461 and 8,306 violations (run 3: 5,031 after seven).
+The final stage reads -214.3 ps of setup at SS (TNS -58.6 ns) and -25.0 ps of hold at FF on extracted wires (run 3: -260.3 and -60.3 ps).
+The worst paths are still the landing requests into the crossbar registers, where the routed wires of the request register and its first inverter came out at 15 to 16 fF with about 200 ps of slew.
+A threshold-only setup repair on the final database, which would need no new routing, stopped with a crash of the tool (signal 11 in the global router's callback on the first cell swap, since the session held no global routes) and was not pursued further.
+
 .. image:: llr_cluster_route.png
 
-The routed cluster of global routing run 3 after seven passes of the router, drawn by ``flow/lib/image.py`` from the final DEF: the eight slices in two columns, the spine column between them, the north band with the landing buffers and crossbar on top, and the station rows in the south band and the channels.
+The routed cluster of global routing run 4 after seven passes of the router, drawn by ``flow/lib/image.py`` from the final DEF.

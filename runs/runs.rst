@@ -44,6 +44,10 @@ llr_cluster    place 9    detailed placement    -23.8       -0.08       -9.3    
 llr_cluster    cts 10     clock tree, repair    -59.1       -0.23       -22.3        n/a         n/a    see record      Cluster clock tree and routing runs
 llr_cluster    route 3    global route          -146.8      -14.8       -61.8        427         n/a    see record      Cluster clock tree and routing runs
 llr_cluster    route 3    detailed route (7)    -260.7      -73.2       -60.4        427         5,031  266,939 core    Cluster, run 1 (sign-off)
+llr_cluster    place 10   detailed placement    -4.2        -0.011      -9.4         n/a         n/a    266,939 core    Cluster clock tree and routing runs
+llr_cluster    cts 11     clock tree, repair    0.0         0.0         -18.0        n/a         n/a    266,939 core    Cluster clock tree and routing runs
+llr_cluster    route 4    global route, repair  -91.9       -5.03       +2.7         457         n/a    266,939 core    Cluster clock tree and routing runs
+llr_cluster    route 4    detailed route (7)    -214.3      -58.6       -25.0        457         8,306  266,939 core    Cluster clock tree and routing runs
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.
