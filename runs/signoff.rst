@@ -184,3 +184,42 @@ The cluster's gate-level latencies therefore remain unmeasured.
 In the same run of its own the IR check measured a VDD drop of 3.75% (26.3 mV, at ``u_slice1``) and a VSS drop of 69.1% (484 mV, at a station register in the south-east corner) against 2.2%, with the bump footprints as sources; the VSS figure points at a part of the ground grid that the bumps barely reach: 5,093 of 283,223 VSS nodes lie over 2.2%, all in the rows next to the slices' bottom and top edges (south band, channels and the north band's lowest rows), and the worst in the south-east corner; it is not traced yet.
 The project's own checks beside it: the scan shift simulation passes 40 of 40 chains on the corrected final netlist (after a model of ICGx3 was added to its cell models), the four-state reset simulation passes on it, outline, channels (8.64 um) and SLVT (5.3%) pass, and the clock check fails: the slices' registers lie +47.4 ps off the top's mean arrival at SS against 30 ps, since the routed top spreads its registers over 154.7 ps at SS.
 The record row ``llr_cluster:record`` was removed after this run.
+
+Cluster, run 2
+--------------
+
+The second whole run of the cluster (``signoff run signoff/llr_cluster.toml -j 11 --record``) judged cluster routing run 4 (placement run 10, tree run 11, global routing run 4 with its setup and hold repair), detailed-routed in seven passes with 8,306 of the router's violations left, on the views of slice routing run 6.
+Flat timing, the own checks and a layout picture ran beside it.
+
+The verdict was SIGNOFF OPEN: 21 checks pass, and routing, ir, drc, lvs, slack, clocks, electrical and levels stay open under their rows in ``signoff/pending``.
+It took 43 minutes.
+
+============  ======  =======================================================================
+check         result  finding
+============  ======  =======================================================================
+rtl           pass    6 of 6 items (run 1: the final netlist did not read)
+structure     pass    6 of 6 items
+crossings     pass    2 of 2 items
+equiv         pass    6 of 6 items
+parasitics    pass    3 of 3 items
+power         pass    3 of 3 items; 420.9 mW, of which 46.3 mW in each slice
+gatesim       pass    24 of 24 items, the synthesized and the final netlist from every start
+ir            open    VDD 3.99% (27.9 mV), VSS 4.19% (29.3 mV), only at the eight slices' nodes; every cell of the top within 2.2% (VDD 1.8%, VSS 2.2%)
+slack         open    setup at SS -214.3 ps (1,128 of 25,559 endpoints, TNS -58.6 ns); hold at FF -25.0 ps (126 endpoints), -8.1 ps at ``rst_n`` at SS
+clocks        open    clock pin slew 138.5 ps at TT on 27 of 11,902 register clock pins; port register skew 54.6 ps at SS on 357 of 2,328
+electrical    open    2,848 pins over 320 ps slew at SS, worst 850 ps on crossbar select nets; 2 pins over their capacitance limit
+lvs           open    6 of 7 items; 254 shorts, among them VDD to VSS, where the router's violations are left
+routing       open    4 of 38 items; cut shorts and spacing where the router's violations are left
+drc           open    14 rules: M4.S.2 346, M5.S.2 90, V4 spacing 63, M4.AUX.3 34, M6.S.2 30 and others, about the top of the spine column; M6.W.2 is gone
+levels        open    the slice's whole run 4 is OPEN, and the slice's RTL changed since (the checks' reset guard)
+============  ======  =======================================================================
+
+The other thirteen checks passed as in run 1, and record wrote 16 figures to ``runs/signoff.csv``.
+The VSS drop fell from 69.1% to 4.19% with the grid's vias along the slices' edges.
+What is left on each rail lies on eight nodes, one a slice: the analysis gives each instance's supply pin one node at the pin's mean position and joins it to the middle of each of the pin's shapes.
+A slice's pin shapes are its 541 M5 straps, which run its full height, so a slice's whole 66 mA enters the top's grid about its middle line through the via stacks there, while its own rails draw it along the straps' full length and so through all 420 VDD and 462 VSS stacks.
+In the analysis's current report of run 1's corrected database, the currents in ``u_slice1``'s M5 straps run towards y 308.88 um, the straps' middle, from the stacks above and below it.
+The row ``llr_cluster:ir`` therefore starts with ``tool:``; an own analysis with the slices' current spread over their via stacks, which should stand in, is not written yet.
+
+The project's own checks on the same layout: the scan shift simulation passes 40 of 40 chains on the final netlist, the four-state reset simulation passes, outline, channels (8.64 um) and SLVT pass, and the clock check fails with the slices' registers +35.6 ps off the top's mean arrival at SS against 30 ps (+2.8 ps at FF), the top's routed registers spreading over 102.1 ps at SS (run 1: +47.4 and 154.7 ps).
+Flat timing fails with setup -214.3 ps at SS, hold -31.9 ps at FF and -1.6 ps at SS; of the slice port budgets, eg_credit, rst_n, scan_en and scan_in hold in both orientations.
