@@ -22,24 +22,24 @@ Every figure below names the run that made it; the SRAM has a typical view only,
 | target | required | measured | run |
 |---|---|---|---|
 | port rate, sustained workload | at least 126 Gb/s | 126.0 Gb/s on the RTL | testbench `workload` (`signoff run --only bench`, CI) |
-| forward latency without contention | at most 12 cycles | 10 cycles on the RTL and 10 on the routed slice netlist under the top's RTL (gate-level runs, every start); the cluster's gate-level runs stop at time 0 on a slice assertion, so not yet on a cluster netlist | testbench `latency`, `workload`, `recovery`; gatesim of whole slice run 2 ([runs/signoff.rst](runs/signoff.rst)) |
-| NAK latency | at most 9 cycles | 8 cycles on the RTL and 8 on the routed slice netlist, as above | testbench `latency`; whole slice run 2 |
+| forward latency without contention | at most 12 cycles | 10 cycles on the RTL, on the routed slice netlist under the top's RTL, and on the routed cluster netlist with the slices as RTL (gate-level runs, every start) | testbench `latency`, `workload`, `recovery`; gatesim of whole slice run 2 and whole cluster run 2 ([runs/signoff.rst](runs/signoff.rst), [doc/bus_plan.rst](doc/bus_plan.rst)) |
+| NAK latency | at most 9 cycles | 8 cycles on the RTL and on both routed netlists, as above | testbench `latency`; whole slice run 2, whole cluster run 2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; passes in CI on both levels | whole slice sign-off runs 1 and 2 |
 | setup at SS, slice | 0 at sign-off | -55.9 ps on extracted wires after the ECO (56 endpoints, TNS -0.69 ns); run 5 had -24.7 ps | whole slice run 4, on slice routing run 6 ([runs/slice_route.rst](runs/slice_route.rst)) |
 | hold at FF, slice | 0 | +1.7 ps | whole slice run 4 |
-| setup and hold, cluster | 0 | routed and extracted, with no repair after the tree: -260.7 ps setup at SS (1,193 endpoints, TNS -73.2 ns, landing requests to the crossbar registers), -60.4 ps hold at FF; after the tree -59.1 ps and -22.3 ps | whole cluster run 1 ([runs/signoff.rst](runs/signoff.rst)) on global routing run 3; tree run 10 ([runs/cluster_route.rst](runs/cluster_route.rst)) |
-| detailed routing | routed, no violation | slice: routed with no violation, and the sign-off routing, DRC and LVS checks pass on the final database and GDS; cluster: global routing leaves 427 overflowed edges and the router, stopped after seven passes, 5,031 violations; the sign-off routing check passes 4 of 36 items and LVS finds 239 shorts | slice routing run 6, whole slice run 4 ([runs/signoff.rst](runs/signoff.rst)); cluster global routing run 3, whole cluster run 1 |
-| whole sign-off run | SIGNOFF PASS | slice: SIGNOFF OPEN, 24 checks pass, slack, clocks and electrical open under their rows in `signoff/pending`, figures recorded in `runs/signoff.csv`; cluster: SIGNOFF FAIL, 14 checks pass; rtl, structure, crossings and equiv could not read its final netlist (nets named like instances, since corrected in the final stage), drc fails about the top of the spine column, and ten checks are open under their rows | [runs/signoff.rst](runs/signoff.rst), slice run 4, cluster run 1 |
+| setup and hold, cluster | 0 | routed and extracted: -214.3 ps setup at SS (1,128 endpoints, TNS -58.6 ns, landing requests to the crossbar registers), -25.0 ps hold at FF; at the end of global routing, after its repair, -91.9 ps and +2.7 ps; after the tree 0.0 ps and -18.0 ps | whole cluster run 2 ([runs/signoff.rst](runs/signoff.rst)) on global routing run 4; tree run 11 ([runs/cluster_route.rst](runs/cluster_route.rst)) |
+| detailed routing | routed, no violation | slice: routed with no violation, and the sign-off routing, DRC and LVS checks pass on the final database and GDS; cluster: global routing leaves 457 overflowed edges and the router, stopped after seven passes, 8,306 violations, all about the top of the spine column; the sign-off routing check passes 4 of 38 items and LVS finds 254 shorts | slice routing run 6, whole slice run 4 ([runs/signoff.rst](runs/signoff.rst)); cluster global routing run 4, whole cluster run 2 |
+| whole sign-off run | SIGNOFF PASS | slice: SIGNOFF OPEN, 24 checks pass, slack, clocks and electrical open under their rows in `signoff/pending`, figures recorded in `runs/signoff.csv`; cluster: SIGNOFF OPEN, 21 checks pass, routing, ir, drc, lvs, slack, clocks, electrical and levels open under their rows | [runs/signoff.rst](runs/signoff.rst), slice run 4, cluster run 2 |
 | slice utilization | 53% | 52.7% placed after scan, when the outline was fixed; 57.9% on the final layout after the tree, hold buffers and ECO (own check fails there) | `make targets-outline-llr_slice` on slice run 6 |
 | slice outline | 2:1, fixed at RTL freeze | 224.64 x 112.32 um, frozen with the RTL at b7e25a9 | specification, Floorplan and clocking |
-| channels between partitions | at most 10 um | 8.64 um between slice rows (own check passes) | `make targets-channels-llr_cluster` on the final cluster of routing run 3 |
-| SLVT share | at most 32% of cells | slice 5.9% and cluster 5.3% on the final layouts (own check passes) | `make targets-slvt-*`, slice run 6, cluster routing run 3 |
-| clock tree | SRAMs about 60 ps ahead at FF | slice, routed and extracted: register skew 89.2 ps at SS, SRAM leads -1.3 to 58.6 ps at FF (own check fails on three SRAMs, whose buffers take a bare wire of 120 to 180 um from the tree); cluster: register spread 40.7 ps at SS after its tree, 154.7 ps routed and extracted, with the slices +47.4 ps off the top's mean arrival at SS against 30 (own check fails) | `make targets-clock-llr_slice`, slice run 6; cluster tree run 10, `make targets-clock-llr_cluster` on routing run 3 |
+| channels between partitions | at most 10 um | 8.64 um between slice rows (own check passes) | `make targets-channels-llr_cluster` on the final cluster of routing run 4 |
+| SLVT share | at most 32% of cells | slice 5.9% and cluster 5.9% on the final layouts (own check passes) | `make targets-slvt-*`, slice run 6, cluster routing run 4 |
+| clock tree | SRAMs about 60 ps ahead at FF | slice, routed and extracted: register skew 89.2 ps at SS, SRAM leads -1.3 to 58.6 ps at FF (own check fails on three SRAMs, whose buffers take a bare wire of 120 to 180 um from the tree); cluster: register spread 29.5 ps at SS after its tree, 102.1 ps routed and extracted, with the slices +35.6 ps off the top's mean arrival at SS against 30 (own check fails) | `make targets-clock-llr_slice`, slice run 6; cluster tree run 11, `make targets-clock-llr_cluster` on routing run 4 |
 | M4-to-M5 vias per macro and net | at least one | 327 to 440 each | `flow/llr_slice/pdn.tcl` report, slice run 5 |
-| static IR drop | 0.8% slice, 2.2% cluster | slice 0.51% (3.6 mV), fed over its M5 pin shapes; cluster VDD 3.75% (26.3 mV) from its bump footprints, on the final database of routing run 3 with the corrected net names (`signoff run --only`, not a sign-off) | whole slice run 4; cluster run beside whole cluster run 1 ([runs/signoff.rst](runs/signoff.rst)) |
-| scan shift | every chain flushed | slice: four chains of 2,575 or 2,576, all four pass; cluster: 40 of 40 chains, a broken chain fails alone, and 40 of 40 on the final netlist of routing run 3 from the corrected final stage | `make scan-sim-slice` (run 4), `make scan-sim-cluster` (placement run 4), `scripts/scan_shift_sim.py --netlist` on the cluster's final netlist |
-| no unknown control output after reset | four-state simulation | slice passes on its final netlist, cluster on the final netlist of routing run 3 from the corrected final stage (Icarus could not read the one of whole cluster run 1) | `make targets-sim-*`, slice run 6, cluster routing run 3 |
-| flat timing | slice budgets in every orientation | FAIL on the final netlists and SPEFs: setup -260.3 ps at SS (func, TNS -76.2 ns), hold -68.0 ps at FF (func) and -73.8 ps (shift); of the slice port budgets only eg_credit and rst_n hold in both orientations, while the egress outputs take up to 774.1 ps against 490, txl_* 750.8 against 440 and rx_* inputs 605.9 against 510; the cluster netlist was the corrected final stage's | `make flat-timing` on slice run 6 and cluster routing run 3; `make flat-timing-selftest` |
+| static IR drop | 0.8% slice, 2.2% cluster | slice 0.51% (3.6 mV), fed over its M5 pin shapes; cluster, fed from its bump footprints: VDD 3.99% and VSS 4.19%, only at the eight slices' nodes, where the analysis feeds each slice about its middle line (a `tool:` row); every cell of the top within 2.2% (VDD 1.8%, VSS 2.2%); no own analysis stands in yet | whole slice run 4; whole cluster run 2 ([runs/signoff.rst](runs/signoff.rst)) |
+| scan shift | every chain flushed | slice: four chains of 2,575 or 2,576, all four pass; cluster: 40 of 40 chains, a broken chain fails alone, and 40 of 40 on the final netlist of routing run 4 | `make scan-sim-slice` (run 4), `make scan-sim-cluster` (placement run 4), `scripts/scan_shift_sim.py --netlist` on the cluster's final netlist |
+| no unknown control output after reset | four-state simulation | slice passes on its final netlist, cluster on the final netlist of routing run 4 | `make targets-sim-*`, slice run 6, cluster routing run 4 |
+| flat timing | slice budgets in every orientation | FAIL on the final netlists and SPEFs: setup -214.3 ps at SS (func, TNS -63.6 ns), hold -31.9 ps at FF (func and shift); of the slice port budgets eg_credit, rst_n, scan_en and scan_in hold in both orientations, while the egress outputs take up to 796.9 ps against 490, txl_* 736.2 against 440, rx_* inputs 584.9 against 510 and cfg_* up to 333.6 against 250 | `make flat-timing` on slice run 6 and cluster routing run 4; `make flat-timing-selftest` |
 
 ## Test
 
@@ -71,14 +71,13 @@ Other targets:
 
 ## Closed and open
 
-Closed: the specification and interface manual, the review table, both Murphi models, the full-size RTL of both levels, now frozen, the testbench with its twelve runs, coverage in CI, the slice routed to GDS with its views, the scan chains of both levels stitched and simulated, the bus plan, and the project's own checks (outline, channels, SLVT, clock, reset simulation, flat timing) with their bad inputs.
+Closed: the specification and interface manual, the review table, both Murphi models, the full-size RTL of both levels, frozen at b7e25a9 (since then only the slice's checks wait for four cycles of reset in simulation, and both synthesized netlists are unchanged), the testbench with its twelve runs, coverage in CI, the slice routed to GDS with its views, the scan chains of both levels stitched and simulated, the bus plan with the routed cluster's latencies, and the project's own checks (outline, channels, SLVT, clock, reset simulation, flat timing) with their bad inputs.
 
 Open (each miss of the sign-off command stands in `signoff/pending`):
 
 - Slice timing after the ECO (routing run 6): setup -55.9 ps at SS on 56 endpoints, from the ring's read selects to the egress data with 68 ps of clock skew against the path; 119 pins over the 320 ps slew limit at SS, most of them the ring's clock-gate test enables on `scan_en`; two register clock pins at 89.9 ps of clock slew at TT. The ECO reroutes the whole slice, so its result moves with the new routing (run 5 ended at -24.7 ps). A trial ECO that also repaired slew with `scan_en` free left the clock-gate test enables at 408 ps and setup at -66.0 ps, so it was not kept.
 - The SRAMs of the routed slice lead the registers by -1.3 to 58.6 ps at FF instead of about 60 ps, because three macro clock buffers take a bare wire of 120 to 180 um from the tree; a trial with repeaters on that wire put the macro pins later, not earlier, and was not kept. Hold is met at their inputs.
-- The cluster is routed to GDS but not clean. Global routing run 3 leaves 427 overflowed edges where the channels and the north band meet the spine column, and the router, which now stops after its seventh pass, leaves 5,031 violations; LVS finds 239 shorts there. The top has no repair after its tree, so on extracted wires setup is -260.7 ps at SS and hold -60.4 ps at FF, with 2,637 pins over the slew limit, and the routed tree spreads the registers over 154.7 ps at SS against 40.7 ps at the tree stage ([runs/cluster_route.rst](runs/cluster_route.rst), [runs/signoff.rst](runs/signoff.rst)).
-- The cluster's final netlist of whole run 1 did not read in Yosys or Icarus, because the top's tree stage names 545 buffers and their output nets alike; the rtl, structure, crossings, equiv, power and IR checks could not run on it. The final stage now renames such nets; on that corrected final database, judged by `signoff run --only` beside the whole run, rtl, equiv, parasitics and power pass and the VDD drop is 3.75% against 2.2%. The tree stage itself still makes the clash.
-- The cluster's gate-level runs stop at time 0 from every start on the slice's assertion `ring drop of a partial flit`, which is guarded only by the slice's own reset; it needs the guard that the top's assertions have (four low reset cycles in a row). So the cluster's gate-level latencies are not measured yet.
-- The slices' scan outputs reach their ports over up to 650 um (the top-left slice's chains end at `scan_out[0..2]` in the south-west corner), which misses the 400 ps output budget by 59 ps after the tree and by 33 ps routed (3 endpoints); the scan ports' order on the west edge has to follow the slices' places.
+- The cluster is routed to GDS but not clean. Global routing run 4 leaves 457 overflowed edges where the channels and the north band meet the spine column, and the router, which stops after its seventh pass, leaves 8,306 violations about the top of the spine column; LVS finds 254 shorts and the DRC deck 14 rules there. Global routing now repairs setup and hold, which took the stage's end from -146.8 to -91.9 ps, but the routed and extracted top still reads -214.3 ps of setup at SS and -25.0 ps of hold at FF, with 2,848 pins over the slew limit on the crossbar's select nets, and the routed tree spreads the registers over 102.1 ps at SS against 29.5 ps at the tree stage ([runs/cluster_route.rst](runs/cluster_route.rst), [runs/signoff.rst](runs/signoff.rst)).
+- The cluster's IR drop (VDD 3.99%, VSS 4.19% against 2.2%) lies only on the slices' own nodes: the sign-off analysis joins a slice's supply pin to the middle of each of its M5 straps, so each slice's 66 mA enters the top's grid about its middle line, not over its 420 VDD and 462 VSS via stacks. The row starts with `tool:`; the own analysis with the current spread over the via stacks, which should stand in, is not written yet. Every cell of the top is within 2.2%.
+- The slices' scan ports now sit beside their rows; `scan_out[0]` still misses its output budget by 17.5 ps at SS on the routed cluster.
 - One mutant survives: in the slice's draw, mutant 98 holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. The mutant runs behind this (`signoff run --only mutants` on each level, with the testbench of commit b373305) caught 30 of 30 and 19 of 20 in the slice's draws and 30 of 30 and 20 of 20 in the cluster's.
