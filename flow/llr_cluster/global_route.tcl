@@ -21,8 +21,17 @@ global_route -congestion_report_file $reports_dir/congestion.rpt -verbose \
 # repair on global routes
 # The routed top of global routing run 3 lost another 113 ps of setup over its global
 # routes, most of it at crossbar drivers (AO222x2, OR3x1) whose wires to the data
-# registers came out longer than estimated. Setup is repaired here on the global
-# routes, then hold in both modes. Buffers stay where the slew repair put them.
+# registers came out longer than estimated. Slew and load are repaired first, with
+# scan_en free as in the slice, then setup, then hold in both modes. Buffers stay where
+# the slew repair put them.
+estimate_parasitics -global_routing
+puts "grt repair: slew start [clock format [clock seconds] -format %T]"
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+puts "grt repair: slew done [clock format [clock seconds] -format %T]"
+
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 puts "grt repair: setup start [clock format [clock seconds] -format %T]"
