@@ -44,4 +44,37 @@ own-checks:
 	$(MAKE) -k scan-sim-final || status=1; \
 	$(MAKE) -k $(FINAL_TARGETS) targets || status=1; \
 	$(MAKE) -k flat-timing || status=1; \
+	$(MAKE) -k ir-spread || status=1; \
 	exit $$status
+
+# cluster IR drop with each slice's current drawn along its M5 straps
+# The sign-off analysis feeds a slice at the middle of each of its straps. Here the
+# straps are cut into pieces of one M8 pitch, so each piece takes its share beside the
+# via stacks over it. The slice's power is its recorded sign-off figure.
+IR_SPREAD := $(BUILD)/llr_cluster/ir_spread
+SLICE_POWER_MW = $(shell awk -F, '$$1 == "llr_slice" && $$2 == "power_mw" {print $$3}' runs/signoff.csv)
+IR_SPREAD_RUN = DEF=$(BUILD)/llr_cluster/6_final.def SLICE_MW=$(SLICE_POWER_MW) LIMIT_PCT=2.2 \
+  $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/ir_spread.tcl
+
+.PHONY: ir-spread ir-spread-selftest
+$(IR_SPREAD)/llr_slice_split.lef: $(SLICE_LEF) scripts/split_supply_pins.py
+	@mkdir -p $(@D)
+	python3 scripts/split_supply_pins.py $< $@ M5 10.8
+
+ir-spread: $(IR_SPREAD)/llr_slice_split.lef $(BUILD)/llr_cluster/6_final.odb
+	@test -n "$(SLICE_POWER_MW)" || { echo "ir-spread: no slice power in runs/signoff.csv"; exit 1; }
+	status=0; \
+	for net in VDD VSS; do \
+	  SLICE_LEF=$< NET=$$net OUT=$(IR_SPREAD)/$$net $(IR_SPREAD_RUN) > $(IR_SPREAD)/$$net.log 2>&1 || status=1; \
+	  cat $(IR_SPREAD)/$$net.txt || status=1; \
+	done; \
+	exit $$status
+
+# the straps as drawn must fail, as the sign-off analysis does
+ir-spread-selftest: $(BUILD)/llr_cluster/6_final.odb
+	@mkdir -p $(IR_SPREAD)
+	@if SLICE_LEF=$(SLICE_LEF) NET=VDD OUT=$(IR_SPREAD)/drawn_VDD $(IR_SPREAD_RUN) > $(IR_SPREAD)/drawn_VDD.log 2>&1; then \
+	  cat $(IR_SPREAD)/drawn_VDD.txt; echo "ir-spread-selftest: the drawn straps passed"; exit 1; fi
+	@grep -q "^VDD slice .*FAIL\|: FAIL$$" $(IR_SPREAD)/drawn_VDD.txt || { echo "ir-spread-selftest: failed without a drop figure"; exit 1; }
+	@cat $(IR_SPREAD)/drawn_VDD.txt
+	@echo "ir-spread-selftest: the drawn straps failed"

@@ -51,8 +51,26 @@ check                            bad input                                      
 ``flat-timing``                  no SPEF; no slice module; a copy missing; a SPEF cut to     each failed with its message
                                  20,000 nets; the ``rx_*`` budget cut to 50 ps
 ``scan-sim-*``                    one flop of a chain skipped                                that chain alone failed
+``ir-spread``                    the slice's straps as drawn (``make ir-spread-selftest``)   "VDD ... FAIL", 3.81% at ``u_slice1``
 ===============================  ==========================================================  ==========================================
 
 On the slice of routing run 4 (``BUILD=build/run4``), outline, channels, SLVT and the reset simulation passed, and the clock check failed on the SRAM leads of ``u_bank0`` and ``u_bank1`` (18.3 and 44.7 ps at FF against 60 +/- 15 ps).
 The shift simulation of run 4's stitched slice passed all four chains.
 Flat timing has not run on final netlists, which do not exist yet.
+
+Cluster IR drop with the slices' current spread
+-----------------------------------------------
+
+``make ir-spread`` runs the static analysis of the top's grid on one rail at a time from the final DEF, with the bump pads of the sign-off configuration's plan (16 um pads 50 um apart on the M9 straps), the platform's layer resistance, the top's cells at the tool's default switching activity and each slice at its recorded sign-off power (46.3 mW).
+The slice's M5 supply straps are cut into pieces of one M8 pitch in a copy of its LEF (``scripts/split_supply_pins.py``), because the analysis joins a pin to the middle of each of its shapes; with the straps as drawn, each slice's current enters the grid about its middle line.
+On the final DEF of cluster routing run 4 (own runs beside whole cluster run 2):
+
+=====  ===================  ===================  ==============================================
+rail   slices as drawn      slices cut           worst cell of the top (both runs)
+=====  ===================  ===================  ==============================================
+VDD    3.81% (26.7 mV)      0.67% (4.7 mV)       2.14% (15.0 mV), spine column top
+VSS    4.01% (28.0 mV)      0.79% (5.6 mV)       2.68% (18.8 mV), clock leaf buffer at the top of the spine column
+=====  ===================  ===================  ==============================================
+
+With the straps as drawn it repeats the sign-off run's slice figures (3.99% and 4.19%) to within 0.2 points.
+With the current spread, the slices lie well inside 2.2%, but the check still fails on VSS at the top's own cells about the crossbar: its default activity puts 58.6 mW in the top's cells, against the 50.5 mW of the sign-off run's workload, which read 2.2% there.

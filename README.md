@@ -36,7 +36,7 @@ Every figure below names the run that made it; the SRAM has a typical view only,
 | SLVT share | at most 32% of cells | slice 5.9% and cluster 5.9% on the final layouts (own check passes) | `make targets-slvt-*`, slice run 6, cluster routing run 4 |
 | clock tree | SRAMs about 60 ps ahead at FF | slice, routed and extracted: register skew 89.2 ps at SS, SRAM leads -1.3 to 58.6 ps at FF (own check fails on three SRAMs, whose buffers take a bare wire of 120 to 180 um from the tree); cluster: register spread 29.5 ps at SS after its tree, 102.1 ps routed and extracted, with the slices +35.6 ps off the top's mean arrival at SS against 30 (own check fails) | `make targets-clock-llr_slice`, slice run 6; cluster tree run 11, `make targets-clock-llr_cluster` on routing run 4 |
 | M4-to-M5 vias per macro and net | at least one | 327 to 440 each | `flow/llr_slice/pdn.tcl` report, slice run 5 |
-| static IR drop | 0.8% slice, 2.2% cluster | slice 0.51% (3.6 mV), fed over its M5 pin shapes; cluster, fed from its bump footprints: VDD 3.99% and VSS 4.19%, only at the eight slices' nodes, where the analysis feeds each slice about its middle line (a `tool:` row); every cell of the top within 2.2% (VDD 1.8%, VSS 2.2%); no own analysis stands in yet | whole slice run 4; whole cluster run 2 ([runs/signoff.rst](runs/signoff.rst)) |
+| static IR drop | 0.8% slice, 2.2% cluster | slice 0.51% (3.6 mV), fed over its M5 pin shapes; cluster, fed from its bump footprints: VDD 3.99% and VSS 4.19%, only at the eight slices' nodes, where the analysis feeds each slice about its middle line (a `tool:` row); every cell of the top within 2.2% (VDD 1.8%, VSS 2.2%); the own analysis with the slices' current spread along their straps puts the slices at 0.67% and 0.79% but fails on the top's cells at 2.68% on VSS with its default activity | whole slice run 4; whole cluster run 2 ([runs/signoff.rst](runs/signoff.rst)); `make ir-spread` on routing run 4 ([runs/own_checks.rst](runs/own_checks.rst)) |
 | scan shift | every chain flushed | slice: four chains of 2,575 or 2,576, all four pass; cluster: 40 of 40 chains, a broken chain fails alone, and 40 of 40 on the final netlist of routing run 4 | `make scan-sim-slice` (run 4), `make scan-sim-cluster` (placement run 4), `scripts/scan_shift_sim.py --netlist` on the cluster's final netlist |
 | no unknown control output after reset | four-state simulation | slice passes on its final netlist, cluster on the final netlist of routing run 4 | `make targets-sim-*`, slice run 6, cluster routing run 4 |
 | flat timing | slice budgets in every orientation | FAIL on the final netlists and SPEFs: setup -214.3 ps at SS (func, TNS -63.6 ns), hold -31.9 ps at FF (func and shift); of the slice port budgets eg_credit, rst_n, scan_en and scan_in hold in both orientations, while the egress outputs take up to 796.9 ps against 490, txl_* 736.2 against 440, rx_* inputs 584.9 against 510 and cfg_* up to 333.6 against 250 | `make flat-timing` on slice run 6 and cluster routing run 4; `make flat-timing-selftest` |
@@ -55,9 +55,10 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make signoff` | builds both levels to GDS and their views, runs a whole `signoff run` of each level, then `make own-checks` |
-| `make own-checks` | the project's own checks on the final layouts: scan shift through every chain (`scan-sim-final`), outline and utilization, channels, SLVT share, clock arrival and skew, the four-state reset simulation (`targets`), and flat timing (`flat-timing`) |
+| `make own-checks` | the project's own checks on the final layouts: scan shift through every chain (`scan-sim-final`), outline and utilization, channels, SLVT share, clock arrival and skew, the four-state reset simulation (`targets`), flat timing (`flat-timing`) and the cluster's IR drop with the slices' current spread (`ir-spread`) |
 | `make gds-slice views-slice`, `make gds-cluster` | the slice through routing, its ECO stage (`flow/lib/eco.tcl`), extraction and GDS, and its views per corner; the cluster through detailed routing (seven passes), extraction and GDS, with no ECO (`make eco-cluster` runs it on its own) |
-| `make targets-selftest`, `make flat-timing-selftest` | each own check run on its bad inputs, which must fail |
+| `make ir-spread` | the cluster's static IR drop with each slice's current drawn along its straps, from the final DEF and the bump plan |
+| `make targets-selftest`, `make flat-timing-selftest`, `make ir-spread-selftest` | each own check run on its bad inputs, which must fail |
 | `make stitch-slice scan-sim-slice`, `make stitch-cluster scan-sim-cluster` | scan chains stitched by location and the shift simulation, with a broken chain that must fail |
 | `make synth`, `make place-slice`, `make place-cluster` | synthesis and placement |
 | `make unit`, `make bench-quick`, `make model` | unit benches, the testbench without the sign-off command, the Murphi models (outside CI) |
@@ -78,6 +79,6 @@ Open (each miss of the sign-off command stands in `signoff/pending`):
 - Slice timing after the ECO (routing run 6): setup -55.9 ps at SS on 56 endpoints, from the ring's read selects to the egress data with 68 ps of clock skew against the path; 119 pins over the 320 ps slew limit at SS, most of them the ring's clock-gate test enables on `scan_en`; two register clock pins at 89.9 ps of clock slew at TT. The ECO reroutes the whole slice, so its result moves with the new routing (run 5 ended at -24.7 ps). A trial ECO that also repaired slew with `scan_en` free left the clock-gate test enables at 408 ps and setup at -66.0 ps, so it was not kept.
 - The SRAMs of the routed slice lead the registers by -1.3 to 58.6 ps at FF instead of about 60 ps, because three macro clock buffers take a bare wire of 120 to 180 um from the tree; a trial with repeaters on that wire put the macro pins later, not earlier, and was not kept. Hold is met at their inputs.
 - The cluster is routed to GDS but not clean. Global routing run 4 leaves 457 overflowed edges where the channels and the north band meet the spine column, and the router, which stops after its seventh pass, leaves 8,306 violations about the top of the spine column; LVS finds 254 shorts and the DRC deck 14 rules there. Global routing now repairs setup and hold, which took the stage's end from -146.8 to -91.9 ps, but the routed and extracted top still reads -214.3 ps of setup at SS and -25.0 ps of hold at FF, with 2,848 pins over the slew limit on the crossbar's select nets, and the routed tree spreads the registers over 102.1 ps at SS against 29.5 ps at the tree stage ([runs/cluster_route.rst](runs/cluster_route.rst), [runs/signoff.rst](runs/signoff.rst)).
-- The cluster's IR drop (VDD 3.99%, VSS 4.19% against 2.2%) lies only on the slices' own nodes: the sign-off analysis joins a slice's supply pin to the middle of each of its M5 straps, so each slice's 66 mA enters the top's grid about its middle line, not over its 420 VDD and 462 VSS via stacks. The row starts with `tool:`; the own analysis with the current spread over the via stacks, which should stand in, is not written yet. Every cell of the top is within 2.2%.
+- The cluster's IR drop (VDD 3.99%, VSS 4.19% against 2.2%) lies only on the slices' own nodes: the sign-off analysis joins a slice's supply pin to the middle of each of its M5 straps, so each slice's 66 mA enters the top's grid about its middle line, not over its 420 VDD and 462 VSS via stacks. The row starts with `tool:`, and the own analysis `make ir-spread`, which cuts the slice's straps into pieces of one M8 pitch in a copy of its LEF, stands in: it puts the slices at 0.67% (VDD) and 0.79% (VSS), but the top's own cells about the crossbar reach 2.68% on VSS with the tool's default activity (58.6 mW in the top's cells, against the sign-off workload's 50.5 mW, at which they read 2.2%), so it fails too and the grid about the top of the spine column needs more margin.
 - The slices' scan ports now sit beside their rows; `scan_out[0]` still misses its output budget by 17.5 ps at SS on the routed cluster.
 - One mutant survives: in the slice's draw, mutant 98 holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. The mutant runs behind this (`signoff run --only mutants` on each level, with the testbench of commit b373305) caught 30 of 30 and 19 of 20 in the slice's draws and 30 of 30 and 20 of 20 in the cluster's.
