@@ -133,6 +133,13 @@ electrical    open    119 pins over 320 ps slew at SS, 125 at FF, 102 at TT, wor
 Against run 3, the pins over the slew limit fell from 220 to 119 at SS, and setup fell from -24.7 to -55.9 ps, because the ECO's full reroute landed differently (Slice routing runs, run 6).
 The recorded figures include power 46.3 mW, 8,802 um2 of cells and 488,766 um of wire.
 
+Slice, run 5
+------------
+
+The fifth whole run (``signoff run signoff/llr_slice.toml -j 6 --record``) judged the same layout as run 4 (slice routing run 6) after the slice's checks got their reset guard, which synthesis does not read, so that the cluster's level check reads a report of the current RTL.
+The verdict and figures are those of run 4: SIGNOFF OPEN, 24 checks pass, and slack (-55.9 ps at SS), clocks (89.9 ps of clock slew at TT on 2 pins) and electrical (119 pins over the slew limit) stay open.
+It took 16 minutes on six cores beside the cluster's global routing.
+
 Cluster, run 1
 --------------
 
