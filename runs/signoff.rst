@@ -138,7 +138,7 @@ Slice, run 5
 
 The fifth whole run (``signoff run signoff/llr_slice.toml -j 6 --record``) judged the same layout as run 4 (slice routing run 6) after the slice's checks got their reset guard, which synthesis does not read, so that the cluster's level check reads a report of the current RTL.
 The verdict and figures are those of run 4: SIGNOFF OPEN, 24 checks pass, and slack (-55.9 ps at SS), clocks (89.9 ps of clock slew at TT on 2 pins) and electrical (119 pins over the slew limit) stay open.
-It took 16 minutes on six cores beside the cluster's global routing.
+It took 15 minutes on six cores beside the cluster's global routing.
 
 Cluster, run 1
 --------------
