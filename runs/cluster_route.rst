@@ -293,3 +293,24 @@ A threshold-only setup repair on the final database, which would need no new rou
 .. image:: llr_cluster_route.png
 
 The routed cluster of global routing run 4 after seven passes of the router, drawn by ``flow/lib/image.py`` from the final DEF.
+
+Global routing run 5: slew repair on global routes
+---------------------------------------------------
+
+On the global routes of run 4, 1,893 pins were over the slew limit, and the worst setup path went through a crossbar select NAND2x1 that met 28 fF with 466 ps of slew; the setup repair does not mend such a net.
+The stage now repairs slew and load first (10% inside the limits, with ``scan_en`` free, as in the slice), with an incremental route after it, then setup and hold as before.
+Run 5 starts from the same tree (tree run 11) and the same first global route (457 overflowed edges).
+
+=====================================  ==============  ==============
+figure                                 run 4           run 5
+=====================================  ==============  ==============
+slew repair                            none            837 buffers, 342 nets
+setup at SS before the setup repair    -154.7 ps       -143.1 ps
+after the setup repair                 -101.1 ps       -20.0 ps
+setup at SS, end of stage (TNS)        -91.9 (-5.03)   -46.8 (-0.20)
+hold at FF, end of stage               +2.7 ps         +4.4 ps
+pins over the slew limit               1,893           81
+stage time, four threads               32 min          47 min
+=====================================  ==============  ==============
+
+The hold repair then added 522 buffers. The slew repair and its incremental route took 21 minutes together; on an earlier, more congested top the incremental route alone had run for over 40 minutes.
