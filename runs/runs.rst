@@ -47,7 +47,8 @@ llr_cluster    route 3    detailed route (7)    -260.7      -73.2       -60.4   
 llr_cluster    place 10   detailed placement    -4.2        -0.011      -9.4         n/a         n/a    266,939 core    Cluster clock tree and routing runs
 llr_cluster    cts 11     clock tree, repair    0.0         0.0         -18.0        n/a         n/a    266,939 core    Cluster clock tree and routing runs
 llr_cluster    route 4    global route, repair  -91.9       -5.03       +2.7         457         n/a    266,939 core    Cluster clock tree and routing runs
-llr_cluster    route 4    detailed route (7)    -214.3      -58.6       -25.0        457         8,306  266,939 core    Cluster clock tree and routing runs
+llr_cluster    route 4    detailed route (7)    -214.3      -58.6       -25.0        457         8,306  266,939 core    Cluster, run 2 (sign-off)
+llr_cluster    route 5    global route, repair  -46.8       -0.20       +4.4         457         n/a    266,939 core    Cluster clock tree and routing runs
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.
