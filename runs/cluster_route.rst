@@ -253,7 +253,7 @@ The violations after each pass, in thousands, were 52.4, 27.3, 28.0, 11.8, 8.2, 
 At about a tenth a pass the router would not have finished within the working time, and it writes nothing until it ends, so the run was stopped after 2 h 15 min.
 The top's routing stage now stops after the pass numbered 6, its seventh (``-droute_end_iter 6``), and passes the database and its violations on.
 
-The picture of that layout was replaced by run 4's below, which looks the same at this scale: the eight slices in two columns, the spine column between them, the north band with the landing buffers and crossbar on top, and the station rows in the south band and the channels.
+The picture of that layout was replaced by the one at the end of this record, which looks the same at this scale: the eight slices in two columns, the spine column between them, the north band with the landing buffers and crossbar on top, and the station rows in the south band and the channels.
 
 Placement run 10, tree run 11 and global routing run 4: grid vias, scan ports and repair on global routes
 ----------------------------------------------------------------------------------------------------------
@@ -290,9 +290,7 @@ The final stage reads -214.3 ps of setup at SS (TNS -58.6 ns) and -25.0 ps of ho
 The worst paths are still the landing requests into the crossbar registers, where the routed wires of the request register and its first inverter came out at 15 to 16 fF with about 200 ps of slew.
 A threshold-only setup repair on the final database, which would need no new routing, stopped with a crash of the tool (signal 11 in the global router's callback on the first cell swap, since the session held no global routes) and was not pursued further.
 
-.. image:: llr_cluster_route.png
-
-The routed cluster of global routing run 4 after seven passes of the router, drawn by ``flow/lib/image.py`` from the final DEF.
+The picture of run 4's layout was replaced by run 5's at the end of this record.
 
 Global routing run 5: slew repair on global routes
 ---------------------------------------------------
@@ -314,3 +312,11 @@ stage time, four threads               32 min          47 min
 =====================================  ==============  ==============
 
 The hold repair then added 522 buffers. The slew repair and its incremental route took 21 minutes together; on an earlier, more congested top the incremental route alone had run for over 40 minutes.
+
+Detailed routing of run 5 (seven passes, about 60 minutes on 14 threads, with a CI trial at low priority beside it) went 57,977, 31,414, 31,027, 15,623, 11,714, 9,923 and 9,024 violations.
+The final stage reads -118.1 ps of setup at SS (TNS -21.3 ns) and -27.2 ps of hold at FF on extracted wires (run 4: -214.3 ps, TNS -58.6 ns, and -25.0 ps).
+The worst path is again a landing buffer's read slot into the crossbar, now through its buffered fan-out (226 ps over six buffers) and a select NAND2x1 whose routed net came out at 31.9 fF with 508 ps of slew, against the 28 fF its global route had given it; sizing such drivers needs a pass on the routed database, which the top does not have yet.
+
+.. image:: llr_cluster_route.png
+
+The routed cluster of global routing run 5 after seven passes of the router, drawn by ``flow/lib/image.py`` from the final DEF.
