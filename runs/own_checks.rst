@@ -74,3 +74,4 @@ VSS    4.01% (28.0 mV)      0.79% (5.6 mV)       2.68% (18.8 mV), clock leaf buf
 
 With the straps as drawn it repeats the sign-off run's slice figures (3.99% and 4.19%) to within 0.2 points.
 With the current spread, the slices lie well inside 2.2%, but the check still fails on VSS at the top's own cells about the crossbar: its default activity puts 58.6 mW in the top's cells, against the 50.5 mW of the sign-off run's workload, which read 2.2% there.
+On the final DEF of routing run 5, beside whole cluster run 3, the slices read 0.67% (VDD) and 0.80% (VSS) and the top's cells 2.20% (15.4 mV, just over the limit) and 2.83% (19.8 mV), both at the top of the spine column, so the check fails on both rails.

@@ -230,3 +230,27 @@ The row ``llr_cluster:ir`` therefore starts with ``tool:``; an own analysis with
 
 The project's own checks on the same layout: the scan shift simulation passes 40 of 40 chains on the final netlist, the four-state reset simulation passes, outline, channels (8.64 um) and SLVT pass, and the clock check fails with the slices' registers +35.6 ps off the top's mean arrival at SS against 30 ps (+2.8 ps at FF), the top's routed registers spreading over 102.1 ps at SS (run 1: +47.4 and 154.7 ps).
 Flat timing fails with setup -214.3 ps at SS, hold -31.9 ps at FF and -1.6 ps at SS; of the slice port budgets, eg_credit, rst_n, scan_en and scan_in hold in both orientations.
+
+Cluster, run 3
+--------------
+
+The third whole run (``signoff run signoff/llr_cluster.toml -j 10 --record``) judged cluster routing run 5, whose global routing also repairs slew, detailed-routed in seven passes with 9,024 of the router's violations left.
+The verdict was SIGNOFF OPEN again: the same 21 checks pass and the same eight stay open under their rows.
+It took 47 minutes, beside the own checks.
+
+============  =========================================  =========================================
+check         run 2 (routing run 4)                      run 3 (routing run 5)
+============  =========================================  =========================================
+slack         -214.3 ps setup at SS (1,128 endpoints,    -118.1 ps (660 endpoints, TNS -21.3 ns);
+              TNS -58.6 ns); -25.0 ps hold at FF         -27.2 ps hold at FF (127 endpoints)
+electrical    2,848 pins over the slew limit at SS       511 pins; ``up_credit[1]`` and ``[5]`` meet
+                                                         logic without a buffer
+clocks        port register skew 54.6 ps at SS on 357   60.2 ps on 792; clock pin slew 121.4 ps
+              registers; clock pin slew 138.5 ps at TT   at TT on 27 pins
+lvs           254 shorts                                 280 shorts
+drc           14 rules                                   13 rules (M4.S.2 376, M5.S.2 98, V4 81)
+routing       4 of 38 items                              4 of 37 items
+ir            VDD 3.99%, VSS 4.19% at the slices' nodes  the same
+============  =========================================  =========================================
+
+The own checks on routing run 5: scan shift 40 of 40, reset simulation, outline, channels and SLVT (5.8%) pass; the clock check fails with the slices +30.4 ps off the top's mean at SS against 30 ps; flat timing fails with -118.1 ps of setup at SS and -34.4 ps of hold at FF; ``make ir-spread`` fails with the top's cells at 2.20% (VDD) and 2.83% (VSS).
