@@ -1,7 +1,8 @@
 # sign-off of both levels from a clean checkout
 # Each level is built to GDS, then judged whole by the sign-off command, then by the
-# project's own scripts. The slice is run first, because the cluster's level check reads
-# the slice's report.
+# project's own scripts. The slice is judged before the cluster, because the cluster's
+# level check reads the slice's report; the slice's sign-off runs beside the cluster's
+# build, and the own checks beside the cluster's sign-off, two jobs at a time.
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
@@ -19,11 +20,10 @@ signoff-cluster: $(BUILD)/llr_cluster/6_final.gds
 	  status=$$?; tail -n 45 $(BUILD)/signoff_llr_cluster.log; test $$status -eq 0
 
 signoff:
-	$(MAKE) -k signoff-slice; s1=$$?; \
-	$(MAKE) -k signoff-cluster; s2=$$?; \
-	$(MAKE) -k own-checks; s3=$$?; \
-	echo "signoff: slice $$s1, cluster $$s2, own checks $$s3 (0 is a pass or an open verdict)"; \
-	test $$s1 -eq 0 -a $$s2 -eq 0 -a $$s3 -eq 0
+	$(MAKE) -k -j2 signoff-slice $(BUILD)/llr_cluster/6_final.gds; s1=$$?; \
+	$(MAKE) -k -j2 signoff-cluster own-checks; s2=$$?; \
+	echo "signoff: slice sign-off and cluster build $$s1, cluster sign-off and own checks $$s2 (0 is a pass or an open verdict)"; \
+	test $$s1 -eq 0 -a $$s2 -eq 0
 
 # the project's own checks on the final databases and netlists
 FINAL_TARGETS := TARGETS_STAGE=6_final TARGETS_CLOCK_STAGE=6_final \
@@ -39,7 +39,7 @@ scan-sim-final: $(BUILD)/llr_slice/6_final.odb $(BUILD)/llr_cluster/6_final.odb
 	  --block llr_slice $(SLICE_LEF) --netlist $(BUILD)/llr_cluster/6_final.v \
 	  --work $(BUILD)/llr_cluster/scan_sim_final
 
-own-checks:
+own-checks: $(BUILD)/llr_slice/6_final.odb $(BUILD)/llr_cluster/6_final.odb
 	status=0; \
 	$(MAKE) -k scan-sim-final || status=1; \
 	$(MAKE) -k $(FINAL_TARGETS) targets || status=1; \

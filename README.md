@@ -54,7 +54,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | builds both levels to GDS and their views, runs a whole `signoff run` of each level, then `make own-checks` |
+| `make signoff` | builds both levels to GDS and their views, runs a whole `signoff run` of each level (the slice's beside the cluster's build), then `make own-checks` beside the cluster's run |
 | `make own-checks` | the project's own checks on the final layouts: scan shift through every chain (`scan-sim-final`), outline and utilization, channels, SLVT share, clock arrival and skew, the four-state reset simulation (`targets`), flat timing (`flat-timing`) and the cluster's IR drop with the slices' current spread (`ir-spread`) |
 | `make gds-slice views-slice`, `make gds-cluster` | the slice through routing, its ECO stage (`flow/lib/eco.tcl`), extraction and GDS, and its views per corner; the cluster through detailed routing (seven passes), extraction and GDS, with no ECO (`make eco-cluster` runs it on its own) |
 | `make ir-spread` | the cluster's static IR drop with each slice's current drawn along its straps, from the final DEF and the bump plan |
