@@ -21,6 +21,12 @@ scan-sim-cluster: $(BUILD)/llr_cluster/4_stitched.odb
 SLICE_TREE_REPORT ?= $(BUILD)/llr_slice/reports/cts_tree.txt
 SLICE_CLOCK_DRIVER ?= 46.8 16.5
 export SLICE_TREE_REPORT SLICE_CLOCK_DRIVER
+# The slice's tree stage writes that report beside its database; the rule lets a parallel
+# make wait for the stage instead of stopping on a file that it cannot make.
+ifeq ($(SLICE_TREE_REPORT),$(BUILD)/llr_slice/reports/cts_tree.txt)
+$(SLICE_TREE_REPORT): $(BUILD)/llr_slice/5_cts.odb
+	@test -f $@ || { echo "$@: the slice's tree stage wrote no report"; exit 1; }
+endif
 SLICE_CLOCK_DRIVER_FILE := $(BUILD)/llr_cluster/stamps/slice_clock_driver.txt
 $(SLICE_CLOCK_DRIVER_FILE): FORCE
 	@mkdir -p $(@D)
