@@ -147,13 +147,14 @@ scan-sim-slice: $(BUILD)/llr_slice/4_stitched.odb
 # routing and final stages, both levels
 # level, input database of global routing, other inputs, GDS inputs, database of the final
 # stage, global routing script
-# The cluster's final stage takes the routed database for now: its ECO re-routes the whole
+# The cluster's threshold swaps take the routed database: its ECO re-routes the whole
 # top, which doubles the routing time. `make eco-cluster` runs the ECO on its own.
 define route_stages
 $(eval $(call pnr_stage,$(1),grt,$(6),$(2),$(3),5_grt))
 $(eval $(call pnr_stage,$(1),route,$(FLOW_LIB)/detail_route.tcl,$(BUILD)/$(1)/5_grt.odb,$(3),5_route))
 $(eval $(call pnr_stage,$(1),eco,$(FLOW_LIB)/eco.tcl,$(BUILD)/$(1)/5_route.odb,$(3),5_eco))
-$(eval $(call pnr_stage,$(1),final,$(FLOW_LIB)/final.tcl,$(BUILD)/$(1)/$(5).odb,$(3),6_final))
+$(eval $(call pnr_stage,$(1),vt,$(FLOW_LIB)/vt_swap.tcl,$(BUILD)/$(1)/$(5).odb,$(3),5_vt))
+$(eval $(call pnr_stage,$(1),final,$(FLOW_LIB)/final.tcl,$(BUILD)/$(1)/5_vt.odb,$(3),6_final))
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $(FLOW_LIB)/gds.sh $(4)
 	bash $(FLOW_LIB)/gds.sh $(1) $(BUILD)/$(1) $(4)
