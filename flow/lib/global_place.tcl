@@ -1,6 +1,8 @@
 source $::env(FLOW_LIB)/setup.tcl
 
-set density [dict get {llr_slice 0.62 llr_cluster 0.60} $level]
+# The top's north band placed its landing buffers and crossbar at up to 80% about the
+# spine column with 0.60, while its outer thirds stayed empty, so the top spreads wider.
+set density [dict get {llr_slice 0.62 llr_cluster 0.45} $level]
 # With fences the placer (26Q2) crashes in the timing-driven mode, which resizes the
 # netlist between iterations, and the routability-driven mode keeps reverting every
 # fence to its first snapshot. A fenced level is placed for wirelength alone.

@@ -171,9 +171,9 @@ source $::env(FLOW_DIR)/llr_cluster/top_logic.tcl
 set top_cells [assign_top_cells]
 
 # centre fence width from its cells
-# At 40% of the fence before the scan swap, the cells reach about the placer's target
-# density once the scan flops and the placement padding are added.
-set centre_density 0.40
+# At 40% of the fence the crossbar placed at 50 to 80% with padding, and the router left
+# most of its violations there on M2 to M4, so the fence is sized at 30%.
+set centre_density 0.30
 set centre_area 0
 foreach inst [dict get $top_cells centre] {
   set master [$inst getMaster]

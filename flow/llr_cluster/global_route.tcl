@@ -23,10 +23,13 @@ global_route -congestion_report_file $reports_dir/congestion.rpt -verbose \
 # routes, most of it at crossbar drivers (AO222x2, OR3x1) whose wires to the data
 # registers came out longer than estimated. Slew and load are repaired first, with
 # scan_en free as in the slice, then setup, then hold in both modes. Buffers stay where
-# the slew repair put them.
+# the slew repair put them. Routed nets of run 5 carried up to 14% more load than their
+# global routes (a crossbar select at 31.9 fF for 28), and its routed setup was 71 ps
+# below the stage's end, so the slew and load repair keeps 20% inside the limits and the
+# setup repair aims 20 ps above the clock.
 estimate_parasitics -global_routing
 puts "grt repair: slew start [clock format [clock seconds] -format %T]"
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -37,7 +40,7 @@ estimate_parasitics -global_routing
 puts "grt repair: setup start [clock format [clock seconds] -format %T]"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 5
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 5 -setup_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
