@@ -189,3 +189,20 @@ Two trials followed on run 6, and neither was kept.
 The tree stage with a ``BUFx12`` repeater every 40 um on each macro buffer's feed put the macro clock pins at 111.4 to 150.9 ps at FF on placement parasitics, against a target near 113 ps and 102.7 to 132.6 ps with the bare wires, so the repeaters as placed add more delay than the wire they replace.
 An ECO that also repaired slew and load with ``scan_en`` free buffered 20 nets, routed with no violation and ended at -66.0 ps of setup (TNS -2.22 ns) and +2.0 ps of hold, while the clock-gate test enables stayed at 408 ps, so that repair does not see the scan enable's tree either.
 A macro feed that leads by 60 ps and a scan enable tree that holds its slew after routing are still to be found.
+
+Threshold swaps after the ECO
+-----------------------------
+
+The ECO's own setup repair works before its full reroute, so the misses that the new wires bring are left for the next run.
+A stage after the ECO (``flow/lib/vt_swap.tcl``) now reads the ECO's database, extracts it in a session of its own (extraction drops the router's patches from the database in memory), and moves every cell on a failing setup path at SS in the functional mode to its SLVT twin, which has the same footprint and pins, so the routed wires stay as they are.
+Flops, clock gates and every cell of the clock network keep their threshold, and a cell whose output has less than 20 ps of hold slack at FF in either mode is left alone.
+On run 6 (``reports/vt_swap.txt``)::
+
+    before   setup WNS   -55.9 ps  TNS    -685.6 ps  hold WNS (both modes)   -10.5 ps  TNS     -31.1 ps
+    pass 1: 154 cells on failing paths, 149 swapped
+    pass 2: 0 cells on failing paths, 0 swapped
+    after    setup WNS     0.3 ps  TNS       0.0 ps  hold WNS (both modes)   -10.5 ps  TNS     -31.1 ps
+    cells swapped 149; SLVT 3239 of 52838 cells, 6.1%
+
+The hold figure with ``scan_en`` free mixes both modes; the final stage, in the functional mode, reads +0.3 ps of setup at SS and +1.7 ps of hold at FF.
+The slice's abstract is unchanged (byte for byte), and its views and GDS were written again from the new final database.
