@@ -26,8 +26,8 @@ llr_slice,excepted_endpoints,0
 llr_slice,exceptions,2
 llr_slice,hold_slack_ns,0.001662
 llr_slice,period_ns,0.889
-llr_slice,power_mw,46.3428
-llr_slice,setup_slack_ns,-0.055912
+llr_slice,power_mw,46.3546
+llr_slice,setup_slack_ns,0.000301
 llr_slice,synth_cells,39680
 llr_slice,timed_endpoints,43904
 llr_slice,wire_length_um,488766

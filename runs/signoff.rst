@@ -140,6 +140,29 @@ The fifth whole run (``signoff run signoff/llr_slice.toml -j 6 --record``) judge
 The verdict and figures are those of run 4: SIGNOFF OPEN, 24 checks pass, and slack (-55.9 ps at SS), clocks (89.9 ps of clock slew at TT on 2 pins) and electrical (119 pins over the slew limit) stay open.
 It took 15 minutes on six cores beside the cluster's global routing.
 
+Slice, run 6
+------------
+
+The sixth whole run (``signoff run signoff/llr_slice.toml -j 4 --record``) judged slice routing run 6 after the new threshold swap stage (Slice routing runs), which moved 149 cells on the failing setup paths to SLVT without touching a wire.
+The verdict was SIGNOFF OPEN: 25 checks pass, slack among them, and only clocks and electrical stay open under their rows.
+It took 28 minutes on four cores beside the cluster's global routing and the slice's clean rebuild.
+
+============  ======  =======================================================================
+check         result  finding
+============  ======  =======================================================================
+slack         pass    setup at SS +0.3 ps (run 5: -55.9 ps), hold at FF +1.7 ps, both modes
+routing       pass    6 of 6 items
+lvs           pass    7 of 7 items
+drc           pass    258 rules ran; 24,927 markers in rules that stock blocks break too
+ir            pass    VDD 0.51% (3.57 mV), VSS 0.29% (2.03 mV), against 0.8%
+power         pass    46.35 mW on the sustained workload at TT
+clocks        open    clock pin slew 89.9 ps at TT on 2 of 10,302 register clock pins
+electrical    open    115 pins over 320 ps slew at SS (run 5: 119), 125 at FF, 100 at TT,
+                      worst 413.8 ps at the ring's clock-gate test enables on ``scan_en``
+============  ======  =======================================================================
+
+The threshold swaps left the SLVT share at 6.1% of the slice's cells and its abstract unchanged.
+
 Cluster, run 1
 --------------
 
