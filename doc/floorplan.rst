@@ -163,8 +163,8 @@ fence             cells                                                         
 ``control``       configuration stations, reset pipeline                           spine column, 25 um either side of the middle channel
 ================  ===============================================================  ===============================================================
 
-The centre fence is as tall as the north band below the uplink strip (31.86 um), and its width is set from the area of its cells before the scan swap at 40% of the fence, snapped to 0.864 um.
-At that figure the cells reach about the placer's target density of 60% once scan flops and placement padding are added.
+The centre fence is as tall as the north band below the uplink strip (31.86 um), and its width is set from the area of its cells before the scan swap at 30% of the fence, snapped to 0.864 um.
+At 40% and a target density of 60%, the crossbar and the landing buffers' heads were placed at 50 to 80% around the spine column while the band's outer thirds stayed empty, and the router left most of its violations there on M2 to M4, so the top is placed at a target density of 45%.
 The floorplan stores the width on the block, so that later stages rebuild the same fences.
 The fence keeps the departure loop (landing control, allocators, grants) within its width, above the spine column, where the slices' ``eg_*`` buses arrive.
 The configuration unit reads every landing head, so it sits in the same fence.
@@ -219,6 +219,7 @@ clock tree                    ``5_cts.odb``                   ``flow/<level>/cts
 global routing, repair        ``5_grt.odb``                   ``flow/lib/global_route.tcl``
 fill, detailed routing        ``5_route.odb``                 ``flow/lib/detail_route.tcl``
 ECO on extracted wires        ``5_eco.odb``                   ``flow/lib/eco.tcl``
+threshold swaps               ``5_vt.odb``                    ``flow/lib/vt_swap.tcl``
 netlist, SPEF                 ``6_final.odb``                 ``flow/lib/final.tcl``
 GDS                           ``6_final.gds``                 ``flow/lib/gds.sh``
 slice views, one corner each  ``views/``                      ``flow/lib/abstract.tcl``
@@ -227,6 +228,8 @@ slice views, one corner each  ``views/``                      ``flow/lib/abstrac
 Every stage reads the Liberty of the slow (SS) and fast (FF) corners, the level's functional SDC and the platform's wire estimates, with clock wires estimated on M5.
 A stage reruns when the hash of its scripts, inputs and previous database changes, never on a date alone.
 The ECO stage extracts the routed layout, repairs setup by cell size and threshold and hold with buffers, legalises only the changed cells, and routes the whole block again, since the router lays new wires for every net that has a guide.
+The threshold swap stage then moves each cell on a failing setup path to its SLVT twin, which has the same footprint and pins, so no wire changes. Flops, the clock network and cells with less than 20 ps of hold slack at FF keep their threshold.
+The cluster skips the ECO stage, whose full reroute would double its routing time, and takes its threshold swaps on the routed database.
 Every stage that routes writes its database before any extraction, because extraction drops the router's patches.
 ``make flow-ci-slice`` runs the slice through global placement and fails on an unconstrained endpoint, an SDC message about an object not found, a macro outside the core or overlapping another, or a supply pin off its net or a broken grid.
 ``scripts/check_floorplan.py`` holds the placed slice to this floorplan: utilization within 3 points of 53%, no cell in a macro keep-out, pin sides and order, macro orientation, channels and bands, at least one M4 to M5 via for each macro and net, no plain flop, and the routing layers (M5 in the slice, M7 at the top).

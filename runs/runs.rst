@@ -50,6 +50,7 @@ llr_cluster    route 4    global route, repair  -91.9       -5.03       +2.7    
 llr_cluster    route 4    detailed route (7)    -214.3      -58.6       -25.0        457         8,306  266,939 core    Cluster, run 2 (sign-off)
 llr_cluster    route 5    global route, repair  -46.8       -0.20       +4.4         457         n/a    266,939 core    Cluster clock tree and routing runs
 llr_cluster    route 5    detailed route (7)    -118.1      -21.3       -27.2        457         9,024  266,939 core    Cluster, run 3 (sign-off)
+llr_slice      vt 1       threshold swaps       +0.3        0.0         +1.7         0           0      24,989 core     Slice routing runs
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.
