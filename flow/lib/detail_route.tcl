@@ -20,12 +20,13 @@ global_connect
 
 set route_options [list -output_drc $reports_dir/route_drc.rpt \
   -verbose 1]
-# On the top the router cleared about a tenth of its violations a pass after the fifth
-# (global routing run 3: 52,425 after the first pass, 6,197 after the sixth, 2,543 after
-# the twelfth, 2 h 15 min in all on 14 threads), so it stops after the pass numbered 6,
-# its seventh, and the database and report show what is left.
+# On the congested top of global routing run 3 the router cleared only a tenth of its
+# violations a pass after the fifth (2,543 left after the twelfth, 2 h 15 min on 14
+# threads). With the north band spread out, run 7 went from 37,942 to 41 in seven passes,
+# so the top stops after the pass numbered 15 at the latest, and the database and report
+# show whatever is left.
 if {$level eq "llr_cluster"} {
-  lappend route_options -droute_end_iter 6
+  lappend route_options -droute_end_iter 15
 }
 detailed_route {*}$route_options
 
