@@ -320,3 +320,45 @@ The worst path is again a landing buffer's read slot into the crossbar, now thro
 .. image:: llr_cluster_route.png
 
 The routed cluster of global routing run 5 after seven passes of the router, drawn by ``flow/lib/image.py`` from the final DEF.
+
+Threshold swaps on routing run 5
+--------------------------------
+
+The routed top has no ECO in its chain, because the ECO stage re-routes every net.
+The new threshold swap stage (``flow/lib/vt_swap.tcl``) needs no new wires: each cell on a failing setup path at SS moves to its SLVT twin, which has the same footprint and pins, while flops, the 1,381 cells of the clock network and cells with less than 20 ps of hold slack at FF keep their threshold.
+Tried on the routed database of run 5 (``5_route.odb``, extracted in a session of its own), it swapped 1,507 cells in four passes and took setup at SS from -118.1 ps (TNS -21.3 ns) to -40.9 ps (TNS -0.24 ns), with hold unchanged at -27.2 ps and SLVT at 8.6% of the cells.
+What was left were an uplink credit register fed from ``up_credit[4]`` through three hold buffers, which the guard kept, and crossbar data paths through a ``BUFx2`` that drives 32 fF of routed wire, which need a larger cell and so new wires.
+The stage now runs after routing at both levels, ahead of the final stage.
+
+Placement density, routing runs 6 to 8
+--------------------------------------
+
+On the databases of run 5 the north band's cells lay between x 140 and 360 um at 50 to 83% of each 20 x 10 um bin (without fill and decap), while the band's outer thirds held almost nothing, and the router's 9,024 violations lay at x 220 to 240 um and y 480 to 530 um, on M2 (3,834), M3 (2,280) and M4 (1,746).
+The placer had met its target density of 60% there, with one site of padding each side of every cell, and the centre fence had been sized at 40% of its cells.
+The top is now placed at a target density of 45% and the centre fence sized at 30% (124.4 um wide, run 5: 93.3 um).
+Because routed nets of run 5 carried up to 14% more load than their global routes and its routed setup was 71 ps below the end of global routing, the slew and load repair at global routing keeps 20% inside the limits (10% before), and the setup repair aims 20 ps above the clock.
+
+A trial on the views of slice run 6 before its threshold swaps (placement run 11, tree run 12, global routing run 6) and the run on the current views (placement run 12, tree run 13, global routing run 7) placed and routed globally alike:
+
+=====================================  ==============  ==============
+figure                                 run 5           run 7
+=====================================  ==============  ==============
+placement, ideal clock, WNS            -4.2 ps         -4.3 ps
+tree: register spread SS / FF          29.5 / 28.0     39.2 / 41.0
+tree: setup SS / hold FF               0.0 / -18.0     -0.9 / -31.6
+global routing: overflowed edges       457             175
+  M6 / M4 / M2                         257 / 98 / 84   90 / 56 / 28
+global wire length                     1,739 mm        1,798 mm
+setup after the slew repair            -143.1 ps       -139.6 ps
+after the setup repair                 -20.0 ps        +6.0 ps
+end of stage (TNS)                     -46.8 (-0.20)   -81.2 (-9.63)
+hold at FF, end of stage               +4.4 ps         +0.5 ps
+=====================================  ==============  ==============
+
+In run 7 the north band's cells span x 80 to 400 um at 37 to 64% of a bin.
+The end of the stage lost 87 ps after the setup repair: the hold repair, which may break setup, put four buffers (110 ps at SS) on the output of a landing request register, ahead of the fan-out to its scan hop and to the crossbar logic, so the path to another port's ``occupied`` register reads -81.2 ps.
+A trial with a second setup repair and incremental route ahead of the hold repair (global routing run 6b) reached +8.5 ps before the hold repair and ended at the same -81.2 ps, so the hold repair is what costs it.
+
+Detailed routing of run 7 (seven passes, 14 threads) went 37,942, 11,653, 11,034, 979, 165, 81 and 41 violations (run 5: 9,024 after seven), the 41 (12 shorts, 18 end-of-line keep-outs, 11 spacing) in one patch at x 220 to 230 um and y 500 to 530 um.
+Routed and extracted, setup at SS read -136.8 ps (TNS -29.1 ns), and the threshold swaps took it to -31.5 ps (TNS -0.57 ns), swapping 1,738 cells (SLVT 10.4%); the final stage reads -8.0 ps of hold at FF in the functional mode, on a ``scan_in`` port into a landing entry.
+The top's routing stage now stops after the pass numbered 15 at the latest; run 8 routes the same global routes again with that limit.
