@@ -317,9 +317,7 @@ Detailed routing of run 5 (seven passes, about 60 minutes on 14 threads, with a 
 The final stage reads -118.1 ps of setup at SS (TNS -21.3 ns) and -27.2 ps of hold at FF on extracted wires (run 4: -214.3 ps, TNS -58.6 ns, and -25.0 ps).
 The worst path is again a landing buffer's read slot into the crossbar, now through its buffered fan-out (226 ps over six buffers) and a select NAND2x1 whose routed net came out at 31.9 fF with 508 ps of slew, against the 28 fF its global route had given it; sizing such drivers needs a pass on the routed database, which the top does not have yet.
 
-.. image:: llr_cluster_route.png
-
-The routed cluster of global routing run 5 after seven passes of the router, drawn by ``flow/lib/image.py`` from the final DEF.
+The picture of run 5's layout was replaced by run 8's at the end of this record.
 
 Threshold swaps on routing run 5
 --------------------------------
@@ -362,3 +360,12 @@ A trial with a second setup repair and incremental route ahead of the hold repai
 Detailed routing of run 7 (seven passes, 14 threads) went 37,942, 11,653, 11,034, 979, 165, 81 and 41 violations (run 5: 9,024 after seven), the 41 (12 shorts, 18 end-of-line keep-outs, 11 spacing) in one patch at x 220 to 230 um and y 500 to 530 um.
 Routed and extracted, setup at SS read -136.8 ps (TNS -29.1 ns), and the threshold swaps took it to -31.5 ps (TNS -0.57 ns), swapping 1,738 cells (SLVT 10.4%); the final stage reads -8.0 ps of hold at FF in the functional mode, on a ``scan_in`` port into a landing entry.
 The top's routing stage now stops after the pass numbered 15 at the latest; run 8 routes the same global routes again with that limit.
+
+Routing run 8 took the global routes of run 7 through twelve passes of the router (45.6 minutes on 14 threads beside a second routing run): 37,942, 11,653, 11,034, 979, 165, 81, 41, 41, 1, 1, 1 and 0 violations.
+The threshold swaps (1,736 cells, SLVT 10.4%) took setup at SS from -136.8 ps to -31.5 ps (TNS -0.57 ns), and the final stage reads -8.1 ps of hold at FF.
+``signoff run --only routing,lvs`` on it passed both (routing 6 of 6 items, LVS 7 of 7, each with only the stale pending row against it), and the whole run follows in Sign-off runs.
+The worst setup path is again the landing request register of port 3 with the four hold buffers, now into the crossbar's data registers.
+
+.. image:: llr_cluster_route.png
+
+The routed cluster of routing run 8, drawn by ``flow/lib/image.py`` from the final DEF: the north band's wiring now spreads over most of its width.

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow.
-Slack is at SS with ideal clocks and placement parasitics unless the stage says otherwise; hold is at FF. Routed and ECO rows are on extracted parasitics, the overflow of placement rows is a two-pass global-route probe.
+Slack is at SS with ideal clocks and placement parasitics unless the stage says otherwise; hold is at FF. Routed and ECO rows are on extracted parasitics (cluster rows from routing run 7 on after the threshold swaps), the overflow of placement rows is a two-pass global-route probe.
 Figures resting on the typical-only SRAM view are estimates.
 
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
@@ -51,6 +51,14 @@ llr_cluster    route 4    detailed route (7)    -214.3      -58.6       -25.0   
 llr_cluster    route 5    global route, repair  -46.8       -0.20       +4.4         457         n/a    266,939 core    Cluster clock tree and routing runs
 llr_cluster    route 5    detailed route (7)    -118.1      -21.3       -27.2        457         9,024  266,939 core    Cluster, run 3 (sign-off)
 llr_slice      vt 1       threshold swaps       +0.3        0.0         +1.7         0           0      24,989 core     Slice routing runs
+llr_cluster    place 11   detailed placement    -4.3        -0.006      -9.4         n/a         n/a    266,939 core    Cluster clock tree and routing runs
+llr_cluster    cts 12     clock tree, repair    -0.9        -0.002      -31.6        n/a         n/a    266,939 core    Cluster clock tree and routing runs
+llr_cluster    route 6    global route, repair  -81.2       -9.63       +0.5         175         n/a    266,939 core    Cluster clock tree and routing runs
+llr_cluster    place 12   detailed placement    -4.3        -0.006      -9.4         n/a         n/a    266,939 core    Cluster clock tree and routing runs
+llr_cluster    cts 13     clock tree, repair    -0.9        -0.002      -31.6        n/a         n/a    266,939 core    Cluster clock tree and routing runs
+llr_cluster    route 7    global route, repair  -81.2       -9.63       +0.5         175         n/a    266,939 core    Cluster clock tree and routing runs
+llr_cluster    route 7    detailed route (7)    -31.5       -0.57       -8.0         175         41     266,939 core    Cluster clock tree and routing runs
+llr_cluster    route 8    detailed route (12)   -31.5       -0.57       -8.1         175         0      266,939 core    Cluster clock tree and routing runs
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.

@@ -25,15 +25,15 @@ Every figure below names the run that made it; the SRAM has a typical view only,
 | forward latency without contention | at most 12 cycles | 10 cycles on the RTL, on the routed slice netlist under the top's RTL, and on the routed cluster netlist with the slices as RTL (gate-level runs, every start) | testbench `latency`, `workload`, `recovery`; gatesim of whole slice run 2 and whole cluster run 2 ([runs/signoff.rst](runs/signoff.rst), [doc/bus_plan.rst](doc/bus_plan.rst)) |
 | NAK latency | at most 9 cycles | 8 cycles on the RTL and on both routed netlists, as above | testbench `latency`; whole slice run 2, whole cluster run 2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; passes in CI on both levels | whole slice sign-off runs 1 and 2 |
-| setup at SS, slice | 0 at sign-off | -55.9 ps on extracted wires after the ECO (56 endpoints, TNS -0.69 ns); run 5 had -24.7 ps | whole slice run 4, on slice routing run 6 ([runs/slice_route.rst](runs/slice_route.rst)) |
-| hold at FF, slice | 0 | +1.7 ps | whole slice run 4 |
-| setup and hold, cluster | 0 | routed and extracted: -118.1 ps setup at SS (660 endpoints, TNS -21.3 ns, landing read slots through the crossbar selects), -27.2 ps hold at FF; at the end of global routing, after its slew, setup and hold repair, -46.8 ps and +4.4 ps; after the tree 0.0 ps and -18.0 ps | whole cluster run 3 ([runs/signoff.rst](runs/signoff.rst)) on global routing run 5; tree run 11 ([runs/cluster_route.rst](runs/cluster_route.rst)) |
-| detailed routing | routed, no violation | slice: routed with no violation, and the sign-off routing, DRC and LVS checks pass on the final database and GDS; cluster: global routing leaves 457 overflowed edges and the router, stopped after seven passes, 9,024 violations, all about the top of the spine column; the sign-off routing check passes 4 of 37 items and LVS finds 280 shorts | slice routing run 6, whole slice run 5 ([runs/signoff.rst](runs/signoff.rst)); cluster global routing run 5, whole cluster run 3 |
+| setup at SS, slice | 0 at sign-off | +0.3 ps on extracted wires after the ECO and the threshold swaps (149 cells to SLVT, no wire changed); -55.9 ps after the ECO alone | whole slice run 6, on slice routing run 6 ([runs/slice_route.rst](runs/slice_route.rst)) |
+| hold at FF, slice | 0 | +1.7 ps | whole slice run 6 |
+| setup and hold, cluster | 0 | routed and extracted: -31.5 ps setup at SS after the threshold swaps (67 endpoints, TNS -0.57 ns, a landing request register through the crossbar; -136.8 ps before them), -7.1 ps hold at FF (3 endpoints, `scan_in[36]` into a landing entry) and -3.6 ps at `rst_n` at SS | CLUSTER_RUN on cluster routing run 8 ([runs/cluster_route.rst](runs/cluster_route.rst)) |
+| detailed routing | routed, no violation | slice: routed with no violation, and the sign-off routing, DRC and LVS checks pass on the final database and GDS; cluster: global routing leaves 175 overflowed edges (run 5: 457) and the router ends with no violation after twelve passes (run 5: 9,024 after seven) | slice routing run 6, whole slice run 6 ([runs/signoff.rst](runs/signoff.rst)); cluster routing run 8, CLUSTER_RUN |
 | whole sign-off run | SIGNOFF PASS | slice: SIGNOFF OPEN, 24 checks pass, slack, clocks and electrical open under their rows in `signoff/pending`, figures recorded in `runs/signoff.csv`; cluster: SIGNOFF OPEN in both runs, 21 checks pass, routing, ir, drc, lvs, slack, clocks, electrical and levels open under their rows | [runs/signoff.rst](runs/signoff.rst), slice run 5, cluster runs 2 and 3 |
 | slice utilization | 53% | 52.7% placed after scan, when the outline was fixed; 57.9% on the final layout after the tree, hold buffers and ECO (own check fails there) | `make targets-outline-llr_slice` on slice run 6 |
 | slice outline | 2:1, fixed at RTL freeze | 224.64 x 112.32 um, frozen with the RTL at b7e25a9 | specification, Floorplan and clocking |
 | channels between partitions | at most 10 um | 8.64 um between slice rows (own check passes) | `make targets-channels-llr_cluster` on the final cluster of routing run 5 |
-| SLVT share | at most 32% of cells | slice 5.9% and cluster 5.8% on the final layouts (own check passes) | `make targets-slvt-*`, slice run 6, cluster routing run 5 |
+| SLVT share | at most 32% of cells | slice 6.1% and cluster 10.4% after the threshold swaps | `flow/lib/vt_swap.tcl` reports, slice routing run 6, cluster routing run 8 |
 | clock tree | SRAMs about 60 ps ahead at FF | slice, routed and extracted: register skew 89.2 ps at SS, SRAM leads -1.3 to 58.6 ps at FF (own check fails on three SRAMs, whose buffers take a bare wire of 120 to 180 um from the tree); cluster: register spread 29.5 ps at SS after its tree, 103.9 ps routed and extracted, with the slices +30.4 ps off the top's mean arrival at SS against 30 (own check fails) | `make targets-clock-llr_slice`, slice run 6; cluster tree run 11, `make targets-clock-llr_cluster` on routing run 5 |
 | M4-to-M5 vias per macro and net | at least one | 327 to 440 each | `flow/llr_slice/pdn.tcl` report, slice run 5 |
 | static IR drop | 0.8% slice, 2.2% cluster | slice 0.51% (3.6 mV), fed over its M5 pin shapes; cluster, fed from its bump footprints: VDD 3.99% and VSS 4.19%, only at the eight slices' nodes, where the analysis feeds each slice about its middle line (a `tool:` row); every cell of the top within 2.2% (VDD 1.8%, VSS 2.2%); the own analysis with the slices' current spread along their straps puts the slices at 0.67% and 0.80% but fails on the top's cells at 2.20% (VDD) and 2.83% (VSS) with its default activity | whole slice run 5; whole cluster runs 2 and 3 ([runs/signoff.rst](runs/signoff.rst)); `make ir-spread` on routing run 5 ([runs/own_checks.rst](runs/own_checks.rst)) |
@@ -56,7 +56,7 @@ Other targets:
 |---|---|
 | `make signoff` | builds both levels to GDS and their views, runs a whole `signoff run` of each level (the slice's beside the cluster's build), then `make own-checks` beside the cluster's run |
 | `make own-checks` | the project's own checks on the final layouts: scan shift through every chain (`scan-sim-final`), outline and utilization, channels, SLVT share, clock arrival and skew, the four-state reset simulation (`targets`), flat timing (`flat-timing`) and the cluster's IR drop with the slices' current spread (`ir-spread`) |
-| `make gds-slice views-slice`, `make gds-cluster` | the slice through routing, its ECO stage (`flow/lib/eco.tcl`), extraction and GDS, and its views per corner; the cluster through detailed routing (seven passes), extraction and GDS, with no ECO (`make eco-cluster` runs it on its own) |
+| `make gds-slice views-slice`, `make gds-cluster` | the slice through routing, its ECO stage (`flow/lib/eco.tcl`), threshold swaps (`flow/lib/vt_swap.tcl`), extraction and GDS, and its views per corner; the cluster through detailed routing (at most sixteen passes), threshold swaps, extraction and GDS, with no ECO (`make eco-cluster` runs it on its own) |
 | `make ir-spread` | the cluster's static IR drop with each slice's current drawn along its straps, from the final DEF and the bump plan |
 | `make targets-selftest`, `make flat-timing-selftest`, `make ir-spread-selftest` | each own check run on its bad inputs, which must fail |
 | `make stitch-slice scan-sim-slice`, `make stitch-cluster scan-sim-cluster` | scan chains stitched by location and the shift simulation, with a broken chain that must fail |
@@ -76,9 +76,9 @@ Closed: the specification and interface manual, the review table, both Murphi mo
 
 Open (each miss of the sign-off command stands in `signoff/pending`):
 
-- Slice timing after the ECO (routing run 6): setup -55.9 ps at SS on 56 endpoints, from the ring's read selects to the egress data with 68 ps of clock skew against the path; 119 pins over the 320 ps slew limit at SS, most of them the ring's clock-gate test enables on `scan_en`; two register clock pins at 89.9 ps of clock slew at TT. The ECO reroutes the whole slice, so its result moves with the new routing (run 5 ended at -24.7 ps). A trial ECO that also repaired slew with `scan_en` free left the clock-gate test enables at 408 ps and setup at -66.0 ps, so it was not kept.
+- Slice electrical and clocks after the threshold swaps (routing run 6): 115 pins over the 320 ps slew limit at SS, most of them the ring's clock-gate test enables on `scan_en` (413.8 ps), which one repeater drives through 45 fF of routed wire; two register clock pins at 89.9 ps of clock slew at TT. Both need new wires, which the ECO's full reroute makes differently each time. A trial ECO that also repaired slew with `scan_en` free left the clock-gate test enables at 408 ps, so it was not kept.
 - The SRAMs of the routed slice lead the registers by -1.3 to 58.6 ps at FF instead of about 60 ps, because three macro clock buffers take a bare wire of 120 to 180 um from the tree; a trial with repeaters on that wire put the macro pins later, not earlier, and was not kept. Hold is met at their inputs.
-- The cluster is routed to GDS but not clean. Global routing run 5 leaves 457 overflowed edges where the channels and the north band meet the spine column, and the router, which stops after its seventh pass, leaves 9,024 violations about the top of the spine column; LVS finds 280 shorts and the DRC deck 13 rules there. Global routing now repairs slew, setup and hold, which took the stage's end from -146.8 to -46.8 ps, but the routed and extracted top still reads -118.1 ps of setup at SS (crossbar select drivers whose routed nets came out longer than their global routes) and -27.2 ps of hold at FF, with 511 pins over the slew limit; it has no repair on the routed database yet, and the routed tree spreads the registers over 103.9 ps at SS against 29.5 ps at the tree stage ([runs/cluster_route.rst](runs/cluster_route.rst), [runs/signoff.rst](runs/signoff.rst)).
+- The cluster routes clean since its north band was spread out (placement density 45%, centre fence at 30%): global routing run 7 leaves 175 overflowed edges and the router none after twelve passes (routing run 8). Its routed setup at SS is -31.5 ps after the threshold swaps, on a landing request register whose output carries four hold buffers (110 ps at SS) that the hold repair at global routing put ahead of the crossbar logic; hold at FF is -7.1 ps on `scan_in[36]`, and 121 pins are over the slew limit at SS, the worst behind long repeater wires and configuration clock-gate enables. The tree stage's estimate and the routed clock still differ (see the clocks row) ([runs/cluster_route.rst](runs/cluster_route.rst), [runs/signoff.rst](runs/signoff.rst)).
 - The cluster's IR drop (VDD 3.99%, VSS 4.19% against 2.2%) lies only on the slices' own nodes: the sign-off analysis joins a slice's supply pin to the middle of each of its M5 straps, so each slice's 66 mA enters the top's grid about its middle line, not over its 420 VDD and 462 VSS via stacks. The row starts with `tool:`, and the own analysis `make ir-spread`, which cuts the slice's straps into pieces of one M8 pitch in a copy of its LEF, stands in: it puts the slices at 0.67% (VDD) and 0.80% (VSS), but the top's own cells about the crossbar reach 2.20% on VDD and 2.83% on VSS on routing run 5 with the tool's default activity (58.6 mW in the top's cells on routing run 4, against the sign-off workload's 50.5 mW, at which they read 2.2%), so it fails too and the grid about the top of the spine column needs more margin.
 - The slices' scan ports now sit beside their rows; in flat timing the slices' `scan_out` still takes up to 737.1 ps against its 720 ps budget.
 - One mutant survives: in the slice's draw, mutant 98 holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. The mutant runs behind this (`signoff run --only mutants` on each level, with the testbench of commit b373305) caught 30 of 30 and 19 of 20 in the slice's draws and 30 of 30 and 20 of 20 in the cluster's.
