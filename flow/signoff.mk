@@ -6,17 +6,20 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
+# each whole run writes its figures into runs/signoff.csv
+SIGNOFF_FLAGS ?= --record
+
 .PHONY: signoff signoff-slice signoff-cluster handoff
 
 handoff: $(BUILD)/llr_slice/6_final.gds $(FINAL_VIEWS)/llr_slice.lef \
   $(BUILD)/llr_cluster/6_final.gds
 
 signoff-slice: $(BUILD)/llr_slice/6_final.gds $(FINAL_VIEWS)/llr_slice.lef
-	signoff run signoff/llr_slice.toml --out $(SIGNOFF_OUT)/llr_slice > $(BUILD)/signoff_llr_slice.log 2>&1; \
+	signoff run signoff/llr_slice.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/llr_slice > $(BUILD)/signoff_llr_slice.log 2>&1; \
 	  status=$$?; tail -n 45 $(BUILD)/signoff_llr_slice.log; test $$status -eq 0
 
 signoff-cluster: $(BUILD)/llr_cluster/6_final.gds
-	signoff run signoff/llr_cluster.toml --out $(SIGNOFF_OUT)/llr_cluster > $(BUILD)/signoff_llr_cluster.log 2>&1; \
+	signoff run signoff/llr_cluster.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/llr_cluster > $(BUILD)/signoff_llr_cluster.log 2>&1; \
 	  status=$$?; tail -n 45 $(BUILD)/signoff_llr_cluster.log; test $$status -eq 0
 
 signoff:

@@ -27,8 +27,8 @@ Every figure below names the run that made it; the SRAM has a typical view only,
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; passes in CI on both levels | whole slice sign-off runs 1 and 2 |
 | setup at SS, slice | 0 at sign-off | +0.3 ps on extracted wires after the ECO and the threshold swaps (149 cells to SLVT, no wire changed); -55.9 ps after the ECO alone | whole slice run 6, on slice routing run 6 ([runs/slice_route.rst](runs/slice_route.rst)) |
 | hold at FF, slice | 0 | +1.7 ps | whole slice run 6 |
-| setup and hold, cluster | 0 | routed and extracted: -31.5 ps setup at SS after the threshold swaps (67 endpoints, TNS -0.57 ns, a landing request register through the crossbar; -136.8 ps before them), -7.1 ps hold at FF (3 endpoints, `scan_in[36]` into a landing entry) and -3.6 ps at `rst_n` at SS | CLUSTER_RUN on cluster routing run 8 ([runs/cluster_route.rst](runs/cluster_route.rst)) |
-| detailed routing | routed, no violation | slice: routed with no violation, and the sign-off routing, DRC and LVS checks pass on the final database and GDS; cluster: global routing leaves 175 overflowed edges (run 5: 457) and the router ends with no violation after twelve passes (run 5: 9,024 after seven) | slice routing run 6, whole slice run 6 ([runs/signoff.rst](runs/signoff.rst)); cluster routing run 8, CLUSTER_RUN |
+| setup and hold, cluster | 0 | routed and extracted: -31.5 ps setup at SS after the threshold swaps (67 endpoints, TNS -0.57 ns, a landing request register through the crossbar; -136.8 ps before them), -7.1 ps hold at FF (3 endpoints, `scan_in[36]` into a landing entry) and -3.6 ps at `rst_n` at SS | `signoff run --only` (not recorded) on cluster routing run 8 ([runs/cluster_route.rst](runs/cluster_route.rst)) |
+| detailed routing | routed, no violation | slice: routed with no violation, and the sign-off routing, DRC and LVS checks pass on the final database and GDS; cluster: global routing leaves 175 overflowed edges (run 5: 457) and the router ends with no violation after twelve passes (run 5: 9,024 after seven) | slice routing run 6, whole slice run 6 ([runs/signoff.rst](runs/signoff.rst)); cluster routing run 8 with `signoff run --only routing,lvs` (not recorded) |
 | whole sign-off run | SIGNOFF PASS | slice: SIGNOFF OPEN, 24 checks pass, slack, clocks and electrical open under their rows in `signoff/pending`, figures recorded in `runs/signoff.csv`; cluster: SIGNOFF OPEN in both runs, 21 checks pass, routing, ir, drc, lvs, slack, clocks, electrical and levels open under their rows | [runs/signoff.rst](runs/signoff.rst), slice run 5, cluster runs 2 and 3 |
 | slice utilization | 53% | 52.7% placed after scan, when the outline was fixed; 57.9% on the final layout after the tree, hold buffers and ECO (own check fails there) | `make targets-outline-llr_slice` on slice run 6 |
 | slice outline | 2:1, fixed at RTL freeze | 224.64 x 112.32 um, frozen with the RTL at b7e25a9 | specification, Floorplan and clocking |
