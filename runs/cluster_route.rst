@@ -363,9 +363,17 @@ The top's routing stage now stops after the pass numbered 15 at the latest; run 
 
 Routing run 8 took the global routes of run 7 through twelve passes of the router (45.6 minutes on 14 threads beside a second routing run): 37,942, 11,653, 11,034, 979, 165, 81, 41, 41, 1, 1, 1 and 0 violations.
 The threshold swaps (1,736 cells, SLVT 10.4%) took setup at SS from -136.8 ps to -31.5 ps (TNS -0.57 ns), and the final stage reads -8.1 ps of hold at FF.
-``signoff run --only routing,lvs`` on it passed both (routing 6 of 6 items, LVS 7 of 7, each with only the stale pending row against it), and the whole run follows in Sign-off runs.
+``signoff run --only routing,lvs`` on it passed both (routing 6 of 6 items, LVS 7 of 7, each with only the stale pending row against it), and a whole run on this layout was started but did not complete.
 The worst setup path is again the landing request register of port 3 with the four hold buffers, now into the crossbar's data registers.
 
 .. image:: llr_cluster_route.png
 
 The routed cluster of routing run 8, drawn by ``flow/lib/image.py`` from the final DEF: the north band's wiring now spreads over most of its width.
+
+Routing run 9, from make signoff
+--------------------------------
+
+The clean rebuild in ``make signoff`` (Sign-off runs, Slice run 7 and cluster run 4) placed the cluster and built its tree with the same figures as placement run 12 and tree run 13, but global and detailed routing came out differently; an earlier rebuild had shown the tree stage's legalisation mirroring one cell differently between runs, which is the likely cause and was not traced here.
+Global routing run 9 ended at -38.3 ps (TNS -0.14 ns, hold +5.0 ps) with 172 overflowed edges (M6 85, M4 49, M2 36), 43 ps better than run 7; its worst paths were not read.
+The router went 37,991, 11,849, 10,872, 964, 217, 36, 31, 27, 27 and 0 violations in ten passes (27.4 minutes on 14 threads).
+The threshold swaps took setup at SS from -67.5 to -31.7 ps (1,354 cells, SLVT 9.6%); the final stage reads -6.1 ps of hold at FF.

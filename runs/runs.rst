@@ -59,6 +59,10 @@ llr_cluster    cts 13     clock tree, repair    -0.9        -0.002      -31.6   
 llr_cluster    route 7    global route, repair  -81.2       -9.63       +0.5         175         n/a    266,939 core    Cluster clock tree and routing runs
 llr_cluster    route 7    detailed route (7)    -31.5       -0.57       -8.0         175         41     266,939 core    Cluster clock tree and routing runs
 llr_cluster    route 8    detailed route (12)   -31.5       -0.57       -8.1         175         0      266,939 core    Cluster clock tree and routing runs
+llr_slice      route 7    threshold swaps       +0.3        0.0         +1.7         0           0      24,989 core     Slice, run 7 (sign-off)
+llr_cluster    cts 14     clock tree, repair    -0.9        -0.002      -31.6        n/a         n/a    266,939 core    Cluster, run 4 (sign-off)
+llr_cluster    route 9    global route, repair  -38.3       -0.14       +5.0         172         n/a    266,939 core    Cluster, run 4 (sign-off)
+llr_cluster    route 9    detailed route (10)   -31.7       -0.38       -7.9         172         0      266,939 core    Cluster, run 4 (sign-off)
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.

@@ -3,18 +3,18 @@ llr_cluster,bench_cycles,4158
 llr_cluster,bench_fwd_latency_cycles,10
 llr_cluster,bench_nak_latency_cycles,8
 llr_cluster,bench_port_rate_gbps,126
-llr_cluster,cell_area_um2,9765.61
+llr_cluster,cell_area_um2,10028.1
 llr_cluster,core_area_um2,266939
 llr_cluster,die_area_um2,267471
 llr_cluster,excepted_endpoints,0
 llr_cluster,exceptions,2
-llr_cluster,hold_slack_ns,-0.027166
+llr_cluster,hold_slack_ns,-0.007879
 llr_cluster,period_ns,0.889
-llr_cluster,power_mw,421.322
-llr_cluster,setup_slack_ns,-0.11813
+llr_cluster,power_mw,423.658
+llr_cluster,setup_slack_ns,-0.031727
 llr_cluster,synth_cells,29259
-llr_cluster,timed_endpoints,53728
-llr_cluster,wire_length_um,1.60414e+06
+llr_cluster,timed_endpoints,53800
+llr_cluster,wire_length_um,1.65999e+06
 llr_slice,bench_cycles,4158
 llr_slice,bench_fwd_latency_cycles,10
 llr_slice,bench_nak_latency_cycles,8

@@ -277,3 +277,36 @@ ir            VDD 3.99%, VSS 4.19% at the slices' nodes  the same
 ============  =========================================  =========================================
 
 The own checks on routing run 5: scan shift 40 of 40, reset simulation, outline, channels and SLVT (5.8%) pass; the clock check fails with the slices +30.4 ps off the top's mean at SS against 30 ps; flat timing fails with -118.1 ps of setup at SS and -34.4 ps of hold at FF; ``make ir-spread`` fails with the top's cells at 2.20% (VDD) and 2.83% (VSS).
+
+Slice run 7 and cluster run 4, from make signoff
+------------------------------------------------
+
+``make signoff`` was run on a new machine with an empty build folder, on commit 45fc32d for the build and the slice's sign-off and on 4031928 for the cluster's sign-off, which only adds ``--record`` to the command line.
+It rebuilt both levels from synthesis to GDS, ran the whole sign-off of the slice beside the cluster's build and the whole sign-off of the cluster beside the own checks, and took 3 hours 7 minutes (slice GDS after 71 minutes, cluster GDS after 2 hours 32 minutes).
+The slice came out exactly as in slice routing run 6 (ECO -55.9 ps, threshold swaps +0.3 ps, hold +1.7 ps), and its whole run 7, not recorded, gave SIGNOFF OPEN with 26 checks passing and only clocks and electrical open, its figures matching the record (record 18 of 18).
+The cluster's tree run 14 read like tree run 13, but its global routing (run 9) ended at -38.3 ps with 172 overflowed edges and its detailed routing needed ten passes (27.4 minutes on 14 threads) to reach no violation.
+Whole cluster run 4 (recorded) gave SIGNOFF OPEN: 24 checks pass, DRC among them for the first time, and ir, slack, clocks, electrical and levels stay open under their rows.
+
+============  =======================================================================
+check         cluster run 4 (routing run 9)
+============  =======================================================================
+slack         setup at SS -31.7 ps (36 endpoints, a slice's ``eg_valid`` into a landing
+              entry's clock-gate enable); hold at FF -7.9 ps (9 endpoints, ``scan_in``
+              into landing entries), -0.6 ps at ``rst_n`` at SS
+clocks        clock pin slew 130.1 ps at TT on 33 pins; port register skew passes
+electrical    92 pins over 320 ps at SS (run 3: 511), none at TT or FF; ``up_credit[0]``
+              meets logic without a buffer
+routing       6 of 6 items
+lvs           7 of 7 items
+drc           3 of 3 items (run 3: 13 rules failed)
+ir            VDD 3.99%, VSS 4.19% at the slices' nodes, as in runs 2 and 3 (``tool:`` row)
+power         423.7 mW
+levels        the slice's whole run is OPEN
+============  =======================================================================
+
+The own checks in the same run: scan shift passes every chain of both levels on the final netlists (4 of 4 and 40 of 40), the four-state reset simulation passes at both levels, channels pass (8.64 um) and SLVT passes (slice 6.1%, cluster 9.6%).
+The slice's outline check fails at 57.9% utilization and its clock check on the SRAM leads (-1.3 to 58.6 ps at FF), as on run 6.
+The cluster's clock check fails with the slices +50.4 ps off the top's mean arrival at SS against 30 ps.
+Flat timing fails with -41.7 ps of setup at SS (TNS -0.85 ns) and -9.1 ps of hold at FF, and in the shift mode every port takes up to 3,298.6 ps against its 3,000 ps budget; this last figure was not looked into.
+``make ir-spread`` puts the slices at 0.67% and 0.80% and the top's cells at 1.83% on VDD, but fails at 2.46% on VSS at a north-band clock buffer.
+The make target therefore ended with a failing status, as it must while checks fail.

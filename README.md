@@ -27,19 +27,19 @@ Every figure below names the run that made it; the SRAM has a typical view only,
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; passes in CI on both levels | whole slice sign-off runs 1 and 2 |
 | setup at SS, slice | 0 at sign-off | +0.3 ps on extracted wires after the ECO and the threshold swaps (149 cells to SLVT, no wire changed); -55.9 ps after the ECO alone | whole slice run 6, on slice routing run 6 ([runs/slice_route.rst](runs/slice_route.rst)) |
 | hold at FF, slice | 0 | +1.7 ps | whole slice run 6 |
-| setup and hold, cluster | 0 | routed and extracted: -31.5 ps setup at SS after the threshold swaps (67 endpoints, TNS -0.57 ns, a landing request register through the crossbar; -136.8 ps before them), -7.1 ps hold at FF (3 endpoints, `scan_in[36]` into a landing entry) and -3.6 ps at `rst_n` at SS | `signoff run --only` (not recorded) on cluster routing run 8 ([runs/cluster_route.rst](runs/cluster_route.rst)) |
-| detailed routing | routed, no violation | slice: routed with no violation, and the sign-off routing, DRC and LVS checks pass on the final database and GDS; cluster: global routing leaves 175 overflowed edges (run 5: 457) and the router ends with no violation after twelve passes (run 5: 9,024 after seven) | slice routing run 6, whole slice run 6 ([runs/signoff.rst](runs/signoff.rst)); cluster routing run 8 with `signoff run --only routing,lvs` (not recorded) |
-| whole sign-off run | SIGNOFF PASS | slice: SIGNOFF OPEN, 24 checks pass, slack, clocks and electrical open under their rows in `signoff/pending`, figures recorded in `runs/signoff.csv`; cluster: SIGNOFF OPEN in both runs, 21 checks pass, routing, ir, drc, lvs, slack, clocks, electrical and levels open under their rows | [runs/signoff.rst](runs/signoff.rst), slice run 5, cluster runs 2 and 3 |
+| setup and hold, cluster | 0 | routed and extracted: -31.7 ps setup at SS after the threshold swaps (36 endpoints, a slice's `eg_valid` into a landing entry's clock-gate enable; -67.5 ps before them), -7.9 ps hold at FF (9 endpoints, `scan_in` ports into landing entries) and -0.6 ps at `rst_n` at SS | whole cluster run 4 on cluster routing run 9 ([runs/signoff.rst](runs/signoff.rst), [runs/cluster_route.rst](runs/cluster_route.rst)) |
+| detailed routing | routed, no violation | slice: routed with no violation, and the sign-off routing, DRC and LVS checks pass on the final database and GDS; cluster: global routing leaves 172 overflowed edges and the router ends with no violation after ten passes, and the sign-off routing, DRC and LVS checks pass | whole slice runs 6 and 7, whole cluster run 4 ([runs/signoff.rst](runs/signoff.rst)) |
+| whole sign-off run | SIGNOFF PASS | slice: SIGNOFF OPEN, 26 checks pass, clocks and electrical open; cluster: SIGNOFF OPEN, 24 checks pass, ir, slack, clocks, electrical and levels open, each under its row in `signoff/pending`; both from `make signoff` with an empty build folder | [runs/signoff.rst](runs/signoff.rst), slice run 7, cluster run 4 |
 | slice utilization | 53% | 52.7% placed after scan, when the outline was fixed; 57.9% on the final layout after the tree, hold buffers and ECO (own check fails there) | `make targets-outline-llr_slice` on slice run 6 |
 | slice outline | 2:1, fixed at RTL freeze | 224.64 x 112.32 um, frozen with the RTL at b7e25a9 | specification, Floorplan and clocking |
-| channels between partitions | at most 10 um | 8.64 um between slice rows (own check passes) | `make targets-channels-llr_cluster` on the final cluster of routing run 5 |
-| SLVT share | at most 32% of cells | slice 6.1% and cluster 10.4% after the threshold swaps | `flow/lib/vt_swap.tcl` reports, slice routing run 6, cluster routing run 8 |
-| clock tree | SRAMs about 60 ps ahead at FF | slice, routed and extracted: register skew 89.2 ps at SS, SRAM leads -1.3 to 58.6 ps at FF (own check fails on three SRAMs, whose buffers take a bare wire of 120 to 180 um from the tree); cluster: register spread 29.5 ps at SS after its tree, 103.9 ps routed and extracted, with the slices +30.4 ps off the top's mean arrival at SS against 30 (own check fails) | `make targets-clock-llr_slice`, slice run 6; cluster tree run 11, `make targets-clock-llr_cluster` on routing run 5 |
+| channels between partitions | at most 10 um | 8.64 um between slice rows (own check passes) | `make targets` in `make signoff` (cluster routing run 9) |
+| SLVT share | at most 32% of cells | slice 6.1% and cluster 9.6% after the threshold swaps | `make targets`, slice run 7 and cluster run 4 of `make signoff` |
+| clock tree | SRAMs about 60 ps ahead at FF | slice, routed and extracted: register skew 89.2 ps at SS, SRAM leads -1.3 to 58.6 ps at FF (own check fails on three SRAMs, whose buffers take a bare wire of 120 to 180 um from the tree); cluster: port register skew passes at sign-off, but the slices are +50.4 ps off the top's mean arrival at SS against 30 (own check fails) and 33 clock pins exceed the clock slew limit at TT | `make targets` in `make signoff` (slice run 6 layout, cluster routing run 9); whole cluster run 4 |
 | M4-to-M5 vias per macro and net | at least one | 327 to 440 each | `flow/llr_slice/pdn.tcl` report, slice run 5 |
-| static IR drop | 0.8% slice, 2.2% cluster | slice 0.51% (3.6 mV), fed over its M5 pin shapes; cluster, fed from its bump footprints: VDD 3.99% and VSS 4.19%, only at the eight slices' nodes, where the analysis feeds each slice about its middle line (a `tool:` row); every cell of the top within 2.2% (VDD 1.8%, VSS 2.2%); the own analysis with the slices' current spread along their straps puts the slices at 0.67% and 0.80% but fails on the top's cells at 2.20% (VDD) and 2.83% (VSS) with its default activity | whole slice run 5; whole cluster runs 2 and 3 ([runs/signoff.rst](runs/signoff.rst)); `make ir-spread` on routing run 5 ([runs/own_checks.rst](runs/own_checks.rst)) |
-| scan shift | every chain flushed | slice: four chains of 2,575 or 2,576, all four pass; cluster: 40 of 40 chains, a broken chain fails alone, and 40 of 40 on the final netlist of routing run 5 | `make scan-sim-slice` (run 4), `make scan-sim-cluster` (placement run 4), `scripts/scan_shift_sim.py --netlist` on the cluster's final netlist |
-| no unknown control output after reset | four-state simulation | slice passes on its final netlist, cluster on the final netlist of routing run 5 | `make targets-sim-*`, slice run 6, cluster routing run 5 |
-| flat timing | slice budgets in every orientation | FAIL on the final netlists and SPEFs: setup -118.1 ps at SS (func, TNS -26.0 ns), hold -34.4 ps at FF (func and shift); of the slice port budgets eg_credit, rst_n, scan_en and scan_in hold in both orientations, while the egress outputs take up to 784.0 ps against 490, txl_* 730.1 against 440, rx_* inputs 608.0 against 510, cfg_* up to 333.2 against 250 and scan_out 737.1 against 720 | `make flat-timing` on slice run 6 and cluster routing run 5; `make flat-timing-selftest` |
+| static IR drop | 0.8% slice, 2.2% cluster | slice 0.51% (3.6 mV), fed over its M5 pin shapes; cluster, fed from its bump footprints: VDD 3.99% and VSS 4.19% (whole cluster runs 2 to 4), only at the eight slices' nodes, where the analysis feeds each slice about its middle line (a `tool:` row); every cell of the top within 2.2% (VDD 1.8%, VSS 2.2%); the own analysis with the slices' current spread along their straps puts the slices at 0.67% and 0.80% but fails on the top's cells at 2.46% on VSS (VDD 1.83%) with its default activity | whole slice run 5; whole cluster runs 2 to 4 ([runs/signoff.rst](runs/signoff.rst)); `make ir-spread` in `make signoff` (cluster routing run 9) |
+| scan shift | every chain flushed | slice: four chains of 2,575 or 2,576, all four pass; cluster: 40 of 40 chains on its final netlist; a broken chain fails alone | `make scan-sim-final` in `make signoff`; `make scan-sim-slice`, `make scan-sim-cluster` for the broken chain |
+| no unknown control output after reset | four-state simulation | passes on both final netlists | `make targets` in `make signoff` |
+| flat timing | slice budgets in every orientation | FAIL on the final netlists and SPEFs: setup -41.7 ps at SS (func, TNS -0.85 ns), hold -9.1 ps at FF (func) and -6.1 ps (shift); eg_credit, rst_n, scan_en, scan_in and scan_out hold their budgets in both orientations, while the egress outputs take up to 774.8 ps against 490, txl_* 710.9 against 440, rx_* inputs 574.6 against 510, cfg_req_* 282.4 against 250, cfg_rsp_* 347.5 against 210, and every port up to 3,298.6 ps against 3,000 in the shift mode | `make flat-timing` in `make signoff` (cluster routing run 9); `make flat-timing-selftest` |
 
 ## Test
 
@@ -78,7 +78,7 @@ Open (each miss of the sign-off command stands in `signoff/pending`):
 
 - Slice electrical and clocks after the threshold swaps (routing run 6): 115 pins over the 320 ps slew limit at SS, most of them the ring's clock-gate test enables on `scan_en` (413.8 ps), which one repeater drives through 45 fF of routed wire; two register clock pins at 89.9 ps of clock slew at TT. Both need new wires, which the ECO's full reroute makes differently each time. A trial ECO that also repaired slew with `scan_en` free left the clock-gate test enables at 408 ps, so it was not kept.
 - The SRAMs of the routed slice lead the registers by -1.3 to 58.6 ps at FF instead of about 60 ps, because three macro clock buffers take a bare wire of 120 to 180 um from the tree; a trial with repeaters on that wire put the macro pins later, not earlier, and was not kept. Hold is met at their inputs.
-- The cluster routes clean since its north band was spread out (placement density 45%, centre fence at 30%): global routing run 7 leaves 175 overflowed edges and the router none after twelve passes (routing run 8). Its routed setup at SS is -31.5 ps after the threshold swaps, on a landing request register whose output carries four hold buffers (110 ps at SS) that the hold repair at global routing put ahead of the crossbar logic; hold at FF is -7.1 ps on `scan_in[36]`, and 121 pins are over the slew limit at SS, the worst behind long repeater wires and configuration clock-gate enables. The tree stage's estimate and the routed clock still differ (see the clocks row) ([runs/cluster_route.rst](runs/cluster_route.rst), [runs/signoff.rst](runs/signoff.rst)).
-- The cluster's IR drop (VDD 3.99%, VSS 4.19% against 2.2%) lies only on the slices' own nodes: the sign-off analysis joins a slice's supply pin to the middle of each of its M5 straps, so each slice's 66 mA enters the top's grid about its middle line, not over its 420 VDD and 462 VSS via stacks. The row starts with `tool:`, and the own analysis `make ir-spread`, which cuts the slice's straps into pieces of one M8 pitch in a copy of its LEF, stands in: it puts the slices at 0.67% (VDD) and 0.80% (VSS), but the top's own cells about the crossbar reach 2.20% on VDD and 2.83% on VSS on routing run 5 with the tool's default activity (58.6 mW in the top's cells on routing run 4, against the sign-off workload's 50.5 mW, at which they read 2.2%), so it fails too and the grid about the top of the spine column needs more margin.
+- The cluster routes clean since its north band was spread out (placement density 45%, centre fence at 30%), and `make signoff` from an empty build folder takes it to GDS with no router violation and with routing, LVS and DRC passing (whole cluster run 4). Its routed setup at SS is -31.7 ps after the threshold swaps and hold at FF -7.9 ps on `scan_in` ports; 92 pins exceed the slew limit at SS and 33 clock pins the clock slew limit at TT. Global and detailed routing of the same placement came out differently in routing runs 7 and 9 (end of global routing -81.2 and -38.3 ps), which was not traced ([runs/cluster_route.rst](runs/cluster_route.rst), [runs/signoff.rst](runs/signoff.rst)).
+- The cluster's IR drop (VDD 3.99%, VSS 4.19% against 2.2%) lies only on the slices' own nodes: the sign-off analysis joins a slice's supply pin to the middle of each of its M5 straps, so each slice's 66 mA enters the top's grid about its middle line, not over its 420 VDD and 462 VSS via stacks. The row starts with `tool:`, and the own analysis `make ir-spread`, which cuts the slice's straps into pieces of one M8 pitch in a copy of its LEF, stands in: it puts the slices at 0.67% (VDD) and 0.80% (VSS), but the top's own cells reach 2.46% on VSS (1.83% on VDD) on routing run 9 with the tool's default activity (58.6 mW in the top's cells on routing run 4, against the sign-off workload's 50.5 mW, at which they read 2.2%), so it fails too and the grid about the top of the spine column needs more margin.
 - The slices' scan ports now sit beside their rows; in flat timing the slices' `scan_out` still takes up to 737.1 ps against its 720 ps budget.
 - One mutant survives: in the slice's draw, mutant 98 holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. The mutant runs behind this (`signoff run --only mutants` on each level, with the testbench of commit b373305) caught 30 of 30 and 19 of 20 in the slice's draws and 30 of 30 and 20 of 20 in the cluster's.
