@@ -23,3 +23,19 @@ uncertainty_ns = [0.008, 0.027]
 
 [power]
 macro_mw.fakeram_256x128 = 4.0
+
+# outline fixed at RTL freeze: 224.64 x 112.32 um, a 2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+min = 25231.0
+max = 25232.2
+
+[[goal]]
+figure = "die_width_um"
+min = 224.63
+max = 224.65
+
+[[goal]]
+figure = "die_height_um"
+min = 112.31
+max = 112.33
