@@ -54,12 +54,15 @@ module llr_landing_buffer (
   end
 
   // entries, each behind its own clock gate
+  // The free entry at the write slot is clocked in every cycle, whether a beat arrives or
+  // not, so that eg_valid, which crosses the cluster on a long wire, ends at register
+  // inputs and never at a clock-gate enable. A free entry holds nothing that is read.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             write_enable;
     logic             entry_clk;
     logic [WIDTH-1:0] value;
 
-    assign write_enable = eg_valid & write_slot[i];
+    assign write_enable = write_slot[i] & ~occupied[i];
 
     llr_clock_gate u_gate (
       .clk         (clk),
