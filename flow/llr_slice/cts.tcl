@@ -11,7 +11,6 @@ set macro_buffer BUFx12_ASAP7_75t_L
 # registers, so their pins are taken off the clock net here and hung on the register
 # tree afterwards at a chosen lead.
 set macros [find_insts_by_master fakeram_256x128]
-set clock_net [[[$block findBTerm clk] getNet] getName]
 foreach inst $macros {
   [$inst findITerm clk] disconnect
 }
@@ -136,107 +135,123 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# tree nets, from the clk port down through the clock buffers
-set tree_nets {}
-set pending [list [$block findNet $clock_net]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  lappend tree_nets $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend pending [$out getNet]
-        }
-      }
-    }
-  }
-}
-puts "clock tree nets: [llength $tree_nets]"
-
-proc tree_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
+# macro branch
+# The macros hang on a branch of their own from the clock pin, so that no macro sits on a
+# bare wire from a register leaf (three did in slice routing run 6, 120 to 180 um long,
+# which left them leading by -1.3 to 9.3 ps at FF). A trunk of buffers runs from the pin to
+# the middle of the macro row, where one driver feeds a buffer beside each macro's clock
+# pin. Hold matters at FF, so the lead is set there.
+proc pin_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc driver_arrival {net corner} {
-  set iterm [tree_driver $net]
-  return [arrival_ps [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner]
-}
-
-proc driver_distance {net x y} {
-  set box [[tree_driver $net] getBBox]
-  set dx [expr {([$box xMin] + [$box xMax]) / 2 - $x}]
-  set dy [expr {([$box yMin] + [$box yMax]) / 2 - $y}]
-  return [ord::dbu_to_microns [expr {abs($dx) + abs($dy)}]]
-}
-
-# macro taps
-# Hold matters at FF, so the lead is set there. Each macro gets a buffer of its own in
-# front of its clock pin, fed from the tree net whose driver arrival, plus an offset for
-# the buffer and a rough 0.2 ps/um for the wire from the driver, comes closest to the
-# target. The offset is then taken from the measured arrival and the choice repeated,
-# because the wire of a long upper net adds far more than the estimate.
-set register_mean_ff [mean [register_arrivals ff]]
-set target [expr {$register_mean_ff - $macro_lead}]
-puts [format "register mean %.1f ps, macro target %.1f ps (FF)" $register_mean_ff $target]
-set wire_delay 0.2
-set candidates {}
-foreach net $tree_nets {
-  if {[tree_driver $net] ne ""} {
-    lappend candidates $net [driver_arrival $net ff]
-  }
-}
-foreach inst $macros {
-  set pin [$inst findITerm clk]
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set x [expr {$x + [ord::microns_to_dbu 3.0]}]
-
-  set name [$inst getName]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] ${name}_clkbuf]
+proc branch_buffer {name x y input} {
+  global block macro_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_clk]
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  $pin connect $net
+  return $buffer
+}
 
-  set offset 15.0
-  for {set round 1} {$round <= 4} {incr round} {
-    set tap ""
-    set best 1e9
-    foreach {candidate arrival} $candidates {
-      set distance [driver_distance $candidate $x $y]
-      set error [expr {abs($arrival + $offset + $wire_delay * $distance - $target)}]
-      if {$error < $best} {
-        set best $error
-        set tap $candidate
-        set tap_arrival $arrival
-        set tap_distance $distance
-      }
-    }
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $tap
-    estimate_parasitics -placement
-    set measured [arrival_ps [get_pins $name/clk] ff]
-    puts [format "%s round %d: tap %s, driver at %.1f ps, %.1f um away, clk pin at %.1f ps (FF)" \
-      $name $round [$tap getName] $tap_arrival $tap_distance $measured]
-    if {abs($measured - $target) < 8} {
-      break
-    }
-    set offset [expr {$measured - $tap_arrival - $wire_delay * $tap_distance}]
+proc macro_mean {corner} {
+  set times {}
+  foreach pin [macro_clock_pins] {
+    lappend times [arrival_ps $pin $corner]
   }
+  return [mean $times]
+}
+
+set port_net [[$block findBTerm clk] getNet]
+set register_roots {}
+foreach iterm [$port_net getITerms] {
+  lappend register_roots $iterm
+}
+lassign [pin_center [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] pin_x pin_y
+set pin_x [expr {$pin_x - [ord::microns_to_dbu 3.0]}]
+
+set pins_x {}
+set pins_y {}
+foreach inst $macros {
+  lassign [pin_center [[$inst findITerm clk] getBBox]] x y
+  lappend pins_x $x
+  lappend pins_y $y
+}
+set row_x [expr {([tcl::mathfunc::min {*}$pins_x] + [tcl::mathfunc::max {*}$pins_x]) / 2}]
+set row_y [expr {[tcl::mathfunc::max {*}$pins_y] + [ord::microns_to_dbu 3.0]}]
+
+# trunk, one buffer every 100 um
+# A stage of BUFx12 and 40 um of wire took about 23 ps at FF, so the trunk is kept short.
+set trunk_length [expr {abs($pin_x - $row_x) + abs($pin_y - $row_y)}]
+set trunk_count [expr {max(1, int(ceil($trunk_length / double([ord::microns_to_dbu 100.0]))))}]
+set net $port_net
+set trunk {}
+for {set index 0} {$index < $trunk_count} {incr index} {
+  set share [expr {double($index) / $trunk_count}]
+  set x [expr {int($pin_x + ($row_x - $pin_x) * $share)}]
+  set y [expr {int($pin_y + ($row_y - $pin_y) * $share)}]
+  set buffer [branch_buffer macro_trunk$index $x $y $net]
+  lappend trunk $buffer
+  set net [[$buffer findITerm Y] getNet]
+}
+set row_driver [branch_buffer macro_row_driver $row_x $row_y $net]
+set row_net [[$row_driver findITerm Y] getNet]
+foreach inst $macros {
+  lassign [pin_center [[$inst findITerm clk] getBBox]] x y
+  set name [$inst getName]
+  set buffer [branch_buffer ${name}_clkbuf [expr {$x + [ord::microns_to_dbu 3.0]}] $y $row_net]
+  [$inst findITerm clk] connect [[$buffer findITerm Y] getNet]
+}
+estimate_parasitics -placement
+set register_mean_ff [mean [register_arrivals ff]]
+set macro_mean_ff [macro_mean ff]
+puts [format "macro branch: %d trunk buffers, macros at %.1f ps, registers at %.1f ps (FF)" \
+  $trunk_count $macro_mean_ff $register_mean_ff]
+
+# delay in front of the register tree
+# The branch reaches the macros about as late as the register tree reaches its 10,302
+# sinks (142 ps against 160 ps at FF on the first trial), so the register tree's root is
+# held back by buffers beside the pin until the registers come the lead after the macros.
+set delay_buffer BUFx16f_ASAP7_75t_L
+set register_delays 0
+while {$register_mean_ff - $macro_mean_ff < $macro_lead - 5 && $register_delays < 8} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] clk_register_delay$register_delays]
+  $buffer setLocation [expr {$pin_x - [ord::microns_to_dbu [expr {2.0 * ($register_delays + 1)}]]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_register_delay${register_delays}_out]
+  $net setSigType CLOCK
+  foreach iterm $register_roots {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set register_roots [list [$buffer findITerm A]]
+  incr register_delays
+  estimate_parasitics -placement
+  set register_mean_ff [mean [register_arrivals ff]]
+  set macro_mean_ff [macro_mean ff]
+  puts [format "register delay %d: macros at %.1f ps, registers at %.1f ps (FF)" \
+    $register_delays $macro_mean_ff $register_mean_ff]
+}
+
+# delay in front of the macro branch, where it comes too early
+set first [lindex $trunk 0]
+set macro_delays 0
+while {$register_mean_ff - $macro_mean_ff > $macro_lead + 5 && $macro_delays < 8} {
+  set input [[$first findITerm A] getNet]
+  [$first findITerm A] disconnect
+  lassign [pin_center [$first getBBox]] x y
+  set delay [branch_buffer macro_delay$macro_delays [expr {$x - [ord::microns_to_dbu 2.0]}] $y $input]
+  [$first findITerm A] connect [[$delay findITerm Y] getNet]
+  incr macro_delays
+  estimate_parasitics -placement
+  set macro_mean_ff [macro_mean ff]
+  puts [format "macro delay %d: macros at %.1f ps, registers at %.1f ps (FF)" \
+    $macro_delays $macro_mean_ff $register_mean_ff]
 }
 global_connect
 estimate_parasitics -placement
@@ -275,6 +290,15 @@ proc report_tree {title} {
 }
 file delete $reports_dir/cts_tree.txt
 report_tree "clock arrival before repair"
+
+# slew and load, with scan_en free
+# Each gate copy takes its test enable from the net of the gate it was copied from, which
+# in slice routing run 6 left ring gates' test enables 413.8 ps of slew behind one buffer
+# and 45 fF of wire. The test enable nets are therefore repaired here, once the copies stand.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+global_connect
 
 # setup repair in the functional mode
 set_case_analysis 0 [get_ports scan_en]
