@@ -26,9 +26,19 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# every port, scan included
-set inputs [delete_from_list [all_inputs] [get_ports clk]]
+# scan ports, from and to the cluster's own scan pins
+# The cluster gives its scan pins 3000 ps, and the top's wire to a slice adds up to 300 ps.
+set scan_in [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 3600 $scan_in
+set_input_delay {*}$outside -min 0 $scan_in
+set scan_out [get_ports scan_out*]
+set_output_delay {*}$outside -max 3600 $scan_out
+set_output_delay {*}$outside -min 0 $scan_out
+
+# every other port, from and to a register of the top
+set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en scan_in*}]]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 3000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set outputs [delete_from_list [all_outputs] $scan_out]
+set_output_delay {*}$outside -max 3000 $outputs
+set_output_delay {*}$outside -min 0 $outputs

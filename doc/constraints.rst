@@ -123,7 +123,10 @@ Length is in um and times in ps, and each length is the worst placement's, round
 The column *top* is what the top keeps for its wire, the budget less the 30 ps clock offset and the station's clock-to-Q or setup (for scan, the cluster's own budget), against the measured wire in the column *wire*.
 The column *slice* is 889 ps less the budget, which includes the slice register's setup and the 27 ps uncertainty.
 At 169 ps, ``scan_out`` leaves the slice the least, so each chain must end on a register next to the scan pins.
-In ``shift`` every slice port has 3000 ps in and out, as at the cluster, which leaves the slice's short pin paths several nanoseconds.
+In ``shift`` the scan ports take their budgets from the cluster's.
+The cluster gives its own scan pins 3000 ps in and out, and flat timing of cluster routing run 9 found the top's wire and buffers between a cluster scan pin and a slice scan pin taking 135 ps to 298.6 ps more.
+``scan_en`` and ``scan_in`` therefore get 3600 ps in and ``scan_out`` 3600 ps out, which still leaves the slice 6373 ps for its short pin paths.
+Every other slice port is driven or captured by a register of the top and keeps 3000 ps in ``shift``.
 
 Flat timing
 -----------
@@ -134,7 +137,7 @@ Read in the other order, the cluster SPEF would replace the joined nets.
 Each mode runs at SS and FF with propagated clocks, one session a corner, because several corners in one session mix their clock latencies.
 A session reports WNS and TNS for setup and hold, the ten worst paths of each, and the ten worst through a slice pin.
 
-The same sessions check the port budgets of the slice's sign-off configuration on every copy, four in R0 and four in MY, the ``shift`` budgets of 3000 ps included.
+The same sessions check the port budgets of the slice's sign-off configuration on every copy, four in R0 and four in MY, the ``shift`` budgets included.
 Every figure counts from the mean clock arrival of the copy's own edge-triggered registers, SRAM macros left out, which is the instant from which the slice SDC counts its port delays.
 A maximum is taken against the mean late arrival and a minimum against the mean early arrival.
 
