@@ -39,6 +39,17 @@ foreach inst [$block getInsts] {
 # a buffer on that branch leaves the driver's other paths as they are.
 remove_fillers
 global_route -start_incremental
+
+# Slew, load and fanout are repaired on the extracted wires first, with scan_en free,
+# because the routed wires came out longer than global routing's estimate: slice routing
+# run 6 reached sign-off with 115 pins over the 320 ps slew limit at SS, though global
+# routing had repaired to 10% inside it. Every wire is routed again below, so new
+# buffers are routed with the rest.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/eco_drv_repaired.txt
+
 repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -max_passes 10
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 5}]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
@@ -95,7 +106,11 @@ foreach vt {R L SL} {
 filler_placement $fillers
 check_placement -verbose
 global_connect
-detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
+set route_options [list -output_drc $reports_dir/eco_drc.rpt -verbose 1]
+if {$level eq "llr_cluster"} {
+  lappend route_options -droute_end_iter 15
+}
+detailed_route {*}$route_options
 
 # Extraction drops the router's patches from the wires, so the database is written first.
 save_stage 5_eco

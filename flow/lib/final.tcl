@@ -62,4 +62,54 @@ report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_cou
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/final_drv.txt
 report_design_area > $reports_dir/final_area.txt
 report_cell_usage -file $reports_dir/final_cells.txt
+
+# cell area by cause
+# Each cell is put down to the step that made it, by the name that step gives it, so
+# that the growth from the placed netlist to the final layout can be read by cause.
+set causes {
+  {^(TAP_|PHY_EDGE|FILLER|DECAP)} "taps, end caps, fill and decap"
+  {^(clkbuf|clkload|clk_|macro_|cts_)|_clkbuf$|_copy[0-9]+$} "clock tree and clock-gate copies"
+  {^hold} "hold repair"
+  {^(rebuffer|clone|gate_clone|split|sizeup)} "setup repair"
+  {^(place|load_slew|wire|max_cap|max_length|fanout|input|output)} "slew, load and port buffers"
+}
+set area_by [dict create]
+set count_by [dict create]
+set other_prefixes [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set name [lindex [split [$inst getName] .] end]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set cause "synthesis and scan"
+  foreach {pattern label} $causes {
+    if {[regexp $pattern $name] || ($label eq [lindex $causes 1] && [regexp $pattern [$master getName]])} {
+      set cause $label
+      break
+    }
+  }
+  if {$cause eq "synthesis and scan" && ![regexp {^_|\[|^u_} $name]} {
+    regsub {[0-9_]+$} $name {} prefix
+    dict incr other_prefixes $prefix
+  }
+  dict incr count_by $cause
+  dict set area_by $cause [expr {[dict exists $area_by $cause] ? [dict get $area_by $cause] + $area : $area}]
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set report [open $reports_dir/final_cells_by_cause.txt w]
+puts $report [format "%-36s %8s %10s %8s" cause cells "area um2" "of core"]
+dict for {cause count} $count_by {
+  set area [dict get $area_by $cause]
+  puts $report [format "%-36s %8d %10.1f %7.2f%%" $cause $count $area [expr {100.0 * $area / $core_area}]]
+}
+puts $report "names counted as synthesis that do not look like synthesis names:"
+dict for {prefix count} $other_prefixes {
+  if {$count >= 5} {
+    puts $report [format "  %-30s %6d" $prefix $count]
+  }
+}
+close $report
 puts [read [open $reports_dir/final_wns.txt]]
