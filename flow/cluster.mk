@@ -15,24 +15,15 @@ scan-sim-cluster: $(BUILD)/llr_cluster/4_stitched.odb
 	  --work $(BUILD)/llr_cluster/scan_sim_broken --break-chain 35
 
 # cluster clock tree
-# The slice pins lead the top's registers by the slice's mean register arrival, which is
-# read from the slice's tree report, so that report counts as an input. The report times
-# clk through the SDC's driving cell, whose share (SS, FF in ps) the views leave out.
-SLICE_TREE_REPORT ?= $(BUILD)/llr_slice/reports/cts_tree.txt
-SLICE_CLOCK_DRIVER ?= 46.8 16.5
-export SLICE_TREE_REPORT SLICE_CLOCK_DRIVER
-# The slice's tree stage writes that report beside its database; the rule lets a parallel
-# make wait for the stage instead of stopping on a file that it cannot make.
-ifeq ($(SLICE_TREE_REPORT),$(BUILD)/llr_slice/reports/cts_tree.txt)
-$(SLICE_TREE_REPORT): $(BUILD)/llr_slice/5_cts.odb
-	@test -f $@ || { echo "$@: the slice's tree stage wrote no report"; exit 1; }
-endif
-SLICE_CLOCK_DRIVER_FILE := $(BUILD)/llr_cluster/stamps/slice_clock_driver.txt
-$(SLICE_CLOCK_DRIVER_FILE): FORCE
-	@mkdir -p $(@D)
-	@echo '$(SLICE_CLOCK_DRIVER)' > $@.new
+# The slice pins lead the top's registers by the slice's mean register arrival, which the
+# slice's view sessions measure from the bare clk pin on the routed parasitics, one corner
+# a session, so those reports count as an input.
+SLICE_INSERTION_REPORT := $(SLICE_VIEWS)/insertion.txt
+export SLICE_INSERTION_REPORT
+$(SLICE_INSERTION_REPORT): $(SLICE_LEF)
+	@cat $(SLICE_VIEWS)/insertion_ss.txt $(SLICE_VIEWS)/insertion_ff.txt > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call pnr_stage,llr_cluster,cts,flow/llr_cluster/cts.tcl,$(BUILD)/llr_cluster/4_stitched.odb,$(SLICE_LEF) $(SLICE_LIBS) $(SLICE_TREE_REPORT) $(SLICE_CLOCK_DRIVER_FILE) /opt/signoff/sdc.tcl,5_cts))
+$(eval $(call pnr_stage,llr_cluster,cts,flow/llr_cluster/cts.tcl,$(BUILD)/llr_cluster/4_stitched.odb,$(SLICE_LEF) $(SLICE_LIBS) $(SLICE_INSERTION_REPORT) /opt/signoff/sdc.tcl,5_cts))
 
 cts-cluster: $(BUILD)/llr_cluster/5_cts.odb

@@ -147,8 +147,9 @@ scan-sim-slice: $(BUILD)/llr_slice/4_stitched.odb
 # routing and final stages, both levels
 # level, input database of global routing, other inputs, GDS inputs, database of the final
 # stage, global routing script
-# The cluster's threshold swaps take the routed database: its ECO re-routes the whole
-# top, which doubles the routing time. `make eco-cluster` runs the ECO on its own.
+# Both levels' threshold swaps take the ECO's database. At the top the ECO routes the
+# whole block again, which doubles the routing time, but whole cluster run 4, which
+# skipped it, reached sign-off with 92 pins over the slew limit and hold misses at ports.
 define route_stages
 $(eval $(call pnr_stage,$(1),grt,$(6),$(2),$(3),5_grt))
 $(eval $(call pnr_stage,$(1),route,$(FLOW_LIB)/detail_route.tcl,$(BUILD)/$(1)/5_grt.odb,$(3),5_route))
@@ -182,7 +183,7 @@ $(FINAL_VIEWS)/llr_slice.lef: $(BUILD)/llr_slice/stamps/views.sha256
 .PHONY: views-slice
 views-slice: $(FINAL_VIEWS)/llr_slice.lef
 
-$(eval $(call route_stages,llr_cluster,$(BUILD)/llr_cluster/5_cts.odb,$(SLICE_LEF) $(SLICE_LIBS),$(SLICE_LEF) $(BUILD)/llr_slice/6_final.gds,5_route,flow/llr_cluster/global_route.tcl))
+$(eval $(call route_stages,llr_cluster,$(BUILD)/llr_cluster/5_cts.odb,$(SLICE_LEF) $(SLICE_LIBS),$(SLICE_LEF) $(BUILD)/llr_slice/6_final.gds,5_eco,flow/llr_cluster/global_route.tcl))
 
 .PHONY: route-cluster eco-cluster final-cluster gds-cluster
 route-cluster: $(BUILD)/llr_cluster/5_route.odb

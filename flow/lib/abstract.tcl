@@ -47,3 +47,19 @@ write_timing_model -library_name ${level}_$corners -cell_name $level $views_dir/
 if {$corners eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
 }
+
+# insertion delay
+# The mean register arrival from the bare clk pin, macros left out, is the lead that the
+# top's tree gives the slice pins. It is measured here on the same parasitics as the view.
+if {$clock_tree} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  dict for {pin values} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    lappend arrivals [expr {[dict get $values $corners] * 1e12}]
+  }
+  set report [open $views_dir/insertion_$corners.txt w]
+  puts $report [format "%s registers %6d pins  min %6.1f  mean %6.1f  max %6.1f ps" $corners [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::max {*}$arrivals]]
+  close $report
+}

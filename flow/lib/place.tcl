@@ -24,6 +24,14 @@ if {$level eq "llr_cluster"} {
   }
 }
 
+# port buffers
+# Every port of the top switches through a buffer at its pin. In whole cluster run 4,
+# up_credit[0] reached its credit register with none, and the scan_in and rst_n ports
+# missed hold by up to 7.9 ps at FF with no cell between pin and register.
+if {$level eq "llr_cluster"} {
+  buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_L
+}
+
 estimate_parasitics -placement
 
 # The top's long buses get repeaters at most 150 um apart, the spacing at which the

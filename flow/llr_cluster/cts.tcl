@@ -8,21 +8,19 @@ set delay_buffer BUFx16f_ASAP7_75t_L
 set trunk_step [ord::microns_to_dbu 120]
 
 # slice insertion delay
-# The slice's tree report times clk through the SDC's BUFx4 driving cell, which the views
-# leave out, so its mean register arrival (316.4 ps at SS, 190.9 ps at FF) is 46.8 and
-# 16.5 ps above the 269.6 and 174.4 ps of the same database retimed from a bare clk pin.
-# The views hold the latter, as rx_first's setup arc of -79.3 ps at SS shows: the path's
-# underated 146.0 ps plus 19.1 ps of setup, less 244.3 ps of clock at its register.
+# Slice routing run 6 and cluster routing run 9 took it from the slice's tree stage, less a
+# fixed share for the SDC's driving cell, and flat timing then found the slices' registers
+# 50.4 ps after the top's mean at SS and 9.9 ps at FF. It is now the routed slice's own
+# mean register arrival, measured where its views are written.
 if {[info exists ::env(SLICE_INSERTION)]} {
   lassign $::env(SLICE_INSERTION) insertion(ss) insertion(ff)
   set insertion_source "SLICE_INSERTION"
 } else {
-  lassign $::env(SLICE_CLOCK_DRIVER) driver_delay(ss) driver_delay(ff)
-  set insertion_source $::env(SLICE_TREE_REPORT)
+  set insertion_source $::env(SLICE_INSERTION_REPORT)
   set file [open $insertion_source]
   foreach line [split [read $file] \n] {
     if {[regexp {^\s*(ss|ff) registers .* mean\s+([0-9.]+)} $line -> corner value]} {
-      set insertion($corner) [expr {$value - $driver_delay($corner)}]
+      set insertion($corner) $value
     }
   }
   close $file
