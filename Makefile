@@ -14,6 +14,7 @@ include flow/signoff.mk
 include flow/targets.mk
 include flow/flat.mk
 include tb/bench.mk
+include tb/gate.mk
 include tests/unit/unit.mk
 include tests/unit/slice.mk
 include tests/unit/spine.mk
