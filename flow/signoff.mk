@@ -48,6 +48,7 @@ own-checks: $(BUILD)/llr_slice/6_final.odb $(BUILD)/llr_cluster/6_final.odb
 	$(MAKE) -k $(FINAL_TARGETS) targets || status=1; \
 	$(MAKE) -k flat-timing || status=1; \
 	$(MAKE) -k ir-spread || status=1; \
+	$(MAKE) -k gl-final || status=1; \
 	exit $$status
 
 # cluster IR drop with each slice's current drawn along its M5 straps
