@@ -12,9 +12,12 @@ BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || cat $(BENCH_DIR)/files.txt 2>/dev/null)
 
-BENCH_DEFAULT_RUNS := workload latency replay overtake contention recovery stall reset config starve multicast
+BENCH_DEFAULT_RUNS := workload latency replay,walk overtake contention recovery stall reset config,starve multicast respill resume
 
-.PHONY: bench-quick bench-build
+.PHONY: bench-quick bench-build bench-peak
+
+PEAK_DIR := $(BENCH_DIR)/peak
+PEAK_BIN := $(PEAK_DIR)/obj/V$(BENCH_TOP)
 
 bench-build: $(BENCH_BIN)
 
@@ -46,3 +49,24 @@ bench-quick: $(BENCH_BIN)
 	done < $(BENCH_DIR)/runs.txt; \
 	printf 'total %.2f s\n' "$$total"; \
 	exit $$status
+
+$(PEAK_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) tb/llr_ring_peak.sv
+	@mkdir -p $(PEAK_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) -Mdir $(PEAK_DIR)/obj \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) tb/llr_ring_peak.sv > $(PEAK_DIR)/build.log 2>&1 \
+	  || (tail -30 $(PEAK_DIR)/build.log; exit 1)
+
+# the runs of bench-quick with the highest occupancy of any RX ring
+bench-peak: $(PEAK_BIN)
+	@python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]' 2>/dev/null \
+	  > $(PEAK_DIR)/runs.txt || true
+	@test -s $(PEAK_DIR)/runs.txt || for t in $(BENCH_DEFAULT_RUNS); do echo "+test=$$t"; done > $(PEAK_DIR)/runs.txt
+	@while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  log=$(PEAK_DIR)/$$name.log; \
+	  $(PEAK_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  peak=$$(grep '^RING PEAK' $$log | awk '{print $$NF}' | sort -n | tail -1); \
+	  last=$$(grep -v '^- \|^$$\|^RING PEAK' $$log | tail -1); \
+	  printf '%-22s ring peak %2s beats  %s\n' "$$name" "$$peak" "$$last"; \
+	done < $(PEAK_DIR)/runs.txt

@@ -17,6 +17,8 @@ module llr_cluster_tb;
   localparam int QUIET_MARGIN = 8;
   localparam int QUIET_SLACK = 3;
   localparam int CONFIG_TAIL = 40;
+  // beats that the egress queue and landing buffer take once an uplink stops
+  localparam int EGRESS_HELD = 12;
   localparam longint NEVER = 64'sh3FFFFFFFFFFFFFFF;
 
   localparam bit [7:0] TYPE_CONFIG = 8'hF0;
@@ -178,6 +180,7 @@ module llr_cluster_tb;
   cfg_op_t  tx_cfg [PORTS][$];
   flit_t    tx_spurious [PORTS][$];
   longint   tx_sent_new [PORTS];
+  int       tx_gap [PORTS][1024];
 
   // error injector
   int       err_corr_pct [PORTS];
@@ -256,6 +259,7 @@ module llr_cluster_tb;
   longint   xb_owed [UPLINKS][$];
   bit       xb_withhold [UPLINKS];
   bit       xb_half_rate [UPLINKS];
+  longint   xb_limit [UPLINKS];
   int       xb_hold [UPLINKS];
   int       xb_hold_jitter [UPLINKS];
   longint   xb_beats [UPLINKS];
@@ -428,6 +432,11 @@ module llr_cluster_tb;
         if (tx_cfg[p].size() == 0 && tx_budget[p] == 0)
           return 0;
         seq = tx_next[p];
+        if (tx_gap[p][seq] > 0) begin
+          pcs_idle[p] = tx_gap[p][seq];
+          tx_gap[p][seq] = 0;
+          return 0;
+        end
         if (tx_cfg[p].size() > 0) begin
           clean = build_config(seq, tx_cfg[p].pop_front());
         end else begin
@@ -1138,6 +1147,7 @@ module llr_cluster_tb;
           xb_start[u]--;
           xb_dut[u]++;
         end else if (!xb_withhold[u] && !(xb_half_rate[u] && cycle % 2 == 1)
+                     && (xb_limit[u] < 0 || xb_beats[u] + xb_dut[u] < xb_limit[u])
                      && xb_owed[u].size() > 0 && xb_owed[u][0] <= cycle) begin
           void'(xb_owed[u].pop_front());
           credit = 1;
@@ -1300,6 +1310,7 @@ module llr_cluster_tb;
       tx_routes[p].push_back(p);
       for (int n = 0; n < 1024; n++) begin
         tx_queued[p][n] = 0;
+        tx_gap[p][n] = 0;
         err_fail_count[p][n] = 0;
       end
       err_corr_pct[p] = 0;
@@ -1335,6 +1346,7 @@ module llr_cluster_tb;
       xb_start[u] = 0;
       xb_withhold[u] = 0;
       xb_half_rate[u] = 0;
+      xb_limit[u] = -1;
       xb_hold[u] = 2;
       xb_hold_jitter[u] = 0;
       xb_beats[u] = 0;
@@ -1458,8 +1470,8 @@ module llr_cluster_tb;
     return real'(m) * 2048.0 * 1.125 / real'(rate_done[p][m] - rate_done[p][0]);
   endfunction
 
-  // final checks every run ends with
-  task automatic finish_test(int drain_limit);
+  // final checks every test ends with
+  task automatic drain_test(int drain_limit);
     stop_traffic();
     wait_idle(drain_limit);
     for (int p = 0; p < PORTS; p++) begin
@@ -1474,6 +1486,10 @@ module llr_cluster_tb;
       for (int s = 0; s < SOURCES; s++)
         if (ra_count[u][s] != 0)
           fail($sformatf("uplink %0d source %0d: unfinished flit of %0d beats", u, s, ra_count[u][s]));
+  endtask
+
+  task automatic finish_test(int drain_limit);
+    drain_test(drain_limit);
     $display("FIGURE cycles %0d", cycle);
     finish_bench();
   endtask
@@ -2427,6 +2443,178 @@ module llr_cluster_tb;
     end
   endtask
 
+  // Flits base + 20 and 21 fail, and the failed 21 is taken as the awaited
+  // replay, so 20 is NAKed twice and the idle transmitter sends two copies of
+  // it and then 21.  The uplink limit spills the first copy into its slot at
+  // beat 2 + p (8 + p in the third round), and the gap before each copy moves
+  // the second from before to after the first's reads from the slot.  A gap
+  // above 15 cycles would delay the first copy past the second NAK, which the
+  // transmitter then ignores.
+  task automatic respill_round(int round);
+    bit [9:0] base [PORTS];
+    int spill [PORTS];
+    longint decided [PORTS];
+    longint copy_seen [PORTS];
+    int overlaps;
+    bit all;
+
+    for (int p = 0; p < PORTS; p++) begin
+      base[p] = tx_next[p];
+      err_fail_count[p][seq_add(base[p], 20)] = 1;
+      err_fail_count[p][seq_add(base[p], 21)] = 1;
+      tx_resend_idle[p] = 2 * p + round % 2;
+      spill[p] = (round < 2) ? 2 + p : 8 + p;
+      xb_limit[p] = xb_beats[p] + 16 * 20 + spill[p] - EGRESS_HELD;
+      decided[p] = -1;
+      copy_seen[p] = -1;
+      tx_budget[p] = 28;
+    end
+
+    all = 0;
+    for (int t = 0; t < 3000 && !all; t++) begin
+      step();
+      all = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (decided[p] < 0 && fwd_list[p].size() > fwd_epoch[p]
+            && fwd_list[p][fwd_list[p].size() - 1].seq == seq_add(base[p], 20))
+          decided[p] = cycle;
+        if (decided[p] >= 0 && cycle == decided[p] + 20)
+          xb_limit[p] = -1;
+        if (copy_seen[p] < 0 && cnt_duplicates[p] > round)
+          copy_seen[p] = cycle;
+        if (copy_seen[p] < 0 || xb_limit[p] >= 0)
+          all = 0;
+      end
+    end
+    wait_idle(3000);
+
+    overlaps = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      longint left;
+      left = -1;
+      for (int i = fwd_epoch[p]; i < fwd_list[p].size(); i++)
+        if (fwd_list[p][i].seq == seq_add(base[p], 20))
+          left = fwd_list[p][i].done_up;
+      $display("round %0d port %0d: copies of %0d decided at cycles %0d and %0d, the first spilled at beat %0d and delivered at %0d",
+               round, p, seq_add(base[p], 20), decided[p], copy_seen[p], spill[p], left);
+      if (cnt_duplicates[p] != round + 1)
+        fail($sformatf("port %0d: %0d duplicates seen by the model, expected %0d", p, cnt_duplicates[p], round + 1));
+      if (copy_seen[p] >= 0 && copy_seen[p] < left)
+        overlaps++;
+    end
+    if (overlaps == 0)
+      fail($sformatf("round %0d: no second copy arrived before the first had left its port", round));
+  endtask
+
+  task automatic test_respill();
+    int starts [PORTS];
+    foreach (starts[p])
+      starts[p] = 0;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_nak_delay[p] = 200;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    for (int round = 0; round < 3; round++)
+      respill_round(round);
+
+    // duplicate counters against the model
+    for (int p = 0; p < PORTS; p++)
+      tx_cfg[p].push_back(op(0, p, 8'h4D, 0, p));
+    wait_responses(2000);
+  endtask
+
+  // Flit base + 2 fails, and the engine drains the flits stored behind it one
+  // macro behind the ring's writes.  A pause of the transmitter before flit
+  // base + 24 lets the engine take the next macro a cycle before the writer,
+  // which then waits 15 cycles (the worst overtake).  The uplink limit stops
+  // the engine at the first beat of each of its next flits, one for each
+  // hold.  Every release but the last resumes it one cycle before the writer
+  // reaches its macro, and the last is swept from 8 cycles before to 7 after.
+  task automatic resume_round(int holds, int round);
+    bit [9:0] base [PORTS];
+    longint anchor [PORTS];
+    int stage [PORTS];
+    bit all;
+
+    while (cycle % 8 != 0)
+      step();
+    for (int p = 0; p < PORTS; p++) begin
+      base[p] = tx_next[p];
+      err_fail_count[p][seq_add(base[p], 2)] = 1;
+      tx_gap[p][seq_add(base[p], 24)] = 14;
+      xb_limit[p] = xb_beats[p] + 16 * 17 - EGRESS_HELD;
+      anchor[p] = -1;
+      stage[p] = 1;
+      rm_stored_max[p] = 0;
+      tx_budget[p] = 40;
+    end
+
+    // The writer reaches the engine's macro 36 cycles after the decision of
+    // flit base + 24, and 31 cycles later for each further hold.  A release
+    // reaches the engine 6 cycles after it is given.
+    all = 0;
+    for (int t = 0; t < 2000 && !all; t++) begin
+      step();
+      all = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        longint arrival;
+        longint due;
+        if (anchor[p] < 0 && fwd_list[p].size() > fwd_epoch[p]
+            && fwd_list[p][fwd_list[p].size() - 1].seq == seq_add(base[p], 24))
+          anchor[p] = cycle;
+        arrival = anchor[p] + 36 + 31 * (stage[p] - 1);
+        due = arrival - 6 - 1;
+        if (stage[p] == holds)
+          due += p + 8 * round - 7;
+        if (anchor[p] >= 0 && xb_limit[p] >= 0 && cycle == due) begin
+          xb_limit[p] = (stage[p] == holds) ? -1 : xb_limit[p] + 16;
+          stage[p]++;
+        end
+        if (xb_limit[p] >= 0)
+          all = 0;
+      end
+    end
+    if (!all)
+      fail("resume: a port never reached the flit after the pause");
+    wait_idle(3000);
+    for (int p = 0; p < PORTS; p++)
+      if (rm_stored_max[p] < 8)
+        fail($sformatf("port %0d: only %0d flits stored behind the NAK", p, rm_stored_max[p]));
+  endtask
+
+  task automatic test_resume();
+    int starts [PORTS];
+    foreach (starts[p])
+      starts[p] = 2;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = 0;
+      tx_nak_delay[p] = 150;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+
+    // overtake in macro 2, engine stopped in macro 3
+    for (int round = 0; round < 2; round++)
+      resume_round(1, round);
+
+    // three flits to start the next rounds in macro 1
+    for (int p = 0; p < PORTS; p++)
+      tx_budget[p] = 3;
+    wait_idle(1000);
+
+    // overtake in macro 1, engine stopped in macros 2 and 3
+    for (int round = 0; round < 2; round++)
+      resume_round(2, round);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":   test_workload();
@@ -2441,6 +2629,8 @@ module llr_cluster_tb;
       "starve":     test_starve();
       "multicast":  test_multicast();
       "walk":       test_walk();
+      "respill":    test_respill();
+      "resume":     test_resume();
       default: begin
         fail($sformatf("unknown test %s", name));
         finish_bench();
@@ -2449,8 +2639,26 @@ module llr_cluster_tb;
   endtask
 
 
+  // A run may chain tests (+test=replay,walk).  Each test after the first
+  // starts from drained ports with the bench set up afresh and its own reset.
+  task automatic run_tests(string names);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        if (first > 0) begin
+          drain_test(20000);
+          init_bench();
+        end
+        run_test(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endtask
+
   initial begin
     longint seed_value;
+    string first_name;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("error_limit=%d", error_limit))
@@ -2461,10 +2669,14 @@ module llr_cluster_tb;
       trace_length = 200;
     if (!$value$plusargs("seed=%d", seed_value))
       seed_value = 1;
-    seed(64'(seed_value) ^ 64'(test_name.len() * 7919));
+    first_name = test_name;
+    for (int i = test_name.len() - 1; i >= 0; i--)
+      if (test_name[i] == ",")
+        first_name = test_name.substr(0, i - 1);
+    seed(64'(seed_value) ^ 64'(first_name.len() * 7919));
     init_bench();
     $display("test %s seed %0d", test_name, seed_value);
-    run_test(test_name);
+    run_tests(test_name);
     finish_test(20000);
   end
 
