@@ -52,15 +52,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=replay",
+      "+test=replay,walk",
       "+test=overtake",
       "+test=contention",
       "+test=recovery",
       "+test=stall",
       "+test=reset",
-      "+test=config",
-      "+test=starve",
-      "+test=multicast"
+      "+test=config,starve",
+      "+test=multicast",
+      "+test=respill",
+      "+test=resume"
     ]
   },
   "spec": "doc/plan.rst",

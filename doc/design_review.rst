@@ -4,7 +4,7 @@ Current-LLR design review
 The plan was reviewed against the requirements before design work began, by working concrete cases through it.
 Every finding from R1 to S3 was fixed in the specification before the RTL was written, and each names the test or run that covers it.
 Findings R1 to R11 come from the first review of the plan, and S1 to S3 from a second one.
-S4 and S5 are two further cases of the plan, first built as testbench runs once the RTL existed. S4 needs no change. The fix for S5 is proposed and not yet in the RTL, so its run is a known miss.
+S4 and S5 are two further cases of the plan, first built as testbench runs once the RTL existed. S4 needs no change. S5 failed on the RTL, and its fix changed the wait buffer and the specification's definition of streaming.
 L1 was found when the slice was first routed. It changed the floorplan, so it was worked through against the plan in the same way.
 The test names are the testbench's runs (``+test=NAME``), described under Verification plan in the specification.
 
@@ -95,8 +95,8 @@ The test names are the testbench's runs (``+test=NAME``), described under Verifi
    * - S5
      - high
      - After the worst overtake, the engine is stopped by the egress at the first beat of its flit in macro 3 and resumes one cycle before the writer reaches that macro. Having read the macro in the previous cycle, it counts as streaming and holds the writer off for its whole flit. After R1's 31 cycles the ring was estimated at about 56 beats. In the RTL an overtake at full speed holds the writer for 15 cycles in one macro, and one resume adds 15 more, for a peak of 43 beats. The second hold of R1's 31 cycles came in these runs only from a resumed engine, and with it the ring fills and a write hits it full. Each resume adds about 11 beats, so an engine slowed by the egress can hold the ring after all.
-     - Proposed and not yet in the RTL: a read streams only while the engine has read in every cycle since the last beat of its previous flit, which takes one register in the wait buffer. A resumed engine then yields the macro to the writer, and the overtake at full speed stays as it is. With it ``resume`` passes with the ring at 32 beats at most, and the other runs and the unit benches pass. The specification's definition of streaming changes with it.
-     - ``resume``: an overtake in macro 2 with the engine stopped in macro 3, then an overtake in macro 1 with resumes in macros 2 and 3, the last release swept over 16 phases around the writer's arrival each time, with every byte and ACK checked and the ring's overflow assertion. Known miss: on the current RTL the first part peaks at 43 beats and the second overflows the ring at bench cycle 3,638. The ``overtake`` run's ring peaks at 19 beats, as the workload's does. Ring peaks come from ``make bench-peak``.
+     - A read streams only while the engine has read in every cycle since the last beat of its previous flit, which takes one register in the wait buffer. A resumed engine then yields the macro to the writer, and the overtake at full speed stays as it is. With it ``resume`` passes with the ring at 32 beats at most, and the other runs and the unit benches pass. The specification's definition of streaming changed with it.
+     - ``resume``: an overtake in macro 2 with the engine stopped in macro 3, then an overtake in macro 1 with resumes in macros 2 and 3, the last release swept over 16 phases around the writer's arrival each time, with every byte and ACK checked and the ring's overflow assertion. Before the fix the first part peaked at 43 beats and the second overflowed the ring at bench cycle 3,638; with it the run passes at 32 beats. The ``overtake`` run's ring peaks at 19 beats, as the workload's does. Ring peaks come from ``make bench-peak``.
    * - L1
      - high
      - Turned on their side (R90, R270 or either mirror), the SRAM macros' first read-data pin (``rd_out[0]``, 0.048 um from a corner of the macro) gets no access point in the router (DRT-0073), so the slice cannot be routed. A single macro in an empty die fails the same way in all four turned orientations and at every offset tried against the M5 tracks, with M6 and M7 allowed too, and passes upright (R0, MX, MY, R180). This also makes R8 moot.

@@ -153,7 +153,8 @@ Wait buffer
 The wait buffer holds 64 flits in four single-port macros of 256 words of 128 bits.
 Slot s = seq mod 64 lies in macro s mod 4 at rows 16(s div 4) to 16(s div 4) + 15, so flits are interleaved by macro.
 A macro makes one access a cycle, and the arbitration is per macro and per cycle.
-A read for the engine wins a macro only while the engine is streaming, which means it read that macro in the previous cycle.
+A read for the engine wins a macro only while the engine is streaming, which means it read that macro in the previous cycle and has read in every cycle since the last beat of its previous flit.
+An engine that resumes after an egress stall therefore yields the macro to the writer, even when it resumes one cycle ahead of it.
 Otherwise the write from the ring wins, so an engine slowed by egress back-pressure never holds the ring to its own rate.
 A stored flit is read only after its last beat is written.
 A slot is free again only when every beat of its flit has been read.

@@ -21,6 +21,7 @@ module llr_wait_buffer (
   logic [3:0] read_wins;
   logic [3:0] write_wins;
   logic [3:0] streaming;
+  logic paced;
   logic [3:0] bank_ce;
   logic [3:0] bank_we;
   logic [3:0][7:0] bank_addr;
@@ -38,12 +39,22 @@ module llr_wait_buffer (
   for (genvar m = 0; m < 4; m++) begin : g_arbiter
     assign write_hit[m] = wr_req && wr_slot[1:0] == 2'(m);
     assign read_hit[m] = rd_req && rd_slot[1:0] == 2'(m);
-    assign read_wins[m] = read_hit[m] && (!write_hit[m] || streaming[m]);
+    assign read_wins[m] = read_hit[m] && (!write_hit[m] || (streaming[m] && paced));
     assign write_wins[m] = write_hit[m] && !read_wins[m];
   end
 
   assign wr_grant = |write_wins;
   assign rd_grant = |read_wins;
+
+  // A read streams only while the engine has read in every cycle since the last beat of
+  // its previous flit. An engine that resumes after an egress stall would otherwise take
+  // the macro a cycle ahead of the writer and hold it for a whole flit, once a flit.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      paced <= 1'b0;
+    else
+      paced <= rd_grant && (rd_beat == 4'd0 ? read_pending : paced);
+  end
 
   // macro inputs from registers
   always_ff @(posedge clk) begin

@@ -15,10 +15,14 @@ global_route -congestion_report_file $reports_dir/congestion.rpt -verbose -conge
 # constant, and scan_en reaches every clock gate's test enable.
 estimate_parasitics -global_routing
 repair_design
+# After this repair the incremental route of slice routing run 8 was still in maze
+# routing after 75 minutes. A trial on the same database that let it stop left 32 cells
+# one track over, east of the macros. Each incremental route therefore keeps what is
+# left, and the detailed router clears it.
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -max_passes 5
 # With one slew repair before the setup repair, the slice still ended this stage with 160
@@ -31,7 +35,7 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # hold in both modes
 # Holding scan_en at 1 times the chains' shift paths, which the functional mode leaves out.
@@ -52,7 +56,7 @@ foreach mode {0 1} {
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_repair.rpt
 
 check_placement -verbose
 check_antennas -report_file $reports_dir/grt_antennas.txt
