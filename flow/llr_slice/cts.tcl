@@ -60,6 +60,20 @@ proc centroid {sinks} {
   return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
 }
 
+# Each gate and copy takes its test enable from the scan_en leaf of one of its own
+# sinks, which placement's tree already brings beside it. Hung on the original gate's
+# net, the copies spread that net over the ring, and routing run 6 left their test
+# enables at 413.8 ps of slew behind one buffer and 45 fF of wire.
+proc local_test_enable {sinks fallback} {
+  foreach sink $sinks {
+    set enable [[$sink getInst] findITerm SE]
+    if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+      return [$enable getNet]
+    }
+  }
+  return $fallback
+}
+
 set gate_copies 0
 foreach gate [find_insts_by_master ICG*] {
   set gated [[$gate findITerm GCLK] getNet]
@@ -74,14 +88,18 @@ foreach gate [find_insts_by_master ICG*] {
   }
   set groups [sink_groups $sinks $gate_sink_limit]
   $gate setLocation {*}[centroid [lindex $groups 0]]
+  set test_enable [local_test_enable [lindex $groups 0] [[$gate findITerm SE] getNet]]
+  [$gate findITerm SE] disconnect
+  [$gate findITerm SE] connect $test_enable
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index
     set name [$gate getName]_copy$index
     set copy [odb::dbInst_create $block [$gate getMaster] $name]
-    foreach pin {CLK ENA SE} {
+    foreach pin {CLK ENA} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
+    [$copy findITerm SE] connect [local_test_enable $group [[$gate findITerm SE] getNet]]
     set net [odb::dbNet_create $block [$gated getName]_copy$index]
     [$copy findITerm GCLK] connect $net
     foreach sink $group {
@@ -292,9 +310,8 @@ file delete $reports_dir/cts_tree.txt
 report_tree "clock arrival before repair"
 
 # slew and load, with scan_en free
-# Each gate copy takes its test enable from the net of the gate it was copied from, which
-# in slice routing run 6 left ring gates' test enables 413.8 ps of slew behind one buffer
-# and 45 fF of wire. The test enable nets are therefore repaired here, once the copies stand.
+# The gate copies add loads to the enable and test enable nets of the placed design,
+# which are repaired here once the copies stand.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
