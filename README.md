@@ -5,7 +5,7 @@ It terminates eight ports of 256-byte flits, corrects each flit's three interlea
 A spine crossbar switches the flits onto eight uplinks toward the central crossbar.
 The port slice `llr_slice` is one hardened partition placed eight times in the top level `llr_cluster`.
 
-The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the model checks in [doc/models.rst](doc/models.rst), the constraints in [doc/constraints.rst](doc/constraints.rst), the floorplan in [doc/floorplan.rst](doc/floorplan.rst) and the bus plan in [doc/bus_plan.rst](doc/bus_plan.rst).
+The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the model checks in [doc/models.rst](doc/models.rst), the constraints in [doc/constraints.rst](doc/constraints.rst), the floorplan in [doc/floorplan.rst](doc/floorplan.rst), the bus plan in [doc/bus_plan.rst](doc/bus_plan.rst) and the notes for placing the cluster on the die in [doc/integration.rst](doc/integration.rst).
 
 The RTL is frozen at commit b7e25a9, and the slice outline with it: die 224.64 x 112.32 um, core 224.64 x 111.24 um (24,989 um2), 52.7% utilized after scan (specification, Floorplan and clocking).
 The four wait-buffer macros stand upright in one row along the slice's west edge, pins east, each followed by a 13.1 um routing channel, with their origins on the M4 track grid so that the router reaches every pin; turned on their side, their first read-data pin cannot be reached at all (design review, L1).
