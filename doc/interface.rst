@@ -165,27 +165,100 @@ address        mode  name                 reset      contents
 
 Counters are 32 bits and wrap.
 ``ROUTE[i]`` resets to the set that holds only uplink i mod 8.
-``FORWARDED`` counts configuration requests too.
+``FORWARDED`` counts configuration requests too, each flit in the cycle in which its ACK is on ``txl_ack_valid``.
 The quiet time after reset always lasts 1024 cycles, the reset value of ``RETRY_TIMEOUT``, and a write during it takes effect for the sync requests that follow.
 Reads of unmapped addresses return 0, and writes to them or to read-only registers are ignored.
 
 Where requests meet
 -------------------
 
-=====================================================  ==========================================================================
-case                                                   outcome
-=====================================================  ==========================================================================
-route-table write and a lookup of the same entry       the lookup in the cycle of the write gets the old entry, later ones the new
-in one cycle
-two configuration flits in one cycle on two ports      both are taken into their ports' request registers; the configuration unit serves them in round-robin order, which is free
-two configuration flits of one port                    served in their order of arrival, the second waits in the landing buffer until the first is answered
-ACK and NAK in one cycle                               both are given; the order is free
-NAK of a failed flit, NAK of a hole and a retry        one NAK a cycle: a failed flit first, then holes oldest first, then a retry
-in one cycle
-read and write on one wait-buffer macro                the read wins only if the same reader read that macro in the previous cycle, else the write wins
-in one cycle
-two uplinks taking one port's head beat in one cycle   both take it; the beat leaves when every uplink of its set has taken it
-configuration response and port beats on one uplink    the uplink's allocator treats the configuration unit as a ninth requester in its round robin
-uplink credit in the cycle its counter is read         the credit counts from the next cycle
-credits and beats during reset                         ignored; the counters start at zero and the slices' egress counters at 6
-=====================================================  ==========================================================================
+Cycles are counted as in the specification's data-flow table (Current-LLR specification, Port slice, Data flow).
+For a configuration request, cycle L is the cycle in which its last beat is on ``pcs_*``, cycle A is its access, in which the slice's request register holds it, and cycle R is the cycle in which its response is on ``up_*``.
+
+Access cycle
+~~~~~~~~~~~~
+
+The configuration unit takes a request from its port's landing head no earlier than cycle L + 8.
+It takes it no earlier than the cycle after the port's previous response was granted, which is cycle R - 1 of that response, and no earlier than 16 cycles after it took the previous request, since that flit's 16 beats leave the landing buffer one a cycle.
+The access follows the take by 5 cycles, or by more while the unit serves another port.
+The response follows the access by 5 cycles, or by more while the unit's response offer is at another port or the uplink grants another requester.
+So A is at least L + 13, at least 4 cycles after the port's previous response and at least 16 cycles after the earliest access that these bounds give the port's previous request, and it is at most R - 5.
+With no other request in the unit and nothing ahead of the request in its landing buffer, A is the latest of these lower bounds.
+
+STATUS and FORWARDED
+~~~~~~~~~~~~~~~~~~~~
+
+A read returns the register as it stands in cycle A.
+
+====================  ==========================================================================
+field                 value in cycle A
+====================  ==========================================================================
+``FORWARDED``         the number of ACKs on the port's ``txl_ack_valid`` since reset, up to and including cycle A
+``next_fwd``          one more than the number of the last ACK given up to and including cycle A + 1, else the number of the sync flit
+``next_new``          as decided for the flits whose last beat was on ``pcs_*`` in cycle A - 6 or earlier
+synchronized          as decided for the flits whose last beat was on ``pcs_*`` in cycle A - 6 or earlier
+hole outstanding      as decided for the flits whose last beat was on ``pcs_*`` in cycle A - 8 or earlier
+====================  ==========================================================================
+
+A flit is counted in ``FORWARDED`` two cycles after the forwarding engine advances past it, which is the cycle of its ACK, and ``next_fwd`` steps one cycle earlier.
+The order of a read against the forwarding of other flits, its own request included, is therefore free within the window of A.
+A read returns one of the values that the register holds in the cycles from the earliest A that the bounds above allow to cycle R - 5, and ``FORWARDED`` in particular returns a count from the ACKs given up to the first of these cycles to those given up to the last.
+The testbench holds every read of ``STATUS`` and ``FORWARDED`` in every run to exactly this set of values.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - case
+     - outcome
+     - run that shows it
+   * - A read of ``STATUS`` or ``FORWARDED`` while flits, its own request among them, are forwarded
+     - The read returns the register as it stands in cycle A, and the order is free within the window of A, as above.
+     - ``config,starve``, with reads of the port itself and of the next port between data flits with failures. Every read of every run is held to the window.
+   * - A route-table write and a lookup of the same entry
+     - The write is made at the edge that ends cycle A. A flit decided at that edge is routed by the old entry and a flit decided later by the new. With the unit otherwise idle, a data flit whose last beat follows the request's by 8 cycles or fewer gets the old entry, and one that follows by 9 or more the new.
+     - ``config,starve``, where each write's A is found exactly from its response and lookups at A and at A + 1 are seen on the uplinks for five entries.
+   * - A register write and its own counter's step at one edge
+     - The counters are read-only, so the write is ignored and the counter takes its step.
+     - ``config,starve``, with writes of 0 and of all ones to ``FORWARDED`` swept over 17 offsets against one flit of the target, one of them at the edge of the count, each followed by a read.
+   * - Two configuration flits in one cycle on two ports
+     - Both are taken into their ports' request registers, and the configuration unit serves them in round-robin order, which is free.
+     - ``config,starve``, with eight requests in one cycle.
+   * - Two configuration flits of one port
+     - They are served in their order of arrival. The second waits at the landing head until the first's response is granted and the first's 16 beats have left, so its A is at least 4 cycles after the first's R and 16 cycles after the first's take.
+     - ``config,starve``, with three reads behind a starved uplink answered 9 and 16 cycles apart, and with writes of ``RETRY_TIMEOUT`` read back by the next flit of the same port.
+   * - A configuration response and port beats on one uplink
+     - The allocator treats the configuration unit as a ninth requester in its round robin. From the response's request, 3 or more cycles after A, to its grant, the uplink serves each port above the last one granted at most once.
+     - ``config,starve``, with reads of port 7 answered on uplink 7 while ports 0 to 6 fill it. A response waited behind up to 6 beats.
+   * - An ACK and a NAK in one cycle
+     - Both are given, and the order is free.
+     - ``contention``, which fails if no such cycle occurs.
+   * - The NAK of a failed flit, the NAK of a hole and a retry in one cycle
+     - One NAK is given a cycle. The failed flit goes first, always 8 cycles after its last beat, then holes oldest first, then a retry.
+     - ``replay,walk``, where 8 failed flits are NAKed on time while a hole walk runs. Every run holds failed flits to 8 cycles and holes to their order.
+   * - A read and a write on one wait-buffer macro in one cycle
+     - The read wins only if the same reader read that macro in the previous cycle, else the write wins.
+     - ``overtake``, ``respill`` and ``resume``, through every byte in order and the ring's limit of 48 beats.
+   * - Two uplinks taking one port's head beat in one cycle
+     - Both take it, and the beat leaves when every uplink of its set has taken it.
+     - ``multicast``, through every byte on every uplink of each set.
+   * - An uplink credit in the cycle its counter is read
+     - The credit counts from the next cycle. A credit on ``up_credit`` in cycle k to an empty counter puts a waiting beat on ``up_*`` in cycle k + 3.
+     - ``reset``, with one credit to each empty counter.
+   * - Credits and ``up_reset``
+     - Credits are ignored while the cluster is in reset, including the credit in the cycle before the one that ends with edge 3. The credit in the cycle that ends with edge 3, while ``up_reset`` is still high, is the first one counted. The counters start at zero and the slices' egress counters at 6.
+     - ``reset``, with a credit in each of those two cycles, after which every credit is used and none is overrun.
+
+No case showed the RTL apart from this manual.
+Two orders are shown only through their results.
+No run times a retry against another NAK in the same cycle, and the wait-buffer arbitration is judged by the order and occupancy that it leaves, not cycle by cycle.
+
+Counters near their top bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off runs read every counter at small values only, and bit 27 of ``NAKS`` first rises after 2^27 NAKs.
+``make bench-naks`` runs the configuration run with every port's ``NAKS`` preloaded to 0x07FFFFFD through the hierarchy before a burst of NAKs and reads it back across bit 27 (0x08000003 on every port).
+The preload stays out of the sign-off runs, because the sign-off command refuses a bench that reaches inside the design.

@@ -14,7 +14,7 @@ BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 BENCH_DEFAULT_RUNS := workload latency replay,walk overtake contention recovery stall reset config,starve multicast respill resume
 
-.PHONY: bench-quick bench-build bench-peak
+.PHONY: bench-quick bench-build bench-peak bench-naks
 
 PEAK_DIR := $(BENCH_DIR)/peak
 PEAK_BIN := $(PEAK_DIR)/obj/V$(BENCH_TOP)
@@ -70,3 +70,23 @@ bench-peak: $(PEAK_BIN)
 	  last=$$(grep -v '^- \|^$$\|^RING PEAK' $$log | tail -1); \
 	  printf '%-22s ring peak %2s beats  %s\n' "$$name" "$$peak" "$$last"; \
 	done < $(PEAK_DIR)/runs.txt
+
+NAKS_DIR := $(BENCH_DIR)/naks
+NAKS_BIN := $(NAKS_DIR)/obj/V$(BENCH_TOP)
+NAKS_PRELOAD := 07fffffd
+
+$(NAKS_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) tb/llr_naks_preload.sv
+	@mkdir -p $(NAKS_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(BENCH_TOP) -Mdir $(NAKS_DIR)/obj \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) tb/llr_naks_preload.sv > $(NAKS_DIR)/build.log 2>&1 \
+	  || (tail -30 $(NAKS_DIR)/build.log; exit 1)
+
+# the config run with every port's NAKS preloaded below bit 27 before its NAK burst
+bench-naks: $(NAKS_BIN)
+	@log=$(NAKS_DIR)/config,starve.log; \
+	$(NAKS_BIN) +test=config,starve +naks_preload=$(NAKS_PRELOAD) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	grep -h 'NAKS preloaded' $$log; \
+	last=$$(grep -v '^- \|^$$' $$log | tail -1); \
+	printf '%-22s %s\n' "test=config,starve" "$$last"; \
+	test "$$last" = "BENCH PASS"

@@ -11,12 +11,28 @@ module llr_cluster_tb;
   localparam int MODEL_LAG = 1;
   localparam int FWD_BOUND = 12;
   localparam int NAK_BOUND = 9;
+  // the NAK of a failed flit goes before any hole or retry NAK, always this late
+  localparam int NAK_LATENCY = 8;
   localparam int ACK_AHEAD_BOUND = 3;
   localparam int RETRY_HISTORY = 96;
   localparam int RESET_RETRY = 1024;
   localparam int QUIET_MARGIN = 8;
   localparam int QUIET_SLACK = 3;
-  localparam int CONFIG_TAIL = 40;
+  // A slice register access falls 13 or more cycles after the request's last
+  // beat at the PCS pins, 4 or more after the response of the port's previous
+  // request, 16 or more after the earliest access of that request, and 5 or
+  // more before its own response at the uplink pins.
+  localparam int ACCESS_AFTER_LAST_BEAT = 13;
+  localparam int ACCESS_AFTER_RESPONSE = 4;
+  localparam int ACCESS_AFTER_ACCESS = 16;
+  localparam int RESPONSE_AFTER_ACCESS = 5;
+  // the route lookup is 5 cycles after a flit's last beat, and an access reads
+  // the decision from 6 cycles after it and its hole bit from 8
+  localparam int LOOKUP_CYCLE = 5;
+  localparam int DECISION_SEEN = 6;
+  localparam int HOLE_SEEN = 8;
+  // a credit at the pins leaves a beat on the uplink pins 3 cycles later
+  localparam int CREDIT_TO_BEAT = 3;
   // beats that the egress queue and landing buffer take once an uplink stops
   localparam int EGRESS_HELD = 12;
   localparam longint NEVER = 64'sh3FFFFFFFFFFFFFFF;
@@ -129,6 +145,7 @@ module llr_cluster_tb;
   typedef struct {
     cfg_op_t  op;
     bit [9:0] seq;
+    longint   last_cycle;
   } cfg_expect_t;
 
   typedef struct {
@@ -136,7 +153,23 @@ module llr_cluster_tb;
     cfg_op_t  op;
     bit [31:0] rdata;
     longint   cycle;
+    longint   last_cycle;
+    longint   access_from;
+    longint   access_to;
   } cfg_result_t;
+
+  typedef struct {
+    longint   from;
+    bit       synced;
+    bit [9:0] next_new;
+    bit       hole;
+    bit [9:0] sync_seq;
+  } status_step_t;
+
+  typedef struct {
+    longint   cycle;
+    int       source;
+  } uplink_beat_t;
 
   typedef struct {
     longint   due;
@@ -199,7 +232,6 @@ module llr_cluster_tb;
   int       pcs_valid_pct [PORTS];
   int       pcs_idle [PORTS];
   longint   pcs_start [PORTS];
-  longint   pcs_last_activity [PORTS];
 
   // receiver model
   sent_t    rm_queue [PORTS][$];
@@ -251,6 +283,20 @@ module llr_cluster_tb;
   cfg_expect_t cfg_expect [PORTS][$];
   cfg_result_t cfg_results [$];
   longint   response_cycles [UPLINKS][$];
+  longint   last_response [PORTS];
+  longint   last_access_from [PORTS];
+  bit [31:0] naks_base [PORTS];
+  event     naks_preload_point;
+
+  // register history since reset, by the first cycle in which an access reads it
+  status_step_t status_log [PORTS][$];
+  longint   ack_pins [PORTS][$];
+  bit [9:0] ack_pins_seq [PORTS][$];
+
+  // beats on the uplink pins, kept while a test looks at the arbitration
+  bit       beat_log_on = 0;
+  uplink_beat_t beat_log [UPLINKS][$];
+  longint   credit_pulse [UPLINKS];
 
   // central crossbar
   int       xb_total [UPLINKS];
@@ -283,6 +329,8 @@ module llr_cluster_tb;
   int       fwd_latency_max = -1;
   int       nak_latency_max = -1;
   int       fwd_latency_count = 0;
+  int       ack_nak_cycles = 0;
+  int       fail_naks_in_walk = 0;
   int       nak_latency_count = 0;
   bit       rate_on [PORTS];
   longint   rate_done [PORTS][$];
@@ -565,6 +613,7 @@ module llr_cluster_tb;
       e.op.uplink = int'(r.data[58:56]);
       e.op.wdata = r.data[95:64];
       e.op.tag = r.data[127:96];
+      e.last_cycle = r.last_cycle;
       cfg_expect[p].push_back(e);
       r.complete = 1;
     end
@@ -727,6 +776,12 @@ module llr_cluster_tb;
     fwd_done[p] = fwd_list[p].size();
     fwd_epoch[p] = fwd_list[p].size();
     cfg_expect[p].delete();
+    last_response[p] = -NEVER;
+    last_access_from[p] = -NEVER;
+    naks_base[p] = 0;
+    status_log[p].delete();
+    ack_pins[p].delete();
+    ack_pins_seq[p].delete();
     rm_last_sync_req[p] = -1;
     cnt_sync_req[p] = 0;
     sync_offset[p] = -1;
@@ -776,6 +831,11 @@ module llr_cluster_tb;
     if (first_fail >= 0 && rm_naks[p][first_fail].seq == n) begin
       int latency;
       latency = int'(cycle - rm_naks[p][first_fail].last_cycle);
+      if (latency != NAK_LATENCY)
+        fail($sformatf("port %0d: NAK %0d of a failed flit %0d cycles after its last beat, expected %0d",
+                       p, n, latency, NAK_LATENCY));
+      if (first_walk >= 0)
+        fail_naks_in_walk++;
       if (nak_check[p]) begin
         nak_latency_count++;
         if (latency > nak_latency_max)
@@ -821,6 +881,8 @@ module llr_cluster_tb;
     ack_count[p]++;
     ack_cycle[p] = cycle;
     ack_log[p].push_back(cycle);
+    ack_pins[p].push_back(cycle);
+    ack_pins_seq[p].push_back(a);
     if (ack_count[p] - (fwd_done[p] - fwd_epoch[p]) > ACK_AHEAD_BOUND)
       fail($sformatf("port %0d: %0d flits ACKed but not delivered on the uplinks, more than egress storage holds",
                      p, ack_count[p] - (fwd_done[p] - fwd_epoch[p])));
@@ -864,6 +926,8 @@ module llr_cluster_tb;
       end
       if (sync && (ack || nak))
         fail($sformatf("port %0d: sync request in the same cycle as an ACK or NAK", p));
+      if (ack && nak)
+        ack_nak_cycles++;
       if (sync)
         on_sync_req(p);
       if (ack)
@@ -969,6 +1033,8 @@ module llr_cluster_tb;
     bit [31:0] rdata;
     bit [31:0] expected [$];
     bit ok;
+    longint access_from;
+    longint access_to;
     q = int'(beat[15:8]);
     if (beat[7:0] != TYPE_RESPONSE) begin
       fail($sformatf("uplink %0d: configuration response with type %02h", u, beat[7:0]));
@@ -980,6 +1046,15 @@ module llr_cluster_tb;
     end
     e = cfg_expect[q].pop_front();
     rdata = beat[95:64];
+    access_from = e.last_cycle + ACCESS_AFTER_LAST_BEAT;
+    if (last_response[q] + ACCESS_AFTER_RESPONSE > access_from)
+      access_from = last_response[q] + ACCESS_AFTER_RESPONSE;
+    if (last_access_from[q] + ACCESS_AFTER_ACCESS > access_from)
+      access_from = last_access_from[q] + ACCESS_AFTER_ACCESS;
+    access_to = cycle - RESPONSE_AFTER_ACCESS;
+    if (access_to < access_from)
+      fail($sformatf("port %0d: response at cycle %0d, before an access from cycle %0d allows it",
+                     q, cycle, access_from));
     if (u != e.op.uplink)
       fail($sformatf("port %0d: response on uplink %0d, request named %0d", q, u, e.op.uplink));
     if (beat[23:16] != 8'(e.op.write) || beat[31:24] != 8'(e.op.target) || beat[39:32] != 8'(e.op.addr)
@@ -991,7 +1066,7 @@ module llr_cluster_tb;
         fail($sformatf("port %0d: write response with read data %08h", q, rdata));
       apply_write(e.op);
     end else if (e.op.tag[31]) begin
-      predict_read(q, e, expected);
+      predict_read(q, e, access_from, access_to, expected);
       ok = 0;
       foreach (expected[i])
         if (expected[i] == rdata)
@@ -1001,8 +1076,11 @@ module llr_cluster_tb;
                        q, e.op.target, e.op.addr, rdata, expected[0],
                        expected.size() > 1 ? $sformatf(" or one of %0d more", expected.size() - 1) : ""));
     end
-    cfg_results.push_back('{port: q, op: e.op, rdata: rdata, cycle: cycle});
+    cfg_results.push_back('{port: q, op: e.op, rdata: rdata, cycle: cycle, last_cycle: e.last_cycle,
+                            access_from: access_from, access_to: access_to});
     response_cycles[u].push_back(cycle);
+    last_response[q] = cycle;
+    last_access_from[q] = access_from;
   endfunction
 
   function automatic void apply_write(cfg_op_t op);
@@ -1015,15 +1093,64 @@ module llr_cluster_tb;
     end
   endfunction
 
-  // a target still moving flits may lag the model by the flits that the
-  // model has forwarded and the uplinks or the configuration unit have not
-  // yet taken, by one decision if a flit arrived lately, and by the
-  // configuration flits answered lately, whose later beats can still be
-  // leaving the slice after the response
-  function automatic void predict_read(int q, cfg_expect_t e, ref bit [31:0] expected [$]);
+  // decisions as the port's registers show them, DECISION_SEEN cycles after
+  // the flit's last beat
+  function automatic void note_status(int p, longint last_cycle);
+    status_step_t entry;
+    int n;
+    n = status_log[p].size();
+    entry.from = last_cycle + DECISION_SEEN;
+    entry.synced = rm_synced[p];
+    entry.next_new = rm_synced[p] ? rm_next_new[p] : 10'd0;
+    entry.hole = rm_synced[p] && rm_hole(p);
+    entry.sync_seq = (n > 0 && status_log[p][n - 1].synced) ? status_log[p][n - 1].sync_seq : rm_next_fwd[p];
+    if (n > 0 && status_log[p][n - 1].synced == entry.synced && status_log[p][n - 1].next_new == entry.next_new
+        && status_log[p][n - 1].hole == entry.hole)
+      return;
+    status_log[p].push_back(entry);
+  endfunction
+
+  function automatic status_step_t status_step_at(int t, longint c);
+    int n;
+    status_step_t none;
+    none = '{from: 0, synced: 0, next_new: 0, hole: 0, sync_seq: 0};
+    n = status_log[t].size();
+    while (n > 0 && status_log[t][n - 1].from > c)
+      n--;
+    return (n > 0) ? status_log[t][n - 1] : none;
+  endfunction
+
+  function automatic int acks_by(int t, longint c);
+    int n;
+    n = ack_pins[t].size();
+    while (n > 0 && ack_pins[t][n - 1] > c)
+      n--;
+    return n;
+  endfunction
+
+  // FORWARDED steps in the cycle in which the ACK is on the txl pins, and
+  // next_fwd one cycle before it
+  function automatic bit [31:0] register_at(int t, int addr, longint c);
+    status_step_t now;
+    status_step_t earlier;
+    bit [9:0] next_fwd;
+    int acked;
+    if (addr == 8'h48)
+      return 32'(acks_by(t, c));
+    now = status_step_at(t, c);
+    earlier = status_step_at(t, c - (HOLE_SEEN - DECISION_SEEN));
+    acked = acks_by(t, c + 1);
+    if (acked > 0)
+      next_fwd = seq_add(ack_pins_seq[t][acked - 1], 1);
+    else
+      next_fwd = now.synced ? now.sync_seq : 10'd0;
+    return {10'd0, earlier.hole, now.synced, now.next_new, next_fwd};
+  endfunction
+
+  // STATUS and FORWARDED as they stand in some cycle of the access window
+  function automatic void predict_read(int q, cfg_expect_t e, longint access_from, longint access_to,
+                                       ref bit [31:0] expected [$]);
     int t;
-    int lag;
-    bit active;
     t = e.op.target;
     expected.delete();
     if (e.op.addr < 64) begin
@@ -1032,37 +1159,22 @@ module llr_cluster_tb;
         expected.push_back({24'd0, route_new[t][e.op.addr]});
       return;
     end
-    active = pcs_last_activity[t] > cycle - 60 || pcs_busy[t];
-    lag = fwd_list[t].size() - fwd_done[t] + cfg_expect[t].size() + ((q == t) ? 1 : 0);
-    for (int i = cfg_results.size() - 1; i >= 0 && cfg_results[i].cycle > cycle - CONFIG_TAIL; i--)
-      if (cfg_results[i].port == t)
-        lag++;
     case (e.op.addr)
-      8'h40: begin
-        for (int j = 0; j <= lag; j++)
-          for (int k = 0; k <= (active ? 1 : 0); k++) begin
-            bit [9:0] next_fwd;
-            bit [9:0] next_new;
-            next_fwd = seq_add(rm_next_fwd[t], -j);
-            next_new = seq_add(rm_next_new[t], -k);
-            if (seq_diff(next_new, next_fwd) >= WINDOW + 1)
-              continue;
-            expected.push_back({10'd0, next_fwd != next_new && rm_hole(t), rm_synced[t], next_new, next_fwd});
-            if (active)
-              expected.push_back({10'd0, !(next_fwd != next_new && rm_hole(t)), rm_synced[t], next_new, next_fwd});
-          end
+      8'h40, 8'h48: begin
+        for (longint c = access_from; c <= access_to; c++) begin
+          bit [31:0] value;
+          value = register_at(t, e.op.addr, c);
+          if (expected.size() == 0 || expected[expected.size() - 1] != value)
+            expected.push_back(value);
+        end
       end
       8'h41: expected.push_back(32'(retry_timeout[t]));
-      8'h48: begin
-        for (int j = 0; j <= lag; j++)
-          expected.push_back(32'(cnt_forwarded[t] - j));
-      end
       8'h49: begin
         expected.push_back(32'(cnt_corrected[t]));
       end
       8'h4A: expected.push_back(32'(cnt_uncorrectable[t]));
       8'h4B: expected.push_back(32'(cnt_crc_failed[t]));
-      8'h4C: expected.push_back(32'(cnt_naks[t]));
+      8'h4C: expected.push_back(naks_base[t] + 32'(cnt_naks[t]));
       8'h4D: expected.push_back(32'(cnt_duplicates[t]));
       8'h4E: expected.push_back(32'(cnt_out_of_window[t]));
       8'h4F: expected.push_back(32'(cnt_unsynced[t]));
@@ -1095,6 +1207,8 @@ module llr_cluster_tb;
         continue;
       source = int'(up_port[4*u +: 4]);
       beat = up_data[128*u +: 128];
+      if (beat_log_on)
+        beat_log[u].push_back('{cycle: cycle, source: source});
       xb_beats[u]++;
       if (xb_dut[u] <= 0)
         fail($sformatf("uplink %0d: beat with no credit (overrun)", u));
@@ -1146,6 +1260,10 @@ module llr_cluster_tb;
           credit = 1;
           xb_start[u]--;
           xb_dut[u]++;
+        end else if (credit_pulse[u] == cycle && xb_owed[u].size() > 0) begin
+          void'(xb_owed[u].pop_front());
+          credit = 1;
+          xb_dut[u]++;
         end else if (!xb_withhold[u] && !(xb_half_rate[u] && cycle % 2 == 1)
                      && (xb_limit[u] < 0 || xb_beats[u] + xb_dut[u] < xb_limit[u])
                      && xb_owed[u].size() > 0 && xb_owed[u][0] <= cycle) begin
@@ -1154,7 +1272,8 @@ module llr_cluster_tb;
           xb_dut[u]++;
         end
       end else if (credit_junk && reset_assert_cycle >= 0 && cycle >= reset_assert_cycle + 4) begin
-        credit = (cycle % 3) != 0;
+        // the last cycle whose credit is ignored always has one
+        credit = (cycle % 3) != 0 || cycle + 1 == live_from;
       end
       up_credit[u] <= credit;
     end
@@ -1206,7 +1325,6 @@ module llr_cluster_tb;
         data[128*p +: 128] = pcs_flit[p].bits[128*pcs_beat[p] +: 128];
         if (pcs_beat[p] == 0)
           pcs_flit[p].first_cycle = cycle;
-        pcs_last_activity[p] = cycle;
         if (pcs_beat[p] == 15) begin
           pcs_flit[p].last_cycle = cycle;
           pcs_busy[p] = 0;
@@ -1248,8 +1366,12 @@ module llr_cluster_tb;
         pcs_idle[p] = 0;
       end
     for (int p = 0; p < PORTS; p++)
-      while (rm_queue[p].size() > 0 && rm_queue[p][0].last_cycle + MODEL_LAG <= cycle)
-        rm_decide(p, rm_queue[p].pop_front());
+      while (rm_queue[p].size() > 0 && rm_queue[p][0].last_cycle + MODEL_LAG <= cycle) begin
+        sent_t s;
+        s = rm_queue[p].pop_front();
+        rm_decide(p, s);
+        note_status(p, s.last_cycle);
+      end
     if (cycle >= monitor_from) begin
       monitor_txl();
       monitor_uplinks();
@@ -1334,7 +1456,6 @@ module llr_cluster_tb;
       rm_arrivals[p] = 0;
       rm_stored_max[p] = 0;
       cnt_retries[p] = 0;
-      pcs_last_activity[p] = 0;
       lat_check[p] = 0;
       nak_check[p] = 0;
       rate_on[p] = 0;
@@ -1350,9 +1471,12 @@ module llr_cluster_tb;
       xb_hold[u] = 2;
       xb_hold_jitter[u] = 0;
       xb_beats[u] = 0;
+      credit_pulse[u] = -1;
+      beat_log[u].delete();
       for (int s = 0; s < SOURCES; s++)
         ra_count[u][s] = 0;
     end
+    beat_log_on = 0;
     reset_registers();
   endtask
 
@@ -1738,6 +1862,9 @@ module llr_cluster_tb;
     for (int u = 0; u < UPLINKS; u++)
       xb_hold_jitter[u] = 3;
     run(3000);
+    $display("cycles with an ACK and a NAK of one port: %0d", ack_nak_cycles);
+    if (ack_nak_cycles == 0)
+      fail("no ACK and NAK of one port in the same cycle");
   endtask
 
   task automatic test_recovery();
@@ -2003,6 +2130,20 @@ module llr_cluster_tb;
     for (int u = 0; u < UPLINKS; u++)
       if (xb_dut[u] != 0)
         fail($sformatf("uplink %0d: %0d of %0d credits unused with traffic waiting", u, xb_dut[u], xb_total[u]));
+
+    // one credit to each empty counter, one beat back
+    for (int u = 0; u < UPLINKS; u++) begin
+      beat_log[u].delete();
+      credit_pulse[u] = cycle + 2 + u;
+    end
+    beat_log_on = 1;
+    run(20);
+    beat_log_on = 0;
+    for (int u = 0; u < UPLINKS; u++)
+      if (beat_log[u].size() != 1 || beat_log[u][0].cycle != credit_pulse[u] + CREDIT_TO_BEAT)
+        fail($sformatf("uplink %0d: credit at cycle %0d gave %0d beats, the first at cycle %0d, expected one at %0d",
+                       u, credit_pulse[u], beat_log[u].size(), (beat_log[u].size() > 0) ? beat_log[u][0].cycle : -1,
+                       credit_pulse[u] + CREDIT_TO_BEAT));
     withhold_all(0);
   endtask
 
@@ -2149,14 +2290,18 @@ module llr_cluster_tb;
   // A route write from port 1 and a data flit of port 2 looking up the same
   // entry, with their last beats a set number of cycles apart; both ports
   // start idle, so the offset fixes the cycle of the lookup against the write.
-  task automatic timed_route_write(int entry, int offset, output bit got_new);
+  task automatic timed_route_write(int entry, int offset, output bit got_new, output longint lead);
     bit [7:0] old_set;
     bit [7:0] new_set;
     int last;
+    cfg_op_t write;
+    cfg_result_t answer;
+    longint access;
     old_set = route_cur[2][entry];
-    new_set = (old_set == 8'h0F) ? 8'hF0 : 8'h0F;
+    new_set = (old_set == 8'h0D) ? 8'hF0 : 8'h0D;
     set_route(2, entry);
-    tx_cfg[1].push_back(op(1, 2, entry, {24'd0, new_set}, 1));
+    write = op(1, 2, entry, {24'd0, new_set}, 1);
+    tx_cfg[1].push_back(write);
     tx_budget[2] = 1;
     pcs_mode[1] = 2;
     pcs_mode[2] = 2;
@@ -2171,7 +2316,26 @@ module llr_cluster_tb;
     if (fwd_list[2][last].route != entry || (!got_new && fwd_list[2][last].delivered != old_set))
       fail($sformatf("route %0d offset %0d: flit delivered on %08b, old set %08b, new %08b",
                      entry, offset, fwd_list[2][last].delivered, old_set, new_set));
+
+    // the write's access is exact with the configuration unit otherwise idle
+    answer = result_of(write);
+    access = answer.last_cycle + ACCESS_AFTER_LAST_BEAT;
+    if (answer.cycle != access + RESPONSE_AFTER_ACCESS)
+      fail($sformatf("route %0d offset %0d: write answered %0d cycles after its last beat, expected %0d",
+                     entry, offset, answer.cycle - answer.last_cycle, ACCESS_AFTER_LAST_BEAT + RESPONSE_AFTER_ACCESS));
+    lead = fwd_list[2][last].last_cycle + LOOKUP_CYCLE - access;
+    if (got_new != (lead > 0))
+      fail($sformatf("route %0d: lookup %0d cycles after the write's access got the %s set",
+                     entry, lead, got_new ? "new" : "old"));
   endtask
+
+  function automatic cfg_result_t result_of(cfg_op_t o);
+    for (int i = cfg_results.size() - 1; i >= 0; i--)
+      if (cfg_results[i].op.tag == o.tag)
+        return cfg_results[i];
+    fail($sformatf("no response with tag %08h", o.tag));
+    return cfg_results[cfg_results.size() - 1];
+  endfunction
 
   // The first offset at which the lookup sees the write is found on one
   // entry; every entry must switch at that same offset.
@@ -2179,10 +2343,23 @@ module llr_cluster_tb;
     int edge_offset;
     int entries [4];
     bit got_new;
+    longint lead;
+    bit seen_same;
+    bit seen_next;
     entries = '{0, 23, 56, 63};
     edge_offset = -1;
+    seen_same = 0;
+    seen_next = 0;
+
+    // Every set in use leaves out uplink 1, which carries the responses, and
+    // the last response from port 1 keeps the unit's offer there.
+    config_access(1, op(1, 2, 40, 8'hF0, 1));
+    foreach (entries[i])
+      config_access(1, op(1, 2, entries[i], 8'hF0, 1));
     for (int d = 0; d < 24 && edge_offset < 0; d++) begin
-      timed_route_write(40, d, got_new);
+      timed_route_write(40, d, got_new, lead);
+      seen_same |= lead == 0;
+      seen_next |= lead == 1;
       if (got_new)
         edge_offset = d;
     end
@@ -2192,12 +2369,187 @@ module llr_cluster_tb;
       return;
     end
     foreach (entries[i]) begin
-      timed_route_write(entries[i], edge_offset - 1, got_new);
+      timed_route_write(entries[i], edge_offset - 1, got_new, lead);
+      seen_same |= lead == 0;
       if (got_new)
         fail($sformatf("route %0d: lookup in the cycle of its write got the new set", entries[i]));
-      timed_route_write(entries[i], edge_offset, got_new);
+      timed_route_write(entries[i], edge_offset, got_new, lead);
+      seen_next |= lead == 1;
       if (!got_new)
         fail($sformatf("route %0d: lookup after its write got the old set", entries[i]));
+    end
+    if (!seen_same || !seen_next)
+      fail($sformatf("route writes: no lookup %s", !seen_same ? "in the cycle of the write's access" : "in the cycle after it"));
+  endtask
+
+  // Three reads of one port wait behind an uplink without credit. Once credit
+  // returns, the second is answered 9 cycles after the first, since it waited
+  // at the landing head for that response, and the third 16 cycles after the
+  // second, since it waited for the second flit's beats to leave.
+  task automatic requests_of_one_port(int q, int u);
+    int first;
+    wait_idle(1000);
+    xb_withhold[u] = 1;
+    tx_budget[u] = 1;
+    while (xb_dut[u] != 0 || fwd_done[u] != fwd_list[u].size())
+      step();
+    first = cfg_results.size();
+    tx_cfg[q].push_back(op(0, q, 8'h48, 0, u));
+    tx_cfg[q].push_back(op(0, q, 8'h40, 0, u));
+    tx_cfg[q].push_back(op(0, q, 8'h48, 0, u));
+    run(200);
+    if (cfg_results.size() != first)
+      fail($sformatf("uplink %0d: response sent without credit", u));
+    xb_withhold[u] = 0;
+    wait_responses(1000);
+    for (int i = first + 1; i < first + 3 && i < cfg_results.size(); i++) begin
+      cfg_result_t r;
+      r = cfg_results[i];
+      $display("port %0d: request %0d answered %0d cycles after the one ahead, %0d after its last beat",
+               q, i - first, r.cycle - cfg_results[i - 1].cycle, r.cycle - r.last_cycle);
+      if (r.port != q || cfg_results[i - 1].port != q)
+        fail("requests of one port: a response of another port between them");
+      else if (r.last_cycle + ACCESS_AFTER_LAST_BEAT >= r.access_from)
+        fail($sformatf("port %0d: request %0d did not wait for the one ahead of it", q, i - first));
+      else if (r.cycle != r.access_from + RESPONSE_AFTER_ACCESS)
+        fail($sformatf("port %0d: request %0d answered at cycle %0d, expected %0d",
+                       q, i - first, r.cycle, r.access_from + RESPONSE_AFTER_ACCESS));
+    end
+    wait_idle(2000);
+  endtask
+
+  // A write to FORWARDED of port 2 from port 1, and one data flit of port 2,
+  // with their last beats a set number of cycles apart and both ports idle
+  // before, so that the offset fixes the flit's count against the write's
+  // edge. A read after each write must find the count whole.
+  task automatic write_against_increment(int writer, int target);
+    int hits;
+    wait_idle(2000);
+    config_access(writer, op(0, writer, 8'h41, 0, writer));
+    pcs_mode[writer] = 2;
+    pcs_mode[target] = 2;
+    hits = 0;
+    for (int d = -16; d <= 0; d++) begin
+      cfg_op_t write;
+      cfg_result_t answer;
+      longint access;
+      write = op(1, target, 8'h48, d[0] ? 32'hFFFF_FFFF : 32'h0, writer);
+      tx_cfg[writer].push_back(write);
+      tx_budget[target] = 1;
+      pcs_start[writer] = cycle + 20;
+      pcs_start[target] = cycle + 20 + d;
+      wait_responses(1000);
+      wait_idle(1000);
+      answer = result_of(write);
+      access = answer.last_cycle + ACCESS_AFTER_LAST_BEAT;
+      if (answer.cycle != access + RESPONSE_AFTER_ACCESS)
+        fail($sformatf("port %0d: write answered %0d cycles after its last beat, expected %0d",
+                       writer, answer.cycle - answer.last_cycle, ACCESS_AFTER_LAST_BEAT + RESPONSE_AFTER_ACCESS));
+      if (acks_by(target, access + 1) != acks_by(target, access))
+        hits++;
+      config_access(writer, op(0, target, 8'h48, 0, writer));
+    end
+    pcs_mode[writer] = 0;
+    pcs_mode[target] = 0;
+    $display("port %0d: %0d writes to FORWARDED of port %0d made at the edge of a count", writer, hits, target);
+    if (hits == 0)
+      fail("no write to FORWARDED met a count of its own");
+  endtask
+
+  // Ports 0 to 6 fill uplink 7 while port 7 reads with its responses on
+  // uplink 7. The response is the allocator's ninth requester, so from its
+  // request to its grant the uplink serves only ports above the last one
+  // granted, each once.
+  task automatic response_against_data();
+    int waited;
+    wait_idle(2000);
+    config_access(7, op(0, 7, 8'h41, 0, 7));
+    for (int p = 0; p < 7; p++) begin
+      set_route(p, 7);
+      tx_budget[p] = 12;
+    end
+    beat_log[7].delete();
+    beat_log_on = 1;
+    run(150);
+    waited = 0;
+    for (int k = 0; k < 10; k++) begin
+      cfg_op_t read;
+      cfg_result_t answer;
+      longint asked;
+      int last_port;
+      int between;
+      read = op(0, 7, 8'h41, 0, 7);
+      config_access_started(7, read);
+      answer = result_of(read);
+
+      // the response asks the allocator 3 cycles after its access, and beats
+      // reach the pins 2 cycles after their grants
+      asked = answer.last_cycle + ACCESS_AFTER_LAST_BEAT + 3;
+      last_port = -1;
+      between = 0;
+      foreach (beat_log[7][i]) begin
+        if (beat_log[7][i].cycle >= answer.cycle || beat_log[7][i].source == 8)
+          continue;
+        if (beat_log[7][i].cycle <= asked + 1) begin
+          last_port = beat_log[7][i].source;
+        end else begin
+          if (beat_log[7][i].source <= last_port)
+            fail($sformatf("uplink 7: port %0d served again before the response asked at cycle %0d", beat_log[7][i].source, asked));
+          last_port = beat_log[7][i].source;
+          between++;
+        end
+      end
+      if (between > waited)
+        waited = between;
+      run(k);
+    end
+    beat_log_on = 0;
+    for (int p = 0; p < 7; p++)
+      own_uplink_routes(p);
+    wait_idle(4000);
+    $display("uplink 7: a response waited for at most %0d beats of ports", waited);
+    if (waited == 0)
+      fail("uplink 7: no response met a port's beat");
+  endtask
+
+  task automatic config_access_started(int p, cfg_op_t o);
+    int count;
+    count = cfg_results.size();
+    tx_cfg[p].push_back(o);
+    while (cfg_results.size() == count)
+      step();
+  endtask
+
+  // NAKs counted from a preloaded count when make bench-naks deposits one,
+  // so that the read crosses bit 27
+  task automatic naks_burst();
+    bit [31:0] preload;
+    bit preloaded;
+    wait_idle(2000);
+    preloaded = $value$plusargs("naks_preload=%h", preload);
+    if (preloaded) begin
+      -> naks_preload_point;
+      for (int p = 0; p < PORTS; p++) begin
+        naks_base[p] = preload;
+        cnt_naks[p] = 0;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      for (int k = 0; k < 4; k++)
+        err_fail_count[p][seq_add(tx_next[p], 2 + k)] = 1;
+      tx_budget[p] = 10;
+    end
+    wait_idle(3000);
+    for (int p = 0; p < PORTS; p++)
+      tx_cfg[p].push_back(op(0, p, 8'h4C, 0, p));
+    wait_responses(2000);
+    for (int p = 0; p < PORTS && preloaded; p++) begin
+      bit [31:0] reached;
+      reached = naks_base[p] + 32'(cnt_naks[p]);
+      $display("port %0d: NAKS preloaded to %08h, read back at %08h", p, preload, reached);
+      if (reached[27] == preload[27])
+        fail($sformatf("port %0d: the NAK burst left bit 27 of NAKS unchanged", p));
     end
   endtask
 
@@ -2224,6 +2576,9 @@ module llr_cluster_tb;
       tx_cfg[p].push_back(op(0, (p + 1) % 8, 8'h40, 0, p));
     wait_responses(3000);
     response_burst(7);
+    requests_of_one_port(3, 6);
+    write_against_increment(1, 2);
+    response_against_data();
 
     // every route entry of every port written and read back twice, the second
     // time inverted, so that every bit is read as 0 and as 1
@@ -2308,6 +2663,14 @@ module llr_cluster_tb;
       tx_budget[p] = 40;
       pcs_mode[p] = 1;
     end
+
+    // STATUS and FORWARDED of the port itself and of the next one, read
+    // between its data flits
+    for (int k = 0; k < 8; k++) begin
+      run(70);
+      for (int p = 0; p < PORTS; p++)
+        tx_cfg[p].push_back(op(0, k[0] ? (p + 1) % 8 : p, k[1] ? 8'h48 : 8'h40, 0, rnd_range(0, 7)));
+    end
     wait_idle(6000);
     for (int p = 0; p < PORTS; p++) begin
       err_fail_pct[p] = 0;
@@ -2319,6 +2682,7 @@ module llr_cluster_tb;
       tx_cfg[p].push_back(op(0, p, 8'h48, 0, p));
     end
     wait_responses(6000);
+    naks_burst();
   endtask
 
   task automatic test_starve();
@@ -2410,9 +2774,11 @@ module llr_cluster_tb;
   task automatic test_walk();
     int starts [PORTS];
     bit [9:0] base [PORTS];
+    int in_walk;
     foreach (starts[p])
       starts[p] = 120 * p + 9;
     startup(starts);
+    in_walk = fail_naks_in_walk;
     for (int p = 0; p < PORTS; p++) begin
       own_uplink_routes(p);
       pcs_mode[p] = 0;
@@ -2441,6 +2807,9 @@ module llr_cluster_tb;
       if (closed < 0 || walked <= closed + NAK_BOUND)
         fail($sformatf("port %0d: the first walk had ended before the second skip", p));
     end
+    $display("NAKs of failed flits given on time while a hole walk ran: %0d", fail_naks_in_walk - in_walk);
+    if (fail_naks_in_walk == in_walk)
+      fail("no failed flit was NAKed while a hole walk ran");
   endtask
 
   // Flits base + 20 and 21 fail, and the failed 21 is taken as the awaited
