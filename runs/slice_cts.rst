@@ -118,3 +118,37 @@ The remaining setup failures all start at the replay control's ``next_fwd`` and 
 The worst hold slack after legalisation is on scan inputs of the ring (-4.9 ps), which the global-route stage repairs again.
 The SRAMs lead the register mean by 49.8 to 74.3 ps at FF.
 The layout of run 2 was not routed: the router could not reach the turned macros' first read-data pin (design review, L1), and the slice was rebuilt with upright macros (Slice routing runs).
+
+Run 3: a clock branch for the macros
+------------------------------------
+
+In slice routing run 6 the macros were tapped off the register tree at the net whose arrival came nearest the target, and three of the four macro buffers hung on 120 to 180 um of bare wire from their tap.
+After routing the macros led the register mean by -1.3, 0.9, 9.3 and 58.6 ps at FF, against 60 +/- 15 ps, and the ring's clock-gate copies, which shared the test enable net of the gate they were copied from, left 87 test enables at up to 413.8 ps of slew on ``scan_en``.
+
+Run 3 (``flow/llr_slice/cts.tcl``, on the database of the fixed wait buffer) gives the macros a branch of their own from the clock pin: two ``BUFx12`` trunk buffers over the 199 um to the middle of the macro row, a row driver there, and a buffer beside each macro's clock pin.
+A first trial with a trunk buffer every 50 um put the macros at 156.3 ps at FF, about as late as the registers, since a ``BUFx12`` stage with 40 um of wire takes about 23 ps at FF.
+With two trunk buffers the macros came at 142.1 ps against a register mean of 161.7 ps, and one trunk buffer was slower (151.8 ps), so the register tree's root is now held back by ``BUFx16f`` stages beside the pin until the registers come the lead after the macros::
+
+    macro branch: 2 trunk buffers, macros at 142.1 ps, registers at 161.7 ps (FF)
+    register delay 1: macros at 130.7 ps, registers at 166.0 ps (FF)
+    register delay 2: macros at 131.1 ps, registers at 178.1 ps (FF)
+    register delay 3: macros at 131.5 ps, registers at 190.0 ps (FF)
+
+Every clock gate and gate copy now takes its test enable from the ``scan_en`` leaf net of one of its own sinks, which placement's tree already brings beside it, and slew and load are repaired once the copies stand (48 nets, 239 buffers).
+
+=========================================  ==============  ==============
+tree stage, placement parasitics           routing run 6   run 3
+=========================================  ==============  ==============
+register mean, SS / FF (ps)                288.1 / 173.2   310.9 / 191.7
+register spread, SS / FF (ps)              55.2 / 39.2     43.9 / 26.0
+macro lead, FF (ps)                        41.4 to 72.0    59.9 to 63.2
+macro lead, SS (ps)                        93.4 to 123.4   103.0 to 106.4
+hold buffers                               4,878           4,707
+worst clock pin slew (ps)                  34.8            31.3
+worst setup slack, SS (ps)                 not recorded    -19.9
+worst hold slack, FF (ps)                  not recorded    -7.3
+=========================================  ==============  ==============
+
+The routing run 6 column is this session's rebuild of that tree stage on the same inputs, before it was replaced.
+The macros lead by 40 ps more at SS than at FF, because the branch carries more wire than the register tree, so the macro inputs lose about 105 ps of setup at SS.
+The register tree is 18.5 ps later at FF and 22.8 ps at SS than in routing run 6, which the top's tree takes up through the slice insertion that the view sessions now measure.

@@ -206,3 +206,24 @@ On run 6 (``reports/vt_swap.txt``)::
 
 The hold figure with ``scan_en`` free mixes both modes; the final stage, in the functional mode, reads +0.3 ps of setup at SS and +1.7 ps of hold at FF.
 The slice's abstract is unchanged (byte for byte), and its views and GDS were written again from the new final database.
+
+Routing runs 8 to 11: the macro branch, the fixed wait buffer and global routing
+--------------------------------------------------------------------------------
+
+Routing runs 8 to 11 take the tree of Slice clock tree runs, run 3 (the macros on a branch of their own, every clock gate's test enable from a local ``scan_en`` leaf), and add a slew and load repair on the extracted wires to the ECO (``flow/lib/eco.tcl``) ahead of its setup and hold repair.
+Runs 9 to 11 also carry the wait buffer's fix for review case S5, one register more (10,303 register clock pins).
+
+Run 8, on the RTL before that fix, did not leave global routing.
+Its first route needed 28 of its 30 extra passes to clear its overflow, at 38.6% of the resources, and after the first slew repair the incremental route was still in maze routing 75 minutes later (``grt::FastRouteCore::mazeRouteMSMD`` under ``endIncremental``), so it was stopped.
+A trial on the same database that let the incremental route stop with overflow left 32 cells one track over, at x 124 to 135 um east of the macro row, where the macros' read and write data buses cross the ring.
+Run 9 stopped at the first route::
+
+    M4              522259        186832           35.77%             2 /  0 / 42
+    M5              494679         90771           18.35%             1 /  4 / 53
+    Total          2190167        844240           38.55%             3 /  4 / 95
+    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 18%
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Run 10 passed that overflow on, and its hold repair then spent minutes on each buffer, since every buffer started an incremental route against the overflow (``rsz::RepairHold::makeHoldDelay`` under ``updateDirtyRoutes``), so it was stopped after 20 minutes in the repair.
+Run 11 holds back a fifth of each layer instead of a quarter, and its first route ends with no overflow at 36.1% of the resources.
+Each incremental route now keeps whatever overflow is left, and the detailed router clears it.

@@ -5,10 +5,16 @@ source $::env(FLOW_LIB)/util.tcl
 set_propagated_clock [all_clocks]
 
 # routing resources
-# A quarter of each layer is held back, as the kit's own setting does.
-set_global_routing_layer_adjustment M2-$max_layer 0.25
+# A fifth of each layer is held back. With a quarter, as the kit's own setting holds,
+# slice routing run 9 ended its thirty passes 95 edges over (M4 42, M5 53, at 38.6% of
+# the resources, east of the macro row), where run 8 had just cleared it, and its hold
+# repair then spent minutes on each buffer in incremental routes against that overflow.
+# Whatever overflow is left is reported and passed on to the detailed router, as at the
+# top.
+set_global_routing_layer_adjustment M2-$max_layer 0.20
 pin_access
-global_route -congestion_report_file $reports_dir/congestion.rpt -verbose -congestion_iterations 30
+global_route -congestion_report_file $reports_dir/congestion.rpt -verbose -congestion_iterations 30 \
+  -allow_congestion
 
 # repair on global-route parasitics
 # Slew and load are repaired with scan_en free, because the tool skips a net held
