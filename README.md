@@ -7,7 +7,7 @@ The port slice `llr_slice` is one hardened partition placed eight times in the t
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports and registers in [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst), the model checks in [doc/models.rst](doc/models.rst), the constraints in [doc/constraints.rst](doc/constraints.rst), the floorplan in [doc/floorplan.rst](doc/floorplan.rst), the bus plan in [doc/bus_plan.rst](doc/bus_plan.rst) and the notes for placing the cluster on the die in [doc/integration.rst](doc/integration.rst).
 
-The RTL is frozen at commit b7e25a9, and the slice outline with it: die 224.64 x 112.32 um, core 224.64 x 111.24 um (24,989 um2), 52.7% utilized after scan (specification, Floorplan and clocking).
+The RTL was frozen at commit b7e25a9, and the slice outline with it: die 224.64 x 112.32 um, core 224.64 x 111.24 um (24,989 um2), 52.7% utilized after scan (specification, Floorplan and clocking).
 The four wait-buffer macros stand upright in one row along the slice's west edge, pins east, each followed by a 13.1 um routing channel, with their origins on the M4 track grid so that the router reaches every pin; turned on their side, their first read-data pin cannot be reached at all (design review, L1).
 
 ![routed slice](runs/llr_slice_route6.png)
@@ -56,11 +56,13 @@ Other targets:
 |---|---|
 | `make signoff` | builds both levels to GDS and their views, runs a whole `signoff run` of each level (the slice's beside the cluster's build), then `make own-checks` beside the cluster's run |
 | `make own-checks` | the project's own checks on the final layouts: scan shift through every chain (`scan-sim-final`), outline and utilization, channels, SLVT share, clock arrival and skew, the four-state reset simulation (`targets`), flat timing (`flat-timing`) and the cluster's IR drop with the slices' current spread (`ir-spread`) |
-| `make gds-slice views-slice`, `make gds-cluster` | the slice through routing, its ECO stage (`flow/lib/eco.tcl`), threshold swaps (`flow/lib/vt_swap.tcl`), extraction and GDS, and its views per corner; the cluster through detailed routing (at most sixteen passes), threshold swaps, extraction and GDS, with no ECO (`make eco-cluster` runs it on its own) |
+| `make gds-slice views-slice`, `make gds-cluster` | the slice through routing, its ECO stage (`flow/lib/eco.tcl`), threshold swaps (`flow/lib/vt_swap.tcl`), extraction and GDS, and its views per corner; the cluster through detailed routing (at most sixteen passes), the same ECO stage with a full reroute, threshold swaps, extraction and GDS |
 | `make ir-spread` | the cluster's static IR drop with each slice's current drawn along its straps, from the final DEF and the bump plan |
 | `make targets-selftest`, `make flat-timing-selftest`, `make ir-spread-selftest` | each own check run on its bad inputs, which must fail |
 | `make stitch-slice scan-sim-slice`, `make stitch-cluster scan-sim-cluster` | scan chains stitched by location and the shift simulation, with a broken chain that must fail |
 | `make synth`, `make place-slice`, `make place-cluster` | synthesis and placement |
+| `make gl-final` | the testbench's `latency` and `workload` runs on the routed cluster netlist with the routed slice netlist in its eight places, on the kit's cell models (part of `make own-checks`) |
+| `make bench-naks` | the `config` run with every port's NAKS counter preloaded to 0x07FFFFFD through the hierarchy, which reads 0x08000003 back and catches the mutant on bit 27 |
 | `make unit`, `make bench-quick`, `make model` | unit benches, the testbench without the sign-off command, the Murphi models (outside CI) |
 
 ## Tools
@@ -72,7 +74,7 @@ Other targets:
 
 ## Closed and open
 
-Closed: the specification and interface manual, the review table, both Murphi models, the full-size RTL of both levels, frozen at b7e25a9 (since then only the slice's checks wait for four cycles of reset in simulation, and both synthesized netlists are unchanged), the testbench with its twelve runs, coverage in CI, the slice routed to GDS with its views, the scan chains of both levels stitched and simulated, the bus plan with the routed cluster's latencies, and the project's own checks (outline, channels, SLVT, clock, reset simulation, flat timing) with their bad inputs.
+Closed: the specification and interface manual, the review table, both Murphi models, the full-size RTL of both levels, frozen at b7e25a9 and changed twice since, each for a recorded cause with the outline kept: the landing buffer clocks its free entry every cycle, so that `eg_valid` no longer ends at a clock-gate enable (whole cluster run 4's worst setup path), and the wait buffer lets only an engine that has read in every cycle since its previous flit keep a macro from the writer (review case S5), the testbench with its twelve runs, coverage in CI, the slice routed to GDS with its views, the scan chains of both levels stitched and simulated, the bus plan with the routed cluster's latencies, and the project's own checks (outline, channels, SLVT, clock, reset simulation, flat timing) with their bad inputs.
 
 Open (each miss of the sign-off command stands in `signoff/pending`):
 
@@ -81,4 +83,4 @@ Open (each miss of the sign-off command stands in `signoff/pending`):
 - The cluster routes clean since its north band was spread out (placement density 45%, centre fence at 30%), and `make signoff` from an empty build folder takes it to GDS with no router violation and with routing, LVS and DRC passing (whole cluster run 4). Its routed setup at SS is -31.7 ps after the threshold swaps and hold at FF -7.9 ps on `scan_in` ports; 92 pins exceed the slew limit at SS and 33 clock pins the clock slew limit at TT. Global and detailed routing of the same placement came out differently in routing runs 7 and 9 (end of global routing -81.2 and -38.3 ps), which was not traced ([runs/cluster_route.rst](runs/cluster_route.rst), [runs/signoff.rst](runs/signoff.rst)).
 - The cluster's IR drop (VDD 3.99%, VSS 4.19% against 2.2%) lies only on the slices' own nodes: the sign-off analysis joins a slice's supply pin to the middle of each of its M5 straps, so each slice's 66 mA enters the top's grid about its middle line, not over its 420 VDD and 462 VSS via stacks. The row starts with `tool:`, and the own analysis `make ir-spread`, which cuts the slice's straps into pieces of one M8 pitch in a copy of its LEF, stands in: it puts the slices at 0.67% (VDD) and 0.80% (VSS), but the top's own cells reach 2.46% on VSS (1.83% on VDD) on routing run 9 with the tool's default activity (58.6 mW in the top's cells on routing run 4, against the sign-off workload's 50.5 mW, at which they read 2.2%), so it fails too and the grid about the top of the spine column needs more margin.
 - The slices' scan ports now sit beside their rows; in flat timing the slices' `scan_out` still takes up to 737.1 ps against its 720 ps budget.
-- One mutant survives: in the slice's draw, mutant 98 holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. The mutant runs behind this (`signoff run --only mutants` on each level, with the testbench of commit b373305) caught 30 of 30 and 19 of 20 in the slice's draws and 30 of 30 and 20 of 20 in the cluster's.
+- One mutant survives: in the slice's draw, mutant 98 holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. The mutant runs behind this (`signoff run --only mutants` on each level, with the testbench of commit b373305) caught 30 of 30 and 19 of 20 in the slice's draws and 30 of 30 and 20 of 20 in the cluster's. `make bench-naks` now preloads the counter through the hierarchy and catches that mutant (a copy of the slice registers with the bit held at 0 reads 0x00000003 back, the design 0x08000003), but the sign-off design check rejects a bench that reaches inside the design, so the run stays outside the bench list and the sign-off mutant check still counts the mutant as surviving.
