@@ -377,3 +377,27 @@ The clean rebuild in ``make signoff`` (Sign-off runs, Slice run 7 and cluster ru
 Global routing run 9 ended at -38.3 ps (TNS -0.14 ns, hold +5.0 ps) with 172 overflowed edges (M6 85, M4 49, M2 36), 43 ps better than run 7; its worst paths were not read.
 The router went 37,991, 11,849, 10,872, 964, 217, 36, 31, 27, 27 and 0 violations in ten passes (27.4 minutes on 14 threads).
 The threshold swaps took setup at SS from -67.5 to -31.7 ps (1,354 cells, SLVT 9.6%); the final stage reads -6.1 ps of hold at FF.
+
+Trial on the slice's tree views: port buffers, landing entries and the measured insertion
+----------------------------------------------------------------------------------------
+
+A trial built the top from placement to detailed routing on views written from the slice's tree stage (Slice clock tree runs, run 3, on the RTL before the wait buffer's fix, whose views differ from the final ones only in the slice's own wires), in a build folder of its own, to try three changes before the routed slice was ready.
+Every top port now switches through a ``BUFx4f`` at its pin (``buffer_ports``: 1,082 input and 1,297 output buffers), the landing buffer clocks its free entry every cycle so that ``eg_valid`` no longer ends at a clock-gate enable, and the tree stage takes the slice insertion that the slice's view sessions measure from the bare clock pin (294.6 ps at SS, 184.3 ps at FF) instead of the slice's tree report less a fixed 46.8 and 16.5 ps for the SDC's driving cell, which the same database showed to be 16.3 and 7.5 ps.
+
+=========================================  ==============================  ==============================
+stage                                      whole cluster run 4 (run 9)     trial
+=========================================  ==============================  ==============================
+placement, setup at SS (ps)                -4.3                            -34.0 (TNS -0.15 ns)
+tree, slice lead error SS / FF (ps)        not recorded                    -14.4 / +7.4
+tree, setup at SS / hold at FF (ps)        -0.9 / -31.6                    -25.2 / -25.3
+global routing end, setup / hold (ps)      -38.3 / +5.0                    -26.5 / +5.0
+global routing end, TNS (ns)               -0.14                           -0.12
+detailed routing passes to 0 violations    10                              13 (39 min, 14 threads)
+=========================================  ==============================  ==============================
+
+The placement figure of the trial rests on the tree views' insertion and is not comparable with run 9's.
+On the routed database, extracted in sessions of one corner each, setup at SS in the functional mode was +61.4 ps, no pin broke the slew, capacitance or fanout limits at SS, and no register clock pin was over 55 ps of slew at TT, where whole cluster run 4 had 33 over 60 ps.
+Hold at FF before any repair on the routed wires was -35.7 ps, at the slices' ``scan_in`` pins and at the uplink credit registers fed from ``up_credit`` (-33.3 ps), and -45.9 ps at SS.
+Global routing's hold repair had left +5.0 ps on its estimate, so the top now goes through the ECO stage with its full reroute before the threshold swaps, as the slice does.
+The trial's ECO, on six threads beside the slice's routing, was stopped after its third routing pass (10,357 violations) to leave the machine to the slice, so its outcome is not known.
+These are figures of a trial on tree views, not of a sign-off run.
