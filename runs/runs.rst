@@ -63,6 +63,13 @@ llr_slice      route 7    threshold swaps       +0.3        0.0         +1.7    
 llr_cluster    cts 14     clock tree, repair    -0.9        -0.002      -31.6        n/a         n/a    266,939 core    Cluster, run 4 (sign-off)
 llr_cluster    route 9    global route, repair  -38.3       -0.14       +5.0         172         n/a    266,939 core    Cluster, run 4 (sign-off)
 llr_cluster    route 9    detailed route (10)   -31.7       -0.38       -7.9         172         0      266,939 core    Cluster, run 4 (sign-off)
+llr_slice      cts 3      clock tree, repair    -19.9       -0.21       -7.3         n/a         n/a    24,989 core     Slice clock tree runs
+llr_slice      route 8    global route          stopped     stopped     stopped      see record  n/a    24,989 core     Slice routing runs
+llr_slice      route 9    global route          stopped     stopped     stopped      95          n/a    24,989 core     Slice routing runs
+llr_slice      route 10   global route          stopped     stopped     stopped      see record  n/a    24,989 core     Slice routing runs
+llr_slice      route 11   global route          -35.7       -0.70       -4.6         0           n/a    24,989 core     Slice routing runs
+llr_slice      route 11   threshold swaps       -62.6       -0.78       +2.5         0           0      24,989 core     Slice routing runs
+llr_cluster    trial      detailed route (13)   +61.4       0.0         -35.7        see record  0      see record      Cluster clock tree and routing runs
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.

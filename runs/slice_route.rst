@@ -227,3 +227,34 @@ Run 9 stopped at the first route::
 Run 10 passed that overflow on, and its hold repair then spent minutes on each buffer, since every buffer started an incremental route against the overflow (``rsz::RepairHold::makeHoldDelay`` under ``updateDirtyRoutes``), so it was stopped after 20 minutes in the repair.
 Run 11 holds back a fifth of each layer instead of a quarter, and its first route ends with no overflow at 36.1% of the resources.
 Each incremental route now keeps whatever overflow is left, and the detailed router clears it.
+
+Run 11 ended global routing at -35.7 ps of setup at SS (TNS -0.70 ns) and -4.6 ps of hold at FF, and the detailed router went 33,734, 9,856, 8,370, 1,301, 460, 256, 106, 42, 29, 29, 7, 7, 10 and 0 violations in fourteen passes.
+On the extracted wires before its repair the ECO read -75.5 ps of setup at SS (TNS -6.64 ns) and -8.1 ps of hold (routing run 6: -60.8 ps and -11.0 ps).
+Its slew repair found 15 violations and buffered them, its hold repair added 344 buffers, and the incremental global route after every wire was removed then stopped with ``GRT-0232`` (congestion too high), so that route now passes its overflow on to the detailed router, and the ECO was run again.
+
+The second ECO routed clean in twelve passes (34,303, 9,749, 8,118, 1,608, 586, 229, 132, 64, 12, 2, 2 and 0 violations), but its new wires cost setup, and the threshold swaps could not win it back (``reports/eco.txt``, ``reports/vt_swap.txt``)::
+
+    before   setup WNS   -75.5 ps  TNS   -6644.3 ps  hold WNS    -8.1 ps  TNS     -43.1 ps
+    new or resized cells 582
+    after    setup WNS  -233.1 ps  TNS  -28820.0 ps  hold WNS     2.5 ps  TNS       0.0 ps
+    pass 1: 627 cells on failing paths, 624 swapped
+    after    setup WNS   -62.6 ps  TNS    -784.2 ps  hold WNS (both modes)   -32.9 ps  TNS    -352.2 ps
+    cells swapped 626; SLVT 3719 of 52184 cells, 7.1%
+
+=========================================  ==============  ==============
+final stage, extracted wires               routing run 6   run 11
+=========================================  ==============  ==============
+setup at SS, after threshold swaps (ps)    +0.3            -62.6
+setup TNS at SS (ns)                       0.0             -0.78
+hold at FF, functional mode (ps)           +1.7            +2.5
+pins over the slew limit, functional       134             90
+worst slew (ps)                            417             701.8
+SLVT share                                 6.1%            7.1%
+utilization (own check)                    57.9%           57.66%
+=========================================  ==============  ==============
+
+The worst slews are ring entry data inputs (``entry[59]`` of every entry, 692 to 698 ps) and the inputs behind them, fed through repair buffers such as ``place9907`` to ``place9909``, whose routed nets came out far longer after the ECO's reroute; the worst setup path runs from a ring read-select register through ``place9908`` (``BUFx3``, 323 ps) to the egress data register.
+The slew limit counted here is the final stage's own report in the functional mode, so it leaves out the ``scan_en`` test enables, whose slew this run was meant to mend; they were not read before the session ended.
+Cell area by cause on the final layout (``reports/final_cells_by_cause.txt``): synthesis and scan 28.23% of the core, slew, load and port buffers 2.33%, clock tree and gate copies 2.51%, hold repair 1.87% (6,408 cells), setup repair 0.03%, and 537 cells whose names the report could not place (gate copies named after their nets), with the macros' 22.48% on top.
+Run 11 is worse than run 6 on setup and on the worst slew, and the cause was not traced: the reroute of the ECO from a global route that reported too much congestion (``GRT-0232``) and the smaller layer adjustment are the first suspects.
+No whole sign-off run was made on it, and its views were written for the top but not used.
