@@ -78,6 +78,8 @@ Closed: the specification and interface manual, the review table, both Murphi mo
 
 Open (each miss of the sign-off command stands in `signoff/pending`):
 
+- The current flow has not yet given a better slice than routing run 6. Slice routing run 11 carries the macros' own clock branch (tree run 3: leads of 59.9 to 63.2 ps at FF on placement parasitics), local test enables for the clock gates, a slew repair in the ECO and a global routing that holds back a fifth of each layer. It routed clean, but after its ECO's reroute setup at SS is -62.6 ps after the threshold swaps and 90 functional-mode pins exceed the slew limit (worst 701.8 ps at ring entry data inputs), against +0.3 ps and 134 pins for run 6 ([runs/slice_route.rst](runs/slice_route.rst)); the cause was not traced. The figures in the table above still come from run 6 and the whole runs on it.
+- The cluster has not been built on the new slice. A trial on the slice's tree views with the top's port buffers, the landing buffer's fix and the measured slice insertion routed clean and read +61.4 ps of setup at SS with no slew miss before its ECO ([runs/cluster_route.rst](runs/cluster_route.rst)); `make gl-final` has run on the synthesized netlists only.
 - Slice electrical and clocks after the threshold swaps (routing run 6): 115 pins over the 320 ps slew limit at SS, most of them the ring's clock-gate test enables on `scan_en` (413.8 ps), which one repeater drives through 45 fF of routed wire; two register clock pins at 89.9 ps of clock slew at TT. Both need new wires, which the ECO's full reroute makes differently each time. A trial ECO that also repaired slew with `scan_en` free left the clock-gate test enables at 408 ps, so it was not kept.
 - The SRAMs of the routed slice lead the registers by -1.3 to 58.6 ps at FF instead of about 60 ps, because three macro clock buffers take a bare wire of 120 to 180 um from the tree; a trial with repeaters on that wire put the macro pins later, not earlier, and was not kept. Hold is met at their inputs.
 - The cluster routes clean since its north band was spread out (placement density 45%, centre fence at 30%), and `make signoff` from an empty build folder takes it to GDS with no router violation and with routing, LVS and DRC passing (whole cluster run 4). Its routed setup at SS is -31.7 ps after the threshold swaps and hold at FF -7.9 ps on `scan_in` ports; 92 pins exceed the slew limit at SS and 33 clock pins the clock slew limit at TT. Global and detailed routing of the same placement came out differently in routing runs 7 and 9 (end of global routing -81.2 and -38.3 ps), which was not traced ([runs/cluster_route.rst](runs/cluster_route.rst), [runs/signoff.rst](runs/signoff.rst)).
