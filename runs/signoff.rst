@@ -310,3 +310,23 @@ The cluster's clock check fails with the slices +50.4 ps off the top's mean arri
 Flat timing fails with -41.7 ps of setup at SS (TNS -0.85 ns) and -9.1 ps of hold at FF, and in the shift mode every port takes up to 3,298.6 ps against its 3,000 ps budget; this last figure was not looked into.
 ``make ir-spread`` puts the slices at 0.67% and 0.80% and the top's cells at 1.83% on VDD, but fails at 2.46% on VSS at a north-band clock buffer.
 The make target therefore ended with a failing status, as it must while checks fail.
+
+Slice run 8, on routing run 11
+------------------------------
+
+A whole run of the slice without ``--record`` (``signoff run signoff/llr_slice.toml``) judged routing run 11, built with the macros' own clock branch, local test enables for the clock gates, the ECO's slew repair and the smaller layer adjustment, on the wait buffer's fix for review case S5.
+The verdict was SIGNOFF FAIL with 25 checks passing::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 89 pins over; worst _63741_/B2 0.685 ns (at most 0.32), place9907/A 0.6842 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.062614 ns (at least 0), u_rx_ring.read_select[16]$_SDFFE_PN0P_/QN to u_egress.eg_data[35]$_DFF_P_/D; 41 of 21754 endpoints miss, by 0.7842 ns in all
+    FAIL  clocks       10 of 11 items passed
+            fail pending/*: nothing fails under the pending row llr_slice:clocks: remove the row
+    FAIL  record       17 of 18 items passed
+            fail setup_slack_ns: -0.062614, recorded as 0.000301 (within 0.0178)
+
+The clock pin slew of run 7 is gone, so the clock row has been removed from the pending list, and the clock-gate test enables no longer appear among the slew misses; slack and the new slew misses have rows of their own.
+Routing, DRC, LVS, IR, gate-level simulation (24 of 24 runs on the new netlist), mutants and the outline goals pass.
+The record check fails because the run was not recorded and its setup differs from run 7's recorded figure; the next run of ``make signoff`` records its figures.
+The own checks on the same layout: SRAM leads of 41.5 to 45.3 ps at FF (three under 45), utilization 57.66%, SLVT 7.1%.
