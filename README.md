@@ -78,7 +78,7 @@ Closed: the specification and interface manual, the review table, both Murphi mo
 
 Open (each miss of the sign-off command stands in `signoff/pending`):
 
-- The current flow has not yet given a better slice than routing run 6. Slice routing run 11 carries the macros' own clock branch (tree run 3: leads of 59.9 to 63.2 ps at FF on placement parasitics), local test enables for the clock gates, a slew repair in the ECO and a global routing that holds back a fifth of each layer. It routed clean, but after its ECO's reroute setup at SS is -62.6 ps after the threshold swaps and 90 functional-mode pins exceed the slew limit (worst 701.8 ps at ring entry data inputs), against +0.3 ps and 134 pins for run 6 ([runs/slice_route.rst](runs/slice_route.rst)); the cause was not traced. The figures in the table above still come from run 6 and the whole runs on it.
+- The current flow has not yet given a better slice than routing run 6. Slice routing run 11 carries the macros' own clock branch (tree run 3: leads of 59.9 to 63.2 ps at FF on placement parasitics), local test enables for the clock gates, a slew repair in the ECO and a global routing that holds back a fifth of each layer. It routed clean, but after its ECO's reroute setup at SS is -62.6 ps after the threshold swaps and 90 functional-mode pins exceed the slew limit (worst 701.8 ps at ring entry data inputs), against +0.3 ps and 134 pins for run 6 ([runs/slice_route.rst](runs/slice_route.rst)); the cause was not traced. Its whole sign-off run (slice run 8, not recorded) fails on slack and on those slew misses, while the clock slew and the `scan_en` test enables of run 7 no longer fail, gate-level simulation passes 24 of 24 runs on its netlist, and the SRAMs lead by 41.5 to 45.3 ps at FF ([runs/signoff.rst](runs/signoff.rst)). The figures in the table above still come from run 6 and the whole runs on it.
 - The cluster has not been built on the new slice. A trial on the slice's tree views with the top's port buffers, the landing buffer's fix and the measured slice insertion routed clean and read +61.4 ps of setup at SS with no slew miss before its ECO ([runs/cluster_route.rst](runs/cluster_route.rst)); `make gl-final` has run on the synthesized netlists only.
 - Slice electrical and clocks after the threshold swaps (routing run 6): 115 pins over the 320 ps slew limit at SS, most of them the ring's clock-gate test enables on `scan_en` (413.8 ps), which one repeater drives through 45 fF of routed wire; two register clock pins at 89.9 ps of clock slew at TT. Both need new wires, which the ECO's full reroute makes differently each time. A trial ECO that also repaired slew with `scan_en` free left the clock-gate test enables at 408 ps, so it was not kept.
 - The SRAMs of the routed slice lead the registers by -1.3 to 58.6 ps at FF instead of about 60 ps, because three macro clock buffers take a bare wire of 120 to 180 um from the tree; a trial with repeaters on that wire put the macro pins later, not earlier, and was not kept. Hold is met at their inputs.
