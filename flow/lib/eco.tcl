@@ -261,9 +261,9 @@ foreach vt {R L SL} {
 filler_placement $fillers
 check_placement -verbose
 global_connect
-# A router round that cannot finish stops after fifteen passes. Every net that its
-# violations name is then routed again too, and the router runs again, for at most three
-# rounds. A pin beside a new cell can also be left without an access point, which stops
+# A router round that cannot finish stops after fifteen passes. Every signal net that its
+# violations name is then routed again from scratch, already rerouted ones included, and
+# the router runs again, for at most three rounds. A pin beside a new cell can also be left without an access point, which stops
 # the router (DRT-1231). Its net is then routed again as well.
 set route_options [list -output_drc $reports_dir/eco_drc.rpt -verbose 1 -droute_end_iter 15]
 proc eco_route {} {
@@ -280,7 +280,7 @@ proc find_net {name} {
   }
   return "NULL"
 }
-proc reroute_more {names} {
+proc reroute_more {names {again 0}} {
   global rerouted
   set more 0
   foreach name $names {
@@ -288,7 +288,10 @@ proc reroute_more {names} {
     if {$net eq "NULL"} {
       error "no net named $name"
     }
-    if {![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {$again || ![dict exists $rerouted [$net getName]]} {
       dict set rerouted [$net getName] $net
       destroy_wire $net
       incr more
@@ -338,7 +341,7 @@ for {set attempt 1} {$attempt <= 12} {incr attempt} {
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     lappend names $name
   }
-  set more [reroute_more [lsort -unique $names]]
+  set more [reroute_more [lsort -unique $names] 1]
   if {$more == 0} {
     break
   }
