@@ -195,11 +195,13 @@ layer   width   pitch    notes
 ======  ======  =======  =========================================================
 M1, M2  0.018   0.54     rails in the bands, channels and spine
 M5      0.120   5.376    top rows only
-M8      0.8     10.8     crosses every macro row of every slice
-M9      1.6     10.8     power pins
+M8      0.6     10.8     crosses every macro row of every slice
+M9      2.0     6.0      power pins
 ======  ======  =======  =========================================================
 
-Each M8 strap takes a stacked via down to every M5 strap it crosses, and the via closes M6 across the strap's width, so the M8 straps are 0.8 um wide; at 1.6 um they closed 30% of the M6 tracks, which the buses need in the north band.
+Each M8 strap takes a stacked via down to every M5 strap it crosses, and the via closes M6 across the strap's width, so the M8 straps are 0.6 um wide; at 1.6 um they closed 30% of the M6 tracks, which the buses need in the north band, and at 0.8 um the M6 pad of the stacked via broke the layer's 640 nm width limit.
+M9 carries nothing else, so its straps are 2 um wide, the deck's widest, and 1 um apart, its wide-metal spacing.
+The 1.6 um straps on a 10.8 um pitch left the top rows of the north band 2.46% down on VSS (cluster routing run 9), with M9 the largest share.
 The vias from M5 to M8 are given a cut pitch of 0.078 um and those from M8 to M9 0.114 um, because the stock arrays break the cut spacing rules between M6 and M7 and between M8 and M9.
 M8 and M9 have no resistance in the platform, so the flow sets 8.4e-3 and 8.9e-3 ohm per square.
 

@@ -142,7 +142,7 @@ M5                          0.120       5.376       0.564        VDD strap, with
                                                                  rows and in every slice
 M8                          0.6         10.8        2.0          VDD strap, then a VSS strap 4.8 um beyond it (edge to
                                                                  edge), vias to M5 at a cut pitch of 0.078 um
-M9                          1.6         10.8        2.0          VDD strap, then a VSS strap 1.6 um east of it (edge to
+M9                          2.0         6.0         2.0          VDD strap, then a VSS strap 1.0 um east of it (edge to
                                                                  edge), vias to M8 at a cut pitch of 0.114 um
 via stacks onto one slice                                            420 VDD and 462 VSS (whole cluster runs 2 to 4)
 ==========================  ==========  ==========  ===========  ==========================================================

@@ -21,7 +21,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {$stripe_pitch / 
 # The stacked via leaves an M6 pad as tall as the strap less 44 nm, and M6 may be at most
 # 640 nm tall (M6.W.2, 9,204 pads of 756 nm at 0.8 um), so the straps are 0.6 um wide.
 add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 4.8 -pitch 10.8 -offset 2.0 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -starts_with POWER
+# M9 carries nothing else, so its straps are as wide as the deck allows (2 um) and as close
+# as its wide-metal spacing (1 um). At 1.6 um on a 10.8 um pitch the top rows of the north
+# band dropped 2.46% on VSS (routing run 9), and M9 was the largest share of that.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stock vias between M6 and M7, and between M8 and M9, break the deck's cut spacing.
