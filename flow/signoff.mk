@@ -9,10 +9,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # each whole run writes its figures into runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff signoff-slice signoff-cluster handoff
-
-handoff: $(BUILD)/llr_slice/6_final.gds $(FINAL_VIEWS)/llr_slice.lef \
-  $(BUILD)/llr_cluster/6_final.gds
+.PHONY: signoff signoff-slice signoff-cluster
 
 signoff-slice: $(BUILD)/llr_slice/6_final.gds $(FINAL_VIEWS)/llr_slice.lef
 	signoff run signoff/llr_slice.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/llr_slice > $(BUILD)/signoff_llr_slice.log 2>&1; \
@@ -82,3 +79,78 @@ ir-spread-selftest: $(BUILD)/llr_cluster/6_final.odb
 	@grep -q "^VDD slice .*FAIL\|: FAIL$$" $(IR_SPREAD)/drawn_VDD.txt || { echo "ir-spread-selftest: failed without a drop figure"; exit 1; }
 	@cat $(IR_SPREAD)/drawn_VDD.txt
 	@echo "ir-spread-selftest: the drawn straps failed"
+
+# hand-off folders, one a level
+# Each folder holds copies, so that it can be shipped alone. The kit's extraction rules hold
+# one corner, so each level has one SPEF, which the names of the three corners link to.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+
+$(FINAL_VIEWS)/insertion_%.txt: $(FINAL_VIEWS)/llr_slice.lef
+	@test -f $@
+
+# level, folder of its views
+define handoff_folder
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(2)/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(2)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/insertion_%.txt: $(2)/insertion_%.txt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/$(1)/$(1).%: $(BUILD)/$(1)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/6_final.$$* $$@
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF)/$(1)/$(1).spef
+	ln -sf $(1).spef $$@
+
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/README.rst: flow/handoff.rst
+	@mkdir -p $$(@D)
+	sed 's/@LEVEL@/$(1)/g' $$< > $$@
+
+HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/,README.rst $(1).gds $(1).lef $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef insertion_$(corner).txt))
+endef
+
+$(eval $(call handoff_folder,llr_slice,$(FINAL_VIEWS)))
+$(eval $(call handoff_folder,llr_cluster,$(CLUSTER_VIEWS)))
+
+# read-back of the cluster's timing views against its port budgets, one sta session a corner
+# A view that cannot be read fails; a port group over its budget is reported, since the
+# sign-off slack check judges timing.
+HANDOFF_CHECK_DIR ?= $(HANDOFF)/llr_cluster
+HANDOFF_CHECK_OUT ?= $(BUILD)/llr_cluster/reports
+
+define handoff_check
+	@mkdir -p $(2)
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  rm -f $(2)/handoff_timing_$$corner.txt; \
+	  VIEWS_DIR=$(1) CORNER=$$corner OUT_DIR=$(2) $(STA) -no_splash -exit scripts/handoff_timing.tcl \
+	    > $(2)/handoff_timing_$$corner.log 2>&1 || status=1; \
+	  cat $(2)/handoff_timing_$$corner.txt || { tail -20 $(2)/handoff_timing_$$corner.log; status=1; }; \
+	  grep -q '^handoff timing [A-Z]*: read' $(2)/handoff_timing_$$corner.txt 2>/dev/null || status=1; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: handoff handoff-check
+handoff: $(HANDOFF_FILES)
+	$(call handoff_check,$(HANDOFF)/llr_cluster,$(HANDOFF_CHECK_OUT))
+
+handoff-check:
+	$(call handoff_check,$(HANDOFF_CHECK_DIR),$(HANDOFF_CHECK_OUT))
