@@ -387,46 +387,59 @@ every port in ``shift``                                                         
 Hand-off views
 --------------
 
-``make handoff`` builds the slice's GDS and its views and the cluster's GDS, with the databases, netlists, DEF and SPEF that their stages write on the way.
+``make handoff`` builds both levels to their final layouts and writes the views of each into a folder of its own, ``build/handoff/llr_slice/`` and ``build/handoff/llr_cluster/``.
+The folders hold copies, so that each can be shipped alone, and each has a README.rst that lists its files.
+The slice's views are those of its view sessions (``make views-slice``), and the cluster's are written by ``flow/llr_cluster/views.tcl`` (``make views-cluster``) from the final cluster database and SPEF, with the slice's views of the same corner read for its eight copies.
 Sign-off checks are run by ``make signoff``, not by ``make handoff``.
-The files lie under ``build/``, and ``LEVEL`` stands for ``llr_slice`` or ``llr_cluster``.
+In the table, ``LEVEL`` stands for ``llr_slice`` or ``llr_cluster``.
 
-=====================  ==========================================  ====================================================================
-view                   file                                        contents
-=====================  ==========================================  ====================================================================
-slice layout           ``llr_slice/6_final.gds``                   the final DEF streamed with the kit's cell layouts
-slice abstract         ``llr_slice/views/llr_slice.lef``           outline, signal pins on M4 along the east edge, the M5 straps as
-                                                                   supply pins, and M1 to M5 obstructed over the outline
-slice timing views     ``llr_slice/views/llr_slice_ss.lib``,       one corner a session, from the routed and extracted slice with its
-                       ``llr_slice_tt.lib``, ``llr_slice_ff.lib``  clock tree as built
-slice insertion        ``llr_slice/views/insertion_ss.txt``,       the slice's mean register arrival from its bare ``clk`` pin, SRAM
-                       ``insertion_tt.txt``, ``insertion_ff.txt``  macros left out, on the same parasitics as the view
-cluster layout         ``llr_cluster/6_final.gds``                 the cluster's final DEF streamed with the slice's GDS in its eight
-                                                                   places
-final databases        ``LEVEL/6_final.odb``, ``6_final.def``      the full layout of each level
-netlists               ``LEVEL/6_final.v``                         each level without taps, fillers and decaps, with the cluster's
-                                                                   netlist instantiating ``llr_slice`` from the slice's own
-parasitics             ``LEVEL/6_final.spef``                      one extraction corner for each level
-=====================  ==========================================  ====================================================================
+==================================  ============================================  ============================================
+file                                ``llr_slice``                                 ``llr_cluster``
+==================================  ============================================  ============================================
+``LEVEL.gds``                       the final DEF streamed with the kit's cell    the final DEF streamed with the slice's GDS
+                                    layouts                                       in its eight places
+``LEVEL.lef``                       outline, signal pins on M4 along the east     outline, signal pins on M5 along the south
+                                    edge, the M5 straps as supply pins, and M1    and north edges and on M4 along the west
+                                    to M5 obstructed over the outline             edge, the M8 and M9 straps as supply pins,
+                                                                                  and M1 to M7 obstructed over the outline
+``LEVEL_ss.lib``,                   ``func`` mode, one corner a session, from     the same, with each slice read as its view
+``LEVEL_tt.lib``,                   the routed and extracted slice with its       of that corner
+``LEVEL_ff.lib``                    clock tree as built
+``insertion_ss.txt``,               the mean register arrival from the bare       the same over the top's own registers, the
+``insertion_tt.txt``,               ``clk`` pin, SRAM macros left out             slices left out
+``insertion_ff.txt``
+``LEVEL.v``                         the final netlist without taps, fillers and   the same, instantiating ``llr_slice``
+                                    decaps
+``LEVEL.spef``                      the one extraction of the level               the same, for the top's own nets
+``LEVEL_ss.spef``,                  links to ``LEVEL.spef``                       links to ``LEVEL.spef``
+``LEVEL_tt.spef``,
+``LEVEL_ff.spef``
+``LEVEL.func.sdc``,                 copies of the files in ``constraints/``       copies of the files in ``constraints/``
+``LEVEL.shift.sdc``
+``README.rst``                      the folder's list of files                    the folder's list of files
+==================================  ============================================  ============================================
 
 The views are read as follows.
 
-- Each arc of a slice timing view counts from the ``clk`` pin and includes the slice's own insertion delay, and no driving cell is counted into it.
-  The ``clk`` pin states the shortest and longest tree paths, and the cluster's tree stage stops on a view whose shortest path is zero (an ideal clock) or whose insertion lies outside them.
-- The kit's extraction rules hold one corner, so one SPEF serves every timing corner.
+- Each arc of a timing view counts from the ``clk`` pin and includes the level's own insertion delay, and no driving cell is counted into it.
+  The ``clk`` pin states the shortest and longest tree paths, and the cluster's tree stage stops on a slice view whose shortest path is zero (an ideal clock) or whose insertion lies outside them.
+- ``write_timing_model`` ends the cluster's shortest and longest tree paths at slice ``clk`` pins without the slices' own insertion, so the view session writes both paths again with the latency that ``report_clock_latency`` finds through the slices.
+- The kit's extraction rules hold one corner, so each level is extracted once and its three corner names of the SPEF link to that one file.
+- The SDC files source ``/opt/signoff/sdc.tcl``, which counts the port budgets from the mean register arrival, so they read only where the sign-off command is installed.
+- The die brings the clock to the cluster's ``clk`` pin early by the insertion mean of ``insertion_ss.txt`` and its siblings, since every port budget counts from that mean (Port budgets).
 - A net whose name equals an instance name carries the suffix ``_net`` in the netlists, so that they read in Yosys and Icarus Verilog.
 - The SRAM macro is a placeholder of the kit, with no shapes in its layout and a typical timing view only.
   The die's GDS must take the real macro in its place, and every (e) figure must then be measured again.
 
-Still to come are the views that the die places and times the cluster with.
+``make handoff`` ends by reading each of the cluster's timing views back in OpenSTA (``scripts/handoff_timing.tcl``, also ``make handoff-check``).
+Each corner's session instantiates the cluster alone, applies its port budgets one insertion mean after the clock edge at the pin, and reports the worst setup and hold slack of each port group.
+It fails on a missing view or insertion report, a view of another corner, a line that the Liberty reader does not take, a port without its arcs, or an insertion mean outside the view's tree paths, and it reports a group over its budget without failing, since the sign-off slack check judges timing.
+
+Still to come are the views below.
 
 ====================================  ==============================================================
 view                                  purpose at the die
 ====================================  ==============================================================
-cluster abstract                      placement, pin access and the blockages of Routing layers and
-                                      blockages
-cluster timing views, SS, TT, FF      die timing against the port budgets, with the cluster's
-                                      insertion delay on ``clk``
 cluster power view                    current per rail and per bump for the die's grid and bump map
 die bump map over the cluster         so far only the feed model of the IR analyses exists
 ====================================  ==============================================================

@@ -57,6 +57,7 @@ Other targets:
 | `make signoff` | builds both levels to GDS and their views, runs a whole `signoff run` of each level (the slice's beside the cluster's build), then `make own-checks` beside the cluster's run |
 | `make own-checks` | the project's own checks on the final layouts: scan shift through every chain (`scan-sim-final`), outline and utilization, channels, SLVT share, clock arrival and skew, the four-state reset simulation (`targets`), flat timing (`flat-timing`) and the cluster's IR drop with the slices' current spread (`ir-spread`) |
 | `make gds-slice views-slice`, `make gds-cluster` | the slice through routing, its ECO stage (`flow/lib/eco.tcl`), threshold swaps (`flow/lib/vt_swap.tcl`), extraction and GDS, and its views per corner; the cluster through detailed routing (at most sixteen passes), the same ECO stage, threshold swaps, extraction and GDS |
+| `make handoff` | both levels to their final layouts and views, copied into one folder a level, `build/handoff/llr_slice/` and `build/handoff/llr_cluster/` (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, the SDC of both modes), then the cluster's timing views read back in OpenSTA against its port budgets (`make handoff-check`) |
 | `make ir-spread` | the cluster's static IR drop with each slice's current drawn along its straps, from the final DEF and the bump plan |
 | `make targets-selftest`, `make flat-timing-selftest`, `make ir-spread-selftest` | each own check run on its bad inputs, which must fail |
 | `make stitch-slice scan-sim-slice`, `make stitch-cluster scan-sim-cluster` | scan chains stitched by location and the shift simulation, with a broken chain that must fail |
