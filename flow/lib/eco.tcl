@@ -262,8 +262,10 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 # A router round that cannot finish stops after fifteen passes. Every signal net that its
-# violations name is then routed again from scratch, already rerouted ones included, and
-# the router runs again, for at most three rounds. A pin beside a new cell can also be left without an access point, which stops
+# violations name, and every signal net of the cells within 2 um of one, is then routed
+# again from scratch, and the router runs again, for at most three rounds. Routing again
+# only the named nets left the same four M3 spacing misses to supply via pads in every
+# round. A pin beside a new cell can also be left without an access point, which stops
 # the router (DRT-1231). Its net is then routed again as well.
 set route_options [list -output_drc $reports_dir/eco_drc.rpt -verbose 1 -droute_end_iter 15]
 proc eco_route {} {
@@ -298,6 +300,30 @@ proc reroute_more {names {again 0}} {
     }
   }
   return $more
+}
+# signal nets of the cells within 2 um of a violation
+proc nets_near {x0 y0 x1 y1} {
+  global bins bin_size
+  set margin [ord::microns_to_dbu 2.0]
+  set x0 [expr {$x0 - $margin}]
+  set y0 [expr {$y0 - $margin}]
+  set x1 [expr {$x1 + $margin}]
+  set y1 [expr {$y1 + $margin}]
+  set nets {}
+  for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
+    for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
+      if {![dict exists $bins $bx,$by]} {
+        continue
+      }
+      foreach inst [dict get $bins $bx,$by] {
+        set box [$inst getBBox]
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          lappend nets {*}[signal_nets $inst]
+        }
+      }
+    }
+  }
+  return $nets
 }
 set rounds 0
 for {set attempt 1} {$attempt <= 12} {incr attempt} {
@@ -340,6 +366,13 @@ for {set attempt 1} {$attempt <= 12} {incr attempt} {
   set names {}
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     lappend names $name
+  }
+  set number {([-0-9.]+)}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline "bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
+    foreach net [nets_near [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+                   [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]] {
+      lappend names [$net getName]
+    }
   }
   set more [reroute_more [lsort -unique $names] 1]
   if {$more == 0} {
