@@ -160,8 +160,8 @@ The die's bump map over the cluster is not drawn yet, so every IR figure below r
 =====  ==========  ====================  ==============  =====  ===========
 rail   pitch (um)  first centre (um)     columns x rows  bumps  feed points
 =====  ==========  ====================  ==============  =====  ===========
-VDD    50          25, 25                10 x 11         110    704
-VSS    50          50, 50                9 x 10          90     560
+VDD    50          25, 25                10 x 11         110    1188
+VSS    50          50, 50                9 x 10          90     960
 =====  ==========  ====================  ==============  =====  ===========
 
 Current per rail
