@@ -74,6 +74,10 @@ llr_slice      route 11   ECO, nets kept        -206.2      -20.64      +2.5    
 llr_slice      route 11   threshold swaps       -37.2       -0.22       +2.5         0           0      24,989 core     Slice routing runs
 llr_slice      route 11   ECO trial, size only  -103.6      -6.21       +0.5         0           5      24,989 core     Slice routing runs
 llr_slice      route 11   threshold swaps       +0.1        0.0         see record   0           5      24,989 core     Slice routing runs
+llr_slice      route 11   ECO, named nets       -103.6      -6.21       +0.5         0           7      24,989 core     Slice routing runs
+llr_slice      route 11   threshold swaps       +0.1        0.0         +0.5         0           1      24,989 core     Slice routing runs
+llr_slice      route 11   ECO, cells near       -90.8       -5.71       +0.5         0           0      24,989 core     Slice routing runs
+llr_slice      route 11   threshold swaps       +0.1        0.0         +0.5         0           0      24,989 core     Slice, run 11 (sign-off)
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.

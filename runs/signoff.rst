@@ -268,7 +268,7 @@ slack         -214.3 ps setup at SS (1,128 endpoints,    -118.1 ps (660 endpoint
               TNS -58.6 ns); -25.0 ps hold at FF         -27.2 ps hold at FF (127 endpoints)
 electrical    2,848 pins over the slew limit at SS       511 pins; ``up_credit[1]`` and ``[5]`` meet
                                                          logic without a buffer
-clocks        port register skew 54.6 ps at SS on 357   60.2 ps on 792; clock pin slew 121.4 ps
+clocks        port register skew 54.6 ps at SS on 357    60.2 ps on 792; clock pin slew 121.4 ps
               registers; clock pin slew 138.5 ps at TT   at TT on 27 pins
 lvs           254 shorts                                 280 shorts
 drc           14 rules                                   13 rules (M4.S.2 376, M5.S.2 98, V4 81)
@@ -346,3 +346,24 @@ The verdict was SIGNOFF OPEN with 26 checks passing, in 14 minutes beside an ECO
 Against run 8, the setup miss fell from -62.6 to -37.2 ps (41 to 13 endpoints), and the slew misses from 89 to 48 pins at SS, all of them now the loads of the read-select nets behind ``place9911`` and its neighbours, which the ECO routed again because some of their loads changed threshold.
 Gate-level simulation (24 of 24 runs on the new netlist), routing, DRC, LVS, IR, clocks, mutants and the outline goals pass, and the run's figures are in ``runs/signoff.csv``.
 The own checks on the same layout: SRAM leads of 53.3 to 57.3 ps at FF (the clock check passes), utilization 57.66% (fails), SLVT 6.7%.
+
+Slice runs 10 and 11, on routing run 11 after the ECO that routes the cells beside its misses
+---------------------------------------------------------------------------------------------
+
+Both runs judged routing run 11 after the ECO configuration whose rounds route again every net of the cells within 2 um of a router marker, and after the threshold swaps (Slice routing runs, ECO runs on routing run 11).
+Run 10 (recorded) failed only on a pending row written ahead of it for a supply-spacing miss that its routing check did not find::
+
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row llr_slice:routing: remove the row
+
+The row was removed and run 11 (recorded, 24 minutes at four jobs, beside the cluster's build) gave SIGNOFF OPEN with 27 checks passing::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 13 pins over; worst _62824_/B2 0.37 ns (at most 0.32), _62955_/A1 0.3679 ns (at most 0.32)
+            fail slew/func/FF: 16 pins over; worst _62824_/B2 0.3955 ns (at most 0.32), _62955_/A1 0.3932 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed
+
+Setup is met at +0.232 ps at SS and hold at +0.503 ps at FF, in both modes, and routing, DRC, LVS, IR, gate-level simulation (24 of 24), mutants and the outline goals pass.
+Every slew miss is a load of ``net9678``, whose driver the ECO resized and moved (Slice routing runs).
+Against run 9, slack passes (it was -37.2 ps) and the slew misses fell from 48 pins at SS to 13, all on one net.
+The own checks on the same layout: SRAM leads of 51.8 to 55.8 ps at FF (the clock check passes), utilization 57.71% (fails), SLVT 7.01%.

@@ -313,3 +313,44 @@ With the third configuration, ``make gds-slice views-slice`` took run 11's route
 
 The final stage reads -37.2 ps of setup at SS and +2.5 ps of hold at FF in the functional mode, and 89 pins over the 320 ps slew limit, the worst of them again the loads of the read-select net behind ``place9911`` (``place9908/A`` at 605.3 ps), whose route the ECO made again because three of its loads changed threshold.
 On this layout the project's clock check passes, with SRAM leads of 53.3 to 57.3 ps at FF (110.5 to 115.1 ps at SS) and slice insertion 341.6 ps at SS and 202.8 ps at FF, while utilization stays at 57.66% and the SLVT share is 6.7%.
+
+ECO runs on routing run 11: the supply-spacing misses
+-----------------------------------------------------
+
+The committed ECO (setup by cell size alone, swaps left to the next stage) was run by ``make gds-slice views-slice`` on run 11's routed database.
+It resized or added 568 cells, routed 13,575 nets again and then stopped at the same kind of miss as its trial::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:net9334
+        bbox = (135.2340, 103.6630) - (135.2430, 103.6970) on Layer M3
+
+With every round routing the named nets again, already rerouted ones included, the four attempts ended with 4, 5, 6 and 7 violations, at the same places each time.
+All lie under the stacked vias from the rails to the M5 straps at x = 129.5 to 135.2 um, beside the D pins of ring entry registers (``net9334`` is bit 98 of the ring's write data, with a D pin in every entry).
+A whole run without ``--record`` on that layout (the swap stage met setup at +0.1 ps, 761 cells to SLVT) gave SIGNOFF FAIL with 26 checks passing, slack among them (+0.146 ps setup at SS, +0.496 ps hold at FF).
+Its routing check found one of the router's markers real, ``VSS and net9334 at 135.238 103.680 um``, and its electrical check 17 pins over the slew limit at SS and 20 at FF.
+
+Each round now also routes again every signal net of the cells within 2 um of a violation (555 and then 598 nets).
+The router's own count stayed at 4 to 5 markers over four attempts, and the ECO ended at -90.8 ps setup and +0.5 ps hold on its extracted result, where the first configuration had read -103.6 ps.
+The swap stage then met setup at +0.1 ps with 790 cells moved to SLVT (7.0% of cells).
+The sign-off routing check passed every rule on this layout, so the markers left by the router are not real misses.
+
+=============================================  ===============  ===============  ==============  ============  =========
+ECO configuration                              router markers   setup, ECO       setup, swaps    sign-off      slew pins
+                                                                                                 routing       at SS
+=============================================  ===============  ===============  ==============  ============  =========
+named nets routed again each round             7                -103.6 ps        +0.1 ps         1 miss        17
+and the nets of the cells within 2 um          5                -90.8 ps         +0.1 ps         passes        13
+=============================================  ===============  ===============  ==============  ============  =========
+
+Every slew miss left is a load of one net, ``net9678``, a ring read-mux select that one ``BUFx16f`` (``place9678``) drives to 28 inputs through 31.7 fF of routed wire.
+The ECO resized that driver from ``BUFx6f`` and moved it 5 um, so its net was routed again.
+The ECO's slew repair does not see the miss: the resizer judges a routed net by its own estimate, and in the ECO there is none (``EST-0027 no estimated parasitics. Using wire load models.``), so a net whose routed wire alone breaks the limit is left as it is.
+A second pass that splits such a net by location and drives its far half from a copy of the driver was tried on the ECO's database in a folder of its own.
+On the database after the threshold swaps its router stuck at 10,295 violations, as every earlier trial that kept the wires of swapped cells did; on the ECO's database it copied the drivers of ``net9678`` (14 of 28 loads moved) and of a slew-repair net (9 of 18), and its router had not finished when this record was written.
+
+The project's own checks on the same layout: SRAM leads 51.8 to 55.8 ps at FF (108.6 to 113.1 ps at SS), so the clock check passes; SLVT 7.01% of cells; utilization 57.71%, which fails the outline check.
+The final stage counts 6,410 hold cells (1.87% of the core) and 2,428 clock tree and gate-copy cells (2.51%).
+Of 5,407 hold-buffer chains, 5,227 end at a scan flop's SI pin, and 2,080 of the tree's buffers are ``BUFx16f`` (about 667 um2), most of them small trees under single clock-gate outputs.
+A tree-stage trial in a build folder of its own stitched the chains again after the tree so that more links stay within one clock leaf: links into a later-clocked leaf fell from 4,343 to 2,985, but the hold buffers ahead of scan inputs rose from 3,917 to 4,012, because the 5% derate on the clock path that two flops do not share outweighs the difference in mean leaf arrival.
+A second trial that let each clock gate drive its registers without a tree of its own removed 1,788 buffers but spread the registers over 127.2 ps at SS (43.9 ps before), and was stopped.
+Neither was taken, and neither was taken through global routing.

@@ -12,7 +12,7 @@ The four wait-buffer macros stand upright in one row along the slice's west edge
 
 ![routed slice](runs/llr_slice_route11.png)
 
-The routed slice after its ECO and threshold swaps (routing run 11 of [runs/slice_route.rst](runs/slice_route.rst), judged by whole slice run 9, drawn by `flow/lib/image.py` from the final DEF): the macro row and its channels on the west, the RX ring's dense wiring in the middle, the rest of the logic east of it, all signal pins on the east edge.
+The routed slice after its ECO and threshold swaps (routing run 11 of [runs/slice_route.rst](runs/slice_route.rst) with the fourth ECO configuration, judged by whole slice run 11, drawn by `flow/lib/image.py` from the final DEF): the macro row and its channels on the west, the RX ring's dense wiring in the middle, the rest of the logic east of it, all signal pins on the east edge.
 
 ## Targets and results
 
@@ -25,16 +25,16 @@ Every figure below names the run that made it; the SRAM has a typical view only,
 | forward latency without contention | at most 12 cycles | 10 cycles on the RTL, on the routed slice netlist under the top's RTL, and on the routed cluster netlist with the slices as RTL (gate-level runs, every start) | testbench `latency`, `workload`, `recovery`; gatesim of whole slice run 2 and whole cluster run 2 ([runs/signoff.rst](runs/signoff.rst), [doc/bus_plan.rst](doc/bus_plan.rst)) |
 | NAK latency | at most 9 cycles | 8 cycles on the RTL and on both routed netlists, as above | testbench `latency`; whole slice run 2, whole cluster run 2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; passes in CI on both levels | whole slice sign-off runs 1 and 2 |
-| setup at SS, slice | 0 at sign-off | -37.2 ps on extracted wires after the ECO and the threshold swaps (13 endpoints, a ring read-select net into the egress data registers); routing run 6 had met it at +0.3 ps | whole slice run 9, on slice routing run 11 ([runs/signoff.rst](runs/signoff.rst), [runs/slice_route.rst](runs/slice_route.rst)) |
-| hold at FF, slice | 0 | +2.5 ps (the sign-off slack check passes hold in both modes) | whole slice run 9 |
+| setup at SS, slice | 0 at sign-off | +0.232 ps on extracted wires after the ECO and the threshold swaps (the sign-off slack check passes in both modes) | whole slice run 11, on slice routing run 11 ([runs/signoff.rst](runs/signoff.rst), [runs/slice_route.rst](runs/slice_route.rst)) |
+| hold at FF, slice | 0 | +0.503 ps (the sign-off slack check passes hold in both modes) | whole slice run 11 |
 | setup and hold, cluster | 0 | routed and extracted: -31.7 ps setup at SS after the threshold swaps (36 endpoints, a slice's `eg_valid` into a landing entry's clock-gate enable; -67.5 ps before them), -7.9 ps hold at FF (9 endpoints, `scan_in` ports into landing entries) and -0.6 ps at `rst_n` at SS | whole cluster run 4 on cluster routing run 9 ([runs/signoff.rst](runs/signoff.rst), [runs/cluster_route.rst](runs/cluster_route.rst)) |
-| detailed routing | routed, no violation | slice: routed with no violation, and the sign-off routing, DRC and LVS checks pass on the final database and GDS; cluster: global routing leaves 172 overflowed edges and the router ends with no violation after ten passes, and the sign-off routing, DRC and LVS checks pass | whole slice runs 6 and 7, whole cluster run 4 ([runs/signoff.rst](runs/signoff.rst)) |
-| whole sign-off run | SIGNOFF PASS | slice: SIGNOFF OPEN, 26 checks pass, slack and electrical open (whole slice run 9, recorded, on routing run 11); cluster: SIGNOFF OPEN, 24 checks pass, ir, slack, clocks, electrical and levels open, each under its row in `signoff/pending`; the cluster's from `make signoff` with an empty build folder | [runs/signoff.rst](runs/signoff.rst), slice run 9, cluster run 4 |
-| slice utilization | 53% | 52.7% placed after scan, when the outline was fixed; 57.66% on the final layout after the tree, hold buffers and ECO (own check fails there) | `make targets-outline-llr_slice` on slice routing run 11 |
+| detailed routing | routed, no violation | slice: the sign-off routing, DRC and LVS checks pass on the final database and GDS (the ECO's router leaves 5 markers of its own, which the sign-off routing check does not confirm); cluster: global routing leaves 172 overflowed edges and the router ends with no violation after ten passes, and the sign-off routing, DRC and LVS checks pass | whole slice runs 6 and 7, whole cluster run 4 ([runs/signoff.rst](runs/signoff.rst)) |
+| whole sign-off run | SIGNOFF PASS | slice: SIGNOFF OPEN, 27 checks pass, electrical open (13 pins over the slew limit at SS, all loads of one routed read-mux net) (whole slice run 11, recorded, on routing run 11); cluster: SIGNOFF OPEN, 24 checks pass, ir, slack, clocks, electrical and levels open, each under its row in `signoff/pending`; the cluster's from `make signoff` with an empty build folder | [runs/signoff.rst](runs/signoff.rst), slice run 11, cluster run 4 |
+| slice utilization | 53% | 52.7% placed after scan, when the outline was fixed; 57.71% on the final layout after the tree, hold buffers and ECO (own check fails there) | `make targets-outline-llr_slice` on slice routing run 11, fourth ECO configuration |
 | slice outline | 2:1, fixed at RTL freeze | 224.64 x 112.32 um, frozen with the RTL at b7e25a9 | specification, Floorplan and clocking |
 | channels between partitions | at most 10 um | 8.64 um between slice rows (own check passes) | `make targets` in `make signoff` (cluster routing run 9) |
-| SLVT share | at most 32% of cells | slice 6.7% and cluster 9.6% after the threshold swaps | `make targets-slvt-llr_slice` on slice routing run 11; `make targets` in cluster run 4 of `make signoff` |
-| clock tree | SRAMs about 60 ps ahead at FF | slice, routed and extracted: register skew 73.9 ps at SS, SRAM leads 53.3 to 57.3 ps at FF (own check passes; the ECO adds a register delay buffer until the lead reaches 55 ps on the extracted clock); cluster: port register skew passes at sign-off, but the slices are +50.4 ps off the top's mean arrival at SS against 30 (own check fails) and 33 clock pins exceed the clock slew limit at TT | `make targets-clock-llr_slice` on slice routing run 11; `make targets` in `make signoff` (cluster routing run 9); whole cluster run 4 |
+| SLVT share | at most 32% of cells | slice 7.0% and cluster 9.6% after the threshold swaps | `make targets-slvt-llr_slice` on slice routing run 11; `make targets` in cluster run 4 of `make signoff` |
+| clock tree | SRAMs about 60 ps ahead at FF | slice, routed and extracted: register skew 72.9 ps at SS, SRAM leads 51.8 to 55.8 ps at FF (own check passes; the ECO adds a register delay buffer until the lead reaches 55 ps on the extracted clock); cluster: port register skew passes at sign-off, but the slices are +50.4 ps off the top's mean arrival at SS against 30 (own check fails) and 33 clock pins exceed the clock slew limit at TT | `make targets-clock-llr_slice` on slice routing run 11; `make targets` in `make signoff` (cluster routing run 9); whole cluster run 4 |
 | M4-to-M5 vias per macro and net | at least one | 327 to 440 each | `flow/llr_slice/pdn.tcl` report, slice run 5 |
 | static IR drop | 0.8% slice, 2.2% cluster | slice 0.51% (3.6 mV), fed over its M5 pin shapes; cluster, fed from its bump footprints: VDD 3.99% and VSS 4.19% (whole cluster runs 2 to 4), only at the eight slices' nodes, where the analysis feeds each slice about its middle line (a `tool:` row); every cell of the top within 2.2% (VDD 1.8%, VSS 2.2%); the own analysis with the slices' current spread along their straps puts the slices at 0.67% and 0.80% but fails on the top's cells at 2.46% on VSS (VDD 1.83%) with its default activity | whole slice run 5; whole cluster runs 2 to 4 ([runs/signoff.rst](runs/signoff.rst)); `make ir-spread` in `make signoff` (cluster routing run 9) |
 | scan shift | every chain flushed | slice: four chains of 2,575 or 2,576, all four pass; cluster: 40 of 40 chains on its final netlist; a broken chain fails alone | `make scan-sim-final` in `make signoff`; `make scan-sim-slice`, `make scan-sim-cluster` for the broken chain |
