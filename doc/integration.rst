@@ -464,7 +464,7 @@ flat timing (e)           setup -41.7 ps at SS, hold -9.1 ps at FF in ``func`` a
                           at FF in ``shift``                                                   run 9
 ========================  ===================================================================  ===============================
 
-- The cluster's abstract, timing views and power view are not built, so the die cannot yet be placed or timed against the cluster (Hand-off views).
+- The cluster's abstract and timing views are written by ``make handoff`` from the final database, but so far only from a routed trial on the slice's tree views, and its power view is not built (Hand-off views).
 - The routed cluster's insertion delay has not been measured at any corner, and the slices' registers lie later than the top's by more than their limit (Clock).
 - Both IR analyses exceed the cluster's limit, the sign-off one at the slice nodes and the own one on the top's VSS cells, and no dynamic drop or peak current has been analysed (Power).
 - Five groups of the slice's port budgets, and every port in ``shift``, are exceeded on the top's side in flat timing (Port budgets).
