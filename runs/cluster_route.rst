@@ -404,3 +404,68 @@ Its ECO was later run again on the same routed trial database with a version of 
 The router ended its first attempt with no violation, and the ECO's own figures, read with both corners in one session, went from -60.2 to -48.0 ps of setup (TNS -6.63 to -0.33 ns) and from -11.6 to +4.5 ps of hold.
 Those figures are not comparable with the one-corner figure above, and the stage as committed routes again every net of a cell beside a changed one, which this trial did not.
 These are figures of a trial on tree views, not of a sign-off run.
+
+Cluster routing run 10, on the slice of whole slice run 11
+----------------------------------------------------------
+
+``make gds-cluster`` rebuilt the top from its floorplan on the views of the slice that whole slice run 11 judged (insertion 324.3 ps at SS and 204.8 ps at FF), with M9 straps 2 um wide on a 6 um pitch (Cluster power grid, below).
+Placement ended at -58.1 ps of setup at SS (TNS -0.29 ns) on the placement estimate.
+The tree put the slice pins 316.8 ps ahead of the top's registers at SS against an insertion of 324.3 ps (error -7.5 ps) and 214.0 ps at FF against 204.8 ps (+9.2 ps), with the top's registers spread over 32.8 ps at SS and 46.1 ps at FF, 3,900 hold buffers, +7.5 ps of setup and -34.4 ps of hold, the worst at the uplink credit registers fed from ``up_credit``.
+Global routing ended with 110 overflowed edges (run 9: 172), -56.2 ps of setup at SS (TNS -0.22 ns) and +5.0 ps of hold at FF, and the router reached no violation in thirteen passes (40 minutes on 14 threads).
+The worst path at the end of global routing runs from ``up_credit[4]`` into ``u_spine.g_uplink[4].u_allocator.credit_q``, through the port buffer and five hold buffers (about 180 ps) that hold repair put on it::
+
+                      687.2  687.2   clock network delay (propagated)
+                      578.0 1265.2 v input external delay
+    ...
+                      609.0 1498.0   clock network delay (propagated)
+                             -56.2   slack (VIOLATED)
+
+The port's budget counts from the mean register arrival of both levels (687.2 ps at SS), while the credit register is clocked at 609.0 ps, so the budget leaves this register 78 ps less than a cycle and its hold buffers take the rest; this was not changed.
+The ECO stage (the committed configuration that keeps the routed wires) read -71.6 ps of setup and -6.6 ps of hold on the extracted wires, resized or added 328 cells and routed 4,416 nets again.
+Its first routing attempt stopped on a pin without an access point (``DRT-1231``), and its second attempt had not ended when this record was written, so the top has no final database, views or whole sign-off run on this slice yet.
+
+Cluster power grid: the north band's VSS drop
+---------------------------------------------
+
+``make ir-spread`` had failed on cluster routing run 9 at 2.46% on VSS, at a north-band clock buffer.
+The same analysis on the routed cluster trial (tree views, the grid of run 9) read 2.44% (17.11 mV at ``_38704_``, 218.9 by 530.8 um), with every cell row of the north band's middle at 14 to 17 mV and the drop smooth along each row, so the loss lies in the upper grid rather than in the rails.
+Runs of the analysis with one layer's resistance cut to a tenth at a time gave the share of each:
+
+==========================  =====================  ==============
+resistance cut to 0.1 on    worst top cell (mV)    drop (%)
+==========================  =====================  ==============
+none                        17.11                  2.44
+M9                          10.18                  1.45
+M8                          11.74                  1.68
+M5                          12.81                  1.83
+every via                   13.12                  1.87
+M1 and M2                   13.59                  1.94
+M9 at 0.444 of its own      12.93                  1.85
+==========================  =====================  ==============
+
+M9 carries nothing but the supply and was the largest share, so its straps are now 2 um wide (the deck's widest, ``M9.W.5``) at 1 um spacing (``M9.S.8``) on a 6 um pitch, 2.25 times the conductance of 1.6 um on 10.8 um, which the last row models.
+The bump feed points were generated again from the new grid (1,188 on VDD and 960 on VSS, from 704 and 560).
+Neither IR analysis has run on the new grid yet, because the top has no final database on it.
+
+Slice port loads on the routed cluster trial
+--------------------------------------------
+
+The slice's SDC drives each output into 5 fF and gives each input a default driver, so the routed cluster trial (tree views, extracted) was read for what each slice pin meets in the top, as a first step toward constraints taken from the routed cluster.
+Every slice output has exactly one load in the top.
+
+=================  ============================  ============================  ==========================================
+group              R0, median / p90 / max        MY, median / p90 / max        first top cell
+=================  ============================  ============================  ==========================================
+``eg_*`` out       4.8 / 9.1 / 17.9 fF           5.4 / 9.6 / 18.6 fF           ``BUFx4f``, 2 to 63 um from the pin
+``txl_*`` out      4.2 / 15.5 / 19.1 fF          5.4 / 17.3 / 21.9 fF          ``BUFx4f``, station register, ``BUFx12f``
+``cfg_rsp_*`` out  7.7 / 11.0 / 15.1 fF          7.8 / 11.8 / 14.5 fF          ``BUFx4f`` or station register
+``scan_out`` out   20.6 / 31.8 / 33.0 fF         8.0 / 10.4 / 25.0 fF          ``BUFx12f`` or ``BUFx16f``, up to 130 um
+``rx_*`` in        104 / 165 / 226 ps            98 / 167 / 293 ps             ``BUFx16f``, ``INVx1`` on a quarter
+``cfg_req_*`` in   103 / 155 / 269 ps            95 / 160 / 285 ps             ``INVx1`` on half, up to 150 um away
+=================  ============================  ============================  ==========================================
+
+Output rows give the load at the pin and input rows the transition at the pin at SS.
+In the slice's final layout every ``eg_*`` and ``cfg_rsp_*`` output, and 18 of the 23 ``txl_*`` outputs, leave their register through an ``INVx1`` up to 40 um (``eg_*``) or 54 um (``txl_*``) from the pin.
+A first-order estimate with a ``BUFx6f`` at each output pin and the measured loads puts the gain on the top's share at 24 to 40 ps on the slowest pins of each output group (10, 3.5 and 6.6 ps at the median for ``eg_*``, ``txl_*`` and ``cfg_rsp_*``), against excesses of 285, 271 and 137 ps in flat timing of routing run 9.
+Most of each port's excess therefore lies in the top's own wires and repeaters, and on the input side in the weak top drivers of ``rx_*`` and ``cfg_req_*``.
+The estimate re-timed only the first top stage, and no slice or cluster was rebuilt with new loads or drivers.
