@@ -36,7 +36,7 @@ Every figure below names the run that made it; the SRAM has a typical view only,
 | SLVT share | at most 32% of cells | slice 7.0% and cluster 9.6% after the threshold swaps | `make targets-slvt-llr_slice` on slice routing run 11; `make targets` in cluster run 4 of `make signoff` |
 | clock tree | SRAMs about 60 ps ahead at FF | slice, routed and extracted: register skew 72.9 ps at SS, SRAM leads 51.8 to 55.8 ps at FF (own check passes; the ECO adds a register delay buffer until the lead reaches 55 ps on the extracted clock); cluster: port register skew passes at sign-off, but the slices are +50.4 ps off the top's mean arrival at SS against 30 (own check fails) and 33 clock pins exceed the clock slew limit at TT | `make targets-clock-llr_slice` on slice routing run 11; `make targets` in `make signoff` (cluster routing run 9); whole cluster run 4 |
 | M4-to-M5 vias per macro and net | at least one | 327 to 440 each | `flow/llr_slice/pdn.tcl` report, slice run 5 |
-| static IR drop | 0.8% slice, 2.2% cluster | slice 0.51% (3.6 mV), fed over its M5 pin shapes; cluster, fed from its bump footprints: VDD 3.99% and VSS 4.19% (whole cluster runs 2 to 4), only at the eight slices' nodes, where the analysis feeds each slice about its middle line (a `tool:` row); every cell of the top within 2.2% (VDD 1.8%, VSS 2.2%); the own analysis with the slices' current spread along their straps puts the slices at 0.67% and 0.80% but fails on the top's cells at 2.46% on VSS (VDD 1.83%) with its default activity | whole slice run 5; whole cluster runs 2 to 4 ([runs/signoff.rst](runs/signoff.rst)); `make ir-spread` in `make signoff` (cluster routing run 9) |
+| static IR drop | 0.8% slice, 2.2% cluster | slice 0.51% (3.6 mV), fed over its M5 pin shapes; cluster, fed from its bump footprints: VDD 3.99% and VSS 4.19% (whole cluster runs 2 to 4), only at the eight slices' nodes, where the analysis feeds each slice about its middle line (a `tool:` row); every cell of the top within 2.2% (VDD 1.8%, VSS 2.2%); the own analysis with the slices' current spread along their straps puts the slices at 0.67% and 0.80% but fails on the top's cells at 2.46% on VSS (VDD 1.83%) with its default activity; the M9 straps have since been widened for that drop, and neither analysis has run on the new grid | whole slice run 5; whole cluster runs 2 to 4 ([runs/signoff.rst](runs/signoff.rst)); `make ir-spread` in `make signoff` (cluster routing run 9) |
 | scan shift | every chain flushed | slice: four chains of 2,575 or 2,576, all four pass; cluster: 40 of 40 chains on its final netlist; a broken chain fails alone | `make scan-sim-final` in `make signoff`; `make scan-sim-slice`, `make scan-sim-cluster` for the broken chain |
 | no unknown control output after reset | four-state simulation | passes on both final netlists | `make targets` in `make signoff` |
 | flat timing | slice budgets in every orientation | FAIL on the final netlists and SPEFs: setup -41.7 ps at SS (func, TNS -0.85 ns), hold -9.1 ps at FF (func) and -6.1 ps (shift); eg_credit, rst_n, scan_en, scan_in and scan_out hold their budgets in both orientations, while the egress outputs take up to 774.8 ps against 490, txl_* 710.9 against 440, rx_* inputs 574.6 against 510, cfg_req_* 282.4 against 250, cfg_rsp_* 347.5 against 210, and every port up to 3,298.6 ps against 3,000 in the shift mode | `make flat-timing` in `make signoff` (cluster routing run 9); `make flat-timing-selftest` |
