@@ -422,7 +422,8 @@ The worst path at the end of global routing runs from ``up_credit[4]`` into ``u_
 
 The port's budget counts from the mean register arrival of both levels (687.2 ps at SS), while the credit register is clocked at 609.0 ps, so the budget leaves this register 78 ps less than a cycle and its hold buffers take the rest; this was not changed.
 The ECO stage (the committed configuration that keeps the routed wires) read -71.6 ps of setup and -6.6 ps of hold on the extracted wires, resized or added 328 cells and routed 4,416 nets again.
-Its first routing attempt stopped on a pin without an access point (``DRT-1231``), and its second attempt had not ended when this record was written, so the top has no final database, views or whole sign-off run on this slice yet.
+Its first two routing attempts stopped on pins without an access point (``DRT-1231``), and its third ended after fifteen passes with 4,827 violations, for which its first round routed again 20,451 nets (every net of the cells within 2 um of a marker).
+That round had not ended when this record was written, so the top has no final database, views or whole sign-off run on this slice yet, and the rule that widens each round to the cells beside a marker, which cleaned the slice, is a large reroute at this level.
 
 Cluster power grid: the north band's VSS drop
 ---------------------------------------------
