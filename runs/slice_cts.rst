@@ -152,3 +152,25 @@ worst hold slack, FF (ps)                  not recorded    -7.3
 The routing run 6 column is this session's rebuild of that tree stage on the same inputs, before it was replaced.
 The macros lead by 40 ps more at SS than at FF, because the branch carries more wire than the register tree, so the macro inputs lose about 105 ps of setup at SS.
 The register tree is 18.5 ps later at FF and 22.8 ps at SS than in routing run 6, which the top's tree takes up through the slice insertion that the view sessions now measure.
+
+Trial: delay cells for hold and smaller leaf buffers
+----------------------------------------------------
+
+The final slice of routing run 11 is 57.71% utilized against 53 +/- 3 points, and its hold cells (6,407 of 6,410 are ``BUFx2``) and clock buffers (2,086 ``BUFx16f``, 669 um2) are the largest shares that the flow adds.
+One trial rebuilt the tree stage of run 3 on the same stitched database, in a build folder of its own, with two changes: hold repair alone could use the kit's hold cells ``HB1xp67`` to ``HB4xp67`` (the dont-use list bars them by their ``xp`` names), and the tree's leaf buffer was ``BUFx8`` (``-sink_clustering_buffer``).
+
+=========================================  ==============  ==============
+tree stage, placement parasitics           run 3           trial
+=========================================  ==============  ==============
+hold cells                                 4,707 BUFx2     3,027 HB4xp67
+hold cell area (um2)                       343.1           308.9
+worst hold slack, FF (ps)                  -7.3            -35.3
+worst setup slack, SS (ps)                 -19.9           -32.6
+clock buffers                              2,096           2,222
+clock buffer area (um2)                    671.7           660.5
+register spread, SS / FF (ps)              43.9 / 26.0     44.4 / 25.6
+=========================================  ==============  ==============
+
+The repair took only ``HB4xp67``, the cell with the most delay, and stopped with misses left (``RSZ-0064``), for 10% less hold area.
+The leaf setting changed 354 leaves to ``BUFx8`` and left 1,861 ``BUFx16f``, most of them in the small trees under clock-gate outputs, which the tree builder roots with the root buffer; the clock area fell by 11 um2.
+Neither change was taken, and neither went past the tree stage.
