@@ -12,7 +12,7 @@ set spef $build_dir/eco_before.spef
 if {[info exists ::env(ECO_EXTRACT)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : $spef}]
+  write_spef $spef
   exit
 }
 file delete $spef
@@ -145,46 +145,37 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 # new and resized cells
 # A cell moved to another threshold keeps its footprint and pins, so it stays in place and
 # its wires stay as routed.
-proc changed_cells {masters} {
-  global block
-  set changed {}
-  set swapped 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $masters $name]} {
+set changed {}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
+    lappend changed $inst
+  } elseif {[dict get $masters $name] ne $master} {
+    set pattern {_ASAP7_75t_(R|L|SL)$}
+    if {[regsub $pattern [dict get $masters $name] ""] eq [regsub $pattern $master ""]} {
+      incr swapped
+    } else {
       lappend changed $inst
-    } elseif {[dict get $masters $name] ne $master} {
-      set pattern {_ASAP7_75t_(R|L|SL)$}
-      if {[regsub $pattern [dict get $masters $name] ""] eq [regsub $pattern $master ""]} {
-        incr swapped
-      } else {
-        lappend changed $inst
-      }
     }
   }
-  return [list $changed $swapped]
 }
-lassign [changed_cells $masters] changed swapped
 puts $report "new or resized cells [llength $changed], threshold swaps $swapped"
 
 # legalisation
 # Unchanged cells are locked, so that only the new and resized cells move.
-proc legalise {changed} {
-  global block
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-legalise $changed
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # incremental routing
 # The nets of the new and resized cells are routed again, and so are the short nets of
@@ -210,61 +201,53 @@ proc signal_nets {inst} {
   }
   return $nets
 }
-set bin_size [ord::microns_to_dbu 5.0]
-proc cell_bins {} {
-  global block bin_size bins
-  set bins [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend bins [expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}] $inst
-  }
-}
-proc destroy_changed_wires {changed} {
-  global rerouted bins bin_size
-  cell_bins
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set rerouted [$net getName] $net
-      }
+set rerouted [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set rerouted [$net getName] $net
     }
   }
-  set margin [ord::microns_to_dbu 1.0]
-  set short_net [ord::microns_to_dbu 10.0]
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
-      for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
-        if {![dict exists $bins $bx,$by]} {
+}
+set bins [dict create]
+set bin_size [ord::microns_to_dbu 5.0]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins [expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}] $inst
+}
+set margin [ord::microns_to_dbu 1.0]
+set short_net [ord::microns_to_dbu 10.0]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
+    for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
+      if {![dict exists $bins $bx,$by]} {
+        continue
+      }
+      foreach other [dict get $bins $bx,$by] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
+            [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
           continue
         }
-        foreach other [dict get $bins $bx,$by] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
-              [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-            continue
-          }
-          foreach net [signal_nets $other] {
-            set net_box [$net getTermBBox]
-            if {[$net_box dx] + [$net_box dy] <= $short_net} {
-              dict set rerouted [$net getName] $net
-            }
+        foreach net [signal_nets $other] {
+          set net_box [$net getTermBBox]
+          if {[$net_box dx] + [$net_box dy] <= $short_net} {
+            dict set rerouted [$net getName] $net
           }
         }
       }
     }
   }
-  dict for {name net} $rerouted {
-    destroy_wire $net
-  }
 }
-set rerouted [dict create]
-destroy_changed_wires $changed
+dict for {name net} $rerouted {
+  destroy_wire $net
+}
 puts $report "nets rerouted [dict size $rerouted]"
 global_route -end_incremental -allow_congestion
 
@@ -275,24 +258,15 @@ foreach vt {R L SL} {
     lappend fillers ${master}_ASAP7_75t_$vt
   }
 }
-proc fill {} {
-  global fillers
-  filler_placement $fillers
-  check_placement -verbose
-  global_connect
-}
-fill
+filler_placement $fillers
+check_placement -verbose
+global_connect
 # A router round that cannot finish stops after fifteen passes. Every signal net that its
 # violations name, and every signal net of the cells within 2 um of one, is then routed
 # again from scratch, and the router runs again, for at most three rounds. Routing again
 # only the named nets left the same four M3 spacing misses to supply via pads in every
 # round. A pin beside a new cell can also be left without an access point, which stops
 # the router (DRT-1231). Its net is then routed again as well.
-# A round that ends with more than 100 violations has stalled, not met a few local
-# misses: on cluster routing run 10 the router held 4,827 violations from its seventh pass
-# to its fifteenth, and the cells beside them carried 20,451 nets. Every signal wire is
-# then destroyed and the whole block is routed again on the global routes in memory, as
-# the routing stage did, which reached no violation in thirteen passes on the same block.
 set route_options [list -output_drc $reports_dir/eco_drc.rpt -verbose 1 -droute_end_iter 15]
 proc eco_route {} {
   global route_options
@@ -351,161 +325,72 @@ proc nets_near {x0 y0 x1 y1} {
   }
   return $nets
 }
-proc destroy_all_signal_wires {} {
-  global block
-  set count 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
-      destroy_wire $net
-      incr count
+set rounds 0
+for {set attempt 1} {$attempt <= 12} {incr attempt} {
+  set route_log $build_dir/logs/eco_route$attempt.log
+  if {[catch {tee -file $route_log eco_route} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
     }
-  }
-  return $count
-}
-set attempt 0
-proc route_rounds {} {
-  global attempt build_dir block report reports_dir
-  set rounds 0
-  set full 0
-  set last 0
-  for {set tries 1} {$tries <= 12} {incr tries} {
-    incr attempt
-    set route_log $build_dir/logs/eco_route$attempt.log
-    if {[catch {tee -file $route_log eco_route} message]} {
-      if {![string match *DRT-1231* $message]} {
-        error $message
-      }
-      set log [open $route_log]
-      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-      close $log
-      set names {}
-      foreach {line pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-          set iterm [$block findITerm [string map {\\ ""} $pin]]
-        }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-          error "DRT-1231 on $pin, which names no connected pin"
-        }
-        lappend names [[$iterm getNet] getName]
-      }
-      set more [reroute_more $names]
-      if {$more == 0} {
-        error $message
-      }
-      puts $report "routing attempt $attempt stopped with DRT-1231, $more more nets rerouted"
-      flush $report
-      continue
-    }
-    set drc [open $reports_dir/eco_drc.rpt]
-    set text [read $drc]
-    close $drc
-    set violations [regexp -all {violation type:} $text]
-    set last $violations
-    puts $report "routing attempt $attempt ended with $violations violations"
-    flush $report
-    if {$violations == 0} {
-      break
-    }
-    if {$violations > 100 && !$full} {
-      set full 1
-      puts $report "stalled: [destroy_all_signal_wires] signal nets routed again on the global routes"
-      flush $report
-      continue
-    }
-    if {$rounds >= 3} {
-      break
-    }
+    set log [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
     set names {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-      lappend names $name
-    }
-    set number {([-0-9.]+)}
-    cell_bins
-    foreach {match x0 y0 x1 y1} [regexp -all -inline "bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
-      foreach net [nets_near [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-                     [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]] {
-        lappend names [$net getName]
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ ""} $pin]]
       }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 on $pin, which names no connected pin"
+      }
+      lappend names [[$iterm getNet] getName]
     }
-    set more [reroute_more [lsort -unique $names] 1]
+    set more [reroute_more $names]
     if {$more == 0} {
-      break
+      error $message
     }
-    incr rounds
-    puts $report "round $rounds: $more more nets named by violations rerouted"
+    puts $report "routing attempt $attempt stopped with DRT-1231, $more more nets rerouted"
     flush $report
+    continue
   }
-  return $last
-}
-route_rounds
-
-# Extraction drops the router's patches from the wires, so the database is written first
-# and extracted in a session of its own.
-proc extract_saved {name} {
-  global build_dir corners
-  save_stage 5_eco
-  set spef $build_dir/$name.spef
-  file delete $spef
-  exec env ECO_EXTRACT=1 DB_IN=$build_dir/5_eco.odb ECO_SPEF=$spef [info nameofexecutable] \
-    -no_init -no_splash -exit [info script] > $build_dir/logs/${name}_extract.log 2>@1
-  if {![file exists $spef]} {
-    error "extraction of $build_dir/5_eco.odb wrote no $spef"
-  }
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-}
-proc drv_violators {file} {
-  unset_case_analysis [get_ports scan_en]
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
-  set_case_analysis 0 [get_ports scan_en]
-  set handle [open $file]
-  set count [regexp -all {\(VIOLATED\)} [read $handle]]
-  close $handle
-  return $count
-}
-
-# slew, load and fanout on the new wires
-# The routed wires of a resized or moved cell can come out longer than those that the
-# repair saw. On whole slice run 11 the ECO had sized the read-mux driver place9678 from
-# BUFx6f to BUFx16f for setup, legalisation moved it 4.5 um, and its net routed again
-# reached 370 ps of slew at 13 loads against the 320 ps limit, where the repair had seen
-# 296 ps at worst. Each pass therefore extracts the routed database, repairs slew, load
-# and fanout on those wires, and routes the nets of the cells that it changed, as the
-# first pass did, at most twice.
-extract_saved eco_after
-for {set pass 2} {$pass <= 3} {incr pass} {
-  set violators [drv_violators $reports_dir/eco_drv_pass$pass.txt]
-  puts $report "pass $pass: $violators slew, load or fanout violations on the routed wires"
+  set drc [open $reports_dir/eco_drc.rpt]
+  set text [read $drc]
+  close $drc
+  set violations [regexp -all {violation type:} $text]
+  puts $report "routing attempt $attempt ended with $violations violations"
   flush $report
-  if {$violators == 0} {
+  if {$violations == 0 || $rounds >= 3} {
     break
   }
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend names $name
   }
-  remove_fillers
-  global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 5 -cap_margin 5
-  set_case_analysis 0 [get_ports scan_en]
-  lassign [changed_cells $masters] changed swapped
-  puts $report "pass $pass: new or resized cells [llength $changed]"
-  if {[llength $changed] == 0} {
-    puts $report "pass $pass: repair_design changed no cell; the violations stay"
+  set number {([-0-9.]+)}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline "bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
+    foreach net [nets_near [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+                   [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]] {
+      lappend names [$net getName]
+    }
+  }
+  set more [reroute_more [lsort -unique $names] 1]
+  if {$more == 0} {
     break
   }
-  legalise $changed
-  set rerouted [dict create]
-  destroy_changed_wires $changed
-  puts $report "pass $pass: nets rerouted [dict size $rerouted]"
+  incr rounds
+  puts $report "round $rounds: $more more nets named by violations rerouted"
   flush $report
-  global_route -end_incremental -allow_congestion
-  fill
-  route_rounds
-  extract_saved eco_after
+}
+
+# Extraction drops the router's patches from the wires, so the database is written first.
+save_stage 5_eco
+
+# timing after the patch
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_after.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/eco_after.spef
 }
 eco_figures $report after
 close $report
