@@ -470,3 +470,14 @@ In the slice's final layout every ``eg_*`` and ``cfg_rsp_*`` output, and 18 of t
 A first-order estimate with a ``BUFx6f`` at each output pin and the measured loads puts the gain on the top's share at 24 to 40 ps on the slowest pins of each output group (10, 3.5 and 6.6 ps at the median for ``eg_*``, ``txl_*`` and ``cfg_rsp_*``), against excesses of 285, 271 and 137 ps in flat timing of routing run 9.
 Most of each port's excess therefore lies in the top's own wires and repeaters, and on the input side in the weak top drivers of ``rx_*`` and ``cfg_req_*``.
 The estimate re-timed only the first top stage, and no slice or cluster was rebuilt with new loads or drivers.
+
+ECO trial with a full reroute after a stall
+-------------------------------------------
+
+The ECO stage of commit 591c118 also destroyed every signal wire once a routing attempt ended with more than 100 violations, and routed the whole top again on the global routes in memory.
+It ran on cluster routing run 10's routed database in a build folder of its own (seven threads, beside the slice's ECO) and repeated the committed ECO's start exactly: 328 cells changed, 4,416 nets routed again, two attempts stopped by ``DRT-1231``, and the third attempt at 4,827 violations.
+The full reroute (57,257 signal nets, 49.6 minutes) then went 45,608, 11,864, 9,414, 5,685, 5,018 and so on, to 4,827 violations from its tenth pass to its fifteenth: the same count as the incremental attempt.
+About three quarters of the markers lie in x = 200 to 300 um, y = 450 to 550 um, the north band over the top of the spine column, mostly M2 shorts and end-of-line spacing.
+The routing stage reached no violation on the same placement before the ECO, so the stuck markers come from what the ECO placed there or from the global routes it left, not from the order of routing.
+The trial was stopped in its first round after that, and the fallback was taken out again (commit eef1019).
+Reading the ECO's cells and guides in that region is the next step.

@@ -78,6 +78,9 @@ llr_slice      route 11   ECO, named nets       -103.6      -6.21       +0.5    
 llr_slice      route 11   threshold swaps       +0.1        0.0         +0.5         0           1      24,989 core     Slice routing runs
 llr_slice      route 11   ECO, cells near       -90.8       -5.71       +0.5         0           0      24,989 core     Slice routing runs
 llr_slice      route 11   threshold swaps       +0.1        0.0         +0.5         0           0      24,989 core     Slice, run 11 (sign-off)
+llr_slice      route 11   ECO, slew passes      -144.7      -8.63       +0.4         0           7      24,989 core     Slice routing runs
+llr_slice      route 11   threshold swaps       +0.1        0.0         +0.4         0           7      24,989 core     Slice, run 12 (sign-off)
+llr_cluster    route 10   ECO trial, full DR    see record  see record  see record   110         4,827  266,939 core    Cluster clock tree and routing runs
 llr_cluster    place 13   detailed placement    -58.1       -0.29       0.0          n/a         n/a    266,939 core    Cluster clock tree and routing runs
 llr_cluster    cts 15     clock tree, repair    +7.5        0.0         -34.4        n/a         n/a    266,939 core    Cluster clock tree and routing runs
 llr_cluster    route 10   global route, repair  -56.2       -0.22       +5.0         110         n/a    266,939 core    Cluster clock tree and routing runs

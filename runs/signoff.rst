@@ -367,3 +367,11 @@ Setup is met at +0.232 ps at SS and hold at +0.503 ps at FF, in both modes, and 
 Every slew miss is a load of ``net9678``, whose driver the ECO resized and moved (Slice routing runs).
 Against run 9, slack passes (it was -37.2 ps) and the slew misses fell from 48 pins at SS to 13, all on one net.
 The own checks on the same layout: SRAM leads of 51.8 to 55.8 ps at FF (the clock check passes), utilization 57.71% (fails), SLVT 7.01%.
+
+Slice run 12, on routing run 11 after the ECO with slew passes
+--------------------------------------------------------------
+
+A recorded whole run of the slice (``make signoff-slice``) judged routing run 11 after the ECO stage of commit 591c118, which repairs slew again on its own extracted wires (Slice routing runs, ECO with slew passes on the routed wires), and after the threshold swaps.
+It gave SIGNOFF FAIL with 25 checks passing: routing and LVS fail on one short, VDD to ``net9288`` on M4 at 129.528 64.527 um, and electrical stays open with 7 pins over the slew limit at TT and 11 at FF (worst 346.3 ps, loads of ``net9678``).
+Setup is +0.453 ps at SS and hold +0.437 ps at FF; gatesim (24 of 24), DRC, IR, mutants, power and goals pass.
+That ECO configuration was taken out again, so the figures it wrote into runs/signoff.csv were replaced by run 11's, which the committed flow repeats.

@@ -354,3 +354,33 @@ Of 5,407 hold-buffer chains, 5,227 end at a scan flop's SI pin, and 2,080 of the
 A tree-stage trial in a build folder of its own stitched the chains again after the tree so that more links stay within one clock leaf: links into a later-clocked leaf fell from 4,343 to 2,985, but the hold buffers ahead of scan inputs rose from 3,917 to 4,012, because the 5% derate on the clock path that two flops do not share outweighs the difference in mean leaf arrival.
 A second trial that let each clock gate drive its registers without a tree of its own removed 1,788 buffers but spread the registers over 127.2 ps at SS (43.9 ps before), and was stopped.
 Neither was taken, and neither was taken through global routing.
+
+ECO with slew passes on the routed wires (whole slice run 12)
+-------------------------------------------------------------
+
+To repair the slew of ``net9678``, the ECO stage of commit 591c118 extracted its own routed database in a session of its own, read the wires back, and ran ``repair_design`` again on them, then legalised and routed the nets of the cells it changed as in the first pass, at most twice.
+``make gds-slice views-slice`` ran it on routing run 11's routed database (eight threads); the first pass repeated the committed ECO exactly (568 cells changed, 13,575 nets routed again, 4, 5, 5 and 5 router markers)::
+
+    pass 2: 16 slew, load or fanout violations on the routed wires
+    pass 2: new or resized cells 6
+    pass 3: 12 slew, load or fanout violations on the routed wires
+    pass 3: new or resized cells 1
+    routing attempt 12 ended with 7 violations
+    after    setup WNS  -144.7 ps  TNS   -8629.7 ps  hold WNS     0.4 ps  TNS       0.0 ps
+
+The second pass inserted 6 buffers in 5 nets and the third 1 buffer in 2 nets; the worst load of ``net9678`` went from 394.7 ps to 334.8 ps at SS, so the resizer buffered the net but not enough to meet the limit.
+Each pass also spent three router rounds on the five markers under the supply via stacks, about 20 minutes a pass.
+The threshold swaps then met setup at +0.1 ps (822 cells, SLVT 7.1%).
+
+Whole slice run 12 (recorded, about 10 minutes) judged that layout and gave SIGNOFF FAIL with 25 checks passing::
+
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 1 shorts: VDD to net9288
+    FAIL  routing      4 of 6 items passed
+            fail shorts: 1 shorts: VDD to net9288 on M4 at 129.528 64.527 um
+            fail slew/shift/FF: 11 pins over; worst _61440_/B2 0.3463 ns (at most 0.32), _61397_/A1 0.3458 ns (at most 0.32)
+
+Setup was +0.453 ps and hold +0.437 ps, and electrical stayed open on fewer pins (7 at TT, 11 at FF, worst 346.3 ps at FF) of the same net.
+One of the seven markers that the router left after its last pass is a real short to VDD under the same via stacks.
+The passes were taken out again (commit eef1019), and the ECO stage is the configuration of whole slice run 11; the figures that run 12 wrote into runs/signoff.csv were put back to run 11's, which the committed flow repeats.
+A wire-dominated net needs a split that the resizer does not make on its estimate; cutting ``net9678``'s far loads onto a buffer of their own, and a router round that does not reroute the nets under the supply vias three times, are the next steps.

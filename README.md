@@ -79,9 +79,8 @@ Closed: the specification and interface manual, the review table, both Murphi mo
 
 Open (each miss of the sign-off command stands in `signoff/pending`):
 
-- The current flow has not yet met the slice's setup again, as routing run 6 did. Routing run 11's ECO lost its setup in its full reroute, not in its repair: the repair had reached +0.2 ps on the extracted wires, and the reroute detoured the ring's long read-select nets (-233.1 ps, then -62.6 ps after the threshold swaps, with 89 pins over the slew limit in whole slice run 8). The ECO stage now extracts in a session of its own and keeps the routed wires of untouched nets. Routing again the nets of the new and resized cells and of every cell within 1 um of one routes clean, but loses the setup to the same detours (-206.2 ps on run 11's routed database, -37.2 ps after the swaps, whole slice run 9); trials that also kept the wires of threshold swaps and of long nets kept most of the setup (-71.0 ps) but left the router stuck on shorts against the wires it did not move, and a last trial that left every threshold swap to the next stage routed almost clean (5 spacing violations to the supply rails, -103.6 ps before any swap), so the swapped cells' kept wires are the likely cause; the swap stage then met setup on that trial (+0.1 ps, 761 cells to SLVT, final stage and sign-off not run), and the ECO stage now takes that configuration, whose five spacing violations are still open ([runs/slice_route.rst](runs/slice_route.rst)). The ECO also sets the SRAM lead on the extracted clock, with one more register delay buffer, and the project's clock check now passes on the slice (53.3 to 57.3 ps at FF). After the threshold swaps the slice reads -37.2 ps of setup at SS, and its recorded whole run 9 is SIGNOFF OPEN with slack and electrical open ([runs/signoff.rst](runs/signoff.rst)).
-- The cluster has not been built on the new slice. A trial on the slice's tree views with the top's port buffers, the landing buffer's fix and the measured slice insertion routed clean and read +61.4 ps of setup at SS with no slew miss before its ECO ([runs/cluster_route.rst](runs/cluster_route.rst)); `make gl-final` has run on the synthesized netlists only.
-- Slice electrical (whole slice run 9): 48 pins over the 320 ps slew limit at SS and 88 at FF, all of them loads of the ring's read-select nets behind `place9911` and its neighbours, whose routes the ECO made again because some of their loads changed threshold. The clock-gate test enables and the register clock pins no longer fail.
+- Slice: whole slice run 11 (recorded, on routing run 11) is SIGNOFF OPEN with 27 checks passing, setup +0.232 ps at SS and hold +0.503 ps at FF. Only electrical is open: 13 pins over the 320 ps slew limit at SS (16 at FF), all loads of the ring read-mux net `net9678`, whose driver the ECO resized and moved, so that the routed wire alone breaks the limit. The ECO's router leaves 5 markers under the supply via stacks that the sign-off routing check does not confirm. A trial ECO that repaired slew again on its own extracted wires (whole slice run 12, commit 591c118) brought the worst load to 346.3 ps but left a real short to VDD under the same via stacks (routing and LVS failed), and was taken out again ([runs/slice_route.rst](runs/slice_route.rst), [runs/signoff.rst](runs/signoff.rst)).
+- Cluster on the slice of whole run 11: routing run 10 routed clean in 13 passes, but its ECO stalls at 4,827 router violations, three quarters of them in the north band over the top of the spine column, both when it routes only the changed nets and when it routes the whole top again, so no final database exists on that slice and whole cluster run 4 is still the cluster's verdict ([runs/cluster_route.rst](runs/cluster_route.rst)). `make gl-final` has run on the synthesized netlists only.
 - The cluster routes clean since its north band was spread out (placement density 45%, centre fence at 30%), and `make signoff` from an empty build folder takes it to GDS with no router violation and with routing, LVS and DRC passing (whole cluster run 4). Its routed setup at SS is -31.7 ps after the threshold swaps and hold at FF -7.9 ps on `scan_in` ports; 92 pins exceed the slew limit at SS and 33 clock pins the clock slew limit at TT. Global and detailed routing of the same placement came out differently in routing runs 7 and 9 (end of global routing -81.2 and -38.3 ps), which was not traced ([runs/cluster_route.rst](runs/cluster_route.rst), [runs/signoff.rst](runs/signoff.rst)).
 - The cluster's IR drop (VDD 3.99%, VSS 4.19% against 2.2%) lies only on the slices' own nodes: the sign-off analysis joins a slice's supply pin to the middle of each of its M5 straps, so each slice's 66 mA enters the top's grid about its middle line, not over its 420 VDD and 462 VSS via stacks. The row starts with `tool:`, and the own analysis `make ir-spread`, which cuts the slice's straps into pieces of one M8 pitch in a copy of its LEF, stands in: it puts the slices at 0.67% (VDD) and 0.80% (VSS), but the top's own cells reach 2.46% on VSS (1.83% on VDD) on routing run 9 with the tool's default activity (58.6 mW in the top's cells on routing run 4, against the sign-off workload's 50.5 mW, at which they read 2.2%), so it fails too and the grid about the top of the spine column needs more margin.
 - The slices' scan ports now sit beside their rows; in flat timing the slices' `scan_out` still takes up to 737.1 ps against its 720 ps budget.
