@@ -480,4 +480,5 @@ The full reroute (57,257 signal nets, 49.6 minutes) then went 45,608, 11,864, 9,
 About three quarters of the markers lie in x = 200 to 300 um, y = 450 to 550 um, the north band over the top of the spine column, mostly M2 shorts and end-of-line spacing.
 The routing stage reached no violation on the same placement before the ECO, so the stuck markers come from what the ECO placed there or from the global routes it left, not from the order of routing.
 The trial was stopped in its first round after that, and the fallback was taken out again (commit eef1019).
-Reading the ECO's cells and guides in that region is the next step.
+That region is the north edge, where 251 of the top's uplink pins (``up_data``, ``up_port``, ``up_valid``, ``up_credit``, ``up_reset``) and their port buffers stand; its cells other than fill take 24% of the area on routing run 10's database, so the region is not crowded with cells, and 4,536 of the 4,828 markers lie between y = 490 and 530 um, within 52 um of the die edge (542.16 um).
+Reading the ECO's cells and guides at those pins is the next step.
