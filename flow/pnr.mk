@@ -157,8 +157,8 @@ scan-sim-slice: $(BUILD)/llr_slice/4_stitched.odb
 define route_stages
 $(eval $(call pnr_stage,$(1),grt,$(6),$(2),$(3),5_grt))
 $(eval $(call pnr_stage,$(1),route,$(FLOW_LIB)/detail_route.tcl,$(BUILD)/$(1)/5_grt.odb,$(3),5_route))
-$(eval $(call pnr_stage,$(1),eco,$(FLOW_LIB)/eco.tcl,$(BUILD)/$(1)/5_route.odb,$(3),5_eco))
-$(eval $(call pnr_stage,$(1),drv,$(FLOW_LIB)/drv_repair.tcl,$(BUILD)/$(1)/5_eco.odb,$(3),5_drv))
+$(eval $(call pnr_stage,$(1),eco,$(FLOW_LIB)/eco.tcl,$(BUILD)/$(1)/5_route.odb,$(3) $(FLOW_LIB)/net_split.tcl,5_eco))
+$(eval $(call pnr_stage,$(1),drv,$(FLOW_LIB)/drv_repair.tcl,$(BUILD)/$(1)/5_eco.odb,$(3) $(FLOW_LIB)/net_split.tcl,5_drv))
 $(eval $(call pnr_stage,$(1),vt,$(FLOW_LIB)/vt_swap.tcl,$(BUILD)/$(1)/$(5).odb,$(3),5_vt))
 $(eval $(call pnr_stage,$(1),final,$(FLOW_LIB)/final.tcl,$(BUILD)/$(1)/5_vt.odb,$(3),6_final))
 

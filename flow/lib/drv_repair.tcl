@@ -28,146 +28,22 @@ foreach corner $corners {
 }
 
 # slew, load and fanout on the routed wires
-# The ECO repairs these on the wires as they were before it, then sizes and moves cells for
-# setup and routes their nets again. On whole slice run 11 it sized the read-mux driver
-# place9678 from BUFx6f to BUFx16f, legalisation moved it 4.5 um, and its 28 loads, routed
-# again over 49 um of the ring, reached 370 ps of slew at SS against the 320 ps limit where
-# the repair had seen 296 ps. The resizer cannot see such a miss before the wires exist,
-# and a repair of its own on extracted wires rates the new nets without wire (EST-0027)
-# and left 334.8 ps on whole slice run 12. So the check runs here on the extracted wires
-# of the ECO's database, with scan_en free as in the repairs, and slew 5% inside its limit.
+# The resizer cannot see a miss that only the routed wires make. On whole slice run 11 the
+# ECO sized the read-mux driver place9678 from BUFx6f to BUFx16f, legalisation moved it
+# 4.5 um, and its 28 loads, routed again over 49 um of the ring, reached 370 ps of slew at
+# SS against the 320 ps limit where the repair had seen 296 ps; a repair of its own on
+# extracted wires rates the new nets without wire (EST-0027) and left 334.8 ps on whole
+# slice run 12. The ECO therefore splits the nets over 90% of the limits on the wires as
+# routed, before its hold repair and its one full reroute, and this stage checks the
+# ECO's new wires at 95% (with scan_en free, as in the repairs) and splits what is left.
+# On slice routing run 12, whose ECO did not split, this stage split 7 nets and routed
+# every wire again; 6 pins were still over 320 ps on the new wires.
 set report [open $reports_dir/drv_repair.txt w]
+source $::env(FLOW_LIB)/net_split.tcl
 set slew_limit 304
-proc violators {file} {
-  global slew_limit
-  unset_case_analysis [get_ports scan_en]
-  set_max_transition $slew_limit [current_design]
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line match pin value]} {
-      lappend pins $pin $value
-    }
-  }
-  return $pins
-}
-set found [violators $reports_dir/drv_before.txt]
+set found [split_violators $slew_limit $reports_dir/drv_before.txt]
 puts $report "before: [expr {[llength $found] / 2}] pins over 95% of a slew, load or fanout limit"
-
-proc iterm_xy {iterm} {
-  lassign [$iterm getAvgXY] ok x y
-  if {!$ok} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list $x $y]
-}
-
-# nets to split
-set nets [dict create]
-set sta_nets [dict create]
-foreach {name value} $found {
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "the report names a pin $name that the timer does not find"
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || $iterm eq ""} {
-    puts $report "left: $name is a port, whose buffer the ECO places"
-    continue
-  }
-  set net [$iterm getNet]
-  if {[$net getSigType] eq "CLOCK"} {
-    puts $report "left: $name is on the clock net [$net getName], which the tree stage owns"
-    continue
-  }
-  dict lappend nets [$net getName] $iterm
-  dict set sta_nets [$net getName] [get_nets -of_objects $pin]
-}
-
-# splitting
-# Each net keeps its nearer loads. Its farther half, and every load over the limit, move to
-# a new buffer at their centre, so that the long wire ends at one input instead of at the
-# far loads' spread.
-set buffer_cell BUFx6f_ASAP7_75t_L
-set new_cells {}
-dict for {name pins} $nets {
-  set net [$block findNet $name]
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || [llength $loads] < 2} {
-    puts $report "left: net $name has [llength $loads] loads and no cell driving it"
-    continue
-  }
-  lassign [iterm_xy $driver] dx dy
-  set ranked {}
-  foreach load $loads {
-    lassign [iterm_xy $load] x y
-    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $load]
-  }
-  set ranked [lsort -real -index 0 $ranked]
-  set far [dict create]
-  foreach entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {
-    dict set far [lindex $entry 1] 1
-  }
-  foreach iterm $pins {
-    if {[$iterm isInputSignal]} {
-      dict set far $iterm 1
-    }
-  }
-  if {[dict size $far] == [llength $loads]} {
-    set far [dict create]
-    foreach entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {
-      dict set far [lindex $entry 1] 1
-    }
-  }
-  set sta_net [dict get $sta_nets $name]
-  set sta_pins [dict create]
-  foreach pin [get_pins -of_objects $sta_net] {
-    dict set sta_pins [sta::sta_to_db_pin $pin] $pin
-  }
-  set sum_x 0
-  set sum_y 0
-  set load_pins {}
-  foreach iterm [dict keys $far] {
-    lassign [iterm_xy $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    lappend load_pins [dict get $sta_pins $iterm]
-  }
-  set count [dict size $far]
-  set x [ord::dbu_to_microns [expr {$sum_x / $count}]]
-  set y [ord::dbu_to_microns [expr {$sum_y / $count}]]
-  set buffer_name drv_split
-  insert_buffer -buffer_cell $buffer_cell -net $sta_net \
-    -load_pins $load_pins -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_out
-  # the tool adds a suffix to both names, so the buffer is found from a moved load
-  set new_net [[lindex [dict keys $far] 0] getNet]
-  foreach iterm [$new_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-    }
-  }
-  if {$new_net eq $net} {
-    error "insert_buffer left the loads of $name on their net"
-  }
-  lappend new_cells $buffer
-  puts $report [format "split: net %s, %d of %d loads moved to %s (%s) at %.2f %.2f um" \
-    $name $count [llength $loads] [$buffer getName] [[$buffer getMaster] getName] \
-    [ord::dbu_to_microns [lindex [$buffer getLocation] 0]] [ord::dbu_to_microns [lindex [$buffer getLocation] 1]]]
-}
-flush $report
+set new_cells [split_nets $found $report]
 
 if {[llength $new_cells] == 0} {
   save_stage 5_drv
@@ -390,7 +266,7 @@ extract_database $build_dir/5_drv.odb $build_dir/drv_after.spef
 foreach corner $corners {
   read_spef -corner $corner $build_dir/drv_after.spef
 }
-set found [violators $reports_dir/drv_after.txt]
+set found [split_violators $slew_limit $reports_dir/drv_after.txt]
 puts $report "after: [expr {[llength $found] / 2}] pins over 95% of a slew, load or fanout limit"
 close $report
 puts [read [open $reports_dir/drv_repair.txt]]

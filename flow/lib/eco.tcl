@@ -25,9 +25,14 @@ set_case_analysis 0 [get_ports scan_en]
 
 set report [open $reports_dir/eco.txt w]
 proc eco_figures {report label} {
-  puts $report [format "%-8s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps" $label \
+  set_case_analysis 0 [get_ports scan_en]
+  puts $report [format "%-8s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps (func)" $label \
     [sta::worst_slack -max] [sta::total_negative_slack -max] \
     [sta::worst_slack -min] [sta::total_negative_slack -min]]
+  set_case_analysis 1 [get_ports scan_en]
+  puts $report [format "%-8s hold WNS %7.1f ps  TNS %9.1f ps (scan_en at 1)" $label \
+    [sta::worst_slack -min] [sta::total_negative_slack -min]]
+  set_case_analysis 0 [get_ports scan_en]
   flush $report
 }
 eco_figures $report before
@@ -118,21 +123,41 @@ if {$level eq "llr_slice"} {
 }
 
 # repair
-# Slew, load and fanout are left to the next stage, which splits the few nets that the
-# routed wires put over the limits. On slice routing run 12 repair_design with 5% margins
-# on the extracted wires changed 346 cells, most of them in the RX ring, and the router
-# stopped at 4,004 violations there.
+# Nets over 90% of the slew, load or fanout limits on the wires as routed are split
+# first, with scan_en free. On slice routing run 12 the slew and load stage split 7 nets
+# after the ECO and routed every wire a second time, which cost about 96 ps of setup and
+# still left 6 pins over 320 ps on the new wires, so the splits now come before the
+# hold repair and share the ECO's one full reroute, with 10% inside the slew limit for
+# the new wires. repair_design is not used here: with 5% margins on the extracted wires
+# it changed 346 cells on run 12, most of them in the RX ring.
 # Setup is left to the threshold swaps, which change no wire. Cells resized here stalled
 # the router where they stood: on cluster routing run 10 setup repair resized 267 cells,
 # nearly all in the north band, and the router stopped at 4,827 violations there; on
 # slice routing run 12 it stopped at 6,392 and then 14,384 in the RX ring, though both
 # placements had routed clean before the ECO.
-# Hold is repaired with setup misses allowed, because the tool otherwise refuses a buffer
-# on any net whose driver also starts a failing setup path. The scan chains' hops from
-# one flop's output straight to the next flop's scan input are most of the hold misses,
-# and a buffer on that branch leaves the driver's other paths as they are.
+source $::env(FLOW_LIB)/net_split.tcl
+set found [split_violators 288 $reports_dir/eco_drv_before.txt]
+puts $report "[expr {[llength $found] / 2}] pins over 90% of a slew, load or fanout limit"
+set split_cells [split_nets $found $report]
+puts $report "nets split [llength $split_cells]"
+flush $report
+# Hold is repaired in both modes, scan_en at 0 and at 1, since the threshold swaps after
+# this stage judge hold with both modes loaded; on slice routing run 12, whose ECO
+# repaired the functional mode alone, hold stood at -33.7 ps there. Setup misses are
+# allowed, because the tool otherwise refuses a buffer on any net whose driver also
+# starts a failing setup path. The scan chains' hops from one flop's output straight to
+# the next flop's scan input are most of the hold misses, and a buffer on that branch
+# leaves the driver's other paths as they are. A repair that reaches the tool's buffer
+# limit (RSZ-0060) is reported and the stage goes on.
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 5}]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+foreach mode {0 1} {
+  set_case_analysis $mode [get_ports scan_en]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -allow_setup_violations} message]} {
+    puts $report "hold repair with scan_en at $mode stopped: $message"
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+eco_figures $report repaired
 
 # new and resized cells
 # A cell moved to another threshold keeps its footprint and pins, so it stays in place and
