@@ -195,3 +195,10 @@ route-cluster: $(BUILD)/llr_cluster/5_route.odb
 eco-cluster: $(BUILD)/llr_cluster/5_eco.odb
 final-cluster: $(BUILD)/llr_cluster/6_final.odb
 gds-cluster: $(BUILD)/llr_cluster/6_final.gds
+
+# the split stage's report reader, seen to stop on a row that it cannot read
+.PHONY: net-split-bad-input
+net-split-bad-input: $(BUILD)/llr_slice/4_stitched.odb
+	$(call openroad,llr_slice,tests/cases/net_split_unread_row.tcl,DB_IN=$<,net_split_bad_input)
+	@grep -q "rejected as it should be" $(BUILD)/llr_slice/logs/net_split_bad_input.log
+	@grep "net-split-bad-input" $(BUILD)/llr_slice/logs/net_split_bad_input.log
