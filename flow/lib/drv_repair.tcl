@@ -45,6 +45,75 @@ set found [split_violators $slew_limit $reports_dir/drv_before.txt]
 puts $report "before: [expr {[llength $found] / 2}] pins over 95% of a slew, load or fanout limit"
 set new_cells [split_nets $found $report]
 
+# nets with one load
+# A net over the limits with one load cannot be split, so it gets a repeater halfway
+# between its driver and its load. The ECO of slice routing run 13 left two such nets
+# (_37228_ and _37267_) among the 208 pins over 90% on the wires as routed.
+proc repeat_single_loads {found report} {
+  set block [ord::get_db_block]
+  set repeated [dict create]
+  set new_cells {}
+  foreach {name value} $found {
+    set pin [sta::find_pin $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0 || [dict exists $repeated [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      } elseif {[$candidate isInputSignal]} {
+        lappend loads $candidate
+      }
+    }
+    if {$driver eq "" || [llength $loads] != 1} {
+      continue
+    }
+    dict set repeated [$net getName] 1
+    set load [lindex $loads 0]
+    set sta_net [get_nets -of_objects $pin]
+    set load_pin ""
+    foreach candidate [get_pins -of_objects $sta_net] {
+      if {[sta::sta_to_db_pin $candidate] eq $load} {
+        set load_pin $candidate
+      }
+    }
+    if {$load_pin eq ""} {
+      error "the timer holds no load pin of net [$net getName]"
+    }
+    lassign [split_iterm_xy $driver] dx dy
+    lassign [split_iterm_xy $load] lx ly
+    set x [ord::dbu_to_microns [expr {($dx + $lx) / 2}]]
+    set y [ord::dbu_to_microns [expr {($dy + $ly) / 2}]]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $sta_net -load_pins [list $load_pin] \
+      -location [list $x $y] -buffer_name drv_repeat -net_name drv_repeat_out
+    set new_net [$load getNet]
+    if {$new_net eq $net} {
+      error "insert_buffer left the load of [$net getName] on its net"
+    }
+    set buffer ""
+    foreach candidate [$new_net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set buffer [$candidate getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      error "no repeater drives the load of [$net getName]"
+    }
+    lappend new_cells $buffer
+    puts $report [format "repeater: net %s, one load, %s at %.2f %.2f um" [$net getName] [$buffer getName] $x $y]
+  }
+  flush $report
+  return $new_cells
+}
+lappend new_cells {*}[repeat_single_loads $found $report]
+
 if {[llength $new_cells] == 0} {
   save_stage 5_drv
   close $report
