@@ -44,6 +44,94 @@ proc point_at {d ax ay lane bx by} {
   }
 }
 
+# The egress buses of the lower three rows leave the spine column in the channel above
+# their slice and run to their landing fence's x there, then north over the slices
+# above on the top's own layers (M6 and M7; the slice routes up to M5), with a repeater
+# in each channel and band they cross. On the trial of this stage with every chain
+# turning at the top of the spine column, the 560 egress chains of the west ports all
+# turned west in the north band beside the centre fence, and global routing overflowed
+# 424 edges there (418 horizontal, x = 200 to 250 um, y = 470 to 540 um), where the
+# detailed router left all of its 86 violations. Only the top row's chains still turn in
+# the band. The length from pin to fence is the same on either path.
+set slice_boxes {}
+foreach inst [find_insts_by_master llr_slice] {
+  set box [$inst getBBox]
+  lappend slice_boxes [lmap dbu [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    ord::dbu_to_microns $dbu
+  }]
+}
+set channels {}
+dict for {name box} [top_bands] {
+  if {[string match channel_* $name]} {
+    lappend channels $box
+  }
+}
+# the channel just above a slice's row, or an empty list for the top row
+proc channel_above {slice} {
+  global channels
+  set top [ord::dbu_to_microns [[$slice getBBox] yMax]]
+  foreach box $channels {
+    if {abs([lindex $box 1] - $top) < 0.01} {
+      return $box
+    }
+  }
+  return {}
+}
+# a repeater may stand 1 um or more outside every slice
+proc repeater_allowed {x y} {
+  global slice_boxes
+  foreach box $slice_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - 1 && $x < $x1 + 1 && $y > $y0 - 1 && $y < $y1 + 1} {
+      return 0
+    }
+  }
+  return 1
+}
+# repeaters along a path of corners, from its first corner: each the farthest allowed
+# point on the path within $spacing of the previous one, until the end is within reach
+proc path_repeaters {corners spacing} {
+  set samples {}
+  set distance 0.0
+  lassign [lindex $corners 0] x y
+  lappend samples [list 0.0 $x $y]
+  foreach corner [lrange $corners 1 end] {
+    lassign $corner x1 y1
+    set length [expr {abs($x1 - $x) + abs($y1 - $y)}]
+    set steps [expr {max(1, int(ceil($length / 0.5)))}]
+    for {set k 1} {$k <= $steps} {incr k} {
+      set f [expr {double($k) / $steps}]
+      lappend samples [list [expr {$distance + $f * $length}] [expr {$x + $f * ($x1 - $x)}] [expr {$y + $f * ($y1 - $y)}]]
+    }
+    set distance [expr {$distance + $length}]
+    set x $x1
+    set y $y1
+  }
+  set allowed {}
+  foreach sample $samples {
+    lassign $sample d sx sy
+    lappend allowed [repeater_allowed $sx $sy]
+  }
+  set points {}
+  set last 0.0
+  set index 0
+  while {$distance - $last > $spacing} {
+    set best -1
+    for {set k $index} {$k < [llength $samples] && [lindex $samples $k 0] <= $last + $spacing} {incr k} {
+      if {[lindex $samples $k 0] > $last && [lindex $allowed $k]} {
+        set best $k
+      }
+    }
+    if {$best < 0} {
+      error "no place for a repeater within $spacing um after [format %.1f $last] um on the path $corners"
+    }
+    lappend points [lrange [lindex $samples $best] 1 2]
+    set last [lindex $samples $best 0]
+    set index $best
+  }
+  return $points
+}
+
 # Each side of the spine column gives its slices' wires their own lanes, 0.54 um apart,
 # so that the repeaters of one bus stand side by side instead of on one line.
 set lane_pitch 0.54
@@ -113,7 +201,18 @@ foreach slice [lsort -command compare_inst_names [find_insts_by_master llr_slice
 
     # repeater positions from the driver's end
     set points {}
-    if {$slice_drives} {
+    set channel [channel_above $slice]
+    set via_channel [expr {$slice_drives && [string match eg_* [[$pin getMTerm] getName]] && [llength $channel] > 0}]
+    if {$via_channel} {
+      # lanes of the channel leg, 0.54 um apart about its middle line
+      lassign $channel - cy0 - cy1
+      set lines [expr {int(($cy1 - $cy0 - 2) / $lane_pitch)}]
+      set cy [expr {$cy0 + 1 + ($lane_index % $lines) * $lane_pitch}]
+      set corners [list [list $beside $py] [list $lane $py] [list $lane $cy] [list $fx $cy] [list $fx $fy]]
+      set points [concat [list [list $beside $py]] [path_repeaters $corners $spacing]]
+      set length [expr {abs($beside - $lane) + abs($py - $cy) + abs($lane - $fx) + abs($cy - $fy)}]
+      set longest [expr {max($longest, $length)}]
+    } elseif {$slice_drives} {
       lappend points [list $beside $py]
       for {set k 1} {$k <= $count} {incr k} {
         lappend points [point_at [expr {$k * $length / ($count + 1)}] $beside $py $lane $fx $fy]
@@ -152,8 +251,8 @@ foreach slice [lsort -command compare_inst_names [find_insts_by_master llr_slice
       error "the repeaters left the loads of [$net getName] on their net"
     }
     incr chains
-    puts $report [format "%-40s %-5s %3d loads %7.1f um %2d repeaters" [$net getName] $side \
-      [llength $loads] $length [llength $points]]
+    puts $report [format "%-40s %-5s %3d loads %7.1f um %2d repeaters%s" [$net getName] $side \
+      [llength $loads] $length [llength $points] [expr {$via_channel ? " via channel" : ""}]]
   }
 }
 puts $report [format "chains %d, repeaters %d, longest %.1f um" $chains $repeaters $longest]
