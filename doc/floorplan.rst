@@ -237,13 +237,15 @@ Every stage reads the Liberty of the slow (SS) and fast (FF) corners, the level'
 A stage reruns when the hash of its scripts, inputs and previous database changes, never on a date alone.
 The ECO stage extracts the routed layout in a session of its own, because extraction drops the router's patches from the wires in memory.
 It repeats the first global route with the stage's layer adjustments, so that its incremental route sees the congestion, and in the slice it holds the register tree back by one buffer at a time until the SRAMs lead by at least 55 ps at FF on the extracted clock.
-It then repairs hold with buffers and legalises only the new cells.
-Setup is left to the threshold swaps, which change no wire, and slew and load to the next stage, because the cells that setup and slew repair resized stalled the router where they stood (slice routing run 12 in the RX ring, cluster routing run 10 in the north band).
+On the extracted wires it splits every net with a pin over 90% of the slew limit or over a load or fanout limit (``flow/lib/net_split.tcl``): the net keeps its nearer half of loads, and its farther half, with every load over the limit, moves to a new buffer at their centre.
+It then repairs hold with buffers, with ``scan_en`` at 0 and then at 1, so that the shift paths are repaired as well, and legalises only the new cells.
+Setup is left to the threshold swaps, which change no wire, and no cell is resized for slew, because the cells that setup and slew repair resized stalled the router where they stood (slice routing run 12 in the RX ring, cluster routing run 10 in the north band).
 Every signal wire is then routed again on the stage's global routes, because the router never moves a wire that it did not lay: with only the new cells' nets and their neighbours routed again, it stopped at 4,004 to 6,392 violations in the RX ring of slice routing run 12.
 A router attempt stops after fifteen passes, and the nets its violations name, with those of the cells within 2 um of each, are then routed again, for at most three rounds.
 A pin that a new cell leaves without an access point stops the router (DRT-1231), and its net is then routed again as well.
 The slew and load stage extracts the ECO's database again and finds every pin over 95% of the slew limit or over a load or fanout limit on those wires.
-Each such net keeps its nearer half of loads, and its farther half, with every load over the limit, moves to a new buffer at their centre.
+Each such net is split as in the ECO, and a net with a single load gets a repeater halfway between its driver and its load; if there is none, the stage writes the ECO's database unchanged.
+The report reader of both stages stops on a violation row that it cannot read (``make net-split-bad-input`` shows it on the stitched slice).
 Only the new buffers are legalised, and every signal wire is routed again, as in the ECO, since with only the split nets and their neighbours routed again the router ended with 356 violations on slice routing run 12.
 The nets named by violations that remain, and the signal nets of the cells within 2 um of each, are routed again, for at most three rounds.
 The violations that the ECO left under supply via stacks are not counted there, because routing their nets again put a real short to VDD on whole slice run 12.
