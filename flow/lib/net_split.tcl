@@ -76,8 +76,12 @@ proc split_nets {found report} {
         lappend loads $iterm
       }
     }
-    if {$driver eq "" || [llength $loads] < 2} {
-      puts $report "left: net $name has [llength $loads] loads and no cell driving it"
+    if {$driver eq ""} {
+      puts $report "left: net $name has no cell driving it"
+      continue
+    }
+    if {[llength $loads] < 2} {
+      puts $report "left: net $name has [llength $loads] load, which a split cannot share"
       continue
     }
     lassign [split_iterm_xy $driver] dx dy
