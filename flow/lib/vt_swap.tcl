@@ -21,13 +21,21 @@ foreach corner $corners {
 }
 
 set report [open $reports_dir/vt_swap.txt w]
+# Hold is read in each mode, with scan_en held at 0 and then at 1. With scan_en free, the
+# timer also times scan_en itself into every flop's scan enable, a path that neither mode
+# has; on slice routing run 13 that path alone read -36.4 ps, against +3.2 ps (func) and
+# +4.8 ps (scan_en at 1).
 proc vt_figures {report label} {
   set_case_analysis 0 [get_ports scan_en]
   set setup_wns [sta::worst_slack -max]
   set setup_tns [sta::total_negative_slack -max]
+  set hold_func [sta::worst_slack -min]
+  set hold_func_tns [sta::total_negative_slack -min]
+  set_case_analysis 1 [get_ports scan_en]
+  set hold_shift [sta::worst_slack -min]
   unset_case_analysis [get_ports scan_en]
-  puts $report [format "%-8s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS (both modes) %7.1f ps  TNS %9.1f ps" \
-    $label $setup_wns $setup_tns [sta::worst_slack -min] [sta::total_negative_slack -min]]
+  puts $report [format "%-8s setup WNS %7.1f ps  TNS %9.1f ps  hold WNS %7.1f ps  TNS %9.1f ps (func), %7.1f ps (scan_en at 1)" \
+    $label $setup_wns $setup_tns $hold_func $hold_func_tns $hold_shift]
   flush $report
 }
 vt_figures $report before
