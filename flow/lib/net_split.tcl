@@ -36,9 +36,9 @@ proc split_iterm_xy {iterm} {
   return [list $x $y]
 }
 
-# Each net named by $found keeps its nearer loads. Its farther half, and every load over
-# the limit, move to a new buffer at their centre, so that the long wire ends at one
-# input instead of at the far loads' spread. Ports and clock nets are left, and said so
+# Each net named by $found keeps its nearer loads. Its farther half, every load more than
+# 25 um from the driver and every load over the limit move to a new buffer at their
+# centre, so that the long wire ends at one input instead of at the far loads' spread. Ports and clock nets are left, and said so
 # in the report. The new buffers are returned, placed but not legalised.
 proc split_nets {found report} {
   set block [ord::get_db_block]
@@ -91,16 +91,26 @@ proc split_nets {found report} {
       lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $load]
     }
     set ranked [lsort -real -index 0 $ranked]
+    # Loads more than 25 um from the driver move as well. When every load is that far,
+    # all of them move, and the long wire from the driver ends at the new buffer's one
+    # input: on slice routing run 13 the stage kept the nearer half of net9241's loads on
+    # a BUFx5 50 um away, and they reached 497 ps of slew at SS.
+    set near_limit [ord::microns_to_dbu 25.0]
     set far [dict create]
     foreach entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {
       dict set far [lindex $entry 1] 1
+    }
+    foreach entry $ranked {
+      if {[lindex $entry 0] > $near_limit} {
+        dict set far [lindex $entry 1] 1
+      }
     }
     foreach iterm $pins {
       if {[$iterm isInputSignal]} {
         dict set far $iterm 1
       }
     }
-    if {[dict size $far] == [llength $loads]} {
+    if {[dict size $far] == [llength $loads] && [lindex $ranked 0 0] <= $near_limit} {
       set far [dict create]
       foreach entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {
         dict set far [lindex $entry 1] 1
