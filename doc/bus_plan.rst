@@ -50,6 +50,8 @@ uplink              ``u_crossbar.cross_*`` (``centre``),     at most 2 a wire  c
 Every net between a slice pin and the top is built as one chain of ``BUFx12f`` by the bus stage (``flow/llr_cluster/buses.tcl``) after global placement: one repeater beside the slice pin, one beside a top register that drives the net, and the rest evenly spaced at most 140 um apart along the spine column, 10 um inside the measured optimum of 150 um to leave room for legalisation (Current-LLR timing constraints, Repeated wire).
 So each slice output drives one repeater input through a wire of about 1.5 um (2.7 to 2.8 fF in the trial below), within the 5 fF of the slice's constraints, and each slice input is driven by a ``BUFx12f``.
 Each side of the spine column gives its slices' chains lanes 0.54 um apart, so that the repeaters of one bus stand side by side.
+The egress chains of the three lower rows leave the spine column in the channel above their slice, run in it to their landing fence's x, and then north over the slices above, on the top's own layers (the slice routes up to M5), with a repeater placed in each channel and band that they cross, at most 140 um apart, and none over a slice; only the top row's egress chains turn in the north band.
+With every chain turning at the top of the spine column, the 560 egress chains of the west ports all turned west in the band beside the centre fence, and the top's first global route overflowed there (Cluster placement runs, Bus chains trial).
 Each port's six landing entries share a fence of their own (Current-LLR floorplan, Top logic), so an egress bit's chain ends in one repeater that drives its six entry inputs locally.
 The other nets of the top get repeaters at most 150 um apart from ``repair_design -max_wire_length 150``.
 A wire of length L needs ceil(L / 150) - 1 of them.
@@ -150,19 +152,20 @@ A trial built the top with the bus stage and the landing fences of one port each
 The bus stage built 2,423 chains with 8,192 repeaters, the longest 615 um.
 The top's share of each slice port is the delay from the slice pin to the top's register (outputs), or the arrival at the slice pin (inputs), on the worst path of each group at SS with ideal clocks and placement parasitics.
 
-==================  ======  ==============================  ===========================  =================================
-group               budget  flat timing, cluster run 9      bus chains, placed           slack of the worst path through
-                                                                                         the group, end of global routing
-==================  ======  ==============================  ===========================  =================================
-``eg_data``         490     774.8 (any egress output)       246.7                        +241.4
-``eg_valid``        490     774.8 (any egress output)       587.6                        +31.0
-``txl_*``           440     710.9                           353.9                        +136.5
-``rx_*``            510     574.6                           464.1                        +22.1
-==================  ======  ==============================  ===========================  =================================
+==================  ======  ==============================  ===========================  ====================  =====================
+group               budget  flat timing, cluster run 9      bus chains, placed           slack at the end of   slack at the end of
+                                                                                         global routing,       global routing,
+                                                                                         first trial           second trial
+==================  ======  ==============================  ===========================  ====================  =====================
+``eg_data``         490     774.8 (any egress output)       246.7                        +241.4                +332.6
+``eg_valid``        490     774.8 (any egress output)       587.6                        +31.0                 +108.1
+``txl_*``           440     710.9                           353.9                        +136.5                +123.4
+``rx_*``            510     574.6                           464.1                        +22.1                 +19.4
+==================  ======  ==============================  ===========================  ====================  =====================
 
 Figures are in ps. The output groups were traced on the trial's placement before repeaters were put beside driving registers, a change that leaves the chains from slice outputs as they were.
 ``eg_valid`` still takes more than its budget, in the landing buffer's request logic after the chain (five gates, 372 ps), so its budget is re-derived, not its wire.
-The slacks at the end of global routing are on propagated clocks and global-route parasitics; they rest on the tree views and are not those of a final netlist.
+The slack columns are the worst path through each group at the end of global routing, on propagated clocks and global-route parasitics; the second trial takes the lower rows' egress chains through the channels (Cluster placement runs, Bus chains through the channels: second trial). Both rest on the tree views and are not those of a final netlist.
 
 Latency
 -------

@@ -226,6 +226,48 @@ There the 560 egress chains of the west ports leave the spine column and turn we
 Spreading those turns, for example by taking the chains of the lower rows west along a channel and up over the top-row slices on M7, is the next step, and it was not tried.
 These figures rest on the tree views, so they are a trial, not a sign-off run; the stage and the fences were committed from it.
 
+Bus chains through the channels: second trial
+---------------------------------------------
+
+The first trial's detailed routing left all of its violations where the 560 egress chains of the west ports turned west in the north band.
+The bus stage now takes the egress chains of the three lower rows out of the spine column in the channel above their slice, along it to their landing fence's x, and north over the slices above on the top's own layers (commit f5fee05).
+Repeaters go at most 140 um apart along that path, never over a slice, so each chain gets one in every channel and band that it crosses; only the top row's egress chains still turn in the band.
+A second trial (commit 477abf1 with the stage of commit f5fee05, in a build folder of its own, four threads beside the slice's rebuild) took the top from synthesis through global routing on views written from the tree stage of slice routing run 13, whose placement and tree repeated run 12's figures.
+
+The bus stage built 2,423 chains with 8,397 repeaters (first trial 8,192), 840 of the chains through the channels, the longest path 615.2 um as before.
+Placement ended at -2.2 ps of setup (TNS -7.4 ps) and the tree at +4.5 ps of setup and -34.8 ps of hold, the first trial's figures.
+The first global route now ends with 27 overflowed edges instead of 358::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1802303        519072           28.80%             1 /  0 /  4
+    M4             1778075        536103           30.15%             1 /  0 / 11
+    M5             1714961        312143           18.20%             1 /  0 /  1
+    M6             3422186        303813            8.88%             1 /  0 / 11
+    Total         17541183       2878545           16.41%             4 /  0 / 27
+
+Its congestion report names 19 gcells: 13 at x = 215.5 um in the south band (y = 0 to 11 um), just west of the spine column, and 6 at y = 34.8 um (x = 172 to 222 um and 270 to 271 um); none lies where the west chains turned before.
+After the stage's repairs, global routing ended at -53.4 ps of setup (TNS -0.27 ns) and -4.8 ps of hold in both modes; hold repair alone took 68 minutes on one thread.
+The worst slack through each slice port group at the end of global routing (SS, propagated clocks, global-route parasitics, ``scan_en`` at 0):
+
+===============  ==================  ==================
+group            first trial (ps)    second trial (ps)
+===============  ==================  ==================
+``eg_data``      +241.4              +332.6
+``eg_valid``     +31.0               +108.1
+``eg_credit``    not read            +203.2
+``txl_*``        +136.5              +123.4
+``rx_*``         +22.1               +19.4
+``cfg_req_*``    over +40            +343.4
+``cfg_rsp_*``    over +40            +411.8
+===============  ==================  ==================
+
+Detailed routing (six threads, 1 hour 49 minutes beside the slice's routing and sign-off) reached no violation in its ninth pass, where the first trial had stopped at 86 after sixteen::
+
+    34010, 9438, 8295, 487, 28, 4, 3, 3, 0 violations after passes 1 to 9
+
+No ECO, slew and load stage, threshold swaps or extraction were run on it.
+These figures rest on the tree views, so they are a trial, not a sign-off run.
+
 Not checked
 -----------
 

@@ -95,6 +95,15 @@ llr_cluster    bus trial  detailed placement    -2.2        -0.007      0.0     
 llr_cluster    bus trial  clock tree, repair    +4.5        0.0         -34.8        n/a         n/a    266,939 core    Cluster placement runs
 llr_cluster    bus trial  global route, repair  -62.5       -0.28       +4.9         358         n/a    266,939 core    Cluster placement runs
 llr_cluster    bus trial  detailed route (16)   see record  see record  see record   358         86     266,939 core    Cluster placement runs
+llr_slice      route 13   global route          -35.7       -0.70       -4.6         0           n/a    24,989 core     Slice routing runs
+llr_slice      route 13   detailed route (14)   see record  see record  see record   0           0      24,989 core     Slice routing runs
+llr_slice      route 13   ECO, split, hold      -72.1       -6.63       +2.4         0           0      24,989 core     Slice routing runs
+llr_slice      route 13   slew split, full DR   -76.8       -6.04       see record   0           0      24,989 core     Slice routing runs
+llr_slice      route 13   threshold swaps       +1.3        0.0         +3.2         0           0      24,989 core     Slice, run 13 (sign-off)
+llr_cluster    bus 2      detailed placement    -2.2        -0.007      0.0          n/a         n/a    266,939 core    Cluster placement runs
+llr_cluster    bus 2      clock tree, repair    +4.5        0.0         -34.8        n/a         n/a    266,939 core    Cluster placement runs
+llr_cluster    bus 2      global route, repair  -53.4       -0.27       -4.8         27          n/a    266,939 core    Cluster placement runs
+llr_cluster    bus 2      detailed route (9)    see record  see record  see record   27          0      266,939 core    Cluster placement runs
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.

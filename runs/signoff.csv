@@ -19,15 +19,15 @@ llr_slice,bench_cycles,4158
 llr_slice,bench_fwd_latency_cycles,10
 llr_slice,bench_nak_latency_cycles,8
 llr_slice,bench_port_rate_gbps,126
-llr_slice,cell_area_um2,8750
+llr_slice,cell_area_um2,8739.47
 llr_slice,core_area_um2,24989
 llr_slice,die_area_um2,25231.6
 llr_slice,excepted_endpoints,0
 llr_slice,exceptions,2
-llr_slice,hold_slack_ns,0.000503
+llr_slice,hold_slack_ns,0.003167
 llr_slice,period_ns,0.889
-llr_slice,power_mw,46.3207
-llr_slice,setup_slack_ns,0.000232
+llr_slice,power_mw,46.3
+llr_slice,setup_slack_ns,0.001266
 llr_slice,synth_cells,39604
 llr_slice,timed_endpoints,43908
-llr_slice,wire_length_um,487095
+llr_slice,wire_length_um,487675

@@ -375,3 +375,23 @@ A recorded whole run of the slice (``make signoff-slice``) judged routing run 11
 It gave SIGNOFF FAIL with 25 checks passing: routing and LVS fail on one short, VDD to ``net9288`` on M4 at 129.528 64.527 um, and electrical stays open with 7 pins over the slew limit at TT and 11 at FF (worst 346.3 ps, loads of ``net9678``).
 Setup is +0.453 ps at SS and hold +0.437 ps at FF; gatesim (24 of 24), DRC, IR, mutants, power and goals pass.
 That ECO configuration was taken out again, so the figures it wrote into runs/signoff.csv were replaced by run 11's, which the committed flow repeats.
+
+Slice run 13, on routing run 13
+-------------------------------
+
+A recorded whole run of the slice judged routing run 13 (Slice routing runs, Routing run 13), whose ECO splits the nets over 90% of the limits before its hold repair in both modes, after the slew and load stage and the threshold swaps.
+It was started with the command of ``make signoff-slice`` (``signoff run signoff/llr_slice.toml --record``, six cores, beside the top's trial routing) on the GDS that ``flow/lib/gds.sh`` wrote from the final database, and took 34 minutes.
+It gave SIGNOFF OPEN with 27 checks passing::
+
+    OPEN  electrical   7 of 13 items passed, 916 s
+            fail slew/func/SS: 9 pins over; worst u_rx_ring.g_entry[39].entry[59]$_DFF_P_/D 0.497 ns (at most 0.32), u_rx_ring.g_entry[6].entry[59]$_DFF_P_/D 0.4967 ns (at most 0.32)
+            fail slew/func/FF: 9 pins over; worst u_rx_ring.g_entry[39].entry[59]$_DFF_P_/D 0.4855 ns (at most 0.32), u_rx_ring.g_entry[6].entry[59]$_DFF_P_/D 0.4851 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 923 s
+    SIGNOFF OPEN llr_slice (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is met at +1.266 ps at SS and hold at +3.167 ps at FF, in both modes; routing, DRC, LVS, IR, gate-level simulation (24 of 24), mutants, power (46.3 mW) and the outline goals pass.
+The nine slew misses are the same at SS, TT and FF and in both modes: the eight ring inputs of ``net9241`` and the slew and load stage's own buffer on it, all 50 um from their ``BUFx5`` driver (Slice routing runs, Routing run 13).
+Against run 11 the misses fell from 13 pins to 9, but the worst rose from 370.0 to 497.0 ps, and the ECO's router left no marker of its own this time.
+The pending row now gives this run's figures and names run 11's as the lowest so far.
+The project's own checks (SRAM leads, utilization, SLVT share) were not run on this layout.
+

@@ -25,11 +25,11 @@ Every figure below names the run that made it; the SRAM has a typical view only,
 | forward latency without contention | at most 12 cycles | 10 cycles on the RTL, on the routed slice netlist under the top's RTL, and on the routed cluster netlist with the slices as RTL (gate-level runs, every start) | testbench `latency`, `workload`, `recovery`; gatesim of whole slice run 2 and whole cluster run 2 ([runs/signoff.rst](runs/signoff.rst), [doc/bus_plan.rst](doc/bus_plan.rst)) |
 | NAK latency | at most 9 cycles | 8 cycles on the RTL and on both routed netlists, as above | testbench `latency`; whole slice run 2, whole cluster run 2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; passes in CI on both levels | whole slice sign-off runs 1 and 2 |
-| setup at SS, slice | 0 at sign-off | +0.232 ps on extracted wires after the ECO and the threshold swaps (the sign-off slack check passes in both modes) | whole slice run 11, on slice routing run 11 ([runs/signoff.rst](runs/signoff.rst), [runs/slice_route.rst](runs/slice_route.rst)) |
-| hold at FF, slice | 0 | +0.503 ps (the sign-off slack check passes hold in both modes) | whole slice run 11 |
+| setup at SS, slice | 0 at sign-off | +1.266 ps on extracted wires after the ECO, the slew and load stage and the threshold swaps (the sign-off slack check passes in both modes) | whole slice run 13, on slice routing run 13 ([runs/signoff.rst](runs/signoff.rst), [runs/slice_route.rst](runs/slice_route.rst)) |
+| hold at FF, slice | 0 | +3.167 ps (the sign-off slack check passes hold in both modes) | whole slice run 13 |
 | setup and hold, cluster | 0 | routed and extracted: -31.7 ps setup at SS after the threshold swaps (36 endpoints, a slice's `eg_valid` into a landing entry's clock-gate enable; -67.5 ps before them), -7.9 ps hold at FF (9 endpoints, `scan_in` ports into landing entries) and -0.6 ps at `rst_n` at SS | whole cluster run 4 on cluster routing run 9 ([runs/signoff.rst](runs/signoff.rst), [runs/cluster_route.rst](runs/cluster_route.rst)) |
 | detailed routing | routed, no violation | slice: the sign-off routing, DRC and LVS checks pass on the final database and GDS (the ECO's router leaves 5 markers of its own, which the sign-off routing check does not confirm); cluster: global routing leaves 172 overflowed edges and the router ends with no violation after ten passes, and the sign-off routing, DRC and LVS checks pass | whole slice runs 6 and 7, whole cluster run 4 ([runs/signoff.rst](runs/signoff.rst)) |
-| whole sign-off run | SIGNOFF PASS | slice: SIGNOFF OPEN, 27 checks pass, electrical open (13 pins over the slew limit at SS, all loads of one routed read-mux net) (whole slice run 11, recorded, on routing run 11); cluster: SIGNOFF OPEN, 24 checks pass, ir, slack, clocks, electrical and levels open, each under its row in `signoff/pending`; the cluster's from `make signoff` with an empty build folder | [runs/signoff.rst](runs/signoff.rst), slice run 11, cluster run 4 |
+| whole sign-off run | SIGNOFF PASS | slice: SIGNOFF OPEN, 27 checks pass, electrical open (9 pins over the slew limit at SS, TT and FF, worst 497.0 ps, all loads of one routed ring net) (whole slice run 13, recorded, on routing run 13); cluster: SIGNOFF OPEN, 24 checks pass, ir, slack, clocks, electrical and levels open, each under its row in `signoff/pending`; the cluster's from `make signoff` with an empty build folder | [runs/signoff.rst](runs/signoff.rst), slice run 13, cluster run 4 |
 | slice utilization | 53% | 52.7% placed after scan, when the outline was fixed; 57.71% on the final layout after the tree, hold buffers and ECO (own check fails there) | `make targets-outline-llr_slice` on slice routing run 11, fourth ECO configuration |
 | slice outline | 2:1, fixed at RTL freeze | 224.64 x 112.32 um, frozen with the RTL at b7e25a9 | specification, Floorplan and clocking |
 | channels between partitions | at most 10 um | 8.64 um between slice rows (own check passes) | `make targets` in `make signoff` (cluster routing run 9) |
@@ -79,9 +79,9 @@ Closed: the specification and interface manual, the review table, both Murphi mo
 
 Open (each miss of the sign-off command stands in `signoff/pending`):
 
-- Slice: whole slice run 11 (recorded, on routing run 11) is SIGNOFF OPEN with 27 checks passing, setup +0.232 ps at SS and hold +0.503 ps at FF. Only electrical is open: 13 pins over the 320 ps slew limit at SS (16 at FF), all loads of the ring read-mux net `net9678`, whose driver the ECO resized and moved, so that the routed wire alone breaks the limit. The ECO's router leaves 5 markers under the supply via stacks that the sign-off routing check does not confirm. A trial ECO that repaired slew again on its own extracted wires (whole slice run 12, commit 591c118) brought the worst load to 346.3 ps but left a real short to VDD under the same via stacks (routing and LVS failed), and was taken out again ([runs/slice_route.rst](runs/slice_route.rst), [runs/signoff.rst](runs/signoff.rst)). On a machine with an empty build folder, slice routing run 12 rebuilt the slice on the current flow: it routed clean, but the ECO's incremental route stalled in the RX ring in three configurations, so the ECO now repairs hold alone and routes every wire again (no violation, setup -64.3 ps before the threshold swaps, hold +3.3 ps), and a new slew and load stage splits the nets over 95% of the limits on the extracted wires and routes again. Routing the whole block a second time in that stage cost about 96 ps of setup, and after the threshold swaps met setup at +0.8 ps, hold stood at -33.7 ps with both modes loaded (the paths were not read) and six pins were still over 320 ps, so the splits belong before the ECO's hold repair, which should cover both modes; no whole sign-off run has judged run 12, and whole slice run 11 remains the slice's verdict.
+- Slice: whole slice run 13 (recorded, on slice routing run 13, the current flow rebuilt from synthesis on an empty build folder) is SIGNOFF OPEN with 27 checks passing, setup +1.266 ps at SS and hold +3.167 ps at FF in both modes. Only electrical is open: 9 pins over the 320 ps slew limit at SS, TT and FF (worst 497.0 ps), all loads of the ring net `net9241`, whose `BUFx5` driver stands 50 um from them. The ECO now splits the nets over 90% of the limits on its extracted wires before its hold repair, repairs hold with `scan_en` at 0 and at 1, and routes every wire once (no violation in the first attempt, no marker of its own); the slew and load stage still found 96 pins over 95% on the new wires, split six nets and repeated two single-load nets, and its full reroute left the nine. A split kept the nearer half of the net's loads on the far driver, so splits now also move every load more than 25 um from the driver (commit 2869e06); that has not run on a routed slice, and the ECO and the slew and load stage rerun on the next build, since their scripts changed after run 13. Whole slice run 11 had 13 pins over, worst 370.0 ps. The threshold swaps' hold figure of -36.4 ps (-33.7 ps on run 12) was the `scan_en` port timed into scan enables with `scan_en` free, a path of neither mode; the stage now reports hold in each mode ([runs/slice_route.rst](runs/slice_route.rst), [runs/signoff.rst](runs/signoff.rst)).
 - Cluster on the slice of whole run 11: routing run 10 routed clean in 13 passes, but its ECO stalled at 4,827 router violations in the north band, where its setup repair had resized 267 cells. The ECO now repairs hold only and routes every signal wire again, and leaves setup to the threshold swaps and slew to the slew and load stage; that configuration has not run on the top yet, so whole cluster run 4 is still the cluster's verdict ([runs/cluster_route.rst](runs/cluster_route.rst)). `make gl-final` has run on the synthesized netlists only.
-- Long buses: a bus stage now builds every slice port net of the top as one `BUFx12f` chain at most 140 um apart, with a repeater beside each slice pin, and each port's landing entries have a fence of their own. A trial on the slice's tree views (not a sign-off run) cut the top's share of `eg_data` from 774.8 to 246.7 ps, of `txl_*` from 710.9 to 353.9 ps and the arrival at `rx_*` from 574.6 to 464.1 ps at placement, and every port group passed at the end of global routing; `eg_valid` still takes 587.6 ps against 490 in the landing request logic, so its budget is to be re-derived. Its detailed routing ended at 86 violations where the west ports' egress chains turn into the north band, which is the next fix ([runs/cluster_place.rst](runs/cluster_place.rst), [doc/bus_plan.rst](doc/bus_plan.rst)). The budgets, flat timing and the cluster's final run on this flow are not done.
+- Long buses: a bus stage now builds every slice port net of the top as one `BUFx12f` chain at most 140 um apart, with a repeater beside each slice pin, and each port's landing entries have a fence of their own. A first trial on the slice's tree views (not a sign-off run) cut the top's share of `eg_data` from 774.8 to 246.7 ps, of `txl_*` from 710.9 to 353.9 ps and the arrival at `rx_*` from 574.6 to 464.1 ps at placement, but its detailed routing ended at 86 violations where the west ports' egress chains turned into the north band. The egress chains of the three lower rows now leave the spine column in the channel above their slice and run north over the slices above, with a repeater in each channel they cross; a second trial ended the first global route with 27 overflowed edges instead of 358, none in that corner, and every slice port group with positive slack at the end of global routing (`rx_*` +19.4 ps, `eg_valid` +108.1 ps). Its detailed routing reached no violation in nine passes (the first trial: 86 after sixteen); no ECO or extraction ran on it ([runs/cluster_place.rst](runs/cluster_place.rst), [doc/bus_plan.rst](doc/bus_plan.rst)). The budgets, flat timing and the cluster's final run on this flow are not done.
 - The cluster routes clean since its north band was spread out (placement density 45%, centre fence at 30%), and `make signoff` from an empty build folder takes it to GDS with no router violation and with routing, LVS and DRC passing (whole cluster run 4). Its routed setup at SS is -31.7 ps after the threshold swaps and hold at FF -7.9 ps on `scan_in` ports; 92 pins exceed the slew limit at SS and 33 clock pins the clock slew limit at TT. Global and detailed routing of the same placement came out differently in routing runs 7 and 9 (end of global routing -81.2 and -38.3 ps), which was not traced ([runs/cluster_route.rst](runs/cluster_route.rst), [runs/signoff.rst](runs/signoff.rst)).
 - The cluster's IR drop (VDD 3.99%, VSS 4.19% against 2.2%) lies only on the slices' own nodes: the sign-off analysis joins a slice's supply pin to the middle of each of its M5 straps, so each slice's 66 mA enters the top's grid about its middle line, not over its 420 VDD and 462 VSS via stacks. The row starts with `tool:`, and the own analysis `make ir-spread`, which cuts the slice's straps into pieces of one M8 pitch in a copy of its LEF, stands in: it puts the slices at 0.67% (VDD) and 0.80% (VSS), but the top's own cells reach 2.46% on VSS (1.83% on VDD) on routing run 9 with the tool's default activity (58.6 mW in the top's cells on routing run 4, against the sign-off workload's 50.5 mW, at which they read 2.2%), so it fails too and the grid about the top of the spine column needs more margin.
 - The slices' scan ports now sit beside their rows; in flat timing the slices' `scan_out` still takes up to 737.1 ps against its 720 ps budget.
