@@ -92,10 +92,10 @@ step (cycle 0: the last beat is on ``pcs_*``)                           cycle
 RX station                                                             1
 slice input register, beat written into the ring                       2
 syndromes and raw CRC complete                                         3
-error positions and magnitudes                                         4
-CRC adjustment, corrected header                                       5
-verdict, route lookup, forward, store or NAK decision                  6
-first corrected beat in the slice output register, or NAK register     7
+error positions and magnitudes, CRC comparison, corrected header       4
+verdict, route lookup, forward, store or NAK decision                  5
+first corrected beat pushed into the egress queue, or NAK register     6
+first corrected beat or the NAK in the slice output registers          7
 landing buffer, or NAK/ACK station (``txl_*`` pins)                    8
 crossbar output register at the middle of the north band               9
 uplink register (``up_*`` pins)                                        10
@@ -112,7 +112,7 @@ Each beat carries five or six symbols of each codeword, and the pattern repeats 
 S0 is the XOR of a codeword's symbols.
 S1 is accumulated by Horner's rule a beat at a time: the running value is multiplied by alpha to the number of the codeword's symbols in the beat, and the beat's symbols are added with constant multipliers chosen by the beat number mod 3.
 The logarithms of S0 and S1 are taken from 256-entry tables as the last beat is added and registered in cycle 3.
-In cycle 4 each codeword's error degree k is found by a subtraction mod 255 and converted to a beat number and a byte lane.
+In cycle 3 each codeword's error degree k is found from them by a subtraction mod 255 and converted to a beat number and a byte lane, which are registered for cycle 4.
 The position and the magnitude S0 of each codeword travel with the flit, and a beat is corrected as it leaves the ring.
 
 CRC checker
@@ -122,8 +122,8 @@ The checker computes R, the CRC over the raw bytes 0 to 241 added to the raw byt
 R is linear in the flit's bits, so the correction's share can be added afterwards.
 An error of magnitude e in byte p (p at most 249) adds e(x) x^(8(249 - p)) mod P(x) to R, where P is the CRC polynomial.
 With p = c + 3(n - 1 - k), the exponent is 24k + 8d, with d = -6, -4 and -5 for codewords 0, 1 and 2.
-In cycle 4 the checker forms k from the decoder's logarithms of S0 and S1, which are registered in cycle 3, and registers the table entry x^(24k + 8d) mod P for each codeword.
-In cycle 5 eight shifted copies of that entry, gated by the bits of e, give each codeword's term, and the sum is compared with zero.
+In cycle 3 the checker forms k from the decoder's registered logarithms of S0 and S1 and registers the table entry x^(24k + 8d) mod P for each codeword.
+In cycle 4 eight shifted copies of that entry, gated by the bits of e, give each codeword's term, and the sum is compared with zero and registered as the verdict for cycle 5.
 Errors in the check bytes 250 to 255 add nothing.
 The flit passes when R plus the three terms is zero.
 Beat 15 holds bytes 240 to 255, of which only bytes 240 and 241 enter the CRC and bytes 242 to 249 are the received CRC.
@@ -173,7 +173,7 @@ The egress queue holds ``EGRESS_DEPTH`` beats ahead of the slice output register
 A beat leaves the output register only when the egress credit counter is above zero.
 The counter starts at 6 after reset, falls by one for each beat sent and rises by one for each ``eg_credit`` pulse.
 The engine sends a beat to the queue only when the queue has room for it, counting reads still in flight from the macros.
-An empty queue passes a beat straight to the output register, which keeps the cut-through latency at one cycle from the decision.
+An empty queue passes a beat straight to the output register, which keeps the cut-through latency at one cycle from the push.
 
 Every beat of a flit carries the flit's uplink set on ``eg_uplinks`` and its configuration flag on ``eg_cfg``.
 A data flit's set is ``ROUTE`` of its route index, looked up at the decision and kept with the flit while it is stored.
