@@ -181,7 +181,7 @@ Access cycle
 The configuration unit takes a request from its port's landing head no earlier than cycle L + 8.
 It takes it no earlier than the cycle after the port's previous response was granted, which is cycle R - 1 of that response, and no earlier than 16 cycles after it took the previous request, since that flit's 16 beats leave the landing buffer one a cycle.
 The access follows the take by 5 cycles, or by more while the unit serves another port.
-The response follows the access by 5 cycles, or by more while the unit's response offer is at another port or the uplink grants another requester.
+The response follows the access by 5 cycles when the unit's last response (port 0 after reset) was for the same port and by 6 when it was for another, and by more while another port's response is offered or the uplink grants another requester or has no credit.
 So A is at least L + 13, at least 4 cycles after the port's previous response and at least 16 cycles after the earliest access that these bounds give the port's previous request, and it is at most R - 5.
 With no other request in the unit and nothing ahead of the request in its landing buffer, A is the latest of these lower bounds.
 
