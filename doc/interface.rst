@@ -152,7 +152,7 @@ address        mode  name                 reset      contents
 =============  ====  ===================  =========  ==========================================================================
 0x00 to 0x3F   RW    ``ROUTE[i]``         see below  bits 7:0, uplink set of route index i
 0x40           RO    ``STATUS``           0          bits 9:0 ``next_fwd``, bits 19:10 ``next_new``, bit 20 synchronized, bit 21 a hole is outstanding
-0x41           RW    ``RETRY_TIMEOUT``    1024       bits 15:0, cycles between NAK retries and between sync requests; a write whose bits 15:0 are below 64 stores 64
+0x41           RW    ``RETRY_TIMEOUT``    1024       bits 15:0, cycles between NAK retries and between sync requests, taken by the retry timer at each restart; a write whose bits 15:0 are below 64 stores 64
 0x48           RO    ``FORWARDED``        0          flits forwarded to the egress
 0x49           RO    ``CORRECTED``        0          codewords corrected in good flits, whatever is done with the flit
 0x4A           RO    ``UNCORRECTABLE``    0          flits failed by the FEC decoder, synchronized or not

@@ -246,6 +246,7 @@ NAKs and the retry timer
 The port sends at most one NAK a cycle.
 A failed flit's NAK goes first, then the holes of a skip in rising order, then a retry.
 The retry timer restarts at every NAK, every sync request and every accepted flit.
+The timer takes ``RETRY_TIMEOUT`` at each restart, so a write acts from the next restart.
 When it reaches ``RETRY_TIMEOUT``:
 
 - if a hole is outstanding, the oldest hole is NAKed again;
