@@ -230,7 +230,7 @@ The window is full when ``next_new`` = ``next_fwd`` + 64.
 The transmitter cannot then have sent a new flit, so a failed flit is a stale copy, and taking it as new would move ``next_new`` outside the window.
 A sync flit that fails cannot be told from any other failed flit and is treated as one.
 
-Every good flit that is forwarded, stored or held and whose number is at or beyond ``next_new`` moves ``next_new`` to seq + 1 and clears replay taken, and the numbers that it skips, from the old ``next_new`` to seq - 1, become holes and are NAKed one a cycle.
+Every good flit that is forwarded, stored or held and whose number is at or beyond ``next_new`` moves ``next_new`` to seq + 1 and clears replay taken, and the numbers that it skips, from the old ``next_new`` to seq - 1, become holes and are NAKed in rising order, one number a cycle, a number claimed before its turn taking its cycle without a NAK.
 
 ``next_fwd`` advances when a flit's last beat has left the ring or its slot into the egress queue, never at the decision, so a slot is free again only when it is empty.
 Each advance sends an ACK carrying ``next_fwd`` - 1.
