@@ -312,6 +312,7 @@ byte       configuration request, first beat
 12 to 15   tag, returned in the response
 =========  ====================================================================
 
+Other bits of bytes 4 to 7 are ignored.
 The remaining beats of the request carry no meaning, but the whole flit is protected and checked like any other.
 
 =========  ====================================================================
