@@ -265,7 +265,8 @@ A reset loses every flit in flight or stored, every unanswered configuration req
 Route tables return to their reset contents, in which ``ROUTE[i]`` holds uplink i mod 8 alone, and every port is unsynchronized.
 Each port then drops every flit for the reset value of ``RETRY_TIMEOUT`` (1024 cycles) and sends a sync request on ``txl_sync_req``, repeated at that interval until a sync flit arrives (Current-LLR specification, Reset and synchronization).
 
-The specification sets no minimum width for the reset.
+``rst_n`` must be low for at least 2 cycles (Current-LLR interface, Reset timing).
+After a single low cycle ``up_reset`` is high only in the cycle whose credit is the first one counted, and a central crossbar that samples ``up_reset`` at the end of that cycle can still send a credit in it and then return its full credit, which overruns the crossbar or, at 63 credits, wraps the 6-bit counter to zero and stops the uplink.
 The four-state simulation of the own checks holds ``rst_n`` low for 16 cycles from an unknown state and requires ``txl_ack_valid``, ``txl_nak_valid``, ``txl_sync_req``, ``up_valid`` and ``up_reset`` to be known from cycle 8 on.
 It passed on both final netlists in the own checks beside whole cluster run 4.
 A shorter reset after power-up has not been simulated.
@@ -283,7 +284,8 @@ credits                         return one pulse on ``up_credit[u]`` for each be
                                 grant more than 63 beats on one uplink, since the counter has 6 bits
 credit timing                   expect a credit that arrives in the cycle in which the counter is read to count from
                                 the next cycle
-``up_reset`` high               drop every partial flit of this cluster and hold its credits
+``up_reset`` high               drop every partial flit of this cluster and, from the cycle after it samples
+                                ``up_reset`` high, hold its credits
 ``up_reset`` falling            return its full credit, because the cluster's counters start at zero
 interleaved sources             keep one flit in assembly for each uplink and each ``up_port`` value, since beats of
                                 different sources interleave on an uplink while one source's beats keep their order

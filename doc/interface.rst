@@ -60,7 +60,7 @@ Beats of different sources are interleaved on an uplink, and the beats of one so
 A flit from a port is 16 beats, and a configuration response is one beat with ``up_first`` and ``up_last`` both set.
 An uplink sends a beat only when its credit counter is above zero.
 The counter is 6 bits, so the central crossbar may grant at most 63 beats of credit on each uplink.
-While ``up_reset`` is high the central crossbar drops every partial flit of this cluster and holds its credits.
+While ``up_reset`` is high the central crossbar drops every partial flit of this cluster and, from the cycle after it samples ``up_reset`` high, holds its credits.
 The counters start at zero when reset ends, and the central crossbar then returns its full credit.
 
 Scan
@@ -90,6 +90,7 @@ Reset timing
 ~~~~~~~~~~~~
 
 ``rst_n`` is registered at the pin and reaches every control register of both levels through three register stages, so the whole cluster enters and leaves reset on one edge.
+``rst_n`` must be low for at least 2 cycles, which keeps ``up_reset`` high for at least 2.
 Let edge 0 be the first rising edge at which ``rst_n`` is sampled low.
 The cluster is in reset from edge 3, and ``up_reset`` is high from the cycle after edge 3.
 Let edge 0 instead be the first rising edge at which ``rst_n`` is sampled high again.
