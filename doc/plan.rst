@@ -102,6 +102,8 @@ uplink register (``up_*`` pins)                                        10
 =====================================================================  =====
 
 The bounds are 12 cycles to the first beat at the north pins and 9 to the NAK at the south pins, so the pipeline has two cycles of slack on the forward path and one on the NAK path.
+The forward bound holds for every good data flit, a replayed one included, whose earlier flits (those of its port with lower sequence numbers) have all left the slice by its decision, while the uplinks that its port uses carry no other traffic and have credit.
+The NAK bound holds for every NAK of a failed flit.
 The crossbar output register was added after the first cluster placement, where the departure loop of the landing buffers and the data selects of the crossbar, spread across the 467 um north band, missed the period by 444 ps.
 It keeps the allocators, the landing control and the crossbar together at the middle of the band and gives the 1,024 data bits a cycle of their own to reach the uplink registers above their pins.
 
