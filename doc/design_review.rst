@@ -65,7 +65,7 @@ The test names are the testbench's runs (``+test=NAME``), described under Verifi
    * - R10
      - medium
      - A 2,400-cell FEC decoder cannot find the error position in one cycle at SS, which takes the NAK path's only spare cycle.
-     - The decoder is budgeted at 4,000 cells and uses logarithm tables, keeping the verdict at cycle 6.
+     - The decoder is budgeted at 4,000 cells and uses logarithm tables, keeping the verdict in cycle 5 of the specification's data-flow table.
      - Trial synthesis and placement of the decoder at SS with the slack of its position stage; ``nak_latency_cycles`` on the gate-level runs.
    * - R11
      - medium
