@@ -12,6 +12,10 @@ except ImportError:
     odb = None
 
 TARGET_UTILIZATION = 53.0
+SCAN_CHAINS = 4
+
+# reach of the scan_out budget on the fastest repeated wire
+CHAIN_END_UM = 80
 
 
 def settings(path, name):
@@ -40,6 +44,30 @@ def overlaps(a, b):
 
 def box(shape):
     return (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+
+# scan inputs and output ports that a net reaches, through buffers
+def scan_loads(net):
+    inputs = []
+    ports = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        ports += [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI":
+                inputs.append(inst)
+            elif inst.getMaster().getName().startswith(("BUF", "HB")):
+                outputs = [it.getNet() for it in inst.getITerms() if it.isOutputSignal() and it.getNet()]
+                pending += outputs
+    return inputs, ports
 
 
 def check(args):
@@ -184,21 +212,73 @@ def check(args):
         fail(f"pin order broken at {pins[first][3]} and {pins[first + 1][3]}")
     lines.append(f"pins on the east edge: {len(pins)}")
 
-    # scan
+    # scan flops
     plain = [i.getName() for i in cells if i.getMaster().getName().startswith("DFF")]
     scan = [i for i in cells if i.getMaster().getName().startswith("SDFH")]
-    tied = 0
+    tied = []
     for inst in scan:
         net = inst.findITerm("SI").getNet()
         drivers = [] if net is None else [it for it in net.getITerms() if it.isOutputSignal()]
-        if any(d.getInst().getMaster().getName().startswith("TIELO") for d in drivers):
-            tied += 1
-    lines.append(f"scan flops {len(scan)}, plain flops {len(plain)}, scan inputs tied low {tied}"
-                 + (" (chains not stitched)" if tied else ""))
+        if net is None or any(d.getInst().getMaster().getName().startswith("TIE") for d in drivers):
+            tied.append(inst.getName())
+    lines.append(f"scan flops {len(scan)}, plain flops {len(plain)}, scan inputs tied or open {len(tied)}")
     if plain:
         fail(f"{len(plain)} plain flops, e.g. {plain[0]}")
     if not scan:
         fail("no scan flops")
+    if tied:
+        fail(f"{len(tied)} scan inputs tied or open, e.g. {tied[0]}")
+
+    # chains, walked from each scan_in bit
+    bits = sorted(bit for base, bit in (base_name(b.getName()) for b in block.getBTerms()) if base == "scan_in")
+    chains = {}
+    on_chain = {}
+    for bit in bits:
+        net = block.findBTerm(f"scan_in[{bit}]").getNet()
+        flops = []
+        ends = []
+        while net is not None:
+            inputs, ends = scan_loads(net)
+            if len(inputs) > 1:
+                fail(f"chain {bit}: net {net.getName()} feeds {len(inputs)} scan inputs")
+                break
+            if not inputs:
+                break
+            flop = inputs[0]
+            if flop.getName() in on_chain:
+                fail(f"chain {bit}: {flop.getName()} is already on chain {on_chain[flop.getName()]}")
+                break
+            on_chain[flop.getName()] = bit
+            flops.append(flop)
+            net = flop.findITerm("QN").getNet()
+        if not flops:
+            fail(f"scan_in[{bit}] reaches no scan flop")
+            continue
+        chains[bit] = flops
+        pin = block.findBTerm(f"scan_out[{bit}]")
+        if pin is None or pin.getName() not in ends:
+            fail(f"chain {bit} ends at {flops[-1].getName()}, which reaches {' '.join(ends) or 'no scan_out port'}")
+            continue
+        shapes = [shape for bpin in pin.getBPins() for shape in bpin.getBoxes()]
+        if not shapes:
+            fail(f"pin {pin.getName()} is not placed")
+            continue
+        end = flops[-1].getBBox()
+        distance = (abs((end.xMin() + end.xMax() - shapes[0].xMin() - shapes[0].xMax()) / 2)
+                    + abs((end.yMin() + end.yMax() - shapes[0].yMin() - shapes[0].yMax()) / 2)) / dbu
+        lines.append(f"chain {bit}: {len(flops)} flops, last {flops[-1].getName()} {distance:.1f} um from {pin.getName()}")
+        if distance > CHAIN_END_UM:
+            fail(f"chain {bit} ends {distance:.1f} um from {pin.getName()}, over {CHAIN_END_UM:.0f} um")
+
+    lengths = [len(flops) for flops in chains.values()]
+    lines.append(f"scan chains {len(chains)}, target {SCAN_CHAINS}, "
+                 + (f"{min(lengths)} to {max(lengths)} flops" if lengths else "no flops"))
+    if len(chains) != SCAN_CHAINS or len(bits) != SCAN_CHAINS:
+        fail(f"{len(chains)} scan chains on {len(bits)} scan_in bits, the target is {SCAN_CHAINS}")
+    if lengths and max(lengths) - min(lengths) > 1:
+        fail(f"chain lengths {' '.join(map(str, lengths))} differ by more than one flop")
+    if scan and len(on_chain) != len(scan):
+        fail(f"{len(scan) - len(on_chain)} scan flops on no chain")
 
     # routing layers
     for level, limits, layer in (("slice", slice_limits, slice_layer), ("cluster", cluster_limits, cluster_layer)):
@@ -225,7 +305,7 @@ def check(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--db", default="build/llr_slice/4_place.odb")
+    parser.add_argument("--db", default="build/llr_slice/4_stitched.odb")
     parser.add_argument("--floorplan", default="flow/llr_slice/floorplan.tcl")
     parser.add_argument("--setup", default="flow/lib/setup.tcl")
     parser.add_argument("--slice-limits", default="signoff/llr_slice.limits.toml")

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # the project's test command: function checks of both levels with coverage, the slice flow
-# through global placement, early sign-off of both levels and the floorplan check
+# through placement and scan stitching, early sign-off of both levels and the floorplan check
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -30,14 +30,13 @@ step() {
 step libraries make build/asap7_ss/done
 
 # The slice flow and the function checks of both levels run side by side; each
-# takes four threads or about four cores.
-( make flow-ci-slice build/llr_slice/4_place.odb > "$out/flow.log" 2>&1; echo $? > "$out/flow.status" ) &
-flow=$!
+# takes four threads or about four cores. A status file holds the exit code and seconds.
 step_async() {
   local name=$1
   shift
-  ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.status" ) &
+  ( start=$SECONDS; "$@" > "$out/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "$out/$name.status" ) &
 }
+step_async flow make flow-ci-slice build/llr_slice/4_place.odb
 step_async slice_function signoff run signoff/llr_slice.toml --only lock,design,bench,mutants --out "$out/slice_function"
 step_async cluster_function signoff run signoff/llr_cluster.toml --only lock,design,bench,mutants --out "$out/cluster_function"
 
@@ -49,27 +48,48 @@ step cluster_synthesis make synth-cluster
 step cluster_early signoff run signoff/llr_cluster.toml --early build/llr_cluster/synth/llr_cluster.v --out "$out/cluster_early"
 wait
 
+finished() {
+  local status seconds
+  read -r status seconds 2>/dev/null < "$out/$1.status"
+  echo "${seconds:-?}"
+  [ "$status" = "0" ]
+}
+
 for name in slice_function cluster_function slice_coverage cluster_coverage; do
-  if [ "$(cat "$out/$name.status" 2>/dev/null)" = "0" ]; then
+  if seconds=$(finished "$name"); then
     passed=$((passed + 1))
-    echo "PASS $name"
+    echo "PASS $name ($seconds s)"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "FAIL $name"
+    echo "FAIL $name ($seconds s)"
   fi
   grep -E "^(PASS|FAIL|N/A|OPEN|SIGNOFF)" "$out/$name.log" || tail -n 25 "$out/$name.log"
 done
 
-if [ "$(cat "$out/flow.status" 2>/dev/null)" = "0" ]; then
+if seconds=$(finished flow); then
   passed=$((passed + 1))
-  echo "PASS slice_flow"
+  echo "PASS slice_flow ($seconds s)"
+
+  # The chains are stitched beside the early sign-off, which reads the placed database. A
+  # failed stitch leaves no stitched database, on which the floorplan check fails.
+  step_async stitch make build/llr_slice/4_stitched.odb
   step slice_early signoff run signoff/llr_slice.toml --early build/llr_slice/4_place.odb --out "$out/slice_early"
-  step floorplan python3 scripts/check_floorplan.py --db build/llr_slice/4_place.odb
+  wait
+  if seconds=$(finished stitch); then
+    passed=$((passed + 1))
+    echo "PASS slice_stitch ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures slice_stitch"
+    echo "FAIL slice_stitch ($seconds s)"
+    tail -n 25 "$out/stitch.log"
+  fi
+  step floorplan python3 scripts/check_floorplan.py --db build/llr_slice/4_stitched.odb
 else
   failed=$((failed + 1))
   failures="$failures slice_flow"
-  echo "FAIL slice_flow"
+  echo "FAIL slice_flow ($seconds s)"
   tail -n 40 "$out/flow.log"
 fi
 

@@ -47,8 +47,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` and, beside it, `--only coverage` on both levels (90% of lines and branches), synthesizes both levels, takes the slice through detailed placement with the CI checks of the flow (unconstrained endpoints, SDC objects that match nothing, illegal macros, unconnected supplies), runs `signoff run --early` on the placed slice and on the synthesized cluster, and holds the placed slice to its floorplan and scan targets with `scripts/check_floorplan.py`.
+It runs `signoff run --only lock,design,bench,mutants` and, beside it, `--only coverage` on both levels (90% of lines and branches), synthesizes both levels, takes the slice through detailed placement with the CI checks of the flow (unconstrained endpoints, SDC objects that match nothing, illegal macros, unconnected supplies), runs `signoff run --early` on the placed slice and on the synthesized cluster, stitches the slice's scan chains beside the slice's early run, and holds the stitched slice to its floorplan and scan targets with `scripts/check_floorplan.py`.
 It ends with a line `N passed, N failed`.
+
+The scan targets are four chains, each from `scan_in[c]` to `scan_out[c]`, whose lengths differ by at most one flop, with every scan flop on a chain, no scan input tied or open, and each chain's last flop within 80 um (Manhattan) of its `scan_out` pin.
+The slice keeps 169 ps for `scan_out`, of which 142 ps remain after the uncertainty. On the placed slice at SS, an `SDFHx1` takes 58 ps from its clock to a lightly loaded output and the pin buffer (`BUFx2`) 39 ps, which leaves 45 ps for the wire, and the fastest repeated wire of the constraints manual (142 ps for 250 um on M5) covers about 80 um in that time.
 
 Other targets:
 
