@@ -131,6 +131,41 @@ flow-ci-slice: $(BUILD)/llr_slice/4_global_place.odb
 	@grep -q '^SDC-READ-END' $(BUILD)/llr_slice/logs/ci_checks.log || { echo "flow-ci-slice: no SDC read"; exit 1; }
 	@echo "flow-ci-slice: pass"
 
+# the floorplan check on bad slices, each of which must fail with its message: the placed
+# slice before stitching, a chain dropped, chains unbalanced, a chain ending far from its
+# pin, a missing database and a file that is not one
+FLOORPLAN_CASES := $(BUILD)/llr_slice/floorplan_cases
+
+# case, database, expected message
+define floorplan_case
+	@if python3 scripts/check_floorplan.py --db $(2) > $(FLOORPLAN_CASES)/$(1).log 2>&1; then \
+	  cat $(FLOORPLAN_CASES)/$(1).log; echo "floorplan-selftest: $(1) passed a bad input"; exit 1; fi
+	@grep -q '$(3)' $(FLOORPLAN_CASES)/$(1).log || { cat $(FLOORPLAN_CASES)/$(1).log; \
+	  echo "floorplan-selftest: $(1) failed without '$(3)'"; exit 1; }
+	@grep -E '^FAIL|^check_floorplan|OpenDB' $(FLOORPLAN_CASES)/$(1).log | sed 's/^/$(1): /'
+endef
+
+define floorplan_bad_db
+	@CASE=$(1) DB_IN=$(BUILD)/llr_slice/4_stitched.odb DB_OUT=$(FLOORPLAN_CASES)/$(1).odb \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 2 tests/cases/scan_chains_broken.tcl \
+	  > $(FLOORPLAN_CASES)/$(1)_db.log 2>&1 || { tail -20 $(FLOORPLAN_CASES)/$(1)_db.log; exit 1; }
+endef
+
+.PHONY: floorplan-selftest
+floorplan-selftest: $(BUILD)/llr_slice/4_stitched.odb
+	@mkdir -p $(FLOORPLAN_CASES)
+	$(call floorplan_case,unstitched,$(BUILD)/llr_slice/4_place.odb,scan inputs tied or open)
+	$(call floorplan_bad_db,scan_dropped)
+	$(call floorplan_case,scan_dropped,$(FLOORPLAN_CASES)/scan_dropped.odb,3 scan chains on 4 scan_in bits)
+	$(call floorplan_bad_db,scan_unbalanced)
+	$(call floorplan_case,scan_unbalanced,$(FLOORPLAN_CASES)/scan_unbalanced.odb,differ by more than one flop)
+	$(call floorplan_bad_db,scan_far_end)
+	$(call floorplan_case,scan_far_end,$(FLOORPLAN_CASES)/scan_far_end.odb,chain 0 ends .* from scan_out)
+	$(call floorplan_case,missing,$(FLOORPLAN_CASES)/missing.odb,missing input)
+	@echo "not a database" > $(FLOORPLAN_CASES)/unreadable.odb
+	$(call floorplan_case,unreadable,$(FLOORPLAN_CASES)/unreadable.odb,not an OpenDB Database)
+	@echo "floorplan-selftest: every bad slice failed"
+
 # slice clock tree
 # The SDC sources the sign-off clock arrival procedures, so they count as an input.
 $(eval $(call pnr_stage,llr_slice,cts,flow/llr_slice/cts.tcl,$(BUILD)/llr_slice/4_stitched.odb,/opt/signoff/sdc.tcl,5_cts))

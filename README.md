@@ -62,7 +62,7 @@ Other targets:
 | `make gds-slice views-slice`, `make gds-cluster` | the slice through routing, its ECO stage for hold (`flow/lib/eco.tcl`), the slew and load stage (`flow/lib/drv_repair.tcl`), threshold swaps (`flow/lib/vt_swap.tcl`), extraction and GDS, and its views per corner; the cluster with its bus stage (`flow/llr_cluster/buses.tcl`) through detailed routing (at most sixteen passes), the same ECO, slew and load and threshold swap stages, extraction and GDS |
 | `make handoff` | both levels to their final layouts and views, copied into one folder a level, `build/handoff/llr_slice/` and `build/handoff/llr_cluster/` (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, the SDC of both modes), then the cluster's timing views read back in OpenSTA against its port budgets (`make handoff-check`) |
 | `make ir-spread` | the cluster's static IR drop with each slice's current drawn along its straps, from the final DEF and the bump plan |
-| `make targets-selftest`, `make flat-timing-selftest`, `make ir-spread-selftest` | each own check run on its bad inputs, which must fail |
+| `make targets-selftest`, `make flat-timing-selftest`, `make ir-spread-selftest`, `make floorplan-selftest` | each own check run on its bad inputs, which must fail (for the floorplan check: the unstitched slice, a chain dropped, chains unbalanced, a chain ending 178 um from its pin, no database, a file that is not one) |
 | `make stitch-slice scan-sim-slice`, `make stitch-cluster scan-sim-cluster` | scan chains stitched by location and the shift simulation, with a broken chain that must fail |
 | `make synth`, `make place-slice`, `make place-cluster` | synthesis and placement |
 | `make gl-final` | the testbench's `latency` and `workload` runs on the routed cluster netlist with the routed slice netlist in its eight places, on the kit's cell models (part of `make own-checks`) |
