@@ -47,8 +47,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` and, beside it, `--only coverage` on both levels (90% of lines and branches), synthesizes both levels, takes the slice through detailed placement with the CI checks of the flow (unconstrained endpoints, SDC objects that match nothing, illegal macros, unconnected supplies), runs `signoff run --early` on the placed slice and on the synthesized cluster, and holds the placed slice to its floorplan and scan targets with `scripts/check_floorplan.py`.
+It runs `signoff run --only lock,design,bench,mutants` and, beside it, `--only coverage` on both levels (90% of lines and branches), synthesizes both levels, takes the slice through detailed placement with the CI checks of the flow (unconstrained endpoints, SDC objects that match nothing, illegal macros, unconnected supplies), runs `signoff run --early` on the placed slice and on the synthesized cluster, stitches the slice's scan chains beside the slice's early run, and holds the stitched slice to its floorplan and scan targets with `scripts/check_floorplan.py`.
 It ends with a line `N passed, N failed`.
+
+The scan targets are four chains, each from `scan_in[c]` to `scan_out[c]`, whose lengths differ by at most one flop, with every scan flop on a chain, no scan input tied or open, and each chain's last flop within 80 um (Manhattan) of its `scan_out` pin.
+The slice keeps 169 ps for `scan_out`, of which 142 ps remain after the uncertainty. On the placed slice at SS, an `SDFHx1` takes 58 ps from its clock to a lightly loaded output and the pin buffer (`BUFx2`) 39 ps, which leaves 45 ps for the wire, and the fastest repeated wire of the constraints manual (142 ps for 250 um on M5) covers about 80 um in that time.
 
 Other targets:
 
@@ -59,7 +62,7 @@ Other targets:
 | `make gds-slice views-slice`, `make gds-cluster` | the slice through routing, its ECO stage for hold (`flow/lib/eco.tcl`), the slew and load stage (`flow/lib/drv_repair.tcl`), threshold swaps (`flow/lib/vt_swap.tcl`), extraction and GDS, and its views per corner; the cluster with its bus stage (`flow/llr_cluster/buses.tcl`) through detailed routing (at most sixteen passes), the same ECO, slew and load and threshold swap stages, extraction and GDS |
 | `make handoff` | both levels to their final layouts and views, copied into one folder a level, `build/handoff/llr_slice/` and `build/handoff/llr_cluster/` (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, the SDC of both modes), then the cluster's timing views read back in OpenSTA against its port budgets (`make handoff-check`) |
 | `make ir-spread` | the cluster's static IR drop with each slice's current drawn along its straps, from the final DEF and the bump plan |
-| `make targets-selftest`, `make flat-timing-selftest`, `make ir-spread-selftest` | each own check run on its bad inputs, which must fail |
+| `make targets-selftest`, `make flat-timing-selftest`, `make ir-spread-selftest`, `make floorplan-selftest` | each own check run on its bad inputs, which must fail (for the floorplan check: the unstitched slice, a chain dropped, chains unbalanced, a chain ending 178 um from its pin, no database, a file that is not one) |
 | `make stitch-slice scan-sim-slice`, `make stitch-cluster scan-sim-cluster` | scan chains stitched by location and the shift simulation, with a broken chain that must fail |
 | `make synth`, `make place-slice`, `make place-cluster` | synthesis and placement |
 | `make gl-final` | the testbench's `latency` and `workload` runs on the routed cluster netlist with the routed slice netlist in its eight places, on the kit's cell models (part of `make own-checks`) |
