@@ -255,6 +255,7 @@ The cluster takes the same ECO stage.
 Every stage that routes writes its database before any extraction, because extraction drops the router's patches.
 ``make flow-ci-slice`` runs the slice through global placement and fails on an unconstrained endpoint, an SDC message about an object not found, a macro outside the core or overlapping another, or a supply pin off its net or a broken grid.
 ``scripts/check_floorplan.py`` holds the placed slice to this floorplan: utilization within 3 points of 53%, no cell in a macro keep-out, pin sides and order, macro orientation, channels and bands, at least one M4 to M5 via for each macro and net, no plain flop, and the routing layers (M5 in the slice, M7 at the top).
+It reads the stitched slice and also holds it to its four scan chains, each from ``scan_in[c]`` to ``scan_out[c]`` with lengths within one flop of each other, every scan flop on a chain, no scan input tied or open, and each chain's last flop within 80 um of its ``scan_out`` pin.
 
 Results
 -------
