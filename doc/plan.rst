@@ -175,6 +175,12 @@ The counter starts at 6 after reset, falls by one for each beat sent and rises b
 The engine sends a beat to the queue only when the queue has room for it, counting reads still in flight from the macros.
 An empty queue passes a beat straight to the output register, which keeps the cut-through latency at one cycle from the decision.
 
+Beats leave the egress queue, the output register and the landing buffer in the order in which the engine sent them, and the slice sees each departure from the landing buffer as an ``eg_credit`` pulse.
+The slice counts the beats that the engine has sent towards the egress and whose credit has not yet returned.
+At each advance of ``next_fwd`` that count, the flit's last beat included, is loaded into the ACK counter, which then falls by one at each ``eg_credit`` pulse.
+The pulse that empties it gives the flit's ACK.
+At most ``EGRESS_DEPTH`` + 6 beats lie between the engine and the exit of the landing buffer, fewer than a flit for a depth of up to 9, so a flit's ACK has always been given before the next flit's advance and one counter serves.
+
 Every beat of a flit carries the flit's uplink set on ``eg_uplinks`` and its configuration flag on ``eg_cfg``.
 A data flit's set is ``ROUTE`` of its route index, looked up at the decision and kept with the flit while it is stored.
 The set and the flag are written into the flit's slot in its first cycle at the ring head, whether it is then cut through, held or stored.
@@ -203,7 +209,9 @@ synchronized        the port has received a sync flit since reset
 claimed             a bit a slot: a flit with that number has been accepted and not yet forwarded
 complete            a bit a slot: every beat of the stored flit is in its slot
 hole walk           the numbers still to be NAKed after a skip
-replay taken        a failed flit was taken as a replay since the last new flit
+``next_ack``        the number of the next ACK
+replay taken        a failed flit taken as a replay may have been a new flit that has not been NAKed
+new flit retried    the retry timer has NAKed ``next_new`` since ``next_new`` last changed
 retry timer         cycles since the last NAK, sync request or accepted flit
 ==================  ==========================================================================
 
@@ -221,20 +229,27 @@ good, 0 < d < 64, not claimed                        stored (or held, as above)
 good, claimed or behind ``next_fwd`` (d >= 960)      duplicate, dropped and counted
 good, 64 <= d < 960                                  beyond the window, dropped and counted
 good sync flit                                       dropped
-failed, no hole outstanding, window not full         NAK ``next_new``, then ``next_new`` advances by one and replay taken is cleared
+failed, no hole outstanding, window not full         NAK ``next_new``, then ``next_new`` advances by one
 failed, no hole outstanding, window full             dropped without a NAK
 failed, a hole outstanding                           taken as the awaited replay: the oldest hole is NAKed again, ``next_new`` stays, and replay taken is set
 ===================================================  ==========================================================================
 
-The window is full when ``next_new`` = ``next_fwd`` + 64.
+The window is full when ``next_new`` = ``next_ack`` + 64.
 The transmitter cannot then have sent a new flit, so a failed flit is a stale copy, and taking it as new would move ``next_new`` outside the window.
+``next_ack`` is never ahead of ``next_fwd``, so ``next_new`` never passes ``next_fwd`` + 64.
 A sync flit that fails cannot be told from any other failed flit and is treated as one.
 
-Every good flit that is forwarded, stored or held and whose number is at or beyond ``next_new`` moves ``next_new`` to seq + 1 and clears replay taken, and the numbers that it skips, from the old ``next_new`` to seq - 1, become holes and are NAKed one a cycle.
+Every good flit that is forwarded, stored or held and whose number is at or beyond ``next_new`` moves ``next_new`` to seq + 1, and the numbers that it skips, from the old ``next_new`` to seq - 1, become holes and are NAKed one a cycle.
+A flit beyond ``next_new`` also clears replay taken, and so does a flit at ``next_new`` unless the new flit retried bit is set.
+Either is then a new flit, because the transmitter resends a number only when it is NAKed, and only the retry timer NAKs ``next_new`` itself.
+A new flit that reaches the port whole shows that every new flit lost before it has a lower number, and those numbers are holes.
+A failed flit leaves replay taken as it is, since with replay taken set the failed flit may lie beyond ``next_new``.
+Any change of ``next_new`` clears the new flit retried bit.
 
 ``next_fwd`` advances when a flit's last beat has left the ring or its slot into the egress queue, never at the decision, so a slot is free again only when it is empty.
-Each advance sends an ACK carrying ``next_fwd`` - 1.
-The transmitter keeps at most 64 flits unacknowledged, so a flit inside the window always finds its slot empty, and a stalled egress stops the link by withholding ACKs.
+The flit's ACK waits until that beat has also left the port's landing buffer for every uplink of its set, or for the configuration unit, because until then a reset can still lose the flit.
+The ACK carries ``next_ack``, which then advances by one, so the port gives one ACK a flit in sequence order.
+The transmitter keeps at most 64 flits unacknowledged, so a flit inside the window always finds its slot empty, and a stalled egress or uplink stops the link by withholding ACKs.
 
 A new flit lost while a NAK is outstanding is found in one of two ways.
 A later good flit skips its number, which makes it a hole.
@@ -249,11 +264,18 @@ The retry timer restarts at every NAK, every sync request and every accepted fli
 When it reaches ``RETRY_TIMEOUT``:
 
 - if a hole is outstanding, the oldest hole is NAKed again;
-- otherwise, if replay taken is set, ``next_new`` is NAKed, and the transmitter ignores a NAK for a number that it has not sent yet;
+- otherwise, if replay taken is set, ``next_new`` is NAKed and the new flit retried bit is set, and the transmitter ignores a NAK for a number that it has not sent yet;
 - otherwise, if the port is unsynchronized, a sync request is sent.
 
 A replayed flit that fails looks like a new one, so only this timer recovers it.
-The second rule covers the last flit of a burst that fails while a NAK is outstanding: it was taken as a replay, and once the awaited replay arrives no hole remains to show its loss.
+The second rule covers new flits that fail while a NAK is outstanding, for example at the end of a burst.
+They are taken as the awaited replay, and once the replay arrives no hole remains to show their loss.
+Each resend of ``next_new`` that this NAK draws moves ``next_new`` on by one, and replay taken stays set, so the timer goes on to NAK the following numbers until it names one that the transmitter has not sent.
+Replay taken then clears at the next new flit whose number was not retried.
+Two cases showed that a single failed flit cannot be assumed to stand for all of them.
+In the first, flit X + 1 fails, X + 2 fails and is taken as its replay, the replay of X + 1 arrives, and new flit X + 3 fails with no hole outstanding.
+In the second, X + 2 and X + 3 both fail and are taken as the replay of X + 1, and the retry timer's NAK of X + 2 draws its resend.
+Had the NAK of ``next_new`` in the first case, or the resend of X + 2 in the second, cleared replay taken, X + 3 would never have been NAKed.
 
 Reset and synchronization
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,14 +284,16 @@ A port leaves reset unsynchronized, with its wait buffer empty.
 It first drops every flit, sync flits included, for ``RETRY_TIMEOUT`` cycles, so that every sync flit and sync request sent before the reset has arrived.
 It then sends a sync request on ``txl_sync_req`` and repeats it every ``RETRY_TIMEOUT`` cycles until it is synchronized.
 The transmitter answers with a sync flit whose sequence field holds its oldest unacknowledged number, or its next number if none is unacknowledged, and then resends every unacknowledged flit from the oldest in order.
-A good sync flit loads ``next_fwd`` and ``next_new`` with its number and makes the port synchronized.
+A good sync flit loads ``next_fwd``, ``next_new`` and ``next_ack`` with its number, clears replay taken and the new flit retried bit, and makes the port synchronized.
 While the port is unsynchronized every other flit, good or failed, is dropped without a NAK and counted.
 A sync flit that arrives after synchronization is dropped.
 Flits in flight or stored at reset are lost, and the transmitter replays them.
+None of them has been acknowledged, because a flit's ACK waits until its last beat has left the landing buffer, and the ACK pipeline enters reset at the same edge as the crossbar's output and uplink registers.
+An ACK that is still in the slice or its NAK/ACK station at that edge is lost instead.
 A flit forwarded before the reset whose ACK had not reached the transmitter is forwarded again, because the port keeps no state across a reset, so a receiver of the uplinks must accept a repeated flit after a cluster reset.
 The handshake is needed because the transmitter may have stopped with 64 flits unacknowledged and has no timeout of its own, and because a flit that fails just after reset would otherwise never be NAKed.
 The quiet time is needed because a sync flit answering a request from before the reset would otherwise load a stale number, and the port would then NAK a flit that the transmitter has already released.
-The message model, described in Current-LLR replay models, found both of these cases and the full-window case above.
+The message model, described in Current-LLR replay models, found both of these cases, the full-window case above, a flit lost to a reset after its ACK, and the two cases of replay taken.
 
 Spine and top level
 -------------------
@@ -365,6 +389,7 @@ Egress queue
 The egress runs one beat a cycle against at most seven beats in eight at the input, an 8:7 speedup.
 Any depth from 6 to 12 holds the rate, because the credit loop, not the queue, sets the steady rate, and the queue only absorbs the grant gaps of a contended uplink.
 ``EGRESS_DEPTH`` is set after the trial synthesis to bring the slice nearest its cell estimate.
+The slice's single ACK counter holds for a depth of up to 9 only, as derived with the forwarding engine above, so a deeper queue would need a second one.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
