@@ -272,6 +272,8 @@ The second rule covers new flits that fail while a NAK is outstanding, for examp
 They are taken as the awaited replay, and once the replay arrives no hole remains to show their loss.
 Each resend of ``next_new`` that this NAK draws moves ``next_new`` on by one, and replay taken stays set, so the timer goes on to NAK the following numbers until it names one that the transmitter has not sent.
 Replay taken then clears at the next new flit whose number was not retried.
+Until that flit comes, the timer NAKs the same unsent number at every expiry, and the transmitter ignores each of these NAKs.
+A retry that goes unanswered does not clear replay taken, because ``RETRY_TIMEOUT`` can be set below the round trip, and an answer still on its way would then be taken for a new flit.
 Two cases showed that a single failed flit cannot be assumed to stand for all of them.
 In the first, flit X + 1 fails, X + 2 fails and is taken as its replay, the replay of X + 1 arrives, and new flit X + 3 fails with no hole outstanding.
 In the second, X + 2 and X + 3 both fail and are taken as the replay of X + 1, and the retry timer's NAK of X + 2 draws its resend.
