@@ -30,7 +30,7 @@ The test names are the testbench's runs (``+test=NAME``), described under Verifi
    * - R3
      - high
      - An ACK at the forward decision frees a slot that still holds unsent beats. A cut-through flit spills into its slot, the uplink stalls for about 1,200 cycles, and flit seq + 64 overwrites the slot, so a corrupted flit leaves unchecked.
-     - ``next_fwd`` and the ACK advance only when the flit's last beat has left the ring or its slot.
+     - ``next_fwd`` advances only when the flit's last beat has left the ring or its slot, and the flit's ACK waits until that beat has also left the landing buffer.
      - ``stall``: uplink credits held at zero for 2,000 cycles, once mid-cut-through and once mid-drain, with the transmitter keeping its full window; an RTL assertion that no write hits a slot with unread beats; the message model with slot release as a step.
    * - R4
      - high

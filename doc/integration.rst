@@ -262,6 +262,7 @@ edge 0 is the first edge that samples        effect
 
 Beats and credits presented while the logic behind them is in reset are ignored.
 A reset loses every flit in flight or stored, every unanswered configuration request and every counter.
+None of the lost flits has been acknowledged, because a flit's ACK leaves the cluster only two cycles after its last beat was on ``up_*`` of every uplink of its set, and an ACK still inside the cluster is dropped by the reset.
 Route tables return to their reset contents, in which ``ROUTE[i]`` holds uplink i mod 8 alone, and every port is unsynchronized.
 Each port then drops every flit for the reset value of ``RETRY_TIMEOUT`` (1024 cycles) and sends a sync request on ``txl_sync_req``, repeated at that interval until a sync flit arrives (Current-LLR specification, Reset and synchronization).
 
@@ -283,7 +284,8 @@ credits                         return one pulse on ``up_credit[u]`` for each be
                                 grant more than 63 beats on one uplink, since the counter has 6 bits
 credit timing                   expect a credit that arrives in the cycle in which the counter is read to count from
                                 the next cycle
-``up_reset`` high               drop every partial flit of this cluster and hold its credits
+``up_reset`` high               drop every partial flit of this cluster and hold its credits, and keep every flit
+                                whose last beat arrived before ``up_reset`` rose
 ``up_reset`` falling            return its full credit, because the cluster's counters start at zero
 interleaved sources             keep one flit in assembly for each uplink and each ``up_port`` value, since beats of
                                 different sources interleave on an uplink while one source's beats keep their order
@@ -299,6 +301,7 @@ flits forwarded again           accept a repeated flit after a cluster reset, be
 ==============================  ====================================================================================
 
 Flits lost in a reset are replayed by their transmitters, not by the cluster.
+A transmitter releases a flit only on its ACK, which the cluster gives only after the flit is whole on every uplink of its set.
 The testbench's reset run checks these rules against a central-crossbar model that holds beats for 200 cycles and returns a credit in the first cycle after reset, and it passes in the bench check of whole cluster run 4.
 
 The latencies count from the last beat of a flit at ``pcs_*`` to its first beat at ``up_*`` (forward) or to its NAK at ``txl_*``.

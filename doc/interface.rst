@@ -38,6 +38,9 @@ port                  dir    width  meaning
 ====================  =====  =====  ==========================================================================
 
 Each is a single-cycle pulse with its number.
+A port gives one ACK a flit, in sequence order.
+A flit's ACK is on ``txl_ack_*`` two cycles after its last beat was on ``up_*`` of the last uplink of its set to take it, so no ACK releases a flit that a reset can still lose.
+The ACK of a configuration request, or of a flit with an empty set, comes four cycles after its last beat was dropped from the landing buffer.
 An ACK and a NAK can be given in the same cycle, and their order is free at the transmitter, because a NAKed number is always newer than the ACKed one.
 A sync request is never given in the same cycle as an ACK or a NAK.
 
@@ -61,6 +64,7 @@ A flit from a port is 16 beats, and a configuration response is one beat with ``
 An uplink sends a beat only when its credit counter is above zero.
 The counter is 6 bits, so the central crossbar may grant at most 63 beats of credit on each uplink.
 While ``up_reset`` is high the central crossbar drops every partial flit of this cluster and holds its credits.
+A flit whose last beat was on ``up_*`` before ``up_reset`` rose is whole and is kept, since its transmitter may have released it.
 The counters start at zero when reset ends, and the central crossbar then returns its full credit.
 
 Scan
@@ -98,6 +102,7 @@ Beats and credits presented earlier, while the logic behind them is in reset, ar
 ``up_reset`` falls in the cycle after edge 3, so the uplink credit counters take credits one cycle before ``up_reset`` shows the end of reset.
 
 A reset loses every flit in flight or stored, every configuration request not yet answered and the state of every counter.
+None of the lost flits has been acknowledged, and an ACK still inside the cluster at the reset is dropped.
 Route tables return to their reset contents, and every port is unsynchronized.
 
 Slice ports
@@ -125,7 +130,7 @@ port                   dir    width  meaning
 ``eg_cfg``             out    1      the flit is a configuration request
 ``eg_uplinks``         out    8      uplink set of the flit, on every beat
 ``eg_data``            out    128    corrected beat
-``eg_credit``          in     1      one landing-buffer entry freed
+``eg_credit``          in     1      one landing-buffer entry freed, which also times the ACKs
 ``cfg_req_valid``      in     1      configuration access to this slice
 ``cfg_req_write``      in     1      1 for a write, 0 for a read
 ``cfg_req_addr``       in     7      register address
@@ -153,7 +158,7 @@ address        mode  name                 reset      contents
 0x00 to 0x3F   RW    ``ROUTE[i]``         see below  bits 7:0, uplink set of route index i
 0x40           RO    ``STATUS``           0          bits 9:0 ``next_fwd``, bits 19:10 ``next_new``, bit 20 synchronized, bit 21 a hole is outstanding
 0x41           RW    ``RETRY_TIMEOUT``    1024       bits 15:0, cycles between NAK retries and between sync requests; a write whose bits 15:0 are below 64 stores 64
-0x48           RO    ``FORWARDED``        0          flits forwarded to the egress
+0x48           RO    ``FORWARDED``        0          flits forwarded and acknowledged
 0x49           RO    ``CORRECTED``        0          codewords corrected in good flits, whatever is done with the flit
 0x4A           RO    ``UNCORRECTABLE``    0          flits failed by the FEC decoder, synchronized or not
 0x4B           RO    ``CRC_FAILED``       0          flits that the FEC decoder passed and the CRC failed, synchronized or not
@@ -194,13 +199,15 @@ A read returns the register as it stands in cycle A.
 field                 value in cycle A
 ====================  ==========================================================================
 ``FORWARDED``         the number of ACKs on the port's ``txl_ack_valid`` since reset, up to and including cycle A
-``next_fwd``          one more than the number of the last ACK given up to and including cycle A + 1, else the number of the sync flit
+``next_fwd``          one more than the number of the last ACK given up to and including cycle A + 1 (else the number of the sync flit), or two more if the forwarding engine advanced past the next flit in cycle A - 1 or earlier
 ``next_new``          as decided for the flits whose last beat was on ``pcs_*`` in cycle A - 6 or earlier
 synchronized          as decided for the flits whose last beat was on ``pcs_*`` in cycle A - 6 or earlier
 hole outstanding      as decided for the flits whose last beat was on ``pcs_*`` in cycle A - 8 or earlier
 ====================  ==========================================================================
 
-A flit is counted in ``FORWARDED`` two cycles after the forwarding engine advances past it, which is the cycle of its ACK, and ``next_fwd`` steps one cycle earlier.
+A flit is counted in ``FORWARDED`` in the cycle of its ACK.
+The forwarding engine advances past a flit in the cycle in which the flit's last beat enters the egress queue, at least 4 cycles before that beat is on ``up_*`` and at least 6 cycles before the flit's ACK is on ``txl_ack_*``.
+So ``next_fwd`` reads two more than the last ACK up to cycle A + 1 whenever the next ACK is on ``txl_ack_*`` in cycles A + 2 to A + 5, and may read either value when that ACK comes later.
 The order of a read against the forwarding of other flits, its own request included, is therefore free within the window of A.
 A read returns one of the values that the register holds in the cycles from the earliest A that the bounds above allow to cycle R - 5, and ``FORWARDED`` in particular returns a count from the ACKs given up to the first of these cycles to those given up to the last.
 The testbench holds every read of ``STATUS`` and ``FORWARDED`` in every run to exactly this set of values.

@@ -5,6 +5,7 @@ module llr_egress_queue #(
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         take,
+  input  logic         advance,
   output logic         space_avail,
   input  logic         push_valid,
   input  logic         push_first,
@@ -13,6 +14,7 @@ module llr_egress_queue #(
   input  logic [7:0]   push_uplinks,
   input  logic [127:0] push_data,
   input  logic         credit,
+  output logic         ack_due,
   output logic         eg_valid,
   output logic         eg_first,
   output logic         eg_last,
@@ -47,6 +49,9 @@ module llr_egress_queue #(
   logic enqueue;
   logic dequeue;
   logic out_clk;
+  logic [3:0] flight;
+  logic [3:0] flight_next;
+  logic [3:0] ack_wait;
 
   assign push_beat = {push_first, push_last, push_cfg, push_uplinks, push_data};
 
@@ -121,6 +126,30 @@ module llr_egress_queue #(
     end
   end
 
+  // beats sent towards the landing buffer and not yet credited back
+  assign flight_next = flight + 4'(take) - 4'(credit_in);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      flight <= '0;
+    else
+      flight <= flight_next;
+  end
+
+  // ack of the last flit advanced, at the credit of its last beat
+  // Beats leave the landing buffer in the order in which they were taken, so the
+  // credit that empties the count is the one of that flit's last beat.
+  assign ack_due = credit_in && ack_wait == 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ack_wait <= '0;
+    else if (advance)
+      ack_wait <= flight_next;
+    else if (credit_in && ack_wait != 4'd0)
+      ack_wait <= ack_wait - 1'b1;
+  end
+
   // output register
   llr_clock_gate u_out_gate (
     .clk         (clk),
@@ -152,6 +181,10 @@ module llr_egress_queue #(
         else $error("egress queue overflow");
       assert (!(credit_in && credit_count == 4'd15))
         else $error("egress credit overflow");
+      assert (!(advance && ack_wait != 4'd0))
+        else $error("advance while an ack is waiting");
+      assert (!(take && flight == 4'd15))
+        else $error("egress flight count overflow");
     end
   end
 `else
@@ -174,6 +207,10 @@ module llr_egress_queue #(
         else $error("egress queue overflow");
       assert (!(credit_in && credit_count == 4'd15))
         else $error("egress credit overflow");
+      assert (!(advance && ack_wait != 4'd0))
+        else $error("advance while an ack is waiting");
+      assert (!(take && flight == 4'd15))
+        else $error("egress flight count overflow");
     end
   end
 `endif

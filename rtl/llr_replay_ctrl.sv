@@ -17,6 +17,7 @@ module llr_replay_ctrl #(
   input  logic [7:0]   route_set,
   input  logic [15:0]  retry_timeout,
   input  logic         advance,
+  input  logic         ack_due,
   output logic         dec_valid,
   output logic         dec_accept,
   output logic [9:0]   dec_seq,
@@ -74,6 +75,10 @@ module llr_replay_ctrl #(
   logic [63:0] claimed_set;
   logic [63:0] claimed_clear;
   logic replay_taken;
+  logic new_retried;
+  logic retry_new;
+  logic [9:0] next_ack;
+  logic [6:0] unacked;
   logic quiet;
   logic [63:0] claimed_rotated;
   logic [6:0] outstanding;
@@ -131,7 +136,8 @@ module llr_replay_ctrl #(
   assign behind = distance_high == 4'hF;
   assign beyond = ahead[9:6] == 4'd0;
   assign claimed_hit = claimed[seq[5:0]];
-  assign window_full = outstanding[6];
+  assign unacked = 7'(next_new - next_ack);
+  assign window_full = unacked[6];
 
   // decision at the verdict
   assign sync_load = crc_valid && good && is_sync && !synchronized && !quiet;
@@ -166,26 +172,41 @@ module llr_replay_ctrl #(
       synchronized <= 1'b0;
       next_fwd <= '0;
       next_new <= '0;
+      next_ack <= '0;
       claimed <= '0;
       replay_taken <= 1'b0;
+      new_retried <= 1'b0;
     end else if (sync_load) begin
       synchronized <= 1'b1;
       next_fwd <= seq;
       next_new <= seq;
+      next_ack <= seq;
       claimed <= '0;
       replay_taken <= 1'b0;
+      new_retried <= 1'b0;
     end else begin
       claimed <= (claimed & ~claimed_clear) | claimed_set;
       if (advance)
         next_fwd <= next_fwd + 1'b1;
+      if (ack_due)
+        next_ack <= next_ack + 1'b1;
+      if (retry_new)
+        new_retried <= 1'b1;
+
+      // a flit at next_new after its retry may be the resend of a lost one
       if (accept && beyond) begin
         next_new <= seq + 1'b1;
-        replay_taken <= 1'b0;
+        new_retried <= 1'b0;
+        if (skip || !new_retried)
+          replay_taken <= 1'b0;
       end
+
+      // replay taken stays, since the lost new flits may lie beyond next_new
       if (fail_new) begin
         next_new <= next_new + 1'b1;
-        replay_taken <= 1'b0;
+        new_retried <= 1'b0;
       end
+
       if (fail_replay)
         replay_taken <= 1'b1;
     end
@@ -197,7 +218,7 @@ module llr_replay_ctrl #(
   always_comb begin
     for (int i = 0; i < 64; i++) begin
       claimed_rotated[i] = claimed[6'(i) + next_fwd[5:0]];
-      hole_mask[i] = window_full || 6'(i) < outstanding[5:0];
+      hole_mask[i] = outstanding[6] || 6'(i) < outstanding[5:0];
     end
   end
 
@@ -300,6 +321,7 @@ module llr_replay_ctrl #(
   end
 
   assign nak_now = nak_fail || walk_nak || retry_nak;
+  assign retry_new = retry_nak && !nak_fail && !walk_nak && !hole_outstanding;
 
   always_comb begin
     if (nak_fail)
@@ -320,14 +342,14 @@ module llr_replay_ctrl #(
       txl_nak_valid <= 1'b0;
       txl_sync_req <= 1'b0;
     end else begin
-      txl_ack_valid <= advance;
+      txl_ack_valid <= ack_due;
       txl_nak_valid <= nak_now;
       txl_sync_req <= sync_req_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    txl_ack_seq <= next_fwd;
+    txl_ack_seq <= next_ack;
     txl_nak_seq <= nak_seq;
   end
 

@@ -79,6 +79,7 @@ module llr_slice (
   logic synchronized;
   logic hole_outstanding;
   logic advance;
+  logic ack_due;
   logic [1:0] event_corrected;
   logic event_uncorrectable;
   logic event_crc_failed;
@@ -202,6 +203,7 @@ module llr_slice (
     .route_set           (lookup_set),
     .retry_timeout       (retry_timeout),
     .advance             (advance),
+    .ack_due             (ack_due),
     .dec_valid           (dec_valid),
     .dec_accept          (dec_accept),
     .dec_seq             (dec_seq),
@@ -308,6 +310,7 @@ module llr_slice (
     .rst_n        (reset_n),
     .scan_en      (scan_en),
     .take         (take),
+    .advance      (advance),
     .space_avail  (space_avail),
     .push_valid   (push_valid),
     .push_first   (push_first),
@@ -316,6 +319,7 @@ module llr_slice (
     .push_uplinks (push_uplinks),
     .push_data    (push_data),
     .credit       (eg_credit),
+    .ack_due      (ack_due),
     .eg_valid     (eg_valid),
     .eg_first     (eg_first),
     .eg_last      (eg_last),
@@ -342,7 +346,7 @@ module llr_slice (
     .synchronized        (synchronized),
     .hole_outstanding    (hole_outstanding),
     .retry_timeout       (retry_timeout),
-    .event_forwarded     (advance),
+    .event_forwarded     (ack_due),
     .event_corrected     (event_corrected),
     .event_uncorrectable (event_uncorrectable),
     .event_crc_failed    (event_crc_failed),
