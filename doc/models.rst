@@ -5,6 +5,7 @@ The replay rules of the port slice are checked in two Murphi models before ``llr
 ``model/llr_link.m`` models the messages between the far transmitter and one port, and ``model/llr_replay_pipe.m`` models the replay-control pipeline of one port cycle by cycle.
 Both are cut down to the smallest size at which requests meet, and both are checked exhaustively by rumur.
 ``make model`` generates, compiles and runs them, and fails if either reports an error or runs past five minutes.
+The message model is run twice, as written and with three failed flits and no lost message or reset (``llr_link_fails``, made from the same file by the make target).
 
 Message model
 -------------
@@ -19,10 +20,13 @@ Resends of NAKed flits go before new flits, in any order among themselves.
 The forward link and the return path are in order.
 Any flit can arrive failed, and any ACK, NAK or sync request can be lost, within the fault budget below.
 
-The receiver follows the replay rules of the specification: the sync handshake, holes and the hole walk, the NAK of a failed flit, a failed flit taken as the awaited replay while a hole is outstanding, replay taken, the three cases of the retry timer, and an ACK of ``next_fwd`` - 1 at each advance.
-A flit is accepted in one step, and the forwarding engine's last beat leaving for the egress queue is a separate step, at which the slot is released, ``next_fwd`` advances and the ACK is sent.
+The receiver follows the replay rules of the specification: the sync handshake, holes and the hole walk, the NAK of a failed flit, a failed flit taken as the awaited replay while a hole is outstanding, replay taken and the new flit retried bit, the three cases of the retry timer, and one ACK a flit from ``next_ack``.
+A flit is accepted in one step.
+The forwarding engine's last beat leaving for the egress queue is a second step, at which the slot is released and ``next_fwd`` advances.
+The last beat leaving the cluster is a third, at which the flit is delivered and its ACK is sent.
+The second step waits until the flit before has left the cluster, because the egress path holds fewer beats than a flit.
 The retry timer can fire at any time at which one of its cases holds, so every timeout from the shortest up is covered.
-A receiver reset in mid-traffic clears the port while the transmitter keeps its state.
+A receiver reset in mid-traffic clears the port, the flit between the second and third steps included, while the transmitter keeps its state.
 
 Sizes
 ~~~~~
@@ -34,18 +38,22 @@ window (slots)                    4             64
 sequence numbers                  16            1,024
 flits on the forward link         2             any
 messages on the return path       2             any
-failed flits                      2             any
-lost return messages              1             any
-receiver resets                   1             any
+failed flits                      2 (3)         any
+lost return messages              1 (0)         any
+receiver resets                   1 (0)         any
+faults in one run                 3             any
 ================================  ============  ===============
+
+Figures in parentheses are those of ``llr_link_fails``.
 
 Each flit number also carries a lap bit, so a flit from an earlier lap with the same sequence number would be caught at the output.
 All numbers are stored relative to the transmitter's oldest flit, which folds rotated states into one.
 This is exact because every comparison in the rules is modular, but as a result the wrap from 1,023 to 0 itself is exercised only in the testbench.
 
-The model leaves out the beat-level pipeline, the wait-buffer arbitration, the write of a stored flit (a stored flit is complete at once), the egress queue and the uplinks.
+The model leaves out the beat-level pipeline, the wait-buffer arbitration, the write of a stored flit (a stored flit is complete at once), and the beats of the egress queue and the uplinks, which it holds as one flit between the engine and the cluster's exit.
 A held flit is treated as a stored one, because the engine takes it in the same order.
-Three failed flits are needed for the case "fail 5, fail its replay, fail 10", and the model allows two, so that case is left to the testbench.
+Three failed flits, which the case "fail 5, fail its replay, fail 10" and both cases of replay taken below need, are checked only without a lost message or a reset.
+Two failed flits with a lost message and a reset, and three with either, are left out, because each run must finish within five minutes and both together took longer than that in the liveness proof.
 
 Checks
 ~~~~~~
@@ -55,13 +63,15 @@ Checks
 - The transmitter never gets an ACK of a number that it has not sent or has released, or a NAK of a number that it has released.
 - A slot is claimed only when empty, and a claimed slot holds its own number within the window.
 - ``next_new`` stays within the window and at most one number ahead of the transmitter's next number.
+- ``next_ack`` trails ``next_fwd`` only by the flit between the engine and the cluster's exit.
+- While replay taken is clear, every flit that the transmitter holds is below ``next_new``, already forwarded, on the link, NAKed or due for a resend, so none is lost beyond ``next_new`` without a later flit to show it.
 - Every reachable state has a successor (rumur's stuck deadlock check).
 - From every reachable state, a state can be reached in which every flit sent has been acknowledged, the links are empty and the port is synchronized (rumur liveness).
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Three counterexamples were found against the rules as first written.
+Three counterexamples were found against the rules as first written, and three more against later rules.
 Each constant below switches its change off when set to 0.
 
 Forwarding again after a reset (``REDELIVER_AFTER_RESET``).
@@ -93,6 +103,28 @@ It hung when the stale gap was a whole window, because every later flit was then
 The rule was changed instead: after reset the port drops every flit, sync flits included, for ``RETRY_TIMEOUT`` cycles, and sends its first sync request at the end of that time rather than in its first cycle.
 Because ``RETRY_TIMEOUT`` is longer than the round trip, every sync flit and sync request sent before the reset has then arrived.
 The model lets the quiet time end only when no sync flit, sync request or pending sync answer is left in flight.
+
+ACK before the flit has left the cluster (``ACK_AFTER_DEPARTURE``).
+The port synchronizes at 0 and accepts flit 0, whose last beat leaves for the egress queue, and the ACK of 0 is sent at that step.
+The transmitter releases 0, and the port is reset while 0 is still in the egress path.
+After the handshake the sync flit carries 1, and flit 1 is delivered while 0 never is.
+The rule was changed: a flit's ACK is sent when its last beat leaves the cluster, and carries ``next_ack``.
+With the ACK later than the advance, the full window is measured from ``next_ack``, which is the transmitter's view of it.
+
+Failed flit NAKed as new after a taken replay (``FAILED_KEEPS_TAKEN``).
+Flit 0 fails (NAK 0, ``next_new`` = 1), flit 1 fails and is taken as the replay of 0 (replay taken set), and the replay of 0 arrives.
+New flit 2 then fails with no hole outstanding, so the port NAKs 1, moves ``next_new`` to 2 and, under the old rule, clears replay taken.
+Flit 2 is then lost with nothing to show it.
+The rule was changed: a failed flit leaves replay taken as it is.
+
+Resend of ``next_new`` taken for a new flit (``RETRIED_KEEPS_TAKEN``).
+Flit 0 fails, and flits 1 and 2 fail and are both taken as the replay of 0.
+The replay of 0 fills the hole, the retry timer NAKs ``next_new`` = 1, and the resend of 1 arrives good at ``next_new``, which under the old rule cleared replay taken.
+Flit 2 is then lost with nothing to show it.
+The rule was changed: the retry timer's NAK of ``next_new`` sets the new flit retried bit, and a flit at ``next_new`` clears replay taken only while that bit is clear.
+Both cases need three failed flits, and the message model first allowed two.
+A third rule, clearing replay taken when a retry of ``next_new`` goes unanswered until the next expiry, was not taken, because with ``RETRY_TIMEOUT`` below the round trip the answer can still be on its way.
+It was not run in the model.
 
 The following were decided while writing the model, where the rules were silent.
 
@@ -144,7 +176,7 @@ The ring capacity is scaled the way the specification derives it: one flit waiti
 The hold limit is two flits, the held flit and one behind it (2 + 2 beats, and 16 + 16 at full size).
 The model was first written with the limit read as one flit and one verdict delay of arrivals (16 + 4 at full size), which coincides with two flits only at this size; the design uses two flits, because the smaller limit stopped the return to cut-through in the testbench.
 
-The model leaves out the FEC and CRC, the route lookup, NAKs and ACKs, the credit loop behind the egress queue, and the rows of a slot within its macro.
+The model leaves out the FEC and CRC, the route lookup, NAKs and ACKs, the credit loop behind the egress queue with the ACK counter that it times, and the rows of a slot within its macro.
 Only one beat enters the egress queue in a cycle, so a ring beat waits one cycle when read data land in the same cycle.
 That wait is not counted as a stall and does not spill the flit.
 
@@ -194,14 +226,16 @@ The following were decided while writing the model.
 Results
 -------
 
-Both models were run with ``make model`` (rumur v2025.02.02-1, cc 12.4.0, four threads).
+The models were run with ``make model`` (rumur v2025.02.02-1, cc 12.4.0, three threads) on a shared machine.
 
 ==================  ===========  =============  =======  ==========
 model               states       rules fired    time     result
 ==================  ===========  =============  =======  ==========
-llr_link            5,616,847    20,540,589     202 s    no error
-llr_replay_pipe     51,054       164,744        3 s      no error
+llr_link            7,203,792    27,833,150     265 s    no error
+llr_link_fails      2,348,873    8,554,398      79 s     no error
+llr_replay_pipe     51,054       164,744        2 s      no error
 ==================  ===========  =============  =======  ==========
 
-Most of the message model's time goes to the liveness proof after the search (the search itself took about 40 s).
+Most of the message model's time goes to the liveness proof after the search.
+The same ``llr_link`` took 85 s in an earlier run at a lower load, so its margin to the five-minute limit depends on the machine's load.
 The counterexamples above came from runs with the constant in question set to 0, recorded in the model runs record.

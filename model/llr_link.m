@@ -8,6 +8,8 @@ const
   MAX_FAIL: 2;
   MAX_DROP: 1;
   MAX_RESET: 1;
+  -- failed flits, lost messages and resets together
+  MAX_FAULT: 3;
   -- 1: a flit forwarded before a reset may be forwarded again after it
   REDELIVER_AFTER_RESET: 1;
   -- 1: a failed flit is not taken as new while the window is full
@@ -15,6 +17,14 @@ const
   -- 1: after a reset the port waits out one round trip before its first
   -- sync request and takes no flit until then
   RESET_QUIET_FIX: 1;
+  -- 1: a flit's ACK waits until its last beat has left the cluster, else it
+  -- is sent as the last beat leaves for the egress queue
+  ACK_AFTER_DEPARTURE: 1;
+  -- 1: a failed flit NAKed as new leaves replay taken set
+  FAILED_KEEPS_TAKEN: 1;
+  -- 1: a flit at next_new clears replay taken only if the retry timer has
+  -- not NAKed next_new
+  RETRIED_KEEPS_TAKEN: 1;
 
 type
   seq_t: 0..SEQ-1;
@@ -53,6 +63,10 @@ var
   rx_claimed: array[slot_t] of boolean;
   rx_slot: array[slot_t] of num_t;
   rx_replay_taken: boolean;
+  rx_new_retried: boolean;
+  rx_next_ack: seq_t;
+  -- flit whose last beat is in the egress queue or the landing buffer
+  rx_egress: num_t;
   rx_busy: boolean;
   rx_engine: num_t;
   rx_from_slot: boolean;
@@ -75,6 +89,20 @@ end;
 function tx_oldest(): num_t;
 begin
   return (tx_next - tx_unacked + NUM) % NUM;
+end;
+
+function faults(): 0..MAX_FAIL + MAX_DROP + MAX_RESET;
+begin
+  return fails + drops + resets;
+end;
+
+-- the number below which the transmitter may have released its flits
+function ack_base(): seq_t;
+begin
+  if ACK_AFTER_DEPARTURE = 1 then
+    return rx_next_ack;
+  end;
+  return rx_next_fwd;
 end;
 
 function is_hole(s: seq_t): boolean;
@@ -152,11 +180,14 @@ begin
   rx_synced := false;
   undefine rx_next_fwd;
   undefine rx_next_new;
+  undefine rx_next_ack;
+  undefine rx_egress;
   for i: slot_t do
     rx_claimed[i] := false;
   end;
   undefine rx_slot;
   rx_replay_taken := false;
+  rx_new_retried := false;
   rx_busy := false;
   undefine rx_engine;
   undefine rx_from_slot;
@@ -175,8 +206,13 @@ begin
       end;
       rx_hole_end := s;
     end;
+    if RETRIED_KEEPS_TAKEN = 0 | s != rx_next_new | !rx_new_retried then
+      rx_replay_taken := false;
+    else
+      cover "replay taken kept for a flit at a retried next_new" rx_replay_taken;
+    end;
     rx_next_new := (s + 1) % SEQ;
-    rx_replay_taken := false;
+    rx_new_retried := false;
   end;
 end;
 
@@ -224,6 +260,10 @@ begin
   if rx_synced then
     rx_next_fwd := (rx_next_fwd - shift % SEQ + SEQ) % SEQ;
     rx_next_new := (rx_next_new - shift % SEQ + SEQ) % SEQ;
+    rx_next_ack := (rx_next_ack - shift % SEQ + SEQ) % SEQ;
+  end;
+  if !isundefined(rx_egress) then
+    rx_egress := (rx_egress - shift + NUM) % NUM;
   end;
   if !isundefined(rx_hole_end) then
     rx_hole_next := (rx_hole_next - shift % SEQ + SEQ) % SEQ;
@@ -363,7 +403,7 @@ end;
 
 ruleset failed: boolean do
   rule "receiver takes a flit"
-    link_count > 0 & back_count < BACK_DEPTH & (!failed | fails < MAX_FAIL)
+    link_count > 0 & back_count < BACK_DEPTH & (!failed | (fails < MAX_FAIL & faults() < MAX_FAULT))
   ==>
   var
     flit: flit_t;
@@ -379,12 +419,15 @@ ruleset failed: boolean do
         if hole_outstanding() then
           send_message(NAK, oldest_hole());
           rx_replay_taken := true;
-        elsif FULL_WINDOW_FIX = 1 & ahead(rx_next_new, rx_next_fwd) = WINDOW then
+        elsif FULL_WINDOW_FIX = 1 & ahead(rx_next_new, ack_base()) = WINDOW then
           cover "failed flit dropped with the window full" true;
         else
           send_message(NAK, rx_next_new);
           rx_next_new := (rx_next_new + 1) % SEQ;
-          rx_replay_taken := false;
+          rx_new_retried := false;
+          if FAILED_KEEPS_TAKEN = 0 then
+            rx_replay_taken := false;
+          end;
         end;
       end;
 
@@ -393,6 +436,7 @@ ruleset failed: boolean do
         rx_synced := true;
         rx_next_fwd := flit.num % SEQ;
         rx_next_new := flit.num % SEQ;
+        rx_next_ack := flit.num % SEQ;
       end;
 
     elsif flit.kind = SYNC then
@@ -421,7 +465,7 @@ ruleset failed: boolean do
 end;
 
 rule "return path loses a message"
-  back_count > 0 & drops < MAX_DROP
+  back_count > 0 & drops < MAX_DROP & faults() < MAX_FAULT
 ==>
 begin
   pop_message();
@@ -442,20 +486,37 @@ begin
   normalize();
 end;
 
+-- the egress path holds fewer beats than a flit, so a flit's last beat has
+-- left the cluster before the next flit's last beat leaves the engine
 rule "last beat leaves for the egress"
-  rx_busy & back_count < BACK_DEPTH
+  rx_busy & isundefined(rx_egress) & (ACK_AFTER_DEPARTURE = 1 | back_count < BACK_DEPTH)
 ==>
 begin
-  deliver(rx_engine);
+  rx_egress := rx_engine;
   if rx_from_slot then
     rx_claimed[rx_next_fwd % WINDOW] := false;
     undefine rx_slot[rx_next_fwd % WINDOW];
   end;
-  send_message(ACK, rx_next_fwd);
+  if ACK_AFTER_DEPARTURE = 0 then
+    send_message(ACK, rx_next_fwd);
+  end;
   rx_next_fwd := (rx_next_fwd + 1) % SEQ;
   rx_busy := false;
   undefine rx_engine;
   undefine rx_from_slot;
+  normalize();
+end;
+
+rule "last beat leaves the cluster"
+  !isundefined(rx_egress) & (ACK_AFTER_DEPARTURE = 0 | back_count < BACK_DEPTH)
+==>
+begin
+  deliver(rx_egress);
+  undefine rx_egress;
+  if ACK_AFTER_DEPARTURE = 1 then
+    send_message(ACK, rx_next_ack);
+    rx_next_ack := (rx_next_ack + 1) % SEQ;
+  end;
   normalize();
 end;
 
@@ -499,6 +560,7 @@ rule "retry timer NAKs next_new"
 ==>
 begin
   send_message(NAK, rx_next_new);
+  rx_new_retried := true;
   normalize();
 end;
 
@@ -511,10 +573,11 @@ begin
 end;
 
 rule "receiver reset"
-  resets < MAX_RESET
+  resets < MAX_RESET & faults() < MAX_FAULT
 ==>
 begin
   cover "reset with flits unacknowledged" tx_unacked > 0;
+  cover "reset with a flit in the egress" !isundefined(rx_egress);
   clear_receiver();
   rx_quiet := RESET_QUIET_FIX = 1;
   resets := resets + 1;
@@ -540,6 +603,25 @@ cover "next_new ahead of the transmitter"
 
 invariant "transmitter window"
   tx_unacked <= WINDOW;
+
+invariant "next_ack trails next_fwd only by the flit in the egress"
+  ACK_AFTER_DEPARTURE = 1 & rx_synced ->
+    ahead(rx_next_fwd, rx_next_ack) <= (isundefined(rx_egress) ? 0 : 1);
+
+-- A flit that the transmitter holds and that the port has neither taken nor
+-- placed below next_new is found only through replay taken, once no later
+-- flit comes to skip it.
+invariant "a lost flit beyond next_new leaves replay taken set"
+  rx_synced & !tx_sync & !rx_replay_taken ->
+    forall i: slot_t do
+      i < tx_unacked ->
+        (ahead((tx_oldest() + i) % SEQ, rx_next_fwd) < ahead(rx_next_new, rx_next_fwd)
+         | ahead((tx_oldest() + i) % SEQ, rx_next_fwd) >= SEQ - 2 * WINDOW
+         | tx_nak[(tx_oldest() + i) % WINDOW]
+         | (!isundefined(tx_resend) & (tx_oldest() + i - tx_resend + NUM) % NUM < (tx_next - tx_resend + NUM) % NUM)
+         | (exists j: 0..LINK_DEPTH-1 do j < link_count & link[j].kind = DATA & link[j].num = (tx_oldest() + i) % NUM end)
+         | (exists j: 0..BACK_DEPTH-1 do j < back_count & back[j].kind = NAK & back[j].seq = (tx_oldest() + i) % SEQ end))
+    end;
 
 liveness "every flit sent can be acknowledged"
   tx_unacked = 0 & link_count = 0 & back_count = 0 & rx_synced & !rx_busy & !tx_sync;

@@ -8,7 +8,25 @@ The wider value type is needed because the modular differences go negative befor
 Final runs
 ----------
 
-``make model`` was run once on the final models, with four verifier threads:
+``make model`` was run on the models with the ACK at the cluster's exit and the new rules of replay taken, with three verifier threads, on a machine shared with other jobs (load average 11 to 14):
+
+.. code-block:: text
+
+   make model RUMUR_FLAGS="--deadlock-detection stuck --value-type int16_t --threads 3"
+   model llr_link
+           7203792 states, 27833150 rules fired in 265s.
+   model llr_link_fails
+           2348873 states, 8554398 rules fired in 79s.
+   model llr_replay_pipe
+           51054 states, 164744 rules fired in 2s.
+   real    6m3.692s
+
+All three reported "No error found", with every cover hit.
+The same ``llr_link`` had taken 85 s on three threads earlier, at a lower load.
+``llr_link`` with three failed flits as well as the lost message and the reset (8.8 million states) was stopped after 186 s of its liveness proof, with 8.5 million states still to prove, and the third failed flit went into ``llr_link_fails`` instead.
+A first version with a transmitter that could end its burst, and a liveness property that then required every flit to be acknowledged, was stopped at 17.6 million states in its liveness proof; the invariant on replay taken replaced it.
+
+The earlier final run, before these changes, was made with four verifier threads:
 
 .. code-block:: text
 
@@ -47,6 +65,12 @@ constant set to 0            first error                                      st
 ===========================  ===============================================  ===========
 ``REDELIVER_AFTER_RESET``    flit delivered out of order, lost, duplicated    27,896
                              or stale
+``ACK_AFTER_DEPARTURE``      flit delivered out of order, lost, duplicated    48,921
+                             or stale
+``FAILED_KEEPS_TAKEN``       a lost flit beyond ``next_new`` leaves replay    2,062
+                             taken set (``llr_link_fails``)
+``RETRIED_KEEPS_TAKEN``      a lost flit beyond ``next_new`` leaves replay    26,721
+                             taken set (``llr_link_fails``)
 ``FULL_WINDOW_FIX``          ``next_new`` stays within the window              20,664
 ``RESET_QUIET_FIX``          ``next_new`` at most one ahead of the             5,289
                              transmitter
@@ -70,6 +94,15 @@ The port is reset and at once takes the stale second sync flit, loading ``next_f
 In an earlier version of the model, whose transmitter treated a NAK of a released number as an error, the continuation was found: the stale resend of 0 arrives failed, is taken as new, and the port NAKs 0, which the transmitter has released.
 A first fix (a NAK of a released number draws a sync flit, and a sync flit ahead of ``next_fwd`` restarts the port) was checked with 8 sequence numbers and gave a deadlock after 23,138,474 states: the port had synchronized a whole window behind the transmitter, every later flit looked old, and no NAK was sent.
 That fix was dropped for the quiet time after reset.
+
+ACK before the flit has left the cluster.
+Sync request, sync flit 0 and flit 0 sent; the port synchronizes and accepts 0; the last beat of 0 leaves for the egress queue and ACK 0 is sent; the transmitter releases 0; the port is reset; after the quiet time the transmitter answers with sync flit 1 and flit 1, which the port forwards and delivers while 0 was never delivered.
+
+Failed flit NAKed as new after a taken replay.
+Sync flit 0, flits 0, 1 and 2 sent; 0 fails (NAK 0, ``next_new`` 1); 1 fails with hole 0 outstanding and is taken as its replay; the resend of 0 arrives good and no hole remains; 2 fails with no hole, the port NAKs 1 and moves ``next_new`` to 2, and with replay taken cleared flit 2 is held by the transmitter with nothing left to NAK it.
+
+Resend of ``next_new`` taken for a new flit.
+Sync flit 0, flits 0, 1 and 2 sent; all three fail, 1 and 2 as replays of 0; the resend of 0 arrives good; the retry timer NAKs 1, the transmitter resends it, and the good resend of 1 at ``next_new`` clears replay taken under the old rule, leaving 2 with nothing to NAK it.
 
 Ring overflow with held flits.
 Flits 0 to 6 arrive back to back at 3 beats in 4 cycles, all good.
@@ -102,6 +135,6 @@ With the hold limit set to one flit plus the arrivals in one verdict delay the p
 Not checked
 -----------
 
-The case "fail 5, fail its replay, fail 10" needs three failed flits and the message model allows two.
+Three failed flits are checked only without a lost message or a reset, and two only with at most one of these.
 The wrap from 1,023 to 0 is not exercised, because the message model keeps numbers relative to the transmitter's oldest flit.
 The full-size ring overflow and the return to cut-through after a drain under the hold limit are not checked by these models.
