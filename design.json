@@ -51,12 +51,12 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=replay,walk",
+      "+test=replay,walk,burst_end",
       "+test=overtake",
       "+test=contention",
       "+test=recovery",
       "+test=stall",
-      "+test=reset",
+      "+test=reset,ack_reset",
       "+test=config,starve",
       "+test=multicast",
       "+test=respill",

@@ -35,6 +35,12 @@ module llr_cluster_tb;
   localparam int CREDIT_TO_BEAT = 3;
   // beats that the egress queue and landing buffer take once an uplink stops
   localparam int EGRESS_HELD = 12;
+  // cycles from the last beat on pcs_* of the flit that ack_reset cuts
+  // through to the reset, when 4 of its beats have left on uplink 3
+  localparam int ACK_RESET_AFTER = 124;
+  // a retry reaches the pins 8 cycles after the last beat of the flit whose
+  // decision restarted the timer
+  localparam int TAIL_RETRY_SLACK = 8;
   localparam longint NEVER = 64'sh3FFFFFFFFFFFFFFF;
 
   localparam bit [7:0] TYPE_CONFIG = 8'hF0;
@@ -2984,6 +2990,165 @@ module llr_cluster_tb;
       resume_round(2, round);
   endtask
 
+  // Port 0 sends three flits to uplink 3, which the central crossbar feeds
+  // one credit every 30 cycles.  The first, F, is cut through, and rst_n is
+  // low for 2 cycles from ACK_RESET_AFTER cycles after its last beat on pcs_*,
+  // when 4 of its beats have left on uplink 3 and 12 are still in the egress
+  // queue, the output register and the landing buffer.  F must reach uplink 3
+  // whole, before the reset or as a replay after it.
+  task automatic test_ack_reset();
+    int starts [PORTS];
+    bit [9:0] first;
+    flit_t data;
+    longint last_beat;
+    longint acked;
+    int beats;
+    int copies;
+    foreach (starts[p])
+      starts[p] = 700 + p;
+    xb_total[3] = 1;
+    xb_hold[3] = 27;
+    startup(starts);
+    set_route(0, 3);
+    pcs_mode[0] = 0;
+    pcs_phase[0] = 0;
+    tx_nak_delay[0] = 2;
+    first = tx_next[0];
+    tx_budget[0] = 3;
+    tx_enable[0] = 1;
+    while (fwd_list[0].size() == fwd_epoch[0])
+      step();
+    last_beat = fwd_list[0][fwd_epoch[0]].last_cycle;
+    data = fwd_list[0][fwd_epoch[0]].data;
+    while (cycle < last_beat + ACK_RESET_AFTER)
+      step();
+    acked = -1;
+    foreach (ack_pins_seq[0][i])
+      if (ack_pins_seq[0][i] == first)
+        acked = ack_pins[0][i];
+    beats = ra_count[3][0];
+    $display("port 0 seq %0d: last beat at cycle %0d, ACK at cycle %0d, %0d beats on uplink 3 at the reset, cycle %0d",
+             first, last_beat, acked, beats, cycle);
+    if (beats != 4)
+      fail($sformatf("port 0 seq %0d: %0d beats on uplink 3 at the reset, expected 4", first, beats));
+
+    // the central crossbar resets with up_reset and returns its full credits
+    xb_total[3] = 16;
+    xb_hold[3] = 2;
+    assert_reset();
+    run(1);
+    release_reset();
+    wait_synchronized(3 * RESET_RETRY);
+    wait_idle(4000);
+
+    copies = 0;
+    foreach (fwd_list[0][i])
+      if (fwd_list[0][i].seq == first && fwd_list[0][i].data == data && fwd_list[0][i].complete)
+        copies++;
+    $display("port 0 seq %0d: delivered whole on uplink 3 %0d times", first, copies);
+    if (copies == 0)
+      fail($sformatf("port 0 seq %0d: sent, %s, and never delivered whole on uplink 3", first,
+                     (acked >= 0) ? $sformatf("ACKed at cycle %0d before the reset", acked) : "not ACKed before the reset"));
+  endtask
+
+  // With X the sync number and RETRY_TIMEOUT at 64, X is good and X+1 fails.
+  // On port 0, X+2 fails and is taken as the replay of X+1, the replay of X+1
+  // leaves no hole, and the new X+3 fails before the replay of X+2.  On port
+  // 1, X+2 and X+3 both fail and are taken as the replay of X+1, and the
+  // retry timer then NAKs X+2.  Either way X+3 is lost with no hole left to
+  // show it, and only the retry timer can NAK it.  The link holds the NAKs of
+  // X+1 until the last failure is NAKed, so the transmitter resends X+1 once
+  // and after that failure.
+  task automatic test_burst_end();
+    int starts [PORTS];
+    bit [9:0] base [2];
+    bit [9:0] lost [2];
+    int arrivals [2];
+    bit released [2];
+    longint replay_last [2];
+    longint naked [2];
+    bit waiting;
+    foreach (starts[p])
+      starts[p] = 300 + p;
+    starts[1] = 1021;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    config_access(7, op(1, 0, 8'h41, 64, 7));
+    config_access(7, op(1, 1, 8'h41, 64, 7));
+
+    for (int p = 0; p < 2; p++) begin
+      base[p] = tx_next[p];
+      lost[p] = seq_add(base[p], 3);
+      for (int k = 1; k <= 3; k++)
+        tx_gap[p][seq_add(base[p], k)] = 8;
+      err_fail_count[p][seq_add(base[p], 1)] = 1;
+      err_fail_count[p][seq_add(base[p], 2)] = 1;
+      err_fail_count[p][lost[p]] = 1;
+      tx_nak_delay[p] = 1 << 30;
+      arrivals[p] = rm_arrivals[p];
+      released[p] = 0;
+      replay_last[p] = -1;
+      naked[p] = -1;
+    end
+    tx_budget[0] = 3;
+    tx_budget[1] = 4;
+
+    // NAKs of the burst handed to the transmitter
+    while (!released[0] || !released[1]) begin
+      step();
+      for (int p = 0; p < 2; p++) begin
+        if (released[p] || rm_arrivals[p] != arrivals[p] + 3 + p || rm_naks[p].size() != 0)
+          continue;
+        if (!rm_hole(p) || !rm_replay_taken[p])
+          fail($sformatf("port %0d: failed %0d not taken as the replay of %0d", p, seq_add(base[p], 2), seq_add(base[p], 1)));
+        foreach (tx_events[p][i])
+          tx_events[p][i].due = cycle;
+        tx_nak_delay[p] = 2;
+        if (p == 0)
+          tx_budget[p] = 1;
+        released[p] = 1;
+      end
+    end
+
+    // retry NAK of the lost flit
+    waiting = 1;
+    for (int t = 0; t < 4000 && waiting; t++) begin
+      step();
+      waiting = 0;
+      for (int p = 0; p < 2; p++) begin
+        if (replay_last[p] < 0)
+          for (int i = fwd_epoch[p]; i < fwd_list[p].size(); i++)
+            if (fwd_list[p][i].seq == seq_add(base[p], 2))
+              replay_last[p] = fwd_list[p][i].last_cycle;
+        if (naked[p] < 0 && fail_sent_cycle[p][lost[p]] >= 0)
+          naked[p] = nak_after(p, int'(lost[p]), fail_sent_cycle[p][lost[p]]);
+        if (naked[p] < 0 && (replay_last[p] < 0 || cycle < replay_last[p] + 20 * retry_timeout[p]))
+          waiting = 1;
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      $display("port %0d NAKs: %s", p, nak_history(p));
+      if (replay_last[p] < 0)
+        fail($sformatf("port %0d: the replay of %0d never forwarded", p, seq_add(base[p], 2)));
+      else if (naked[p] < 0)
+        fail($sformatf("port %0d: flit %0d failed at cycle %0d and was not NAKed in the 20 retry intervals after the replay of %0d at cycle %0d",
+                       p, lost[p], fail_sent_cycle[p][lost[p]], seq_add(base[p], 2), replay_last[p]));
+      else if (naked[p] - replay_last[p] > retry_timeout[p] + TAIL_RETRY_SLACK)
+        fail($sformatf("port %0d: flit %0d NAKed %0d cycles after the last beat of the replay of %0d, bound %0d",
+                       p, lost[p], naked[p] - replay_last[p], seq_add(base[p], 2), retry_timeout[p] + TAIL_RETRY_SLACK));
+      else
+        $display("port %0d: flit %0d NAKed %0d cycles after the last beat of the replay of %0d",
+                 p, lost[p], naked[p] - replay_last[p], seq_add(base[p], 2));
+    end
+    wait_idle(3000);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":   test_workload();
@@ -3000,6 +3165,8 @@ module llr_cluster_tb;
       "walk":       test_walk();
       "respill":    test_respill();
       "resume":     test_resume();
+      "ack_reset":  test_ack_reset();
+      "burst_end":  test_burst_end();
       default: begin
         fail($sformatf("unknown test %s", name));
         finish_bench();
