@@ -13,7 +13,6 @@ module llr_cluster_tb;
   localparam int NAK_BOUND = 9;
   // the NAK of a failed flit goes before any hole or retry NAK, always this late
   localparam int NAK_LATENCY = 8;
-  localparam int ACK_AHEAD_BOUND = 3;
   localparam int RETRY_HISTORY = 96;
   localparam int RESET_RETRY = 1024;
   localparam int QUIET_MARGIN = 8;
@@ -220,6 +219,9 @@ module llr_cluster_tb;
   flit_t    tx_spurious [PORTS][$];
   longint   tx_sent_new [PORTS];
   int       tx_gap [PORTS][1024];
+  bit [9:0] tx_released_seq [PORTS][$];
+  bit [63:0] tx_released_crc [PORTS][$];
+  bit       whole_crc [bit [63:0]];
 
   // error injector
   int       err_corr_pct [PORTS];
@@ -258,6 +260,7 @@ module llr_cluster_tb;
   int       ack_count [PORTS];
   longint   ack_cycle [PORTS];
   longint   ack_log [PORTS][$];
+  int       ack_unchecked [PORTS][$];
 
   longint   cnt_forwarded [PORTS];
   longint   cnt_corrected [PORTS];
@@ -546,6 +549,12 @@ module llr_cluster_tb;
     int d;
     d = seq_diff(a, tx_oldest[p]);
     if (d < tx_unacked[p]) begin
+      for (int i = 0; i <= d; i++) begin
+        bit [9:0] n;
+        n = seq_add(tx_oldest[p], i);
+        tx_released_seq[p].push_back(n);
+        tx_released_crc[p].push_back(stored_crc(tx_store[p][n]));
+      end
       tx_unacked[p] -= d + 1;
       tx_oldest[p] = seq_add(a, 1);
     end else begin
@@ -777,6 +786,7 @@ module llr_cluster_tb;
     rm_stored[p] = 0;
     ack_last[p] = -1;
     ack_count[p] = 0;
+    ack_unchecked[p].delete();
     for (int u = 0; u < UPLINKS; u++)
       fwd_ptr[p][u] = fwd_list[p].size();
     fwd_done[p] = fwd_list[p].size();
@@ -889,9 +899,41 @@ module llr_cluster_tb;
     ack_log[p].push_back(cycle);
     ack_pins[p].push_back(cycle);
     ack_pins_seq[p].push_back(a);
-    if (ack_count[p] - (fwd_done[p] - fwd_epoch[p]) > ACK_AHEAD_BOUND)
-      fail($sformatf("port %0d: %0d flits ACKed but not delivered on the uplinks, more than egress storage holds",
-                     p, ack_count[p] - (fwd_done[p] - fwd_epoch[p])));
+    rm_ack_place(p, a);
+  endfunction
+
+  // A configuration request is taken only after the response of the port's
+  // request ahead of it has left, so that response is on up_* before the
+  // ACK.  A data flit's delivery is judged at the end of the cycle, since its
+  // last beat may be on up_* in the cycle of the ACK.
+  function automatic void rm_ack_place(int p, bit [9:0] a);
+    int i;
+    i = fwd_epoch[p] + ack_count[p] - 1;
+    if (i >= fwd_list[p].size() || fwd_list[p][i].seq != a) begin
+      fail($sformatf("port %0d: ACK %0d is not the next forwarded flit in order", p, a));
+      return;
+    end
+    if (!fwd_list[p][i].is_config) begin
+      ack_unchecked[p].push_back(i);
+      return;
+    end
+    foreach (cfg_expect[p][k])
+      if (cfg_expect[p][k].seq == a && k > 0)
+        fail($sformatf("port %0d: ACK %0d of a configuration request before the response to request %0d ahead of it",
+                       p, a, cfg_expect[p][0].seq));
+  endfunction
+
+  function automatic void rm_ack_delivered();
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (ack_unchecked[p][k]) begin
+        fwd_t r;
+        r = fwd_list[p][ack_unchecked[p][k]];
+        if (!r.complete)
+          fail($sformatf("port %0d: ACK %0d before the flit's last beat was on up_* of every uplink of its set (delivered %08b of %08b)",
+                         p, r.seq, r.delivered, r.set_new));
+      end
+      ack_unchecked[p].delete();
+    end
   endfunction
 
   function automatic void on_sync_req(int p);
@@ -1381,6 +1423,7 @@ module llr_cluster_tb;
     if (cycle >= monitor_from) begin
       monitor_txl();
       monitor_uplinks();
+      rm_ack_delivered();
       check_deadlines();
     end
     for (int p = 0; p < PORTS; p++)
@@ -1611,6 +1654,26 @@ module llr_cluster_tb;
                          fwd_list[p][i].delivered, fwd_list[p][i].set_new));
       if (tx_unacked[p] != 0)
         fail($sformatf("port %0d: %0d flits never acknowledged", p, tx_unacked[p]));
+    end
+
+    // every flit that an ACK released reached its uplinks whole at least once
+    for (int p = 0; p < PORTS; p++) begin
+      int lost;
+      lost = 0;
+      whole_crc.delete();
+      foreach (fwd_list[p][i])
+        if (fwd_list[p][i].complete)
+          whole_crc[stored_crc(fwd_list[p][i].data)] = 1;
+      foreach (tx_released_seq[p][k])
+        if (!whole_crc.exists(tx_released_crc[p][k])) begin
+          lost++;
+          if (lost <= 4)
+            fail($sformatf("port %0d seq %0d: released by an ACK and never delivered whole", p, tx_released_seq[p][k]));
+        end
+      if (lost > 4)
+        fail($sformatf("port %0d: %0d more flits released by an ACK and never delivered whole", p, lost - 4));
+      tx_released_seq[p].delete();
+      tx_released_crc[p].delete();
     end
     for (int u = 0; u < UPLINKS; u++)
       for (int s = 0; s < SOURCES; s++)
