@@ -50,11 +50,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,awaited",
       "+test=replay,walk",
       "+test=overtake",
       "+test=contention",
-      "+test=recovery",
+      "+test=recovery,drain",
       "+test=stall",
       "+test=reset",
       "+test=config,starve",

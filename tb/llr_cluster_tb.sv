@@ -35,6 +35,9 @@ module llr_cluster_tb;
   localparam int CREDIT_TO_BEAT = 3;
   // beats that the egress queue and landing buffer take once an uplink stops
   localparam int EGRESS_HELD = 12;
+  // drain limit per stored flit, and its margin
+  localparam int DRAIN_PER_FLIT = 128;
+  localparam int DRAIN_MARGIN = 256;
   localparam longint NEVER = 64'sh3FFFFFFFFFFFFFFF;
 
   localparam bit [7:0] TYPE_CONFIG = 8'hF0;
@@ -334,6 +337,8 @@ module llr_cluster_tb;
   int       nak_latency_count = 0;
   bit       rate_on [PORTS];
   longint   rate_done [PORTS][$];
+  int       awaited_latency [72];
+  int       awaited_done;
 
   // reporting
 
@@ -2984,6 +2989,259 @@ module llr_cluster_tb;
       resume_round(2, round);
   endtask
 
+  function automatic int forwarded_index(int p, bit [9:0] seq, int from);
+    for (int i = from; i < fwd_list[p].size(); i++)
+      if (fwd_list[p][i].seq == seq && !fwd_list[p][i].is_config)
+        return i;
+    return -1;
+  endfunction
+
+  // Flit N of port 0 fails and its NAK reaches the transmitter 300 cycles
+  // after the txl pins, so the flits sent meanwhile are stored.  They must
+  // leave one beat a cycle behind the replay.  A flit arrives every 16 x 8/7
+  // cycles and leaves in 16, so the backlog shrinks by one flit every 128
+  // cycles, and the port must be back to cut-through within 128 cycles a
+  // stored flit.  The margin of two flits covers the handover to the first
+  // stored flit and the hold that returns the port to cut-through.
+  task automatic test_drain();
+    int starts [PORTS];
+    bit [9:0] failed;
+    int replay;
+    int stored;
+    int next;
+    int rejoin;
+    int held;
+    int over;
+    int worst;
+    longint decided;
+    longint limit;
+    longint span;
+    string gaps;
+    foreach (starts[p])
+      starts[p] = 40 * p + 300;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    config_access(0, op(1, 0, 8'h41, 5000, 0));
+    wait_idle(1000);
+
+    failed = seq_add(tx_next[0], 20);
+    err_fail_count[0][failed] = 1;
+    tx_nak_delay[0] = 300;
+    rm_stored_max[0] = 0;
+    tx_budget[0] = -1;
+    replay = -1;
+    while (replay < 0) begin
+      step();
+      replay = forwarded_index(0, failed, fwd_epoch[0]);
+    end
+    decided = cycle;
+    stored = rm_stored_max[0];
+    limit = DRAIN_PER_FLIT * stored + DRAIN_MARGIN;
+    $display("flit %0d replayed at cycle %0d with %0d flits stored behind it, cut-through due within %0d cycles",
+             failed, decided, stored, limit);
+    if (stored < 16)
+      fail($sformatf("port 0: only %0d flits stored behind the NAK, expected 17 or 18", stored));
+
+    // first flit whose earlier flit left the uplink in time for the bound
+    rejoin = -1;
+    next = replay + 1;
+    while (rejoin < 0 && cycle <= decided + limit + FWD_BOUND) begin
+      step();
+      while (rejoin < 0 && next < fwd_list[0].size()) begin
+        longint bound;
+        bound = fwd_list[0][next].last_cycle + FWD_BOUND;
+        if (fwd_list[0][next - 1].complete && fwd_list[0][next - 1].done_up < bound)
+          rejoin = next;
+        else if (fwd_list[0][next - 1].complete || cycle >= bound)
+          next++;
+        else
+          break;
+      end
+    end
+    if (rejoin < 0)
+      fail($sformatf("port 0: not back to cut-through %0d cycles after the replay, limit %0d, %0d flits forwarded and not delivered",
+                     cycle - decided, limit, fwd_list[0].size() - fwd_done[0]));
+    else if (fwd_list[0][rejoin].last_cycle > decided + limit)
+      fail($sformatf("port 0: back to cut-through %0d cycles after the replay, limit %0d",
+                     fwd_list[0][rejoin].last_cycle - decided, limit));
+    else
+      $display("port 0 back to cut-through with flit %0d, %0d cycles after the replay",
+               fwd_list[0][rejoin].seq, fwd_list[0][rejoin].last_cycle - decided);
+
+    // one beat a cycle while stored flits are complete
+    while (fwd_done[0] <= replay + stored)
+      step();
+    gaps = "";
+    for (int i = replay + 1; i <= replay + stored; i++)
+      gaps = {gaps, $sformatf(" %0d", fwd_list[0][i].first_up - fwd_list[0][i - 1].done_up - 1)};
+    span = fwd_list[0][replay + stored].done_up - fwd_list[0][replay + 1].first_up + 1;
+    $display("stored flits: %0d beats in %0d cycles (%.3f a cycle), idle cycles before each:%s",
+             16 * stored, span, real'(16 * stored) / real'(span), gaps);
+    if (span != 16 * stored)
+      fail($sformatf("port 0: %0d stored flits left in %0d cycles, expected one beat a cycle", stored, span));
+
+    // thirty flits after it within the bound
+    if (rejoin < 0)
+      rejoin = fwd_list[0].size();
+    while (fwd_list[0].size() < rejoin + 30)
+      step();
+    tx_budget[0] = 0;
+    wait_idle(4000);
+    held = 0;
+    over = 0;
+    worst = 0;
+    for (int i = rejoin; i < rejoin + 30; i++) begin
+      int latency;
+      latency = int'(fwd_list[0][i].first_up - fwd_list[0][i].last_cycle);
+      if (fwd_list[0][i - 1].done_up >= fwd_list[0][i].last_cycle + FWD_BOUND) begin
+        held++;
+        continue;
+      end
+      if (latency > FWD_BOUND)
+        over++;
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("30 flits after it: %0d held by an earlier flit, %0d of the others over the bound, worst %0d cycles",
+             held, over, worst);
+    if (held > 0)
+      fail($sformatf("port 0: %0d of 30 flits after the drain still held by an earlier flit", held));
+    if (over > 0)
+      fail($sformatf("port 0: %0d flits after the drain over the bound, worst %0d cycles", over, worst));
+  endtask
+
+  // The far transmitter takes the NAK of seq while flit carrier is on the PCS,
+  // so that the replay follows that flit.
+  task automatic release_nak(int p, bit [9:0] seq, bit [9:0] carrier, longint after);
+    while (nak_after(p, int'(seq), after) < 0
+           || !(pcs_busy[p] && !pcs_flit[p].is_sync && pcs_flit[p].seq == carrier)) begin
+      if (seq_diff(tx_next[p], carrier) > 1 && seq_diff(tx_next[p], carrier) < WINDOW) begin
+        fail($sformatf("port %0d: NAK of %0d not seen before flit %0d was sent", p, seq, carrier));
+        return;
+      end
+      step();
+    end
+    tx_events[p].delete();
+    tx_nak(p, seq);
+  endtask
+
+  // Flit F fails and is replayed after 5 stored flits, which drain while new
+  // flits keep coming.  m new flits after the replay, flit j fails, a flits
+  // are stored, the first replay of j fails, b more are stored, and then j's
+  // good replay arrives.  The transmitter holds that replay until the last
+  // flit ahead of j is on the uplink, so that every earlier flit has left
+  // before the replay's last beat.
+  task automatic awaited_case(int p, int m, int a, int b, output int latency);
+    bit [9:0] failed;
+    bit [9:0] awaited;
+    int from;
+    int index;
+    int stored;
+    int paused;
+    longint mark;
+    longint left;
+    while (!port_idle(p))
+      step();
+    run(30);
+    failed = seq_add(tx_next[p], 2);
+    awaited = seq_add(failed, 6 + m);
+    err_fail_count[p][failed] = 1;
+    err_fail_count[p][awaited] = 2;
+    from = fwd_list[p].size();
+    tx_budget[p] = -1;
+    mark = cycle;
+    release_nak(p, failed, seq_add(failed, 5), mark);
+    release_nak(p, awaited, seq_add(awaited, a), mark);
+    mark = cycle;
+    release_nak(p, awaited, seq_add(awaited, a + b), mark);
+    while (pcs_busy[p])
+      step();
+    paused = 0;
+    while (fwd_done[p] + 1 < fwd_list[p].size()
+           || (fwd_done[p] + 1 == fwd_list[p].size() && ra_count[p][p] == 0)) begin
+      pcs_idle[p] = 1;
+      paused++;
+      step();
+    end
+
+    index = -1;
+    stored = 0;
+    while (index < 0 || !fwd_list[p][index].complete) begin
+      if (index < 0)
+        stored = rm_stored[p];
+      step();
+      if (index < 0)
+        index = forwarded_index(p, awaited, from);
+    end
+    tx_budget[p] = 0;
+    latency = int'(fwd_list[p][index].first_up - fwd_list[p][index].last_cycle);
+    left = fwd_list[p][index - 1].done_up;
+    $display("case m %0d a %0d b %0d: flit %0d replayed with %0d stored after a pause of %0d cycles, earlier flits left %0d cycles before its last beat, first beat on the uplink %0d cycles after it",
+             m, a, b, awaited, stored, paused, fwd_list[p][index].last_cycle - left, latency);
+    if (stored != a + b)
+      fail($sformatf("case m %0d a %0d b %0d: %0d flits stored behind flit %0d", m, a, b, stored, awaited));
+    if (left >= fwd_list[p][index].last_cycle)
+      fail($sformatf("case m %0d a %0d b %0d: flit %0d arrived before the flits ahead of it had left", m, a, b, awaited));
+    tx_events[p].delete();
+  endtask
+
+  task automatic awaited_port(int p);
+    for (int a = 1; a <= 3; a++)
+      for (int b = 1; b <= 3; b++)
+        awaited_case(p, p, a, b, awaited_latency[9 * p + 3 * (a - 1) + b - 1]);
+    awaited_done++;
+  endtask
+
+  // Port p runs the nine cases of m = p, alone on uplink p, with each uplink
+  // credit returned a cycle after its beat.  NAKs reach the transmitters only
+  // through release_nak.
+  task automatic test_awaited();
+    int starts [PORTS];
+    int over;
+    int worst;
+    foreach (starts[p])
+      starts[p] = 60 * p + 100;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_nak_delay[p] = 1 << 30;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    for (int u = 0; u < UPLINKS; u++)
+      xb_hold[u] = 1;
+    awaited_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      fork
+        awaited_port(port);
+      join_none
+    end
+    while (awaited_done < PORTS)
+      step();
+
+    over = 0;
+    worst = 0;
+    foreach (awaited_latency[i]) begin
+      if (awaited_latency[i] > FWD_BOUND)
+        over++;
+      if (awaited_latency[i] > worst)
+        worst = awaited_latency[i];
+    end
+    $display("awaited replays: %0d of 72 cases over %0d cycles, worst %0d", over, FWD_BOUND, worst);
+    if (over > 0)
+      fail($sformatf("awaited replay left %0d cycles after its last beat in %0d of 72 cases, bound %0d",
+                     worst, over, FWD_BOUND));
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":   test_workload();
@@ -3000,6 +3258,8 @@ module llr_cluster_tb;
       "walk":       test_walk();
       "respill":    test_respill();
       "resume":     test_resume();
+      "drain":      test_drain();
+      "awaited":    test_awaited();
       default: begin
         fail($sformatf("unknown test %s", name));
         finish_bench();
