@@ -33,6 +33,10 @@ module llr_cluster_tb;
   localparam int HOLE_SEEN = 8;
   // a credit at the pins leaves a beat on the uplink pins 3 cycles later
   localparam int CREDIT_TO_BEAT = 3;
+  // a cut-through flit's first beat reaches the uplink pins 10 cycles after
+  // its last beat at the PCS pins
+  localparam int CUT_THROUGH = 10;
+  localparam int UPLINK_HISTORY = 16384;
   // beats that the egress queue and landing buffer take once an uplink stops
   localparam int EGRESS_HELD = 12;
   // drain limit per stored flit, and its margin
@@ -125,9 +129,16 @@ module llr_cluster_tb;
     longint   last_cycle;
     longint   first_up;
     longint   done_up;
-    bit       timed;
     bit       complete;
   } fwd_t;
+
+  typedef enum int {
+    TIMED,
+    HELD_BY_EARLIER,
+    EARLIER_UNSEEN,
+    OTHER_SOURCE,
+    NO_CREDIT
+  } excuse_t;
 
   typedef struct {
     bit [9:0] seq;
@@ -249,7 +260,6 @@ module llr_cluster_tb;
   nak_expect_t rm_naks [PORTS][$];
   longint   rm_retry_ok [PORTS][1024];
   int       rm_arrivals [PORTS];
-  int       rm_excuse_until [PORTS];
   longint   rm_last_sync_req [PORTS];
   int       ack_last [PORTS];
   int       ack_count [PORTS];
@@ -301,6 +311,10 @@ module llr_cluster_tb;
   uplink_beat_t beat_log [UPLINKS][$];
   longint   credit_pulse [UPLINKS];
 
+  // source of the beat and credits left on every uplink, by cycle
+  int       up_source_log [UPLINKS][UPLINK_HISTORY];
+  int       up_credit_log [UPLINKS][UPLINK_HISTORY];
+
   // central crossbar
   int       xb_total [UPLINKS];
   int       xb_dut [UPLINKS];
@@ -318,7 +332,6 @@ module llr_cluster_tb;
 
   // figures
   bit       lat_check [PORTS];
-  int       excuse_flits = 10;
   bit       drain_watch [PORTS];
   int       drain_from [PORTS];
   int       drain_flits [PORTS];
@@ -332,6 +345,7 @@ module llr_cluster_tb;
   int       fwd_latency_max = -1;
   int       nak_latency_max = -1;
   int       fwd_latency_count = 0;
+  int       fwd_excused [NO_CREDIT + 1];
   int       ack_nak_cycles = 0;
   int       fail_naks_in_walk = 0;
   int       nak_latency_count = 0;
@@ -738,23 +752,15 @@ module llr_cluster_tb;
       drain_watch[p] = 0;
       drain_flits[p] = rm_arrivals[p] - drain_from[p];
       drain_samples[p] = lat_samples[p];
-      rm_excuse_until[p] = rm_arrivals[p] + excuse_flits;
     end
-    r.timed = d == 0 && !hole_before && rm_arrivals[p] > rm_excuse_until[p];
 
     if (d == 0) begin
-      bit drained;
-      drained = 0;
       rm_forward(p, r);
       while (rm_claimed[p][rm_next_fwd[p]]) begin
         rm_forward(p, rm_slot[p][rm_next_fwd[p] % 64]);
         rm_stored[p]--;
-        drained = 1;
       end
-      if (drained)
-        rm_excuse_until[p] = rm_arrivals[p] + excuse_flits;
     end else begin
-      r.timed = 0;
       rm_claimed[p][seq] = 1;
       rm_slot[p][seq % 64] = r;
       rm_stored[p]++;
@@ -1009,6 +1015,67 @@ module llr_cluster_tb;
                    u, p, r.seq, field_seq(data), first_byte, data[8*first_byte +: 8], r.data[8*first_byte +: 8]));
   endfunction
 
+  function automatic void note_latency(int latency);
+    fwd_latency_count++;
+    if (latency > fwd_latency_max)
+      fwd_latency_max = latency;
+  endfunction
+
+  function automatic int credit_at(int u, longint t);
+    int left;
+    left = up_credit_log[u][(t - CREDIT_TO_BEAT) % UPLINK_HISTORY];
+    for (longint c = t - CREDIT_TO_BEAT + 1; c < t; c++)
+      if (up_source_log[u][c % UPLINK_HISTORY] >= 0)
+        left--;
+    return left;
+  endfunction
+
+  // A flit is timed, replayed or stored ones included, unless the run shows
+  // what held it: an earlier flit of its port whose last beat reached the
+  // uplink pins too late for the flit to meet the bound, or another source's
+  // beat or no credit on one of its uplinks in a cycle in which its first
+  // beat could have met the bound.  A flit behind a configuration request or
+  // a flit with no uplink is not timed, as the uplinks do not show when that
+  // one left.
+  function automatic excuse_t latency_excuse(int p, int i);
+    longint bound;
+    longint from;
+    bound = fwd_list[p][i].last_cycle + FWD_BOUND;
+    from = fwd_list[p][i].last_cycle + CUT_THROUGH;
+    if (i > fwd_epoch[p]) begin
+      if (fwd_list[p][i - 1].is_config || fwd_list[p][i - 1].delivered == 0)
+        return EARLIER_UNSEEN;
+      if (!fwd_list[p][i - 1].complete || fwd_list[p][i - 1].done_up >= bound)
+        return HELD_BY_EARLIER;
+      if (fwd_list[p][i - 1].done_up >= from)
+        from = fwd_list[p][i - 1].done_up + 1;
+    end
+    if (cycle - from >= UPLINK_HISTORY - CREDIT_TO_BEAT)
+      fail($sformatf("port %0d seq %0d: delivered beyond the %0d cycles of uplink history", p, fwd_list[p][i].seq, UPLINK_HISTORY));
+    for (int u = 0; u < UPLINKS; u++) begin
+      if (!fwd_list[p][i].delivered[u])
+        continue;
+      for (longint t = from; t <= bound; t++) begin
+        int source;
+        source = up_source_log[u][t % UPLINK_HISTORY];
+        if (source >= 0 && source != p)
+          return OTHER_SOURCE;
+        if (credit_at(u, t) <= 0)
+          return NO_CREDIT;
+      end
+    end
+    return TIMED;
+  endfunction
+
+  function automatic void log_uplinks();
+    int k;
+    k = int'(cycle % UPLINK_HISTORY);
+    for (int u = 0; u < UPLINKS; u++) begin
+      up_source_log[u][k] = (up_valid[u] === 1'b1 && !in_reset()) ? int'(up_port[4*u +: 4]) : -1;
+      up_credit_log[u][k] = xb_dut[u];
+    end
+  endfunction
+
   function automatic void mark_delivered(int p, int i, int u, longint first_cycle);
     fwd_list[p][i].delivered[u] = 1;
     if (fwd_list[p][i].first_up == 0 || first_cycle < fwd_list[p][i].first_up)
@@ -1016,15 +1083,21 @@ module llr_cluster_tb;
     if (fwd_list[p][i].delivered == fwd_list[p][i].set_old || fwd_list[p][i].delivered == fwd_list[p][i].set_new) begin
       fwd_list[p][i].complete = 1;
       fwd_list[p][i].done_up = cycle;
-      if (fwd_list[p][i].timed && lat_check[p]) begin
-        int latency;
-        latency = int'(fwd_list[p][i].first_up - fwd_list[p][i].last_cycle);
-        fwd_latency_count++;
-        lat_samples[p]++;
-        if (latency > fwd_latency_max)
-          fwd_latency_max = latency;
-        if (latency > FWD_BOUND)
-          fail($sformatf("port %0d seq %0d: forward latency %0d cycles, bound %0d", p, fwd_list[p][i].seq, latency, FWD_BOUND));
+      if (lat_check[p]) begin
+        excuse_t excuse;
+        excuse = latency_excuse(p, i);
+        if (excuse == TIMED) begin
+          int latency;
+          latency = int'(fwd_list[p][i].first_up - fwd_list[p][i].last_cycle);
+          note_latency(latency);
+          lat_samples[p]++;
+          if (latency > FWD_BOUND)
+            fail($sformatf("port %0d seq %0d: forward latency %0d cycles, bound %0d (last beat at cycle %0d, the earlier flit off the uplinks at %0d)",
+                           p, fwd_list[p][i].seq, latency, FWD_BOUND, fwd_list[p][i].last_cycle,
+                           (i > fwd_epoch[p]) ? fwd_list[p][i - 1].done_up : -1));
+        end else begin
+          fwd_excused[excuse]++;
+        end
       end
       if (rate_on[p])
         rate_done[p].push_back(cycle);
@@ -1386,6 +1459,7 @@ module llr_cluster_tb;
       tx_process_events(p);
     drive_pcs();
     drive_credits();
+    log_uplinks();
     if (cycle > watchdog_limit && !finished) begin
       fail($sformatf("watchdog: test %s still running at cycle %0d", test_name, cycle));
       finish_bench();
@@ -1455,7 +1529,6 @@ module llr_cluster_tb;
       for (int n = 0; n < 1024; n++)
         fail_sent_cycle[p][n] = -1;
       rm_synced_at[p] = -1000;
-      rm_excuse_until[p] = 0;
       drain_watch[p] = 0;
       lat_samples[p] = 0;
       rm_arrivals[p] = 0;
@@ -1619,6 +1692,7 @@ module llr_cluster_tb;
 
   task automatic finish_test(int drain_limit);
     drain_test(drain_limit);
+    print_latency_figures();
     $display("FIGURE cycles %0d", cycle);
     finish_bench();
   endtask
@@ -1636,7 +1710,11 @@ module llr_cluster_tb;
       $display("FIGURE fwd_latency_cycles %0d", fwd_latency_max);
     if (nak_latency_count > 0)
       $display("FIGURE nak_latency_cycles %0d", nak_latency_max);
+    if (fwd_latency_count + nak_latency_count == 0)
+      return;
     $display("latency samples: %0d forward, %0d NAK", fwd_latency_count, nak_latency_count);
+    $display("flits not timed: %0d held by an earlier flit, %0d behind a flit not seen on the uplinks, %0d against another source, %0d without credit",
+             fwd_excused[HELD_BY_EARLIER], fwd_excused[EARLIER_UNSEEN], fwd_excused[OTHER_SOURCE], fwd_excused[NO_CREDIT]);
   endfunction
 
   task automatic test_workload();
@@ -1671,7 +1749,6 @@ module llr_cluster_tb;
       fail($sformatf("slowest port delivered %.3f Gb/s, the PCS offered 126", slowest));
     stop_traffic();
     wait_idle(3000);
-    print_latency_figures();
   endtask
 
   task automatic test_latency();
@@ -1679,7 +1756,6 @@ module llr_cluster_tb;
     foreach (starts[p])
       starts[p] = 64 * p + 5;
     startup(starts);
-    excuse_flits = 12;
     for (int p = 0; p < PORTS; p++) begin
       own_uplink_routes(p);
       pcs_mode[p] = 1;
@@ -1693,7 +1769,6 @@ module llr_cluster_tb;
       tx_enable[p] = 1;
     end
     wait_idle(4000);
-    print_latency_figures();
     if (fwd_latency_count == 0 || nak_latency_count == 0)
       fail("no latency samples");
   endtask
@@ -1895,16 +1970,13 @@ module llr_cluster_tb;
     while (rm_arrivals[0] < 40)
       step();
     $display("port 0: replay and 40 flits done at cycle %0d, forward latency so far at most %0d", cycle, fwd_latency_max);
-    rm_excuse_until[2] = 1 << 30;
-    rm_excuse_until[3] = 1 << 30;
     set_route(3, 2);
     tx_budget[3] = -1;
     run(100);
     own_uplink_routes(3);
 
-    // the bound counts ten flits from the first arrival that finds at most
-    // one earlier flit still on its way out, because the 8:7 egress speedup
-    // wins back only about 2.3 cycles a flit
+    // the backlog has drained at the first arrival that finds at most one
+    // earlier flit still on its way out, and flits must be timed after it
     for (int p = 2; p <= 3; p++) begin
       drain_watch[p] = 1;
       drain_from[p] = rm_arrivals[p];
@@ -1920,10 +1992,9 @@ module llr_cluster_tb;
       else if (lat_samples[p] == drain_samples[p])
         fail($sformatf("port %0d: no latency sample after the backlog drained", p));
       else
-        $display("port %0d: backlog drained %0d flits after the burst, %0d latency samples after the ten-flit bound",
+        $display("port %0d: backlog drained %0d flits after the burst, %0d latency samples after it",
                  p, drain_flits[p], lat_samples[p] - drain_samples[p]);
     end
-    print_latency_figures();
     half_rate_rounds();
   endtask
 
@@ -3033,6 +3104,7 @@ module llr_cluster_tb;
     failed = seq_add(tx_next[0], 20);
     err_fail_count[0][failed] = 1;
     tx_nak_delay[0] = 300;
+    lat_check[0] = 1;
     rm_stored_max[0] = 0;
     tx_budget[0] = -1;
     replay = -1;
@@ -3231,6 +3303,7 @@ module llr_cluster_tb;
     over = 0;
     worst = 0;
     foreach (awaited_latency[i]) begin
+      note_latency(awaited_latency[i]);
       if (awaited_latency[i] > FWD_BOUND)
         over++;
       if (awaited_latency[i] > worst)
