@@ -50,16 +50,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency,awaited",
+      "+test=latency",
       "+test=replay,walk",
-      "+test=overtake",
+      "+test=overtake,drain",
       "+test=contention",
-      "+test=recovery,drain",
+      "+test=recovery",
       "+test=stall",
       "+test=reset",
       "+test=config,starve",
       "+test=multicast",
-      "+test=respill",
+      "+test=respill,awaited",
       "+test=resume"
     ]
   },
