@@ -52,14 +52,14 @@
       "+test=workload",
       "+test=latency",
       "+test=replay,walk,burst_end",
-      "+test=overtake",
+      "+test=overtake,drain",
       "+test=contention",
       "+test=recovery",
       "+test=stall",
       "+test=reset,ack_reset",
       "+test=config,starve",
       "+test=multicast",
-      "+test=respill",
+      "+test=respill,awaited",
       "+test=resume"
     ]
   },

@@ -32,6 +32,10 @@ module llr_cluster_tb;
   localparam int HOLE_SEEN = 8;
   // a credit at the pins leaves a beat on the uplink pins 3 cycles later
   localparam int CREDIT_TO_BEAT = 3;
+  // a cut-through flit's first beat reaches the uplink pins 10 cycles after
+  // its last beat at the PCS pins
+  localparam int CUT_THROUGH = 10;
+  localparam int UPLINK_HISTORY = 16384;
   // beats that the egress queue and landing buffer take once an uplink stops
   localparam int EGRESS_HELD = 12;
   // cycles from the last beat on pcs_* of the flit that ack_reset cuts
@@ -40,6 +44,9 @@ module llr_cluster_tb;
   // a retry reaches the pins 8 cycles after the last beat of the flit whose
   // decision restarted the timer
   localparam int TAIL_RETRY_SLACK = 8;
+  // drain limit per stored flit, and its margin
+  localparam int DRAIN_PER_FLIT = 128;
+  localparam int DRAIN_MARGIN = 256;
   localparam longint NEVER = 64'sh3FFFFFFFFFFFFFFF;
 
   localparam bit [7:0] TYPE_CONFIG = 8'hF0;
@@ -127,9 +134,16 @@ module llr_cluster_tb;
     longint   last_cycle;
     longint   first_up;
     longint   done_up;
-    bit       timed;
     bit       complete;
   } fwd_t;
+
+  typedef enum int {
+    TIMED,
+    HELD_BY_EARLIER,
+    EARLIER_UNSEEN,
+    OTHER_SOURCE,
+    NO_CREDIT
+  } excuse_t;
 
   typedef struct {
     bit [9:0] seq;
@@ -254,7 +268,6 @@ module llr_cluster_tb;
   nak_expect_t rm_naks [PORTS][$];
   longint   rm_retry_ok [PORTS][1024];
   int       rm_arrivals [PORTS];
-  int       rm_excuse_until [PORTS];
   longint   rm_last_sync_req [PORTS];
   int       ack_last [PORTS];
   int       ack_count [PORTS];
@@ -307,6 +320,10 @@ module llr_cluster_tb;
   uplink_beat_t beat_log [UPLINKS][$];
   longint   credit_pulse [UPLINKS];
 
+  // source of the beat and credits left on every uplink, by cycle
+  int       up_source_log [UPLINKS][UPLINK_HISTORY];
+  int       up_credit_log [UPLINKS][UPLINK_HISTORY];
+
   // central crossbar
   int       xb_total [UPLINKS];
   int       xb_dut [UPLINKS];
@@ -324,7 +341,6 @@ module llr_cluster_tb;
 
   // figures
   bit       lat_check [PORTS];
-  int       excuse_flits = 10;
   bit       drain_watch [PORTS];
   int       drain_from [PORTS];
   int       drain_flits [PORTS];
@@ -338,11 +354,14 @@ module llr_cluster_tb;
   int       fwd_latency_max = -1;
   int       nak_latency_max = -1;
   int       fwd_latency_count = 0;
+  int       fwd_excused [NO_CREDIT + 1];
   int       ack_nak_cycles = 0;
   int       fail_naks_in_walk = 0;
   int       nak_latency_count = 0;
   bit       rate_on [PORTS];
   longint   rate_done [PORTS][$];
+  int       awaited_latency [72];
+  int       awaited_done;
 
   // reporting
 
@@ -748,23 +767,15 @@ module llr_cluster_tb;
       drain_watch[p] = 0;
       drain_flits[p] = rm_arrivals[p] - drain_from[p];
       drain_samples[p] = lat_samples[p];
-      rm_excuse_until[p] = rm_arrivals[p] + excuse_flits;
     end
-    r.timed = d == 0 && !hole_before && rm_arrivals[p] > rm_excuse_until[p];
 
     if (d == 0) begin
-      bit drained;
-      drained = 0;
       rm_forward(p, r);
       while (rm_claimed[p][rm_next_fwd[p]]) begin
         rm_forward(p, rm_slot[p][rm_next_fwd[p] % 64]);
         rm_stored[p]--;
-        drained = 1;
       end
-      if (drained)
-        rm_excuse_until[p] = rm_arrivals[p] + excuse_flits;
     end else begin
-      r.timed = 0;
       rm_claimed[p][seq] = 1;
       rm_slot[p][seq % 64] = r;
       rm_stored[p]++;
@@ -1052,6 +1063,67 @@ module llr_cluster_tb;
                    u, p, r.seq, field_seq(data), first_byte, data[8*first_byte +: 8], r.data[8*first_byte +: 8]));
   endfunction
 
+  function automatic void note_latency(int latency);
+    fwd_latency_count++;
+    if (latency > fwd_latency_max)
+      fwd_latency_max = latency;
+  endfunction
+
+  function automatic int credit_at(int u, longint t);
+    int left;
+    left = up_credit_log[u][(t - CREDIT_TO_BEAT) % UPLINK_HISTORY];
+    for (longint c = t - CREDIT_TO_BEAT + 1; c < t; c++)
+      if (up_source_log[u][c % UPLINK_HISTORY] >= 0)
+        left--;
+    return left;
+  endfunction
+
+  // A flit is timed, replayed or stored ones included, unless the run shows
+  // what held it: an earlier flit of its port whose last beat reached the
+  // uplink pins too late for the flit to meet the bound, or another source's
+  // beat or no credit on one of its uplinks in a cycle in which its first
+  // beat could have met the bound.  A flit behind a configuration request or
+  // a flit with no uplink is not timed, as the uplinks do not show when that
+  // one left.
+  function automatic excuse_t latency_excuse(int p, int i);
+    longint bound;
+    longint from;
+    bound = fwd_list[p][i].last_cycle + FWD_BOUND;
+    from = fwd_list[p][i].last_cycle + CUT_THROUGH;
+    if (i > fwd_epoch[p]) begin
+      if (fwd_list[p][i - 1].is_config || fwd_list[p][i - 1].delivered == 0)
+        return EARLIER_UNSEEN;
+      if (!fwd_list[p][i - 1].complete || fwd_list[p][i - 1].done_up >= bound)
+        return HELD_BY_EARLIER;
+      if (fwd_list[p][i - 1].done_up >= from)
+        from = fwd_list[p][i - 1].done_up + 1;
+    end
+    if (cycle - from >= UPLINK_HISTORY - CREDIT_TO_BEAT)
+      fail($sformatf("port %0d seq %0d: delivered beyond the %0d cycles of uplink history", p, fwd_list[p][i].seq, UPLINK_HISTORY));
+    for (int u = 0; u < UPLINKS; u++) begin
+      if (!fwd_list[p][i].delivered[u])
+        continue;
+      for (longint t = from; t <= bound; t++) begin
+        int source;
+        source = up_source_log[u][t % UPLINK_HISTORY];
+        if (source >= 0 && source != p)
+          return OTHER_SOURCE;
+        if (credit_at(u, t) <= 0)
+          return NO_CREDIT;
+      end
+    end
+    return TIMED;
+  endfunction
+
+  function automatic void log_uplinks();
+    int k;
+    k = int'(cycle % UPLINK_HISTORY);
+    for (int u = 0; u < UPLINKS; u++) begin
+      up_source_log[u][k] = (up_valid[u] === 1'b1 && !in_reset()) ? int'(up_port[4*u +: 4]) : -1;
+      up_credit_log[u][k] = xb_dut[u];
+    end
+  endfunction
+
   function automatic void mark_delivered(int p, int i, int u, longint first_cycle);
     fwd_list[p][i].delivered[u] = 1;
     if (fwd_list[p][i].first_up == 0 || first_cycle < fwd_list[p][i].first_up)
@@ -1059,15 +1131,21 @@ module llr_cluster_tb;
     if (fwd_list[p][i].delivered == fwd_list[p][i].set_old || fwd_list[p][i].delivered == fwd_list[p][i].set_new) begin
       fwd_list[p][i].complete = 1;
       fwd_list[p][i].done_up = cycle;
-      if (fwd_list[p][i].timed && lat_check[p]) begin
-        int latency;
-        latency = int'(fwd_list[p][i].first_up - fwd_list[p][i].last_cycle);
-        fwd_latency_count++;
-        lat_samples[p]++;
-        if (latency > fwd_latency_max)
-          fwd_latency_max = latency;
-        if (latency > FWD_BOUND)
-          fail($sformatf("port %0d seq %0d: forward latency %0d cycles, bound %0d", p, fwd_list[p][i].seq, latency, FWD_BOUND));
+      if (lat_check[p]) begin
+        excuse_t excuse;
+        excuse = latency_excuse(p, i);
+        if (excuse == TIMED) begin
+          int latency;
+          latency = int'(fwd_list[p][i].first_up - fwd_list[p][i].last_cycle);
+          note_latency(latency);
+          lat_samples[p]++;
+          if (latency > FWD_BOUND)
+            fail($sformatf("port %0d seq %0d: forward latency %0d cycles, bound %0d (last beat at cycle %0d, the earlier flit off the uplinks at %0d)",
+                           p, fwd_list[p][i].seq, latency, FWD_BOUND, fwd_list[p][i].last_cycle,
+                           (i > fwd_epoch[p]) ? fwd_list[p][i - 1].done_up : -1));
+        end else begin
+          fwd_excused[excuse]++;
+        end
       end
       if (rate_on[p])
         rate_done[p].push_back(cycle);
@@ -1430,6 +1508,7 @@ module llr_cluster_tb;
       tx_process_events(p);
     drive_pcs();
     drive_credits();
+    log_uplinks();
     if (cycle > watchdog_limit && !finished) begin
       fail($sformatf("watchdog: test %s still running at cycle %0d", test_name, cycle));
       finish_bench();
@@ -1499,7 +1578,6 @@ module llr_cluster_tb;
       for (int n = 0; n < 1024; n++)
         fail_sent_cycle[p][n] = -1;
       rm_synced_at[p] = -1000;
-      rm_excuse_until[p] = 0;
       drain_watch[p] = 0;
       lat_samples[p] = 0;
       rm_arrivals[p] = 0;
@@ -1683,6 +1761,7 @@ module llr_cluster_tb;
 
   task automatic finish_test(int drain_limit);
     drain_test(drain_limit);
+    print_latency_figures();
     $display("FIGURE cycles %0d", cycle);
     finish_bench();
   endtask
@@ -1700,7 +1779,11 @@ module llr_cluster_tb;
       $display("FIGURE fwd_latency_cycles %0d", fwd_latency_max);
     if (nak_latency_count > 0)
       $display("FIGURE nak_latency_cycles %0d", nak_latency_max);
+    if (fwd_latency_count + nak_latency_count == 0)
+      return;
     $display("latency samples: %0d forward, %0d NAK", fwd_latency_count, nak_latency_count);
+    $display("flits not timed: %0d held by an earlier flit, %0d behind a flit not seen on the uplinks, %0d against another source, %0d without credit",
+             fwd_excused[HELD_BY_EARLIER], fwd_excused[EARLIER_UNSEEN], fwd_excused[OTHER_SOURCE], fwd_excused[NO_CREDIT]);
   endfunction
 
   task automatic test_workload();
@@ -1735,7 +1818,6 @@ module llr_cluster_tb;
       fail($sformatf("slowest port delivered %.3f Gb/s, the PCS offered 126", slowest));
     stop_traffic();
     wait_idle(3000);
-    print_latency_figures();
   endtask
 
   task automatic test_latency();
@@ -1743,7 +1825,6 @@ module llr_cluster_tb;
     foreach (starts[p])
       starts[p] = 64 * p + 5;
     startup(starts);
-    excuse_flits = 12;
     for (int p = 0; p < PORTS; p++) begin
       own_uplink_routes(p);
       pcs_mode[p] = 1;
@@ -1757,7 +1838,6 @@ module llr_cluster_tb;
       tx_enable[p] = 1;
     end
     wait_idle(4000);
-    print_latency_figures();
     if (fwd_latency_count == 0 || nak_latency_count == 0)
       fail("no latency samples");
   endtask
@@ -1959,16 +2039,13 @@ module llr_cluster_tb;
     while (rm_arrivals[0] < 40)
       step();
     $display("port 0: replay and 40 flits done at cycle %0d, forward latency so far at most %0d", cycle, fwd_latency_max);
-    rm_excuse_until[2] = 1 << 30;
-    rm_excuse_until[3] = 1 << 30;
     set_route(3, 2);
     tx_budget[3] = -1;
     run(100);
     own_uplink_routes(3);
 
-    // the bound counts ten flits from the first arrival that finds at most
-    // one earlier flit still on its way out, because the 8:7 egress speedup
-    // wins back only about 2.3 cycles a flit
+    // the backlog has drained at the first arrival that finds at most one
+    // earlier flit still on its way out, and flits must be timed after it
     for (int p = 2; p <= 3; p++) begin
       drain_watch[p] = 1;
       drain_from[p] = rm_arrivals[p];
@@ -1984,10 +2061,9 @@ module llr_cluster_tb;
       else if (lat_samples[p] == drain_samples[p])
         fail($sformatf("port %0d: no latency sample after the backlog drained", p));
       else
-        $display("port %0d: backlog drained %0d flits after the burst, %0d latency samples after the ten-flit bound",
+        $display("port %0d: backlog drained %0d flits after the burst, %0d latency samples after it",
                  p, drain_flits[p], lat_samples[p] - drain_samples[p]);
     end
-    print_latency_figures();
     half_rate_rounds();
   endtask
 
@@ -3212,6 +3288,261 @@ module llr_cluster_tb;
     wait_idle(3000);
   endtask
 
+  function automatic int forwarded_index(int p, bit [9:0] seq, int from);
+    for (int i = from; i < fwd_list[p].size(); i++)
+      if (fwd_list[p][i].seq == seq && !fwd_list[p][i].is_config)
+        return i;
+    return -1;
+  endfunction
+
+  // Flit N of port 0 fails and its NAK reaches the transmitter 300 cycles
+  // after the txl pins, so the flits sent meanwhile are stored.  They must
+  // leave one beat a cycle behind the replay.  A flit arrives every 16 x 8/7
+  // cycles and leaves in 16, so the backlog shrinks by one flit every 128
+  // cycles, and the port must be back to cut-through within 128 cycles a
+  // stored flit.  The margin of two flits covers the handover to the first
+  // stored flit and the hold that returns the port to cut-through.
+  task automatic test_drain();
+    int starts [PORTS];
+    bit [9:0] failed;
+    int replay;
+    int stored;
+    int next;
+    int rejoin;
+    int held;
+    int over;
+    int worst;
+    longint decided;
+    longint limit;
+    longint span;
+    string gaps;
+    foreach (starts[p])
+      starts[p] = 40 * p + 300;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    config_access(0, op(1, 0, 8'h41, 5000, 0));
+    wait_idle(1000);
+
+    failed = seq_add(tx_next[0], 20);
+    err_fail_count[0][failed] = 1;
+    tx_nak_delay[0] = 300;
+    lat_check[0] = 1;
+    rm_stored_max[0] = 0;
+    tx_budget[0] = -1;
+    replay = -1;
+    while (replay < 0) begin
+      step();
+      replay = forwarded_index(0, failed, fwd_epoch[0]);
+    end
+    decided = cycle;
+    stored = rm_stored_max[0];
+    limit = DRAIN_PER_FLIT * stored + DRAIN_MARGIN;
+    $display("flit %0d replayed at cycle %0d with %0d flits stored behind it, cut-through due within %0d cycles",
+             failed, decided, stored, limit);
+    if (stored < 16)
+      fail($sformatf("port 0: only %0d flits stored behind the NAK, expected 17 or 18", stored));
+
+    // first flit whose earlier flit left the uplink in time for the bound
+    rejoin = -1;
+    next = replay + 1;
+    while (rejoin < 0 && cycle <= decided + limit + FWD_BOUND) begin
+      step();
+      while (rejoin < 0 && next < fwd_list[0].size()) begin
+        longint bound;
+        bound = fwd_list[0][next].last_cycle + FWD_BOUND;
+        if (fwd_list[0][next - 1].complete && fwd_list[0][next - 1].done_up < bound)
+          rejoin = next;
+        else if (fwd_list[0][next - 1].complete || cycle >= bound)
+          next++;
+        else
+          break;
+      end
+    end
+    if (rejoin < 0)
+      fail($sformatf("port 0: not back to cut-through %0d cycles after the replay, limit %0d, %0d flits forwarded and not delivered",
+                     cycle - decided, limit, fwd_list[0].size() - fwd_done[0]));
+    else if (fwd_list[0][rejoin].last_cycle > decided + limit)
+      fail($sformatf("port 0: back to cut-through %0d cycles after the replay, limit %0d",
+                     fwd_list[0][rejoin].last_cycle - decided, limit));
+    else
+      $display("port 0 back to cut-through with flit %0d, %0d cycles after the replay",
+               fwd_list[0][rejoin].seq, fwd_list[0][rejoin].last_cycle - decided);
+
+    // one beat a cycle while stored flits are complete
+    while (fwd_done[0] <= replay + stored)
+      step();
+    gaps = "";
+    for (int i = replay + 1; i <= replay + stored; i++)
+      gaps = {gaps, $sformatf(" %0d", fwd_list[0][i].first_up - fwd_list[0][i - 1].done_up - 1)};
+    span = fwd_list[0][replay + stored].done_up - fwd_list[0][replay + 1].first_up + 1;
+    $display("stored flits: %0d beats in %0d cycles (%.3f a cycle), idle cycles before each:%s",
+             16 * stored, span, real'(16 * stored) / real'(span), gaps);
+    if (span != 16 * stored)
+      fail($sformatf("port 0: %0d stored flits left in %0d cycles, expected one beat a cycle", stored, span));
+
+    // thirty flits after it within the bound
+    if (rejoin < 0)
+      rejoin = fwd_list[0].size();
+    while (fwd_list[0].size() < rejoin + 30)
+      step();
+    tx_budget[0] = 0;
+    wait_idle(4000);
+    held = 0;
+    over = 0;
+    worst = 0;
+    for (int i = rejoin; i < rejoin + 30; i++) begin
+      int latency;
+      latency = int'(fwd_list[0][i].first_up - fwd_list[0][i].last_cycle);
+      if (fwd_list[0][i - 1].done_up >= fwd_list[0][i].last_cycle + FWD_BOUND) begin
+        held++;
+        continue;
+      end
+      if (latency > FWD_BOUND)
+        over++;
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("30 flits after it: %0d held by an earlier flit, %0d of the others over the bound, worst %0d cycles",
+             held, over, worst);
+    if (held > 0)
+      fail($sformatf("port 0: %0d of 30 flits after the drain still held by an earlier flit", held));
+    if (over > 0)
+      fail($sformatf("port 0: %0d flits after the drain over the bound, worst %0d cycles", over, worst));
+  endtask
+
+  // The far transmitter takes the NAK of seq while flit carrier is on the PCS,
+  // so that the replay follows that flit.
+  task automatic release_nak(int p, bit [9:0] seq, bit [9:0] carrier, longint after);
+    while (nak_after(p, int'(seq), after) < 0
+           || !(pcs_busy[p] && !pcs_flit[p].is_sync && pcs_flit[p].seq == carrier)) begin
+      if (seq_diff(tx_next[p], carrier) > 1 && seq_diff(tx_next[p], carrier) < WINDOW) begin
+        fail($sformatf("port %0d: NAK of %0d not seen before flit %0d was sent", p, seq, carrier));
+        return;
+      end
+      step();
+    end
+    tx_events[p].delete();
+    tx_nak(p, seq);
+  endtask
+
+  // Flit F fails and is replayed after 5 stored flits, which drain while new
+  // flits keep coming.  m new flits after the replay, flit j fails, a flits
+  // are stored, the first replay of j fails, b more are stored, and then j's
+  // good replay arrives.  The transmitter holds that replay until the last
+  // flit ahead of j is on the uplink, so that every earlier flit has left
+  // before the replay's last beat.
+  task automatic awaited_case(int p, int m, int a, int b, output int latency);
+    bit [9:0] failed;
+    bit [9:0] awaited;
+    int from;
+    int index;
+    int stored;
+    int paused;
+    longint mark;
+    longint left;
+    while (!port_idle(p))
+      step();
+    run(30);
+    failed = seq_add(tx_next[p], 2);
+    awaited = seq_add(failed, 6 + m);
+    err_fail_count[p][failed] = 1;
+    err_fail_count[p][awaited] = 2;
+    from = fwd_list[p].size();
+    tx_budget[p] = -1;
+    mark = cycle;
+    release_nak(p, failed, seq_add(failed, 5), mark);
+    release_nak(p, awaited, seq_add(awaited, a), mark);
+    mark = cycle;
+    release_nak(p, awaited, seq_add(awaited, a + b), mark);
+    while (pcs_busy[p])
+      step();
+    paused = 0;
+    while (fwd_done[p] + 1 < fwd_list[p].size()
+           || (fwd_done[p] + 1 == fwd_list[p].size() && ra_count[p][p] == 0)) begin
+      pcs_idle[p] = 1;
+      paused++;
+      step();
+    end
+
+    index = -1;
+    stored = 0;
+    while (index < 0 || !fwd_list[p][index].complete) begin
+      if (index < 0)
+        stored = rm_stored[p];
+      step();
+      if (index < 0)
+        index = forwarded_index(p, awaited, from);
+    end
+    tx_budget[p] = 0;
+    latency = int'(fwd_list[p][index].first_up - fwd_list[p][index].last_cycle);
+    left = fwd_list[p][index - 1].done_up;
+    $display("case m %0d a %0d b %0d: flit %0d replayed with %0d stored after a pause of %0d cycles, earlier flits left %0d cycles before its last beat, first beat on the uplink %0d cycles after it",
+             m, a, b, awaited, stored, paused, fwd_list[p][index].last_cycle - left, latency);
+    if (stored != a + b)
+      fail($sformatf("case m %0d a %0d b %0d: %0d flits stored behind flit %0d", m, a, b, stored, awaited));
+    if (left >= fwd_list[p][index].last_cycle)
+      fail($sformatf("case m %0d a %0d b %0d: flit %0d arrived before the flits ahead of it had left", m, a, b, awaited));
+    tx_events[p].delete();
+  endtask
+
+  task automatic awaited_port(int p);
+    for (int a = 1; a <= 3; a++)
+      for (int b = 1; b <= 3; b++)
+        awaited_case(p, p, a, b, awaited_latency[9 * p + 3 * (a - 1) + b - 1]);
+    awaited_done++;
+  endtask
+
+  // Port p runs the nine cases of m = p, alone on uplink p, with each uplink
+  // credit returned a cycle after its beat.  NAKs reach the transmitters only
+  // through release_nak.
+  task automatic test_awaited();
+    int starts [PORTS];
+    int over;
+    int worst;
+    foreach (starts[p])
+      starts[p] = 60 * p + 100;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_nak_delay[p] = 1 << 30;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    for (int u = 0; u < UPLINKS; u++)
+      xb_hold[u] = 1;
+    awaited_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      fork
+        awaited_port(port);
+      join_none
+    end
+    while (awaited_done < PORTS)
+      step();
+
+    over = 0;
+    worst = 0;
+    foreach (awaited_latency[i]) begin
+      note_latency(awaited_latency[i]);
+      if (awaited_latency[i] > FWD_BOUND)
+        over++;
+      if (awaited_latency[i] > worst)
+        worst = awaited_latency[i];
+    end
+    $display("awaited replays: %0d of 72 cases over %0d cycles, worst %0d", over, FWD_BOUND, worst);
+    if (over > 0)
+      fail($sformatf("awaited replay left %0d cycles after its last beat in %0d of 72 cases, bound %0d",
+                     worst, over, FWD_BOUND));
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":   test_workload();
@@ -3230,6 +3561,8 @@ module llr_cluster_tb;
       "resume":     test_resume();
       "ack_reset":  test_ack_reset();
       "burst_end":  test_burst_end();
+      "drain":      test_drain();
+      "awaited":    test_awaited();
       default: begin
         fail($sformatf("unknown test %s", name));
         finish_bench();
