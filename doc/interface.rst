@@ -240,8 +240,8 @@ Cases
      - One NAK is given a cycle. The failed flit goes first, always 8 cycles after its last beat, then holes oldest first, then a retry.
      - ``replay,walk``, where 8 failed flits are NAKed on time while a hole walk runs. Every run holds failed flits to 8 cycles and holes to their order.
    * - A read and a write on one wait-buffer macro in one cycle
-     - The read wins only if the same reader read that macro in the previous cycle, else the write wins.
-     - ``overtake``, ``respill`` and ``resume``, through every byte in order and the ring's limit of 48 beats.
+     - The read wins only while the engine streams, having requested a read in every cycle since it finished its previous flit, and in a macro that it did not read in the previous cycle only while the RX ring holds at most 20 beats. Otherwise the write wins.
+     - ``overtake``, ``respill``, ``resume`` and ``drain``, through every byte in order and the ring's limit of 48 beats, and stored flits leaving one beat a cycle behind a replay.
    * - Two uplinks taking one port's head beat in one cycle
      - Both take it, and the beat leaves when every uplink of its set has taken it.
      - ``multicast``, through every byte on every uplink of each set.

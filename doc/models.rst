@@ -114,7 +114,9 @@ Arrivals are limited to three beats in any four cycles.
 
 Each cycle does, in order: the egress queue passes a beat on unless it refuses; read data from the previous cycle enter the egress queue; verdicts that are due are made known; the held flit goes to its slot if the engine stalls; the engine and the ring head request their macros; each macro is arbitrated; the ring head moves one beat (cut-through or write) or drops a whole flit; the engine reads one beat; the engine start and the head decision are made for the next cycle; and a beat may arrive.
 
-The engine's read wins its macro only if the engine read that macro in the previous cycle, else the ring's write wins.
+The engine streams from a request for a flit's first beat made in the cycle after it finished the flit before, read or cut through, for as long as it requests a read in every cycle.
+When the engine's read and the ring's write meet on a macro, the read wins only while the engine streams, and in a macro that it did not read in the previous cycle only while the ring holds at most the overtake limit.
+Otherwise the ring's write wins.
 A stored flit is read only after its last beat is written.
 A cut-through flit whose beat finds the egress queue full is spilled: its remaining beats are written into its slot and the engine finishes it from there.
 The next flit in order is held while the engine drains the flit before it and is then cut through, unless the engine stalls, in which case it is written into its slot.
@@ -138,11 +140,15 @@ lost flits                        1                  any
 egress refusals                   4                  any
 ring capacity                     6 beats            48 beats
 hold limit                        4 beats            32 beats
+overtake limit                    4 beats            20 beats
 ================================  =================  ================
 
 The ring capacity is scaled the way the specification derives it: one flit waiting for its verdict (2 beats) plus the arrivals in the verdict delay and the longest overtake (2 + 2 x 2 - 1 = 5 cycles at 3/4, rounded up to 4 beats).
 The hold limit is two flits, the held flit and one behind it (2 + 2 beats, and 16 + 16 at full size).
 The model was first written with the limit read as one flit and one verdict delay of arrivals (16 + 4 at full size), which coincides with two flits only at this size; the design uses two flits, because the smaller limit stopped the return to cut-through in the testbench.
+The overtake limit is one flit waiting for its verdict and the arrivals in the verdict delay (2 + 2 beats, and 16 + 4 at full size), to which an overtake adds at most 2 beats (27 at full size).
+At this size the ring also stays within its capacity when the overtake limit or the need to stream is taken out, so both rest on the testbench, where the ``contention`` run overflowed the ring without the limit.
+With reads that always win, the model overflows the ring.
 
 The model leaves out the FEC and CRC, the route lookup, NAKs and ACKs, the credit loop behind the egress queue, and the rows of a slot within its macro.
 Only one beat enters the egress queue in a cycle, so a ring beat waits one cycle when read data land in the same cycle.
@@ -155,7 +161,7 @@ Checks
 - A slot is claimed only when it holds no unread beats, and only the flit that claimed it writes into it.
 - Beats enter the egress queue in flit order and in beat order within each flit.
 - Every reachable state has a successor, and from every reachable state the ring, the slots, the engine and the egress queue can all become empty (rumur liveness).
-- Covers confirm that a read loses its macro to the ring, a write loses its macro to a streaming read, a cut-through flit spills, a flit is held and then cut through, a held flit goes to its slot on a stall or as the ring fills, and the ring reaches its capacity.
+- Covers confirm that a read loses its macro to the ring, a write loses its macro to a streaming read, a read takes the writer's macro at a flit boundary, a cut-through flit spills, a flit is held and then cut through, a held flit goes to its slot on a stall or as the ring fills, and the ring reaches its capacity.
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -194,13 +200,13 @@ The following were decided while writing the model.
 Results
 -------
 
-Both models were run with ``make model`` (rumur v2025.02.02-1, cc 12.4.0, four threads).
+Both models were run with ``make model`` (rumur v2025.02.02-1, cc 12.4.0, the message model with four threads, the pipeline model with three).
 
 ==================  ===========  =============  =======  ==========
 model               states       rules fired    time     result
 ==================  ===========  =============  =======  ==========
 llr_link            5,616,847    20,540,589     202 s    no error
-llr_replay_pipe     51,054       164,744        3 s      no error
+llr_replay_pipe     62,235       204,320        4 s      no error
 ==================  ===========  =============  =======  ==========
 
 Most of the message model's time goes to the liveness proof after the search (the search itself took about 40 s).

@@ -153,9 +153,13 @@ Wait buffer
 The wait buffer holds 64 flits in four single-port macros of 256 words of 128 bits.
 Slot s = seq mod 64 lies in macro s mod 4 at rows 16(s div 4) to 16(s div 4) + 15, so flits are interleaved by macro.
 A macro makes one access a cycle, and the arbitration is per macro and per cycle.
-A read for the engine wins a macro only while the engine is streaming, which means it read that macro in the previous cycle and has read in every cycle since the last beat of its previous flit.
-An engine that resumes after an egress stall therefore yields the macro to the writer, even when it resumes one cycle ahead of it.
-Otherwise the write from the ring wins, so an engine slowed by egress back-pressure never holds the ring to its own rate.
+When the engine's read and the ring's write meet on a macro, the read wins only while the engine is streaming, and otherwise the write wins.
+The engine streams from its first request for a flit made in the cycle after it finished the flit before, read from its slot or cut through from the ring, for as long as it requests a read in every cycle.
+A read that loses to the writer does not end streaming, but a cycle without a request does, as after an egress refusal or while the next flit is not yet complete.
+A streaming read keeps the macro that it read in the previous cycle.
+It takes a macro that it did not read in the previous cycle, which is the writer's macro at a flit boundary, only while the RX ring holds at most 20 beats.
+An engine that trails the writer by one macro therefore gets past it at its next flit boundary and then reads one beat a cycle, so a backlog drains at the egress's speedup.
+An engine that resumes after an egress stall yields the macro to the writer for the rest of that flit, even when it resumes one cycle ahead of it, and the limit of 20 beats keeps an engine slowed by egress back-pressure from holding the ring to its own rate.
 A stored flit is read only after its last beat is written.
 A slot is free again only when every beat of its flit has been read.
 A macro's read data are valid in the cycle after the read and are captured then.
@@ -344,13 +348,14 @@ RX ring
 
 The ring holds a flit waiting for its verdict (16 beats) and the arrivals while the head cannot leave.
 The longest such time is an overtake in the wait buffer.
-Both the engine and the ring visit the macros in the same order, so a backlog drains only if the engine overtakes the ring's writes, and each overtake costs the writer the rest of the engine's flit in one macro and the rest of the next flit in the next macro, at most 31 cycles.
-With the four verdict cycles, 35 cycles of arrivals at 7/8 give 31 beats, so the ring needs 47 beats and is built with 48.
+Both the engine and the ring visit the macros in the same order, so a backlog drains only if the engine overtakes the ring's writes.
+An overtake costs the writer the engine's whole flit in one macro and the rest of the engine's next flit in the next macro, at most 31 cycles in 32, in which at most 28 beats arrive and at least one is written.
+An overtake starts only while the ring holds at most 20 beats, a flit waiting for its verdict and the arrivals of its four verdict cycles, so the ring needs 20 + 27 = 47 beats and is built with 48.
+Without that limit an engine slowed by short egress refusals streams again from each flit boundary and overtakes the writer flit after flit, and the ring overflowed in the ``contention`` run.
 A held flit waits only while the engine moves and the ring holds at most 32 beats.
 Without that limit, repeated egress refusals each spill a cut-through flit and hold the next behind it, and the ring grows without bound, as the pipeline model showed.
 The limit cannot be lower, because the port returns to cut-through after a drain only through holds of up to 16 cycles, in which the flit behind the held one arrives, and a limit of 20 beats kept the port storing every flit after a single replay.
-A hold that ends at the limit leaves the ring below 34 beats, the engine then trails the ring's writes by one flit, and an overtake needs a backlog of four flits, so the ring drains below the overtake case's starting level before one can begin.
-Overtakes recur only after the engine gains four more flits, and the ring recovers well before that.
+A hold that ends at the limit leaves the ring below 34 beats, and no overtake starts before the ring has drained to 20.
 
 Landing buffer and credit loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,7 +427,7 @@ Verification plan
 -----------------
 
 The testbench drives all eight ports from transmitter models that follow the replay rules, checks every delivered byte against a reference model of this specification, and models the central crossbar with credits.
-The sign-off command takes at most twelve runs, so the replay run goes on with the hole-walk test and the configuration run with the starved-uplink test, each after a reset of its own.
+The sign-off command takes at most twelve runs, so the replay run goes on with the hole-walk test, the configuration run with the starved-uplink test, the latency run with the awaited-replay test and the recovery run with the drain test, each after a reset of its own.
 
 =====================  ==========================================================================
 run                    what it shows
@@ -438,5 +443,7 @@ reset                  reset in mid-traffic with the transmitters at 537 and at 
 configuration          reads and writes of every register on every port, route-table writes against lookups, two configuration flits in one cycle, and uplink 0 starved for 10,000 cycles with configuration reads on all ports while data on other uplinks keeps its rate
 multicast              multicast sets with uplink contention
 respill                flits 20 and 21 fail, so 20 is NAKed twice and two replay copies of it arrive. The first spills into its slot under an uplink limit, and the second is decided before, during or after the reads from that slot, over 24 phases. Every flit must arrive once and in order, and the duplicate counter must agree.
+awaited                flit F is replayed behind 5 stored flits. Then, m = 0 to 7 flits later, flit j fails, a = 1 to 3 flits are stored, j's first replay fails, b = 1 to 3 more are stored, and j's good replay arrives once every earlier flit has left the uplink. In all 72 cases j's first beat must reach the uplink within 12 cycles of its last beat.
+drain                  flit N fails and its NAK reaches the transmitter 300 cycles late, so 17 or 18 flits are stored. They must leave one beat a cycle behind the replay, the port must cut through again within 128 cycles a stored flit plus 256, and the next 30 flits must meet the 12-cycle bound.
 resume                 after the worst overtake, the engine is stopped by the uplink at the first beat of its flit in macro 3 and released over 16 phases around the writer's arrival there, first after an overtake in macro 2 and then after one in macro 1 and a resume in macro 2, with the ring's overflow assertion at 48 beats
 =====================  ==========================================================================

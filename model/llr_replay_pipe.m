@@ -12,6 +12,9 @@ const
   RING: 6;
   -- a flit is held only while the ring holds at most HOLD_LIMIT beats
   HOLD_LIMIT: 4;
+  -- a flit waiting for its verdict plus the arrivals in VERDICT cycles; an
+  -- overtake adds at most 2 beats to it
+  OVERTAKE_LIMIT: 4;
   FLITS: 8;
   MAX_LOST: 1;
   MAX_REFUSE: 4;
@@ -53,6 +56,8 @@ var
   engine: engine_t;
   engine_beat: beat_t;
   last_read: macro_t;
+  finished: boolean;
+  streaming: boolean;
   landing: boolean;
   landing_seq: seq_t;
   landing_beat: 0..BEATS-1;
@@ -196,6 +201,8 @@ begin
   engine := IDLE;
   undefine engine_beat;
   undefine last_read;
+  finished := false;
+  streaming := false;
   landing := false;
   undefine landing_seq;
   undefine landing_beat;
@@ -221,6 +228,9 @@ ruleset arrive: boolean; refuse: boolean; kind: kind_t do
     write_slot: slot_t;
     read_won: boolean;
     write_won: boolean;
+    keeps_macro: boolean;
+    next_streaming: boolean;
+    done: boolean;
     pushed: boolean;
     beats: 0..RATE;
     tail: 0..QUEUE;
@@ -236,6 +246,7 @@ ruleset arrive: boolean; refuse: boolean; kind: kind_t do
 
     -- read data captured from a macro
     pushed := false;
+    done := false;
     if landing then
       to_egress(landing_seq, landing_beat);
       pushed := true;
@@ -312,17 +323,32 @@ ruleset arrive: boolean; refuse: boolean; kind: kind_t do
       end;
     end;
 
-    -- per-macro arbitration
+    -- the engine streams from a request for a flit's first beat made in the
+    -- cycle after it finished the flit before, while it requests every cycle
+    next_streaming := false;
+    if read_wanted then
+      if streaming then
+        next_streaming := true;
+      elsif read[read_slot] = 0 & finished then
+        next_streaming := true;
+      end;
+    end;
+
+    -- per-macro arbitration: a streaming read keeps its macro, and takes the
+    -- writer's at a flit boundary only while the ring is low
     read_won := read_wanted;
     write_won := write_wanted;
     if read_wanted & write_wanted then
       if read_slot % MACROS = write_slot % MACROS then
+        keeps_macro := false;
         if !isundefined(last_read) then
-          read_won := last_read = read_slot % MACROS;
-        else
-          read_won := false;
+          keeps_macro := last_read = read_slot % MACROS;
         end;
+        read_won := streaming & (keeps_macro | occupancy() <= OVERTAKE_LIMIT);
         write_won := !read_won;
+        if read_won & !keeps_macro then
+          cover "read takes the writer's macro at a flit boundary" true;
+        end;
       end;
     end;
 
@@ -342,6 +368,7 @@ ruleset arrive: boolean; refuse: boolean; kind: kind_t do
             next_fwd := (next_fwd + 1) % SEQ;
             engine := IDLE;
             undefine engine_beat;
+            done := true;
           end;
         elsif egress = EGRESS then
           -- egress full: the rest of the flit goes to its slot
@@ -377,10 +404,13 @@ ruleset arrive: boolean; refuse: boolean; kind: kind_t do
         release(next_fwd);
         next_fwd := (next_fwd + 1) % SEQ;
         engine := IDLE;
+        done := true;
       end;
     else
       undefine last_read;
     end;
+    streaming := next_streaming;
+    finished := done;
     if read_wanted & !read_won then
       cover "read loses its macro to the ring" true;
     end;

@@ -16,6 +16,7 @@ module llr_forward_engine (
   input  logic [127:0] head_data,
   input  logic [5:0]   ring_count,
   input  logic         ring_write,
+  output logic         ring_low,
   output logic         ring_pop,
   output logic         ring_drop,
   output logic         wr_req,
@@ -43,6 +44,10 @@ module llr_forward_engine (
   // a held flit and at most one flit behind it; a longer hold lets repeated
   // spills grow the ring without bound
   localparam int HOLD_LIMIT = 32;
+
+  // a flit awaiting its verdict and the arrivals of its four verdict cycles;
+  // an overtake in the wait buffer adds at most 27 beats to it
+  localparam int OVERTAKE_LIMIT = 20;
 
   typedef struct packed {
     logic        accept;
@@ -197,6 +202,18 @@ module llr_forward_engine (
       ring_over <= ring_filled > 6'(HOLD_LIMIT + 1);
     else
       ring_over <= ring_filled > 6'(HOLD_LIMIT);
+  end
+
+  // ring within the overtake limit, likewise
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ring_low <= 1'b1;
+    else if (ring_drop)
+      ring_low <= ring_filled <= 6'(OVERTAKE_LIMIT + 16);
+    else if (ring_pop)
+      ring_low <= ring_filled <= 6'(OVERTAKE_LIMIT + 1);
+    else
+      ring_low <= ring_filled <= 6'(OVERTAKE_LIMIT);
   end
 
   // engine copy of next_fwd

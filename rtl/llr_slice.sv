@@ -39,6 +39,7 @@ module llr_slice (
   logic ring_drop;
   logic [127:0] head_data;
   logic [5:0] ring_count;
+  logic ring_low;
   logic ring_head_valid;
 
   logic fix_valid;
@@ -246,6 +247,7 @@ module llr_slice (
     .head_data    (head_data),
     .ring_count   (ring_count),
     .ring_write   (in_valid),
+    .ring_low     (ring_low),
     .ring_pop     (ring_pop),
     .ring_drop    (ring_drop),
     .wr_req       (wr_req),
@@ -274,6 +276,8 @@ module llr_slice (
     .clk      (clk),
     .rst_n    (reset_n),
     .scan_en  (scan_en),
+    .ring_low (ring_low),
+    .advance  (advance),
     .wr_req   (wr_req),
     .wr_first (wr_first),
     .wr_slot  (wr_slot),

@@ -2,6 +2,8 @@ module llr_wait_buffer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         ring_low,
+  input  logic         advance,
   input  logic         wr_req,
   input  logic         wr_first,
   input  logic [5:0]   wr_slot,
@@ -20,8 +22,9 @@ module llr_wait_buffer (
   logic [3:0] read_hit;
   logic [3:0] read_wins;
   logic [3:0] write_wins;
-  logic [3:0] streaming;
-  logic paced;
+  logic [3:0] reading;
+  logic streaming;
+  logic advanced;
   logic [3:0] bank_ce;
   logic [3:0] bank_we;
   logic [3:0][7:0] bank_addr;
@@ -35,35 +38,40 @@ module llr_wait_buffer (
   logic [1:0] arrived_bank;
   logic [63:0] unread;
 
-  // per macro arbitration: a read keeps the macro only while it streams
+  // per macro arbitration
+  // A streaming read takes the writer's macro at a flit boundary only while the ring holds
+  // at most 20 beats, since the writer then loses up to 31 cycles and the ring reaches 47.
   for (genvar m = 0; m < 4; m++) begin : g_arbiter
     assign write_hit[m] = wr_req && wr_slot[1:0] == 2'(m);
     assign read_hit[m] = rd_req && rd_slot[1:0] == 2'(m);
-    assign read_wins[m] = read_hit[m] && (!write_hit[m] || (streaming[m] && paced));
+    assign read_wins[m] = read_hit[m] && (!write_hit[m] || (streaming && (reading[m] || ring_low)));
     assign write_wins[m] = write_hit[m] && !read_wins[m];
   end
 
   assign wr_grant = |write_wins;
   assign rd_grant = |read_wins;
 
-  // A read streams only while the engine has read in every cycle since the last beat of
-  // its previous flit. An engine that resumes after an egress stall would otherwise take
-  // the macro a cycle ahead of the writer and hold it for a whole flit, once a flit.
+  // A read lost to the writer keeps the engine streaming, so that an engine one macro behind
+  // the writer gets past it. A cycle without a request ends streaming for the rest of the
+  // flit, so that an engine resuming after an egress stall yields the macro to the writer.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      paced <= 1'b0;
-    else
-      paced <= rd_grant && (rd_beat == 4'd0 ? read_pending : paced);
+    if (!rst_n) begin
+      advanced <= 1'b0;
+      streaming <= 1'b0;
+    end else begin
+      advanced <= advance;
+      streaming <= rd_req && (streaming || (rd_beat == 4'd0 && advanced));
+    end
   end
 
   // macro inputs from registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      streaming <= '0;
+      reading <= '0;
       bank_ce <= '0;
       bank_we <= '0;
     end else begin
-      streaming <= read_wins;
+      reading <= read_wins;
       bank_ce <= read_wins | write_wins;
       bank_we <= write_wins;
     end

@@ -75,7 +75,7 @@ Other targets:
 
 ## Closed and open
 
-Closed: the specification and interface manual, the review table, both Murphi models, the full-size RTL of both levels, frozen at b7e25a9 and changed twice since, each for a recorded cause with the outline kept: the landing buffer clocks its free entry every cycle, so that `eg_valid` no longer ends at a clock-gate enable (whole cluster run 4's worst setup path), and the wait buffer lets only an engine that has read in every cycle since its previous flit keep a macro from the writer (review case S5), the testbench with its twelve runs, coverage in CI, the slice routed to GDS with its views, the scan chains of both levels stitched and simulated, the bus plan with the routed cluster's latencies, and the project's own checks (outline, channels, SLVT, clock, reset simulation, flat timing) with their bad inputs.
+Closed: the specification and interface manual, the review table, both Murphi models, the full-size RTL of both levels, frozen at b7e25a9 and changed since, each time for a recorded cause with the outline kept: the landing buffer clocks its free entry every cycle, so that `eg_valid` no longer ends at a clock-gate enable (whole cluster run 4's worst setup path), and the wait buffer lets only an engine that has requested a read in every cycle since its previous flit keep a macro from the writer (review case S5), and lets it take the writer's macro at a flit boundary while the RX ring holds at most 20 beats, so that stored flits leave at one beat a cycle behind a replay (review case R1), the testbench with its twelve runs, coverage in CI, the slice routed to GDS with its views, the scan chains of both levels stitched and simulated, the bus plan with the routed cluster's latencies, and the project's own checks (outline, channels, SLVT, clock, reset simulation, flat timing) with their bad inputs.
 
 Open (each miss of the sign-off command stands in `signoff/pending`):
 
