@@ -102,6 +102,7 @@ uplink register (``up_*`` pins)                                        10
 =====================================================================  =====
 
 The bounds are 12 cycles to the first beat at the north pins and 9 to the NAK at the south pins, so the pipeline has two cycles of slack on the forward path and one on the NAK path.
+They hold without contention, which means for every good flit, a replayed one included, whose earlier flits (lower sequence numbers of its port) have all left the slice and whose uplinks are free and have credit.
 The crossbar output register was added after the first cluster placement, where the departure loop of the landing buffers and the data selects of the crossbar, spread across the 467 um north band, missed the period by 444 ps.
 It keeps the allocators, the landing control and the crossbar together at the middle of the band and gives the 1,024 data bits a cycle of their own to reach the uplink registers above their pins.
 

@@ -22,7 +22,7 @@ Every figure below names the run that made it; the SRAM has a typical view only,
 | target | required | measured | run |
 |---|---|---|---|
 | port rate, sustained workload | at least 126 Gb/s | 126.0 Gb/s on the RTL | testbench `workload` (`signoff run --only bench`, CI) |
-| forward latency without contention | at most 12 cycles | 10 cycles on the RTL, on the routed slice netlist under the top's RTL, and on the routed cluster netlist with the slices as RTL (gate-level runs, every start) | testbench `latency`, `workload`, `recovery`; gatesim of whole slice run 2 and whole cluster run 2 ([runs/signoff.rst](runs/signoff.rst), [doc/bus_plan.rst](doc/bus_plan.rst)) |
+| forward latency without contention | at most 12 cycles | 10 cycles on the RTL, on the routed slice netlist under the top's RTL, and on the routed cluster netlist with the slices as RTL (gate-level runs, every start); 11 cycles on the RTL for a replay that the port waits for (72 cases), and 11 for the flits after a drain | testbench `latency`, `workload`, `recovery`, `awaited`, `drain`; gatesim of whole slice run 2 and whole cluster run 2 ([runs/signoff.rst](runs/signoff.rst), [doc/bus_plan.rst](doc/bus_plan.rst)) |
 | NAK latency | at most 9 cycles | 8 cycles on the RTL and on both routed netlists, as above | testbench `latency`; whole slice run 2, whole cluster run 2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; passes in CI on both levels | whole slice sign-off runs 1 and 2 |
 | setup at SS, slice | 0 at sign-off | +1.266 ps on extracted wires after the ECO, the slew and load stage and the threshold swaps (the sign-off slack check passes in both modes) | whole slice run 13, on slice routing run 13 ([runs/signoff.rst](runs/signoff.rst), [runs/slice_route.rst](runs/slice_route.rst)) |
