@@ -37,9 +37,9 @@ module llr_cluster_tb;
   // cycles from the last beat on pcs_* of the flit that ack_reset cuts
   // through to the reset, when 4 of its beats have left on uplink 3
   localparam int ACK_RESET_AFTER = 124;
-  // a retry reaches the pins 8 cycles after the last beat of the flit whose
-  // decision restarted the timer
-  localparam int TAIL_RETRY_SLACK = 8;
+  // a retry is on the pins RETRY_TIMEOUT and this many cycles after the last
+  // beat of the flit whose decision restarted the timer
+  localparam int RETRY_LATENCY = 8;
   localparam longint NEVER = 64'sh3FFFFFFFFFFFFFFF;
 
   localparam bit [7:0] TYPE_CONFIG = 8'hF0;
@@ -251,6 +251,9 @@ module llr_cluster_tb;
   bit       rm_claimed [PORTS][1024];
   fwd_t     rm_slot [PORTS][64];
   bit       rm_replay_taken [PORTS];
+  bit       rm_retried [PORTS];
+  bit [9:0] rm_cleared_seq [PORTS];
+  longint   rm_cleared_at [PORTS];
   nak_expect_t rm_naks [PORTS][$];
   longint   rm_retry_ok [PORTS][1024];
   int       rm_arrivals [PORTS];
@@ -598,8 +601,7 @@ module llr_cluster_tb;
       rm_retry_ok[p][rm_next_new[p]] = cycle + RETRY_HISTORY;
   endfunction
 
-  // the model forwards at the decision, the port only when the last beat
-  // has left, so the port's next_fwd is taken from its ACKs
+  // the window is measured from next_ack, one above the port's last ACK
   function automatic bit window_full(int p);
     return seq_diff(rm_next_new[p], seq_add(10'(ack_last[p]), 1)) >= WINDOW;
   endfunction
@@ -672,6 +674,7 @@ module llr_cluster_tb;
         rm_next_fwd[p] = field_seq(v.data);
         rm_next_new[p] = field_seq(v.data);
         rm_replay_taken[p] = 0;
+        rm_retried[p] = 0;
         ack_last[p] = int'(seq_add(field_seq(v.data), -1));
       end else begin
         cnt_unsynced[p]++;
@@ -692,7 +695,7 @@ module llr_cluster_tb;
       end else begin
         rm_expect_nak(p, rm_next_new[p], 0, s.last_cycle);
         rm_next_new[p] = seq_add(rm_next_new[p], 1);
-        rm_replay_taken[p] = 0;
+        rm_retried[p] = 0;
       end
       rm_mark_retry(p);
       return;
@@ -716,8 +719,15 @@ module llr_cluster_tb;
     if (d >= seq_diff(rm_next_new[p], rm_next_fwd[p])) begin
       for (bit [9:0] n = rm_next_new[p]; n != seq; n = seq_add(n, 1))
         rm_expect_nak(p, n, 1, s.last_cycle);
+      if (seq != rm_next_new[p] || !rm_retried[p]) begin
+        if (rm_replay_taken[p]) begin
+          rm_cleared_seq[p] = seq;
+          rm_cleared_at[p] = s.last_cycle;
+        end
+        rm_replay_taken[p] = 0;
+      end
       rm_next_new[p] = seq_add(seq, 1);
-      rm_replay_taken[p] = 0;
+      rm_retried[p] = 0;
     end
 
     r.seq = seq;
@@ -777,6 +787,8 @@ module llr_cluster_tb;
   function automatic void rm_reset_port(int p);
     rm_synced[p] = 0;
     rm_replay_taken[p] = 0;
+    rm_retried[p] = 0;
+    rm_cleared_at[p] = -1;
     for (int n = 0; n < 1024; n++) begin
       rm_claimed[p][n] = 0;
       rm_retry_ok[p][n] = -1;
@@ -869,10 +881,24 @@ module llr_cluster_tb;
     end
     if (retry_valid(p, n)) begin
       cnt_retries[p]++;
+      rm_note_retry(p, n);
       return;
     end
     fail($sformatf("port %0d: unexpected NAK %0d (next_fwd %0d next_new %0d replay taken %0d, expected %s)",
                    p, n, rm_next_fwd[p], rm_next_new[p], rm_replay_taken[p], describe_naks(p)));
+  endfunction
+
+  // The model decides a flit 5 cycles before the port, and sees a retry 2
+  // cycles after the port gives it.  A retry of a number that the model has
+  // just taken as a new flit at next_new therefore came before the port's
+  // decision, which then left replay taken set.
+  function automatic void rm_note_retry(int p, bit [9:0] n);
+    if (!rm_synced[p] || rm_hole(p))
+      return;
+    if (rm_replay_taken[p] && n == rm_next_new[p])
+      rm_retried[p] = 1;
+    else if (!rm_replay_taken[p] && n == rm_cleared_seq[p] && rm_cleared_at[p] >= cycle - NAK_LATENCY)
+      rm_replay_taken[p] = 1;
   endfunction
 
   function automatic string describe_naks(int p);
@@ -3202,9 +3228,9 @@ module llr_cluster_tb;
       else if (naked[p] < 0)
         fail($sformatf("port %0d: flit %0d failed at cycle %0d and was not NAKed in the 20 retry intervals after the replay of %0d at cycle %0d",
                        p, lost[p], fail_sent_cycle[p][lost[p]], seq_add(base[p], 2), replay_last[p]));
-      else if (naked[p] - replay_last[p] > retry_timeout[p] + TAIL_RETRY_SLACK)
+      else if (naked[p] - replay_last[p] > retry_timeout[p] + RETRY_LATENCY)
         fail($sformatf("port %0d: flit %0d NAKed %0d cycles after the last beat of the replay of %0d, bound %0d",
-                       p, lost[p], naked[p] - replay_last[p], seq_add(base[p], 2), retry_timeout[p] + TAIL_RETRY_SLACK));
+                       p, lost[p], naked[p] - replay_last[p], seq_add(base[p], 2), retry_timeout[p] + RETRY_LATENCY));
       else
         $display("port %0d: flit %0d NAKed %0d cycles after the last beat of the replay of %0d",
                  p, lost[p], naked[p] - replay_last[p], seq_add(base[p], 2));
