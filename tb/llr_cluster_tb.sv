@@ -30,6 +30,10 @@ module llr_cluster_tb;
   localparam int LOOKUP_CYCLE = 5;
   localparam int DECISION_SEEN = 6;
   localparam int HOLE_SEEN = 8;
+  localparam int COUNT_SLACK = 2;
+  // a flit's ACK is on txl_ack_* this long after its last beat on up_* of the
+  // last uplink of its set
+  localparam int ACK_AFTER_DELIVERY = 2;
   // a credit at the pins leaves a beat on the uplink pins 3 cycles later
   localparam int CREDIT_TO_BEAT = 3;
   // beats that the egress queue and landing buffer take once an uplink stops
@@ -177,6 +181,16 @@ module llr_cluster_tb;
   } uplink_beat_t;
 
   typedef struct {
+    longint   from;
+    longint   corrected;
+    longint   uncorrectable;
+    longint   crc_failed;
+    longint   duplicates;
+    longint   out_of_window;
+    longint   unsynced;
+  } count_step_t;
+
+  typedef struct {
     longint   due;
     bit [9:0] seq;
     bit       is_sync;
@@ -302,6 +316,7 @@ module llr_cluster_tb;
 
   // register history since reset, by the first cycle in which an access reads it
   status_step_t status_log [PORTS][$];
+  count_step_t count_log [PORTS][$];
   longint   ack_pins [PORTS][$];
   bit [9:0] ack_pins_seq [PORTS][$];
 
@@ -808,6 +823,7 @@ module llr_cluster_tb;
     last_access_from[p] = -NEVER;
     naks_base[p] = 0;
     status_log[p].delete();
+    count_log[p].delete();
     ack_pins[p].delete();
     ack_pins_seq[p].delete();
     rm_last_sync_req[p] = -1;
@@ -957,6 +973,9 @@ module llr_cluster_tb;
         if (!r.complete)
           fail($sformatf("port %0d: ACK %0d before the flit's last beat was on up_* of every uplink of its set (delivered %08b of %08b)",
                          p, r.seq, r.delivered, r.set_new));
+        else if (r.done_up > 0 && cycle != r.done_up + ACK_AFTER_DELIVERY)
+          fail($sformatf("port %0d: ACK %0d %0d cycles after the flit's last beat on up_*, expected %0d",
+                         p, r.seq, cycle - r.done_up, ACK_AFTER_DELIVERY));
       end
       ack_unchecked[p].delete();
     end
@@ -1184,6 +1203,48 @@ module llr_cluster_tb;
     status_log[p].push_back(entry);
   endfunction
 
+  function automatic void note_counts(int p, longint last_cycle);
+    count_step_t entry;
+    entry.from = last_cycle + DECISION_SEEN;
+    entry.corrected = cnt_corrected[p];
+    entry.uncorrectable = cnt_uncorrectable[p];
+    entry.crc_failed = cnt_crc_failed[p];
+    entry.duplicates = cnt_duplicates[p];
+    entry.out_of_window = cnt_out_of_window[p];
+    entry.unsynced = cnt_unsynced[p];
+    count_log[p].push_back(entry);
+  endfunction
+
+  // a flit's counter step as the port's registers show it, within
+  // COUNT_SLACK cycles of its decision
+  function automatic bit [31:0] count_at(int t, int addr, longint c);
+    count_step_t now;
+    int n;
+    n = count_log[t].size();
+    while (n > 0 && count_log[t][n - 1].from > c)
+      n--;
+    if (n == 0)
+      return 32'd0;
+    now = count_log[t][n - 1];
+    case (addr)
+      8'h49: return 32'(now.corrected);
+      8'h4A: return 32'(now.uncorrectable);
+      8'h4B: return 32'(now.crc_failed);
+      8'h4D: return 32'(now.duplicates);
+      8'h4E: return 32'(now.out_of_window);
+      default: return 32'(now.unsynced);
+    endcase
+  endfunction
+
+  // NAKS counts a NAK within COUNT_SLACK cycles of its cycle on the pins
+  function automatic bit [31:0] naks_at(int t, longint c);
+    int later;
+    later = 0;
+    for (int i = nak_log_cycle[t].size() - 1; i >= 0 && nak_log_cycle[t][i] > c; i--)
+      later++;
+    return naks_base[t] + 32'(cnt_naks[t] - later);
+  endfunction
+
   function automatic status_step_t status_step_at(int t, longint c);
     int n;
     status_step_t none;
@@ -1202,15 +1263,22 @@ module llr_cluster_tb;
     return n;
   endfunction
 
-  // FORWARDED steps in the cycle in which the ACK is on the txl pins, and
-  // next_fwd one cycle before it
-  function automatic bit [31:0] register_at(int t, int addr, longint c);
+  // FORWARDED steps in the cycle in which the ACK is on the txl pins.
+  // next_fwd reads one above the last ACK up to cycle c + 1, or two above once
+  // the engine has advanced past the next flit, which it does 6 or more
+  // cycles before that flit's ACK.
+  function automatic void register_at(int t, int addr, longint c, ref bit [31:0] values [$]);
     status_step_t now;
     status_step_t earlier;
     bit [9:0] next_fwd;
+    bit [31:0] value;
     int acked;
-    if (addr == 8'h48)
-      return 32'(acks_by(t, c));
+    bit next_soon;
+    bit next_known;
+    if (addr == 8'h48) begin
+      add_value(values, 32'(acks_by(t, c)));
+      return;
+    end
     now = status_step_at(t, c);
     earlier = status_step_at(t, c - (HOLE_SEEN - DECISION_SEEN));
     acked = acks_by(t, c + 1);
@@ -1218,7 +1286,20 @@ module llr_cluster_tb;
       next_fwd = seq_add(ack_pins_seq[t][acked - 1], 1);
     else
       next_fwd = now.synced ? now.sync_seq : 10'd0;
-    return {10'd0, earlier.hole, now.synced, now.next_new, next_fwd};
+    next_soon = acked < ack_pins[t].size() && ack_pins[t][acked] <= c + 5;
+    next_known = now.synced && fwd_epoch[t] + acked < fwd_list[t].size();
+    value = {10'd0, earlier.hole, now.synced, now.next_new, next_fwd};
+    if (!next_soon)
+      add_value(values, value);
+    if (next_soon || next_known)
+      add_value(values, {value[31:10], seq_add(next_fwd, 1)});
+  endfunction
+
+  function automatic void add_value(ref bit [31:0] values [$], input bit [31:0] value);
+    foreach (values[i])
+      if (values[i] == value)
+        return;
+    values.push_back(value);
   endfunction
 
   // STATUS and FORWARDED as they stand in some cycle of the access window
@@ -1235,23 +1316,18 @@ module llr_cluster_tb;
     end
     case (e.op.addr)
       8'h40, 8'h48: begin
-        for (longint c = access_from; c <= access_to; c++) begin
-          bit [31:0] value;
-          value = register_at(t, e.op.addr, c);
-          if (expected.size() == 0 || expected[expected.size() - 1] != value)
-            expected.push_back(value);
-        end
+        for (longint c = access_from; c <= access_to; c++)
+          register_at(t, e.op.addr, c, expected);
       end
       8'h41: expected.push_back(32'(retry_timeout[t]));
-      8'h49: begin
-        expected.push_back(32'(cnt_corrected[t]));
+      8'h49, 8'h4A, 8'h4B, 8'h4D, 8'h4E, 8'h4F: begin
+        for (longint c = access_from - COUNT_SLACK; c <= access_to + COUNT_SLACK; c++)
+          add_value(expected, count_at(t, e.op.addr, c));
       end
-      8'h4A: expected.push_back(32'(cnt_uncorrectable[t]));
-      8'h4B: expected.push_back(32'(cnt_crc_failed[t]));
-      8'h4C: expected.push_back(naks_base[t] + 32'(cnt_naks[t]));
-      8'h4D: expected.push_back(32'(cnt_duplicates[t]));
-      8'h4E: expected.push_back(32'(cnt_out_of_window[t]));
-      8'h4F: expected.push_back(32'(cnt_unsynced[t]));
+      8'h4C: begin
+        for (longint c = access_from - COUNT_SLACK; c <= access_to + COUNT_SLACK; c++)
+          add_value(expected, naks_at(t, c));
+      end
       default: expected.push_back(32'd0);
     endcase
   endfunction
@@ -1445,6 +1521,7 @@ module llr_cluster_tb;
         s = rm_queue[p].pop_front();
         rm_decide(p, s);
         note_status(p, s.last_cycle);
+        note_counts(p, s.last_cycle);
       end
     if (cycle >= monitor_from) begin
       monitor_txl();
