@@ -2034,6 +2034,26 @@ module llr_cluster_tb;
     for (int u = 0; u < UPLINKS; u++)
       xb_hold_jitter[u] = 3;
     run(3000);
+
+    // A flit alone on a free uplink is ACKed 26 cycles after its last beat on
+    // pcs_*, and a failed flit right behind it is NAKed 8 cycles after its
+    // own, which is 26 cycles after the first flit's when the seven-in-eight
+    // pattern spreads the failed flit over 18 cycles.  The ports run the
+    // pattern in eight phases, so some port gives the two in one cycle.
+    stop_traffic();
+    wait_idle(4000);
+    for (int u = 0; u < UPLINKS; u++)
+      xb_hold_jitter[u] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      err_corr_pct[p] = 0;
+      err_fail_pct[p] = 0;
+      err_fail_count[p][seq_add(tx_next[p], 1)] = 1;
+      tx_budget[p] = 2;
+    end
+    wait_idle(2000);
     $display("cycles with an ACK and a NAK of one port: %0d", ack_nak_cycles);
     if (ack_nak_cycles == 0)
       fail("no ACK and NAK of one port in the same cycle");
