@@ -30,6 +30,10 @@ module llr_cluster_tb;
   localparam int LOOKUP_CYCLE = 5;
   localparam int DECISION_SEEN = 6;
   localparam int HOLE_SEEN = 8;
+  localparam int COUNT_SLACK = 2;
+  // a flit's ACK is on txl_ack_* this long after its last beat on up_* of the
+  // last uplink of its set
+  localparam int ACK_AFTER_DELIVERY = 2;
   // a credit at the pins leaves a beat on the uplink pins 3 cycles later
   localparam int CREDIT_TO_BEAT = 3;
   // a cut-through flit's first beat reaches the uplink pins 10 cycles after
@@ -41,9 +45,9 @@ module llr_cluster_tb;
   // cycles from the last beat on pcs_* of the flit that ack_reset cuts
   // through to the reset, when 4 of its beats have left on uplink 3
   localparam int ACK_RESET_AFTER = 124;
-  // a retry reaches the pins 8 cycles after the last beat of the flit whose
-  // decision restarted the timer
-  localparam int TAIL_RETRY_SLACK = 8;
+  // a retry is on the pins RETRY_TIMEOUT and this many cycles after the last
+  // beat of the flit whose decision restarted the timer
+  localparam int RETRY_LATENCY = 8;
   // drain limit per stored flit, and its margin
   localparam int DRAIN_PER_FLIT = 128;
   localparam int DRAIN_MARGIN = 256;
@@ -191,6 +195,16 @@ module llr_cluster_tb;
   } uplink_beat_t;
 
   typedef struct {
+    longint   from;
+    longint   corrected;
+    longint   uncorrectable;
+    longint   crc_failed;
+    longint   duplicates;
+    longint   out_of_window;
+    longint   unsynced;
+  } count_step_t;
+
+  typedef struct {
     longint   due;
     bit [9:0] seq;
     bit       is_sync;
@@ -265,6 +279,9 @@ module llr_cluster_tb;
   bit       rm_claimed [PORTS][1024];
   fwd_t     rm_slot [PORTS][64];
   bit       rm_replay_taken [PORTS];
+  bit       rm_retried [PORTS];
+  bit [9:0] rm_cleared_seq [PORTS];
+  longint   rm_cleared_at [PORTS];
   nak_expect_t rm_naks [PORTS][$];
   longint   rm_retry_ok [PORTS][1024];
   int       rm_arrivals [PORTS];
@@ -312,6 +329,7 @@ module llr_cluster_tb;
 
   // register history since reset, by the first cycle in which an access reads it
   status_step_t status_log [PORTS][$];
+  count_step_t count_log [PORTS][$];
   longint   ack_pins [PORTS][$];
   bit [9:0] ack_pins_seq [PORTS][$];
 
@@ -617,8 +635,7 @@ module llr_cluster_tb;
       rm_retry_ok[p][rm_next_new[p]] = cycle + RETRY_HISTORY;
   endfunction
 
-  // the model forwards at the decision, the port only when the last beat
-  // has left, so the port's next_fwd is taken from its ACKs
+  // the window is measured from next_ack, one above the port's last ACK
   function automatic bit window_full(int p);
     return seq_diff(rm_next_new[p], seq_add(10'(ack_last[p]), 1)) >= WINDOW;
   endfunction
@@ -691,6 +708,7 @@ module llr_cluster_tb;
         rm_next_fwd[p] = field_seq(v.data);
         rm_next_new[p] = field_seq(v.data);
         rm_replay_taken[p] = 0;
+        rm_retried[p] = 0;
         ack_last[p] = int'(seq_add(field_seq(v.data), -1));
       end else begin
         cnt_unsynced[p]++;
@@ -711,7 +729,7 @@ module llr_cluster_tb;
       end else begin
         rm_expect_nak(p, rm_next_new[p], 0, s.last_cycle);
         rm_next_new[p] = seq_add(rm_next_new[p], 1);
-        rm_replay_taken[p] = 0;
+        rm_retried[p] = 0;
       end
       rm_mark_retry(p);
       return;
@@ -735,8 +753,15 @@ module llr_cluster_tb;
     if (d >= seq_diff(rm_next_new[p], rm_next_fwd[p])) begin
       for (bit [9:0] n = rm_next_new[p]; n != seq; n = seq_add(n, 1))
         rm_expect_nak(p, n, 1, s.last_cycle);
+      if (seq != rm_next_new[p] || !rm_retried[p]) begin
+        if (rm_replay_taken[p]) begin
+          rm_cleared_seq[p] = seq;
+          rm_cleared_at[p] = s.last_cycle;
+        end
+        rm_replay_taken[p] = 0;
+      end
       rm_next_new[p] = seq_add(seq, 1);
-      rm_replay_taken[p] = 0;
+      rm_retried[p] = 0;
     end
 
     r.seq = seq;
@@ -788,6 +813,8 @@ module llr_cluster_tb;
   function automatic void rm_reset_port(int p);
     rm_synced[p] = 0;
     rm_replay_taken[p] = 0;
+    rm_retried[p] = 0;
+    rm_cleared_at[p] = -1;
     for (int n = 0; n < 1024; n++) begin
       rm_claimed[p][n] = 0;
       rm_retry_ok[p][n] = -1;
@@ -807,6 +834,7 @@ module llr_cluster_tb;
     last_access_from[p] = -NEVER;
     naks_base[p] = 0;
     status_log[p].delete();
+    count_log[p].delete();
     ack_pins[p].delete();
     ack_pins_seq[p].delete();
     rm_last_sync_req[p] = -1;
@@ -880,10 +908,24 @@ module llr_cluster_tb;
     end
     if (retry_valid(p, n)) begin
       cnt_retries[p]++;
+      rm_note_retry(p, n);
       return;
     end
     fail($sformatf("port %0d: unexpected NAK %0d (next_fwd %0d next_new %0d replay taken %0d, expected %s)",
                    p, n, rm_next_fwd[p], rm_next_new[p], rm_replay_taken[p], describe_naks(p)));
+  endfunction
+
+  // The model decides a flit 5 cycles before the port, and sees a retry 2
+  // cycles after the port gives it.  A retry of a number that the model has
+  // just taken as a new flit at next_new therefore came before the port's
+  // decision, which then left replay taken set.
+  function automatic void rm_note_retry(int p, bit [9:0] n);
+    if (!rm_synced[p] || rm_hole(p))
+      return;
+    if (rm_replay_taken[p] && n == rm_next_new[p])
+      rm_retried[p] = 1;
+    else if (!rm_replay_taken[p] && n == rm_cleared_seq[p] && rm_cleared_at[p] >= cycle - NAK_LATENCY)
+      rm_replay_taken[p] = 1;
   endfunction
 
   function automatic string describe_naks(int p);
@@ -942,6 +984,9 @@ module llr_cluster_tb;
         if (!r.complete)
           fail($sformatf("port %0d: ACK %0d before the flit's last beat was on up_* of every uplink of its set (delivered %08b of %08b)",
                          p, r.seq, r.delivered, r.set_new));
+        else if (r.done_up > 0 && cycle != r.done_up + ACK_AFTER_DELIVERY)
+          fail($sformatf("port %0d: ACK %0d %0d cycles after the flit's last beat on up_*, expected %0d",
+                         p, r.seq, cycle - r.done_up, ACK_AFTER_DELIVERY));
       end
       ack_unchecked[p].delete();
     end
@@ -1236,6 +1281,48 @@ module llr_cluster_tb;
     status_log[p].push_back(entry);
   endfunction
 
+  function automatic void note_counts(int p, longint last_cycle);
+    count_step_t entry;
+    entry.from = last_cycle + DECISION_SEEN;
+    entry.corrected = cnt_corrected[p];
+    entry.uncorrectable = cnt_uncorrectable[p];
+    entry.crc_failed = cnt_crc_failed[p];
+    entry.duplicates = cnt_duplicates[p];
+    entry.out_of_window = cnt_out_of_window[p];
+    entry.unsynced = cnt_unsynced[p];
+    count_log[p].push_back(entry);
+  endfunction
+
+  // a flit's counter step as the port's registers show it, within
+  // COUNT_SLACK cycles of its decision
+  function automatic bit [31:0] count_at(int t, int addr, longint c);
+    count_step_t now;
+    int n;
+    n = count_log[t].size();
+    while (n > 0 && count_log[t][n - 1].from > c)
+      n--;
+    if (n == 0)
+      return 32'd0;
+    now = count_log[t][n - 1];
+    case (addr)
+      8'h49: return 32'(now.corrected);
+      8'h4A: return 32'(now.uncorrectable);
+      8'h4B: return 32'(now.crc_failed);
+      8'h4D: return 32'(now.duplicates);
+      8'h4E: return 32'(now.out_of_window);
+      default: return 32'(now.unsynced);
+    endcase
+  endfunction
+
+  // NAKS counts a NAK within COUNT_SLACK cycles of its cycle on the pins
+  function automatic bit [31:0] naks_at(int t, longint c);
+    int later;
+    later = 0;
+    for (int i = nak_log_cycle[t].size() - 1; i >= 0 && nak_log_cycle[t][i] > c; i--)
+      later++;
+    return naks_base[t] + 32'(cnt_naks[t] - later);
+  endfunction
+
   function automatic status_step_t status_step_at(int t, longint c);
     int n;
     status_step_t none;
@@ -1254,15 +1341,22 @@ module llr_cluster_tb;
     return n;
   endfunction
 
-  // FORWARDED steps in the cycle in which the ACK is on the txl pins, and
-  // next_fwd one cycle before it
-  function automatic bit [31:0] register_at(int t, int addr, longint c);
+  // FORWARDED steps in the cycle in which the ACK is on the txl pins.
+  // next_fwd reads one above the last ACK up to cycle c + 1, or two above once
+  // the engine has advanced past the next flit, which it does 6 or more
+  // cycles before that flit's ACK.
+  function automatic void register_at(int t, int addr, longint c, ref bit [31:0] values [$]);
     status_step_t now;
     status_step_t earlier;
     bit [9:0] next_fwd;
+    bit [31:0] value;
     int acked;
-    if (addr == 8'h48)
-      return 32'(acks_by(t, c));
+    bit next_soon;
+    bit next_known;
+    if (addr == 8'h48) begin
+      add_value(values, 32'(acks_by(t, c)));
+      return;
+    end
     now = status_step_at(t, c);
     earlier = status_step_at(t, c - (HOLE_SEEN - DECISION_SEEN));
     acked = acks_by(t, c + 1);
@@ -1270,7 +1364,20 @@ module llr_cluster_tb;
       next_fwd = seq_add(ack_pins_seq[t][acked - 1], 1);
     else
       next_fwd = now.synced ? now.sync_seq : 10'd0;
-    return {10'd0, earlier.hole, now.synced, now.next_new, next_fwd};
+    next_soon = acked < ack_pins[t].size() && ack_pins[t][acked] <= c + 5;
+    next_known = now.synced && fwd_epoch[t] + acked < fwd_list[t].size();
+    value = {10'd0, earlier.hole, now.synced, now.next_new, next_fwd};
+    if (!next_soon)
+      add_value(values, value);
+    if (next_soon || next_known)
+      add_value(values, {value[31:10], seq_add(next_fwd, 1)});
+  endfunction
+
+  function automatic void add_value(ref bit [31:0] values [$], input bit [31:0] value);
+    foreach (values[i])
+      if (values[i] == value)
+        return;
+    values.push_back(value);
   endfunction
 
   // STATUS and FORWARDED as they stand in some cycle of the access window
@@ -1287,23 +1394,18 @@ module llr_cluster_tb;
     end
     case (e.op.addr)
       8'h40, 8'h48: begin
-        for (longint c = access_from; c <= access_to; c++) begin
-          bit [31:0] value;
-          value = register_at(t, e.op.addr, c);
-          if (expected.size() == 0 || expected[expected.size() - 1] != value)
-            expected.push_back(value);
-        end
+        for (longint c = access_from; c <= access_to; c++)
+          register_at(t, e.op.addr, c, expected);
       end
       8'h41: expected.push_back(32'(retry_timeout[t]));
-      8'h49: begin
-        expected.push_back(32'(cnt_corrected[t]));
+      8'h49, 8'h4A, 8'h4B, 8'h4D, 8'h4E, 8'h4F: begin
+        for (longint c = access_from - COUNT_SLACK; c <= access_to + COUNT_SLACK; c++)
+          add_value(expected, count_at(t, e.op.addr, c));
       end
-      8'h4A: expected.push_back(32'(cnt_uncorrectable[t]));
-      8'h4B: expected.push_back(32'(cnt_crc_failed[t]));
-      8'h4C: expected.push_back(naks_base[t] + 32'(cnt_naks[t]));
-      8'h4D: expected.push_back(32'(cnt_duplicates[t]));
-      8'h4E: expected.push_back(32'(cnt_out_of_window[t]));
-      8'h4F: expected.push_back(32'(cnt_unsynced[t]));
+      8'h4C: begin
+        for (longint c = access_from - COUNT_SLACK; c <= access_to + COUNT_SLACK; c++)
+          add_value(expected, naks_at(t, c));
+      end
       default: expected.push_back(32'd0);
     endcase
   endfunction
@@ -1497,6 +1599,7 @@ module llr_cluster_tb;
         s = rm_queue[p].pop_front();
         rm_decide(p, s);
         note_status(p, s.last_cycle);
+        note_counts(p, s.last_cycle);
       end
     if (cycle >= monitor_from) begin
       monitor_txl();
@@ -2011,6 +2114,26 @@ module llr_cluster_tb;
     for (int u = 0; u < UPLINKS; u++)
       xb_hold_jitter[u] = 3;
     run(3000);
+
+    // A flit alone on a free uplink is ACKed 26 cycles after its last beat on
+    // pcs_*, and a failed flit right behind it is NAKed 8 cycles after its
+    // own, which is 26 cycles after the first flit's when the seven-in-eight
+    // pattern spreads the failed flit over 18 cycles.  The ports run the
+    // pattern in eight phases, so some port gives the two in one cycle.
+    stop_traffic();
+    wait_idle(4000);
+    for (int u = 0; u < UPLINKS; u++)
+      xb_hold_jitter[u] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      err_corr_pct[p] = 0;
+      err_fail_pct[p] = 0;
+      err_fail_count[p][seq_add(tx_next[p], 1)] = 1;
+      tx_budget[p] = 2;
+    end
+    wait_idle(2000);
     $display("cycles with an ACK and a NAK of one port: %0d", ack_nak_cycles);
     if (ack_nak_cycles == 0)
       fail("no ACK and NAK of one port in the same cycle");
@@ -3278,9 +3401,9 @@ module llr_cluster_tb;
       else if (naked[p] < 0)
         fail($sformatf("port %0d: flit %0d failed at cycle %0d and was not NAKed in the 20 retry intervals after the replay of %0d at cycle %0d",
                        p, lost[p], fail_sent_cycle[p][lost[p]], seq_add(base[p], 2), replay_last[p]));
-      else if (naked[p] - replay_last[p] > retry_timeout[p] + TAIL_RETRY_SLACK)
+      else if (naked[p] - replay_last[p] > retry_timeout[p] + RETRY_LATENCY)
         fail($sformatf("port %0d: flit %0d NAKed %0d cycles after the last beat of the replay of %0d, bound %0d",
-                       p, lost[p], naked[p] - replay_last[p], seq_add(base[p], 2), retry_timeout[p] + TAIL_RETRY_SLACK));
+                       p, lost[p], naked[p] - replay_last[p], seq_add(base[p], 2), retry_timeout[p] + RETRY_LATENCY));
       else
         $display("port %0d: flit %0d NAKed %0d cycles after the last beat of the replay of %0d",
                  p, lost[p], naked[p] - replay_last[p], seq_add(base[p], 2));
