@@ -52,15 +52,15 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=replay,walk",
-      "+test=overtake",
+      "+test=replay,walk,burst_end",
+      "+test=overtake,drain",
       "+test=contention",
       "+test=recovery",
       "+test=stall",
-      "+test=reset",
+      "+test=reset,ack_reset",
       "+test=config,starve",
       "+test=multicast",
-      "+test=respill",
+      "+test=respill,awaited",
       "+test=resume"
     ]
   },

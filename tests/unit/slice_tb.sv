@@ -546,9 +546,12 @@ module slice_tb;
     stall = 1'b1;
     mark = cycle;
     status = '0;
-    while (10'(status[19:10] - status[9:0]) != 10'd64 && cycle - mark < 3000)
+    // the window is full against the last ACK, which the stall holds back
+    // from next_fwd by up to two flits
+    while (10'(status[19:10] - 10'(last_ack + 1)) != 10'd64 && cycle - mark < 3000)
       cfg_access(1'b0, 7'h40, 0, status);
-    check(10'(status[19:10] - status[9:0]) == 10'd64, $sformatf("window full in the stall (status %08x)", status));
+    check(10'(status[19:10] - 10'(last_ack + 1)) == 10'd64, $sformatf("window full in the stall (status %08x, last ack %0d)", status, last_ack));
+    check(10'(status[9:0] - 10'(last_ack + 1)) <= 10'd2, $sformatf("next_fwd at most two above the last ACK (status %08x, last ack %0d)", status, last_ack));
     stale = absolute(status[9:0]) + 5;
     check(stale >= tx_oldest && stale < tx_next, $sformatf("flit %0d stored and unacknowledged", stale));
     cfg_access(1'b0, 7'h4A, 0, failed_before);
