@@ -100,6 +100,10 @@ llr_slice      route 13   detailed route (14)   see record  see record  see reco
 llr_slice      route 13   ECO, split, hold      -72.1       -6.63       +2.4         0           0      24,989 core     Slice routing runs
 llr_slice      route 13   slew split, full DR   -76.8       -6.04       see record   0           0      24,989 core     Slice routing runs
 llr_slice      route 13   threshold swaps       +1.3        0.0         +3.2         0           0      24,989 core     Slice, run 13 (sign-off)
+llr_slice      route 14   global route          -4.7        -0.01       -2.8         0           n/a    24,989 core     Slice routing runs
+llr_slice      route 14   detailed route (8)    see record  see record  see record   0           0      24,989 core     Slice routing runs
+llr_slice      route 14   ECO, split, hold      -220.9      -25.79      +2.5         0           0      24,989 core     Slice routing runs
+llr_slice      route 15   global route          -265.3      -26.13      -8.6         2           n/a    24,989 core     Slice routing runs
 llr_cluster    bus 2      detailed placement    -2.2        -0.007      0.0          n/a         n/a    266,939 core    Cluster placement runs
 llr_cluster    bus 2      clock tree, repair    +4.5        0.0         -34.8        n/a         n/a    266,939 core    Cluster placement runs
 llr_cluster    bus 2      global route, repair  -53.4       -0.27       -4.8         27          n/a    266,939 core    Cluster placement runs
