@@ -106,6 +106,7 @@ llr_slice      route 14   ECO, split, hold      -220.9      -25.79      +2.5    
 llr_slice      route 15   global route          -265.3      -26.13      -8.6         2           n/a    24,989 core     Slice routing runs
 llr_slice      route 15   detailed route (9)    see record  see record  see record   0           0      24,989 core     Slice routing runs
 llr_slice      route 15   ECO read, stopped     -302.1      -34.39      -25.4        0           0      24,989 core     Slice routing runs
+llr_slice      route 16   global route          -14.2       -0.08       -0.6         0           n/a    24,989 core     Slice routing runs
 llr_cluster    bus 2      detailed placement    -2.2        -0.007      0.0          n/a         n/a    266,939 core    Cluster placement runs
 llr_cluster    bus 2      clock tree, repair    +4.5        0.0         -34.8        n/a         n/a    266,939 core    Cluster placement runs
 llr_cluster    bus 2      global route, repair  -53.4       -0.27       -4.8         27          n/a    266,939 core    Cluster placement runs

@@ -5,13 +5,15 @@ source $::env(FLOW_LIB)/util.tcl
 set_propagated_clock [all_clocks]
 
 # routing resources
-# A fifth of each layer is held back. With a quarter, as the kit's own setting holds,
+# An eighth of each layer is held back. With a quarter, as the kit's own setting holds,
 # slice routing run 9 ended its thirty passes 95 edges over (M4 42, M5 53, at 38.6% of
-# the resources, east of the macro row), where run 8 had just cleared it, and its hold
-# repair then spent minutes on each buffer in incremental routes against that overflow.
-# Whatever overflow is left is reported and passed on to the detailed router, as at the
-# top.
-set_global_routing_layer_adjustment M2-$max_layer 0.20
+# the resources, east of the macro row), and its hold repair then spent minutes on each
+# buffer in incremental routes against that overflow. With a fifth, the incremental route
+# after hold repair of routing run 15 left two gcells over beside the ring's read-select
+# buffers and sent a select net round them (-265.3 ps); the same database ended at
+# -14.2 ps with an eighth. Whatever overflow is left is reported and passed on to the
+# detailed router, as at the top.
+set_global_routing_layer_adjustment M2-$max_layer 0.12
 pin_access
 global_route -congestion_report_file $reports_dir/congestion.rpt -verbose -congestion_iterations 30 \
   -allow_congestion
