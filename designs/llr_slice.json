@@ -52,11 +52,11 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=replay,walk,burst_end",
-      "+test=overtake,drain",
+      "+test=replay,walk,burst_end,retried",
+      "+test=overtake,drain,held",
       "+test=contention",
       "+test=recovery",
-      "+test=stall",
+      "+test=stall,holes",
       "+test=reset,ack_reset",
       "+test=config,starve",
       "+test=multicast",

@@ -456,7 +456,7 @@ Verification plan
 -----------------
 
 The testbench drives all eight ports from transmitter models that follow the replay rules, checks every delivered byte against a reference model of this specification, and models the central crossbar with credits.
-The sign-off command takes at most twelve runs, so the replay run goes on with the hole-walk and burst-end tests, the overtake run with the drain test, the reset run with the ACK-reset test, the configuration run with the starved-uplink test and the respill run with the awaited-replay test, each after a reset of its own.
+The sign-off command takes at most twelve runs, so the replay run goes on with the hole-walk, burst-end and retried-flit tests, the overtake run with the drain and held-flit tests, the stall run with the oldest-hole test, the reset run with the ACK-reset test, the configuration run with the starved-uplink test and the respill run with the awaited-replay test, each after a reset of its own.
 
 =====================  ==========================================================================
 run                    what it shows
@@ -464,16 +464,19 @@ run                    what it shows
 workload               all eight ports at seven beats in eight cycles with corrected symbols; prints ``FIGURE port_rate_gbps``; gives the activity for power
 latency                contention-free forward and NAK latency; prints ``FIGURE fwd_latency_cycles`` and ``FIGURE nak_latency_cycles`` and fails above 12 and 9
 replay                 failed and uncorrectable flits, failed replays, wrap at 1023, the 64-flit window, a failed flit taken as a replay (fail 5, fail its replay, fail 10), and the last flit of a burst failing while a NAK is outstanding, followed by a second gap that opens and closes while the hole walk of the first is still running. The burst-end test then loses new flit X + 3 behind a failed flit taken as a replay, in both cases of the replay rules, and its retry NAK must come within ``RETRY_TIMEOUT`` + 8 cycles of the last beat of the replay of X + 2
+retried                new flit X + 1 is lost behind failed flit X and taken as its replay, and its retry fails again, which moves ``next_new`` on and clears the new flit retried bit. The new flit X + 2 must then clear replay taken, so no NAK may follow in the next five retry intervals.
 overtake               one NAK with 8 or more flits stored and the replay at full rate, shifted one cycle at a time over 16 phases, with ring occupancy asserted within 48
 contention             two ports on one uplink for 3,000 cycles, every byte checked, ring occupancy asserted within 48, then a flit and a failed flit behind it on every port in eight phases, so that an ACK and a NAK of one port fall in one cycle
 recovery               one replay followed by 300 back-to-back flits, and a 100-cycle contention burst followed by free uplinks; latency back within 12 cycles within ten flits
 stall                  uplink credits held at zero for 2,000 cycles, once mid-cut-through and once mid-drain, with a held flit in the ring, the transmitter keeping its full window; assertion that no write hits a slot with unread beats
+holes                  every uplink stopped in mid-flit F, with the window filled up to F + 63 and the flits at offsets 16 to 31 and 48 to 63 failing until each has been NAKed as the oldest hole. Every NAK must name the oldest hole, so it is checked at each of those offsets with the other half of the window claimed.
 reset                  reset in mid-traffic with the transmitters at 537 and at 1,020, the central crossbar holding beats for 200 cycles, a beat and a credit in the first cycle after reset, the quiet time and the sync handshake, a failed first flit after reset, and flits forwarded again after a reset. The ACK-reset test resets the cluster once 4 beats of a flit have left on an uplink fed one credit every 30 cycles, and the flit must still reach that uplink whole
 configuration          reads and writes of every register on every port, route-table writes against lookups, two configuration flits in one cycle, and uplink 0 starved for 10,000 cycles with configuration reads on all ports while data on other uplinks keeps its rate
 multicast              multicast sets with uplink contention
 respill                flits 20 and 21 fail, so 20 is NAKed twice and two replay copies of it arrive. The first spills into its slot under an uplink limit, and the second is decided before, during or after the reads from that slot, over 24 phases. Every flit must arrive once and in order, and the duplicate counter must agree.
 awaited                flit F is replayed behind 5 stored flits. Then, m = 0 to 7 flits later, flit j fails, a = 1 to 3 flits are stored, j's first replay fails, b = 1 to 3 more are stored, and j's good replay arrives once every earlier flit has left the uplink. In all 72 cases j's first beat must reach the uplink within 12 cycles of its last beat.
 drain                  flit N fails and its NAK reaches the transmitter 300 cycles late, so 17 or 18 flits are stored. They must leave one beat a cycle behind the replay, the port must cut through again within 128 cycles a stored flit plus 256, and the next 30 flits must meet the 12-cycle bound.
+held                   every port repeats the drain test's late NAK. Every flit from the second after the replay until the port cuts through again must leave the uplink directly behind the flit before it, because the flit at which the engine catches up with the ring is held while the last stored flit is read.
 resume                 after the worst overtake, the engine is stopped by the uplink at the first beat of its flit in macro 3 and released over 16 phases around the writer's arrival there, first after an overtake in macro 2 and then after one in macro 1 and a resume in macro 2, with the ring's overflow assertion at 48 beats
 =====================  ==========================================================================
 

@@ -3666,6 +3666,268 @@ module llr_cluster_tb;
                      worst, over, FWD_BOUND));
   endtask
 
+  // Every port loses flit X + 1 behind failed flit X, which leaves replay taken
+  // set once the replay of X has arrived.  The retry of X + 1 fails again and
+  // moves next_new on, which clears the new flit retried bit, so the new flit
+  // X + 2 clears replay taken and the port stays quiet afterwards.
+  task automatic test_retried();
+    int starts [PORTS];
+    bit [9:0] base [PORTS];
+    longint released [PORTS];
+    bit sent [PORTS];
+    bit waiting;
+    longint retry;
+    longint quiet_from;
+    foreach (starts[p])
+      starts[p] = 90 * p + 411;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    for (int p = 0; p < PORTS; p++)
+      tx_cfg[7].push_back(op(1, p, 8'h41, 64, 7));
+    wait_responses(4000);
+    wait_idle(2000);
+
+    for (int p = 0; p < PORTS; p++) begin
+      base[p] = tx_next[p];
+      err_fail_count[p][base[p]] = 1;
+      err_fail_count[p][seq_add(base[p], 1)] = 2;
+      tx_nak_delay[p] = 1 << 30;
+      tx_budget[p] = 2;
+      released[p] = -1;
+      sent[p] = 0;
+    end
+
+    // both failures decided, then the NAKs handed to the transmitter
+    waiting = 1;
+    for (int t = 0; t < 2000 && waiting; t++) begin
+      step();
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (released[p] >= 0)
+          continue;
+        if (pcs_busy[p] || rm_queue[p].size() != 0 || rm_naks[p].size() != 0 || tx_budget[p] != 0) begin
+          waiting = 1;
+          continue;
+        end
+        if (!rm_hole(p) || !rm_replay_taken[p])
+          fail($sformatf("port %0d: failed %0d not taken as the replay of %0d", p, seq_add(base[p], 1), base[p]));
+        foreach (tx_events[p][i])
+          tx_events[p][i].due = cycle;
+        tx_nak_delay[p] = 2;
+        released[p] = cycle;
+      end
+    end
+
+    // the new flit goes once the retry of X + 1 is on the pins
+    waiting = 1;
+    for (int t = 0; t < 3000 && waiting; t++) begin
+      step();
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (sent[p])
+          continue;
+        waiting = 1;
+        if (released[p] < 0)
+          continue;
+        retry = nak_after(p, int'(seq_add(base[p], 1)), released[p]);
+        if (retry >= 0 && nak_after(p, int'(seq_add(base[p], 1)), retry) >= 0) begin
+          tx_budget[p] = 1;
+          sent[p] = 1;
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (!sent[p])
+        fail($sformatf("port %0d: no retry of %0d after the replay of %0d (NAKs %s)",
+                       p, seq_add(base[p], 1), base[p], nak_history(p)));
+    wait_idle(3000);
+
+    // no retry once X + 2 has cleared replay taken
+    quiet_from = cycle;
+    run(5 * 64);
+    for (int p = 0; p < PORTS; p++) begin
+      if (nak_log_cycle[p].size() > 0 && nak_log_cycle[p][$] > quiet_from)
+        fail($sformatf("port %0d: NAK %0d at cycle %0d after the new flit %0d (NAKs %s)",
+                       p, nak_log_seq[p][$], nak_log_cycle[p][$], seq_add(base[p], 2), nak_history(p)));
+      if (rm_replay_taken[p])
+        fail($sformatf("port %0d: model left replay taken set after the new flit %0d", p, seq_add(base[p], 2)));
+    end
+  endtask
+
+  // Every port's uplink is stopped in the middle of flit F, which stays
+  // claimed, and the transmitter fills the window up to F + 63.  The flits at
+  // offsets 16 to 31 and 48 to 63 fail on every copy until each is the oldest
+  // hole and a NAK has named it, so that the oldest hole visits every one of
+  // those offsets with the other half of the window claimed.
+  task automatic test_holes();
+    int starts [PORTS];
+    bit [9:0] base [PORTS];
+    bit [9:0] oldest [PORTS];
+    longint oldest_from [PORTS];
+    longint released [PORTS];
+    int probed [PORTS];
+    bit done [PORTS];
+    bit waiting;
+    foreach (starts[p])
+      starts[p] = 70 * p + 250;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = 2 * p;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    for (int p = 0; p < PORTS; p++)
+      tx_cfg[7].push_back(op(1, p, 8'h41, 64, 7));
+    wait_responses(4000);
+    wait_idle(2000);
+
+    withhold_all(1);
+    for (int p = 0; p < PORTS; p++)
+      tx_budget[p] = 2;
+    run(100);
+    wait_acks_quiet(100);
+    for (int p = 0; p < PORTS; p++) begin
+      base[p] = seq_add(10'(ack_last[p]), 1);
+      for (int k = 16; k < WINDOW; k++)
+        if (k[4])
+          err_fail_count[p][seq_add(base[p], k)] = 1000;
+      tx_budget[p] = WINDOW;
+      tx_nak_delay[p] = 1 << 30;
+      released[p] = NEVER;
+      oldest[p] = base[p];
+      oldest_from[p] = cycle;
+      probed[p] = 0;
+      done[p] = 0;
+    end
+
+    // each oldest hole fails until a NAK names it with the window full
+    waiting = 1;
+    for (int t = 0; t < 12000 && waiting; t++) begin
+      step();
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        bit [9:0] hole;
+        if (done[p])
+          continue;
+        waiting = 1;
+        if (!rm_hole(p)) begin
+          if (released[p] != NEVER && seq_diff(rm_next_new[p], base[p]) == WINDOW)
+            done[p] = 1;
+          continue;
+        end
+        if (released[p] == NEVER && tx_unacked[p] == WINDOW && !pcs_busy[p]) begin
+          tx_budget[p] = 0;
+          foreach (tx_events[p][i])
+            tx_events[p][i].due = cycle;
+          tx_nak_delay[p] = 2;
+          released[p] = cycle;
+        end
+        hole = rm_next_fwd[p];
+        if (hole != oldest[p]) begin
+          oldest[p] = hole;
+          oldest_from[p] = cycle;
+        end
+        if (err_fail_count[p][hole] == 0)
+          continue;
+        if (released[p] == NEVER)
+          continue;
+        if (nak_after(p, int'(hole), (oldest_from[p] > released[p]) ? oldest_from[p] : released[p]) >= 0) begin
+          err_fail_count[p][hole] = 0;
+          probed[p]++;
+        end else if (cycle - ((oldest_from[p] > released[p]) ? oldest_from[p] : released[p]) > 2 * retry_timeout[p] + 40) begin
+          fail($sformatf("port %0d: oldest hole %0d (offset %0d) not NAKed in %0d cycles (NAKs %s)",
+                         p, hole, seq_diff(hole, base[p]), cycle - oldest_from[p], nak_history(p)));
+          err_fail_count[p][hole] = 0;
+          oldest_from[p] = cycle;
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d: %0d oldest holes NAKed behind flit %0d", p, probed[p], base[p]);
+      if (probed[p] != 32)
+        fail($sformatf("port %0d: %0d of 32 holes NAKed as the oldest", p, probed[p]));
+      for (int k = 0; k < WINDOW; k++)
+        err_fail_count[p][seq_add(base[p], k)] = 0;
+      tx_nak_delay[p] = 0;
+    end
+    withhold_all(0);
+    wait_idle(4000);
+  endtask
+
+  // Every port has a flit fail and its NAK reach the transmitter 300 cycles
+  // late, as in the drain test.  Once the engine catches up with the ring, the
+  // next flit is held while the last stored flit is read, so every flit from
+  // the second after the replay leaves directly behind the one before it until
+  // the port cuts through again.
+  task automatic test_held();
+    int starts [PORTS];
+    bit [9:0] failed [PORTS];
+    int replay [PORTS];
+    int stored [PORTS];
+    int rejoin;
+    bit waiting;
+    foreach (starts[p])
+      starts[p] = 40 * p + 700;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    for (int p = 0; p < PORTS; p++)
+      tx_cfg[7].push_back(op(1, p, 8'h41, 5000, 7));
+    wait_responses(4000);
+    wait_idle(2000);
+    for (int p = 0; p < PORTS; p++) begin
+      failed[p] = seq_add(tx_next[p], 20);
+      err_fail_count[p][failed[p]] = 1;
+      tx_nak_delay[p] = 300;
+      rm_stored_max[p] = 0;
+      tx_budget[p] = 220;
+      replay[p] = -1;
+    end
+    waiting = 1;
+    while (waiting) begin
+      step();
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (replay[p] < 0) begin
+          replay[p] = forwarded_index(p, failed[p], fwd_epoch[p]);
+          stored[p] = rm_stored_max[p];
+        end
+        if (replay[p] < 0)
+          waiting = 1;
+      end
+    end
+    wait_idle(6000);
+    for (int p = 0; p < PORTS; p++) begin
+      rejoin = -1;
+      for (int i = replay[p] + 2; i < fwd_list[p].size() && rejoin < 0; i++) begin
+        if (fwd_list[p][i].first_up - fwd_list[p][i].last_cycle <= CUT_THROUGH)
+          rejoin = i;
+        else if (fwd_list[p][i].first_up != fwd_list[p][i - 1].done_up + 1)
+          fail($sformatf("port %0d: flit %0d left %0d cycles after its last beat with %0d idle cycles behind flit %0d, before the port cut through again",
+                         p, fwd_list[p][i].seq, fwd_list[p][i].first_up - fwd_list[p][i].last_cycle,
+                         fwd_list[p][i].first_up - fwd_list[p][i - 1].done_up - 1, fwd_list[p][i - 1].seq));
+      end
+      if (rejoin < 0)
+        fail($sformatf("port %0d: not back to cut-through after the replay of %0d", p, failed[p]));
+      else
+        $display("port %0d: %0d flits stored behind %0d, back to cut-through with flit %0d, %0d flits after the replay",
+                 p, stored[p], failed[p], fwd_list[p][rejoin].seq, rejoin - replay[p]);
+    end
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":   test_workload();
@@ -3686,6 +3948,9 @@ module llr_cluster_tb;
       "burst_end":  test_burst_end();
       "drain":      test_drain();
       "awaited":    test_awaited();
+      "retried":    test_retried();
+      "holes":      test_holes();
+      "held":       test_held();
       default: begin
         fail($sformatf("unknown test %s", name));
         finish_bench();
