@@ -3763,14 +3763,16 @@ module llr_cluster_tb;
   // Every port's uplink is stopped in the middle of flit F, which stays
   // claimed, and the transmitter fills the window up to F + 63.  The flits at
   // offsets 16 to 31 and 48 to 63 fail on every copy until each is the oldest
-  // hole and a NAK has named it, so that the oldest hole visits every one of
-  // those offsets with the other half of the window claimed.
+  // hole and two NAKs have named it, the second one after a failed copy or a
+  // retry, so that the oldest hole visits every one of those offsets with the
+  // other half of the window claimed.
   task automatic test_holes();
     int starts [PORTS];
     bit [9:0] base [PORTS];
     bit [9:0] oldest [PORTS];
     longint oldest_from [PORTS];
     longint released [PORTS];
+    longint first_nak;
     int probed [PORTS];
     bit done [PORTS];
     bit waiting;
@@ -3839,7 +3841,8 @@ module llr_cluster_tb;
           continue;
         if (released[p] == NEVER)
           continue;
-        if (nak_after(p, int'(hole), (oldest_from[p] > released[p]) ? oldest_from[p] : released[p]) >= 0) begin
+        first_nak = nak_after(p, int'(hole), (oldest_from[p] > released[p]) ? oldest_from[p] : released[p]);
+        if (first_nak >= 0 && nak_after(p, int'(hole), first_nak) >= 0) begin
           err_fail_count[p][hole] = 0;
           probed[p]++;
         end else if (cycle - ((oldest_from[p] > released[p]) ? oldest_from[p] : released[p]) > 2 * retry_timeout[p] + 40) begin
