@@ -90,4 +90,4 @@ Open (each miss of the sign-off command stands in `signoff/pending`):
 - The cluster's IR drop (VDD 3.99%, VSS 4.19% against 2.2%) lies only on the slices' own nodes: the sign-off analysis joins a slice's supply pin to the middle of each of its M5 straps, so each slice's 66 mA enters the top's grid about its middle line, not over its 420 VDD and 462 VSS via stacks. The row starts with `tool:`, and the own analysis `make ir-spread`, which cuts the slice's straps into pieces of one M8 pitch in a copy of its LEF, stands in: it puts the slices at 0.67% (VDD) and 0.80% (VSS), but the top's own cells reach 2.46% on VSS (1.83% on VDD) on routing run 9 with the tool's default activity (58.6 mW in the top's cells on routing run 4, against the sign-off workload's 50.5 mW, at which they read 2.2%), so it fails too and the grid about the top of the spine column needs more margin.
 - The slices' scan ports now sit beside their rows; in flat timing the slices' `scan_out` still takes up to 737.1 ps against its 720 ps budget.
 - The sign-off mutant check with the testbench of commit b6e22f7 leaves mutants 30 and 102 in the cluster's draw and mutants 4, 13, 100 and 106 in the slice's draw. Mutant 102 lets the ACK counter count credits below zero, which cannot change an ACK: between one flit's ACK and the next flit's advance, which reloads the counter, at most 15 credits return, and a false ACK would need 16. Mutant 30 sets the hold limit's flag for one cycle after every dropped flit, so a flit that reaches the ring head in that cycle while the engine reads from its slot is stored instead of held, and no run arranges that. Mutants 4 and 13 change when a streaming read takes the writer's macro, and mutant 106 lets a flit be held while the engine is stalled. In every run none of the four changed a flit's bytes or order, and no run yet times the flits that they delay.
-- One mutant survives: in the slice's draw, mutant 98 holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. The mutant runs behind this (`signoff run --only mutants` on each level, with the testbench of commit b373305) caught 30 of 30 and 19 of 20 in the slice's draws and 30 of 30 and 20 of 20 in the cluster's. `make bench-naks` now preloads the counter through the hierarchy and catches that mutant (a copy of the slice registers with the bit held at 0 reads 0x00000003 back, the design 0x08000003), but the sign-off design check rejects a bench that reaches inside the design, so the run stays outside the bench list and the sign-off mutant check still counts the mutant as surviving.
+- Mutant 100 of the slice's draw (98 in the draws before the last RTL changes) holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. The mutant runs behind this (`signoff run --only mutants` on each level, with the testbench of commit b373305) caught 30 of 30 and 19 of 20 in the slice's draws and 30 of 30 and 20 of 20 in the cluster's. `make bench-naks` now preloads the counter through the hierarchy and catches that mutant (a copy of the slice registers with the bit held at 0 reads 0x00000003 back, the design 0x08000003), but the sign-off design check rejects a bench that reaches inside the design, so the run stays outside the bench list and the sign-off mutant check still counts the mutant as surviving.
