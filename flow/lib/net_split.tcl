@@ -38,8 +38,9 @@ proc split_iterm_xy {iterm} {
 
 # Each net named by $found keeps its nearer loads. Its farther half, every load more than
 # 25 um from the driver and every load over the limit move to a new buffer at their
-# centre, so that the long wire ends at one input instead of at the far loads' spread. Ports and clock nets are left, and said so
-# in the report. The new buffers are returned, placed but not legalised.
+# centre, so that the long wire ends at one input instead of at the far loads' spread.
+# Ports and clock nets are left, and said so in the report. The new buffers and repeaters
+# are returned, placed but not legalised.
 proc split_nets {found report} {
   set block [ord::get_db_block]
   set nets [dict create]
@@ -80,6 +81,7 @@ proc split_nets {found report} {
       puts $report "left: net $name has no cell driving it"
       continue
     }
+    set driver_inst [$driver getInst]
     if {[llength $loads] < 2} {
       puts $report "left: net $name has [llength $loads] load, which a split cannot share"
       continue
@@ -154,6 +156,31 @@ proc split_nets {found report} {
     puts $report [format "split: net %s, %d of %d loads moved to %s (%s) at %.2f %.2f um" \
       $name $count [llength $loads] [$buffer getName] [[$buffer getMaster] getName] \
       [ord::dbu_to_microns [lindex [$buffer getLocation] 0]] [ord::dbu_to_microns [lindex [$buffer getLocation] 1]]]
+
+    # A new buffer further than 25 um from the driver gets a repeater halfway, since the
+    # old driver would otherwise carry the whole distance: on slice routing run 14 such
+    # a split took 560 ps of slew at SS on the new buffer's input.
+    set bx [ord::microns_to_dbu $x]
+    set by [ord::microns_to_dbu $y]
+    if {abs($bx - $dx) + abs($by - $dy) > $near_limit} {
+      set buffer_input [sta::find_pin "[$buffer getName]/A"]
+      set mx [ord::dbu_to_microns [expr {($bx + $dx) / 2}]]
+      set my [ord::dbu_to_microns [expr {($by + $dy) / 2}]]
+      insert_buffer -buffer_cell $buffer_cell -net $sta_net -load_pins [list $buffer_input] \
+        -location [list $mx $my] -buffer_name drv_repeat -net_name drv_repeat_out
+      set repeater ""
+      foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set repeater [$iterm getInst]
+        }
+      }
+      if {$repeater eq "" || $repeater eq $driver_inst} {
+        error "no repeater drives [$buffer getName] on net $name"
+      }
+      lappend new_cells $repeater
+      puts $report [format "repeat: net %s, %s (%s) at %.2f %.2f um drives %s" \
+        $name [$repeater getName] [[$repeater getMaster] getName] $mx $my [$buffer getName]]
+    }
   }
   flush $report
   return $new_cells
