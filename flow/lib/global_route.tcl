@@ -5,15 +5,15 @@ source $::env(FLOW_LIB)/util.tcl
 set_propagated_clock [all_clocks]
 
 # routing resources
-# An eighth of each layer is held back. With a quarter, as the kit's own setting holds,
+# A fifth of each layer is held back. With a quarter, as the kit's own setting holds,
 # slice routing run 9 ended its thirty passes 95 edges over (M4 42, M5 53, at 38.6% of
 # the resources, east of the macro row), and its hold repair then spent minutes on each
-# buffer in incremental routes against that overflow. With a fifth, the incremental route
-# after hold repair of routing run 15 left two gcells over beside the ring's read-select
-# buffers and sent a select net round them (-265.3 ps); the same database ended at
-# -14.2 ps with an eighth. Whatever overflow is left is reported and passed on to the
-# detailed router, as at the top.
-set_global_routing_layer_adjustment M2-$max_layer 0.12
+# buffer in incremental routes against that overflow. With an eighth, global routing of
+# run 16 ended at -14.2 ps, but the detailed router of run 17 still had one violation
+# after forty passes (three hours on eight threads), where a fifth had taken nine passes
+# in run 15. Whatever overflow is left is reported and passed on to the detailed router,
+# as at the top.
+set_global_routing_layer_adjustment M2-$max_layer 0.20
 pin_access
 global_route -congestion_report_file $reports_dir/congestion.rpt -verbose -congestion_iterations 30 \
   -allow_congestion
@@ -65,6 +65,17 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_repair.rpt
+
+# setup on the wires after the hold repair
+# The incremental route after the hold repair of run 15 sent a ring read-select net
+# round two gcells that the new buffers had filled (-265.3 ps at the end of the stage,
+# after the setup repair had reached +0.002 ps), so setup is repaired once more on
+# those wires, keeping the hold buffers.
+estimate_parasitics -global_routing
+repair_timing -setup -max_passes 5 -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_setup.rpt
 
 check_placement -verbose
 check_antennas -report_file $reports_dir/grt_antennas.txt
