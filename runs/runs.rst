@@ -111,6 +111,9 @@ llr_cluster    bus 2      detailed placement    -2.2        -0.007      0.0     
 llr_cluster    bus 2      clock tree, repair    +4.5        0.0         -34.8        n/a         n/a    266,939 core    Cluster placement runs
 llr_cluster    bus 2      global route, repair  -53.4       -0.27       -4.8         27          n/a    266,939 core    Cluster placement runs
 llr_cluster    bus 2      detailed route (9)    see record  see record  see record   27          0      266,939 core    Cluster placement runs
+llr_slice      route 17   detailed route (41)   stopped     stopped     stopped      0           1      24,989 core     Slice routing runs
+llr_slice      trial      global route, layers  stopped     stopped     see record   0           n/a    24,989 core     Slice routing runs
+llr_slice      route 18   global route          -63.6       -0.35       -8.6         0           n/a    24,989 core     Slice routing runs
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.
