@@ -96,7 +96,7 @@ The test names are the testbench's runs (``+test=NAME``), described under Verifi
      - high
      - After the worst overtake, the engine is stopped by the egress at the first beat of its flit in macro 3 and resumes one cycle before the writer reaches that macro. Having read the macro in the previous cycle, it counts as streaming and holds the writer off for its whole flit. After R1's 31 cycles the ring was estimated at about 56 beats. In the RTL an overtake at full speed holds the writer for 15 cycles in one macro, and one resume adds 15 more, for a peak of 43 beats. The second hold of R1's 31 cycles came in these runs only from a resumed engine, and with it the ring fills and a write hits it full. Each resume adds about 11 beats, so an engine slowed by the egress can hold the ring after all.
      - A read streams only while the engine has requested a read in every cycle since it finished its previous flit, so a resumed engine yields the macro to the writer for the rest of its flit. A streaming read takes the writer's macro at a flit boundary only while the ring holds at most 20 beats, so an engine that falls one macro behind the writer after a resume cannot overtake again before the ring has drained. The specification's definition of streaming changed with it.
-     - ``resume``: an overtake in macro 2 with the engine stopped in macro 3, then an overtake in macro 1 with resumes in macros 2 and 3, the last release swept over 16 phases around the writer's arrival each time, with every byte and ACK checked and the ring's overflow assertion. Before the fix the first part peaked at 43 beats and the second overflowed the ring at bench cycle 3,638. With the current rule the run passes at 44 beats, the ``overtake`` run's ring peaks at 43 and the workload's at 19. Ring peaks come from ``make bench-peak``.
+     - ``resume``: an overtake in macro 2 with the engine stopped in macro 3, then an overtake in macro 1 with resumes in macros 2 and 3, the last release swept over 16 phases around the writer's arrival each time, with every byte and ACK checked and the ring's overflow assertion. Before the fix the first part peaked at 43 beats and the second overflowed the ring at bench cycle 3,638. With the current rule the run passes at 43 beats, and checks that the beats of a resumed flit that were not read before the writer arrived follow the writer's flit. The ``overtake`` run's ring peaks at 43 and the workload's at 19. Ring peaks come from ``make bench-peak``.
    * - L1
      - high
      - Turned on their side (R90, R270 or either mirror), the SRAM macros' first read-data pin (``rd_out[0]``, 0.048 um from a corner of the macro) gets no access point in the router (DRT-0073), so the slice cannot be routed. A single macro in an empty die fails the same way in all four turned orientations and at every offset tried against the M5 tracks, with M6 and M7 allowed too, and passes upright (R0, MX, MY, R180). This also makes R8 moot.

@@ -477,7 +477,7 @@ respill                flits 20 and 21 fail, so 20 is NAKed twice and two replay
 awaited                flit F is replayed behind 5 stored flits. Then, m = 0 to 7 flits later, flit j fails, a = 1 to 3 flits are stored, j's first replay fails, b = 1 to 3 more are stored, and j's good replay arrives once every earlier flit has left the uplink. In all 72 cases j's first beat must reach the uplink within 12 cycles of its last beat.
 drain                  flit N fails and its NAK reaches the transmitter 300 cycles late, so 17 or 18 flits are stored. They must leave one beat a cycle behind the replay, the port must cut through again within 128 cycles a stored flit plus 256, and the next 30 flits must meet the 12-cycle bound.
 held                   every port repeats the drain test's late NAK. Every flit from the second after the replay until the port cuts through again must leave the uplink directly behind the flit before it, because the flit at which the engine catches up with the ring is held while the last stored flit is read.
-resume                 after the worst overtake, the engine is stopped by the uplink at the first beat of its flit in macro 3 and released over 16 phases around the writer's arrival there, first after an overtake in macro 2 and then after one in macro 1 and a resume in macro 2, with the ring's overflow assertion at 48 beats
+resume                 after the worst overtake, the engine is stopped by the uplink at the first beat of its flit in macro 3 and released over 16 phases around the writer's arrival there, first after an overtake in macro 2 and then after one in macro 1 and a resume in macro 2, with the ring's overflow assertion at 48 beats. The resumed engine leaves the macro to the writer for the rest of its flit, so the beats that it has not read when the writer arrives reach the uplink no sooner than 26 cycles after the last beat of the writer's flit.
 =====================  ==========================================================================
 
 Every run holds each ACK of a data flit to two cycles after the flit's last beat on ``up_*`` of the last uplink of its set, and the ACK of a configuration request to a cycle after the response of the port's request ahead of it.

@@ -48,6 +48,10 @@ module llr_cluster_tb;
   // a retry is on the pins RETRY_TIMEOUT and this many cycles after the last
   // beat of the flit whose decision restarted the timer
   localparam int RETRY_LATENCY = 8;
+  // a beat read from the wait buffer once a flit's 16 beats have been written
+  // there, a cycle apart from its decision, reaches the uplink pins no sooner
+  // than this after that flit's last beat on pcs_*
+  localparam int AFTER_WRITES = CUT_THROUGH + 16;
   // drain limit per stored flit, and its margin
   localparam int DRAIN_PER_FLIT = 128;
   localparam int DRAIN_MARGIN = 256;
@@ -3172,10 +3176,14 @@ module llr_cluster_tb;
   // the engine at the first beat of each of its next flits, one for each
   // hold.  Every release but the last resumes it one cycle before the writer
   // reaches its macro, and the last is swept from 8 cycles before to 7 after.
+  // The resumed engine must leave the macro to the writer for the rest of its
+  // flit, so every beat of it that is not read before the writer arrives
+  // follows the writer's flit.
   task automatic resume_round(int holds, int round);
     bit [9:0] base [PORTS];
     longint anchor [PORTS];
     int stage [PORTS];
+    longint released [PORTS][2];
     bit all;
 
     while (cycle % 8 != 0)
@@ -3191,9 +3199,10 @@ module llr_cluster_tb;
       tx_budget[p] = 40;
     end
 
-    // The writer reaches the engine's macro 36 cycles after the decision of
-    // flit base + 24, and 31 cycles later for each further hold.  A release
-    // reaches the engine 6 cycles after it is given.
+    // The writer reaches the macro of the first hold with flit base + 25, 23
+    // cycles after the model's decision of flit base + 24, and the macro of
+    // the second with base + 30, 91 cycles later.  A release reaches the
+    // engine 6 cycles after it is given.
     all = 0;
     for (int t = 0; t < 2000 && !all; t++) begin
       step();
@@ -3204,12 +3213,13 @@ module llr_cluster_tb;
         if (anchor[p] < 0 && fwd_list[p].size() > fwd_epoch[p]
             && fwd_list[p][fwd_list[p].size() - 1].seq == seq_add(base[p], 24))
           anchor[p] = cycle;
-        arrival = anchor[p] + 36 + 31 * (stage[p] - 1);
+        arrival = anchor[p] + 23 + 91 * (stage[p] - 1);
         due = arrival - 6 - 1;
         if (stage[p] == holds)
           due += p + 8 * round - 7;
         if (anchor[p] >= 0 && xb_limit[p] >= 0 && cycle == due) begin
           xb_limit[p] = (stage[p] == holds) ? -1 : xb_limit[p] + 16;
+          released[p][stage[p] - 1] = cycle;
           stage[p]++;
         end
         if (xb_limit[p] >= 0)
@@ -3222,6 +3232,30 @@ module llr_cluster_tb;
     for (int p = 0; p < PORTS; p++)
       if (rm_stored_max[p] < 8)
         fail($sformatf("port %0d: only %0d flits stored behind the NAK", p, rm_stored_max[p]));
+
+    // The writer begins its flit 6 cycles after the flit's last beat, and the
+    // engine resumes 6 cycles after its release, so an engine released k
+    // cycles before that beat reads at most k beats before the writer takes
+    // the macro.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int h = 1; h <= holds; h++) begin
+        int stopped;
+        int written;
+        longint after;
+        longint ahead;
+        stopped = forwarded_index(p, seq_add(base[p], 16 + h), fwd_epoch[p]);
+        written = forwarded_index(p, seq_add(base[p], 20 + 5 * h), fwd_epoch[p]);
+        after = fwd_list[p][written].last_cycle;
+        ahead = after - released[p][h - 1];
+        if (ahead <= 0 && fwd_list[p][stopped].first_up < after + AFTER_WRITES)
+          fail($sformatf("port %0d: flit %0d, resumed behind the writer, on the uplink %0d cycles after the last beat of flit %0d in its macro, at least %0d expected",
+                         p, fwd_list[p][stopped].seq, fwd_list[p][stopped].first_up - after, fwd_list[p][written].seq, AFTER_WRITES));
+        if (ahead > 0 && fwd_list[p][stopped].done_up < after + AFTER_WRITES + 15 - ahead)
+          fail($sformatf("port %0d: flit %0d, resumed %0d cycles ahead of the writer, ended on the uplink %0d cycles after the last beat of flit %0d in its macro, at least %0d expected",
+                         p, fwd_list[p][stopped].seq, ahead, fwd_list[p][stopped].done_up - after, fwd_list[p][written].seq,
+                         AFTER_WRITES + 15 - ahead));
+      end
+    end
   endtask
 
   task automatic test_resume();
