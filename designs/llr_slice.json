@@ -53,7 +53,7 @@
       "+test=workload",
       "+test=latency",
       "+test=replay,walk,burst_end,retried",
-      "+test=overtake,drain,held",
+      "+test=overtake,drain,held,dropped,refused",
       "+test=contention",
       "+test=recovery",
       "+test=stall,holes",

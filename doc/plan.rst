@@ -456,7 +456,7 @@ Verification plan
 -----------------
 
 The testbench drives all eight ports from transmitter models that follow the replay rules, checks every delivered byte against a reference model of this specification, and models the central crossbar with credits.
-The sign-off command takes at most twelve runs, so the replay run goes on with the hole-walk, burst-end and retried-flit tests, the overtake run with the drain and held-flit tests, the stall run with the oldest-hole test, the reset run with the ACK-reset test, the configuration run with the starved-uplink test and the respill run with the awaited-replay test, each after a reset of its own.
+The sign-off command takes at most twelve runs, so the replay run goes on with the hole-walk, burst-end and retried-flit tests, the overtake run with the drain, held-flit, dropped-copy and refused-flit tests, the stall run with the oldest-hole test, the reset run with the ACK-reset test, the configuration run with the starved-uplink test and the respill run with the awaited-replay test, each after a reset of its own.
 
 =====================  ==========================================================================
 run                    what it shows
@@ -477,6 +477,8 @@ respill                flits 20 and 21 fail, so 20 is NAKed twice and two replay
 awaited                flit F is replayed behind 5 stored flits. Then, m = 0 to 7 flits later, flit j fails, a = 1 to 3 flits are stored, j's first replay fails, b = 1 to 3 more are stored, and j's good replay arrives once every earlier flit has left the uplink. In all 72 cases j's first beat must reach the uplink within 12 cycles of its last beat.
 drain                  flit N fails and its NAK reaches the transmitter 300 cycles late, so 17 or 18 flits are stored. They must leave one beat a cycle behind the replay, the port must cut through again within 128 cycles a stored flit plus 256, and the next 30 flits must meet the 12-cycle bound.
 held                   every port repeats the drain test's late NAK. Every flit from the second after the replay until the port cuts through again must leave the uplink directly behind the flit before it, because the flit at which the engine catches up with the ring is held while the last stored flit is read.
+dropped                as in the overtake test, a second failed flit is replayed behind a copy of an earlier flit, which is dropped at the ring head in the cycle before the replay reaches it, while the engine reads the only earlier flit left. The replay must be held and leave the uplink directly behind that flit.
+refused                the uplink stops the engine at the last beat of a stored flit, and the next flit reaches the ring head while the engine is stalled. It must be stored, so its first beat reaches the uplink no sooner than 26 cycles after its last beat, the 10 of a cut-through flit and its 16 writes, though the uplink is released 1 to 8 cycles after that beat.
 resume                 after the worst overtake, the engine is stopped by the uplink at the first beat of its flit in macro 3 and released over 16 phases around the writer's arrival there, first after an overtake in macro 2 and then after one in macro 1 and a resume in macro 2, with the ring's overflow assertion at 48 beats. The resumed engine leaves the macro to the writer for the rest of its flit, so the beats that it has not read when the writer arrives reach the uplink no sooner than 26 cycles after the last beat of the writer's flit.
 =====================  ==========================================================================
 

@@ -3965,6 +3965,141 @@ module llr_cluster_tb;
     end
   endtask
 
+  // Flit base fails, and flit base + 1 is stored and read from its slot behind
+  // the replay of base.  The uplink limit stops the engine at the last beat of
+  // base + 1, and base + 2 follows the replay after a pause, so it reaches the
+  // ring head while the engine is stalled.  It must be stored, not held, so it
+  // cannot reach the uplink within AFTER_WRITES cycles of its last beat, though
+  // the uplink is released 1 to 8 cycles after that beat.
+  task automatic test_refused();
+    int starts [PORTS];
+    bit [9:0] base [PORTS];
+    int index [PORTS];
+    bit waiting;
+    foreach (starts[p])
+      starts[p] = 50 * p + 20;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    wait_idle(1000);
+
+    for (int p = 0; p < PORTS; p++) begin
+      base[p] = tx_next[p];
+      err_fail_count[p][base[p]] = 1;
+      tx_gap[p][seq_add(base[p], 2)] = 24;
+      xb_limit[p] = xb_beats[p] + 16 + 15 - EGRESS_HELD;
+      index[p] = -1;
+      tx_budget[p] = 3;
+    end
+    waiting = 1;
+    while (waiting) begin
+      step();
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (index[p] < 0) begin
+          index[p] = forwarded_index(p, seq_add(base[p], 2), fwd_epoch[p]);
+          if (index[p] >= 0 && xb_beats[p] != xb_limit[p])
+            fail($sformatf("port %0d: %0d beats on the uplink at the last beat of flit %0d, expected the limit of %0d",
+                           p, xb_beats[p], seq_add(base[p], 2), xb_limit[p]));
+        end
+        if (index[p] < 0 || cycle < fwd_list[p][index[p]].last_cycle + 1 + p)
+          waiting = 1;
+        else
+          xb_limit[p] = -1;
+      end
+    end
+    wait_idle(2000);
+
+    for (int p = 0; p < PORTS; p++) begin
+      int latency;
+      latency = int'(fwd_list[p][index[p]].first_up - fwd_list[p][index[p]].last_cycle);
+      $display("port %0d: flit %0d decided with the engine stalled, first beat on the uplink %0d cycles after its last beat",
+               p, fwd_list[p][index[p]].seq, latency);
+      if (latency < AFTER_WRITES)
+        fail($sformatf("port %0d: flit %0d, decided with the engine stalled, left the uplink %0d cycles after its last beat, fewer than the %0d of a stored flit",
+                       p, fwd_list[p][index[p]].seq, latency, AFTER_WRITES));
+    end
+  endtask
+
+  // As in the overtake test, flit base + 2 fails and the engine takes the
+  // macro of base + 4 from the writer, which is ending base + 12, so base + 13
+  // waits for the rest of base + 5.  Flit base + 8 fails as well, and a copy
+  // of base + 3 and the replay of base + 8 follow base + 13, the last new
+  // flit.  The copy is dropped at the ring head in the cycle before the
+  // replay reaches it, while the engine reads base + 7, the only earlier flit
+  // left.  The replay must be held and leave the uplink directly behind
+  // base + 7.
+  task automatic test_dropped();
+    int starts [PORTS];
+    bit [9:0] base [PORTS];
+    bit [1:0] stage [PORTS];
+    longint from;
+    bit waiting;
+    foreach (starts[p])
+      starts[p] = 100 * p + 50;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = 0;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    wait_idle(3000);
+
+    from = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      base[p] = tx_next[p];
+      stage[p] = 0;
+      tx_nak_delay[p] = 150;
+      tx_resend_idle[p] = p;
+      tx_gap_done[p] = 0;
+      err_fail_count[p][seq_add(base[p], 2)] = 1;
+      err_fail_count[p][seq_add(base[p], 8)] = 1;
+      tx_budget[p] = 14;
+    end
+
+    // the NAK of base + 8 reaches the transmitter only with base + 13 on the PCS
+    waiting = 1;
+    while (waiting) begin
+      step();
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (stage[p] == 0 && nak_after(p, int'(seq_add(base[p], 2)), from) >= 0) begin
+          tx_nak_delay[p] = 1 << 30;
+          stage[p] = 1;
+        end
+        if (stage[p] == 1 && pcs_busy[p] && !pcs_flit[p].is_sync && pcs_flit[p].seq == seq_add(base[p], 13)) begin
+          tx_events[p].delete();
+          tx_spurious[p].push_back(tx_store[p][seq_add(base[p], 3)]);
+          tx_nak(p, seq_add(base[p], 8));
+          tx_nak_delay[p] = 150;
+          stage[p] = 2;
+        end
+        if (stage[p] != 2)
+          waiting = 1;
+      end
+    end
+    wait_idle(3000);
+
+    for (int p = 0; p < PORTS; p++) begin
+      int held;
+      longint idle;
+      held = forwarded_index(p, seq_add(base[p], 8), fwd_epoch[p]);
+      idle = fwd_list[p][held].first_up - fwd_list[p][held - 1].done_up - 1;
+      $display("port %0d: replay of %0d behind a dropped copy, %0d idle cycles behind flit %0d",
+               p, fwd_list[p][held].seq, idle, fwd_list[p][held - 1].seq);
+      if (idle != 0)
+        fail($sformatf("port %0d: replay of %0d left the uplink %0d cycles after flit %0d, expected directly behind it",
+                       p, fwd_list[p][held].seq, idle, fwd_list[p][held - 1].seq));
+    end
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":   test_workload();
@@ -3988,6 +4123,8 @@ module llr_cluster_tb;
       "retried":    test_retried();
       "holes":      test_holes();
       "held":       test_held();
+      "refused":    test_refused();
+      "dropped":    test_dropped();
       default: begin
         fail($sformatf("unknown test %s", name));
         finish_bench();
