@@ -60,7 +60,7 @@
       "+test=config,starve",
       "+test=multicast",
       "+test=respill,awaited",
-      "+test=resume"
+      "+test=resume,boundary"
     ]
   },
   "spec": "doc/plan.rst",

@@ -249,7 +249,7 @@ Cases
      - ``replay,walk``, where 8 failed flits are NAKed on time while a hole walk runs. Every run holds failed flits to 8 cycles and holes to their order.
    * - A read and a write on one wait-buffer macro in one cycle
      - The read wins only while the engine streams, having requested a read in every cycle since it finished its previous flit, and in a macro that it did not read in the previous cycle only while the RX ring holds at most 20 beats. Otherwise the write wins.
-     - ``overtake``, ``respill``, ``resume`` and ``drain``, through every byte in order and the ring's limit of 48 beats, and stored flits leaving one beat a cycle behind a replay.
+     - ``overtake``, ``respill``, ``resume``, ``boundary`` and ``drain``, through every byte in order and the ring's limit of 48 beats, and stored flits leaving one beat a cycle behind a replay, also when the writer begins a flit in the engine's next macro at its flit boundary.
    * - Two uplinks taking one port's head beat in one cycle
      - Both take it, and the beat leaves when every uplink of its set has taken it.
      - ``multicast``, through every byte on every uplink of each set.

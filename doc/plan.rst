@@ -456,7 +456,7 @@ Verification plan
 -----------------
 
 The testbench drives all eight ports from transmitter models that follow the replay rules, checks every delivered byte against a reference model of this specification, and models the central crossbar with credits.
-The sign-off command takes at most twelve runs, so the replay run goes on with the hole-walk, burst-end and retried-flit tests, the overtake run with the drain, held-flit, dropped-copy and refused-flit tests, the stall run with the oldest-hole test, the reset run with the ACK-reset test, the configuration run with the starved-uplink test and the respill run with the awaited-replay test, each after a reset of its own.
+The sign-off command takes at most twelve runs, so the replay run goes on with the hole-walk, burst-end and retried-flit tests, the overtake run with the drain, held-flit, dropped-copy and refused-flit tests, the stall run with the oldest-hole test, the reset run with the ACK-reset test, the configuration run with the starved-uplink test, the respill run with the awaited-replay test and the resume run with the flit-boundary test, each after a reset of its own.
 
 =====================  ==========================================================================
 run                    what it shows
@@ -480,6 +480,7 @@ held                   every port repeats the drain test's late NAK. Every flit 
 dropped                as in the overtake test, a second failed flit is replayed behind a copy of an earlier flit, which is dropped at the ring head in the cycle before the replay reaches it, while the engine reads the only earlier flit left. The replay must be held and leave the uplink directly behind that flit.
 refused                the uplink stops the engine at the last beat of a stored flit, and the next flit reaches the ring head while the engine is stalled. It must be stored, so its first beat reaches the uplink no sooner than 26 cycles after its last beat, the 10 of a cut-through flit and its 16 writes, though the uplink is released 1 to 8 cycles after that beat.
 resume                 after the worst overtake, the engine is stopped by the uplink at the first beat of its flit in macro 3 and released over 16 phases around the writer's arrival there, first after an overtake in macro 2 and then after one in macro 1 and a resume in macro 2, with the ring's overflow assertion at 48 beats. The resumed engine leaves the macro to the writer for the rest of its flit, so the beats that it has not read when the writer arrives reach the uplink no sooner than 26 cycles after the last beat of the writer's flit.
+boundary               five flits are stored behind a replay, and the writer begins a flit in the macro of the second of them over 16 phases, from 8 cycles before the engine's first read of it to 7 after, with the ring holding that flit alone. The engine takes the macro at the boundary in every phase, so the five leave the uplink one beat a cycle.
 =====================  ==========================================================================
 
 Every run holds each ACK of a data flit to two cycles after the flit's last beat on ``up_*`` of the last uplink of its set, and the ACK of a configuration request to a cycle after the response of the port's request ahead of it.

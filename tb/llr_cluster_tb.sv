@@ -4026,6 +4026,89 @@ module llr_cluster_tb;
     end
   endtask
 
+  // Flit base fails and base + 1 to base + 5 are stored behind it.  The engine
+  // reads them one beat a cycle behind the replay of base, streaming from
+  // base + 1 on.  The transmitter holds back base + 6, which goes to the macro
+  // of base + 2, and sends it so that the writer begins it over 16 phases from
+  // 8 cycles before the engine's first read of base + 2 to 7 after.  With the
+  // ring holding base + 6 alone, the engine takes that macro at the boundary
+  // in every phase, so base + 1 to base + 5 leave the uplink back to back.
+  task automatic boundary_round(int round);
+    bit [9:0] base [PORTS];
+    int replay [PORTS];
+    bit waiting;
+
+    for (int p = 0; p < PORTS; p++) begin
+      base[p] = tx_next[p];
+      err_fail_count[p][base[p]] = 1;
+      tx_nak_delay[p] = 100;
+      pcs_mode[p] = 0;
+      replay[p] = -1;
+      tx_budget[p] = 6;
+    end
+
+    // The engine first reads base + 2 38 cycles after the last beat of the
+    // replay, and the writer begins base + 6 23 cycles after its first beat,
+    // which follows an idle port.
+    waiting = 1;
+    while (waiting) begin
+      step();
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (replay[p] < 0) begin
+          replay[p] = forwarded_index(p, base[p], fwd_epoch[p]);
+          if (replay[p] >= 0) begin
+            pcs_mode[p] = 2;
+            pcs_start[p] = fwd_list[p][replay[p]].last_cycle + 15 + (p + 8 * round - 8);
+            tx_budget[p] = 1;
+          end
+        end
+        if (replay[p] < 0)
+          waiting = 1;
+      end
+    end
+    wait_idle(2000);
+
+    for (int p = 0; p < PORTS; p++) begin
+      int first;
+      string gaps;
+      bit spaced;
+      first = forwarded_index(p, seq_add(base[p], 1), replay[p]);
+      gaps = "";
+      spaced = 0;
+      for (int i = first + 1; i < first + 5; i++) begin
+        longint idle;
+        idle = fwd_list[p][i].first_up - fwd_list[p][i - 1].done_up - 1;
+        gaps = {gaps, $sformatf(" %0d", idle)};
+        if (idle != 0)
+          spaced = 1;
+      end
+      $display("round %0d port %0d: flits %0d to %0d behind the replay, idle cycles between them:%s",
+               round, p, seq_add(base[p], 1), seq_add(base[p], 5), gaps);
+      if (spaced)
+        fail($sformatf("port %0d: stored flits %0d to %0d left the uplink with idle cycles between them (%s), expected one beat a cycle",
+                       p, seq_add(base[p], 1), seq_add(base[p], 5), gaps));
+    end
+  endtask
+
+  task automatic test_boundary();
+    int starts [PORTS];
+    foreach (starts[p])
+      starts[p] = 70 * p + 300;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    for (int round = 0; round < 2; round++) begin
+      wait_idle(2000);
+      boundary_round(round);
+    end
+  endtask
+
   // As in the overtake test, flit base + 2 fails and the engine takes the
   // macro of base + 4 from the writer, which is ending base + 12, so base + 13
   // waits for the rest of base + 5.  Flit base + 8 fails as well, and a copy
@@ -4124,6 +4207,7 @@ module llr_cluster_tb;
       "holes":      test_holes();
       "held":       test_held();
       "refused":    test_refused();
+      "boundary":   test_boundary();
       "dropped":    test_dropped();
       default: begin
         fail($sformatf("unknown test %s", name));
