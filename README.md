@@ -89,5 +89,5 @@ Open (each miss of the sign-off command stands in `signoff/pending`):
 - The cluster routes clean since its north band was spread out (placement density 45%, centre fence at 30%), and `make signoff` from an empty build folder takes it to GDS with no router violation and with routing, LVS and DRC passing (whole cluster run 4). Its routed setup at SS is -31.7 ps after the threshold swaps and hold at FF -7.9 ps on `scan_in` ports; 92 pins exceed the slew limit at SS and 33 clock pins the clock slew limit at TT. Global and detailed routing of the same placement came out differently in routing runs 7 and 9 (end of global routing -81.2 and -38.3 ps), which was not traced ([runs/cluster_route.rst](runs/cluster_route.rst), [runs/signoff.rst](runs/signoff.rst)).
 - The cluster's IR drop (VDD 3.99%, VSS 4.19% against 2.2%) lies only on the slices' own nodes: the sign-off analysis joins a slice's supply pin to the middle of each of its M5 straps, so each slice's 66 mA enters the top's grid about its middle line, not over its 420 VDD and 462 VSS via stacks. The row starts with `tool:`, and the own analysis `make ir-spread`, which cuts the slice's straps into pieces of one M8 pitch in a copy of its LEF, stands in: it puts the slices at 0.67% (VDD) and 0.80% (VSS), but the top's own cells reach 2.46% on VSS (1.83% on VDD) on routing run 9 with the tool's default activity (58.6 mW in the top's cells on routing run 4, against the sign-off workload's 50.5 mW, at which they read 2.2%), so it fails too and the grid about the top of the spine column needs more margin.
 - The slices' scan ports now sit beside their rows; in flat timing the slices' `scan_out` still takes up to 737.1 ps against its 720 ps budget.
-- The sign-off mutant check with the testbench of commit b6e22f7 leaves mutants 30 and 102 in the cluster's draw and mutants 4, 13, 100 and 106 in the slice's draw. Mutant 102 lets the ACK counter count credits below zero, which cannot change an ACK: between one flit's ACK and the next flit's advance, which reloads the counter, at most 15 credits return, and a false ACK would need 16. Mutant 30 sets the hold limit's flag for one cycle after every dropped flit, so a flit that reaches the ring head in that cycle while the engine reads from its slot is stored instead of held, and no run arranges that. Mutants 4 and 13 change when a streaming read takes the writer's macro, and mutant 106 lets a flit be held while the engine is stalled. In every run none of the four changed a flit's bytes or order, and no run yet times the flits that they delay.
-- Mutant 100 of the slice's draw (98 in the draws before the last RTL changes) holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. The mutant runs behind this (`signoff run --only mutants` on each level, with the testbench of commit b373305) caught 30 of 30 and 19 of 20 in the slice's draws and 30 of 30 and 20 of 20 in the cluster's. `make bench-naks` now preloads the counter through the hierarchy and catches that mutant (a copy of the slice registers with the bit held at 0 reads 0x00000003 back, the design 0x08000003), but the sign-off design check rejects a bench that reaches inside the design, so the run stays outside the bench list and the sign-off mutant check still counts the mutant as surviving.
+- The sign-off mutant check (`signoff run --only mutants` on each level, testbench of commit b56c148) catches 30 of 30 and 19 of 20 in the cluster's draw, where mutant 102 survives, and 30 of 30 and 19 of 20 in the slice's draw, where mutant 100 survives. Mutant 102 lets the ACK counter count credits below zero, which cannot change an ACK: between one flit's ACK and the next flit's advance, which reloads the counter, at most 15 credits return, and a false ACK would need 16. The four other survivors of the earlier draws change only when flits leave, and each is caught by a timed check: the `dropped` test catches cluster mutant 30 (a flit reaching the ring head in the cycle after a drop is stored instead of held), the `refused` test slice mutant 106 (a flit held while the engine is stalled), the `boundary` test slice mutant 13 (a streaming read that loses the writer's macro at a flit boundary), and the `resume` run's check of the writer's flit slice mutant 4 (a resumed engine that keeps the writer's macro).
+- Mutant 100 of the slice's draw (98 in the draws before the last RTL changes) holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. `make bench-naks` now preloads the counter through the hierarchy and catches that mutant (a copy of the slice registers with the bit held at 0 reads 0x00000003 back, the design 0x08000003), but the sign-off design check rejects a bench that reaches inside the design, so the run stays outside the bench list and the sign-off mutant check still counts the mutant as surviving.
