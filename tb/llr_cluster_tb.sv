@@ -48,6 +48,10 @@ module llr_cluster_tb;
   // a retry is on the pins RETRY_TIMEOUT and this many cycles after the last
   // beat of the flit whose decision restarted the timer
   localparam int RETRY_LATENCY = 8;
+  // a beat read from the wait buffer once a flit's 16 beats have been written
+  // there, a cycle apart from its decision, reaches the uplink pins no sooner
+  // than this after that flit's last beat on pcs_*
+  localparam int AFTER_WRITES = CUT_THROUGH + 16;
   // drain limit per stored flit, and its margin
   localparam int DRAIN_PER_FLIT = 128;
   localparam int DRAIN_MARGIN = 256;
@@ -3172,10 +3176,14 @@ module llr_cluster_tb;
   // the engine at the first beat of each of its next flits, one for each
   // hold.  Every release but the last resumes it one cycle before the writer
   // reaches its macro, and the last is swept from 8 cycles before to 7 after.
+  // The resumed engine must leave the macro to the writer for the rest of its
+  // flit, so every beat of it that is not read before the writer arrives
+  // follows the writer's flit.
   task automatic resume_round(int holds, int round);
     bit [9:0] base [PORTS];
     longint anchor [PORTS];
     int stage [PORTS];
+    longint released [PORTS][2];
     bit all;
 
     while (cycle % 8 != 0)
@@ -3191,9 +3199,10 @@ module llr_cluster_tb;
       tx_budget[p] = 40;
     end
 
-    // The writer reaches the engine's macro 36 cycles after the decision of
-    // flit base + 24, and 31 cycles later for each further hold.  A release
-    // reaches the engine 6 cycles after it is given.
+    // The writer reaches the macro of the first hold with flit base + 25, 23
+    // cycles after the model's decision of flit base + 24, and the macro of
+    // the second with base + 30, 91 cycles later.  A release reaches the
+    // engine 6 cycles after it is given.
     all = 0;
     for (int t = 0; t < 2000 && !all; t++) begin
       step();
@@ -3204,12 +3213,13 @@ module llr_cluster_tb;
         if (anchor[p] < 0 && fwd_list[p].size() > fwd_epoch[p]
             && fwd_list[p][fwd_list[p].size() - 1].seq == seq_add(base[p], 24))
           anchor[p] = cycle;
-        arrival = anchor[p] + 36 + 31 * (stage[p] - 1);
+        arrival = anchor[p] + 23 + 91 * (stage[p] - 1);
         due = arrival - 6 - 1;
         if (stage[p] == holds)
           due += p + 8 * round - 7;
         if (anchor[p] >= 0 && xb_limit[p] >= 0 && cycle == due) begin
           xb_limit[p] = (stage[p] == holds) ? -1 : xb_limit[p] + 16;
+          released[p][stage[p] - 1] = cycle;
           stage[p]++;
         end
         if (xb_limit[p] >= 0)
@@ -3222,6 +3232,30 @@ module llr_cluster_tb;
     for (int p = 0; p < PORTS; p++)
       if (rm_stored_max[p] < 8)
         fail($sformatf("port %0d: only %0d flits stored behind the NAK", p, rm_stored_max[p]));
+
+    // The writer begins its flit 6 cycles after the flit's last beat, and the
+    // engine resumes 6 cycles after its release, so an engine released k
+    // cycles before that beat reads at most k beats before the writer takes
+    // the macro.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int h = 1; h <= holds; h++) begin
+        int stopped;
+        int written;
+        longint after;
+        longint ahead;
+        stopped = forwarded_index(p, seq_add(base[p], 16 + h), fwd_epoch[p]);
+        written = forwarded_index(p, seq_add(base[p], 20 + 5 * h), fwd_epoch[p]);
+        after = fwd_list[p][written].last_cycle;
+        ahead = after - released[p][h - 1];
+        if (ahead <= 0 && fwd_list[p][stopped].first_up < after + AFTER_WRITES)
+          fail($sformatf("port %0d: flit %0d, resumed behind the writer, on the uplink %0d cycles after the last beat of flit %0d in its macro, at least %0d expected",
+                         p, fwd_list[p][stopped].seq, fwd_list[p][stopped].first_up - after, fwd_list[p][written].seq, AFTER_WRITES));
+        if (ahead > 0 && fwd_list[p][stopped].done_up < after + AFTER_WRITES + 15 - ahead)
+          fail($sformatf("port %0d: flit %0d, resumed %0d cycles ahead of the writer, ended on the uplink %0d cycles after the last beat of flit %0d in its macro, at least %0d expected",
+                         p, fwd_list[p][stopped].seq, ahead, fwd_list[p][stopped].done_up - after, fwd_list[p][written].seq,
+                         AFTER_WRITES + 15 - ahead));
+      end
+    end
   endtask
 
   task automatic test_resume();
@@ -3931,6 +3965,224 @@ module llr_cluster_tb;
     end
   endtask
 
+  // Flit base fails, and flit base + 1 is stored and read from its slot behind
+  // the replay of base.  The uplink limit stops the engine at the last beat of
+  // base + 1, and base + 2 follows the replay after a pause, so it reaches the
+  // ring head while the engine is stalled.  It must be stored, not held, so it
+  // cannot reach the uplink within AFTER_WRITES cycles of its last beat, though
+  // the uplink is released 1 to 8 cycles after that beat.
+  task automatic test_refused();
+    int starts [PORTS];
+    bit [9:0] base [PORTS];
+    int index [PORTS];
+    bit waiting;
+    foreach (starts[p])
+      starts[p] = 50 * p + 20;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    wait_idle(1000);
+
+    for (int p = 0; p < PORTS; p++) begin
+      base[p] = tx_next[p];
+      err_fail_count[p][base[p]] = 1;
+      tx_gap[p][seq_add(base[p], 2)] = 24;
+      xb_limit[p] = xb_beats[p] + 16 + 15 - EGRESS_HELD;
+      index[p] = -1;
+      tx_budget[p] = 3;
+    end
+    waiting = 1;
+    while (waiting) begin
+      step();
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (index[p] < 0) begin
+          index[p] = forwarded_index(p, seq_add(base[p], 2), fwd_epoch[p]);
+          if (index[p] >= 0 && xb_beats[p] != xb_limit[p])
+            fail($sformatf("port %0d: %0d beats on the uplink at the last beat of flit %0d, expected the limit of %0d",
+                           p, xb_beats[p], seq_add(base[p], 2), xb_limit[p]));
+        end
+        if (index[p] < 0 || cycle < fwd_list[p][index[p]].last_cycle + 1 + p)
+          waiting = 1;
+        else
+          xb_limit[p] = -1;
+      end
+    end
+    wait_idle(2000);
+
+    for (int p = 0; p < PORTS; p++) begin
+      int latency;
+      latency = int'(fwd_list[p][index[p]].first_up - fwd_list[p][index[p]].last_cycle);
+      $display("port %0d: flit %0d decided with the engine stalled, first beat on the uplink %0d cycles after its last beat",
+               p, fwd_list[p][index[p]].seq, latency);
+      if (latency < AFTER_WRITES)
+        fail($sformatf("port %0d: flit %0d, decided with the engine stalled, left the uplink %0d cycles after its last beat, fewer than the %0d of a stored flit",
+                       p, fwd_list[p][index[p]].seq, latency, AFTER_WRITES));
+    end
+  endtask
+
+  // Flit base fails and base + 1 to base + 5 are stored behind it.  The engine
+  // reads them one beat a cycle behind the replay of base, streaming from
+  // base + 1 on.  The transmitter holds back base + 6, which goes to the macro
+  // of base + 2, and sends it so that the writer begins it over 16 phases from
+  // 8 cycles before the engine's first read of base + 2 to 7 after.  With the
+  // ring holding base + 6 alone, the engine takes that macro at the boundary
+  // in every phase, so base + 1 to base + 5 leave the uplink back to back.
+  task automatic boundary_round(int round);
+    bit [9:0] base [PORTS];
+    int replay [PORTS];
+    bit waiting;
+
+    for (int p = 0; p < PORTS; p++) begin
+      base[p] = tx_next[p];
+      err_fail_count[p][base[p]] = 1;
+      tx_nak_delay[p] = 100;
+      pcs_mode[p] = 0;
+      replay[p] = -1;
+      tx_budget[p] = 6;
+    end
+
+    // The engine first reads base + 2 38 cycles after the last beat of the
+    // replay, and the writer begins base + 6 23 cycles after its first beat,
+    // which follows an idle port.
+    waiting = 1;
+    while (waiting) begin
+      step();
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (replay[p] < 0) begin
+          replay[p] = forwarded_index(p, base[p], fwd_epoch[p]);
+          if (replay[p] >= 0) begin
+            pcs_mode[p] = 2;
+            pcs_start[p] = fwd_list[p][replay[p]].last_cycle + 15 + (p + 8 * round - 8);
+            tx_budget[p] = 1;
+          end
+        end
+        if (replay[p] < 0)
+          waiting = 1;
+      end
+    end
+    wait_idle(2000);
+
+    for (int p = 0; p < PORTS; p++) begin
+      int first;
+      string gaps;
+      bit spaced;
+      first = forwarded_index(p, seq_add(base[p], 1), replay[p]);
+      gaps = "";
+      spaced = 0;
+      for (int i = first + 1; i < first + 5; i++) begin
+        longint idle;
+        idle = fwd_list[p][i].first_up - fwd_list[p][i - 1].done_up - 1;
+        gaps = {gaps, $sformatf(" %0d", idle)};
+        if (idle != 0)
+          spaced = 1;
+      end
+      $display("round %0d port %0d: flits %0d to %0d behind the replay, idle cycles between them:%s",
+               round, p, seq_add(base[p], 1), seq_add(base[p], 5), gaps);
+      if (spaced)
+        fail($sformatf("port %0d: stored flits %0d to %0d left the uplink with idle cycles between them (%s), expected one beat a cycle",
+                       p, seq_add(base[p], 1), seq_add(base[p], 5), gaps));
+    end
+  endtask
+
+  task automatic test_boundary();
+    int starts [PORTS];
+    foreach (starts[p])
+      starts[p] = 70 * p + 300;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    for (int round = 0; round < 2; round++) begin
+      wait_idle(2000);
+      boundary_round(round);
+    end
+  endtask
+
+  // As in the overtake test, flit base + 2 fails and the engine takes the
+  // macro of base + 4 from the writer, which is ending base + 12, so base + 13
+  // waits for the rest of base + 5.  Flit base + 8 fails as well, and a copy
+  // of base + 3 and the replay of base + 8 follow base + 13, the last new
+  // flit.  The copy is dropped at the ring head in the cycle before the
+  // replay reaches it, while the engine reads base + 7, the only earlier flit
+  // left.  The replay must be held and leave the uplink directly behind
+  // base + 7.
+  task automatic test_dropped();
+    int starts [PORTS];
+    bit [9:0] base [PORTS];
+    bit [1:0] stage [PORTS];
+    longint from;
+    bit waiting;
+    foreach (starts[p])
+      starts[p] = 100 * p + 50;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = 0;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    wait_idle(3000);
+
+    from = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      base[p] = tx_next[p];
+      stage[p] = 0;
+      tx_nak_delay[p] = 150;
+      tx_resend_idle[p] = p;
+      tx_gap_done[p] = 0;
+      err_fail_count[p][seq_add(base[p], 2)] = 1;
+      err_fail_count[p][seq_add(base[p], 8)] = 1;
+      tx_budget[p] = 14;
+    end
+
+    // the NAK of base + 8 reaches the transmitter only with base + 13 on the PCS
+    waiting = 1;
+    while (waiting) begin
+      step();
+      waiting = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (stage[p] == 0 && nak_after(p, int'(seq_add(base[p], 2)), from) >= 0) begin
+          tx_nak_delay[p] = 1 << 30;
+          stage[p] = 1;
+        end
+        if (stage[p] == 1 && pcs_busy[p] && !pcs_flit[p].is_sync && pcs_flit[p].seq == seq_add(base[p], 13)) begin
+          tx_events[p].delete();
+          tx_spurious[p].push_back(tx_store[p][seq_add(base[p], 3)]);
+          tx_nak(p, seq_add(base[p], 8));
+          tx_nak_delay[p] = 150;
+          stage[p] = 2;
+        end
+        if (stage[p] != 2)
+          waiting = 1;
+      end
+    end
+    wait_idle(3000);
+
+    for (int p = 0; p < PORTS; p++) begin
+      int held;
+      longint idle;
+      held = forwarded_index(p, seq_add(base[p], 8), fwd_epoch[p]);
+      idle = fwd_list[p][held].first_up - fwd_list[p][held - 1].done_up - 1;
+      $display("port %0d: replay of %0d behind a dropped copy, %0d idle cycles behind flit %0d",
+               p, fwd_list[p][held].seq, idle, fwd_list[p][held - 1].seq);
+      if (idle != 0)
+        fail($sformatf("port %0d: replay of %0d left the uplink %0d cycles after flit %0d, expected directly behind it",
+                       p, fwd_list[p][held].seq, idle, fwd_list[p][held - 1].seq));
+    end
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":   test_workload();
@@ -3954,6 +4206,9 @@ module llr_cluster_tb;
       "retried":    test_retried();
       "holes":      test_holes();
       "held":       test_held();
+      "refused":    test_refused();
+      "boundary":   test_boundary();
+      "dropped":    test_dropped();
       default: begin
         fail($sformatf("unknown test %s", name));
         finish_bench();
