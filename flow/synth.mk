@@ -1,5 +1,6 @@
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 SYNTH_PERIOD_PS := 889
 SYNTH_VT := LVT RVT SLVT
