@@ -115,6 +115,7 @@ llr_slice      route 17   detailed route (41)   stopped     stopped     stopped 
 llr_slice      trial      global route, layers  stopped     stopped     see record   0           n/a    24,989 core     Slice routing runs
 llr_slice      route 18   global route          -63.6       -0.35       -8.6         0           n/a    24,989 core     Slice routing runs
 llr_cluster    trial 2    global route, repair  -49.1       -0.17       -15.4        18          n/a    266,939 core    Cluster clock tree and routing runs
+llr_slice      route 18   detailed route (22)   see record  see record  see record   0           0      24,989 core     Slice routing runs
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.

@@ -82,7 +82,7 @@ Closed: the specification and interface manual, the review table, both Murphi mo
 
 Open (each miss of the sign-off command stands in `signoff/pending`):
 
-- The layouts and sign-off runs below are of the RTL before the last three changes (commit 82342d8): the ACK timing, replay taken and the wait-buffer arbitration. Both levels are to be rebuilt and signed off again on the current RTL; until then no layout figure in this file is of the current RTL. Slice routing run 15, the first on the current RTL, ended global routing at -265.3 ps (TNS -26.1 ns), though its setup repair had reached +0.002 ps: the incremental route after the hold repair left two overflowed gcells beside the ring's read-select buffers and routed a select net round them (61.9 fF against 27.3 fF at placement). A full route of the same database, tried outside the flow, restored that net but left -244.9 ps at the SRAM read-data registers and -144.2 ps of hold at ring scan inputs, The detour survived detailed routing (clean in nine passes): the ECO read -302.1 ps on the extracted wires, and the run was stopped there. With an eighth of each layer held back instead of a fifth, the global router's own hint, the same database ended global routing at -14.2 ps with no overflow (routing run 16), and the flow now holds back an eighth; detailed routing and the later stages have not run on it. Slice routing run 14, on the RTL of commit 82342d8 with the ECO's new split rule, showed that moving every load of a net to a split buffer beside the loads leaves a long wire on the old driver (560 ps of slew at the buffer's input, setup -220.9 ps after the ECO's reroute) ([runs/slice_route.rst](runs/slice_route.rst)).
+- The layouts and sign-off runs below are of the RTL before the last three changes (commit 82342d8): the ACK timing, replay taken and the wait-buffer arbitration. Both levels are to be rebuilt and signed off again on the current RTL; until then no layout figure in this file is of the current RTL. On the current RTL the slice's ring area has not yet routed both fast and on time. With a fifth of each layer held back, routing run 15's incremental route after the hold repair sent a ring read-select net round two overflowed gcells (-265.3 ps at the end of global routing, -302.1 ps on the routed wires), while detailed routing was clean in nine passes. With an eighth, global routing ended at -14.2 ps (run 16), but the detailed router still had one violation after 41 passes and three and a half hours (run 17), too slow for the ECO and the slew and load stage, which route every wire again. Holding back more of M2 and M3 moved wires up but left -195.7 ps of hold at ring scan inputs before repair (a trial). The flow now holds back a fifth again and repairs setup a second time after the hold repair's route: routing run 18 ended global routing at -63.6 ps (TNS -0.35 ns) and -8.6 ps of hold, its worst paths from the ring's read select into the egress data registers, where the select register is clocked 58.4 ps after the egress register. Its detailed routing reached no violation in 22 passes (72.6 minutes on eight threads); the ECO and the later stages have not finished on it, so neither level has a layout of the current RTL yet. The ECO's split rule now puts a repeater halfway to a split buffer that stands more than 25 um from the driver, after slice routing run 14 showed 560 ps of slew at such a buffer's input; the rule has run only on estimated wires (10 of 20 splits took a repeater) ([runs/slice_route.rst](runs/slice_route.rst)). A trial of the top on the current RTL with the slice's tree views ended global routing at -49.1 ps, at the uplink credit registers as in cluster routing run 10 ([runs/cluster_route.rst](runs/cluster_route.rst)).
 - Slice: whole slice run 13 (recorded, on slice routing run 13, the current flow rebuilt from synthesis on an empty build folder) is SIGNOFF OPEN with 27 checks passing, setup +1.266 ps at SS and hold +3.167 ps at FF in both modes. Only electrical is open: 9 pins over the 320 ps slew limit at SS, TT and FF (worst 497.0 ps), all loads of the ring net `net9241`, whose `BUFx5` driver stands 50 um from them. The ECO now splits the nets over 90% of the limits on its extracted wires before its hold repair, repairs hold with `scan_en` at 0 and at 1, and routes every wire once (no violation in the first attempt, no marker of its own); the slew and load stage still found 96 pins over 95% on the new wires, split six nets and repeated two single-load nets, and its full reroute left the nine. A split kept the nearer half of the net's loads on the far driver, so splits now also move every load more than 25 um from the driver (commit 2869e06); that has not run on a routed slice, and the ECO and the slew and load stage rerun on the next build, since their scripts changed after run 13. Whole slice run 11 had 13 pins over, worst 370.0 ps. The threshold swaps' hold figure of -36.4 ps (-33.7 ps on run 12) was the `scan_en` port timed into scan enables with `scan_en` free, a path of neither mode; the stage now reports hold in each mode ([runs/slice_route.rst](runs/slice_route.rst), [runs/signoff.rst](runs/signoff.rst)).
 - Cluster on the slice of whole run 11: routing run 10 routed clean in 13 passes, but its ECO stalled at 4,827 router violations in the north band, where its setup repair had resized 267 cells. The ECO now repairs hold only and routes every signal wire again, and leaves setup to the threshold swaps and slew to the slew and load stage; that configuration has not run on the top yet, so whole cluster run 4 is still the cluster's verdict ([runs/cluster_route.rst](runs/cluster_route.rst)). `make gl-final` has run on the synthesized netlists only.
 - Long buses: a bus stage now builds every slice port net of the top as one `BUFx12f` chain at most 140 um apart, with a repeater beside each slice pin, and each port's landing entries have a fence of their own. A first trial on the slice's tree views (not a sign-off run) cut the top's share of `eg_data` from 774.8 to 246.7 ps, of `txl_*` from 710.9 to 353.9 ps and the arrival at `rx_*` from 574.6 to 464.1 ps at placement, but its detailed routing ended at 86 violations where the west ports' egress chains turned into the north band. The egress chains of the three lower rows now leave the spine column in the channel above their slice and run north over the slices above, with a repeater in each channel they cross; a second trial ended the first global route with 27 overflowed edges instead of 358, none in that corner, and every slice port group with positive slack at the end of global routing (`rx_*` +19.4 ps, `eg_valid` +108.1 ps). Its detailed routing reached no violation in nine passes (the first trial: 86 after sixteen); no ECO or extraction ran on it ([runs/cluster_place.rst](runs/cluster_place.rst), [doc/bus_plan.rst](doc/bus_plan.rst)). The budgets, flat timing and the cluster's final run on this flow are not done.
@@ -91,3 +91,4 @@ Open (each miss of the sign-off command stands in `signoff/pending`):
 - The slices' scan ports now sit beside their rows; in flat timing the slices' `scan_out` still takes up to 737.1 ps against its 720 ps budget.
 - The sign-off mutant check (`signoff run --only mutants` on each level, testbench of commit b56c148) catches 30 of 30 and 19 of 20 in the cluster's draw, where mutant 102 survives, and 30 of 30 and 19 of 20 in the slice's draw, where mutant 100 survives. Mutant 102 lets the ACK counter count credits below zero, which cannot change an ACK: between one flit's ACK and the next flit's advance, which reloads the counter, at most 15 credits return, and a false ACK would need 16. The four other survivors of the earlier draws change only when flits leave, and each is caught by a timed check: the `dropped` test catches cluster mutant 30 (a flit reaching the ring head in the cycle after a drop is stored instead of held), the `refused` test slice mutant 106 (a flit held while the engine is stalled), the `boundary` test slice mutant 13 (a streaming read that loses the writer's macro at a flit boundary), and the `resume` run's check of the writer's flit slice mutant 4 (a resumed engine that keeps the writer's macro).
 - Mutant 100 of the slice's draw (98 in the draws before the last RTL changes) holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. `make bench-naks` now preloads the counter through the hierarchy and catches that mutant (a copy of the slice registers with the bit held at 0 reads 0x00000003 back, the design 0x08000003), but the sign-off design check rejects a bench that reaches inside the design, so the run stays outside the bench list and the sign-off mutant check still counts the mutant as surviving.
+- Known weaknesses of the current RTL and its checks, none of which has failed a run: the 12-cycle bound for a replay that its port waits for holds in the 72 cases of the `awaited` test, not by construction, and an overtake while such a replay is awaited can still cost the ring's writer up to 31 cycles; the single ACK counter holds only for `EGRESS_DEPTH` up to 9 (an assertion and the specification say so); after a replay-taken recovery the port NAKs one unsent number every `RETRY_TIMEOUT` until the next new flit, and NAKS counts these NAKs; a lost ACK of the last flit of a burst is repaired only by the next ACK (seen in the message model); a configuration request that was ACKed and then lost in a reset is not caught by the bench's end-of-run check; the message model `llr_link` takes 265 s under load, close to its five-minute limit; the engine's streaming flag is a register, so the first read request of a flit after a cut-through or resumed flit loses the macro to the writer for one cycle, while the specification has the engine stream from its first request (no effect at the pins was found, since the egress queue's backlog absorbed the cycle where the case was forced); the `boundary` and `dropped` tests catch their mutants in one phase and one round, so a change of the engine's or pipeline's timing can move their cases out of reach. In CI the slice's early sign-off reads the unstitched placement, so it does not judge the scan ports, and the cluster's chains are not checked.
