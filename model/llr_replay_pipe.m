@@ -335,7 +335,8 @@ ruleset arrive: boolean; refuse: boolean; kind: kind_t do
     end;
 
     -- per-macro arbitration: a streaming read keeps its macro, and takes the
-    -- writer's at a flit boundary only while the ring is low
+    -- writer's at a flit boundary only while the ring is low; while a replay
+    -- is awaited the write always wins
     read_won := read_wanted;
     write_won := write_wanted;
     if read_wanted & write_wanted then
@@ -344,7 +345,7 @@ ruleset arrive: boolean; refuse: boolean; kind: kind_t do
         if !isundefined(last_read) then
           keeps_macro := last_read = read_slot % MACROS;
         end;
-        read_won := streaming & (keeps_macro | occupancy() <= OVERTAKE_LIMIT);
+        read_won := streaming & !hole_exists() & (keeps_macro | occupancy() <= OVERTAKE_LIMIT);
         write_won := !read_won;
         if read_won & !keeps_macro then
           cover "read takes the writer's macro at a flit boundary" true;

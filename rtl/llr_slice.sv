@@ -275,23 +275,24 @@ module llr_slice (
   );
 
   llr_wait_buffer u_wait_buffer (
-    .clk      (clk),
-    .rst_n    (reset_n),
-    .scan_en  (scan_en),
-    .ring_low (ring_low),
-    .advance  (advance),
-    .wr_req   (wr_req),
-    .wr_first (wr_first),
-    .wr_slot  (wr_slot),
-    .wr_beat  (wr_beat),
-    .wr_data  (wr_data),
-    .wr_grant (wr_grant),
-    .rd_req   (rd_req),
-    .rd_slot  (rd_slot),
-    .rd_beat  (rd_beat),
-    .rd_grant (rd_grant),
-    .rd_valid (rd_valid),
-    .rd_data  (rd_data)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .ring_low       (ring_low),
+    .replay_awaited (hole_outstanding),
+    .advance        (advance),
+    .wr_req         (wr_req),
+    .wr_first       (wr_first),
+    .wr_slot        (wr_slot),
+    .wr_beat        (wr_beat),
+    .wr_data        (wr_data),
+    .wr_grant       (wr_grant),
+    .rd_req         (rd_req),
+    .rd_slot        (rd_slot),
+    .rd_beat        (rd_beat),
+    .rd_grant       (rd_grant),
+    .rd_valid       (rd_valid),
+    .rd_data        (rd_data)
   );
 
   llr_route_table u_route (

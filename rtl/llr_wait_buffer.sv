@@ -3,6 +3,7 @@ module llr_wait_buffer (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         ring_low,
+  input  logic         replay_awaited,
   input  logic         advance,
   input  logic         wr_req,
   input  logic         wr_first,
@@ -41,10 +42,12 @@ module llr_wait_buffer (
   // per macro arbitration
   // A streaming read takes the writer's macro at a flit boundary only while the ring holds
   // at most 20 beats, since the writer then loses up to 31 cycles and the ring reaches 47.
+  // While a replay is awaited the write always wins, so that the replay never queues in the
+  // ring behind newer flits whose writes an overtake has held back.
   for (genvar m = 0; m < 4; m++) begin : g_arbiter
     assign write_hit[m] = wr_req && wr_slot[1:0] == 2'(m);
     assign read_hit[m] = rd_req && rd_slot[1:0] == 2'(m);
-    assign read_wins[m] = read_hit[m] && (!write_hit[m] || (streaming && (reading[m] || ring_low)));
+    assign read_wins[m] = read_hit[m] && (!write_hit[m] || (streaming && !replay_awaited && (reading[m] || ring_low)));
     assign write_wins[m] = write_hit[m] && !read_wins[m];
   end
 
