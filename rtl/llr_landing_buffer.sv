@@ -27,9 +27,9 @@ module llr_landing_buffer (
   logic [DEPTH-1:0]            next_slot;
   logic [DEPTH-1:0]            occupied;
   logic [DEPTH-1:0][WIDTH-1:0] selected;
-  logic [DEPTH-1:0][9:0]       following;
+  logic [DEPTH-1:0][10:0]      following;
   logic [WIDTH-1:0]            head;
-  logic [9:0]                  next_control;
+  logic [10:0]                 next_control;
   logic                        next_occupied;
 
   // The head beat's control fields and its request, the uplinks still to take
@@ -37,11 +37,12 @@ module llr_landing_buffer (
   logic                        head_valid;
   logic                        head_cfg;
   logic                        head_control_first;
+  logic                        head_control_last;
   logic                        stay_valid;
-  logic [1:0]                  stay_control;
+  logic [2:0]                  stay_control;
   logic [7:0]                  stay_request;
   logic                        leave_valid;
-  logic [1:0]                  leave_control;
+  logic [2:0]                  leave_control;
   logic [7:0]                  leave_request;
   logic [7:0]                  arriving_request;
   logic [7:0]                  following_request;
@@ -76,7 +77,7 @@ module llr_landing_buffer (
     end
 
     assign selected[i] = read_slot[i] ? value : '0;
-    assign following[i] = next_slot[i] ? {value[138], value[136:128]} : '0;
+    assign following[i] = next_slot[i] ? value[138:128] : '0;
   end
 
   // head beat and the control fields of the beat behind it
@@ -97,6 +98,10 @@ module llr_landing_buffer (
   assign head_data = head[127:0];
 
   // departure
+  // The last beat of a configuration request stays at the head until the
+  // port's request register is free again, that is until the response has
+  // been granted, so that the request's ACK, timed by this beat's credit,
+  // never releases a request that a reset can still lose.
   assign remaining = request & ~grant;
   assign config_take = head_valid & head_cfg & head_control_first & config_free;
 
@@ -104,7 +109,7 @@ module llr_landing_buffer (
     if (!head_valid) begin
       leave = 1'b0;
     end else if (head_cfg) begin
-      leave = !head_control_first || config_free;
+      leave = (!head_control_first && !head_control_last) || config_free;
     end else begin
       leave = remaining == 8'd0;
     end
@@ -115,10 +120,10 @@ module llr_landing_buffer (
   assign following_request = next_control[8] ? 8'd0 : next_control[7:0];
 
   assign stay_valid = head_valid | eg_valid;
-  assign stay_control = head_valid ? {head_control_first, head_cfg} : {eg_first, eg_cfg};
+  assign stay_control = head_valid ? {head_control_first, head_control_last, head_cfg} : {eg_first, eg_last, eg_cfg};
   assign stay_request = head_valid ? remaining : arriving_request;
   assign leave_valid = next_occupied | eg_valid;
-  assign leave_control = next_occupied ? next_control[9:8] : {eg_first, eg_cfg};
+  assign leave_control = next_occupied ? next_control[10:8] : {eg_first, eg_last, eg_cfg};
   assign leave_request = next_occupied ? following_request : arriving_request;
 
   always_ff @(posedge clk) begin
@@ -144,7 +149,7 @@ module llr_landing_buffer (
   end
 
   always_ff @(posedge clk) begin
-    {head_control_first, head_cfg} <= leave ? leave_control : stay_control;
+    {head_control_first, head_control_last, head_cfg} <= leave ? leave_control : stay_control;
   end
 
   // Gate-level runs start every register at random, the three reset stages up to rst_n_q
