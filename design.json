@@ -56,10 +56,10 @@
       "+test=contention",
       "+test=recovery",
       "+test=stall,holes",
-      "+test=reset,ack_reset",
+      "+test=reset,ack_reset,request_reset",
       "+test=config,starve",
       "+test=multicast",
-      "+test=respill,awaited",
+      "+test=respill,awaited,overtaken",
       "+test=resume,boundary"
     ]
   },

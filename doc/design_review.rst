@@ -5,6 +5,7 @@ The plan was reviewed against the requirements before design work began, by work
 Every finding from R1 to S3 was fixed in the specification before the RTL was written, and each names the test or run that covers it.
 Findings R1 to R11 come from the first review of the plan, and S1 to S3 from a second one.
 S4 and S5 are two further cases of the plan, first built as testbench runs once the RTL existed. S4 needs no change. S5 failed on the RTL, and its fix changed the wait buffer and the specification's definition of streaming.
+S6 and S7 were found in RTL simulation of the cluster after the first layout. S6 changed R6's fix, and S7 the wait buffer's arbitration.
 L1 was found when the slice was first routed. It changed the floorplan, so it was worked through against the plan in the same way.
 The test names are the testbench's runs (``+test=NAME``), described under Verification plan in the specification.
 
@@ -45,8 +46,8 @@ The test names are the testbench's runs (``+test=NAME``), described under Verifi
    * - R6
      - medium
      - Configuration responses on one fixed uplink, with requests held at the landing head, stop every port that receives a configuration flit whenever that uplink is starved.
-     - The configuration unit moves a request into a per-port register at once, and the response goes on the uplink that the request names.
-     - ``config``: uplink 0 starved for 10,000 cycles with a configuration read on every port; ports whose data use other uplinks keep 126 Gb/s and lose nothing.
+     - The configuration unit moves a request into a per-port register at once, and the response goes on the uplink that the request names. Since S6 a request's last beat waits at the landing head until its response is granted, so a starved response uplink stops the ports whose requests name it, and only those.
+     - ``config,starve``: uplink 0 starved for 10,000 cycles with a configuration read on every port; ports 5 to 7, whose data and responses use other uplinks, keep 126 Gb/s, ports 1 to 4, whose responses wait on uplink 0, stop with 64 flits unacknowledged, and nothing is lost.
    * - R7
      - high
      - A failed replay advances ``next_new``, so a new flit that fails next is NAKed with a number one too high (fail 5, fail its replay, fail 10 gives NAK 11), and flit 10 waits for the timeout.
@@ -97,6 +98,16 @@ The test names are the testbench's runs (``+test=NAME``), described under Verifi
      - After the worst overtake, the engine is stopped by the egress at the first beat of its flit in macro 3 and resumes one cycle before the writer reaches that macro. Having read the macro in the previous cycle, it counts as streaming and holds the writer off for its whole flit. After R1's 31 cycles the ring was estimated at about 56 beats. In the RTL an overtake at full speed holds the writer for 15 cycles in one macro, and one resume adds 15 more, for a peak of 43 beats. The second hold of R1's 31 cycles came in these runs only from a resumed engine, and with it the ring fills and a write hits it full. Each resume adds about 11 beats, so an engine slowed by the egress can hold the ring after all.
      - A read streams only while the engine has requested a read in every cycle since it finished its previous flit, so a resumed engine yields the macro to the writer for the rest of its flit. A streaming read takes the writer's macro at a flit boundary only while the ring holds at most 20 beats, so an engine that falls one macro behind the writer after a resume cannot overtake again before the ring has drained. The specification's definition of streaming changed with it.
      - ``resume``: an overtake in macro 2 with the engine stopped in macro 3, then an overtake in macro 1 with resumes in macros 2 and 3, the last release swept over 16 phases around the writer's arrival each time, with every byte and ACK checked and the ring's overflow assertion. Before the fix the first part peaked at 43 beats and the second overflowed the ring at bench cycle 3,638. With the current rule the run passes at 43 beats, and checks that the beats of a resumed flit that were not read before the writer arrived follow the writer's flit. The ``overtake`` run's ring peaks at 43 and the workload's at 19. Ring peaks come from ``make bench-peak``.
+   * - S6
+     - high
+     - A configuration read of port 0 is answered on uplink 6, which has no credit. The request's last beat leaves the landing buffer for the configuration unit at once, its credit gives the ACK 27 cycles after its last beat at the PCS, and the transmitter releases it. A reset 20 cycles later loses the request in its register, and it is never answered.
+     - A request's last beat stays at the landing head until the port's request register is free, which is when its response has been granted, so the request's ACK follows its response on ``up_*`` by at least three cycles. A port whose response waits on a starved uplink therefore stops, and R6's fix holds only for the other ports.
+     - ``reset,ack_reset,request_reset``: that read, reset 49 cycles after its last beat, must be resent and answered; every run holds a request's ACK to after its own response; ``config,starve`` as for R6.
+   * - S7
+     - high
+     - Flit F fails and 14 flits are stored behind it. While they drain behind F's replay, new flit j fails and 12 flits are stored behind it. An overtake in the wait buffer holds the writer back for about 30 cycles and the ring grows to 43 beats, all of newer flits, so j's good replay, which arrives when every earlier flit has left, is decided only after they are written, 26 cycles after its last beat at the PCS against the bound of 12.
+     - While a replay is awaited the write wins every macro meeting, so no overtake starts and none goes on. Stored flits ahead of the hole then leave at the input rate, and the drain returns to one beat a cycle once the replay is in.
+     - ``overtaken``: 36 cases of 11 or 14 stored flits, 0 or 1 new flits before j and 8 to 16 after it, at full input rate; each case whose earlier flits have left by the replay's last beat must meet 12 cycles. ``awaited``, ``drain`` and the pipeline model with the same rule.
    * - L1
      - high
      - Turned on their side (R90, R270 or either mirror), the SRAM macros' first read-data pin (``rd_out[0]``, 0.048 um from a corner of the macro) gets no access point in the router (DRT-0073), so the slice cannot be routed. A single macro in an empty die fails the same way in all four turned orientations and at every offset tried against the M5 tracks, with M6 and M7 allowed too, and passes upright (R0, MX, MY, R180). This also makes R8 moot.

@@ -262,7 +262,7 @@ edge 0 is the first edge that samples        effect
 
 Beats and credits presented while the logic behind them is in reset are ignored.
 A reset loses every flit in flight or stored, every unanswered configuration request and every counter.
-None of the lost flits has been acknowledged, because a flit's ACK leaves the cluster only two cycles after its last beat was on ``up_*`` of every uplink of its set, and an ACK still inside the cluster is dropped by the reset.
+None of the lost flits has been acknowledged, because a flit's ACK leaves the cluster only two cycles after its last beat was on ``up_*`` of every uplink of its set, a configuration request's only after its response was on ``up_*``, and an ACK still inside the cluster is dropped by the reset.
 Route tables return to their reset contents, in which ``ROUTE[i]`` holds uplink i mod 8 alone, and every port is unsynchronized.
 Each port then drops every flit for the reset value of ``RETRY_TIMEOUT`` (1024 cycles) and sends a sync request on ``txl_sync_req``, repeated at that interval until a sync flit arrives (Current-LLR specification, Reset and synchronization).
 
@@ -299,11 +299,15 @@ sync flits                      expect none, because the slices consume every sy
                                 every configuration request, so neither reaches an uplink
 flits forwarded again           accept a repeated flit after a cluster reset, because a flit forwarded before the
                                 reset whose ACK had not reached its transmitter is sent again after the sync
-                                handshake and forwarded a second time
+                                handshake and forwarded a second time, and likewise a repeated configuration
+                                response
+response uplinks                return credit on every uplink that configuration responses may name, because a
+                                port whose response waits for credit stops at its next beat, and its transmitter
+                                once 64 of its flits are unacknowledged
 ==============================  ====================================================================================
 
 Flits lost in a reset are replayed by their transmitters, not by the cluster.
-A transmitter releases a flit only on its ACK, which the cluster gives only after the flit is whole on every uplink of its set.
+A transmitter releases a flit only on its ACK, which the cluster gives only after the flit is whole on every uplink of its set, and for a configuration request only after its response has left.
 The testbench's reset run checks these rules against a central-crossbar model that holds beats for 200 cycles and returns a credit in the first cycle after reset, and it passes in the bench check of whole cluster run 4.
 
 The latencies count from the last beat of a flit at ``pcs_*`` to its first beat at ``up_*`` (forward) or to its NAK at ``txl_*``.

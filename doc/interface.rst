@@ -41,6 +41,8 @@ Each is a single-cycle pulse with its number.
 A port gives one ACK a flit, in sequence order.
 A flit's ACK is on ``txl_ack_*`` two cycles after its last beat was on ``up_*`` of the last uplink of its set to take it, so no ACK releases a flit that a reset can still lose.
 The ACK of a configuration request, or of a flit with an empty set, comes four cycles after its last beat was dropped from the landing buffer.
+A request's last beat is dropped no sooner than the cycle after its response was granted, so its ACK is on ``txl_ack_*`` at least three cycles after the response was on ``up_*``, and a reset before then loses nothing that the transmitter has released.
+While the response waits, the beats behind the request wait in the landing buffer.
 An ACK and a NAK can be given in the same cycle, and their order is free at the transmitter, because a NAKed number is always newer than the ACKed one.
 A sync request is never given in the same cycle as an ACK or a NAK.
 
@@ -185,10 +187,10 @@ Access cycle
 ~~~~~~~~~~~~
 
 The configuration unit takes a request from its port's landing head no earlier than cycle L + 8.
-It takes it no earlier than the cycle after the port's previous response was granted, which is cycle R - 1 of that response, and no earlier than 16 cycles after it took the previous request, since that flit's 16 beats leave the landing buffer one a cycle.
+It takes it no earlier than two cycles after the port's previous response was granted, which is cycle R of that response, because the previous request's last beat leaves the landing buffer only in the cycle after that grant, and no earlier than 16 cycles after it took the previous request, since that flit's 16 beats leave the landing buffer one a cycle.
 The access follows the take by 5 cycles, or by more while the unit serves another port.
 The response follows the access by 5 cycles when the unit's last response (port 0 after reset) was for the same port and by 6 when it was for another, and by more while another port's response is offered or the uplink grants another requester or has no credit.
-So A is at least L + 13, at least 4 cycles after the port's previous response and at least 16 cycles after the earliest access that these bounds give the port's previous request, and it is at most R - 5.
+So A is at least L + 13, at least 5 cycles after the port's previous response and at least 16 cycles after the earliest access that these bounds give the port's previous request, and it is at most R - 5.
 With no other request in the unit and nothing ahead of the request in its landing buffer, A is the latest of these lower bounds.
 
 STATUS and FORWARDED
@@ -236,8 +238,11 @@ Cases
      - Both are taken into their ports' request registers, and the configuration unit serves them in round-robin order, which is free.
      - ``config,starve``, with eight requests in one cycle.
    * - Two configuration flits of one port
-     - They are served in their order of arrival. The second waits at the landing head until the first's response is granted and the first's 16 beats have left, so its A is at least 4 cycles after the first's R and 16 cycles after the first's take.
-     - ``config,starve``, with three reads behind a starved uplink answered 9 and 16 cycles apart, and with writes of ``RETRY_TIMEOUT`` read back by the next flit of the same port.
+     - They are served in their order of arrival. The second waits at the landing head until the first's response is granted and the first's 16 beats have left, so its A is at least 5 cycles after the first's R and 16 cycles after the first's take.
+     - ``config,starve``, with three reads behind a starved uplink answered 10 and 16 cycles apart, and with writes of ``RETRY_TIMEOUT`` read back by the next flit of the same port.
+   * - A configuration request and a reset before its response has left
+     - The reset loses the request. Its ACK has not been given, so the transmitter resends it after the sync handshake and it is answered then. A response that left before the reset may be repeated.
+     - ``reset,ack_reset,request_reset``, with a read whose response uplink has no credit reset 49 cycles after the request's last beat and answered after the sync handshake.
    * - A configuration response and port beats on one uplink
      - The allocator treats the configuration unit as a ninth requester in its round robin. From the response's request, 3 or more cycles after A, to its grant, the uplink serves each port above the last one granted at most once.
      - ``config,starve``, with reads of port 7 answered on uplink 7 while ports 0 to 6 fill it. A response waited behind up to 6 beats.
@@ -248,8 +253,8 @@ Cases
      - One NAK is given a cycle. The failed flit goes first, always 8 cycles after its last beat, then holes oldest first, then a retry.
      - ``replay,walk``, where 8 failed flits are NAKed on time while a hole walk runs. Every run holds failed flits to 8 cycles and holes to their order.
    * - A read and a write on one wait-buffer macro in one cycle
-     - The read wins only while the engine streams, having requested a read in every cycle since it finished its previous flit, and in a macro that it did not read in the previous cycle only while the RX ring holds at most 20 beats. Otherwise the write wins.
-     - ``overtake``, ``respill``, ``resume``, ``boundary`` and ``drain``, through every byte in order and the ring's limit of 48 beats, and stored flits leaving one beat a cycle behind a replay, also when the writer begins a flit in the engine's next macro at its flit boundary.
+     - The read wins only while the engine streams, having requested a read in every cycle since it finished its previous flit, and no replay is awaited, and in a macro that it did not read in the previous cycle only while the RX ring holds at most 20 beats. Otherwise the write wins.
+     - ``overtake``, ``respill``, ``resume``, ``boundary`` and ``drain``, through every byte in order and the ring's limit of 48 beats, and stored flits leaving one beat a cycle behind a replay, also when the writer begins a flit in the engine's next macro at its flit boundary. ``awaited`` and ``overtaken``, with replays awaited during a drain leaving within 12 cycles.
    * - Two uplinks taking one port's head beat in one cycle
      - Both take it, and the beat leaves when every uplink of its set has taken it.
      - ``multicast``, through every byte on every uplink of each set.

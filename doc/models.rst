@@ -147,8 +147,9 @@ Arrivals are limited to three beats in any four cycles.
 Each cycle does, in order: the egress queue passes a beat on unless it refuses; read data from the previous cycle enter the egress queue; verdicts that are due are made known; the held flit goes to its slot if the engine stalls; the engine and the ring head request their macros; each macro is arbitrated; the ring head moves one beat (cut-through or write) or drops a whole flit; the engine reads one beat; the engine start and the head decision are made for the next cycle; and a beat may arrive.
 
 The engine streams from a request for a flit's first beat made in the cycle after it finished the flit before, read or cut through, for as long as it requests a read in every cycle.
-When the engine's read and the ring's write meet on a macro, the read wins only while the engine streams, and in a macro that it did not read in the previous cycle only while the ring holds at most the overtake limit.
+When the engine's read and the ring's write meet on a macro, the read wins only while the engine streams and no hole is outstanding, and in a macro that it did not read in the previous cycle only while the ring holds at most the overtake limit.
 Otherwise the ring's write wins.
+The model sees a hole in the cycle in which it opens or closes, while the RTL registers it and sees it two cycles later.
 A stored flit is read only after its last beat is written.
 A cut-through flit whose beat finds the egress queue full is spilled: its remaining beats are written into its slot and the engine finishes it from there.
 The next flit in order is held while the engine drains the flit before it and is then cut through, unless the engine stalls, in which case it is written into its slot.
@@ -232,14 +233,14 @@ The following were decided while writing the model.
 Results
 -------
 
-The models were run with ``make model`` (rumur v2025.02.02-1, cc 12.4.0, three threads) on a shared machine.
+The models were run with ``make model`` (rumur v2025.02.02-1, cc 12.4.0, four threads) on a machine shared with a layout run.
 
 ==================  ===========  =============  =======  ==========
 model               states       rules fired    time     result
 ==================  ===========  =============  =======  ==========
-llr_link            7,203,792    27,833,150     265 s    no error
-llr_link_fails      2,348,873    8,554,398      79 s     no error
-llr_replay_pipe     62,235       204,320        4 s      no error
+llr_link            7,203,792    27,833,150     245 s    no error
+llr_link_fails      2,348,873    8,554,398      73 s     no error
+llr_replay_pipe     62,472       204,829        4 s      no error
 ==================  ===========  =============  =======  ==========
 
 Most of the message model's time goes to the liveness proof after the search.

@@ -161,6 +161,8 @@ A read that loses to the writer does not end streaming, but a cycle without a re
 A streaming read keeps the macro that it read in the previous cycle.
 It takes a macro that it did not read in the previous cycle, which is the writer's macro at a flit boundary, only while the RX ring holds at most 20 beats.
 An engine that trails the writer by one macro therefore gets past it at its next flit boundary and then reads one beat a cycle, so a backlog drains at the egress's speedup.
+While a replay is awaited, that is while the replay control has a hole outstanding, the write wins every meeting, so that the newer flits ahead of the replay in the ring are written without delay and the replay is decided as soon as it arrives.
+Stored flits ahead of the hole then leave only as fast as the writer leaves their macros free, which is the input rate, and the drain returns to one beat a cycle when the hole is filled.
 An engine that resumes after an egress stall yields the macro to the writer for the rest of that flit, even when it resumes one cycle ahead of it, and the limit of 20 beats keeps an engine slowed by egress back-pressure from holding the ring to its own rate.
 A stored flit is read only after its last beat is written.
 A slot is free again only when every beat of its flit has been read.
@@ -253,7 +255,8 @@ A failed flit leaves replay taken as it is, since with replay taken set the fail
 Any change of ``next_new`` clears the new flit retried bit.
 
 ``next_fwd`` advances when a flit's last beat has left the ring or its slot into the egress queue, never at the decision, so a slot is free again only when it is empty.
-The flit's ACK waits until that beat has also left the port's landing buffer for every uplink of its set, or for the configuration unit, because until then a reset can still lose the flit.
+The flit's ACK waits until that beat has also left the port's landing buffer for every uplink of its set, because until then a reset can still lose the flit.
+A configuration request's ACK waits until its response has been granted on its uplink, because until then a reset can still lose the request.
 The ACK carries ``next_ack``, which then advances by one, so the port gives one ACK a flit in sequence order.
 The transmitter keeps at most 64 flits unacknowledged, so a flit inside the window always finds its slot empty, and a stalled egress or uplink stops the link by withholding ACKs.
 
@@ -295,7 +298,7 @@ A good sync flit loads ``next_fwd``, ``next_new`` and ``next_ack`` with its numb
 While the port is unsynchronized every other flit, good or failed, is dropped without a NAK and counted.
 A sync flit that arrives after synchronization is dropped.
 Flits in flight or stored at reset are lost, and the transmitter replays them.
-None of them has been acknowledged, because a flit's ACK waits until its last beat has left the landing buffer, and the ACK pipeline enters reset at the same edge as the crossbar's output and uplink registers.
+None of them has been acknowledged, because a flit's ACK waits until its last beat has left the landing buffer and a configuration request's until its response has left, and the ACK pipeline enters reset at the same edge as the crossbar's output and uplink registers.
 An ACK that is still in the slice or its NAK/ACK station at that edge is lost instead.
 A flit forwarded before the reset whose ACK had not reached the transmitter is forwarded again, because the port keeps no state across a reset, so a receiver of the uplinks must accept a repeated flit after a cluster reset.
 The handshake is needed because the transmitter may have stopped with 64 flits unacknowledged and has no timeout of its own, and because a flit that fails just after reset would otherwise never be NAKed.
@@ -323,8 +326,12 @@ Configuration unit
 ~~~~~~~~~~~~~~~~~~
 
 A configuration request reaches the landing buffer of its port with ``eg_cfg`` set.
-If the port's request register is free, the unit takes the request from the first beat into that register at once and drops the flit's 16 beats from the landing buffer, one a cycle, without using an uplink.
-If the register is busy, the flit waits at the landing head, so a starved response holds only that port's next configuration flit.
+If the port's request register is free, the unit takes the request from the first beat into that register at once and drops the flit's beats from the landing buffer, one a cycle, without using an uplink.
+The last beat stays at the landing head until the register is free again, that is until the response has been granted.
+Its credit times the request's ACK, so the transmitter keeps the request until the response has left, and a reset before then loses nothing that the transmitter has released.
+If the register is busy, a second request waits at the landing head.
+Everything behind a request waits in the landing buffer while its response waits, so a starved response uplink stops the port's egress, and the port's transmitter stops once 64 flits are unacknowledged.
+Ports whose requests name other uplinks are not held.
 The unit makes one register access at a time over the ``cfg_*`` bus, choosing among the ports with a pending request in round-robin order.
 It then builds the response beat in the same register and offers it to the allocator of the uplink that the request names, as a ninth requester.
 The register is free again when the response has left.
@@ -379,6 +386,7 @@ The longest such time is an overtake in the wait buffer.
 Both the engine and the ring visit the macros in the same order, so a backlog drains only if the engine overtakes the ring's writes.
 An overtake costs the writer the engine's whole flit in one macro and the rest of the engine's next flit in the next macro, at most 31 cycles in 32, in which at most 28 beats arrive and at least one is written.
 An overtake starts only while the ring holds at most 20 beats, a flit waiting for its verdict and the arrivals of its four verdict cycles, so the ring needs 20 + 27 = 47 beats and is built with 48.
+No overtake starts, and no read keeps a macro against the writer, while a replay is awaited, so the flits that arrive ahead of an awaited replay are written as they reach the ring head.
 Without that limit an engine slowed by short egress refusals streams again from each flit boundary and overtakes the writer flit after flit, and the ring overflowed in the ``contention`` run.
 A held flit waits only while the engine moves and the ring holds at most 32 beats.
 Without that limit, repeated egress refusals each spill a cut-through flit and hold the next behind it, and the ring grows without bound, as the pipeline model showed.
@@ -456,7 +464,7 @@ Verification plan
 -----------------
 
 The testbench drives all eight ports from transmitter models that follow the replay rules, checks every delivered byte against a reference model of this specification, and models the central crossbar with credits.
-The sign-off command takes at most twelve runs, so the replay run goes on with the hole-walk, burst-end and retried-flit tests, the overtake run with the drain, held-flit, dropped-copy and refused-flit tests, the stall run with the oldest-hole test, the reset run with the ACK-reset test, the configuration run with the starved-uplink test, the respill run with the awaited-replay test and the resume run with the flit-boundary test, each after a reset of its own.
+The sign-off command takes at most twelve runs, so the replay run goes on with the hole-walk, burst-end and retried-flit tests, the overtake run with the drain, held-flit, dropped-copy and refused-flit tests, the stall run with the oldest-hole test, the reset run with the ACK-reset and request-reset tests, the configuration run with the starved-uplink test, the respill run with the awaited-replay and overtaken-replay tests and the resume run with the flit-boundary test, each after a reset of its own.
 
 =====================  ==========================================================================
 run                    what it shows
@@ -470,11 +478,12 @@ contention             two ports on one uplink for 3,000 cycles, every byte chec
 recovery               one replay followed by 300 back-to-back flits, and a 100-cycle contention burst followed by free uplinks; latency back within 12 cycles within ten flits
 stall                  uplink credits held at zero for 2,000 cycles, once mid-cut-through and once mid-drain, with a held flit in the ring, the transmitter keeping its full window; assertion that no write hits a slot with unread beats
 holes                  every uplink stopped in mid-flit F, with the window filled up to F + 63 and the flits at offsets 16 to 31 and 48 to 63 failing until each has been NAKed as the oldest hole. Every NAK must name the oldest hole, so it is checked at each of those offsets with the other half of the window claimed.
-reset                  reset in mid-traffic with the transmitters at 537 and at 1,020, the central crossbar holding beats for 200 cycles, a beat and a credit in the first cycle after reset, the quiet time and the sync handshake, a failed first flit after reset, and flits forwarded again after a reset. The ACK-reset test resets the cluster once 4 beats of a flit have left on an uplink fed one credit every 30 cycles, and the flit must still reach that uplink whole
-configuration          reads and writes of every register on every port, route-table writes against lookups, two configuration flits in one cycle, and uplink 0 starved for 10,000 cycles with configuration reads on all ports while data on other uplinks keeps its rate
+reset                  reset in mid-traffic with the transmitters at 537 and at 1,020, the central crossbar holding beats for 200 cycles, a beat and a credit in the first cycle after reset, the quiet time and the sync handshake, a failed first flit after reset, and flits forwarded again after a reset. The ACK-reset test resets the cluster once 4 beats of a flit have left on an uplink fed one credit every 30 cycles, and the flit must still reach that uplink whole. The request-reset test sends one read whose response uplink has no credit and resets the cluster 49 cycles after the request's last beat, and the transmitter must resend it and get an answer
+configuration          reads and writes of every register on every port, route-table writes against lookups, two configuration flits in one cycle, and uplink 0 starved for 10,000 cycles with configuration reads on all ports. Ports 5 to 7, whose data and responses use other uplinks, keep their rate, and ports 1 to 4, whose responses wait on uplink 0, stop with 64 flits unacknowledged and are answered once the uplink returns
 multicast              multicast sets with uplink contention
 respill                flits 20 and 21 fail, so 20 is NAKed twice and two replay copies of it arrive. The first spills into its slot under an uplink limit, and the second is decided before, during or after the reads from that slot, over 24 phases. Every flit must arrive once and in order, and the duplicate counter must agree.
-awaited                flit F is replayed behind 5 stored flits. Then, m = 0 to 7 flits later, flit j fails, a = 1 to 3 flits are stored, j's first replay fails, b = 1 to 3 more are stored, and j's good replay arrives once every earlier flit has left the uplink. In all 72 cases j's first beat must reach the uplink within 12 cycles of its last beat.
+awaited                flit F is replayed behind 5 stored flits. Then, m = 0 to 7 flits later, flit j fails, a = 1 to 3 flits are stored, j's first replay fails, b = 1 to 3 more are stored, and j's good replay arrives once the last stored flit is written and every earlier flit has left the uplink. In all 72 cases j's first beat must reach the uplink within 12 cycles of its last beat.
+overtaken              flit F is replayed behind s = 11 or 14 stored flits, which drain while new flits come at seven beats in eight. n = 0 or 1 flits after the replay, flit j fails, and its replay follows k = 8 to 16 new flits. In each of the 36 cases in which the flit ahead of j has left the uplink before the replay's last beat, j's first beat must reach the uplink within 12 cycles of that beat, and at least one case must qualify.
 drain                  flit N fails and its NAK reaches the transmitter 300 cycles late, so 17 or 18 flits are stored. They must leave one beat a cycle behind the replay, the port must cut through again within 128 cycles a stored flit plus 256, and the next 30 flits must meet the 12-cycle bound.
 held                   every port repeats the drain test's late NAK. Every flit from the second after the replay until the port cuts through again must leave the uplink directly behind the flit before it, because the flit at which the engine catches up with the ring is held while the last stored flit is read.
 dropped                as in the overtake test, a second failed flit is replayed behind a copy of an earlier flit, which is dropped at the ring head in the cycle before the replay reaches it, while the engine reads the only earlier flit left. The replay must be held and leave the uplink directly behind that flit.
@@ -483,5 +492,5 @@ resume                 after the worst overtake, the engine is stopped by the up
 boundary               five flits are stored behind a replay, and the writer begins a flit in the macro of the second of them over 16 phases, from 8 cycles before the engine's first read of it to 7 after, with the ring holding that flit alone. The engine takes the macro at the boundary in every phase, so the five leave the uplink one beat a cycle.
 =====================  ==========================================================================
 
-Every run holds each ACK of a data flit to two cycles after the flit's last beat on ``up_*`` of the last uplink of its set, and the ACK of a configuration request to a cycle after the response of the port's request ahead of it.
+Every run holds each ACK of a data flit to two cycles after the flit's last beat on ``up_*`` of the last uplink of its set, and the ACK of a configuration request to a cycle after its response.
 At the end of every test, each flit that an ACK released must have reached its uplinks whole at least once.

@@ -8,7 +8,24 @@ The wider value type is needed because the modular differences go negative befor
 Final runs
 ----------
 
-``make model`` was run on the models with the ACK at the cluster's exit and the new rules of replay taken, with three verifier threads, on a machine shared with other jobs (load average 11 to 14):
+``make model`` was run again with the wait-buffer rule that gives the write every macro meeting while a replay is awaited, with the verifier's four threads, beside a slice layout run:
+
+.. code-block:: text
+
+   make model BUILD=/var/cache/current-llr/t32m
+   model llr_link
+           7203792 states, 27833150 rules fired in 245s.
+   model llr_link_fails
+           2348873 states, 8554398 rules fired in 73s.
+   model llr_replay_pipe
+           62472 states, 204829 rules fired in 4s.
+
+All three reported "No error found", with every cover hit, the read taking the writer's macro at a flit boundary 826 times in the pipeline model.
+The message model has no configuration requests, so the rule that a request's ACK follows its response is not in it.
+
+The run before it, with the ACK at the cluster's exit and the new rules of replay taken:
+
+It was made with three verifier threads, on a machine shared with other jobs (load average 11 to 14):
 
 .. code-block:: text
 

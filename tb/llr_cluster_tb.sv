@@ -18,11 +18,11 @@ module llr_cluster_tb;
   localparam int QUIET_MARGIN = 8;
   localparam int QUIET_SLACK = 3;
   // A slice register access falls 13 or more cycles after the request's last
-  // beat at the PCS pins, 4 or more after the response of the port's previous
+  // beat at the PCS pins, 5 or more after the response of the port's previous
   // request, 16 or more after the earliest access of that request, and 5 or
   // more before its own response at the uplink pins.
   localparam int ACCESS_AFTER_LAST_BEAT = 13;
-  localparam int ACCESS_AFTER_RESPONSE = 4;
+  localparam int ACCESS_AFTER_RESPONSE = 5;
   localparam int ACCESS_AFTER_ACCESS = 16;
   localparam int RESPONSE_AFTER_ACCESS = 5;
   // the route lookup is 5 cycles after a flit's last beat, and an access reads
@@ -45,6 +45,9 @@ module llr_cluster_tb;
   // cycles from the last beat on pcs_* of the flit that ack_reset cuts
   // through to the reset, when 4 of its beats have left on uplink 3
   localparam int ACK_RESET_AFTER = 124;
+  // cycles from the last beat on pcs_* of the request that request_reset
+  // sends to its reset
+  localparam int REQUEST_RESET_AFTER = 49;
   // a retry is on the pins RETRY_TIMEOUT and this many cycles after the last
   // beat of the flit whose decision restarted the timer
   localparam int RETRY_LATENCY = 8;
@@ -52,6 +55,10 @@ module llr_cluster_tb;
   // there, a cycle apart from its decision, reaches the uplink pins no sooner
   // than this after that flit's last beat on pcs_*
   localparam int AFTER_WRITES = CUT_THROUGH + 16;
+  // a stored flit whose writes meet no read is in its slot 22 cycles after its
+  // last beat on pcs_*, and this long with room for a ring that an earlier
+  // overtake has left behind
+  localparam int STORED_WRITTEN = 32;
   // drain limit per stored flit, and its margin
   localparam int DRAIN_PER_FLIT = 128;
   localparam int DRAIN_MARGIN = 256;
@@ -384,6 +391,9 @@ module llr_cluster_tb;
   longint   rate_done [PORTS][$];
   int       awaited_latency [72];
   int       awaited_done;
+  int       overtaken_latency [36];
+  bit       overtaken_counted [36];
+  int       overtaken_done;
 
   // reporting
 
@@ -959,9 +969,8 @@ module llr_cluster_tb;
     rm_ack_place(p, a);
   endfunction
 
-  // A configuration request is taken only after the response of the port's
-  // request ahead of it has left, so that response is on up_* before the
-  // ACK.  A data flit's delivery is judged at the end of the cycle, since its
+  // A configuration request is acknowledged only after its response is on
+  // up_*.  A data flit's delivery is judged at the end of the cycle, since its
   // last beat may be on up_* in the cycle of the ACK.
   function automatic void rm_ack_place(int p, bit [9:0] a);
     int i;
@@ -975,9 +984,9 @@ module llr_cluster_tb;
       return;
     end
     foreach (cfg_expect[p][k])
-      if (cfg_expect[p][k].seq == a && k > 0)
-        fail($sformatf("port %0d: ACK %0d of a configuration request before the response to request %0d ahead of it",
-                       p, a, cfg_expect[p][0].seq));
+      if (cfg_expect[p][k].seq == a)
+        fail($sformatf("port %0d: ACK %0d of a configuration request before the response to %0d",
+                       p, a, cfg_expect[p][k].seq));
   endfunction
 
   function automatic void rm_ack_delivered();
@@ -2655,7 +2664,7 @@ module llr_cluster_tb;
   endtask
 
   // Three reads of one port wait behind an uplink without credit. Once credit
-  // returns, the second is answered 9 cycles after the first, since it waited
+  // returns, the second is answered 10 cycles after the first, since it waited
   // at the landing head for that response, and the third 16 cycles after the
   // second, since it waited for the second flit's beats to leave.
   task automatic requests_of_one_port(int q, int u);
@@ -2997,17 +3006,88 @@ module llr_cluster_tb;
       real rate;
       rate_on[p] = 0;
       rate = rate_gbps(p);
-      if (rate < slowest)
+      if (p >= 5 && rate < slowest)
         slowest = rate;
     end
-    $display("ports 1 to 7 with uplink 0 starved: slowest %.3f Gb/s; port 0 holds %0d flits", slowest, tx_unacked[0]);
+    $display("ports 5 to 7 with uplink 0 starved: slowest %.3f Gb/s; port 0 holds %0d flits", slowest, tx_unacked[0]);
     if (slowest < 126.0)
-      fail($sformatf("a port routed away from the starved uplink fell to %.3f Gb/s", slowest));
+      fail($sformatf("a port whose data and response avoid the starved uplink fell to %.3f Gb/s", slowest));
+
+    // the ACKs of ports 1 to 4 wait behind their requests, so each transmitter
+    // stops with a full window
+    for (int p = 1; p < 5; p++) begin
+      $display("port %0d: %0d flits unacknowledged behind its request", p, tx_unacked[p]);
+      if (tx_unacked[p] != WINDOW)
+        fail($sformatf("port %0d: %0d flits unacknowledged behind a request whose response waits, expected %0d",
+                       p, tx_unacked[p], WINDOW));
+    end
     for (int p = 0; p < PORTS; p++)
       if (cfg_expect[p].size() + tx_cfg[p].size() != ((p < 5) ? 1 : 0))
         fail($sformatf("port %0d: %0d configuration requests outstanding, expected %0d",
                        p, cfg_expect[p].size() + tx_cfg[p].size(), (p < 5) ? 1 : 0));
     xb_withhold[0] = 0;
+    stop_traffic();
+    wait_idle(8000);
+  endtask
+
+  // Port 0 sends one read of its own RETRY_TIMEOUT, answered on uplink 6,
+  // which has had no credit since the reset.  The cluster is reset for two
+  // cycles REQUEST_RESET_AFTER cycles after the request's last beat on pcs_*,
+  // while the response still waits, and the central crossbar returns uplink
+  // 6's full credit with that reset.  Unless an ACK has released it, the
+  // transmitter resends the request after the sync handshake.
+  task automatic test_request_reset();
+    int starts [PORTS];
+    cfg_op_t request;
+    int index;
+    int answers;
+    longint last_beat;
+    longint acked;
+    foreach (starts[p])
+      starts[p] = 400 + 3 * p;
+    xb_total[6] = 0;
+    startup(starts);
+    pcs_mode[0] = 0;
+    pcs_phase[0] = 0;
+    tx_nak_delay[0] = 2;
+    tx_budget[0] = 0;
+    tx_enable[0] = 1;
+    request = op(0, 0, 8'h41, 0, 6);
+    tx_cfg[0].push_back(request);
+    index = -1;
+    while (index < 0) begin
+      step();
+      for (int i = fwd_epoch[0]; i < fwd_list[0].size(); i++)
+        if (fwd_list[0][i].is_config)
+          index = i;
+    end
+    last_beat = fwd_list[0][index].last_cycle;
+    while (cycle < last_beat + REQUEST_RESET_AFTER)
+      step();
+    acked = -1;
+    foreach (ack_pins_seq[0][i])
+      if (ack_pins_seq[0][i] == fwd_list[0][index].seq)
+        acked = ack_pins[0][i];
+    $display("port 0 request seq %0d: last beat at cycle %0d, ACK at cycle %0d, reset at cycle %0d",
+             fwd_list[0][index].seq, last_beat, acked, cycle);
+
+    xb_total[6] = 16;
+    assert_reset();
+    run(1);
+    release_reset();
+    wait_synchronized(3 * RESET_RETRY);
+    answers = 0;
+    for (int t = 0; t < 3000 && answers == 0; t++) begin
+      step();
+      foreach (cfg_results[i])
+        if (cfg_results[i].op.tag == request.tag)
+          answers++;
+    end
+    $display("port 0 request tag %08h: %0d responses after the reset", request.tag, answers);
+    if (answers == 0)
+      fail($sformatf("port 0: request seq %0d, %s, never answered after the reset", fwd_list[0][index].seq,
+                     (acked >= 0) ? $sformatf("ACKed at cycle %0d", acked) : "not ACKed before the reset"));
+    wait_idle(4000);
   endtask
 
   task automatic test_multicast();
@@ -3592,8 +3672,10 @@ module llr_cluster_tb;
   // flits keep coming.  m new flits after the replay, flit j fails, a flits
   // are stored, the first replay of j fails, b more are stored, and then j's
   // good replay arrives.  The transmitter holds that replay until the last
-  // flit ahead of j is on the uplink, so that every earlier flit has left
-  // before the replay's last beat.
+  // stored flit is written and the last flit ahead of j is on the uplink, so
+  // that every earlier flit has left before the replay's last beat.  While j
+  // is awaited the writer wins its macro from the engine, so a flit ahead of
+  // j that meets the last stored flit's writes would otherwise leave late.
   task automatic awaited_case(int p, int m, int a, int b, output int latency);
     bit [9:0] failed;
     bit [9:0] awaited;
@@ -3603,6 +3685,7 @@ module llr_cluster_tb;
     int paused;
     longint mark;
     longint left;
+    longint written;
     while (!port_idle(p))
       step();
     run(30);
@@ -3619,8 +3702,9 @@ module llr_cluster_tb;
     release_nak(p, awaited, seq_add(awaited, a + b), mark);
     while (pcs_busy[p])
       step();
+    written = cycle + STORED_WRITTEN;
     paused = 0;
-    while (fwd_done[p] + 1 < fwd_list[p].size()
+    while (cycle < written || fwd_done[p] + 1 < fwd_list[p].size()
            || (fwd_done[p] + 1 == fwd_list[p].size() && ra_count[p][p] == 0)) begin
       pcs_idle[p] = 1;
       paused++;
@@ -3698,6 +3782,111 @@ module llr_cluster_tb;
     if (over > 0)
       fail($sformatf("awaited replay left %0d cycles after its last beat in %0d of 72 cases, bound %0d",
                      worst, over, FWD_BOUND));
+  endtask
+
+  // Flit F fails and is replayed after s stored flits, which drain behind it
+  // while new flits keep coming.  n new flits after the replay, flit j fails,
+  // and its replay follows k more new flits, with the PCS at seven beats in
+  // eight throughout.  The replay counts against the bound only when the flit
+  // ahead of it has left the uplink before the replay's last beat.
+  task automatic overtaken_case(int p, int s, int n, int k, output int latency, output bit counted);
+    bit [9:0] failed;
+    bit [9:0] awaited;
+    int from;
+    int index;
+    longint mark;
+    longint left;
+    while (!port_idle(p))
+      step();
+    run(30);
+    failed = seq_add(tx_next[p], 2);
+    awaited = seq_add(failed, s + 1 + n);
+    err_fail_count[p][failed] = 1;
+    err_fail_count[p][awaited] = 1;
+    from = fwd_list[p].size();
+    tx_budget[p] = -1;
+    mark = cycle;
+    release_nak(p, failed, seq_add(failed, s), mark);
+    release_nak(p, awaited, seq_add(awaited, k), mark);
+
+    index = -1;
+    while (index < 0 || !fwd_list[p][index].complete) begin
+      step();
+      if (index < 0)
+        index = forwarded_index(p, awaited, from);
+    end
+    tx_budget[p] = 0;
+    latency = int'(fwd_list[p][index].first_up - fwd_list[p][index].last_cycle);
+    left = fwd_list[p][index - 1].done_up;
+    counted = left < fwd_list[p][index].last_cycle;
+    $display("case s %0d n %0d k %0d: flit %0d replayed, earlier flits left %0d cycles before its last beat, first beat on the uplink %0d cycles after it",
+             s, n, k, awaited, fwd_list[p][index].last_cycle - left, latency);
+    tx_events[p].delete();
+  endtask
+
+  task automatic overtaken_port(int p);
+    for (int c = p; c < 36; c += PORTS)
+      overtaken_case(p, (c / 18 == 0) ? 11 : 14, (c / 9) % 2, 8 + c % 9,
+                     overtaken_latency[c], overtaken_counted[c]);
+    overtaken_done++;
+  endtask
+
+  // The 36 cases of s 11 and 14, n 0 and 1 and k 8 to 16, spread over the
+  // ports, each alone on its own uplink with each credit returned a cycle after
+  // its beat.  NAKs reach the transmitters only through release_nak, and the
+  // retry timer is set beyond every case.
+  task automatic test_overtaken();
+    int starts [PORTS];
+    int counted;
+    int over;
+    int worst;
+    foreach (starts[p])
+      starts[p] = 70 * p + 130;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    for (int p = 0; p < PORTS; p++)
+      config_access(p, op(1, p, 8'h41, 5000, p));
+    wait_idle(1000);
+    for (int p = 0; p < PORTS; p++)
+      tx_nak_delay[p] = 1 << 30;
+    for (int u = 0; u < UPLINKS; u++)
+      xb_hold[u] = 1;
+    overtaken_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      fork
+        overtaken_port(port);
+      join_none
+    end
+    while (overtaken_done < PORTS)
+      step();
+
+    counted = 0;
+    over = 0;
+    worst = 0;
+    foreach (overtaken_latency[i]) begin
+      if (!overtaken_counted[i])
+        continue;
+      counted++;
+      note_latency(overtaken_latency[i]);
+      if (overtaken_latency[i] > FWD_BOUND)
+        over++;
+      if (overtaken_latency[i] > worst)
+        worst = overtaken_latency[i];
+    end
+    $display("replays awaited during a drain: %0d of 36 cases with the earlier flits gone, %0d of them over %0d cycles, worst %0d",
+             counted, over, FWD_BOUND, worst);
+    if (counted == 0)
+      fail("no case had the earlier flits gone before the awaited replay");
+    if (over > 0)
+      fail($sformatf("replay awaited during a drain left %0d cycles after its last beat in %0d of %0d cases, bound %0d",
+                     worst, over, counted, FWD_BOUND));
   endtask
 
   // Every port loses flit X + 1 behind failed flit X, which leaves replay taken
@@ -4200,9 +4389,11 @@ module llr_cluster_tb;
       "respill":    test_respill();
       "resume":     test_resume();
       "ack_reset":  test_ack_reset();
+      "request_reset": test_request_reset();
       "burst_end":  test_burst_end();
       "drain":      test_drain();
       "awaited":    test_awaited();
+      "overtaken":  test_overtaken();
       "retried":    test_retried();
       "holes":      test_holes();
       "held":       test_held();
