@@ -483,7 +483,7 @@ configuration          reads and writes of every register on every port, route-t
 multicast              multicast sets with uplink contention
 respill                flits 20 and 21 fail, so 20 is NAKed twice and two replay copies of it arrive. The first spills into its slot under an uplink limit, and the second is decided before, during or after the reads from that slot, over 24 phases. Every flit must arrive once and in order, and the duplicate counter must agree.
 awaited                flit F is replayed behind 5 stored flits. Then, m = 0 to 7 flits later, flit j fails, a = 1 to 3 flits are stored, j's first replay fails, b = 1 to 3 more are stored, and j's good replay arrives once the last stored flit is written and every earlier flit has left the uplink. In all 72 cases j's first beat must reach the uplink within 12 cycles of its last beat.
-overtaken              flit F is replayed behind s = 11 or 14 stored flits, which drain while new flits come at seven beats in eight. n = 0 or 1 flits after the replay, flit j fails, and its replay follows k = 8 to 16 new flits. In each of the 36 cases in which the flit ahead of j has left the uplink before the replay's last beat, j's first beat must reach the uplink within 12 cycles of that beat, and at least one case must qualify.
+overtaken              flit F is replayed behind s = 11 or 14 stored flits, which drain while new flits come at seven beats in eight. n = 0 or 1 flits after the replay, flit j fails, and its replay follows k = 8 to 16 new flits. Of the 36 cases, those in which the flit ahead of j has left the uplink before the replay's last beat count against the bound, and in each of them j's first beat must reach the uplink within 12 cycles of that beat. At least one case must count.
 drain                  flit N fails and its NAK reaches the transmitter 300 cycles late, so 17 or 18 flits are stored. They must leave one beat a cycle behind the replay, the port must cut through again within 128 cycles a stored flit plus 256, and the next 30 flits must meet the 12-cycle bound.
 held                   every port repeats the drain test's late NAK. Every flit from the second after the replay until the port cuts through again must leave the uplink directly behind the flit before it, because the flit at which the engine catches up with the ring is held while the last stored flit is read.
 dropped                as in the overtake test, a second failed flit is replayed behind a copy of an earlier flit, which is dropped at the ring head in the cycle before the replay reaches it, while the engine reads the only earlier flit left. The replay must be held and leave the uplink directly behind that flit.
