@@ -486,7 +486,7 @@ awaited                flit F is replayed behind 5 stored flits. Then, m = 0 to 
 overtaken              flit F is replayed behind s = 11 or 14 stored flits, which drain while new flits come at seven beats in eight. n = 0 or 1 flits after the replay, flit j fails, and its replay follows k = 8 to 16 new flits. Of the 36 cases, those in which the flit ahead of j has left the uplink before the replay's last beat count against the bound, and in each of them j's first beat must reach the uplink within 12 cycles of that beat. At least one case must count.
 drain                  flit N fails and its NAK reaches the transmitter 300 cycles late, so 17 or 18 flits are stored. They must leave one beat a cycle behind the replay, the port must cut through again within 128 cycles a stored flit plus 256, and the next 30 flits must meet the 12-cycle bound.
 held                   every port repeats the drain test's late NAK. Every flit from the second after the replay until the port cuts through again must leave the uplink directly behind the flit before it, because the flit at which the engine catches up with the ring is held while the last stored flit is read.
-dropped                as in the overtake test, a second failed flit is replayed behind a copy of an earlier flit, which is dropped at the ring head in the cycle before the replay reaches it, while the engine reads the only earlier flit left. The replay must be held and leave the uplink directly behind that flit.
+dropped                as in the overtake test, a second failed flit is replayed behind a copy of an earlier flit, which is dropped at the ring head, while the engine reads the only earlier flit left. The replay must leave the uplink directly behind that flit. Since the write wins every meeting while a replay is awaited, the replay is decided only after the drop's next cycle, which the run therefore no longer reaches.
 refused                the uplink stops the engine at the last beat of a stored flit, and the next flit reaches the ring head while the engine is stalled. It must be stored, so its first beat reaches the uplink no sooner than 26 cycles after its last beat, the 10 of a cut-through flit and its 16 writes, though the uplink is released 1 to 8 cycles after that beat.
 resume                 after the worst overtake, the engine is stopped by the uplink at the first beat of its flit in macro 3 and released over 16 phases around the writer's arrival there, first after an overtake in macro 2 and then after one in macro 1 and a resume in macro 2, with the ring's overflow assertion at 48 beats. The resumed engine leaves the macro to the writer for the rest of its flit, so the beats that it has not read when the writer arrives reach the uplink no sooner than 26 cycles after the last beat of the writer's flit.
 boundary               five flits are stored behind a replay, and the writer begins a flit in the macro of the second of them over 16 phases, from 8 cycles before the engine's first read of it to 7 after, with the ring holding that flit alone. The engine takes the macro at the boundary in every phase, so the five leave the uplink one beat a cycle.

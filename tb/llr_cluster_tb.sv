@@ -4298,13 +4298,11 @@ module llr_cluster_tb;
     end
   endtask
 
-  // As in the overtake test, flit base + 2 fails and the engine takes the
-  // macro of base + 4 from the writer, which is ending base + 12, so base + 13
-  // waits for the rest of base + 5.  Flit base + 8 fails as well, and a copy
-  // of base + 3 and the replay of base + 8 follow base + 13, the last new
-  // flit.  The copy is dropped at the ring head in the cycle before the
-  // replay reaches it, while the engine reads base + 7, the only earlier flit
-  // left.  The replay must be held and leave the uplink directly behind
+  // As in the overtake test, flit base + 2 fails and flits behind it are
+  // stored.  Flit base + 8 fails as well, and a copy of base + 3 and the
+  // replay of base + 8 follow base + 13, the last new flit.  The copy is
+  // dropped at the ring head while the engine reads base + 7, the only
+  // earlier flit left, and the replay must leave the uplink directly behind
   // base + 7.
   task automatic test_dropped();
     int starts [PORTS];

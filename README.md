@@ -89,6 +89,6 @@ Open (each miss of the sign-off command stands in `signoff/pending`):
 - The cluster routes clean since its north band was spread out (placement density 45%, centre fence at 30%), and `make signoff` from an empty build folder takes it to GDS with no router violation and with routing, LVS and DRC passing (whole cluster run 4). Its routed setup at SS is -31.7 ps after the threshold swaps and hold at FF -7.9 ps on `scan_in` ports; 92 pins exceed the slew limit at SS and 33 clock pins the clock slew limit at TT. Global and detailed routing of the same placement came out differently in routing runs 7 and 9 (end of global routing -81.2 and -38.3 ps), which was not traced ([runs/cluster_route.rst](runs/cluster_route.rst), [runs/signoff.rst](runs/signoff.rst)).
 - The cluster's IR drop (VDD 3.99%, VSS 4.19% against 2.2%) lies only on the slices' own nodes: the sign-off analysis joins a slice's supply pin to the middle of each of its M5 straps, so each slice's 66 mA enters the top's grid about its middle line, not over its 420 VDD and 462 VSS via stacks. The row starts with `tool:`, and the own analysis `make ir-spread`, which cuts the slice's straps into pieces of one M8 pitch in a copy of its LEF, stands in: it puts the slices at 0.67% (VDD) and 0.80% (VSS), but the top's own cells reach 2.46% on VSS (1.83% on VDD) on routing run 9 with the tool's default activity (58.6 mW in the top's cells on routing run 4, against the sign-off workload's 50.5 mW, at which they read 2.2%), so it fails too and the grid about the top of the spine column needs more margin.
 - The slices' scan ports now sit beside their rows; in flat timing the slices' `scan_out` still takes up to 737.1 ps against its 720 ps budget.
-- The sign-off mutant check (`signoff run --only mutants` on each level, testbench of commit b56c148) catches 30 of 30 and 19 of 20 in the cluster's draw, where mutant 102 survives, and 30 of 30 and 19 of 20 in the slice's draw, where mutant 100 survives. Mutant 102 lets the ACK counter count credits below zero, which cannot change an ACK: between one flit's ACK and the next flit's advance, which reloads the counter, at most 15 credits return, and a false ACK would need 16. The four other survivors of the earlier draws change only when flits leave, and each is caught by a timed check: the `dropped` test catches cluster mutant 30 (a flit reaching the ring head in the cycle after a drop is stored instead of held), the `refused` test slice mutant 106 (a flit held while the engine is stalled), the `boundary` test slice mutant 13 (a streaming read that loses the writer's macro at a flit boundary), and the `resume` run's check of the writer's flit slice mutant 4 (a resumed engine that keeps the writer's macro).
+- The sign-off mutant check (`signoff run --only mutants` on each level, RTL and testbench of commit dd986e2) catches 29 of 30 and 19 of 20 in the cluster's draw, where mutants 30 and 102 survive, and 30 of 30 and 19 of 20 in the slice's draw, where mutant 100 survives. Mutant 102 lets the ACK counter count credits below zero, which cannot change an ACK: between one flit's ACK and the next flit's advance, which reloads the counter, at most 15 credits return, and a false ACK would need 16. Mutant 30 stores instead of holding a flit whose decision is made at the ring head in the cycle after a drop. The `dropped` test caught it on the RTL before the write was given every macro meeting while a replay is awaited, where an overtake held the ring's writer back and the awaited replay reached the head decided, behind a dropped copy. Now the only head that waits long enough for the flits behind it to be decided is a held flit, at most about 16 cycles, while a dropped copy and a flit behind it take about 37 cycles to arrive and be decided at seven beats in eight, so the mutant is argued equivalent under the specified input rate; a probe outside the repository that put a dropped copy before each of the first 40 flits of drains of 3 to 8 stored flits, at eight PCS phases, saw no decided flit that could be held reach the head in the cycle after a drop. The `dropped` test keeps its checks but no longer reaches that cycle. The three other survivors of the earlier draws change only when flits leave, and each is caught by a timed check: the `refused` test slice mutant 106 (a flit held while the engine is stalled), the `boundary` test slice mutant 13 (a streaming read that loses the writer's macro at a flit boundary), and the `resume` run's check of the writer's flit slice mutant 4 (a resumed engine that keeps the writer's macro).
 - Mutant 100 of the slice's draw (98 in the draws before the last RTL changes) holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. `make bench-naks` now preloads the counter through the hierarchy and catches that mutant (a copy of the slice registers with the bit held at 0 reads 0x00000003 back, the design 0x08000003), but the sign-off design check rejects a bench that reaches inside the design, so the run stays outside the bench list and the sign-off mutant check still counts the mutant as surviving.
-- Known weaknesses of the current RTL and its checks, none of which has failed a run: the 12-cycle bound for a replay that its port waits for holds in the cases run, not by construction (the 72 of `awaited`, the 22 of `overtaken` whose earlier flits had left, and 96 such cases of a wider sweep outside the repository with 2 to 13 flits between the replay of F and j and 3 to 14 after j, all at 10 cycles), because an overtake that starts before the replay's hole opens can still hold the ring's writer back, and no run has shown that reaching a replay; while a replay is awaited the stored flits ahead of its hole leave only at the input rate, so a replay whose earlier flits have not left waits for them outside the bound (up to 157 cycles after its last beat in that sweep); a port whose configuration response waits on an uplink without credit stops its egress behind the request, and its transmitter stops once 64 flits are unacknowledged, so review case R6 holds only for the other ports; the single ACK counter holds only for `EGRESS_DEPTH` up to 9 (an assertion and the specification say so); after a replay-taken recovery the port NAKs one unsent number every `RETRY_TIMEOUT` until the next new flit, and NAKS counts these NAKs; a lost ACK of the last flit of a burst is repaired only by the next ACK (seen in the message model); the message model has no configuration requests, so the ACK rule of review case S6 rests on the testbench; the message model `llr_link` takes 245 s under load, close to its five-minute limit; the engine's streaming flag is a register, so the first read request of a flit after a cut-through or resumed flit loses the macro to the writer for one cycle, while the specification has the engine stream from its first request (no effect at the pins was found, since the egress queue's backlog absorbed the cycle where the case was forced); the `boundary` and `dropped` tests catch their mutants in one phase and one round, so a change of the engine's or pipeline's timing can move their cases out of reach. In CI the slice's early sign-off reads the unstitched placement, so it does not judge the scan ports, and the cluster's chains are not checked.
+- Known weaknesses of the current RTL and its checks, none of which has failed a run: the 12-cycle bound for a replay that its port waits for holds in the cases run, not by construction (the 72 of `awaited`, the 22 of `overtaken` whose earlier flits had left, and 96 such cases of a wider sweep outside the repository with 2 to 13 flits between the replay of F and j and 3 to 14 after j, all at 10 cycles), because an overtake that starts before the replay's hole opens can still hold the ring's writer back, and no run has shown that reaching a replay; while a replay is awaited the stored flits ahead of its hole leave only at the input rate, so a replay whose earlier flits have not left waits for them outside the bound (up to 157 cycles after its last beat in that sweep); a port whose configuration response waits on an uplink without credit stops its egress behind the request, and its transmitter stops once 64 flits are unacknowledged, so review case R6 holds only for the other ports; the single ACK counter holds only for `EGRESS_DEPTH` up to 9 (an assertion and the specification say so); after a replay-taken recovery the port NAKs one unsent number every `RETRY_TIMEOUT` until the next new flit, and NAKS counts these NAKs; a lost ACK of the last flit of a burst is repaired only by the next ACK (seen in the message model); the message model has no configuration requests, so the ACK rule of review case S6 rests on the testbench; the message model `llr_link` takes 245 s under load, close to its five-minute limit; the engine's streaming flag is a register, so the first read request of a flit after a cut-through or resumed flit loses the macro to the writer for one cycle, while the specification has the engine stream from its first request (no effect at the pins was found, since the egress queue's backlog absorbed the cycle where the case was forced); the `boundary` test catches its mutant in one phase and one round, so a change of the engine's or pipeline's timing can move its case out of reach, as the arbitration change did to the `dropped` test's case. In CI the slice's early sign-off reads the unstitched placement, so it does not judge the scan ports, and the cluster's chains are not checked.
