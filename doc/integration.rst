@@ -315,11 +315,13 @@ The latencies count from the last beat of a flit at ``pcs_*`` to its first beat 
 ========================================================  =========  ========  ==========================================
 figure                                                    bound      value     source
 ========================================================  =========  ========  ==========================================
-forward latency                                           12 cycles  10        testbench in whole cluster run 4, and the
+forward latency                                           12 cycles  12        testbench on the RTL of commit dd986e2;
+                                                                               10 in whole cluster run 4 and the
                                                                                gate-level runs on the final netlist of
-                                                                               cluster routing run 3
-NAK latency                                               9 cycles   8         as above
-port rate on the sustained workload                       126 Gb/s   126.0     testbench in whole cluster run 4
+                                                                               cluster routing run 3, of older RTL
+NAK latency                                               9 cycles   8         as above, 8 in both
+port rate on the sustained workload                       126 Gb/s   126.0     testbench on the RTL of commit dd986e2,
+                                                                               and in whole cluster run 4
 ========================================================  =========  ========  ==========================================
 
 Scan
