@@ -119,6 +119,7 @@ llr_slice      route 18   detailed route (22)   see record  see record  see reco
 llr_slice      place 19   detailed placement    -7.2        -0.015      -15.3        n/a         n/a    24,989 core     Slice routing runs
 llr_slice      cts 19     clock tree, repair    -28.5       -0.33       -9.1         n/a         n/a    24,989 core     Slice routing runs
 llr_slice      route 19   global route          +0.1        0.0         -2.4         0           n/a    24,989 core     Slice routing runs
+llr_slice      route 19   detailed route (17)   see record  see record  see record   0           0      24,989 core     Slice routing runs
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.
