@@ -120,6 +120,8 @@ llr_slice      place 19   detailed placement    -7.2        -0.015      -15.3   
 llr_slice      cts 19     clock tree, repair    -28.5       -0.33       -9.1         n/a         n/a    24,989 core     Slice routing runs
 llr_slice      route 19   global route          +0.1        0.0         -2.4         0           n/a    24,989 core     Slice routing runs
 llr_slice      route 19   detailed route (17)   see record  see record  see record   0           0      24,989 core     Slice routing runs
+llr_cluster    trial 3    detailed placement    -3.9        -0.01       see record   n/a         n/a    see record      Cluster clock tree and routing runs
+llr_cluster    trial 3    clock tree, repair    +0.5        0.0         -27.6        n/a         n/a    see record      Cluster clock tree and routing runs
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.
