@@ -341,6 +341,70 @@ foreach leaf $gate_leaves {
 }
 puts "gate-tree leaves on BUFx24: $strong_leaves"
 
+# register-tree outliers
+# On the thin south band the builder strung one leaf of 20 registers over 185 um, and
+# the far clock pins saw 79 ps of slew at TT against the 60 ps limit (cluster trial 4).
+# A register more than 30 um from its leaf buffer moves to the nearest register-tree
+# leaf buffer, if that one is nearer and drives fewer than 24 pins.
+set register_reach [ord::microns_to_dbu 30]
+set register_leaf_limit 24
+set register_leaves {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+      && ![behind_gate $driver]} {
+    lappend register_leaves $driver
+  }
+}
+set register_leaves [lsort -unique $register_leaves]
+set moved_registers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || [lsearch -exact $register_leaves $driver] < 0} {
+    continue
+  }
+  lassign [centre_of [$clock_pin getBBox]] x y
+  lassign [centre_of [$driver getBBox]] driver_x driver_y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance <= $register_reach} {
+    continue
+  }
+  set nearest ""
+  foreach leaf $register_leaves {
+    if {[[$leaf getNet] getITermCount] > $register_leaf_limit} {
+      continue
+    }
+    lassign [centre_of [$leaf getBBox]] leaf_x leaf_y
+    set reach [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$reach < $distance} {
+      set distance $reach
+      set nearest $leaf
+    }
+  }
+  if {$nearest ne ""} {
+    $clock_pin disconnect
+    $clock_pin connect [$nearest getNet]
+    incr moved_registers
+  }
+}
+puts "registers moved to a nearer leaf: $moved_registers"
+
 source /opt/signoff/sdc.tcl
 
 proc mean {values} {
@@ -863,6 +927,7 @@ puts $report [format "slice view clock path FF     %6.1f to %6.1f ps" $view_min(
 puts $report [format "trunk buffers                %6d" [expr {$segments + 1}]]
 puts $report [format "clock gates                  %6d (%d copies, %s)" [expr {[llength $gates] + $gate_copies}] $gate_copies [$gate_master getName]]
 puts $report [format "gates moved to a nearer leaf %6d" $moved_gates]
+puts $report [format "registers moved to a leaf   %6d" $moved_registers]
 puts $report [format "gate-tree leaves on BUFx24   %6d" $strong_leaves]
 dict for {tap stages} $tap_stages {
   puts $report [format "tap delay stages %-18s %2d wire, %2d compact" $tap {*}$stages]
@@ -902,6 +967,45 @@ global_connect
 # The platform bars the kit's HB delay cells with the other *xp* cells. Freed for hold
 # repair alone, one of them does the work of several buffers.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+
+# credit inputs
+# up_credit reaches its allocator's register in the centre through up to 190 um of wire,
+# in the 311 ps that the port budget leaves. The repair weighs a path's setup slack
+# against its hold miss at FF, not against the delay cell's 113 ps at SS, so one HB cell
+# there used up the setup (cluster trial 3). These nets are kept from this repair and
+# left to the buffer-based hold repair on global routes.
+set credit_nets {}
+foreach port [get_ports up_credit*] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {[dict exists $credit_nets [$net getName]]} {
+      continue
+    }
+    dict set credit_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+}
+if {[dict size $credit_nets] < 16} {
+  error "only [dict size $credit_nets] nets found between up_credit and its registers"
+}
+foreach name [dict keys $credit_nets] {
+  [$block findNet $name] setDoNotTouch 1
+}
+puts "credit input nets kept from the tree stage's hold repair: [dict size $credit_nets]"
+
 estimate_parasitics -placement
 set before {}
 foreach inst [$block getInsts] {
@@ -915,6 +1019,9 @@ foreach mode {0 1} {
   }
 }
 set_case_analysis 0 [get_ports scan_en]
+foreach name [dict keys $credit_nets] {
+  [$block findNet $name] setDoNotTouch 0
+}
 global_connect
 
 # hold buffers, and those in front of a slice input
