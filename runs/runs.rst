@@ -120,8 +120,12 @@ llr_slice      place 19   detailed placement    -7.2        -0.015      -15.3   
 llr_slice      cts 19     clock tree, repair    -28.5       -0.33       -9.1         n/a         n/a    24,989 core     Slice routing runs
 llr_slice      route 19   global route          +0.1        0.0         -2.4         0           n/a    24,989 core     Slice routing runs
 llr_slice      route 19   detailed route (17)   see record  see record  see record   0           0      24,989 core     Slice routing runs
+llr_slice      eco 19     ECO, three rounds     -316.6      -50.11      -0.7         n/a         180    24,989 core     Slice routing runs
 llr_cluster    trial 3    detailed placement    -3.9        -0.01       see record   n/a         n/a    see record      Cluster clock tree and routing runs
 llr_cluster    trial 3    clock tree, repair    +0.5        0.0         -27.6        n/a         n/a    see record      Cluster clock tree and routing runs
+llr_cluster    trial 4    clock tree, repair    +0.5        0.0         -40.4        n/a         n/a    see record      Cluster clock tree and routing runs
+llr_cluster    trial 4    global route, repair  -49.3       -0.22       -11.8        10          n/a    see record      Cluster clock tree and routing runs
+llr_cluster    trial 5    clock tree, repair    +1.2        0.0         -40.9        n/a         n/a    see record      Cluster clock tree and routing runs
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.

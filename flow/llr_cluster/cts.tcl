@@ -968,44 +968,6 @@ global_connect
 # repair alone, one of them does the work of several buffers.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 
-# credit inputs
-# up_credit reaches its allocator's register in the centre through up to 190 um of wire,
-# in the 311 ps that the port budget leaves. The repair weighs a path's setup slack
-# against its hold miss at FF, not against the delay cell's 113 ps at SS, so one HB cell
-# there used up the setup (cluster trial 3). These nets are kept from this repair and
-# left to the buffer-based hold repair on global routes.
-set credit_nets {}
-foreach port [get_ports up_credit*] {
-  set net [[$block findBTerm [get_full_name $port]] getNet]
-  set frontier [list $net]
-  while {[llength $frontier] > 0} {
-    set net [lindex $frontier 0]
-    set frontier [lrange $frontier 1 end]
-    if {[dict exists $credit_nets [$net getName]]} {
-      continue
-    }
-    dict set credit_nets [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend frontier [$output getNet]
-        }
-      }
-    }
-  }
-}
-if {[dict size $credit_nets] < 16} {
-  error "only [dict size $credit_nets] nets found between up_credit and its registers"
-}
-foreach name [dict keys $credit_nets] {
-  [$block findNet $name] setDoNotTouch 1
-}
-puts "credit input nets kept from the tree stage's hold repair: [dict size $credit_nets]"
-
 estimate_parasitics -placement
 set before {}
 foreach inst [$block getInsts] {
@@ -1019,9 +981,6 @@ foreach mode {0 1} {
   }
 }
 set_case_analysis 0 [get_ports scan_en]
-foreach name [dict keys $credit_nets] {
-  [$block findNet $name] setDoNotTouch 0
-}
 global_connect
 
 # hold buffers, and those in front of a slice input
