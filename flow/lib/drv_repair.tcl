@@ -266,9 +266,11 @@ proc find_net {name} {
   error "the router names a net $name that the database does not hold"
 }
 
+# The router's passes are bounded as in the ECO, fifteen at the top and thirty in the slice.
+set route_passes [expr {$level eq "llr_cluster" ? 15 : 30}]
 proc drv_route {} {
-  global reports_dir
-  detailed_route -output_drc $reports_dir/drv_drc.rpt -verbose 1 -droute_end_iter 15
+  global reports_dir route_passes
+  detailed_route -output_drc $reports_dir/drv_drc.rpt -verbose 1 -droute_end_iter $route_passes
 }
 set rounds 0
 for {set attempt 1} {$attempt <= 8} {incr attempt} {

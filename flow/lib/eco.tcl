@@ -246,13 +246,19 @@ foreach vt {R L SL} {
 filler_placement $fillers
 check_placement -verbose
 global_connect
-# A router round that cannot finish stops after fifteen passes. Every signal net that its
-# violations name, and every signal net of the cells within 2 um of one, is then routed
-# again from scratch, and the router runs again, for at most three rounds. Routing again
-# only the named nets left the same four M3 spacing misses to supply via pads in every
-# round. A pin beside a new cell can also be left without an access point, which stops
-# the router (DRT-1231). Its net is then routed again as well.
-set route_options [list -output_drc $reports_dir/eco_drc.rpt -verbose 1 -droute_end_iter 15]
+# A router round that cannot finish stops after fifteen passes at the top and thirty in
+# the slice. Every signal net that its violations name, and every signal net of the cells
+# within 2 um of one, is then routed again from scratch, and the router runs again, for at
+# most three rounds. Routing again only the named nets left the same four M3 spacing
+# misses to supply via pads in every round. A pin beside a new cell can also be left
+# without an access point, which stops the router (DRT-1231). Its net is then routed
+# again as well.
+# In slice routing run 19 the full reroute stood at 42, 37, 31 and 30 violations after
+# its passes 12 to 15, where the routing stage had reached none in 17 passes, and each of
+# three rounds then ended with more (99, 116, 180) and left a detour of 74 fF on a ring
+# net. So the slice's router gets thirty passes before a round.
+set route_passes [expr {$level eq "llr_cluster" ? 15 : 30}]
+set route_options [list -output_drc $reports_dir/eco_drc.rpt -verbose 1 -droute_end_iter $route_passes]
 proc eco_route {} {
   global route_options
   detailed_route {*}$route_options
