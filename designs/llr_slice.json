@@ -53,7 +53,7 @@
       "+test=workload",
       "+test=latency",
       "+test=replay,walk,burst_end,retried",
-      "+test=overtake,drain,held,dropped,refused",
+      "+test=overtake,drain,held,dropped,refused,hole_drain",
       "+test=contention",
       "+test=recovery",
       "+test=stall,holes",

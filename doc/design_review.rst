@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began, by work
 Every finding from R1 to S3 was fixed in the specification before the RTL was written, and each names the test or run that covers it.
 Findings R1 to R11 come from the first review of the plan, and S1 to S3 from a second one.
 S4 and S5 are two further cases of the plan, first built as testbench runs once the RTL existed. S4 needs no change. S5 failed on the RTL, and its fix changed the wait buffer and the specification's definition of streaming.
-S6 and S7 were found in RTL simulation of the cluster after the first layout. S6 changed R6's fix, and S7 the wait buffer's arbitration.
+S6 to S8 were found in RTL simulation of the cluster after the first layout. S6 changed R6's fix, and S7 and S8 the wait buffer's arbitration.
 L1 was found when the slice was first routed. It changed the floorplan, so it was worked through against the plan in the same way.
 The test names are the testbench's runs (``+test=NAME``), described under Verification plan in the specification.
 
@@ -106,8 +106,13 @@ The test names are the testbench's runs (``+test=NAME``), described under Verifi
    * - S7
      - high
      - Flit F fails and 14 flits are stored behind it. While they drain behind F's replay, new flit j fails and 12 flits are stored behind it. An overtake in the wait buffer holds the writer back for about 30 cycles and the ring grows to 43 beats, all of newer flits, so j's good replay, which arrives when every earlier flit has left, is decided only after they are written, 26 cycles after its last beat at the PCS against the bound of 12.
-     - While a replay is awaited the write wins every macro meeting, so no overtake starts and none goes on. Stored flits ahead of the hole then leave at the input rate, and the drain returns to one beat a cycle once the replay is in.
-     - ``overtaken``: 36 cases of 11 or 14 stored flits, 0 or 1 new flits before j and 8 to 16 after it, at full input rate; each case whose earlier flits have left by the replay's last beat must meet 12 cycles. ``awaited``, ``drain`` and the pipeline model with the same rule.
+     - While a replay is awaited, a streaming read takes the writer's macro only with at least 13 flits, its own included, left ahead of the oldest hole, and keeps a macro against the writer only with at least 12. The writer then catches up on an overtake while those flits leave, before the replay can count against the bound (specification, Derived sizes, RX ring, where the estimate leaves no margin at exactly 13).
+     - ``overtaken``: 36 cases of 11 or 14 stored flits, 0 or 1 new flits before j and 8 to 16 after it, at full input rate; each case whose earlier flits have left by the replay's last beat must meet 12 cycles. ``awaited``, ``drain``, ``hole_drain`` and the pipeline model with the same rule.
+   * - S8
+     - high
+     - Flit N fails and 17 flits are stored behind it, with the PCS at seven beats in eight. The first new flit j after N's replay fails too. While j's replay is awaited, the write wins every wait-buffer meeting, so the 17 flits leave with 2 or 3 idle cycles after each, which is the input rate, and the port's backlog ahead of and behind the hole stops shrinking while any replay is awaited.
+     - The limits of S7 in place of a write that wins every meeting. An engine that meets the writer with 13 or more flits left ahead of the hole overtakes it, and only the flits of an engine that meets it closer to the hole leave at the input rate, each 2 or 3 cycles late.
+     - ``hole_drain``: the case above with j the first, third and sixth new flit after N's replay; the flits between N and j must leave one beat a cycle, and every flit meet the 12-cycle bound. ``drain``, ``overtaken`` and the pipeline model.
    * - L1
      - high
      - Turned on their side (R90, R270 or either mirror), the SRAM macros' first read-data pin (``rd_out[0]``, 0.048 um from a corner of the macro) gets no access point in the router (DRT-0073), so the slice cannot be routed. A single macro in an empty die fails the same way in all four turned orientations and at every offset tried against the M5 tracks, with M6 and M7 allowed too, and passes upright (R0, MX, MY, R180). This also makes R8 moot.

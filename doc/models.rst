@@ -147,7 +147,8 @@ Arrivals are limited to three beats in any four cycles.
 Each cycle does, in order: the egress queue passes a beat on unless it refuses; read data from the previous cycle enter the egress queue; verdicts that are due are made known; the held flit goes to its slot if the engine stalls; the engine and the ring head request their macros; each macro is arbitrated; the ring head moves one beat (cut-through or write) or drops a whole flit; the engine reads one beat; the engine start and the head decision are made for the next cycle; and a beat may arrive.
 
 The engine streams from a request for a flit's first beat made in the cycle after it finished the flit before, read or cut through, for as long as it requests a read in every cycle.
-When the engine's read and the ring's write meet on a macro, the read wins only while the engine streams and no hole is outstanding, and in a macro that it did not read in the previous cycle only while the ring holds at most the overtake limit.
+When the engine's read and the ring's write meet on a macro, the read wins only while the engine streams, and in a macro that it did not read in the previous cycle only while the ring holds at most the overtake limit.
+While a hole is outstanding, the read also needs at least the pass lead of flits, from ``next_fwd`` to the oldest hole, to take the writer's macro, and one fewer to keep its own.
 Otherwise the ring's write wins.
 The model sees a hole in the cycle in which it opens or closes, while the RTL registers it and sees it two cycles later.
 A stored flit is read only after its last beat is written.
@@ -174,6 +175,7 @@ egress refusals                   4                  any
 ring capacity                     6 beats            48 beats
 hold limit                        4 beats            32 beats
 overtake limit                    4 beats            20 beats
+pass lead                         3 flits            13 flits
 ================================  =================  ================
 
 The ring capacity is scaled the way the specification derives it: one flit waiting for its verdict (2 beats) plus the arrivals in the verdict delay and the longest overtake (2 + 2 x 2 - 1 = 5 cycles at 3/4, rounded up to 4 beats).
@@ -182,6 +184,7 @@ The model was first written with the limit read as one flit and one verdict dela
 The overtake limit is one flit waiting for its verdict and the arrivals in the verdict delay (2 + 2 beats, and 16 + 4 at full size), to which an overtake adds at most 2 beats (27 at full size).
 At this size the ring also stays within its capacity when the overtake limit or the need to stream is taken out, so both rest on the testbench, where the ``contention`` run overflowed the ring without the limit.
 With reads that always win, the model overflows the ring.
+The pass lead is 3 in the model, the most that its window of four slots leaves ahead of a hole, so that both the taking and the keeping limit are reached; at full size it is derived in the specification (Derived sizes, RX ring).
 
 The model leaves out the FEC and CRC, the route lookup, NAKs and ACKs, the credit loop behind the egress queue with the ACK counter that it times, and the rows of a slot within its macro.
 Only one beat enters the egress queue in a cycle, so a ring beat waits one cycle when read data land in the same cycle.
@@ -194,7 +197,7 @@ Checks
 - A slot is claimed only when it holds no unread beats, and only the flit that claimed it writes into it.
 - Beats enter the egress queue in flit order and in beat order within each flit.
 - Every reachable state has a successor, and from every reachable state the ring, the slots, the engine and the egress queue can all become empty (rumur liveness).
-- Covers confirm that a read loses its macro to the ring, a write loses its macro to a streaming read, a read takes the writer's macro at a flit boundary, a cut-through flit spills, a flit is held and then cut through, a held flit goes to its slot on a stall or as the ring fills, and the ring reaches its capacity.
+- Covers confirm that a read loses its macro to the ring, a write loses its macro to a streaming read, a read takes the writer's macro at a flit boundary, also while a replay is awaited, a write wins a kept macro near an awaited hole, a cut-through flit spills, a flit is held and then cut through, a held flit goes to its slot on a stall or as the ring fills, and the ring reaches its capacity.
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -15,6 +15,9 @@ const
   -- a flit waiting for its verdict plus the arrivals in VERDICT cycles; an
   -- overtake adds at most 2 beats to it
   OVERTAKE_LIMIT: 4;
+  -- while a replay is awaited a read takes the writer's macro only this many
+  -- flits ahead of the oldest hole, and keeps it one flit closer
+  PASS_LEAD: 3;
   FLITS: 8;
   MAX_LOST: 1;
   MAX_REFUSE: 4;
@@ -109,6 +112,16 @@ end;
 function hole_exists(): boolean;
 begin
   return exists i: slot_t do is_hole((next_fwd + i) % SEQ) end;
+end;
+
+function hole_lead(): 0..SLOTS;
+begin
+  for i: slot_t do
+    if is_hole((next_fwd + i) % SEQ) then
+      return i;
+    end;
+  end;
+  return SLOTS;
 end;
 
 function oldest_hole(): seq_t;
@@ -336,7 +349,7 @@ ruleset arrive: boolean; refuse: boolean; kind: kind_t do
 
     -- per-macro arbitration: a streaming read keeps its macro, and takes the
     -- writer's at a flit boundary only while the ring is low; while a replay
-    -- is awaited the write always wins
+    -- is awaited both need enough flits left ahead of the hole
     read_won := read_wanted;
     write_won := write_wanted;
     if read_wanted & write_wanted then
@@ -345,10 +358,18 @@ ruleset arrive: boolean; refuse: boolean; kind: kind_t do
         if !isundefined(last_read) then
           keeps_macro := last_read = read_slot % MACROS;
         end;
-        read_won := streaming & !hole_exists() & (keeps_macro | occupancy() <= OVERTAKE_LIMIT);
+        read_won := streaming
+                    & ((keeps_macro & hole_lead() >= PASS_LEAD - 1)
+                       | (occupancy() <= OVERTAKE_LIMIT & hole_lead() >= PASS_LEAD));
         write_won := !read_won;
         if read_won & !keeps_macro then
           cover "read takes the writer's macro at a flit boundary" true;
+        end;
+        if read_won & !keeps_macro & hole_exists() then
+          cover "read takes the writer's macro while a replay is awaited" true;
+        end;
+        if streaming & keeps_macro & !read_won & hole_exists() then
+          cover "write wins a kept macro near an awaited hole" true;
         end;
       end;
     end;

@@ -31,6 +31,8 @@ module llr_replay_ctrl #(
   output logic [9:0]   next_new,
   output logic         synchronized,
   output logic         hole_outstanding,
+  output logic         hole_lead_take,
+  output logic         hole_lead_keep,
   output logic         txl_ack_valid,
   output logic [9:0]   txl_ack_seq,
   output logic         txl_nak_valid,
@@ -46,6 +48,11 @@ module llr_replay_ctrl #(
 
   localparam logic [7:0] TYPE_CONFIG = 8'hF0;
   localparam logic [7:0] TYPE_SYNC = 8'hF8;
+
+  // An overtake in the wait buffer puts the ring's writer up to 27 beats behind, and it
+  // catches up a beat in eight cycles. While a replay is awaited, the engine overtakes only
+  // with this many flits left ahead of the hole, which is about the time that takes.
+  localparam int PASS_LEAD = 13;
 
   logic fix_uncorrectable_q;
   logic [23:0] header;
@@ -90,6 +97,8 @@ module llr_replay_ctrl #(
   logic [7:0][2:0] group_low;
   logic [2:0] hole_group;
   logic [9:0] oldest_hole;
+  logic advanced;
+  logic lead_step;
   logic nak_fail;
   logic [9:0] nak_fail_seq;
   logic walk_active;
@@ -255,6 +264,23 @@ module llr_replay_ctrl #(
   always_ff @(posedge clk) begin
     hole_base <= next_fwd;
     oldest_hole <= hole_base + 10'(hole_offset);
+  end
+
+  // Flits ahead of the oldest hole from the engine's flit of the next cycle, registered with
+  // hole_outstanding. The hole offset counts from next_fwd of the cycle before, and advances
+  // are at least 16 cycles apart, so at most one of the last two cycles advanced.
+  assign lead_step = advance || advanced;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advanced <= 1'b0;
+      hole_lead_take <= 1'b0;
+      hole_lead_keep <= 1'b0;
+    end else begin
+      advanced <= advance;
+      hole_lead_take <= 7'(hole_offset) >= 7'(PASS_LEAD) + 7'(lead_step);
+      hole_lead_keep <= 7'(hole_offset) >= 7'(PASS_LEAD - 1) + 7'(lead_step);
+    end
   end
 
   // hole walk after a skip

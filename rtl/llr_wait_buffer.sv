@@ -4,6 +4,8 @@ module llr_wait_buffer (
   input  logic         scan_en,
   input  logic         ring_low,
   input  logic         replay_awaited,
+  input  logic         hole_lead_take,
+  input  logic         hole_lead_keep,
   input  logic         advance,
   input  logic         wr_req,
   input  logic         wr_first,
@@ -25,6 +27,8 @@ module llr_wait_buffer (
   logic [3:0] write_wins;
   logic [3:0] reading;
   logic streaming;
+  logic take_allowed;
+  logic keep_allowed;
   logic advanced;
   logic [3:0] bank_ce;
   logic [3:0] bank_we;
@@ -42,12 +46,16 @@ module llr_wait_buffer (
   // per macro arbitration
   // A streaming read takes the writer's macro at a flit boundary only while the ring holds
   // at most 20 beats, since the writer then loses up to 31 cycles and the ring reaches 47.
-  // While a replay is awaited the write always wins, so that the replay never queues in the
-  // ring behind newer flits whose writes an overtake has held back.
+  // While a replay is awaited it does so only far enough ahead of the hole for the writer to
+  // catch up before the replay can arrive behind those flits. The keep limit is one flit
+  // lower, so that an overtake once started ends in the engine's next flit.
+  assign take_allowed = !replay_awaited || hole_lead_take;
+  assign keep_allowed = !replay_awaited || hole_lead_keep;
+
   for (genvar m = 0; m < 4; m++) begin : g_arbiter
     assign write_hit[m] = wr_req && wr_slot[1:0] == 2'(m);
     assign read_hit[m] = rd_req && rd_slot[1:0] == 2'(m);
-    assign read_wins[m] = read_hit[m] && (!write_hit[m] || (streaming && !replay_awaited && (reading[m] || ring_low)));
+    assign read_wins[m] = read_hit[m] && (!write_hit[m] || (streaming && ((reading[m] && keep_allowed) || (ring_low && take_allowed))));
     assign write_wins[m] = write_hit[m] && !read_wins[m];
   end
 

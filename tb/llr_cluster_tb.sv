@@ -3653,6 +3653,96 @@ module llr_cluster_tb;
       fail($sformatf("port 0: %0d flits after the drain over the bound, worst %0d cycles", over, worst));
   endtask
 
+  // As in the drain test, flit N of port 0 fails and 17 or 18 flits are
+  // stored behind it.  The new flit j, the first, third or sixth sent after
+  // N's replay, fails as well, so j's replay is awaited while the flits ahead
+  // of it drain.  Those flits must still leave one beat a cycle, and every
+  // flit is timed against the bound, j's replay included.
+  task automatic hole_drain_round(int offset, output bit ok);
+    bit [9:0] failed;
+    bit [9:0] awaited;
+    int from;
+    int replay;
+    int index;
+    int ahead;
+    longint span;
+    string gaps;
+    ok = 0;
+    while (!port_idle(0))
+      step();
+    run(30);
+    failed = seq_add(tx_next[0], 20);
+    err_fail_count[0][failed] = 1;
+    from = fwd_list[0].size();
+    rm_stored_max[0] = 0;
+    tx_budget[0] = -1;
+
+    // j counts from the first new flit after N's replay
+    while (!(pcs_busy[0] && !pcs_flit[0].is_sync && pcs_flit[0].seq == failed))
+      step();
+    while (pcs_busy[0] && !pcs_flit[0].is_sync && pcs_flit[0].seq == failed)
+      step();
+    while (!(pcs_busy[0] && !pcs_flit[0].is_sync && pcs_flit[0].seq == failed))
+      step();
+    awaited = seq_add(tx_next[0], offset);
+    err_fail_count[0][awaited] = 1;
+
+    replay = -1;
+    index = -1;
+    while (index < 0 || !fwd_list[0][index].complete) begin
+      step();
+      if (replay < 0)
+        replay = forwarded_index(0, failed, from);
+      if (index < 0)
+        index = forwarded_index(0, awaited, from);
+    end
+    tx_budget[0] = 0;
+    ahead = index - replay - 1;
+    gaps = "";
+    for (int i = replay + 1; i < index; i++)
+      gaps = {gaps, $sformatf(" %0d", fwd_list[0][i].first_up - fwd_list[0][i - 1].done_up - 1)};
+    span = fwd_list[0][index - 1].done_up - fwd_list[0][replay + 1].first_up + 1;
+    $display("j the new flit %0d after the replay: %0d stored, %0d flits ahead of j, %0d beats in %0d cycles (%.3f a cycle), idle cycles before each:%s",
+             offset + 1, rm_stored_max[0], ahead, 16 * ahead, span, real'(16 * ahead) / real'(span), gaps);
+    $display("j's replay: last beat at cycle %0d, the flit ahead of it off the uplink at %0d, first beat on the uplink %0d cycles after its last",
+             fwd_list[0][index].last_cycle, fwd_list[0][index - 1].done_up,
+             fwd_list[0][index].first_up - fwd_list[0][index].last_cycle);
+    if (ahead != rm_stored_max[0] + offset)
+      fail($sformatf("port 0: %0d flits between N and j, expected %0d", ahead, rm_stored_max[0] + offset));
+    else if (span != 16 * ahead)
+      fail($sformatf("port 0: the %0d flits ahead of the awaited replay left in %0d cycles, expected one beat a cycle",
+                     ahead, span));
+    else
+      ok = 1;
+  endtask
+
+  task automatic test_hole_drain();
+    int starts [PORTS];
+    int offsets [3] = '{0, 2, 5};
+    int passed;
+    bit ok;
+    foreach (starts[p])
+      starts[p] = 40 * p + 300;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    config_access(0, op(1, 0, 8'h41, 5000, 0));
+    wait_idle(1000);
+    tx_nak_delay[0] = 300;
+    lat_check[0] = 1;
+    passed = 0;
+    foreach (offsets[k]) begin
+      hole_drain_round(offsets[k], ok);
+      passed += ok;
+    end
+    $display("flits ahead of an awaited replay at one beat a cycle in %0d of 3 rounds", passed);
+  endtask
+
   // The far transmitter takes the NAK of seq while flit carrier is on the PCS,
   // so that the replay follows that flit.
   task automatic release_nak(int p, bit [9:0] seq, bit [9:0] carrier, longint after);
@@ -3674,8 +3764,9 @@ module llr_cluster_tb;
   // good replay arrives.  The transmitter holds that replay until the last
   // stored flit is written and the last flit ahead of j is on the uplink, so
   // that every earlier flit has left before the replay's last beat.  While j
-  // is awaited the writer wins its macro from the engine, so a flit ahead of
-  // j that meets the last stored flit's writes would otherwise leave late.
+  // is awaited, with so few flits ahead of it, the writer wins its macro from
+  // the engine, so a flit ahead of j that meets the last stored flit's writes
+  // would otherwise leave late.
   task automatic awaited_case(int p, int m, int a, int b, output int latency);
     bit [9:0] failed;
     bit [9:0] awaited;
@@ -4390,6 +4481,7 @@ module llr_cluster_tb;
       "request_reset": test_request_reset();
       "burst_end":  test_burst_end();
       "drain":      test_drain();
+      "hole_drain": test_hole_drain();
       "awaited":    test_awaited();
       "overtaken":  test_overtaken();
       "retried":    test_retried();
