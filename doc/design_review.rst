@@ -106,12 +106,12 @@ The test names are the testbench's runs (``+test=NAME``), described under Verifi
    * - S7
      - high
      - Flit F fails and 14 flits are stored behind it. While they drain behind F's replay, new flit j fails and 12 flits are stored behind it. An overtake in the wait buffer holds the writer back for about 30 cycles and the ring grows to 43 beats, all of newer flits, so j's good replay, which arrives when every earlier flit has left, is decided only after they are written, 26 cycles after its last beat at the PCS against the bound of 12.
-     - While a replay is awaited, a streaming read takes the writer's macro only with at least 13 flits, its own included, left ahead of the oldest hole, and keeps a macro against the writer only with at least 12. The writer then catches up on an overtake while those flits leave, before the replay can count against the bound (specification, Derived sizes, RX ring, where the estimate leaves no margin at exactly 13).
+     - While a replay is awaited, with a lead of D flits from the engine's flit, its own included, to the oldest hole, a streaming read takes the writer's macro only if 2D plus the beats of the writer's flit not yet written is at least 28, and keeps a macro against the writer only if D is at least 6. The writer then catches up on an overtake while those flits leave, before the replay can count against the bound (specification, Derived sizes, RX ring).
      - ``overtaken``: 36 cases of 11 or 14 stored flits, 0 or 1 new flits before j and 8 to 16 after it, at full input rate; each case whose earlier flits have left by the replay's last beat must meet 12 cycles. ``awaited``, ``drain``, ``hole_drain`` and the pipeline model with the same rule.
    * - S8
      - high
      - Flit N fails and 17 flits are stored behind it, with the PCS at seven beats in eight. The first new flit j after N's replay fails too. While j's replay is awaited, the write wins every wait-buffer meeting, so the 17 flits leave with 2 or 3 idle cycles after each, which is the input rate, and the port's backlog ahead of and behind the hole stops shrinking while any replay is awaited.
-     - The limits of S7 in place of a write that wins every meeting. An engine that meets the writer with 13 or more flits left ahead of the hole overtakes it, and only the flits of an engine that meets it closer to the hole leave at the input rate, each 2 or 3 cycles late.
+     - The limits of S7 in place of a write that wins every meeting. An engine that meets the writer with a long enough lead overtakes it, and only the flits of an engine that meets it closer to the hole leave at the input rate, each 2 or 3 cycles late.
      - ``hole_drain``: the case above with j the first, third and sixth new flit after N's replay; the flits between N and j must leave one beat a cycle, and every flit meet the 12-cycle bound. ``drain``, ``overtaken`` and the pipeline model.
    * - L1
      - high

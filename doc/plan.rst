@@ -161,10 +161,10 @@ A read that loses to the writer does not end streaming, but a cycle without a re
 A streaming read keeps the macro that it read in the previous cycle.
 It takes a macro that it did not read in the previous cycle, which is the writer's macro at a flit boundary, only while the RX ring holds at most 20 beats.
 An engine that trails the writer by one macro therefore gets past it at its next flit boundary and then reads one beat a cycle, so a backlog drains at the egress's speedup.
-While a replay is awaited, that is while the replay control has a hole outstanding, a streaming read takes the writer's macro at a flit boundary only while at least 13 flits, its own included, lie between the engine and the oldest hole, and keeps a macro against the writer only while at least 12 do.
-The writer has then caught up on an overtake by the time those flits have left, so that the newer flits ahead of the replay in the ring are written in time and the replay is decided as soon as it arrives (Derived sizes, RX ring).
-The lower limit for keeping a macro lets an overtake that has begun finish in the engine's next flit.
-An engine that meets the writer with fewer flits left stays behind it, and those flits leave at the input rate, each 2 or 3 cycles later than at one beat a cycle.
+While a replay is awaited, that is while the replay control has a hole outstanding, the arbitration also counts the engine's lead, the flits from the engine's flit, its own included, to the oldest hole.
+A streaming read then takes the writer's macro at a flit boundary only while twice the lead plus the beats of the writer's flit not yet written come to at least 28, and keeps a macro against the writer only with a lead of at least 6.
+The writer has then caught up on an overtake by the time the flits ahead of the hole have left, so that the newer flits ahead of the replay in the ring are written in time and the replay is decided as soon as it arrives (Derived sizes, RX ring).
+An engine that meets the writer with a shorter lead waits for the writer's flit and then stays behind it, and the flits left ahead of the hole leave at the input rate, each 2 or 3 cycles later than at one beat a cycle.
 An engine that resumes after an egress stall yields the macro to the writer for the rest of that flit, even when it resumes one cycle ahead of it, and the limit of 20 beats keeps an engine slowed by egress back-pressure from holding the ring to its own rate.
 A stored flit is read only after its last beat is written.
 A slot is free again only when every beat of its flit has been read.
@@ -388,12 +388,15 @@ The longest such time is an overtake in the wait buffer.
 Both the engine and the ring visit the macros in the same order, so a backlog drains only if the engine overtakes the ring's writes.
 An overtake costs the writer the engine's whole flit in one macro and the rest of the engine's next flit in the next macro, at most 31 cycles in 32, in which at most 28 beats arrive and at least one is written.
 An overtake starts only while the ring holds at most 20 beats, a flit waiting for its verdict and the arrivals of its four verdict cycles, so the ring needs 20 + 27 = 47 beats and is built with 48.
-While a replay is awaited, an overtake starts only with at least 13 flits left ahead of the hole.
-After the overtake the writer is at most 27 beats behind, and it gains a beat in every eight cycles, since at most seven beats arrive in eight.
-The replay counts against the forward bound only once the flit ahead of it has left the uplink, which is at least 16 x 13 + 6 cycles after the overtake began and 182 cycles after it ended, so the writer has gained 22 beats and is at most 5 behind.
-The writer normally finishes the flit ahead of a replay 2 cycles before the replay's verdict, and the bound leaves 2 cycles over the pipeline's 10, which together absorb 4 beats.
-This estimate leaves one beat uncovered at exactly 13 flits, so the forward bound of an awaited replay rests on it and on the cases run.
-A lead of 14 would clear the estimate but keeps a drain of 17 stored flits behind the writer in a case that the ``hole_drain`` run covers.
+While a replay is awaited, an overtake must not leave the writer behind when the replay arrives.
+Take an overtake that starts with r beats of the writer's flit not yet written and a lead of D flits.
+The writer stalls for the engine's flit, writes its r beats and stalls again until the engine has read its next flit, 32 cycles in all, in which it would otherwise have written at most 28 beats, so it falls at most 28 - r beats behind.
+It then gains a beat in every eight cycles, since at most seven beats arrive in eight.
+The replay counts against the forward bound only once the flit ahead of it has left the uplink, at least 16D + 6 cycles after the overtake began, so the writer has gained at least 2D - 4 beats by then.
+The writer normally finishes the flit ahead of a replay 2 cycles before the replay's verdict, and the bound leaves 2 cycles over the pipeline's 10, so the replay absorbs 4 beats, which holds when 2D + r is at least 28.
+A writer that arrives at the macro that the engine is reading loses at most 15 cycles, in which at most 14 beats arrive, and gains 2D - 2 beats before the replay counts, so the engine keeps its macro with a lead of at least 6.
+An overtake with r below 16 needs a lead of at least 7, so the engine keeps its next macro when the writer reaches it, and the overtake ends there.
+These figures are estimates from the schedule at seven beats in eight, and the forward bound of an awaited replay rests on them and on the cases run.
 Without that limit an engine slowed by short egress refusals streams again from each flit boundary and overtakes the writer flit after flit, and the ring overflowed in the ``contention`` run.
 A held flit waits only while the engine moves and the ring holds at most 32 beats.
 Without that limit, repeated egress refusals each spill a cut-through flit and hold the next behind it, and the ring grows without bound, as the pipeline model showed.
@@ -494,7 +497,7 @@ overtaken              flit F is replayed behind s = 11 or 14 stored flits, whic
 drain                  flit N fails and its NAK reaches the transmitter 300 cycles late, so 17 or 18 flits are stored. They must leave one beat a cycle behind the replay, the port must cut through again within 128 cycles a stored flit plus 256, and the next 30 flits must meet the 12-cycle bound.
 hole_drain             as in the drain test, 17 or 18 flits are stored behind flit N, and then the first, third or sixth new flit j after N's replay fails, so that j's replay is awaited while they drain. Every flit between N and j must leave the uplink one beat a cycle, and every flit, j's replay included, must meet the 12-cycle bound.
 held                   every port repeats the drain test's late NAK. Every flit from the second after the replay until the port cuts through again must leave the uplink directly behind the flit before it, because the flit at which the engine catches up with the ring is held while the last stored flit is read.
-dropped                as in the overtake test, a second failed flit is replayed behind a copy of an earlier flit, which is dropped at the ring head, while the engine reads the only earlier flit left. The replay must leave the uplink directly behind that flit. Since the write wins every meeting while a replay is awaited with fewer than 12 flits ahead of the hole, the replay is decided only after the drop's next cycle, which the run therefore no longer reaches.
+dropped                as in the overtake test, a second failed flit is replayed behind a copy of an earlier flit, which is dropped at the ring head, while the engine reads the only earlier flit left. The replay must leave the uplink directly behind that flit. Since the write wins every meeting while a replay is awaited with a lead of less than 6 flits, the replay is decided only after the drop's next cycle, which the run therefore no longer reaches.
 refused                the uplink stops the engine at the last beat of a stored flit, and the next flit reaches the ring head while the engine is stalled. It must be stored, so its first beat reaches the uplink no sooner than 26 cycles after its last beat, the 10 of a cut-through flit and its 16 writes, though the uplink is released 1 to 8 cycles after that beat.
 resume                 after the worst overtake, the engine is stopped by the uplink at the first beat of its flit in macro 3 and released over 16 phases around the writer's arrival there, first after an overtake in macro 2 and then after one in macro 1 and a resume in macro 2, with the ring's overflow assertion at 48 beats. The resumed engine leaves the macro to the writer for the rest of its flit, so the beats that it has not read when the writer arrives reach the uplink no sooner than 26 cycles after the last beat of the writer's flit.
 boundary               five flits are stored behind a replay, and the writer begins a flit in the macro of the second of them over 16 phases, from 8 cycles before the engine's first read of it to 7 after, with the ring holding that flit alone. The engine takes the macro at the boundary in every phase, so the five leave the uplink one beat a cycle.

@@ -15,9 +15,11 @@ const
   -- a flit waiting for its verdict plus the arrivals in VERDICT cycles; an
   -- overtake adds at most 2 beats to it
   OVERTAKE_LIMIT: 4;
-  -- while a replay is awaited a read takes the writer's macro only this many
-  -- flits ahead of the oldest hole, and keeps it one flit closer
-  PASS_LEAD: 3;
+  -- while a replay is awaited a read takes the writer's macro only while twice
+  -- its lead over the oldest hole plus the writer's beats left reach TAKE_COVER,
+  -- and keeps its own only with a lead of KEEP_LEAD
+  TAKE_COVER: 7;
+  KEEP_LEAD: 2;
   FLITS: 8;
   MAX_LOST: 1;
   MAX_REFUSE: 4;
@@ -359,8 +361,9 @@ ruleset arrive: boolean; refuse: boolean; kind: kind_t do
           keeps_macro := last_read = read_slot % MACROS;
         end;
         read_won := streaming
-                    & ((keeps_macro & hole_lead() >= PASS_LEAD - 1)
-                       | (occupancy() <= OVERTAKE_LIMIT & hole_lead() >= PASS_LEAD));
+                    & ((keeps_macro & hole_lead() >= KEEP_LEAD)
+                       | (occupancy() <= OVERTAKE_LIMIT
+                          & 2 * hole_lead() + BEATS - ring[0].left >= TAKE_COVER));
         write_won := !read_won;
         if read_won & !keeps_macro then
           cover "read takes the writer's macro at a flit boundary" true;

@@ -31,8 +31,7 @@ module llr_replay_ctrl #(
   output logic [9:0]   next_new,
   output logic         synchronized,
   output logic         hole_outstanding,
-  output logic         hole_lead_take,
-  output logic         hole_lead_keep,
+  output logic [5:0]   hole_lead,
   output logic         txl_ack_valid,
   output logic [9:0]   txl_ack_seq,
   output logic         txl_nak_valid,
@@ -48,11 +47,6 @@ module llr_replay_ctrl #(
 
   localparam logic [7:0] TYPE_CONFIG = 8'hF0;
   localparam logic [7:0] TYPE_SYNC = 8'hF8;
-
-  // An overtake in the wait buffer puts the ring's writer up to 27 beats behind, and it
-  // catches up a beat in eight cycles. While a replay is awaited, the engine overtakes only
-  // with this many flits left ahead of the hole, which is about the time that takes.
-  localparam int PASS_LEAD = 13;
 
   logic fix_uncorrectable_q;
   logic [23:0] header;
@@ -274,12 +268,10 @@ module llr_replay_ctrl #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       advanced <= 1'b0;
-      hole_lead_take <= 1'b0;
-      hole_lead_keep <= 1'b0;
+      hole_lead <= '0;
     end else begin
       advanced <= advance;
-      hole_lead_take <= 7'(hole_offset) >= 7'(PASS_LEAD) + 7'(lead_step);
-      hole_lead_keep <= 7'(hole_offset) >= 7'(PASS_LEAD - 1) + 7'(lead_step);
+      hole_lead <= (hole_offset >= 6'(lead_step)) ? hole_offset - 6'(lead_step) : 6'd0;
     end
   end
 

@@ -79,8 +79,7 @@ module llr_slice (
   logic [9:0] next_new;
   logic synchronized;
   logic hole_outstanding;
-  logic hole_lead_take;
-  logic hole_lead_keep;
+  logic [5:0] hole_lead;
   logic advance;
   logic ack_due;
   logic [1:0] event_corrected;
@@ -220,8 +219,7 @@ module llr_slice (
     .next_new            (next_new),
     .synchronized        (synchronized),
     .hole_outstanding    (hole_outstanding),
-    .hole_lead_take      (hole_lead_take),
-    .hole_lead_keep      (hole_lead_keep),
+    .hole_lead           (hole_lead),
     .txl_ack_valid       (txl_ack_valid),
     .txl_ack_seq         (txl_ack_seq),
     .txl_nak_valid       (txl_nak_valid),
@@ -284,8 +282,7 @@ module llr_slice (
     .scan_en        (scan_en),
     .ring_low       (ring_low),
     .replay_awaited (hole_outstanding),
-    .hole_lead_take (hole_lead_take),
-    .hole_lead_keep (hole_lead_keep),
+    .hole_lead      (hole_lead),
     .advance        (advance),
     .wr_req         (wr_req),
     .wr_first       (wr_first),

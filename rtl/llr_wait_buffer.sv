@@ -4,8 +4,7 @@ module llr_wait_buffer (
   input  logic         scan_en,
   input  logic         ring_low,
   input  logic         replay_awaited,
-  input  logic         hole_lead_take,
-  input  logic         hole_lead_keep,
+  input  logic [5:0]   hole_lead,
   input  logic         advance,
   input  logic         wr_req,
   input  logic         wr_first,
@@ -27,6 +26,7 @@ module llr_wait_buffer (
   logic [3:0] write_wins;
   logic [3:0] reading;
   logic streaming;
+  logic [4:0] writer_left;
   logic take_allowed;
   logic keep_allowed;
   logic advanced;
@@ -46,11 +46,15 @@ module llr_wait_buffer (
   // per macro arbitration
   // A streaming read takes the writer's macro at a flit boundary only while the ring holds
   // at most 20 beats, since the writer then loses up to 31 cycles and the ring reaches 47.
-  // While a replay is awaited it does so only far enough ahead of the hole for the writer to
-  // catch up before the replay can arrive behind those flits. The keep limit is one flit
-  // lower, so that an overtake once started ends in the engine's next flit.
-  assign take_allowed = !replay_awaited || hole_lead_take;
-  assign keep_allowed = !replay_awaited || hole_lead_keep;
+  // While a replay is awaited, the writer must catch up before the replay can arrive behind
+  // the flits that the engine has left ahead of the hole (hole_lead, its own included). An
+  // overtake with r beats of the writer's flit left puts the writer at most 28 - r beats
+  // behind, it gains 2 x hole_lead - 4 beats while those flits leave, and the replay's
+  // verdict absorbs 4. A writer that arrives at the engine's macro loses at most 15 cycles,
+  // which a lead of 6 covers.
+  assign writer_left = 5'd16 - 5'(wr_beat);
+  assign take_allowed = !replay_awaited || 8'({hole_lead, 1'b0}) + 8'(writer_left) >= 8'd28;
+  assign keep_allowed = !replay_awaited || hole_lead >= 6'd6;
 
   for (genvar m = 0; m < 4; m++) begin : g_arbiter
     assign write_hit[m] = wr_req && wr_slot[1:0] == 2'(m);
