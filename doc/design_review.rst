@@ -106,8 +106,8 @@ The test names are the testbench's runs (``+test=NAME``), described under Verifi
    * - S7
      - high
      - Flit F fails and 14 flits are stored behind it. While they drain behind F's replay, new flit j fails and 12 flits are stored behind it. An overtake in the wait buffer holds the writer back for about 30 cycles and the ring grows to 43 beats, all of newer flits, so j's good replay, which arrives when every earlier flit has left, is decided only after they are written, 26 cycles after its last beat at the PCS against the bound of 12.
-     - While a replay is awaited, with a lead of D flits from the engine's flit, its own included, to the oldest hole, a streaming read takes the writer's macro only if 2D plus the beats of the writer's flit not yet written is at least 28, and keeps a macro against the writer only if D is at least 6. The writer then catches up on an overtake while those flits leave, before the replay can count against the bound (specification, Derived sizes, RX ring).
-     - ``overtaken``: 36 cases of 11 or 14 stored flits, 0 or 1 new flits before j and 8 to 16 after it, at full input rate; each case whose earlier flits have left by the replay's last beat must meet 12 cycles. ``awaited``, ``drain``, ``hole_drain`` and the pipeline model with the same rule.
+     - While a replay is awaited, with a lead of D flits from the engine's flit, its own included, to the oldest hole, a streaming read takes the writer's macro only if 2D plus the beats of the writer's flit not yet written is at least 28, and keeps a macro against the writer only if D is at least 6, or 13 in and just after an overtake begun before the hole opened. The writer then catches up on an overtake while those flits leave, before the replay can count against the bound (specification, Derived sizes, RX ring).
+     - ``overtaken``: 36 cases of 11 or 14 stored flits, 0 or 1 new flits before j and 8 to 16 after it, at full input rate, and 8 of 9 stored flits, 2 before j and 8 or 9 after it, where an overtake begins just before j's hole opens; each case whose earlier flits have left by the replay's last beat must meet 12 cycles. ``awaited``, ``drain``, ``hole_drain`` and the pipeline model with the same rule.
    * - S8
      - high
      - Flit N fails and 17 flits are stored behind it, with the PCS at seven beats in eight. The first new flit j after N's replay fails too. While j's replay is awaited, the write wins every wait-buffer meeting, so the 17 flits leave with 2 or 3 idle cycles after each, which is the input rate, and the port's backlog ahead of and behind the hole stops shrinking while any replay is awaited.

@@ -148,7 +148,7 @@ Each cycle does, in order: the egress queue passes a beat on unless it refuses; 
 
 The engine streams from a request for a flit's first beat made in the cycle after it finished the flit before, read or cut through, for as long as it requests a read in every cycle.
 When the engine's read and the ring's write meet on a macro, the read wins only while the engine streams, and in a macro that it did not read in the previous cycle only while the ring holds at most the overtake limit.
-While a hole is outstanding, the read takes the writer's macro only while twice its lead, the flits from ``next_fwd`` to the oldest hole, plus the beats of the writer's flit not yet written reach the take cover, and keeps its own only with at least the keep lead.
+While a hole is outstanding, the read takes the writer's macro only while twice its lead, the flits from ``next_fwd`` to the oldest hole, plus the beats of the writer's flit not yet written reach the take cover, and keeps its own only with at least the keep lead, or the free keep lead in an overtake begun with no hole outstanding and in the flit after it.
 Otherwise the ring's write wins.
 The model sees a hole in the cycle in which it opens or closes, while the RTL registers it and sees it two cycles later.
 A stored flit is read only after its last beat is written.
@@ -177,6 +177,7 @@ hold limit                        4 beats            32 beats
 overtake limit                    4 beats            20 beats
 take cover                        7                  28
 keep lead                         2 flits            6 flits
+free keep lead                    3 flits            13 flits
 ================================  =================  ================
 
 The ring capacity is scaled the way the specification derives it: one flit waiting for its verdict (2 beats) plus the arrivals in the verdict delay and the longest overtake (2 + 2 x 2 - 1 = 5 cycles at 3/4, rounded up to 4 beats).
@@ -186,6 +187,7 @@ The overtake limit is one flit waiting for its verdict and the arrivals in the v
 At this size the ring also stays within its capacity when the overtake limit or the need to stream is taken out, so both rest on the testbench, where the ``contention`` run overflowed the ring without the limit.
 With reads that always win, the model overflows the ring.
 In the model a read takes the writer's macro while a replay is awaited only with a lead of 3, the most that four slots leave ahead of a hole, and keeps its own with 2, so that both limits are reached; at full size they are derived in the specification (Derived sizes, RX ring).
+At this size a cover of a read refused by the free keep lead alone was never reached, so that rule rests on the testbench's ``overtaken`` run.
 
 The model leaves out the FEC and CRC, the route lookup, NAKs and ACKs, the credit loop behind the egress queue with the ACK counter that it times, and the rows of a slot within its macro.
 Only one beat enters the egress queue in a cycle, so a ring beat waits one cycle when read data land in the same cycle.

@@ -164,6 +164,7 @@ An engine that trails the writer by one macro therefore gets past it at its next
 While a replay is awaited, that is while the replay control has a hole outstanding, the arbitration also counts the engine's lead, the flits from the engine's flit, its own included, to the oldest hole.
 A streaming read then takes the writer's macro at a flit boundary only while twice the lead plus the beats of the writer's flit not yet written come to at least 28, and keeps a macro against the writer only with a lead of at least 6.
 The writer has then caught up on an overtake by the time the flits ahead of the hole have left, so that the newer flits ahead of the replay in the ring are written in time and the replay is decided as soon as it arrives (Derived sizes, RX ring).
+An overtake that began while no replay was awaited was not judged by that rule, so in its flit and the engine's next flit the engine keeps a macro only with a lead of at least 13.
 An engine that meets the writer with a shorter lead waits for the writer's flit and then stays behind it, and the flits left ahead of the hole leave at the input rate, each 2 or 3 cycles later than at one beat a cycle.
 An engine that resumes after an egress stall yields the macro to the writer for the rest of that flit, even when it resumes one cycle ahead of it, and the limit of 20 beats keeps an engine slowed by egress back-pressure from holding the ring to its own rate.
 A stored flit is read only after its last beat is written.
@@ -396,6 +397,9 @@ The replay counts against the forward bound only once the flit ahead of it has l
 The writer normally finishes the flit ahead of a replay 2 cycles before the replay's verdict, and the bound leaves 2 cycles over the pipeline's 10, so the replay absorbs 4 beats, which holds when 2D + r is at least 28.
 A writer that arrives at the macro that the engine is reading loses at most 15 cycles, in which at most 14 beats arrive, and gains 2D - 2 beats before the replay counts, so the engine keeps its macro with a lead of at least 6.
 An overtake with r below 16 needs a lead of at least 7, so the engine keeps its next macro when the writer reaches it, and the overtake ends there.
+An overtake that began before the hole opened can leave the writer 27 beats behind, so the engine keeps a macro in it, and in the flit after it, only with a lead of at least 13, which lets it go on into a second macro only with 14 flits left at its start.
+Otherwise the writer takes the macro back, and the overtake stops after the part already made.
+That part, and a whole overtake that ended just before the hole opened, are not judged at all, since an engine that could not overtake without a hole would drain a backlog only at the input rate.
 These figures are estimates from the schedule at seven beats in eight, and the forward bound of an awaited replay rests on them and on the cases run.
 Without that limit an engine slowed by short egress refusals streams again from each flit boundary and overtakes the writer flit after flit, and the ring overflowed in the ``contention`` run.
 A held flit waits only while the engine moves and the ring holds at most 32 beats.
@@ -493,7 +497,7 @@ configuration          reads and writes of every register on every port, route-t
 multicast              multicast sets with uplink contention
 respill                flits 20 and 21 fail, so 20 is NAKed twice and two replay copies of it arrive. The first spills into its slot under an uplink limit, and the second is decided before, during or after the reads from that slot, over 24 phases. Every flit must arrive once and in order, and the duplicate counter must agree.
 awaited                flit F is replayed behind 5 stored flits. Then, m = 0 to 7 flits later, flit j fails, a = 1 to 3 flits are stored, j's first replay fails, b = 1 to 3 more are stored, and j's good replay arrives once the last stored flit is written and every earlier flit has left the uplink. In all 72 cases j's first beat must reach the uplink within 12 cycles of its last beat.
-overtaken              flit F is replayed behind s = 11 or 14 stored flits, which drain while new flits come at seven beats in eight. n = 0 or 1 flits after the replay, flit j fails, and its replay follows k = 8 to 16 new flits. Of the 36 cases, those in which the flit ahead of j has left the uplink before the replay's last beat count against the bound, and in each of them j's first beat must reach the uplink within 12 cycles of that beat. At least one case must count.
+overtaken              flit F is replayed behind s = 11 or 14 stored flits, which drain while new flits come at seven beats in eight. n = 0 or 1 flits after the replay, flit j fails, and its replay follows k = 8 to 16 new flits. Each port then runs s = 9, n = 2 and k = 8 or 9, in which an overtake begins just before j's hole opens. Of the 44 cases, those in which the flit ahead of j has left the uplink before the replay's last beat count against the bound, and in each of them j's first beat must reach the uplink within 12 cycles of that beat. At least one case must count.
 drain                  flit N fails and its NAK reaches the transmitter 300 cycles late, so 17 or 18 flits are stored. They must leave one beat a cycle behind the replay, the port must cut through again within 128 cycles a stored flit plus 256, and the next 30 flits must meet the 12-cycle bound.
 hole_drain             as in the drain test, 17 or 18 flits are stored behind flit N, and then the first, third or sixth new flit j after N's replay fails, so that j's replay is awaited while they drain. Every flit between N and j must leave the uplink one beat a cycle, and every flit, j's replay included, must meet the 12-cycle bound.
 held                   every port repeats the drain test's late NAK. Every flit from the second after the replay until the port cuts through again must leave the uplink directly behind the flit before it, because the flit at which the engine catches up with the ring is held while the last stored flit is read.

@@ -20,6 +20,8 @@ const
   -- and keeps its own only with a lead of KEEP_LEAD
   TAKE_COVER: 7;
   KEEP_LEAD: 2;
+  -- in an overtake begun with no hole outstanding, and in the flit after it
+  KEEP_FREE_LEAD: 3;
   FLITS: 8;
   MAX_LOST: 1;
   MAX_REFUSE: 4;
@@ -63,6 +65,8 @@ var
   last_read: macro_t;
   finished: boolean;
   streaming: boolean;
+  free_overtake: boolean;
+  free_overtake_before: boolean;
   landing: boolean;
   landing_seq: seq_t;
   landing_beat: 0..BEATS-1;
@@ -218,6 +222,8 @@ begin
   undefine last_read;
   finished := false;
   streaming := false;
+  free_overtake := false;
+  free_overtake_before := false;
   landing := false;
   undefine landing_seq;
   undefine landing_beat;
@@ -244,6 +250,7 @@ ruleset arrive: boolean; refuse: boolean; kind: kind_t do
     read_won: boolean;
     write_won: boolean;
     keeps_macro: boolean;
+    took: boolean;
     next_streaming: boolean;
     done: boolean;
     pushed: boolean;
@@ -354,6 +361,7 @@ ruleset arrive: boolean; refuse: boolean; kind: kind_t do
     -- is awaited both need enough flits left ahead of the hole
     read_won := read_wanted;
     write_won := write_wanted;
+    took := false;
     if read_wanted & write_wanted then
       if read_slot % MACROS = write_slot % MACROS then
         keeps_macro := false;
@@ -361,10 +369,13 @@ ruleset arrive: boolean; refuse: boolean; kind: kind_t do
           keeps_macro := last_read = read_slot % MACROS;
         end;
         read_won := streaming
-                    & ((keeps_macro & hole_lead() >= KEEP_LEAD)
+                    & ((keeps_macro
+                        & (hole_lead() >= KEEP_FREE_LEAD
+                           | (hole_lead() >= KEEP_LEAD & !free_overtake & !free_overtake_before)))
                        | (occupancy() <= OVERTAKE_LIMIT
                           & 2 * hole_lead() + BEATS - ring[0].left >= TAKE_COVER));
         write_won := !read_won;
+        took := read_won & !keeps_macro;
         if read_won & !keeps_macro then
           cover "read takes the writer's macro at a flit boundary" true;
         end;
@@ -423,6 +434,10 @@ ruleset arrive: boolean; refuse: boolean; kind: kind_t do
       landing := true;
       landing_seq := next_fwd;
       landing_beat := read[read_slot];
+      if read[read_slot] = 0 then
+        free_overtake_before := free_overtake;
+        free_overtake := took & !hole_exists();
+      end;
       read[read_slot] := read[read_slot] + 1;
       last_read := read_slot % MACROS;
       if read[read_slot] = BEATS then

@@ -28,6 +28,9 @@ module llr_wait_buffer (
   logic streaming;
   logic [4:0] writer_left;
   logic take_allowed;
+  logic take;
+  logic free_overtake;
+  logic free_overtake_before;
   logic keep_allowed;
   logic advanced;
   logic [3:0] bank_ce;
@@ -51,10 +54,11 @@ module llr_wait_buffer (
   // overtake with r beats of the writer's flit left puts the writer at most 28 - r beats
   // behind, it gains 2 x hole_lead - 4 beats while those flits leave, and the replay's
   // verdict absorbs 4. A writer that arrives at the engine's macro loses at most 15 cycles,
-  // which a lead of 6 covers.
+  // which a lead of 6 covers. An overtake begun before the hole opened was not judged, so in
+  // it and in the flit after it the engine keeps a macro only with a lead of 13.
   assign writer_left = 5'd16 - 5'(wr_beat);
   assign take_allowed = !replay_awaited || 8'({hole_lead, 1'b0}) + 8'(writer_left) >= 8'd28;
-  assign keep_allowed = !replay_awaited || hole_lead >= 6'd6;
+  assign keep_allowed = !replay_awaited || hole_lead >= 6'd13 || (hole_lead >= 6'd6 && !free_overtake && !free_overtake_before);
 
   for (genvar m = 0; m < 4; m++) begin : g_arbiter
     assign write_hit[m] = wr_req && wr_slot[1:0] == 2'(m);
@@ -65,6 +69,18 @@ module llr_wait_buffer (
 
   assign wr_grant = |write_wins;
   assign rd_grant = |read_wins;
+  assign take = |(read_wins & write_hit & ~reading);
+
+  // overtakes begun while no replay was awaited, in this flit and the one before
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_overtake <= 1'b0;
+      free_overtake_before <= 1'b0;
+    end else if (rd_grant && rd_beat == 4'd0) begin
+      free_overtake <= take && !replay_awaited;
+      free_overtake_before <= free_overtake;
+    end
+  end
 
   // A read lost to the writer keeps the engine streaming, so that an engine one macro behind
   // the writer gets past it. A cycle without a request ends streaming for the rest of the

@@ -391,8 +391,8 @@ module llr_cluster_tb;
   longint   rate_done [PORTS][$];
   int       awaited_latency [72];
   int       awaited_done;
-  int       overtaken_latency [36];
-  bit       overtaken_counted [36];
+  int       overtaken_latency [44];
+  bit       overtaken_counted [44];
   int       overtaken_done;
 
   // reporting
@@ -3919,12 +3919,14 @@ module llr_cluster_tb;
     for (int c = p; c < 36; c += PORTS)
       overtaken_case(p, (c / 18 == 0) ? 11 : 14, (c / 9) % 2, 8 + c % 9,
                      overtaken_latency[c], overtaken_counted[c]);
+    overtaken_case(p, 9, 2, 8 + p % 2, overtaken_latency[36 + p], overtaken_counted[36 + p]);
     overtaken_done++;
   endtask
 
   // The 36 cases of s 11 and 14, n 0 and 1 and k 8 to 16, spread over the
-  // ports, each alone on its own uplink with each credit returned a cycle after
-  // its beat.  NAKs reach the transmitters only through release_nak, and the
+  // ports, and then on every port s 9, n 2 and k 8 or 9, where an overtake
+  // begins just before j's hole opens.  Each port is alone on its own uplink
+  // with each credit returned a cycle after its beat.  NAKs reach the transmitters only through release_nak, and the
   // retry timer is set beyond every case.
   task automatic test_overtaken();
     int starts [PORTS];
@@ -3971,7 +3973,7 @@ module llr_cluster_tb;
       if (overtaken_latency[i] > worst)
         worst = overtaken_latency[i];
     end
-    $display("replays awaited during a drain: %0d of 36 cases with the earlier flits gone, %0d of them over %0d cycles, worst %0d",
+    $display("replays awaited during a drain: %0d of 44 cases with the earlier flits gone, %0d of them over %0d cycles, worst %0d",
              counted, over, FWD_BOUND, worst);
     if (counted == 0)
       fail("no case had the earlier flits gone before the awaited replay");
