@@ -239,14 +239,14 @@ The following were decided while writing the model.
 Results
 -------
 
-The models were run with ``make model`` (rumur v2025.02.02-1, cc 12.4.0, four threads) on a machine shared with a layout run.
+The models of commit cdb76a6 were run with ``make model`` (rumur v2025.02.02-1, cc 12.4.0, four threads) on a machine shared with a layout run.
 
 ==================  ===========  =============  =======  ==========
 model               states       rules fired    time     result
 ==================  ===========  =============  =======  ==========
-llr_link            7,203,792    27,833,150     245 s    no error
-llr_link_fails      2,348,873    8,554,398      73 s     no error
-llr_replay_pipe     62,472       204,829        4 s      no error
+llr_link            7,203,792    27,833,150     206 s    no error
+llr_link_fails      2,348,873    8,554,398      72 s     no error
+llr_replay_pipe     73,742       241,667        4 s      no error
 ==================  ===========  =============  =======  ==========
 
 Most of the message model's time goes to the liveness proof after the search.

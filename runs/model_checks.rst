@@ -8,7 +8,22 @@ The wider value type is needed because the modular differences go negative befor
 Final runs
 ----------
 
-``make model`` was run again with the wait-buffer rule that gives the write every macro meeting while a replay is awaited, with the verifier's four threads, beside a slice layout run:
+``make model`` was run on commit cdb76a6, whose pipeline model takes the writer's macro while a replay is awaited only when twice the lead over the oldest hole plus the writer's beats left reach 7, keeps its own with a lead of 2, or 3 in and after an overtake begun with no hole outstanding, with the verifier's four threads, beside a slice layout run:
+
+.. code-block:: text
+
+   make model
+   model llr_link
+           7203792 states, 27833150 rules fired in 206s.
+   model llr_link_fails
+           2348873 states, 8554398 rules fired in 72s.
+   model llr_replay_pipe
+           73742 states, 241667 rules fired in 4s.
+
+All three reported "No error found", with every cover hit: in the pipeline model the read took the writer's macro at a flit boundary 1,566 times, twice of them while a replay was awaited, and the write won a kept macro near an awaited hole 42 times.
+A cover of a read refused by the keep limit of an overtake begun with no hole outstanding was tried with the committed limits and five other sets and never reached at this size, so it is not in the model.
+
+The run before it, with the wait-buffer rule that gave the write every macro meeting while a replay was awaited, with the verifier's four threads, beside a slice layout run:
 
 .. code-block:: text
 
