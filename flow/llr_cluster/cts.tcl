@@ -1,6 +1,64 @@
 source $::env(FLOW_LIB)/setup.tcl
 source $::env(FLOW_LIB)/util.tcl
 
+# uplink credit wires
+# An up_credit pin has no minimum input delay and feeds a register on the top's tree, so
+# hold at FF needs about 76 ps of data delay while setup at SS allows about 174 ps. A cell
+# is about 2.4 times slower in the setup check than in the hold check, which leaves no
+# window for delay cells, while the delay of a long wire changes far less between the
+# corners. Each credit port buffer is moved along the pin row, away from the register's
+# reset gate, until the wire from the pin through its buffers to that gate is 170 um long,
+# a little less than the 190 um of uplink 7, which met both checks on global routes.
+set credit_wire 170.0
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {![string match "up_credit*" [$bterm getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set port_buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+
+  # wire length through the buffers up to the reset gate
+  set length 0
+  set from_x $pin_x
+  set from_y $pin_y
+  set cell $port_buffer
+  while {1} {
+    set box [$cell getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set length [expr {$length + abs($x - $from_x) + abs($y - $from_y)}]
+    set from_x $x
+    set from_y $y
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      break
+    }
+    set output [lindex [lmap iterm [$cell getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      error "[$bterm getName]: [llength $loads] loads on the way to its reset gate"
+    }
+    set cell [[lindex $loads 0] getInst]
+  }
+  set length [ord::dbu_to_microns $length]
+
+  set shift 0.0
+  if {$length < $credit_wire} {
+    set width [[$port_buffer getBBox] getDX]
+    set away [expr {$pin_x >= $from_x ? 1 : -1}]
+    set x [expr {$pin_x + $away * [ord::microns_to_dbu [expr {($credit_wire - $length) / 2.0}]] - $width / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set shift [ord::dbu_to_microns [expr {$x + $width / 2 - $pin_x}]]
+    $port_buffer setLocation $x [lindex [$port_buffer getLocation] 1]
+  }
+  puts [format "%s: %.1f um from the pin to its reset gate, port buffer moved %.1f um" \
+    [$bterm getName] $length $shift]
+}
+detailed_placement -incremental
+check_placement -verbose
+
 set hold_margin 5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set trunk_buffer BUFx16f_ASAP7_75t_L
