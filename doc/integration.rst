@@ -8,7 +8,7 @@ The ports and registers are defined in Current-LLR interface, and the layout in 
 
 The cluster is not signed off.
 Every figure below names the recorded run that made it, in the terms of the run records (Runs, Sign-off runs, Cluster clock tree and routing runs).
-Those layouts were built before the latest changes to the RTL of the wait buffer and the landing buffer and to the flow (the ECO stage at the top, a buffer at every top port, the slice's clock tree), so the next whole runs will replace every layout figure here.
+Those layouts (whole slice run 13 and whole cluster run 4) are of the RTL of commit 82342d8, built before the later changes to the RTL (the ACK timing, replay taken, the configuration request's ACK and the wait buffer's arbitration) and to the flow (the ECO stage at the top, a buffer at every top port, the slice's clock tree, the top's credit wires), so the next whole runs will replace every layout figure here.
 A figure marked (e) rests on the SRAM's typical-only view, or on the fixed SRAM power of the sign-off limits, and is an estimate.
 
 Outline and orientation
@@ -356,6 +356,7 @@ They are the specification's limits applied without margin (Current-LLR timing c
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF.
 Every port has a minimum delay of 0 in both modes, so data from the die must not change at a cluster input before that mean arrival, and the die's capturing registers may count on a cluster output holding until it.
 The cluster's side of each budget is timed by the sign-off slack check, and the die's side must be met by the die.
+With no minimum delay at ``up_credit``, the cluster's hold at its credit registers rests on at least 170 um of wire from each pin through its port buffer, which the tree stage lays out along the pin row; so far this has been judged only at the tree stage of a trial (Cluster clock tree and routing runs, trials 8 and 9).
 
 =====================================================  =====  ============  =============  ==============================================
 ports                                                  dir    ``func`` ps   ``shift`` ps   cluster's side, whole cluster run 4
