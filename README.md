@@ -89,6 +89,6 @@ Open (each miss of the sign-off command stands in `signoff/pending`):
 - The cluster routes clean since its north band was spread out (placement density 45%, centre fence at 30%), and `make signoff` from an empty build folder takes it to GDS with no router violation and with routing, LVS and DRC passing (whole cluster run 4). Its routed setup at SS is -31.7 ps after the threshold swaps and hold at FF -7.9 ps on `scan_in` ports; 92 pins exceed the slew limit at SS and 33 clock pins the clock slew limit at TT. Global and detailed routing of the same placement came out differently in routing runs 7 and 9 (end of global routing -81.2 and -38.3 ps), which was not traced ([runs/cluster_route.rst](runs/cluster_route.rst), [runs/signoff.rst](runs/signoff.rst)).
 - The cluster's IR drop (VDD 3.99%, VSS 4.19% against 2.2%) lies only on the slices' own nodes: the sign-off analysis joins a slice's supply pin to the middle of each of its M5 straps, so each slice's 66 mA enters the top's grid about its middle line, not over its 420 VDD and 462 VSS via stacks. The row starts with `tool:`, and the own analysis `make ir-spread`, which cuts the slice's straps into pieces of one M8 pitch in a copy of its LEF, stands in: it puts the slices at 0.67% (VDD) and 0.80% (VSS), but the top's own cells reach 2.46% on VSS (1.83% on VDD) on routing run 9 with the tool's default activity (58.6 mW in the top's cells on routing run 4, against the sign-off workload's 50.5 mW, at which they read 2.2%), so it fails too and the grid about the top of the spine column needs more margin.
 - The slices' scan ports now sit beside their rows; in flat timing the slices' `scan_out` still takes up to 737.1 ps against its 720 ps budget.
-- The sign-off mutant check (`signoff run --only mutants` on each level, RTL and testbench of commit dd986e2) catches 29 of 30 and 19 of 20 in the cluster's draw, where mutants 30 and 102 survive, and 30 of 30 and 19 of 20 in the slice's draw, where mutant 100 survives. Mutant 102 lets the ACK counter count credits below zero, which cannot change an ACK: between one flit's ACK and the next flit's advance, which reloads the counter, at most 15 credits return, and a false ACK would need 16. Mutant 30 stores instead of holding a flit whose decision is made at the ring head in the cycle after a drop. The `dropped` test caught it on the RTL before the write was given every macro meeting while a replay is awaited, where an overtake held the ring's writer back and the awaited replay reached the head decided, behind a dropped copy. Now the only head that waits long enough for the flits behind it to be decided is a held flit, at most about 16 cycles, while a dropped copy and a flit behind it take about 37 cycles to arrive and be decided at seven beats in eight, so the mutant is argued equivalent under the specified input rate; a probe outside the repository that put a dropped copy before each of the first 40 flits of drains of 3 to 8 stored flits, at eight PCS phases, saw no decided flit that could be held reach the head in the cycle after a drop. The `dropped` test keeps its checks but no longer reaches that cycle. The three other survivors of the earlier draws change only when flits leave, and each is caught by a timed check: the `refused` test slice mutant 106 (a flit held while the engine is stalled), the `boundary` test slice mutant 13 (a streaming read that loses the writer's macro at a flit boundary), and the `resume` run's check of the writer's flit slice mutant 4 (a resumed engine that keeps the writer's macro).
+- The sign-off mutant check (`signoff run --only mutants` on each level, RTL and testbench of commit cdb76a6) catches 29 of 30 and 19 of 20 in the cluster's draw, where mutants 30 and 102 survive, and 30 of 30 and 19 of 20 in the slice's draw, where mutant 100 survives. Mutant 102 lets the ACK counter count credits below zero, which cannot change an ACK: between one flit's ACK and the next flit's advance, which reloads the counter, at most 15 credits return, and a false ACK would need 16. Mutant 30 stores instead of holding a flit whose decision is made at the ring head in the cycle after a drop. The `dropped` test caught it while an overtake could hold the ring's writer back with a replay awaited, so that the replay reached the head decided, behind a dropped copy. With the write winning every meeting near an awaited hole, only a held flit waits long enough at the head for the flits behind it to be decided (at most about 16 cycles, while a dropped copy and a flit behind it take about 37 cycles to arrive and be decided at seven beats in eight), and a probe outside the repository on the RTL before the lead rule (a dropped copy before each of the first 40 flits of drains of 3 to 8 stored flits, at eight PCS phases) saw no decided flit that could be held reach the head in the cycle after a drop. The lead rule lets an overtake begin again while a replay is awaited, with at least 7 flits ahead of the hole, and by its estimate the writer can still be up to 4 beats behind when the replay arrives, so that argument no longer covers every case; the mutant survives, and a test that reaches such a case has not been written. The `dropped` test keeps its checks but no longer reaches that cycle. The three other survivors of the earlier draws change only when flits leave, and each is caught by a timed check: the `refused` test slice mutant 106 (a flit held while the engine is stalled), the `boundary` test slice mutant 13 (a streaming read that loses the writer's macro at a flit boundary), and the `resume` run's check of the writer's flit slice mutant 4 (a resumed engine that keeps the writer's macro).
 - Mutant 100 of the slice's draw (98 in the draws before the last RTL changes) holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. `make bench-naks` now preloads the counter through the hierarchy and catches that mutant (a copy of the slice registers with the bit held at 0 reads 0x00000003 back, the design 0x08000003), but the sign-off design check rejects a bench that reaches inside the design, so the run stays outside the bench list and the sign-off mutant check still counts the mutant as surviving.
 - Known weaknesses of the current RTL and its checks, none of which has failed a run of the testbench: the 12-cycle bound for a replay that its port waits for rests on an estimate from the schedule at seven beats in eight and on the cases run, not on a proof (the 72 of `awaited`, the 26 of `overtaken`'s 44 whose earlier flits had left, and 1,728 such cases of a sweep outside the repository with 9 to 20 stored flits, 0 to 2 new flits before j and 6 to 18 after it, all at 10 cycles), and an overtake that begins before the replay's hole opens is not judged at all; while a replay is awaited, an engine that meets the writer with too short a lead over the hole stays behind it, so the flits left ahead of the hole leave at the input rate, which does not meet the requirement that stored flits drain on the 8:7 speedup (16 of 45 rounds of a `hole_drain` sweep outside the repository with NAK delays of 200 to 400 cycles and j the first to ninth new flit, at 0.938 to 0.995 beats a cycle over the flits between N and j, [runs/wait_buffer.rst](runs/wait_buffer.rst)); a port whose configuration response waits on an uplink without credit stops its egress behind the request, and its transmitter stops once 64 flits are unacknowledged, so review case R6 holds only for the other ports; the single ACK counter holds only for `EGRESS_DEPTH` up to 9 (an assertion and the specification say so); after a replay-taken recovery the port NAKs one unsent number every `RETRY_TIMEOUT` until the next new flit, and NAKS counts these NAKs; a lost ACK of the last flit of a burst is repaired only by the next ACK (seen in the message model); the message model has no configuration requests, so the ACK rule of review case S6 rests on the testbench; the message model `llr_link` takes 206 s under load (commit cdb76a6), close to its five-minute limit; the engine's streaming flag is a register, so the first read request of a flit after a cut-through or resumed flit loses the macro to the writer for one cycle, while the specification has the engine stream from its first request (no effect at the pins was found, since the egress queue's backlog absorbed the cycle where the case was forced); the `boundary` test catches its mutant in one phase and one round, so a change of the engine's or pipeline's timing can move its case out of reach, as the arbitration change did to the `dropped` test's case. In CI the slice's early sign-off reads the unstitched placement, so it does not judge the scan ports, and the cluster's chains are not checked.
