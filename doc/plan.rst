@@ -389,6 +389,8 @@ The longest such time is an overtake in the wait buffer.
 Both the engine and the ring visit the macros in the same order, so a backlog drains only if the engine overtakes the ring's writes.
 An overtake costs the writer the engine's whole flit in one macro and the rest of the engine's next flit in the next macro, at most 31 cycles in 32, in which at most 28 beats arrive and at least one is written.
 An overtake starts only while the ring holds at most 20 beats, a flit waiting for its verdict and the arrivals of its four verdict cycles, so the ring needs 20 + 27 = 47 beats and is built with 48.
+Without that limit an engine slowed by short egress refusals streams again from each flit boundary and overtakes the writer flit after flit, and the ring overflowed in the ``contention`` run.
+
 While a replay is awaited, an overtake must not leave the writer behind when the replay arrives.
 Take an overtake that starts with r beats of the writer's flit not yet written and a lead of D flits.
 The writer stalls for the engine's flit, writes its r beats and stalls again until the engine has read its next flit, 32 cycles in all, in which it would otherwise have written at most 28 beats, so it falls at most 28 - r beats behind.
@@ -401,7 +403,7 @@ An overtake that began before the hole opened can leave the writer 27 beats behi
 Otherwise the writer takes the macro back, and the overtake stops after the part already made.
 That part, and a whole overtake that ended just before the hole opened, are not judged at all, since an engine that could not overtake without a hole would drain a backlog only at the input rate.
 These figures are estimates from the schedule at seven beats in eight, and the forward bound of an awaited replay rests on them and on the cases run.
-Without that limit an engine slowed by short egress refusals streams again from each flit boundary and overtakes the writer flit after flit, and the ring overflowed in the ``contention`` run.
+
 A held flit waits only while the engine moves and the ring holds at most 32 beats.
 Without that limit, repeated egress refusals each spill a cut-through flit and hold the next behind it, and the ring grows without bound, as the pipeline model showed.
 The limit cannot be lower, because the port returns to cut-through after a drain only through holds of up to 16 cycles, in which the flit behind the held one arrives, and a limit of 20 beats kept the port storing every flit after a single replay.
