@@ -356,7 +356,7 @@ They are the specification's limits applied without margin (Current-LLR timing c
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF.
 Every port has a minimum delay of 0 in both modes, so data from the die must not change at a cluster input before that mean arrival, and the die's capturing registers may count on a cluster output holding until it.
 The cluster's side of each budget is timed by the sign-off slack check, and the die's side must be met by the die.
-With no minimum delay at ``up_credit``, the cluster's hold at its credit registers rests on at least 170 um of wire from each pin through its port buffer, which the tree stage lays out along the pin row; so far this has been judged only at the tree stage of a trial (Cluster clock tree and routing runs, trials 8 and 9).
+With no minimum delay at ``up_credit``, the cluster's hold at its credit registers rests on at least 170 um of wire from each pin through its port buffer, which the tree stage lays out along the pin row; so far this has been judged only in trials, where two of the eight credit paths still missed setup after the hold repair on global routes (Cluster clock tree and routing runs, trials 8 and 9).
 
 =====================================================  =====  ============  =============  ==============================================
 ports                                                  dir    ``func`` ps   ``shift`` ps   cluster's side, whole cluster run 4

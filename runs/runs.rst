@@ -128,6 +128,7 @@ llr_cluster    trial 4    global route, repair  -49.3       -0.22       -11.8   
 llr_cluster    trial 5    clock tree, repair    +1.2        0.0         -40.9        n/a         n/a    see record      Cluster clock tree and routing runs
 llr_cluster    trial 8    clock tree, repair    +1.2        0.0         -2.5         n/a         n/a    see record      Cluster clock tree and routing runs
 llr_cluster    trial 9    clock tree, repair    +1.2        0.0         -0.5         n/a         n/a    see record      Cluster clock tree and routing runs
+llr_cluster    trial 9    global route, repair  -41.2       -0.07       -12.2        23          n/a    see record      Cluster clock tree and routing runs
 llr_slice      place 20   detailed placement    -1.4        -0.003      -14.6        n/a         n/a    24,989 core     Slice routing runs
 llr_slice      cts 20     clock tree, repair    -15.3       -0.10       -7.7         n/a         n/a    24,989 core     Slice routing runs
 llr_slice      route 20   global route          0.0         0.0         -32.9        0           n/a    24,989 core     Slice routing runs
