@@ -26,15 +26,17 @@ The trials ran on a copy of the RTL outside the repository, whose limits were re
 A wider sweep, also outside the repository, ran the ``overtaken`` case with 9 to 20 stored flits, 0 to 2 new flits before j and 6 to 18 after it on all eight ports (3,744 cases), and ``hole_drain`` with NAK delays of 200 to 400 cycles and j the first to ninth new flit (45 rounds).
 
 =====================================================  ===============  ====================  =======================  ==========================
-rule while a replay is awaited                         ``hole_drain``   ``overtaken`` (36)    sweep, ``overtaken``      sweep, ``hole_drain``
+rule while a replay is awaited                         ``hole_drain``   ``overtaken``         sweep, ``overtaken``      sweep, ``hole_drain``
 =====================================================  ===============  ====================  =======================  ==========================
 write wins every meeting (commit 4148418)              0 of 3 rounds    0 of 22 over, 10      not run                  not run
 read wins as with no replay awaited                    3 of 3           10 of 24 over, 26     not run                  not run
 take with a lead of 13, keep with 12 (commit 7687cbf)  3 of 3           0 of 22 over, 10      0 of 1,632 over, 10      24 of 45 at one beat a cycle
 take with 2D + r >= 28, keep with 6 (commit 46be320)   3 of 3           0 of 22 over, 10      13 of 1,736 over, 14     29 of 45
-as above, keep with 13 in an overtake begun with no    3 of 3           0 of 22 over, 10      0 of 1,728 over, 10      29 of 45
-hole and the flit after it (this commit)
+as above, keep with 13 in an overtake begun with no    3 of 3           0 of 26 over, 10      0 of 1,728 over, 10      29 of 45
+hole and the flit after it (commit cdb76a6)
 =====================================================  ===============  ====================  =======================  ==========================
+
+The ``overtaken`` run had 36 cases (22 or 24 counted) in every row but the last, where it has 44 (26 counted).
 
 A first copy, whose lead was one cycle late when a hole opened, passed ``overtaken`` with fixed limits of 8 and above and ``hole_drain`` with 14 and below.
 With the fixed limit of 13 the estimate in the specification (Derived sizes, RX ring) left one beat uncovered at 13.
