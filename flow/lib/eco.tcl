@@ -317,6 +317,7 @@ proc nets_near {x0 y0 x1 y1} {
   return $nets
 }
 set rounds 0
+set last_markers ""
 for {set attempt 1} {$attempt <= 12} {incr attempt} {
   set route_log $build_dir/logs/eco_route$attempt.log
   if {[catch {tee -file $route_log eco_route} message]} {
@@ -351,9 +352,12 @@ for {set attempt 1} {$attempt <= 12} {incr attempt} {
   set violations [regexp -all {violation type:} $text]
   puts $report "routing attempt $attempt ended with $violations violations"
   flush $report
-  if {$violations == 0 || $rounds >= 3} {
+  # In slice routing run 20 every round came back to the one short that the router made
+  # beside a supply via stack, an hour and a half a round, so the same markers end the rounds.
+  if {$violations == 0 || $rounds >= 3 || $text eq $last_markers} {
     break
   }
+  set last_markers $text
   set names {}
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     lappend names $name
