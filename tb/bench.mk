@@ -12,7 +12,7 @@ BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || cat $(BENCH_DIR)/files.txt 2>/dev/null)
 
-BENCH_DEFAULT_RUNS := workload latency replay,walk,burst_end,retried overtake,drain,held,dropped,refused,hole_drain contention recovery stall,holes reset,ack_reset,request_reset config,starve multicast respill,awaited,overtaken resume,boundary
+BENCH_DEFAULT_RUNS := workload latency replay,walk,burst_end,retried overtake,drain,held,dropped,refused,hole_drain contention recovery stall,holes reset,ack_reset,request_reset config,starve multicast respill,awaited,overtaken,late_hole resume,boundary
 
 .PHONY: bench-quick bench-build bench-peak bench-naks
 

@@ -39,6 +39,10 @@ module llr_cluster_tb;
   // a cut-through flit's first beat reaches the uplink pins 10 cycles after
   // its last beat at the PCS pins
   localparam int CUT_THROUGH = 10;
+  // the decision falls in the cycle of the route lookup, and a beat on the
+  // uplink pins was on the slice's egress pins three cycles before
+  localparam int DECISION_CYCLE = LOOKUP_CYCLE;
+  localparam int SLICE_TO_UPLINK = 3;
   localparam int UPLINK_HISTORY = 16384;
   // beats that the egress queue and landing buffer take once an uplink stops
   localparam int EGRESS_HELD = 12;
@@ -394,6 +398,9 @@ module llr_cluster_tb;
   int       overtaken_latency [44];
   bit       overtaken_counted [44];
   int       overtaken_done;
+  int       late_hole_latency [450];
+  int       late_hole_margin [450];
+  int       late_hole_done;
 
   // reporting
 
@@ -3653,24 +3660,28 @@ module llr_cluster_tb;
       fail($sformatf("port 0: %0d flits after the drain over the bound, worst %0d cycles", over, worst));
   endtask
 
-  // As in the drain test, flit N of port 0 fails and 17 or 18 flits are
-  // stored behind it.  The new flit j, the first, third or sixth sent after
-  // N's replay, fails as well, so j's replay is awaited while the flits ahead
-  // of it drain.  Those flits must still leave one beat a cycle, and every
-  // flit is timed against the bound, j's replay included.
-  task automatic hole_drain_round(int offset, output bit ok);
+  // As in the drain test, flit N of port 0 fails, and the flits sent before
+  // its NAK reaches the transmitter, delay cycles after the txl pins, are
+  // stored.  The g-th new flit j after N's replay fails as well, and its NAK
+  // is as late, so j's replay is awaited while the flits ahead of it drain.
+  // Those flits must leave one beat a cycle, and every flit is timed against
+  // the bound, j's replay included.
+  task automatic hole_drain_round(int delay, int g, output int idle, output int span);
     bit [9:0] failed;
     bit [9:0] awaited;
     int from;
     int replay;
     int index;
+    int stored;
     int ahead;
-    longint span;
-    string gaps;
-    ok = 0;
+    int next;
+    int waiting;
+    idle = 0;
+    span = 0;
     while (!port_idle(0))
       step();
     run(30);
+    tx_nak_delay[0] = delay;
     failed = seq_add(tx_next[0], 20);
     err_fail_count[0][failed] = 1;
     from = fwd_list[0].size();
@@ -3684,43 +3695,62 @@ module llr_cluster_tb;
       step();
     while (!(pcs_busy[0] && !pcs_flit[0].is_sync && pcs_flit[0].seq == failed))
       step();
-    awaited = seq_add(tx_next[0], offset);
+    awaited = seq_add(tx_next[0], g - 1);
     err_fail_count[0][awaited] = 1;
 
     replay = -1;
     index = -1;
+    stored = 0;
     while (index < 0 || !fwd_list[0][index].complete) begin
       step();
-      if (replay < 0)
+      if (replay < 0) begin
         replay = forwarded_index(0, failed, from);
+        stored = rm_stored_max[0];
+      end
       if (index < 0)
         index = forwarded_index(0, awaited, from);
     end
     tx_budget[0] = 0;
     ahead = index - replay - 1;
-    gaps = "";
-    for (int i = replay + 1; i < index; i++)
-      gaps = {gaps, $sformatf(" %0d", fwd_list[0][i].first_up - fwd_list[0][i - 1].done_up - 1)};
-    span = fwd_list[0][index - 1].done_up - fwd_list[0][replay + 1].first_up + 1;
-    $display("j the new flit %0d after the replay: %0d stored, %0d flits ahead of j, %0d beats in %0d cycles (%.3f a cycle), idle cycles before each:%s",
-             offset + 1, rm_stored_max[0], ahead, 16 * ahead, span, real'(16 * ahead) / real'(span), gaps);
-    $display("j's replay: last beat at cycle %0d, the flit ahead of it off the uplink at %0d, first beat on the uplink %0d cycles after its last",
-             fwd_list[0][index].last_cycle, fwd_list[0][index - 1].done_up,
+    if (ahead != stored + g - 1) begin
+      fail($sformatf("port 0: %0d flits between N and j, expected %0d", ahead, stored + g - 1));
+      idle = -1;
+      return;
+    end
+
+    // A cycle without a beat counts as idle only once the flit due next could
+    // be on the uplink, which its writes and the read path allow from
+    // AFTER_WRITES cycles after its last beat on pcs_0.  A flit still arriving
+    // then does not count against the engine.
+    next = replay + 1;
+    waiting = 0;
+    span = int'(fwd_list[0][index - 1].done_up - fwd_list[0][replay + 1].first_up + 1);
+    for (longint t = fwd_list[0][replay + 1].first_up; t <= fwd_list[0][index - 1].done_up; t++) begin
+      while (fwd_list[0][next].done_up < t)
+        next++;
+      if (up_source_log[0][t % UPLINK_HISTORY] == 0)
+        continue;
+      if (t >= fwd_list[0][next].last_cycle + AFTER_WRITES && credit_at(0, t) > 0)
+        idle++;
+      else
+        waiting++;
+    end
+    $display("d %0d g %0d: %0d stored, %0d flits ahead of j, %0d beats in %0d cycles (%.3f a cycle), %0d idle cycles%s, j's replay on the uplink %0d cycles after its last beat",
+             delay, g, stored, ahead, 16 * ahead, span, real'(16 * ahead) / real'(span), idle,
+             (waiting > 0) ? $sformatf(" and %0d waiting for a flit or credit", waiting) : "",
              fwd_list[0][index].first_up - fwd_list[0][index].last_cycle);
-    if (ahead != rm_stored_max[0] + offset)
-      fail($sformatf("port 0: %0d flits between N and j, expected %0d", ahead, rm_stored_max[0] + offset));
-    else if (span != 16 * ahead)
-      fail($sformatf("port 0: the %0d flits ahead of the awaited replay left in %0d cycles, expected one beat a cycle",
-                     ahead, span));
-    else
-      ok = 1;
   endtask
 
   task automatic test_hole_drain();
     int starts [PORTS];
-    int offsets [3] = '{0, 2, 5};
+    int delays [5] = '{200, 250, 300, 350, 400};
     int passed;
-    bit ok;
+    int idle;
+    int span;
+    int worst_idle;
+    int worst_span;
+    int worst_delay;
+    int worst_g;
     foreach (starts[p])
       starts[p] = 40 * p + 300;
     startup(starts);
@@ -3733,14 +3763,25 @@ module llr_cluster_tb;
     end
     config_access(0, op(1, 0, 8'h41, 5000, 0));
     wait_idle(1000);
-    tx_nak_delay[0] = 300;
     lat_check[0] = 1;
     passed = 0;
-    foreach (offsets[k]) begin
-      hole_drain_round(offsets[k], ok);
-      passed += ok;
-    end
-    $display("flits ahead of an awaited replay at one beat a cycle in %0d of 3 rounds", passed);
+    worst_idle = 0;
+    foreach (delays[k])
+      for (int g = 1; g <= 9; g++) begin
+        hole_drain_round(delays[k], g, idle, span);
+        if (idle == 0)
+          passed++;
+        if (idle > worst_idle) begin
+          worst_idle = idle;
+          worst_span = span;
+          worst_delay = delays[k];
+          worst_g = g;
+        end
+      end
+    $display("rounds at one beat a cycle: %0d of 45", passed);
+    if (passed < 45)
+      fail($sformatf("port 0: idle cycles ahead of an awaited replay in %0d of 45 rounds, worst d %0d g %0d with %0d idle cycles in %0d",
+                     45 - passed, worst_delay, worst_g, worst_idle, worst_span));
   endtask
 
   // The far transmitter takes the NAK of seq while flit carrier is on the PCS,
@@ -3979,6 +4020,134 @@ module llr_cluster_tb;
       fail("no case had the earlier flits gone before the awaited replay");
     if (over > 0)
       fail($sformatf("replay awaited during a drain left %0d cycles after its last beat in %0d of %0d cases, bound %0d",
+                     worst, over, counted, FWD_BOUND));
+  endtask
+
+  // Flit A fails and s flits are stored behind it, and its replay starts a
+  // drain in which the engine overtakes the writer with no replay awaited.
+  // n new flits after the replay, flit j fails, and its replay follows k new
+  // flits, with three more behind it and the PCS at seven beats in eight
+  // throughout.  With n large the overtakes end before j's hole opens.  The
+  // replay counts against the bound only when every earlier flit has left the
+  // slice by its decision.
+  task automatic late_hole_case(int p, int s, int n, int k, output int latency, output int margin);
+    bit [9:0] failed;
+    bit [9:0] awaited;
+    int from;
+    int index;
+    longint mark;
+    while (!port_idle(p))
+      step();
+    run(30);
+    failed = tx_next[p];
+    awaited = seq_add(failed, s + 1 + n);
+    err_fail_count[p][failed] = 1;
+    err_fail_count[p][awaited] = 1;
+    // the injector moves to another kind after each failure, so both are set
+    // to fail the decoder
+    err_kind[p] = FAIL_FAR_PAIR;
+    from = fwd_list[p].size();
+    tx_budget[p] = s + n + k + 5;
+    mark = cycle;
+    release_nak(p, failed, seq_add(failed, s), mark);
+    err_kind[p] = FAIL_FAR_PAIR;
+    release_nak(p, awaited, seq_add(awaited, k), mark);
+
+    index = -1;
+    while (index < 0 || !fwd_list[p][index].complete) begin
+      step();
+      if (index < 0)
+        index = forwarded_index(p, awaited, from);
+    end
+    latency = int'(fwd_list[p][index].first_up - fwd_list[p][index].last_cycle);
+    margin = int'(fwd_list[p][index].last_cycle + DECISION_CYCLE - (fwd_list[p][index - 1].done_up - SLICE_TO_UPLINK));
+    tx_events[p].delete();
+  endtask
+
+  task automatic late_hole_port(int p);
+    for (int c = p; c < 450; c += PORTS)
+      late_hole_case(p, (c < 150) ? 5 : (c < 300) ? 8 : 12, (c / 6) % 25, 4 + c % 6,
+                     late_hole_latency[c], late_hole_margin[c]);
+    late_hole_done++;
+  endtask
+
+  // Port 0 alone first runs the case of 12 stored flits, 24 new flits between
+  // A's replay and j and 7 between j and its replay.  The 450 cases of s 5, 8
+  // and 12, n 0 to 24 and k 4 to 9 are then spread over the ports.  Each port
+  // is alone on its own uplink with each credit returned a cycle after its
+  // beat, and NAKs reach the transmitters only through release_nak.
+  task automatic test_late_hole();
+    int starts [PORTS];
+    int latency;
+    int margin;
+    int counted;
+    int over;
+    int worst;
+    foreach (starts[p])
+      starts[p] = 70 * p + 160;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    for (int p = 0; p < PORTS; p++)
+      config_access(p, op(1, p, 8'h41, 5000, p));
+    wait_idle(1000);
+    for (int p = 0; p < PORTS; p++)
+      tx_nak_delay[p] = 1 << 30;
+    for (int u = 0; u < UPLINKS; u++)
+      xb_hold[u] = 1;
+
+    // port 0 alone
+    late_hole_case(0, 12, 24, 7, latency, margin);
+    $display("late hole s 12 n 24 k 7: the flit before j left the slice %0d cycles before j's decision, j's first beat on the uplink %0d cycles after its last beat",
+             margin, latency);
+    if (margin <= 0) begin
+      fail($sformatf("late hole s 12 n 24 k 7: the flit before j on the slice's egress pins %0d cycles after j's decision, so the case does not count", -margin));
+    end else begin
+      note_latency(latency);
+      if (latency > FWD_BOUND)
+        fail($sformatf("late hole s 12 n 24 k 7: j's first beat on the uplink %0d cycles after its last beat, bound %0d",
+                       latency, FWD_BOUND));
+    end
+
+    // sweep over the ports
+    late_hole_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      fork
+        late_hole_port(port);
+      join_none
+    end
+    while (late_hole_done < PORTS)
+      step();
+
+    counted = 0;
+    over = 0;
+    worst = 0;
+    foreach (late_hole_latency[c]) begin
+      if (late_hole_margin[c] <= 0)
+        continue;
+      counted++;
+      note_latency(late_hole_latency[c]);
+      if (late_hole_latency[c] > worst)
+        worst = late_hole_latency[c];
+      if (late_hole_latency[c] > FWD_BOUND) begin
+        over++;
+        $display("late hole s %0d n %0d k %0d on port %0d: the flit before j left the slice %0d cycles before j's decision, j's first beat on the uplink %0d cycles after its last beat",
+                 (c < 150) ? 5 : (c < 300) ? 8 : 12, (c / 6) % 25, 4 + c % 6, c % PORTS,
+                 late_hole_margin[c], late_hole_latency[c]);
+      end
+    end
+    $display("late holes: %0d of 450 cases with the earlier flits gone by j's decision, %0d of them over %0d cycles, worst %0d",
+             counted, over, FWD_BOUND, worst);
+    if (counted == 0)
+      fail("no late hole case had the earlier flits gone by j's decision");
+    if (over > 0)
+      fail($sformatf("late hole replay left %0d cycles after its last beat in %0d of %0d cases, bound %0d",
                      worst, over, counted, FWD_BOUND));
   endtask
 
@@ -4486,6 +4655,7 @@ module llr_cluster_tb;
       "hole_drain": test_hole_drain();
       "awaited":    test_awaited();
       "overtaken":  test_overtaken();
+      "late_hole":  test_late_hole();
       "retried":    test_retried();
       "holes":      test_holes();
       "held":       test_held();
