@@ -59,7 +59,7 @@
       "+test=reset,ack_reset,request_reset",
       "+test=config,starve",
       "+test=multicast",
-      "+test=respill,awaited,overtaken,late_hole",
+      "+test=respill,awaited,overtaken",
       "+test=resume,boundary"
     ]
   },

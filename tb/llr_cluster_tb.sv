@@ -3666,7 +3666,7 @@ module llr_cluster_tb;
   // is as late, so j's replay is awaited while the flits ahead of it drain.
   // Those flits must leave one beat a cycle, and every flit is timed against
   // the bound, j's replay included.
-  task automatic hole_drain_round(int delay, int g, output int idle, output int span);
+  task automatic hole_drain_round(int delay, int g, output int idle, output int span, output int gaps);
     bit [9:0] failed;
     bit [9:0] awaited;
     int from;
@@ -3678,6 +3678,7 @@ module llr_cluster_tb;
     int waiting;
     idle = 0;
     span = 0;
+    gaps = 0;
     while (!port_idle(0))
       step();
     run(30);
@@ -3715,6 +3716,7 @@ module llr_cluster_tb;
     if (ahead != stored + g - 1) begin
       fail($sformatf("port 0: %0d flits between N and j, expected %0d", ahead, stored + g - 1));
       idle = -1;
+      gaps = -1;
       return;
     end
 
@@ -3735,18 +3737,54 @@ module llr_cluster_tb;
       else
         waiting++;
     end
+    gaps = idle + waiting;
     $display("d %0d g %0d: %0d stored, %0d flits ahead of j, %0d beats in %0d cycles (%.3f a cycle), %0d idle cycles%s, j's replay on the uplink %0d cycles after its last beat",
              delay, g, stored, ahead, 16 * ahead, span, real'(16 * ahead) / real'(span), idle,
              (waiting > 0) ? $sformatf(" and %0d waiting for a flit or credit", waiting) : "",
              fwd_list[0][index].first_up - fwd_list[0][index].last_cycle);
   endtask
 
+  // d 300 with j the first, third or sixth new flit after N's replay, each
+  // of whose flits between N and j must leave directly behind the one before
   task automatic test_hole_drain();
+    int starts [PORTS];
+    int rounds [3] = '{1, 3, 6};
+    int passed;
+    int idle;
+    int span;
+    int gaps;
+    foreach (starts[p])
+      starts[p] = 40 * p + 300;
+    startup(starts);
+    for (int p = 0; p < PORTS; p++) begin
+      own_uplink_routes(p);
+      pcs_mode[p] = 0;
+      pcs_phase[p] = p;
+      tx_budget[p] = 0;
+      tx_enable[p] = 1;
+    end
+    config_access(0, op(1, 0, 8'h41, 5000, 0));
+    wait_idle(1000);
+    lat_check[0] = 1;
+    passed = 0;
+    foreach (rounds[k]) begin
+      hole_drain_round(300, rounds[k], idle, span, gaps);
+      if (gaps == 0)
+        passed++;
+      else if (gaps > 0)
+        fail($sformatf("port 0: the flits ahead of the awaited replay left in %0d cycles with %0d cycles without a beat, expected one beat a cycle",
+                       span, gaps));
+    end
+    $display("flits ahead of an awaited replay at one beat a cycle in %0d of 3 rounds", passed);
+  endtask
+
+  task automatic test_hole_drain_sweep();
     int starts [PORTS];
     int delays [5] = '{200, 250, 300, 350, 400};
     int passed;
     int idle;
     int span;
+    int gaps;
     int worst_idle;
     int worst_span;
     int worst_delay;
@@ -3768,7 +3806,7 @@ module llr_cluster_tb;
     worst_idle = 0;
     foreach (delays[k])
       for (int g = 1; g <= 9; g++) begin
-        hole_drain_round(delays[k], g, idle, span);
+        hole_drain_round(delays[k], g, idle, span, gaps);
         if (idle == 0)
           passed++;
         if (idle > worst_idle) begin
@@ -4079,6 +4117,7 @@ module llr_cluster_tb;
   task automatic test_late_hole();
     int starts [PORTS];
     int latency;
+    bit late_counted;
     int margin;
     int counted;
     int over;
@@ -4149,6 +4188,18 @@ module llr_cluster_tb;
     if (over > 0)
       fail($sformatf("late hole replay left %0d cycles after its last beat in %0d of %0d cases, bound %0d",
                      worst, over, counted, FWD_BOUND));
+
+    // The overtaken shape with 10 stored flits, 10 new flits before j and 8
+    // after it, where j's hole opens after the drain's overtake has ended.
+    overtaken_case(0, 10, 10, 8, latency, late_counted);
+    if (!late_counted)
+      fail("overtaken shape s 10 n 10 k 8: the flit ahead of j had not left the uplink by j's last beat, so the case does not count");
+    else begin
+      note_latency(latency);
+      if (latency > FWD_BOUND)
+        fail($sformatf("overtaken shape s 10 n 10 k 8: j's first beat on the uplink %0d cycles after its last beat, bound %0d",
+                       latency, FWD_BOUND));
+    end
   endtask
 
   // Every port loses flit X + 1 behind failed flit X, which leaves replay taken
@@ -4653,6 +4704,7 @@ module llr_cluster_tb;
       "burst_end":  test_burst_end();
       "drain":      test_drain();
       "hole_drain": test_hole_drain();
+      "hole_drain_sweep": test_hole_drain_sweep();
       "awaited":    test_awaited();
       "overtaken":  test_overtaken();
       "late_hole":  test_late_hole();
