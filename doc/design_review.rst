@@ -111,8 +111,8 @@ The test names are the testbench's runs (``+test=NAME``), described under Verifi
    * - S8
      - high
      - Flit N fails and 17 flits are stored behind it, with the PCS at seven beats in eight. The first new flit j after N's replay fails too. While j's replay is awaited, the write wins every wait-buffer meeting, so the 17 flits leave with 2 or 3 idle cycles after each, which is the input rate, and the port's backlog ahead of and behind the hole stops shrinking while any replay is awaited.
-     - The limits of S7 in place of a write that wins every meeting. An engine that meets the writer with a long enough lead overtakes it, and only the flits of an engine that meets it closer to the hole leave at the input rate, each 2 or 3 cycles late.
-     - ``hole_drain``: the case above with j the first, third and sixth new flit after N's replay; the flits between N and j must leave one beat a cycle, and every flit meet the 12-cycle bound. ``drain``, ``overtaken`` and the pipeline model.
+     - The limits of S7 in place of a write that wins every meeting. An engine that meets the writer with a long enough lead overtakes it, and only the flits of an engine that meets it closer to the hole leave at the input rate, each 2 or 3 cycles late. No rule meets both S7 and S8 on every input: an engine that wins every meeting drains every round of the sweep below at one beat a cycle and leaves j's replay 13 to 26 cycles late in 9 of its 45 rounds, so S8 is open for the rounds with a short lead, and S7 for the cases of ``late_hole``.
+     - ``hole_drain``: the case above with j the first, third and sixth new flit after N's replay; the flits between N and j must leave one beat a cycle, and every flit meet the 12-cycle bound. ``drain``, ``overtaken`` and the pipeline model. ``hole_drain_sweep`` (NAK delays of 200 to 400 cycles, j the first to ninth new flit) and ``late_hole`` fail and run apart.
    * - L1
      - high
      - Turned on their side (R90, R270 or either mirror), the SRAM macros' first read-data pin (``rd_out[0]``, 0.048 um from a corner of the macro) gets no access point in the router (DRT-0073), so the slice cannot be routed. A single macro in an empty die fails the same way in all four turned orientations and at every offset tried against the M5 tracks, with M6 and M7 allowed too, and passes upright (R0, MX, MY, R180). This also makes R8 moot.

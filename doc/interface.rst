@@ -254,7 +254,7 @@ Cases
      - ``replay,walk``, where 8 failed flits are NAKed on time while a hole walk runs. Every run holds failed flits to 8 cycles and holes to their order.
    * - A read and a write on one wait-buffer macro in one cycle
      - The read wins only while the engine streams, having requested a read in every cycle since it finished its previous flit, and in a macro that it did not read in the previous cycle only while the RX ring holds at most 20 beats. While a replay is awaited, with a lead of D flits from the engine's flit, its own included, to the oldest hole, the read keeps the macro that it read in the previous cycle only if D is at least 6, or 13 in an overtake begun while no replay was awaited and in the engine's flit after it, and takes another only if 2D plus the beats of the writer's flit not yet written is at least 28. Otherwise the write wins.
-     - ``overtake``, ``respill``, ``resume``, ``boundary`` and ``drain``, through every byte in order and the ring's limit of 48 beats, and stored flits leaving one beat a cycle behind a replay, also when the writer begins a flit in the engine's next macro at its flit boundary. ``awaited`` and ``overtaken``, with replays awaited during a drain leaving within 12 cycles. ``hole_drain``, with the flits ahead of an awaited replay leaving one beat a cycle.
+     - ``overtake``, ``respill``, ``resume``, ``boundary`` and ``drain``, through every byte in order and the ring's limit of 48 beats, and stored flits leaving one beat a cycle behind a replay, also when the writer begins a flit in the engine's next macro at its flit boundary. ``awaited`` and ``overtaken``, with replays awaited during a drain leaving within 12 cycles. ``hole_drain``, with the flits ahead of an awaited replay leaving one beat a cycle. ``hole_drain_sweep`` and ``late_hole``, which the design fails (specification, Wait buffer).
    * - Two uplinks taking one port's head beat in one cycle
      - Both take it, and the beat leaves when every uplink of its set has taken it.
      - ``multicast``, through every byte on every uplink of each set.

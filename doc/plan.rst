@@ -166,6 +166,12 @@ A streaming read then takes the writer's macro at a flit boundary only while twi
 The writer has then caught up on an overtake by the time the flits ahead of the hole have left, so that the newer flits ahead of the replay in the ring are written in time and the replay is decided as soon as it arrives (Derived sizes, RX ring).
 An overtake that began while no replay was awaited was not judged by that rule, so in its flit and the engine's next flit the engine keeps a macro only with a lead of at least 13.
 An engine that meets the writer with a shorter lead waits for the writer's flit and then stays behind it, and the flits left ahead of the hole leave at the input rate, each 2 or 3 cycles later than at one beat a cycle.
+
+While a replay is awaited, no arbitration of the four macros gives both the egress's speedup to the flits ahead of the hole and the forward bound to every replay.
+An engine that reaches the writer's macro while the writer, caught up with the PCS, still has a few beats of its flit to write keeps the egress busy only if it holds the writer for its whole flit in that macro and then for most of its next flit in the writer's next macro, about 30 cycles.
+The ring then holds about 26 beats of newer flits more than usual, and the writer gains only one beat in eight back while the PCS sends seven beats in eight, so a replay that arrives within about 200 cycles is decided behind those beats.
+With a NAK delay of 250 cycles for both N and j and j the fourth new flit after N's replay, an engine that takes the macro at that meeting leaves j's replay 13 cycles after its last beat at the PCS, and one that waits for the writer leaves 18 idle cycles ahead of j.
+The limits above give up the speedup where the lead is short, and they still miss the bound where an overtake begun with no replay awaited, or a keep with the writer already behind, has left the writer late (the ``late_hole`` test).
 An engine that resumes after an egress stall yields the macro to the writer for the rest of that flit, even when it resumes one cycle ahead of it, and the limit of 20 beats keeps an engine slowed by egress back-pressure from holding the ring to its own rate.
 A stored flit is read only after its last beat is written.
 A slot is free again only when every beat of its flit has been read.
@@ -402,7 +408,7 @@ An overtake with r below 16 needs a lead of at least 7, so the engine keeps its 
 An overtake that began before the hole opened can leave the writer 27 beats behind, so the engine keeps a macro in it, and in the flit after it, only with a lead of at least 13, which lets it go on into a second macro only with 14 flits left at its start.
 Otherwise the writer takes the macro back, and the overtake stops after the part already made.
 That part, and a whole overtake that ended just before the hole opened, are not judged at all, since an engine that could not overtake without a hole would drain a backlog only at the input rate.
-These figures are estimates from the schedule at seven beats in eight, and the forward bound of an awaited replay rests on them and on the cases run.
+These figures are estimates from the schedule at seven beats in eight, and the ``late_hole`` test has awaited replays that they do not cover decided late (Wait buffer).
 
 A held flit waits only while the engine moves and the ring holds at most 32 beats.
 Without that limit, repeated egress refusals each spill a cut-through flit and hold the next behind it, and the ring grows without bound, as the pipeline model showed.

@@ -22,7 +22,7 @@ Every figure below names the run that made it; the SRAM has a typical view only,
 | target | required | measured | run |
 |---|---|---|---|
 | port rate, sustained workload | at least 126 Gb/s | 126.0 Gb/s on the RTL (commit cdb76a6) | testbench `workload` (`signoff run --only bench`, CI) |
-| forward latency without contention | at most 12 cycles | 12 cycles on the RTL: the largest of every run over the flits that met no contention shown in the run, replayed and stored flits included (`latency` and `recovery` 12, the `overtake` run with `drain` and `hole_drain` 11, `workload` and the `respill` run 10), within which are 10 for the 72 replays that a port waits for (`awaited`) and 10 for the 26 of 44 replays awaited during a drain whose earlier flits had left (`overtaken`); the gate-level runs on the routed netlists (10 cycles, whole slice run 2 and whole cluster run 2) timed only cut-through flits, on the RTL before the ACK and wait-buffer mends, and have not run since | `make bench-quick` at commit cdb76a6 ([doc/plan.rst](doc/plan.rst), Verification plan) |
+| forward latency without contention | at most 12 cycles | 12 cycles on the RTL: the largest of every run over the flits that met no contention shown in the run, replayed and stored flits included (`latency` and `recovery` 12, the `overtake` run with `drain` and `hole_drain` 11, `workload` and the `respill` run 10), within which are 10 for the 72 replays that a port waits for (`awaited`) and 10 for the 26 of 44 replays awaited during a drain whose earlier flits had left (`overtaken`); missed in `late_hole`, run apart, with an awaited replay at 14 cycles and another at 13; the gate-level runs on the routed netlists (10 cycles, whole slice run 2 and whole cluster run 2) timed only cut-through flits, on the RTL before the ACK and wait-buffer mends, and have not run since | `make bench-quick` at commit cdb76a6, `make bench-misses` on the same RTL ([doc/plan.rst](doc/plan.rst), Verification plan) |
 | NAK latency | at most 9 cycles | 8 cycles on the RTL; 8 on both routed netlists of the RTL before the mends | `make bench-quick` at commit cdb76a6; whole slice run 2, whole cluster run 2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; passes in CI on both levels | whole slice sign-off runs 1 and 2 |
 | setup at SS, slice | 0 at sign-off | +1.266 ps on extracted wires after the ECO, the slew and load stage and the threshold swaps (the sign-off slack check passes in both modes) | whole slice run 13, on slice routing run 13 ([runs/signoff.rst](runs/signoff.rst), [runs/slice_route.rst](runs/slice_route.rst)) |
@@ -67,6 +67,7 @@ Other targets:
 | `make synth`, `make place-slice`, `make place-cluster` | synthesis and placement |
 | `make gl-final` | the testbench's `latency` and `workload` runs on the routed cluster netlist with the routed slice netlist in its eight places, on the kit's cell models (part of `make own-checks`) |
 | `make bench-naks` | the `config` run with every port's NAKS counter preloaded to 0x07FFFFFD through the hierarchy, which reads 0x08000003 back and catches the mutant on bit 27 |
+| `make bench-misses` | the testbench runs that the design fails, outside CI and the sign-off: `hole_drain_sweep` and `late_hole` |
 | `make unit`, `make bench-quick`, `make model` | unit benches, the testbench without the sign-off command, the Murphi models (outside CI) |
 
 ## Tools
@@ -78,7 +79,7 @@ Other targets:
 
 ## Closed and open
 
-Closed: the specification and interface manual, the review table, both Murphi models, the full-size RTL of both levels, frozen at b7e25a9 and changed since, each time for a recorded cause with the outline kept: the landing buffer clocks its free entry every cycle, so that `eg_valid` no longer ends at a clock-gate enable (whole cluster run 4's worst setup path), and the wait buffer lets only an engine that has requested a read in every cycle since its previous flit keep a macro from the writer (review case S5), and lets it take the writer's macro at a flit boundary while the RX ring holds at most 20 beats, so that stored flits leave at one beat a cycle behind a replay and an awaited replay is not held behind newer flits (review case R1), a flit's ACK waits until its last beat has left the landing buffer, so that a reset can no longer lose a flit that the transmitter has released, and replay taken stays set until a new flit shows that no new flit is lost, so that the last flit of a burst is NAKed by the retry timer, a configuration request's last beat waits at the landing head until its response has been granted, so that the request's ACK never releases a request that a reset can still lose (review case S6), and while a replay is awaited the engine takes the writer's macro only with a lead over the hole long enough for the writer to catch up before the replay can arrive, so that an overtake no longer holds an awaited replay behind newer flits (review case S7) while the flits ahead of the hole still leave one beat a cycle unless the engine meets the writer close to the hole (review case S8), the testbench with its twelve runs, coverage in CI, the slice routed to GDS with its views, the scan chains of both levels stitched and simulated, the bus plan with the routed cluster's latencies, and the project's own checks (outline, channels, SLVT, clock, reset simulation, flat timing) with their bad inputs.
+Closed: the specification and interface manual, the review table, both Murphi models, the full-size RTL of both levels, frozen at b7e25a9 and changed since, each time for a recorded cause with the outline kept: the landing buffer clocks its free entry every cycle, so that `eg_valid` no longer ends at a clock-gate enable (whole cluster run 4's worst setup path), and the wait buffer lets only an engine that has requested a read in every cycle since its previous flit keep a macro from the writer (review case S5), and lets it take the writer's macro at a flit boundary while the RX ring holds at most 20 beats, so that stored flits leave at one beat a cycle behind a replay and an awaited replay is not held behind newer flits (review case R1), a flit's ACK waits until its last beat has left the landing buffer, so that a reset can no longer lose a flit that the transmitter has released, and replay taken stays set until a new flit shows that no new flit is lost, so that the last flit of a burst is NAKed by the retry timer, a configuration request's last beat waits at the landing head until its response has been granted, so that the request's ACK never releases a request that a reset can still lose (review case S6), and while a replay is awaited the engine takes the writer's macro only with a lead over the hole long enough for the writer to catch up before the replay can arrive, so that an overtake begun while a replay is awaited no longer holds the replay behind newer flits (review case S7, still missed where an earlier overtake had left the writer behind) while the flits ahead of the hole still leave one beat a cycle unless the engine meets the writer close to the hole (review case S8, open), the testbench with its twelve runs, coverage in CI, the slice routed to GDS with its views, the scan chains of both levels stitched and simulated, the bus plan with the routed cluster's latencies, and the project's own checks (outline, channels, SLVT, clock, reset simulation, flat timing) with their bad inputs.
 
 Open (each miss of the sign-off command stands in `signoff/pending`):
 
@@ -91,4 +92,5 @@ Open (each miss of the sign-off command stands in `signoff/pending`):
 - The slices' scan ports now sit beside their rows; in flat timing the slices' `scan_out` still takes up to 737.1 ps against its 720 ps budget.
 - The sign-off mutant check (`signoff run --only mutants` on each level, RTL and testbench of commit cdb76a6) catches 29 of 30 and 19 of 20 in the cluster's draw, where mutants 30 and 102 survive, and 30 of 30 and 19 of 20 in the slice's draw, where mutant 100 survives. Mutant 102 lets the ACK counter count credits below zero, which cannot change an ACK: between one flit's ACK and the next flit's advance, which reloads the counter, at most 15 credits return, and a false ACK would need 16. Mutant 30 stores instead of holding a flit whose decision is made at the ring head in the cycle after a drop. The `dropped` test caught it while an overtake could hold the ring's writer back with a replay awaited, so that the replay reached the head decided, behind a dropped copy. With the write winning every meeting near an awaited hole, only a held flit waits long enough at the head for the flits behind it to be decided (at most about 16 cycles, while a dropped copy and a flit behind it take about 37 cycles to arrive and be decided at seven beats in eight), and a probe outside the repository on the RTL before the lead rule (a dropped copy before each of the first 40 flits of drains of 3 to 8 stored flits, at eight PCS phases) saw no decided flit that could be held reach the head in the cycle after a drop. The lead rule lets an overtake begin again while a replay is awaited, with at least 7 flits ahead of the hole, and by its estimate the writer can still be up to 4 beats behind when the replay arrives, so that argument no longer covers every case; the mutant survives, and a test that reaches such a case has not been written. The `dropped` test keeps its checks but no longer reaches that cycle. The three other survivors of the earlier draws change only when flits leave, and each is caught by a timed check: the `refused` test slice mutant 106 (a flit held while the engine is stalled), the `boundary` test slice mutant 13 (a streaming read that loses the writer's macro at a flit boundary), and the `resume` run's check of the writer's flit slice mutant 4 (a resumed engine that keeps the writer's macro).
 - Mutant 100 of the slice's draw (98 in the draws before the last RTL changes) holds bit 27 of the NAKS counter at 0. The counter starts at zero, cannot be written and counts at most one NAK a cycle, so the bit first rises after 2^27 NAKs (about 0.12 s at 1.125 GHz), while the whole bench runs about 110,000 cycles. It is not equivalent, since a read after that many NAKs would show it. `make bench-naks` now preloads the counter through the hierarchy and catches that mutant (a copy of the slice registers with the bit held at 0 reads 0x00000003 back, the design 0x08000003), but the sign-off design check rejects a bench that reaches inside the design, so the run stays outside the bench list and the sign-off mutant check still counts the mutant as surviving.
-- Known weaknesses of the current RTL and its checks, none of which has failed a run of the testbench: the 12-cycle bound for a replay that its port waits for rests on an estimate from the schedule at seven beats in eight and on the cases run, not on a proof (the 72 of `awaited`, the 26 of `overtaken`'s 44 whose earlier flits had left, and 1,728 such cases of a sweep outside the repository with 9 to 20 stored flits, 0 to 2 new flits before j and 6 to 18 after it, all at 10 cycles), and an overtake that begins before the replay's hole opens is not judged at all; while a replay is awaited, an engine that meets the writer with too short a lead over the hole stays behind it, so the flits left ahead of the hole leave at the input rate, which does not meet the requirement that stored flits drain on the 8:7 speedup (16 of 45 rounds of a `hole_drain` sweep outside the repository with NAK delays of 200 to 400 cycles and j the first to ninth new flit, at 0.938 to 0.995 beats a cycle over the flits between N and j, [runs/wait_buffer.rst](runs/wait_buffer.rst)); a port whose configuration response waits on an uplink without credit stops its egress behind the request, and its transmitter stops once 64 flits are unacknowledged, so review case R6 holds only for the other ports; the single ACK counter holds only for `EGRESS_DEPTH` up to 9 (an assertion and the specification say so); after a replay-taken recovery the port NAKs one unsent number every `RETRY_TIMEOUT` until the next new flit, and NAKS counts these NAKs; a lost ACK of the last flit of a burst is repaired only by the next ACK (seen in the message model); the message model has no configuration requests, so the ACK rule of review case S6 rests on the testbench; the message model `llr_link` takes 206 s under load (commit cdb76a6), close to its five-minute limit; the engine's streaming flag is a register, so the first read request of a flit after a cut-through or resumed flit loses the macro to the writer for one cycle, while the specification has the engine stream from its first request (no effect at the pins was found, since the egress queue's backlog absorbed the cycle where the case was forced); the `boundary` test catches its mutant in one phase and one round, so a change of the engine's or pipeline's timing can move its case out of reach, as the arbitration change did to the `dropped` test's case. In CI the slice's early sign-off reads the unstitched placement, so it does not judge the scan ports, and the cluster's chains are not checked.
+- While a replay is awaited, the wait buffer meets neither the 8:7 drain of the flits ahead of the hole nor the 12-cycle bound for every awaited replay, and no rule of its arbitration meets both on the same inputs (specification, Wait buffer). Two runs that the design fails stand apart from the sign-off's runs under `make bench-misses` (commit cdb76a6's RTL, [runs/wait_buffer.rst](runs/wait_buffer.rst)): `hole_drain_sweep` has the flits ahead of j at one beat a cycle in 29 of 45 rounds (NAK delays of 200 to 400 cycles, j the first to ninth new flit; worst 28 idle cycles in 492 at 400 cycles and the seventh), and `late_hole` has an awaited replay 14 cycles after its last beat where an overtake made with no replay awaited had left the writer behind (1 of 289 counted cases of its sweep over, at 14) and 13 cycles in the `overtaken` shape with 10 stored flits, 10 new flits before j and 8 after it. An engine that wins every meeting drains all 45 rounds at one beat a cycle and leaves j's replay 13 to 26 cycles late in 9 of them.
+- Known weaknesses of the current RTL and its checks, none of which has failed a run of the testbench: a port whose configuration response waits on an uplink without credit stops its egress behind the request, and its transmitter stops once 64 flits are unacknowledged, so review case R6 holds only for the other ports; the single ACK counter holds only for `EGRESS_DEPTH` up to 9 (an assertion and the specification say so); after a replay-taken recovery the port NAKs one unsent number every `RETRY_TIMEOUT` until the next new flit, and NAKS counts these NAKs; a lost ACK of the last flit of a burst is repaired only by the next ACK (seen in the message model); the message model has no configuration requests, so the ACK rule of review case S6 rests on the testbench; the message model `llr_link` takes 206 s under load (commit cdb76a6), close to its five-minute limit; the engine's streaming flag is a register, so the first read request of a flit after a cut-through or resumed flit loses the macro to the writer for one cycle, while the specification has the engine stream from its first request (no effect at the pins was found, since the egress queue's backlog absorbed the cycle where the case was forced); the `boundary` test catches its mutant in one phase and one round, so a change of the engine's or pipeline's timing can move its case out of reach, as the arbitration change did to the `dropped` test's case. In CI the slice's early sign-off reads the unstitched placement, so it does not judge the scan ports, and the cluster's chains are not checked.
