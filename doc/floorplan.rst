@@ -253,7 +253,6 @@ The violations that the ECO left under supply via stacks are not counted there, 
 The stage then extracts its own database and reports the pins still over the limits.
 The threshold swap stage then moves each cell on a failing setup path to its SLVT twin, which has the same footprint and pins, so no wire changes. Flops, the clock network and cells with less than 20 ps of hold slack at FF keep their threshold.
 The last hold repair extracts the threshold swaps' database, puts one RVT buffer in front of each endpoint with less than 3 ps of hold at FF in either mode whose setup slack is at least 40 ps, legalises only those buffers and routes only their nets again; each full reroute before it moves hold by a few picoseconds (slice routing run 21: +0.5 ps after the ECO, -2.6 ps after the slew and load stage).
-The same stage gives the register clock pins of a leaf net that read more than 50 ps of slew at TT one ``BUFx4f`` at their centre, because the detailed router can take a leaf wire far round an M5 strap pair that it cannot cross near its sinks, and the long wire then drives only that buffer's input.
 The router also reworks wires beside the new buffers, so the stage runs a second time on its own result. A repair that the router cannot finish without a violation is dropped, and the stage's input database goes on unchanged.
 The cluster takes the same ECO stage.
 Every stage that routes writes its database before any extraction, because extraction drops the router's patches.

@@ -25,31 +25,6 @@ if {[info exists ::env(HOLD_EXTRACT)]} {
   write_spef $::env(HOLD_SPEF)
   exit
 }
-# register clock pins over the slew target at TT, read in a session of its own with the
-# typical corner alone
-if {[info exists ::env(HOLD_CLOCK_SLEW)]} {
-  foreach corner $corners {
-    read_spef -corner $corner $::env(HOLD_SPEF)
-  }
-  set out [open $::env(HOLD_CLOCK_SLEW) w]
-  set worst 0.0
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-    }
-    if {$slew > $::env(HOLD_CLOCK_TARGET)} {
-      puts $out [format "%s %.1f" [get_full_name $pin] $slew]
-    }
-  }
-  puts $out [format "worst %.1f" $worst]
-  close $out
-  exit
-}
-
 # The stage runs twice, because the router also reworks wires beside the new buffers: on
 # the trial on run 21's database the 34 buffers took hold from -2.6 to -0.1 ps, the worst
 # now a hop that had been above the target. The first run reads the threshold swaps'
@@ -125,36 +100,6 @@ foreach mode {0 1} {
 }
 set_case_analysis 0 [get_ports scan_en]
 
-# clock pins over the slew target
-# The detailed router can take a leaf wire far round an M5 strap pair that it cannot
-# cross near its sinks: on slice routing run 22 two ring registers 10 um east of their
-# leaf driver, beyond the pair at x 129.5 um, read 105.6 ps at TT against the limit of 60.
-# Such sinks get a clock buffer of their own beside them, so that the long wire drives one
-# buffer input and no register clock pin. The target of 50 ps leaves room for the
-# sign-off command's own extraction.
-set clock_target 50.0
-set clock_buffer BUFx4f_ASAP7_75t_L
-set slew_file $build_dir/${output}_clock_slew.txt
-file delete $slew_file
-exec env HOLD_CLOCK_SLEW=$slew_file HOLD_CLOCK_TARGET=$clock_target HOLD_SPEF=$build_dir/${output}_before.spef \
-  DB_IN=$::env(DB_IN) CORNERS=tt [info nameofexecutable] -no_init -no_splash -exit [info script] \
-  > $build_dir/logs/${output}_clock_slew.log 2>@1
-if {![file exists $slew_file]} {
-  error "the clock slew session wrote no $slew_file"
-}
-set slow_pins [dict create]
-set slew_in [open $slew_file]
-foreach line [split [string trim [read $slew_in]] "\n"] {
-  lassign $line name slew
-  if {$name eq "worst"} {
-    puts $report [format "worst register clock pin slew at TT %.1f ps" $slew]
-  } else {
-    dict set slow_pins $name $slew
-  }
-}
-close $slew_in
-puts $report "[dict size $slow_pins] register clock pins over $clock_target ps at TT"
-
 # Global routing is built again first, because an incremental route in a session that
 # read a routed database starts from an empty grid.
 remove_fillers
@@ -170,46 +115,6 @@ global_route -start_incremental
 
 set new_cells {}
 set touched [dict create]
-
-# one clock buffer for the slow sinks of each leaf net, at their centre
-set leaf_sinks [dict create]
-dict for {name slew} $slow_pins {
-  set pin [get_pins $name]
-  dict lappend leaf_sinks [get_full_name [get_nets -of_objects $pin]] $pin
-}
-dict for {leaf pins} $leaf_sinks {
-  set xs 0
-  set ys 0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-    set xs [expr {$xs + $x}]
-    set ys [expr {$ys + $y}]
-  }
-  set count [llength $pins]
-  set old_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-  insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-    -location [list [ord::dbu_to_microns [expr {$xs / $count}]] [ord::dbu_to_microns [expr {$ys / $count}]]] \
-    -buffer_name clock_leaf_eco -net_name clock_leaf_eco_out
-  set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-  if {$new_net eq $old_net} {
-    error "insert_buffer left the slow sinks of $leaf on their net"
-  }
-  $new_net setSigType CLOCK
-  set buffer ""
-  foreach candidate [$new_net getITerms] {
-    if {[$candidate isOutputSignal]} {
-      set buffer [$candidate getInst]
-    }
-  }
-  if {$buffer eq ""} {
-    error "no buffer drives the slow sinks of $leaf"
-  }
-  lappend new_cells $buffer
-  dict set touched [$old_net getName] $old_net
-  dict set touched [$new_net getName] $new_net
-  puts $report [format "clock buffer %s for %d sinks of %s" [$buffer getName] $count $leaf]
-}
-
 dict for {name slack} $endpoints {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
@@ -386,12 +291,5 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/${output}_after.spef
 }
 hold_figures $report after
-exec env HOLD_CLOCK_SLEW=$slew_file HOLD_CLOCK_TARGET=$clock_target HOLD_SPEF=$build_dir/${output}_after.spef \
-  DB_IN=$build_dir/$output.odb CORNERS=tt [info nameofexecutable] -no_init -no_splash -exit [info script] \
-  > $build_dir/logs/${output}_clock_slew_after.log 2>@1
-set slew_in [open $slew_file]
-set lines [split [string trim [read $slew_in]] "\n"]
-close $slew_in
-puts $report "after: [expr {[llength $lines] - 1}] register clock pins over $clock_target ps at TT, [lindex $lines end] ps"
 close $report
 puts [read [open $reports_dir/$output.txt]]

@@ -59,7 +59,7 @@ Other targets:
 |---|---|
 | `make signoff` | builds both levels to GDS and their views, runs a whole `signoff run` of each level (the slice's beside the cluster's build), then `make own-checks` beside the cluster's run |
 | `make own-checks` | the project's own checks on the final layouts: scan shift through every chain (`scan-sim-final`), outline and utilization, channels, SLVT share, clock arrival and skew, the four-state reset simulation (`targets`), flat timing (`flat-timing`) and the cluster's IR drop with the slices' current spread (`ir-spread`) |
-| `make gds-slice views-slice`, `make gds-cluster` | the slice through routing, its ECO stage for hold (`flow/lib/eco.tcl`), the slew and load stage (`flow/lib/drv_repair.tcl`), threshold swaps (`flow/lib/vt_swap.tcl`), the last hold repair on the final wires, with a clock buffer beside register clock pins over 50 ps of slew at TT (`flow/lib/hold_eco.tcl`), extraction and GDS, and its views per corner; the cluster with its bus stage (`flow/llr_cluster/buses.tcl`) through detailed routing (at most sixteen passes), the same ECO, slew and load, threshold swap and hold stages, extraction and GDS |
+| `make gds-slice views-slice`, `make gds-cluster` | the slice through routing, its ECO stage for hold (`flow/lib/eco.tcl`), the slew and load stage (`flow/lib/drv_repair.tcl`), threshold swaps (`flow/lib/vt_swap.tcl`), the last hold repair on the final wires (`flow/lib/hold_eco.tcl`), extraction and GDS, and its views per corner; the cluster with its bus stage (`flow/llr_cluster/buses.tcl`) through detailed routing (at most sixteen passes), the same ECO, slew and load, threshold swap and hold stages, extraction and GDS |
 | `make handoff` | both levels to their final layouts and views, copied into one folder a level, `build/handoff/llr_slice/` and `build/handoff/llr_cluster/` (GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF, the SDC of both modes), then the cluster's timing views read back in OpenSTA against its port budgets (`make handoff-check`) |
 | `make ir-spread` | the cluster's static IR drop with each slice's current drawn along its straps, from the final DEF and the bump plan |
 | `make targets-selftest`, `make flat-timing-selftest`, `make ir-spread-selftest`, `make floorplan-selftest` | each own check run on its bad inputs, which must fail (for the floorplan check: the unstitched slice, a chain dropped, chains unbalanced, a chain ending 178 um from its pin, no database, a file that is not one) |
