@@ -138,6 +138,11 @@ llr_slice      route 21   global route          +0.1        0.0         -18.0   
 llr_slice      route 21   detailed route (23)   see record  see record  see record   0           0      24,989 core     Slice routing runs
 llr_slice      route 21   ECO                   -159.1      -16.99      +0.5         n/a         0      24,989 core     Slice routing runs
 llr_slice      route 21   threshold swaps       -8.4        -0.008      -2.6         n/a         0      24,989 core     Slice run 14 (sign-off)
+llr_slice      cts 22     clock tree, repair    -15.3       -0.10       -7.7         n/a         n/a    24,989 core     Slice routing runs
+llr_slice      route 22   global route          -7.7        -0.008      +5.0         0           n/a    24,989 core     Slice routing runs
+llr_slice      route 22   detailed route (11)   see record  see record  see record   0           0      24,989 core     Slice routing runs
+llr_slice      route 22   ECO                   -87.9       -5.83       +0.3         n/a         0      24,989 core     Slice routing runs
+llr_slice      route 22   threshold swaps       -19.1       -0.028      +2.0         n/a         0      24,989 core     Slice run 15 (sign-off)
 =============  =========  ====================  ==========  ==========  ===========  ==========  =====  ==============  ========================
 
 The Murphi model runs are recorded in Model checks.

@@ -418,3 +418,24 @@ Routing, DRC, LVS, IR, gate-level simulation (24 of 24), mutants, equivalence, p
 The hold figure is the flow's own to the picosecond (-2.6 ps after the threshold swaps).
 The same commit built elsewhere failed the slack check on hold by 0.384 ps (two ring scan hops into ``u_rx_ring.g_entry[3].entry[58]``) and the clock check with 140.27 ps on two pins (``u_rx_ring.g_entry[7].entry[57]``), so builds of one commit do not repeat from global routing on; the same two kinds of miss came back in both.
 The record fails because the run was not recorded.
+
+Slice run 15, on routing run 22
+-------------------------------
+
+A whole run of the slice (``signoff run signoff/llr_slice.toml --record -j 6``, recorded in ``runs/signoff.csv``) judged routing run 22, whose final database is the threshold swaps' database, since both passes of the last hold repair kept their input, and took 19 minutes.
+It gave SIGNOFF OPEN with 25 checks passing::
+
+    OPEN  electrical   11 of 13 items passed, 140 s
+            fail slew/func/SS: 2 pins over; worst _62864_/B2 0.3208 ns (at most 0.32), _63072_/A1 0.3203 ns (at most 0.32)
+            fail slew/shift/SS: 2 pins over; worst _62864_/B2 0.3208 ns (at most 0.32), _63072_/A1 0.3203 ns (at most 0.32)
+    OPEN  slack        35 of 36 items passed, 141 s
+            fail setup/func/SS: -0.027055 ns (at least 0), scan_in[3] to u_regs.counter[24]$_SDFF_PN0_/SI; 4 of 21834 endpoints miss, by 0.05926 ns in all
+    OPEN  clocks       8 of 10 items passed, 376 s
+            fail slew/func/TT: 104.93 ps (at most 60), u_rx_ring.g_entry[7].entry[44]$_DFF_P_/CLK; 2 of 10343 pins over
+            fail slew/shift/TT: 104.93 ps (at most 60), u_rx_ring.g_entry[7].entry[44]$_DFF_P_/CLK; 2 of 10343 pins over
+    SIGNOFF OPEN llr_slice (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Each failure stood under its row in ``signoff/pending`` of that time, written for whole slice run 14; the rows now give this run's figures.
+Hold passes at +2.017 ps, within a picosecond of the flow's +2.0 ps, with no last hold repair in the layout, because its routing did not finish (``runs/slice_route.rst``, routing run 22); the two earlier builds of the same slice RTL missed hold by 2.568 and 0.384 ps, so this pass is not a repair.
+The clock pins are the detour of routing run 22 and the electrical pins the slew and load stage's; setup at ``scan_in[3]`` is 16 ps worse than on run 14.
+Routing, DRC (56 of 276 windows), LVS, IR, gate-level simulation (24 of 24), mutants (survivor 100, the NAKS counter's bit 27), equivalence, power and the outline goals pass.

@@ -25,11 +25,11 @@ Every figure below names the run that made it; the SRAM has a typical view only,
 | forward latency without contention | at most 12 cycles | 12 cycles on the RTL: the largest of every run over the flits that met no contention shown in the run, replayed and stored flits included (`latency` and `recovery` 12, the `overtake` run with `drain` and `hole_drain` 11, `workload` and the `respill` run 10), within which are 10 for the 72 replays that a port waits for (`awaited`) and 10 for the 26 of 44 replays awaited during a drain whose earlier flits had left (`overtaken`); missed in `late_hole`, run apart, with an awaited replay at 14 cycles and another at 13; the gate-level runs on the routed netlists (10 cycles, whole slice run 2 and whole cluster run 2) timed only cut-through flits, on the RTL before the ACK and wait-buffer mends, and have not run since | `make bench-quick` at commit cdb76a6, `make bench-misses` on the same RTL ([doc/plan.rst](doc/plan.rst), Verification plan) |
 | NAK latency | at most 9 cycles | 8 cycles on the RTL; 8 on both routed netlists of the RTL before the mends | `make bench-quick` at commit cdb76a6; whole slice run 2, whole cluster run 2 |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches; passes in CI on both levels | whole slice sign-off runs 1 and 2 |
-| setup at SS, slice | 0 at sign-off | +1.266 ps on extracted wires after the ECO, the slew and load stage and the threshold swaps (the sign-off slack check passes in both modes) | whole slice run 13, on slice routing run 13 ([runs/signoff.rst](runs/signoff.rst), [runs/slice_route.rst](runs/slice_route.rst)) |
-| hold at FF, slice | 0 | +3.167 ps (the sign-off slack check passes hold in both modes) | whole slice run 13 |
+| setup at SS, slice | 0 at sign-off | -27.055 ps in the functional mode on 4 endpoints, the worst `scan_in[3]` into a counter's scan input (-19.1 ps by the flow after the threshold swaps); +1.266 ps on the RTL of commit 82342d8 (whole slice run 13) | whole slice run 15 (recorded), on slice routing run 22 ([runs/signoff.rst](runs/signoff.rst), [runs/slice_route.rst](runs/slice_route.rst)) |
+| hold at FF, slice | 0 | +2.017 ps in both modes, with no last hold repair in the layout, whose routing did not finish; the two earlier builds of this RTL missed by 2.568 and 0.384 ps | whole slice run 15 |
 | setup and hold, cluster | 0 | routed and extracted: -31.7 ps setup at SS after the threshold swaps (36 endpoints, a slice's `eg_valid` into a landing entry's clock-gate enable; -67.5 ps before them), -7.9 ps hold at FF (9 endpoints, `scan_in` ports into landing entries) and -0.6 ps at `rst_n` at SS | whole cluster run 4 on cluster routing run 9 ([runs/signoff.rst](runs/signoff.rst), [runs/cluster_route.rst](runs/cluster_route.rst)) |
-| detailed routing | routed, no violation | slice: the sign-off routing, DRC and LVS checks pass on the final database and GDS (the ECO's router leaves 5 markers of its own, which the sign-off routing check does not confirm); cluster: global routing leaves 172 overflowed edges and the router ends with no violation after ten passes, and the sign-off routing, DRC and LVS checks pass | whole slice runs 6 and 7, whole cluster run 4 ([runs/signoff.rst](runs/signoff.rst)) |
-| whole sign-off run | SIGNOFF PASS | slice: SIGNOFF OPEN, 27 checks pass, electrical open (9 pins over the slew limit at SS, TT and FF, worst 497.0 ps, all loads of one routed ring net) (whole slice run 13, recorded, on routing run 13); cluster: SIGNOFF OPEN, 24 checks pass, ir, slack, clocks, electrical and levels open, each under its row in `signoff/pending`; the cluster's from `make signoff` with an empty build folder | [runs/signoff.rst](runs/signoff.rst), slice run 13, cluster run 4 |
+| detailed routing | routed, no violation | slice: no router violation in the layout of routing run 22 (the last hold repair's unfinished routing was not kept), and the sign-off routing, DRC and LVS checks pass on its final database and GDS (whole slice run 15); cluster: global routing leaves 172 overflowed edges and the router ends with no violation after ten passes, and the sign-off routing, DRC and LVS checks pass | whole slice run 15, whole cluster run 4 ([runs/signoff.rst](runs/signoff.rst)) |
+| whole sign-off run | SIGNOFF PASS | slice: SIGNOFF OPEN, 25 checks pass, slack open (setup above), clocks open (2 register clock pins at 104.93 ps of slew at TT against 60, behind a leaf wire that detours round an M5 strap pair) and electrical open (2 pins at 320.8 and 320.3 ps against 320 at SS) (whole slice run 15, recorded, on routing run 22); cluster: SIGNOFF OPEN, 24 checks pass, ir, slack, clocks, electrical and levels open, each under its row in `signoff/pending`; the cluster's from `make signoff` with an empty build folder | [runs/signoff.rst](runs/signoff.rst), slice run 15, cluster run 4 |
 | slice utilization | 53% | 52.7% placed after scan, when the outline was fixed; 57.71% on the final layout after the tree, hold buffers and ECO (own check fails there) | `make targets-outline-llr_slice` on slice routing run 11, fourth ECO configuration |
 | slice outline | 2:1, fixed at RTL freeze | 224.64 x 112.32 um, frozen with the RTL at b7e25a9 | specification, Floorplan and clocking |
 | channels between partitions | at most 10 um | 8.64 um between slice rows (own check passes) | `make targets` in `make signoff` (cluster routing run 9) |
@@ -83,7 +83,7 @@ Closed: the specification and interface manual, the review table, both Murphi mo
 
 Open (each miss of the sign-off command stands in `signoff/pending`):
 
-- The layouts and sign-off runs below are of the RTL of commit 82342d8, before the last six changes: the ACK timing, replay taken, the wait-buffer arbitration at a flit boundary, the configuration request's ACK, and twice the arbitration while a replay is awaited (first the write winning every meeting, now the engine's lead over the hole, review cases S7 and S8). The last recorded layouts are slice routing run 13 (whole slice run 13) and cluster routing run 9 (whole cluster run 4), both of commit 82342d8, and the layout figures of the table above are theirs; slice routing run 21 below is the only finished layout of the current RTL, and no layout of the top is. Both levels are to be rebuilt and signed off on the current RTL. Slice routing run 21 built commit 34b74d8 (the slice RTL of commit cdb76a6) from an empty build folder to its views in 3 hours 16 minutes, with no router violation left at any stage, and whole slice run 14 judged it: SIGNOFF FAIL with 25 checks passing. Hold at FF is -2.568 ps in both modes on 4 scan hops, because each full reroute after the ECO's hold repair moves hold by a few picoseconds (+5.0 ps repaired, +0.5 ps after the ECO's reroute, -2.6 ps after the slew and load stage's); setup at SS is -10.93 ps at `scan_in[3]` into a counter's scan input; one register clock pin reads 81.5 ps of slew at TT against 60 ps, where the detailed router took a ring leaf's wire 30 um north and back to cross an M5 supply strap pair, with clocks on M4 and M5 only; and electrical passes, so the check fails on its pending row, which stays since builds of one commit differ from global routing on (another build of the same commit missed hold by 0.384 ps and had two clock pins at 140.27 ps). Two fixes are in the flow and have not run in a whole build: the slice's clocks take M2 to M5 (the same global routing database routed so had no clock pin over 37.9 ps at TT), and a last hold repair after the threshold swaps (`flow/lib/hold_eco.tcl`), run twice, buffers every endpoint under 3 ps of hold on the final wires and routes only the new buffers' nets (in two trial runs on run 21's database hold went from -2.6 to -0.1 and then +3.0 ps, with 34 and 18 buffers and no router violation; the sign-off has not judged it) ([runs/slice_route.rst](runs/slice_route.rst), [runs/signoff.rst](runs/signoff.rst)). Slice routing run 19, of the slice RTL before the lead rule, routed clean, but its ECO's marker rounds took the router from 30 to 180 violations and left -316.6 ps of setup on the extracted wires, so the ECO and the slew and load stage now give the slice's router thirty passes before a marker round. The ECO's split rule puts a repeater halfway to a split buffer that stands more than 25 um from the driver, after slice routing run 14 showed 560 ps of slew at such a buffer's input. On the top, the uplink credit inputs had no window for delay cells in cluster trials 2 to 7: hold at FF needs about 76 ps of data delay and setup at SS allows about 174 ps, since the 5% OCV on about 640 ps of clock insertion takes about 60 ps from each check, a cell is about 2.4 times slower in the setup check than in the hold check, and the locked limits hold the minimum input delay of `up_*` at 0 ps; global routing of trial 4 ended at -49.3 ps. The top's tree stage now first moves each credit port buffer along the pin row until the wire from the pin to the credit register's reset gate is 170 um long, as uplink 7's 190 um path, which met both checks. On placement parasitics this gave every credit path a window (cluster trial 9 on slice tree views: hold +2.2 to +9.4 ps and setup +9.8 to +46.8 ps, against -43.6 ps of hold before). Global routing of that trial ended at -41.2 ps of setup (trial 4: -49.3 ps), -12.2 ps of hold and 23 overflowed edges: six credit paths now have a window on global routes, but those of uplinks 2 and 4, whose reset gates stand under their pins, are still short of one by 20.1 and 14.1 ps, and the hold repair spends the windows of the others, so the credit inputs are not yet closed ([runs/cluster_route.rst](runs/cluster_route.rst)). The top's tree stage also moves a register more than 30 um from its leaf buffer to a nearer leaf (trial 5: register clock pins over 60 ps of slew at TT from 8 to 0).
+- The top's layouts and sign-off runs are of the RTL of commit 82342d8, before the last six changes: the ACK timing, replay taken, the wait-buffer arbitration at a flit boundary, the configuration request's ACK, and twice the arbitration while a replay is awaited (first the write winning every meeting, now the engine's lead over the hole, review cases S7 and S8). The last finished layout of the slice is slice routing run 22, of the slice RTL of commit cdb76a6 (commit b6fdea6 built from synthesis on), judged by whole slice run 15 (recorded): SIGNOFF OPEN with 25 checks passing and slack, clocks and electrical open, each under its row in `signoff/pending`. The last finished layout of the top is cluster routing run 9 (whole cluster run 4), of the RTL of commit 82342d8, and no layout of the top is of the current RTL. The table's figures name their runs: the slice's sign-off rows are run 15's, the rest of the slice's layout rows and the cluster's are of the RTL of commit 82342d8. In run 15 setup at SS is -27.055 ps at `scan_in[3]` into a counter's scan input; hold passes at +2.017 ps, but only because the slew and load stage's reroute left it positive, since the last hold repair (`flow/lib/hold_eco.tcl`) could not route its 10 buffers: its routing stopped on DRT-1231 at a ring register's `D` pin, routed that ring bus net again from scratch and ended with 388 violations, so both passes kept their input (slice routing run 21 missed hold by 2.568 ps and another build of commit 34b74d8 by 0.384 ps). Two ring registers read 104.93 ps of clock slew at TT against 60 ps: with the slice's clocks on M2 to M5 the detailed router still took their leaf wire 30 um north to cross the M5 strap pair at x 129.5 um, where the grid has a via stack to the rails at every row, inside the RX ring's wiring; a clock buffer beside the two registers, tried in the last hold repair, could not be routed and was taken out. Two pins are 0.8 and 0.3 ps over the 320 ps slew limit at SS after the slew and load stage's reroute. Slice routing run 19, of the slice RTL before the lead rule, routed clean, but its ECO's marker rounds took the router from 30 to 180 violations and left -316.6 ps of setup on the extracted wires, so the ECO and the slew and load stage now give the slice's router thirty passes before a marker round. The ECO's split rule puts a repeater halfway to a split buffer that stands more than 25 um from the driver, after slice routing run 14 showed 560 ps of slew at such a buffer's input. On the top, the uplink credit inputs had no window for delay cells in cluster trials 2 to 7: hold at FF needs about 76 ps of data delay and setup at SS allows about 174 ps, since the 5% OCV on about 640 ps of clock insertion takes about 60 ps from each check, a cell is about 2.4 times slower in the setup check than in the hold check, and the locked limits hold the minimum input delay of `up_*` at 0 ps; global routing of trial 4 ended at -49.3 ps. The top's tree stage now first moves each credit port buffer along the pin row until the wire from the pin to the credit register's reset gate is 170 um long, as uplink 7's 190 um path, which met both checks. On placement parasitics this gave every credit path a window (cluster trial 9 on slice tree views: hold +2.2 to +9.4 ps and setup +9.8 to +46.8 ps, against -43.6 ps of hold before). Global routing of that trial ended at -41.2 ps of setup (trial 4: -49.3 ps), -12.2 ps of hold and 23 overflowed edges: six credit paths now have a window on global routes, but those of uplinks 2 and 4, whose reset gates stand under their pins, are still short of one by 20.1 and 14.1 ps, and the hold repair spends the windows of the others, so the credit inputs are not yet closed ([runs/cluster_route.rst](runs/cluster_route.rst)). The top's tree stage also moves a register more than 30 um from its leaf buffer to a nearer leaf (trial 5: register clock pins over 60 ps of slew at TT from 8 to 0).
 - Slice, before the current RTL: whole slice run 13 (recorded, on slice routing run 13, the flow of that time rebuilt from synthesis on an empty build folder) is SIGNOFF OPEN with 27 checks passing, setup +1.266 ps at SS and hold +3.167 ps at FF in both modes. Only electrical is open: 9 pins over the 320 ps slew limit at SS, TT and FF (worst 497.0 ps), all loads of the ring net `net9241`, whose `BUFx5` driver stands 50 um from them. The ECO now splits the nets over 90% of the limits on its extracted wires before its hold repair, repairs hold with `scan_en` at 0 and at 1, and routes every wire once (no violation in the first attempt, no marker of its own); the slew and load stage still found 96 pins over 95% on the new wires, split six nets and repeated two single-load nets, and its full reroute left the nine. A split kept the nearer half of the net's loads on the far driver, so splits now also move every load more than 25 um from the driver (commit 2869e06); that has not run on a routed slice, and the ECO and the slew and load stage rerun on the next build, since their scripts changed after run 13. Whole slice run 11 had 13 pins over, worst 370.0 ps. The threshold swaps' hold figure of -36.4 ps (-33.7 ps on run 12) was the `scan_en` port timed into scan enables with `scan_en` free, a path of neither mode; the stage now reports hold in each mode ([runs/slice_route.rst](runs/slice_route.rst), [runs/signoff.rst](runs/signoff.rst)).
 - Cluster on the slice of whole run 11: routing run 10 routed clean in 13 passes, but its ECO stalled at 4,827 router violations in the north band, where its setup repair had resized 267 cells. The ECO now repairs hold only and routes every signal wire again, and leaves setup to the threshold swaps and slew to the slew and load stage; that configuration has not run on the top yet, so whole cluster run 4 is still the cluster's verdict ([runs/cluster_route.rst](runs/cluster_route.rst)). `make gl-final` has run on the synthesized netlists only.
 - Long buses: a bus stage now builds every slice port net of the top as one `BUFx12f` chain at most 140 um apart, with a repeater beside each slice pin, and each port's landing entries have a fence of their own. A first trial on the slice's tree views (not a sign-off run) cut the top's share of `eg_data` from 774.8 to 246.7 ps, of `txl_*` from 710.9 to 353.9 ps and the arrival at `rx_*` from 574.6 to 464.1 ps at placement, but its detailed routing ended at 86 violations where the west ports' egress chains turned into the north band. The egress chains of the three lower rows now leave the spine column in the channel above their slice and run north over the slices above, with a repeater in each channel they cross; a second trial ended the first global route with 27 overflowed edges instead of 358, none in that corner, and every slice port group with positive slack at the end of global routing (`rx_*` +19.4 ps, `eg_valid` +108.1 ps). Its detailed routing reached no violation in nine passes (the first trial: 86 after sixteen); no ECO or extraction ran on it ([runs/cluster_place.rst](runs/cluster_place.rst), [doc/bus_plan.rst](doc/bus_plan.rst)). The budgets, flat timing and the cluster's final run on this flow are not done.
