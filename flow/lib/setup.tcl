@@ -92,8 +92,10 @@ set max_layer [expr {$level eq "llr_slice" ? $slice_max_layer : $cluster_max_lay
 # the M5 supply strap pair at x 129.5 um, 30 um north and back to cross the pair on M2
 # (3.3 kohm to that pin, 85.1 ps of clock slew at TT against 60 ps); whole slice run 14
 # failed on it. The same global routing database, routed again with clocks on M2 to M5,
-# had no clock pin over 37.9 ps at TT and clock arrivals about 7 ps later. The top keeps
-# its clocks on M4 and above.
+# had no clock pin over 37.9 ps at TT, but slice routing run 22, built with these layers
+# from the floorplan on, has two ring registers at 105 ps behind the same detour round
+# the same strap pair, so the layers alone do not prevent it. The top keeps its clocks on
+# M4 and above.
 set clock_min_layer [expr {$level eq "llr_slice" ? "M2" : "M4"}]
 if {[llength [$block getRows]] > 0} {
   set_routing_layers -signal M2-$max_layer -clock $clock_min_layer-$max_layer
